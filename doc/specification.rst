@@ -1,0 +1,474 @@
+=====================================
+Pamiers-AOA Specification
+=====================================
+
+Pamiers-AOA measures uplink angle of arrival and relative time of arrival
+from NR positioning SRS. For every UE it beamforms the channel estimate of
+64 antennas by 64 delay taps into 128 beams, accumulates beam power over up
+to four SRS symbols, finds the joint delay-angle peak and the first path,
+and sends one 128-bit measurement record. The block is one flat level,
+``aoa_top``, on ASAP7 with 24 SRAMs. The core clock runs at 1.35 GHz and
+the AHB-Lite fabric clock at 450 MHz. Port and register details are in the
+Pamiers-AOA Interface document.
+
+1. Function
+===========
+
+1.1 Data flow
+-------------
+
+The data moves west to east through the units below. Each unit is one
+module in one file.
+
+=================== ====== ==========================================================
+Unit                Domain Function
+=================== ====== ==========================================================
+``aoa_ingest``      core   header check, beat count, writes to the tap buffer halves
+``aoa_tap_path``    core   tap read, bank and sample select, broadcast to the lanes
+``aoa_steer_store`` core   8 steering RAMs, line writes and reads for the AHB window
+``aoa_coef_path``   core   coefficient bank select and delivery to every lane
+``aoa_mac_lane``    core   operand registers, complex multiply, accumulators, shift stage
+``aoa_power``       core   squares, exponent scaling, saturating accumulation in the map
+``aoa_peak``        core   map scan, noise floor, first path, interpolation
+``aoa_seq``         core   symbol and UE sequencing, address generation, stalls
+``aoa_record``      core   record assembly and output register slice
+``aoa_ahb_regs``    fabric AHB-Lite subordinate, registers, steering line buffers, IRQ
+``aoa_cdc``         both   four-phase handshakes, cross-domain reset state
+=================== ====== ==========================================================
+
+SRAMs, clock gates and synchronizers are reached only through the wrappers
+``aoa_ram_256x64``, ``aoa_ram_64x256``, ``aoa_clock_gate``, ``aoa_sync``
+and ``aoa_reset_sync``.
+
+1.2 Tap symbol
+--------------
+
+A symbol is one header beat followed by 1,024 sample beats on the tap
+stream. ``tap_last`` is set on the last sample beat and on no other beat.
+The header fields are given in the following table.
+
+========= ====================== ===========================================
+Bits      Field                  Rule
+========= ====================== ===========================================
+[15:0]    ``ue_id``              any value
+[19:16]   ``exponent``           block exponent, unsigned, 0 to 15
+[21:20]   ``index``              symbol index within the UE
+[24:22]   ``count``              symbols in the UE, 1 to 4
+[55:25]   reserved               must be zero
+[63:56]   ``tag``                must be 0xA5
+========= ====================== ===========================================
+
+A header is valid when the tag is 0xA5, the reserved bits are zero,
+``count`` is 1 to 4 and ``index`` is below ``count``. A symbol is
+well-formed when its header is valid and exactly 1,024 sample beats follow,
+``tap_last`` marking the last one. A symbol ends at the first beat with
+``tap_last`` set; a header beat with ``tap_last`` set ends a symbol with no
+samples. The beat after the end of a symbol is always taken as a header.
+
+Sample beat ``b`` (0 to 1,023) carries antenna ``b / 16`` and delay taps
+``4 (b mod 16)`` to ``4 (b mod 16) + 3``. Tap ``t`` of the beat sits in bits
+``[16 (t mod 4) + 15 : 16 (t mod 4)]`` as ``{im, re}``, each a two's
+complement int8.
+
+1.3 Tap buffer
+--------------
+
+Eight 256x64 RAMs form two halves of four banks. A half holds one symbol.
+Sample beat ``b`` of a symbol is written to bank ``b / 256`` of its half at
+address ``b mod 256``, so bank ``a / 16`` holds antennas ``16 (a / 16)`` to
+``16 (a / 16) + 15`` and a word holds four consecutive taps of one antenna.
+Ingest fills a free half while the engine reads the other. A half is freed
+when the engine has issued the last tap read of its symbol, or when ingest
+discards the symbol it was filling.
+
+1.4 Steering store
+------------------
+
+Eight 64x256 RAMs hold complex int8 coefficients ``c[beam][antenna]`` for
+128 beams and 64 antennas. Beam ``b`` is ``32 el + az`` with azimuth ``az``
+0 to 31 and elevation ``el`` 0 to 3. Bank ``k`` holds beams ``16k`` to
+``16k + 15`` at address ``antenna``. Within the 256-bit line, beam
+``b`` is slice ``b mod 16`` in bits ``[16 s + 15 : 16 s]`` as ``{im, re}``.
+The store is written and read only over AHB-Lite, one line at a time, and
+only while the engine is disabled and idle (section 1.11).
+
+1.5 Beamforming
+---------------
+
+For every beam ``b`` and delay ``d`` of a symbol the MAC array computes the
+complex sum over the antennas
+
+   ``y[b][d] = sum over a of c[b][a] x[a][d]``
+
+with plain complex multiplication (no conjugate; calibration stores the
+coefficients ready for use). Each product has a 17-bit real and imaginary
+part, and each sum is held exactly in 23-bit two's complement accumulators
+(``I`` and ``Q``).
+
+Beams are processed in groups of ``LANES`` = 16, so ``G`` = 8 groups. For
+group ``g``, delay ``d`` from 0 to 63 and antenna ``a`` from 0 to 63, in
+that nesting, the sequencer issues one tap address and one coefficient
+address in the same cycle. Lane ``l`` of group ``g`` holds beam
+``16 g + l``, which is slice ``l`` of steering bank ``g``. The RTL also
+accepts ``LANES`` = 8: lane ``l`` of group ``g`` then takes slice
+``8 (g mod 2) + l`` of bank ``g / 2``. Any other value stops elaboration.
+
+1.6 MAC pipeline
+----------------
+
+Requirement 9 fixes the depth of the coefficient path. The stages are
+counted in rising ``clk_core`` edges from the edge that loads the address
+registers, as the following table shows.
+
+==== ==============================================================
+Edge Stage
+==== ==============================================================
+0    tap and coefficient address registers loaded by the sequencer
+1    tap and steering RAMs take the addresses
+2    coefficient bank select and tap sample select land in every lane's operand registers
+3    partial products compressed
+4    four 16-bit products
+5    complex products, 17-bit ``I`` and ``Q``
+6    accumulators updated, loop closed in one cycle
+==== ==============================================================
+
+After antenna 63 of a delay bin, each lane moves its 46-bit ``{I, Q}``
+result into its shift stage and restarts its accumulators on the next
+antenna 0. The shift stages form a chain along the lanes towards the power
+unit, which takes one result a cycle, lane 0 first, so a batch of
+``LANES`` results leaves in ``LANES`` cycles, well inside the 64 cycles of
+the next batch.
+
+1.7 Power and map
+-----------------
+
+The power unit converts each result to a 16-bit map cell. With ``e`` the
+symbol's exponent, ``e0`` the exponent of symbol 0 of the UE and ``G`` the
+``GAIN`` register's shift (latched at the UE's first symbol), it computes
+
+- ``p = I^2 + Q^2``, exact, 46 bits unsigned;
+- ``s = 2 (e - e0) - G``;
+- ``v = p << s`` when ``s >= 0``, else ``v = (p + 2^(-s-1)) >> -s``
+  (round half up);
+- ``v`` saturated to 0xFFFF.
+
+Symbol index 0 writes ``v`` into the map cell. Later symbols write
+``min(cell + v, 0xFFFF)``. A saturation in either step sets the UE's
+saturated flag. A UE of ``count`` symbols therefore holds, after its last
+symbol, the saturating sum of its symbols' scaled powers.
+
+The map has 128 beams by 64 delay bins in eight 64x256 RAMs. Bank ``k``
+holds beams ``16k`` to ``16k + 15``, the address is the delay bin and the
+slice is ``beam mod 16``. A batch of 16 results of group ``g`` and delay
+``d`` is exactly line ``d`` of bank ``g``, so the power unit reads the line
+once, adds the 16 values and writes it back once (symbol 0 writes without
+reading). The fakeram macros have no write mask, so no partial write is
+used.
+
+1.8 Peak search
+---------------
+
+After the last symbol of a UE has been written to the map, the peak unit
+reads the whole map (512 line reads) and determines the following values.
+
+- The peak: the largest cell ``P`` at beam ``bp`` and delay ``dp``. Ties go
+  to the lower beam, then to the lower delay.
+- The noise floor ``N``: the sum of all 8,192 cells shifted right by 13
+  (the mean, rounded down).
+- The threshold ``T = min((N x THRESH) >> 4, 0xFFFF)`` with ``THRESH`` the
+  8-bit register latched at the UE's first symbol.
+
+The first path ``df`` is the lowest delay bin below ``dp`` on beam ``bp``
+whose cell is strictly greater than ``T``. When no such bin exists,
+``df = dp`` and the record's ``first_at_peak`` flag is set. The peak unit
+finds it by reading bins ``dp - 1`` down to 0 of beam ``bp`` (at most 63
+reads).
+
+Interpolation refines the peak cell ``(bp, dp)`` in three directions with a
+parabola through the peak and its two neighbours ``L`` (lower index) and
+``R`` (higher index):
+
+============ ======================================== ===========================
+Direction    Neighbours                               Offset is 0 when
+============ ======================================== ===========================
+delay        ``(bp, dp - 1)`` and ``(bp, dp + 1)``    ``dp`` is 0 or 63
+azimuth      ``(bp - 1, dp)`` and ``(bp + 1, dp)``    ``az`` is 0 or 31
+elevation    ``(bp - 32, dp)`` and ``(bp + 32, dp)``  ``el`` is 0 or 3
+============ ======================================== ===========================
+
+With ``D = 2P - L - R``, the offset in 1/64 of a bin is
+``trunc(32 (R - L) / D)``, rounded toward zero. It is 0 when ``D`` is 0 and
+when ``P`` is 0xFFFF (saturated peak). Because ``P`` is the largest cell,
+``|R - L| <= D`` and the offset lies in -32 to +32. Interpolation never
+wraps to another beam row or delay. The fractional delay always refines the
+peak bin ``dp``, never the first path, which is reported as a whole bin.
+
+1.9 Record
+----------
+
+Every UE sends exactly one 128-bit record, in UE order, on the record
+stream. The fields are listed in the Pamiers-AOA Interface document. A UE
+that was aborted sends a record with ``aborted`` set, its ``ue_id``, the
+number of its symbols that reached the map and, when its symbol 0 was
+taken, its exponent. All other fields of an aborted record are zero.
+
+1.10 Symbol and UE sequencing
+-----------------------------
+
+Symbols are judged in arrival order. A UE is open from its well-formed
+symbol 0 until its symbol ``count - 1`` is taken or it is aborted. The rules
+are the following.
+
+1. While a UE is open, the next symbol must be well-formed and carry the
+   same ``ue_id`` and ``count`` and the next ``index``. Such a symbol is
+   taken. Any other symbol aborts the open UE, which sends an aborted
+   record, and is then judged by rule 2.
+2. While no UE is open, a symbol with a valid header and index 0 opens a
+   new UE. If that symbol is not well-formed, the new UE is aborted at once
+   and sends an aborted record. Every other symbol is discarded without a
+   record.
+3. Every symbol that is not taken is discarded, counted and flagged
+   (``symbol_discarded``).
+
+So one lost or damaged symbol costs one record at most, and a later UE
+with a good symbol 0 is measured normally. After a core reset no UE is
+open, so a partial symbol that was in flight is read as a malformed symbol
+and dropped without a record.
+
+The sequencer takes the queued symbols in order. For a UE of ``count``
+symbols it runs ``count`` compute passes of ``G x 4,096`` cycles with no
+bubble between them, waits for the power unit to drain, runs the peak
+search and hands the record to the record unit. The next UE's symbol 0 does
+not start until the peak search has finished reading the map, because it
+overwrites the map. A UE aborted after some of its symbols were computed
+sends its aborted record without a peak search.
+
+1.11 Engine enable and steering access
+--------------------------------------
+
+The engine runs while ``CTRL.enable`` is 1 in the core's applied
+configuration. Setting it takes effect when the core is idle. Clearing it
+takes effect at the next symbol boundary: the symbol in progress finishes,
+and if its UE is still open the UE is aborted with its record. Symbols that
+ingest has queued, and later UEs, stay in the tap buffer until the engine
+is enabled again. The aborted UE is closed, so its later symbols, queued
+or still to come, are discarded without a further record by rule 2 of
+section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
+
+The core is idle when the sequencer is not computing, draining or
+searching. Queued symbols in the tap buffer do not count. A steering line
+write or read is decided in the core, never from a fabric status copy: it
+is accepted only while the applied enable is 0 and the core is idle, and
+refused otherwise. A refusal gives an ERROR response.
+
+1.12 Throughput
+---------------
+
+A symbol takes ``G x 4,096`` = 32,768 cycles of compute. A UE adds a drain
+of about 30 cycles and a peak search of at most 512 + 63 + 6 reads plus
+three serial divisions, under 700 cycles. For UEs of one symbol that is
+about 33,500 cycles a symbol, and about 32,960 for UEs of four symbols.
+The specification's goal is at most 34,000 core cycles a symbol in a
+sustained workload, provided the estimator delivers a symbol within each
+compute pass (1,025 beats) and the record stream is not held off.
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+The following table gives the two clocks. They are asynchronous to each
+other.
+
+============== ========== ================ =================================
+Clock          Period     Scan shift       Registers
+============== ========== ================ =================================
+``clk_core``   741 ps     10 ns            all units but ``aoa_ahb_regs``
+``clk_fabric`` 2.222 ns   10 ns            ``aoa_ahb_regs``, fabric side of ``aoa_cdc``
+============== ========== ================ =================================
+
+All flip-flops but those of the reset synchronizers have synchronous
+resets, because no ASAP7 scan flip-flop has an asynchronous one.
+
+2.2 Core reset
+--------------
+
+``rst_core_n`` is asynchronous. ``aoa_reset_sync`` captures it in two
+flip-flops with asynchronous clear and follows them with two ordinary
+``clk_core`` flip-flops. Only the output of the last one resets core logic
+and forces the port handshakes and RAM enables, so all of them change on
+one clock edge and no clock gate or RAM sees a change inside its setup
+window. The assertion therefore takes effect at the second rising
+``clk_core`` edge after ``rst_core_n`` falls, and the release at the fourth
+edge after it rises. In ``scan_mode`` the synchronizer is bypassed and
+``rst_core_n`` drives the reset directly.
+
+From the edge at which the reset takes effect until it is released,
+``tap_ready`` and ``rec_valid`` are low, so no transfer is taken while the
+logic behind the port is in reset. A beat may still be taken at the first
+two edges after ``rst_core_n`` falls, by logic that is still running; the
+reset then discards it with the rest of its symbol. During reset every
+register clock gate is open, so that every flip-flop takes its reset, and
+every RAM enable is low.
+
+A core reset clears the tap buffer, the open UE, the queued symbols, the
+map state and the record slice. The steering store is not cleared. The
+configuration returns to its reset values (engine disabled) until the
+fabric sends the registers again.
+
+2.3 Fabric reset
+----------------
+
+``rst_fabric_n`` is the AHB ``HRESETn``, asserted and released
+synchronously to ``clk_fabric``. It is used directly as the synchronous
+reset of the fabric domain, so a transfer in the first cycle after its
+release is taken normally. ``ahb_hreadyout`` is high during reset.
+
+2.4 One domain in reset
+-----------------------
+
+Each domain learns the other's reset through its own ``aoa_reset_sync``
+(asynchronous capture, then two flip-flops of the receiving clock). The
+handshake and bus logic use only that output. The behaviour is given in
+the following table.
+
+====================== ======================================================
+Case                   Behaviour
+====================== ======================================================
+core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
+fabric in reset        the core keeps its applied configuration and finishes the UE in progress; status events are not reported
+either reset released  the fabric sends the whole configuration again, and the core applies it as in section 1.11
+====================== ======================================================
+
+A fabric reset returns the registers to their reset values, so the
+configuration sent after it disables the engine at the next symbol
+boundary.
+
+2.5 Clock domain crossings
+--------------------------
+
+Three four-phase request and acknowledge handshakes cross between the
+domains. Request and acknowledge each pass a two-flop ``aoa_sync``, and
+the data is held by the sender from the request until the acknowledge, so
+it is taken by a qualified enable. Both sides return to idle while either
+domain is in reset, and a sender raises a new request only after it has
+seen the acknowledge of the previous one fall.
+
+======================= ============ =========================================
+Channel                 Direction    Data
+======================= ============ =========================================
+configuration           fabric→core  enable, gain shift, threshold (15 bits)
+steering line           fabric→core  operation, line address, 256-bit line
+steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
+status                  core→fabric  enabled, idle, four 8-bit event counts
+======================= ============ =========================================
+
+The steering answer travels with the acknowledge of the steering line
+request and is held until the request falls. A status transfer carries the
+events counted since the previous one; the fabric adds them to its
+counters and sets the matching interrupt status bits.
+
+3. Scan and clock gating
+========================
+
+The block is full scan in mode ``shift`` (``scan_mode`` = 1,
+``scan_en`` = 1, both clocks at 10 ns). Seven chains run on ``clk_core``
+and one on ``clk_fabric`` (chain 7), none mixing domains and none ending on
+a synchronizer's first stage. Flip-flops are swapped to scan flip-flops
+after the floorplan and stitched by location after the first global
+placement. The RTL carries the scan ports, with ``scan_out`` tied low
+until stitching. The reset synchronizers' asynchronous stages are not
+scanned.
+
+Clock gates are ICG cells behind ``aoa_clock_gate``, one per lane, per unit
+and per pipeline enable, with their test enable on ``scan_en``. Every
+register clock gate is forced open while its domain is in reset. Each SRAM
+clock is gated by the RAM's own enable inside its wrapper, because a free
+running fakeram clock pin costs about 3.6 mW.
+
+4. Floorplan
+============
+
+The outline is a rectangle 1.2 wide by 1 high. It is sized so that cells
+and macros fill 62% of the core at the synthesis with the final ``LANES``,
+and it is frozen at RTL freeze. The macros take 30,514 um2
+(8 x 16.72 x 42.0 plus 16 x 33.25 x 46.8).
+
+=================== ========================================================= ==============================
+Zone, west to east  Contents                                                   Reason
+=================== ========================================================= ==============================
+west edge           tap input slice, 8 tap RAMs in two columns, ingest, tap select  taps enter on the west
+centre              4 steering RAMs, the MAC array, 4 steering RAMs            256-bit words reach every lane in one cycle
+east of centre      power unit                                                 lane results and map writes
+east edge           8 power-map RAMs in two columns, peak unit, record slice   records leave on the east
+south edge          AHB registers, line buffers, CDC                           AHB and ``irq`` on the south
+=================== ========================================================= ==============================
+
+Macros are placed in orientation R0 or MY, with their pin edges facing the
+logic they serve, on the manufacturing grid. A routing blockage on M7 covers
+the middle third of the die width over its full height for the SoC's
+fronthaul buses. Signals use M1 to M7 and power M8 and M9.
+
+5. Power grid
+=============
+
+M1 and M2 carry the rails. M5 (vertical) and M6 (horizontal) straps connect
+the rails and the SRAMs' M4 supply pins. M8 and M9 form the block's mesh,
+with the supply pins on M9. Stacks from M6 to M8 through M7 stand only
+outside the reserved third. Only M6 (and M4 where needed) carries current
+into the reserved third from both sides, so the M6 straps under it are
+about three times the stock width. The static drop must stay within 3% per
+rail at the typical corner, with 3 mW for each tap and steering SRAM and
+the power-map SRAMs taken at the steering macro's 3 mW.
+
+6. Timing
+=========
+
+6.1 Corners and margins
+-----------------------
+
+Timing is signed off at SS 0.63 V 100 C (setup), FF (hold) and TT, with 5%
+on-chip variation on cells and nets, early and late. The fakeram views are
+typical only and are derated by 10% (clock to output 218 ps becomes
+240 ps; setup and hold 50 ps become 55 ps). Setup uncertainty is 22 ps on
+``clk_core`` and 60 ps on ``clk_fabric``; hold uncertainty is 8 ps.
+
+6.2 Budgets
+-----------
+
+The main budgets at SS follow from the period, the uncertainty and the
+derated RAM views.
+
+=================================== ======================================= ========
+Path                                Derivation                              Budget
+=================================== ======================================= ========
+steering RAM to lane operand        741 - 22 - 240 - 20 (flip-flop setup)    459 ps
+tap RAM to lane operand             741 - 22 - 240 - 20                      459 ps
+power-map RAM to peak register      RAM output registered directly           459 ps
+tap input to first register         741 - 300 - 22                           419 ps
+last register to record output      741 - 370 - 22                           349 ps
+AHB input and output                2,222 - 1,000 - 60                       1,162 ps
+=================================== ======================================= ========
+
+The RAMs' clock pins are driven earlier than the
+register tree's mean arrival by a designed amount, which lends time to the
+read paths and removes most hold buffering at the RAM data inputs.
+
+6.3 Crossings
+-------------
+
+Paths between the clocks are bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, never by clock
+groups. The bound is one ``clk_core`` period, so that a held data word is
+stable at the receiver well before its synchronized request.
+
+7. Vt and kit update
+====================
+
+LVT is the base flavour. SLVT is used where timing needs it and stays at or
+under 32% of instances. The frozen design uses the installed kit. After
+sign-off the kit update bans every SLVT cell below x1 drive and every
+AOI333 and OAI333, and raises wire capacitance 12% on M1 to M3 and 8% on M4
+to M7. The ECO replaces every banned instance and repairs timing with under
+5% of the other instances changed.
