@@ -1,0 +1,37 @@
+// ============================================================================
+// aoa_reset_sync.sv   Reset capture and synchronizer
+// ============================================================================
+
+module aoa_reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic rst_out
+);
+
+  logic capture1;
+  logic capture2;
+  logic settle1;
+  logic settle2;
+
+  // Asynchronous capture, so that a pulse shorter than a clock period is seen
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      capture1 <= 1'b0;
+      capture2 <= 1'b0;
+    end else begin
+      capture1 <= 1'b1;
+      capture2 <= capture1;
+    end
+  end
+
+  // Two ordinary stages, so that assertion also reaches the logic on a clock
+  // edge and never inside a clock gate's or RAM's setup window
+  always_ff @(posedge clk) begin
+    settle1 <= capture2;
+    settle2 <= settle1;
+  end
+
+  assign rst_out = scan_mode ? !rst_in_n : !settle2;
+
+endmodule
