@@ -149,7 +149,7 @@ Offset Name              Access Reset        Fields
 0x0004 ``CTRL``          RW     0            [0] ``enable``
 0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
 0x000C ``THRESH``        RW     64           [7:0] threshold factor, 1/16 units
-0x0010 ``STATUS``        RO     0           [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
+0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
 0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
 0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
 0x001C ``RECORDS``       RO     0            [15:0] records taken on the record stream, wrapping

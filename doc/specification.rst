@@ -395,15 +395,15 @@ and macros fill 62% of the core at the synthesis with the final ``LANES``,
 and it is frozen at RTL freeze. The macros take 30,514 um2
 (8 x 16.72 x 42.0 plus 16 x 33.25 x 46.8).
 
-=================== ========================================================= ==============================
-Zone, west to east  Contents                                                   Reason
-=================== ========================================================= ==============================
-west edge           tap input slice, 8 tap RAMs in two columns, ingest, tap select  taps enter on the west
-centre              4 steering RAMs, the MAC array, 4 steering RAMs            256-bit words reach every lane in one cycle
-east of centre      power unit                                                 lane results and map writes
-east edge           8 power-map RAMs in two columns, peak unit, record slice   records leave on the east
-south edge          AHB registers, line buffers, CDC                           AHB and ``irq`` on the south
-=================== ========================================================= ==============================
+================== ============================================================== ===========================================
+Zone, west to east Contents                                                       Reason
+================== ============================================================== ===========================================
+west edge          tap input slice, 8 tap RAMs in two columns, ingest, tap select taps enter on the west
+centre             4 steering RAMs, the MAC array, 4 steering RAMs                256-bit words reach every lane in one cycle
+east of centre     power unit                                                     lane results and map writes
+east edge          8 power-map RAMs in two columns, peak unit, record slice       records leave on the east
+south edge         AHB registers, line buffers, CDC                               AHB and ``irq`` on the south
+================== ============================================================== ===========================================
 
 Macros are placed in orientation R0 or MY, with their pin edges facing the
 logic they serve, on the manufacturing grid. A routing blockage on M7 covers

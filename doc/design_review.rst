@@ -1,0 +1,115 @@
+=====================================
+Pamiers-AOA Design Review Findings
+=====================================
+
+The block's plan was reviewed before design work by readers who had no part
+in it and who worked concrete cases through it. A second reading of the
+plan and the requirements followed. Each finding below shows a failing case
+of the plan as first written. The specification carries every fix, and the
+last column names the test or run that covers it.
+
+1. Findings
+===========
+
+The findings of both readings are listed in the following table. Bench
+runs are named by their ``+test`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - Choosing ``LANES`` for the nearest cell count: 3% over at 16 lanes selects 15, which needs 9 groups and 36,864 cycles against 34,000
+     - high
+     - ``LANES`` stays 16; a different count corrects the planned size; overruns are cut in the units; 8 only above about 105,000 cells
+     - trial synthesis record with cells per unit; ``test=workload`` prints ``symbol_cycles``
+   * - R2
+     - ``LANES`` = 12 leaves group 10 reaching beam 131, which wraps onto beams 0 to 3
+     - medium
+     - only 8 and 16 elaborate
+     - elaboration with ``LANES`` = 12 fails
+   * - R3
+     - One absolute shift cannot serve two UEs four exponents apart: the weak UE's floor rounds to 0 or the strong one saturates
+     - medium
+     - scaling relative to symbol 0's exponent, programmable gain shift, saturation flag and exponent in the record
+     - ``test=exponents``
+   * - R4
+     - Synchronous resets behind closed clock gates leave state unknown after reset
+     - high
+     - register clock gates forced open in reset; ports and RAM enables forced low
+     - assertions in every unit; four-state simulation after reset
+   * - R5
+     - Toggle handshakes across a one-sided reset lose or fake a steering line and flip configuration parity
+     - high
+     - four-phase handshakes idle while either domain is in reset; configuration sent again after either reset
+     - ``test=reset_core``, ``test=reset_fabric``
+   * - R6
+     - A synchronizer on ``rst_fabric_n`` drops the first AHB transfer after release
+     - high
+     - ``rst_fabric_n`` used directly as the fabric's synchronous reset
+     - ``test=reset_fabric``
+   * - R7
+     - A synchronous reset on ``tap_ready`` leaves the port open while ingest is already in reset
+     - high
+     - ``tap_ready`` and ``rec_valid`` forced low by the same synchronized reset that resets the logic behind them
+     - bench assertion, ``test=reset_core``
+   * - R8
+     - A steering commit decided on a stale fabric status copy writes the store under a running UE
+     - medium
+     - the core decides each commit and fetch; refusal is ERROR
+     - ``test=steering``
+   * - R9
+     - A discarded symbol 0 lets symbol 1 add onto the previous UE's map; a discarded last symbol loses the record
+     - medium
+     - every header checked; a bad symbol aborts its UE, which still sends a record; only index 0 initializes the map
+     - ``test=malformed``
+   * - R10
+     - Interpolation at edges and in saturation wraps to other beams or delays or divides by zero
+     - medium
+     - ties to lower beam then delay; no wrapping; offset 0 at edges, zero denominator and saturated peak
+     - ``test=edges``
+   * - R11
+     - The locked cell ceiling allows 156,000 cells, which this machine cannot sign off
+     - medium
+     - synthesis fails above 105,000 cells
+     - cell guard seen to fail on a low limit
+   * - R12
+     - M6 straps under the M7 keep-out drop about 3.7%, and free-running SRAM clocks add about 3.6 mW each
+     - medium
+     - M6 about three times as wide there; each SRAM clock gated by its own enable
+     - IR estimate at the floorplan
+   * - S1
+     - The asynchronous reset output forces RAM enables and clock gates inside their setup window, so a runt clock pulse can corrupt the steering store
+     - high
+     - two ordinary flops after the asynchronous capture; only their output resets logic and forces enables and ports
+     - ``test=reset_core``; clock gate timing checks at sign-off
+   * - S2
+     - A domain's reset enters the other, running domain without synchronized assertion, so the handshake flops can disagree
+     - high
+     - each receiving domain adds two flops of its own clock after the asynchronous capture
+     - ``test=reset_core``, ``test=reset_fabric``
+   * - S3
+     - The first path has three readings (first bin met, end of the run, earliest bin) and the interpolated bin is not stated
+     - medium
+     - the first path is the lowest bin below the peak above the threshold; the fractional delay refines the peak bin
+     - ``test=edges``
+   * - S4
+     - A lost last symbol followed by the next UE's symbol 0 costs two UEs, and after a core reset a sample beat read as a header gives a record with a sample as id
+     - medium
+     - a valid index-0 header aborts the open UE and opens a new one; other symbols with no open UE are dropped without a record
+     - ``test=malformed``
+   * - S5
+     - Configuration applied only at a UE boundary never disables an engine whose traffic stopped mid-UE, so steering loads are refused for ever
+     - medium
+     - clearing enable takes effect at the next symbol boundary and aborts the open UE; the tap buffer does not count towards idle
+     - ``test=disable``
+   * - S6
+     - Interleaved steering accesses through one buffer can commit a line mixed from two addresses with OKAY
+     - medium
+     - write buffer with line address and word-valid bits; word 7 commits only a complete line, else ERROR; separate read buffer
+     - ``test=steering``
