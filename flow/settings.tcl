@@ -1,0 +1,179 @@
+# ============================================================================
+# settings.tcl   Layout flow settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and kit
+# ----------------------------------------------------------------------------
+
+set top_module            aoa_top
+
+set platform_dir          $::env(FLOW_HOME)/platforms/asap7
+set lef_dir               $platform_dir/lef
+set liberty_dir           $platform_dir/lib/NLDM
+set tech_lef              $lef_dir/asap7_tech_1x_201209.lef
+set flavours              {L SL}
+set liberty_groups        {SIMPLE AO OA INVBUF SEQ}
+set macro_masters         {fakeram_256x64 fakeram7_64x256}
+set timing_corner         SS
+set power_corner          TT
+
+set site                  asap7sc7p5t
+set row_height            0.270
+set site_width            0.054
+set tap_master            TAPCELL_ASAP7_75t_L
+
+set power_net             VDD
+set ground_net            VSS
+
+# Signals route on M2 to M7, since the SoC's mesh takes M8 and M9
+set min_layer             M2
+set max_layer             M7
+
+# Cells that no layout step may add, each with its reason
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_*   "no scan twin, so a swap could not reach it"
+    SDFL*                 "falling-edge scan flops, the design has none"
+    DFFL*                 "falling-edge flops, the design has none"
+    DHL*                  "latches are not used"
+    DLL*                  "latches are not used"
+    ICG*                  "clock gates come only from the RTL wrapper"
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set utilization           0.62
+set aspect_ratio          1.2
+set core_margin           2.16
+
+# Allowed distance from the target, in points of utilization: snapping the
+# outline at the floorplan, and scan, taps and repair by placement
+set utilization_tolerance 1.0
+set utilization_growth    8.0
+
+# Macro origins sit on a common multiple of the row height and the M4 track
+# pitch in y, so the macros' M4 pins land on tracks, and of the site width
+# and the M5 pitch in x
+set macro_grid_x          0.432
+set macro_grid_y          2.16
+set macro_halo            2.16
+set macro_gap             4.32
+
+# Rows stop this far above and below a RAM, which covers the largest gap
+# between stacked RAMs (the gap plus one grid step), so no row is left there
+set macro_halo_y          3.24
+
+# Macro columns from west to east: master, instance query, RAM indices and
+# orientation (MY puts the pin edge on the east side)
+set macro_columns {
+    tap_half0   {fakeram_256x64  u_tap_path*    {0 1 2 3} MY}
+    tap_half1   {fakeram_256x64  u_tap_path*    {4 5 6 7} R0}
+    steer_west  {fakeram7_64x256 u_steer_store* {0 1 2 3} MY}
+    steer_east  {fakeram7_64x256 u_steer_store* {4 5 6 7} R0}
+    map_west    {fakeram7_64x256 u_power*       {0 1 2 3} MY}
+    map_east    {fakeram7_64x256 u_power*       {4 5 6 7} R0}
+}
+
+# Channels between the facing tap and map columns, and the density that the
+# MAC array between the steering columns and the power unit east of them are
+# sized for
+set tap_channel           21.6
+set map_channel           25.92
+set array_density         0.70
+set array_cells           {u_lane* u_coef_path*}
+set power_cells           {u_power*}
+
+# Soft limit on cell density along each macro pin edge, for pin access
+set pin_strip             4.32
+set pin_strip_density     50
+
+# Ports by edge, in order along the edge; the span is the share of the edge
+set pin_sides {
+    west  {{clk_core rst_core_n tap_*}                   M4 {0.05 0.95}}
+    east  {{rec_*}                                       M4 {0.05 0.95}}
+    south {{clk_fabric rst_fabric_n ahb_* irq}           M5 {0.10 0.90}}
+    north {{scan_*}                                      M5 {0.30 0.70}}
+}
+
+# The SoC routes its fronthaul buses over the middle third of the width
+set keepout_layer         M7
+set keepout_span          {0.3333333 0.6666667}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set pdn_pin_layer         M9
+set pdn_straps {
+    M5 {width 0.120 spacing 0.072 pitch  5.40 offset 0.300}
+    M6 {width 0.288 spacing 0.096 pitch  5.40 offset 0.513}
+    M7 {width 0.544 spacing 0.544 pitch 10.80 offset 1.000}
+    M8 {width 1.600 spacing 1.600 pitch 21.60 offset 2.000}
+    M9 {width 1.600 spacing 1.600 pitch 21.60 offset 2.000}
+}
+set pdn_macro_strap       {width 0.120 spacing 0.072 pitch  2.70 offset 1.000}
+
+# Via cut pitches that keep the V6 and V8 arrays at the kit's spacing
+set pdn_cut_pitch {
+    {M6 M7} 0.078
+    {M8 M9} 0.114
+}
+
+# M6 under the keep-out carries the current into the middle third from both
+# sides. A second pair of straps there, reaching one M7 pitch past each side,
+# gives each net about three times the stock M6 width. The kit allows no M6
+# wider than 0.544, so the pair stands apart from the stock straps.
+set keepout_m6_strap      {width 0.544 spacing 0.096 pitch 5.40 offset 3.000}
+set keepout_m6_reach      11.0
+
+# M8 and M9 have no resistance in the platform, which drop analysis needs
+set layer_resistance {
+    M8 0.01
+    M9 0.01
+}
+
+# IR estimate: typical supply, each SRAM at 3 mW, cells at the switching
+# activity below, fed at the M9 pins every source_step along each strap
+set supply_volts          0.70
+set sram_power_mw         3.0
+set cell_activity         0.2
+set source_step           10.8
+set ir_limit_pct          3.0
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set tap_distance          25
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan_flop             {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$}
+set scan_twin             SDFHx%s_ASAP7_75t_%s
+set scan_enable           scan_en
+set scan_chains {
+    clk_core   {0 1 2 3 4 5 6}
+    clk_fabric {7}
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density         0.70
+set timing_driven         1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Repair leaves nets into output ports alone unless the ports carry a slew
+# limit, so the ports get the cells' own 320 ps
+set port_max_slew         320
+set slew_margin           20
+set cap_margin            20
+set setup_margin          0

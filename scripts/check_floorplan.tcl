@@ -1,0 +1,594 @@
+# ============================================================================
+# check_floorplan.tcl   Floorplan and scan targets of a placed design
+# ============================================================================
+
+# Run in openroad with CHECK_DEF naming a stage's DEF; exits 1 on any fault.
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+
+set faults 0
+set checked {}
+
+proc fail {check message} {
+    global faults
+    puts "FAIL  $check: $message"
+    incr faults
+}
+
+proc pass {check message} {
+    global checked
+    puts "PASS  $check: $message"
+    lappend checked $check
+}
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+if {![info exists ::env(CHECK_DEF)] || ![file readable $::env(CHECK_DEF)]} {
+    puts "FAIL  input: no readable DEF in CHECK_DEF"
+    exit 1
+}
+
+read_lef $tech_lef
+foreach flavour $flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set db    [ord::get_db]
+set tech  [$db getTech]
+set block [[$db getChip] getBlock]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc routing_level {name} {
+    global tech
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} {
+        error "no layer $name"
+    }
+    return [$layer getRoutingLevel]
+}
+
+set placed_cells 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] in {PLACED LOCKED FIRM}} {
+        incr placed_cells
+    }
+}
+set placed [expr {$placed_cells > 0}]
+puts "Design [$block getName] from $::env(CHECK_DEF), [expr {$placed ? "placed" : "not placed"}]"
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set tap_area   0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        set tap_area [expr {$tap_area + $area}]
+    } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area  [expr {[um [$core dx]] * [um [$core dy]]}]
+set used       [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+set target     [expr {100.0 * $utilization}]
+set lowest     [expr {$target - $utilization_tolerance}]
+set highest    [expr {$target + ($placed ? $utilization_growth : $utilization_tolerance)}]
+set summary    [format "%.2f%% of the core (cells %.1f, taps %.1f, macros %.1f of %.1f um2), allowed %.1f%% to %.1f%%" \
+    $used $cell_area $tap_area $macro_area $core_area $lowest $highest]
+if {$used < $lowest || $used > $highest} {
+    fail utilization $summary
+} else {
+    pass utilization $summary
+}
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+if {abs($aspect - $aspect_ratio) > 0.01} {
+    fail outline [format "die is %.3f wide for 1 high, not %.2f" $aspect $aspect_ratio]
+} else {
+    pass outline [format "die %.3f x %.3f um, %.3f wide for 1 high" [um [$die dx]] [um [$die dy]] $aspect]
+}
+
+# ----------------------------------------------------------------------------
+# M7 keep-out
+# ----------------------------------------------------------------------------
+
+set keep_x0 [expr {[lindex $keepout_span 0] * [um [$die dx]] + [um [$die xMin]]}]
+set keep_x1 [expr {[lindex $keepout_span 1] * [um [$die dx]] + [um [$die xMin]]}]
+set slack   1.0
+set blocked 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne $keepout_layer} {
+        continue
+    }
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    if {$x0 <= $keep_x0 && $x0 >= $keep_x0 - $slack && $x1 >= $keep_x1 && $x1 <= $keep_x1 + $slack &&
+        [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+        set blocked 1
+    }
+}
+if {!$blocked} {
+    fail keep-out [format "no %s blockage covers x %.3f to %.3f um over the full height" $keepout_layer $keep_x0 $keep_x1]
+} else {
+    pass keep-out [format "%s blocked from x %.3f to %.3f um, full height" $keepout_layer $keep_x0 $keep_x1]
+}
+
+# No supply or signal shape on the keep-out layer, nor a via to it, in the middle third
+proc inside_keepout {x0 x1} {
+    global keep_x0 keep_x1
+    return [expr {$x1 > $keep_x0 && $x0 < $keep_x1}]
+}
+
+proc touches_layer {box name} {
+    if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        return [expr {[[$via getBottomLayer] getName] eq $name || [[$via getTopLayer] getName] eq $name}]
+    }
+    return [expr {[[$box getTechLayer] getName] eq $name}]
+}
+
+set intruders 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[touches_layer $box $keepout_layer] && [inside_keepout [um [$box xMin]] [um [$box xMax]]]} {
+                incr intruders
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+            if {[$layer getName] eq $keepout_layer && [inside_keepout [um [$shape xMin]] [um [$shape xMax]]]} {
+                incr intruders
+            }
+        }
+    }
+}
+if {$intruders} {
+    fail keep-out "$intruders shapes on or into $keepout_layer inside the middle third"
+} else {
+    pass keep-out "no wire or via on $keepout_layer inside the middle third"
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+proc expected_edge {name} {
+    global pin_sides
+    dict for {edge entry} $pin_sides {
+        foreach pattern [lindex $entry 0] {
+            if {[string match $pattern $name]} {
+                return $edge
+            }
+        }
+    }
+    return ""
+}
+
+proc pin_edge {box} {
+    global die
+    set tolerance 100
+    set edges {}
+    if {[$box xMin] - [$die xMin] <= $tolerance} { lappend edges west }
+    if {[$die xMax] - [$box xMax] <= $tolerance} { lappend edges east }
+    if {[$box yMin] - [$die yMin] <= $tolerance} { lappend edges south }
+    if {[$die yMax] - [$box yMax] <= $tolerance} { lappend edges north }
+    return $edges
+}
+
+set pin_faults 0
+set positions {}
+set lowest_level  [routing_level M1]
+set highest_level [routing_level $max_layer]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set expected [expected_edge $name]
+    set pins [$bterm getBPins]
+    if {$expected eq ""} {
+        fail pins "$name has no edge in the pin plan"
+        incr pin_faults
+        continue
+    }
+    if {![llength $pins]} {
+        fail pins "$name has no pin shape"
+        incr pin_faults
+        continue
+    }
+    foreach pin $pins {
+        if {[$pin getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            fail pins "$name is not placed"
+            incr pin_faults
+        }
+        foreach box [$pin getBoxes] {
+            set edges [pin_edge $box]
+            if {$edges ne $expected} {
+                fail pins "$name lies on [expr {[llength $edges] ? $edges : "no edge"}], not $expected"
+                incr pin_faults
+            }
+            set level [[$box getTechLayer] getRoutingLevel]
+            if {$level < $lowest_level || $level > $highest_level} {
+                fail layers "$name is on [[$box getTechLayer] getName], outside M1 to $max_layer"
+                incr pin_faults
+            }
+            set along [expr {$expected in {west east} ? [$box yMin] : [$box xMin]}]
+            if {[regexp {^(.*)\[([0-9]+)\]$} $name -> bus bit]} {
+                dict lappend positions $bus [list $bit $along]
+            }
+        }
+    }
+}
+
+# Bits of a bus stand in order along their edge
+dict for {bus bits} $positions {
+    set coordinates [lmap entry [lsort -integer -index 0 $bits] { lindex $entry 1 }]
+    if {$coordinates ne [lsort -integer $coordinates] && $coordinates ne [lsort -integer -decreasing $coordinates]} {
+        fail pins "bits of $bus are out of order along their edge"
+        incr pin_faults
+    }
+}
+if {!$pin_faults} {
+    pass pins "every signal port on its edge, on M1 to $max_layer, buses in bit order"
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set grid [$tech getManufacturingGrid]
+set macro_faults 0
+set macro_count 0
+set expected_orient {}
+dict for {column entry} $macro_columns {
+    lassign $entry master pattern indices orientation
+    foreach index $indices {
+        dict set expected_orient [list $master $pattern $index] $orientation
+    }
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    incr macro_count
+    set name [$inst getName]
+    set orient [$inst getOrient]
+    lassign [$inst getLocation] x y
+    if {$orient ni {R0 MY}} {
+        fail macros "$name is in $orient"
+        incr macro_faults
+    }
+    if {$grid > 0 && ($x % $grid || $y % $grid)} {
+        fail macros "$name is off the manufacturing grid"
+        incr macro_faults
+    }
+    set step_x [expr {round($macro_grid_x * $dbu)}]
+    set step_y [expr {round($macro_grid_y * $dbu)}]
+    if {($x - [$core xMin]) % $step_x || $y % $step_y} {
+        fail macros [format "%s at %.3f %.3f is off the macro grid" $name [um $x] [um $y]]
+        incr macro_faults
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+        fail macros "$name reaches outside the core"
+        incr macro_faults
+    }
+
+    # Orientation of its column, so that its pin edge faces the logic it serves
+    set found ""
+    dict for {key orientation} $expected_orient {
+        lassign $key master pattern index
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern $name] &&
+            [regexp "_ram\\\\?\\\[$index\\\\?\\\]" $name]} {
+            set found $orientation
+        }
+    }
+    if {$found eq ""} {
+        fail macros "$name is in no column of the plan"
+        incr macro_faults
+    } elseif {$found ne $orient} {
+        fail macros "$name is in $orient, its column faces with $found"
+        incr macro_faults
+    }
+}
+if {$macro_count != 24} {
+    fail macros "$macro_count macros, not 24"
+    incr macro_faults
+}
+if {!$macro_faults} {
+    pass macros "$macro_count macros in R0 or MY as their columns face, on the manufacturing and macro grids"
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set layer_faults 0
+foreach name [list $min_layer $max_layer] {
+    if {[routing_level $name] < $lowest_level || [routing_level $name] > [routing_level M7]} {
+        fail layers "the flow routes signals on $name, outside M1 to M7"
+        incr layer_faults
+    }
+}
+set wired 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    incr wired
+    foreach shape [$wire getShapes] {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {[$layer getRoutingLevel] > [routing_level M7]} {
+            fail layers "[$net getName] is routed on [$layer getName]"
+            incr layer_faults
+            break
+        }
+    }
+}
+if {!$layer_faults} {
+    pass layers "signal layers $min_layer to $max_layer in the settings, $wired routed signal nets all on M1 to M7"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    if {[$master isSequential] || [$master isBlock]} {
+        return 0
+    }
+    set inputs 0
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {[$iterm isInputSignal]} { incr inputs }
+        if {[$iterm isOutputSignal]} { incr outputs }
+    }
+    return [expr {$inputs == 1 && $outputs == 1}]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+proc clock_of {net} {
+    for {set hops 0} {$hops < 64} {incr hops} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[is_buffer $inst]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+                    set net [$iterm getNet]
+                }
+            }
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+proc domain_of {inst} {
+    foreach pin {CLK clk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [clock_of [$iterm getNet]]
+        }
+    }
+    return ""
+}
+
+# Clocks of the registers within a few gates ahead of a net
+proc source_domains {net depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return {}
+    }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+        return [list [domain_of $inst]]
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    set domains {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+            lappend domains {*}[source_domains [$iterm getNet] [expr {$depth - 1}]]
+        }
+    }
+    return [lsort -unique $domains]
+}
+
+# Next scan inputs and ports behind a net, through buffers and inverters
+proc next_in_chain {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+                lappend nets [output_net $inst]
+            }
+        }
+    }
+    return $found
+}
+
+set skipped {}
+if {!$placed} {
+    puts "SKIP  scan: the design is not placed, so its chains are not stitched yet"
+    lappend skipped scan
+} else {
+    set scan_faults 0
+    set twin_pattern "^[format $scan_twin {[0-9]} {S?L}]\$"
+    set all_flops {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp $twin_pattern $master]} {
+            dict set all_flops $inst 1
+        } elseif {[regexp $scan_flop $master]} {
+            fail scan "[$inst getName] is a scannable flop left unswapped"
+            incr scan_faults
+        }
+    }
+
+    set seen {}
+    set lengths {}
+    dict for {clock ports} $scan_chains {
+        foreach index $ports {
+            set in [$block findBTerm "scan_in\[$index\]"]
+            if {$in eq "NULL" || [$in getNet] eq "NULL"} {
+                fail scan "scan_in\[$index\] drives nothing"
+                incr scan_faults
+                continue
+            }
+            set net [$in getNet]
+            set count 0
+            set domains {}
+            set last ""
+            set ended 0
+            while {1} {
+                set next [next_in_chain $net]
+                if {[llength $next] != 1} {
+                    fail scan "chain $index forks or breaks after $count flops ([llength $next] next elements)"
+                    incr scan_faults
+                    break
+                }
+                lassign [lindex $next 0] kind item
+                if {$kind eq "port"} {
+                    if {$item ne "scan_out\[$index\]"} {
+                        fail scan "chain $index ends at $item"
+                        incr scan_faults
+                    } else {
+                        set ended 1
+                    }
+                    break
+                }
+                if {[dict exists $seen $item]} {
+                    fail scan "chain $index meets [$item getName] a second time"
+                    incr scan_faults
+                    break
+                }
+                dict set seen $item $index
+                lappend domains [domain_of $item]
+                set last $item
+                incr count
+                set net [[$item findITerm QN] getNet]
+            }
+            set domains [lsort -unique $domains]
+            if {[llength $domains] > 1} {
+                fail scan "chain $index mixes the clocks $domains"
+                incr scan_faults
+            } elseif {$count && $domains ne $clock} {
+                fail scan "chain $index runs on $domains, not $clock"
+                incr scan_faults
+            }
+            if {$ended && $last ne ""} {
+                set sources [source_domains [[$last findITerm D] getNet] 4]
+                if {[llength [lsearch -all -inline -not -exact $sources $clock]]} {
+                    fail scan "chain $index ends on [$last getName], which takes data from another clock"
+                    incr scan_faults
+                }
+            }
+            dict lappend lengths $clock $count
+            puts [format "      chain %d on %-10s %6d flops%s" $index $clock $count [expr {$ended ? "" : ", open"}]]
+        }
+    }
+
+    set outside [expr {[dict size $all_flops] - [dict size $seen]}]
+    if {$outside} {
+        fail scan "$outside scan flops are in no chain"
+        incr scan_faults
+    }
+    dict for {clock counts} $lengths {
+        set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
+        if {[llength $counts] > 1 && $spread > 2} {
+            fail scan "chains on $clock differ by $spread flops"
+            incr scan_faults
+        }
+    }
+    if {!$scan_faults} {
+        pass scan "[dict size $lengths] clocks, [llength [join [dict values $lengths]]] chains, [dict size $seen] flops, each chain on one clock, balanced"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$faults} {
+    puts "check_floorplan: FAIL, $faults faults"
+    exit 1
+}
+if {[llength $skipped]} {
+    puts "check_floorplan: PASS, not judged: $skipped"
+} else {
+    puts "check_floorplan: PASS"
+}
+exit 0
