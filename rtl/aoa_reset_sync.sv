@@ -6,7 +6,8 @@ module aoa_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
   input  logic scan_mode,
-  output logic rst_out
+  output logic rst_out,
+  output logic rst_early
 );
 
   logic capture1;
@@ -33,5 +34,9 @@ module aoa_reset_sync (
   end
 
   assign rst_out = scan_mode ? !rst_in_n : !settle2;
+
+  // One edge ahead of rst_out, for port handshake registers that must be low
+  // exactly while the logic behind them is in reset
+  assign rst_early = scan_mode ? !rst_in_n : !settle1;
 
 endmodule
