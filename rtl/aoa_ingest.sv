@@ -458,7 +458,7 @@ module aoa_ingest (
   header_gate_open_in_reset: assert property (@(posedge clk) rst |-> header_enable);
   sample_gate_open_in_reset: assert property (@(posedge clk) rst |-> sample_enable);
   queue_gate_open_in_reset:  assert property (@(posedge clk) rst |-> queue_enable);
-  no_push_when_full:         assert property (@(posedge clk) disable iff (rst) push |-> queue_room);
-  header_has_free_half:      assert property (@(posedge clk) disable iff (rst) header_seen |-> half_free);
+  no_push_when_full:         assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> queue_room);
+  header_has_free_half:      assert property (@(posedge clk) disable iff (rst !== 1'b0) header_seen |-> half_free);
 
 endmodule

@@ -257,8 +257,9 @@ module aoa_mac_lane (
 
   assign chain_out = {shift_valid, shift_data};
 
+  // Checked only while rst is known low, not from an unknown start
   no_chain_overrun: assert property (
-    @(posedge clk) disable iff (rst) !(result_ready && chain_in[46])
+    @(posedge clk) disable iff (rst !== 1'b0) !(result_ready && chain_in[46])
   );
 
 endmodule

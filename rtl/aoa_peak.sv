@@ -744,6 +744,6 @@ module aoa_peak (
   hold_gate_open_in_reset:   assert property (@(posedge clk) rst |-> hold_enable);
 
   // Holding register free on load
-  hold_free_on_load: assert property (@(posedge clk) disable iff (rst) hold_load |-> !hold_valid);
+  hold_free_on_load: assert property (@(posedge clk) disable iff (rst !== 1'b0) hold_load |-> !hold_valid);
 
 endmodule

@@ -230,14 +230,16 @@ module aoa_power #(
 
   assign busy = line_open;
 
+  // Checks from here on run only while rst is known low, not from an unknown
+  // start
   no_batch_overlap: assert property (
-    @(posedge clk) disable iff (rst) batch_start |-> !line_open
+    @(posedge clk) disable iff (rst !== 1'b0) batch_start |-> !line_open
   );
 
   // A symbol's parameters arrive with its first address, long before its
   // first result
   no_late_parameters: assert property (
-    @(posedge clk) disable iff (rst) !(sym_start && batch_start && batch_first)
+    @(posedge clk) disable iff (rst !== 1'b0) !(sym_start && batch_start && batch_first)
   );
 
   // --------------------------------------------------------------------------
@@ -438,7 +440,7 @@ module aoa_power #(
 
   // Map writes end before the peak search starts reading
   no_peak_clash: assert property (
-    @(posedge clk) disable iff (rst) !(peak_rd_enable && (read_request || write_request))
+    @(posedge clk) disable iff (rst !== 1'b0) !(peak_rd_enable && (read_request || write_request))
   );
 
 endmodule

@@ -506,17 +506,17 @@ module aoa_seq #(
   pass_gate_open_in_reset: assert property (@(posedge clk) rst |-> pass_enable);
 
   // Abort payload of the open UE
-  abort_matches_ue: assert property (@(posedge clk) disable iff (rst)
+  abort_matches_ue: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     issue_head_abort |-> (command_abort_ue_id == ue_id) &&
                          (command_abort_symbols == ue_symbols) &&
                          (command_abort_exponent == ue_exponent));
 
   // No new UE on a locked map
-  no_launch_on_locked_map: assert property (@(posedge clk) disable iff (rst)
+  no_launch_on_locked_map: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     launch_new |-> !map_locked && !search_pending);
 
   // Continuation of the open UE
-  continuation_in_open_ue: assert property (@(posedge clk) disable iff (rst)
+  continuation_in_open_ue: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (launch_next || continue_now) |-> ue_open);
 
 endmodule

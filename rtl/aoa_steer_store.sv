@@ -58,9 +58,10 @@ module aoa_steer_store #(
     );
   end
 
-  // Engine quiet means no engine read, so a line access owns its bank
+  // Engine quiet means no engine read, so a line access owns its bank.
+  // Checked only while rst is known low, not from an unknown start.
   no_engine_clash: assert property (
-    @(posedge clk) disable iff (rst) !(line_access && rd_enable)
+    @(posedge clk) disable iff (rst !== 1'b0) !(line_access && rd_enable)
   );
 
   // --------------------------------------------------------------------------

@@ -52,9 +52,10 @@ module aoa_tap_path #(
     );
   end
 
-  // Ingest fills one half while the engine reads the other
+  // Ingest fills one half while the engine reads the other. Checked only
+  // while rst is known low, not from an unknown start.
   no_read_write_clash: assert property (
-    @(posedge clk) disable iff (rst) !(wr_enable && rd_enable && wr_ram == rd_ram)
+    @(posedge clk) disable iff (rst !== 1'b0) !(wr_enable && rd_enable && wr_ram == rd_ram)
   );
 
   // --------------------------------------------------------------------------

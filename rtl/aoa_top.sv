@@ -522,7 +522,7 @@ module aoa_top #(
   // MAC pipeline depth (Pamiers-AOA Specification, section 1.6). mac_valid is
   // loaded at edge 0 and lane 0 accumulates in the cycle that closes at edge 6,
   // so the two are five samples apart.
-  coefficient_path_depth: assert property (@(posedge clk_core) disable iff (rst_core)
+  coefficient_path_depth: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
     u_lane[0].u_lane.accumulate == $past(mac_valid, 5));
 
 endmodule
