@@ -21,38 +21,76 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.741, "target_ns": 0.741},
-    {"port": "clk_fabric", "period_ns": 2.222, "target_ns": 2.222}
+    {
+      "port": "clk_core",
+      "period_ns": 0.741,
+      "target_ns": 0.741
+    },
+    {
+      "port": "clk_fabric",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_fabric_n", "active": "low", "sync": true}
+    {
+      "port": "rst_fabric_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "aoa_tb",
-    "files": ["model/aoa_model_pkg.sv", "tb/aoa_tb_pkg.sv", "tb/aoa_tb.sv"],
-    "inc": ["tb"],
+    "files": [
+      "model/aoa_model_pkg.sv",
+      "tb/aoa_tb_if.sv",
+      "tb/aoa_tb_pkg.sv",
+      "tb/aoa_tb_env.sv",
+      "tb/aoa_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=normal",
-      "+test=backpressure",
-      "+test=malformed",
-      "+test=exponent",
-      "+test=peaks",
-      "+test=steering",
+      "+test=registers",
       "+test=core_reset",
+      "+test=steering",
       "+test=fabric_reset",
       "+test=disable",
-      "+test=registers",
+      "+test=malformed",
+      "+test=exponent",
+      "+test=backpressure",
+      "+test=peaks",
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/aoa_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/aoa_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/aoa_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -37,7 +37,7 @@ runs are named by their ``+test`` plusarg.
      - One absolute shift cannot serve two UEs four exponents apart: the weak UE's floor rounds to 0 or the strong one saturates
      - medium
      - scaling relative to symbol 0's exponent, programmable gain shift, saturation flag and exponent in the record
-     - ``test=exponents``
+     - ``test=exponent``
    * - R4
      - Synchronous resets behind closed clock gates leave state unknown after reset
      - high
@@ -47,17 +47,17 @@ runs are named by their ``+test`` plusarg.
      - Toggle handshakes across a one-sided reset lose or fake a steering line and flip configuration parity
      - high
      - four-phase handshakes idle while either domain is in reset; configuration sent again after either reset
-     - ``test=reset_core``, ``test=reset_fabric``
+     - ``test=core_reset``, ``test=fabric_reset``
    * - R6
      - A synchronizer on ``rst_fabric_n`` drops the first AHB transfer after release
      - high
      - ``rst_fabric_n`` used directly as the fabric's synchronous reset
-     - ``test=reset_fabric``
+     - ``test=fabric_reset``
    * - R7
      - A synchronous reset on ``tap_ready`` leaves the port open while ingest is already in reset
      - high
      - ``tap_ready`` and ``rec_valid`` forced low by the same synchronized reset that resets the logic behind them
-     - bench assertion, ``test=reset_core``
+     - bench assertion, ``test=core_reset``
    * - R8
      - A steering commit decided on a stale fabric status copy writes the store under a running UE
      - medium
@@ -72,7 +72,7 @@ runs are named by their ``+test`` plusarg.
      - Interpolation at edges and in saturation wraps to other beams or delays or divides by zero
      - medium
      - ties to lower beam then delay; no wrapping; offset 0 at edges, zero denominator and saturated peak
-     - ``test=edges``
+     - ``test=peaks``
    * - R11
      - The locked cell ceiling allows 156,000 cells, which this machine cannot sign off
      - medium
@@ -87,17 +87,17 @@ runs are named by their ``+test`` plusarg.
      - The asynchronous reset output forces RAM enables and clock gates inside their setup window, so a runt clock pulse can corrupt the steering store
      - high
      - two ordinary flops after the asynchronous capture; only their output resets logic and forces enables and ports
-     - ``test=reset_core``; clock gate timing checks at sign-off
+     - ``test=core_reset``; clock gate timing checks at sign-off
    * - S2
      - A domain's reset enters the other, running domain without synchronized assertion, so the handshake flops can disagree
      - high
      - each receiving domain adds two flops of its own clock after the asynchronous capture
-     - ``test=reset_core``, ``test=reset_fabric``
+     - ``test=core_reset``, ``test=fabric_reset``
    * - S3
      - The first path has three readings (first bin met, end of the run, earliest bin) and the interpolated bin is not stated
      - medium
      - the first path is the lowest bin below the peak above the threshold; the fractional delay refines the peak bin
-     - ``test=edges``
+     - ``test=peaks``
    * - S4
      - A lost last symbol followed by the next UE's symbol 0 costs two UEs, and after a core reset a sample beat read as a header gives a record with a sample as id
      - medium
