@@ -7,13 +7,16 @@ THREADS := 4
 
 include tools/tools.mk
 
-NETLIST  ?= $(SYNTH_NETLIST)
-FUNC_SDC ?= constraints/aoa_func.sdc
-LAYOUT   ?= $(BUILD)/layout
+NETLIST   ?= $(SYNTH_NETLIST)
+FUNC_SDC  ?= constraints/aoa_func.sdc
+SHIFT_SDC ?= constraints/aoa_shift.sdc
+LAYOUT    ?= $(BUILD)/layout
+FINAL     ?= $(BUILD)/aoa/final
 
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
-        check_floorplan picture FORCE
+        clock_tree global_route detail_route route gds \
+        check_floorplan picture routed_picture clock_report FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -30,8 +33,12 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 4_scan_swap_inputs    := flow/scan_swap.tcl $(LAYOUT)/3_taps.odb
 5_global_place_inputs := flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT)/4_scan_swap.odb $(FUNC_SDC)
 6_detail_place_inputs := flow/detail_place.tcl $(LAYOUT)/5_global_place.odb $(FUNC_SDC)
+7_clock_tree_inputs   := flow/clock_tree.tcl $(LAYOUT)/6_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
+8_global_route_inputs := flow/global_route.tcl $(LAYOUT)/7_clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC)
+9_detail_route_inputs := flow/detail_route.tcl $(LAYOUT)/8_global_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
-STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC)
+STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+            FINAL_DIR=$(FINAL)
 
 define stage
 $(LAYOUT)/$(1).sum: $$($(1)_inputs) $(FLOW_COMMON) FORCE
@@ -55,8 +62,48 @@ $(eval $(call stage,3_taps,taps))
 $(eval $(call stage,4_scan_swap,scan_swap))
 $(eval $(call stage,5_global_place,global_place))
 $(eval $(call stage,6_detail_place,detail_place))
+$(eval $(call stage,7_clock_tree,clock_tree))
+$(eval $(call stage,8_global_route,global_route))
+$(eval $(call stage,9_detail_route,detail_route))
 
 place: detail_place
+route: detail_route
+
+# ----------------------------------------------------------------------------
+# Final layout
+# ----------------------------------------------------------------------------
+
+# The detailed route stage writes the final database, DEF and netlist. The
+# GDS holds the kit's cells from their own GDS. The SRAM macros have no GDS
+# in the kit and stay empty cells under their LEF names.
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(LAYOUT)/9_detail_route.odb
+
+GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+             $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+             $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# KLayout finds the LEF files from the DEF's folder, so the technology file
+# is made for the final folder
+$(FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS)
+	@mkdir -p $(FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(FINAL)
+
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).def $(FINAL)/klayout.lyt $(GDS_CELLS)
+	@echo "10_gds: running, log in $(LAYOUT)/logs/10_gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "10_gds: %e s, peak %M kB" -o $(LAYOUT)/logs/10_gds.time \
+		klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(FINAL)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(LAYOUT)/logs/10_gds.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/logs/10_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
+	@mv -f $(@:.gds=.partial.gds) $@
+	@cat $(LAYOUT)/logs/10_gds.time
+
+gds: $(FINAL)/$(TOP).gds
 
 # ----------------------------------------------------------------------------
 # Checks and pictures
@@ -70,3 +117,46 @@ check_floorplan: $(LAYOUT)/6_detail_place.odb
 picture: $(LAYOUT)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE_PNG=$(LAYOUT)/placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+routed_picture: $(FINAL)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT)/routed.png PICTURE_ROUTES=1 \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Clock arrivals, skew, port registers and SLVT share at each corner, one
+# corner a session as sign-off times them
+CLOCK_DEF     ?= $(FINAL)/$(TOP).def
+CLOCK_CORNERS ?= SS TT FF
+
+clock_report: $(CLOCK_DEF)
+	@mkdir -p $(LAYOUT)/reports
+	@for corner in $(CLOCK_CORNERS); do \
+		CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) \
+			openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+			> $(LAYOUT)/reports/clock_$$corner.log 2>&1 || { tail -n 20 $(LAYOUT)/reports/clock_$$corner.log; exit 1; }; \
+		sed -n '/^Clock report/,$$p' $(LAYOUT)/reports/clock_$$corner.log | tee $(LAYOUT)/reports/clock_$$corner.rpt; \
+	done
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+MODEL_DIR ?= $(BUILD)/model
+
+model_check:
+	@mkdir -p $(MODEL_DIR)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -O1 \
+		--top-module aoa_model_check -Mdir $(MODEL_DIR) \
+		model/aoa_model_pkg.sv model/aoa_model_check.sv > $(MODEL_DIR)/build.log 2>&1
+	$(MODEL_DIR)/Vaoa_model_check | tee $(MODEL_DIR)/run.log
+	@grep -q "^MODEL CHECK PASS" $(MODEL_DIR)/run.log && ! grep -q "FAIL" $(MODEL_DIR)/run.log
+
+signoff_function:
+	signoff run signoff/aoa.toml --only lock,design,bench,mutants
+
+early: $(LAYOUT)/6_detail_place.odb
+	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def
+
+ci:
+	scripts/ci.sh
+
+.PHONY: model_check signoff_function early ci
