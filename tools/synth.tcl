@@ -51,9 +51,14 @@ read_lef -library [list $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_
 #                    SDFL), so these would need an inverter at each swap.
 # SDFH*, SDFL*       Scan flops are placed by the swap after the floorplan.
 #                    Mapped here as mux flops, they would leave no scan input.
+# FAx1               The kit's only full adder has one drive strength, so
+#                    layout can't upsize one that drives a long wire. Adders
+#                    built from it ran 30 to 50 ps a bit at SS, and one
+#                    output took 200 ps into 7 fF. XOR and majority cells
+#                    come in several drives and serve instead.
 # The asynchronous DFFASRHQNx1 stays free: the reset synchronizers' capture
 # stages need it, and they are not scanned.
-set_dont_use {DFFHQx4_* DFFLQx4_* SDFH*_ASAP7_* SDFL*_ASAP7_*}
+set_dont_use {DFFHQx4_* DFFLQx4_* SDFH*_ASAP7_* SDFL*_ASAP7_* FAx1_ASAP7_*}
 
 # ----------------------------------------------------------------------------
 # Design rules and registers
@@ -87,6 +92,12 @@ read_sdc -read_dir /opt/signoff $sdc
 # The port budgets count from the registers' mean clock arrival, so the
 # estimate must not charge the clock tree's depth at the ports
 set_clock_latency 0 [all_clocks]
+
+# Late paths are built 5% slower than layout times them (1.10 against 1.05).
+# The build spends all spare time on area, so without this margin the
+# placed design missed by what the estimate's wires and repair left out.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
 
 # The crossings are cut here. The estimate keeps one required time a pin, so
 # a fabric register that also takes held core data got the crossing's bound
