@@ -34,7 +34,7 @@ set_case_analysis 0 [get_ports scan_mode]
 
 # scan_en is low in functional operation too, and sign-off holds it there.
 # The flow reads this file without SIGNOFF_MODE and leaves it free, so that
-# its repair also builds and times the scan enable network.
+# its repair fixes hold on the scan paths and buffers the scan enable net.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports scan_en]
 }
