@@ -1,15 +1,15 @@
 #!/usr/bin/env tclsh
 # ============================================================================
-# equiv.tcl   eqcheck of the synthesized netlist against the RTL
+# equiv.tcl   eqcheck of a synthesized or routed netlist against the RTL
 # ============================================================================
 #
-# Usage: tclsh tools/equiv.tcl SYNTH_DIR TOP THREADS RTL_FILES...
+# Usage: tclsh tools/equiv.tcl SYNTH_DIR NETLIST WORK TOP THREADS RTL_FILES...
 
-lassign $argv synth_dir top threads
-set rtl_files [lrange $argv 3 end]
+lassign $argv synth_dir netlist_file work top threads
+set rtl_files [lrange $argv 5 end]
 
 # eqcheck refuses paths through links and inputs in its own folder
-set work [exec realpath -m $synth_dir/equiv]
+set work [exec realpath -m $work]
 file delete -force $work
 file mkdir $work/in
 
@@ -21,8 +21,8 @@ close $channel
 # Reference, without the scan outputs
 # ----------------------------------------------------------------------------
 
-# scan_out is tied low until the chains are stitched, so it is compared in
-# neither design
+# scan_out is tied low until the chains are stitched and is driven by the
+# chains after, so it is compared in neither design
 set scan_ports {scan_out}
 
 set words [list gatesyn ref --top $top --threads $threads -o $work/in/reference.v --findings $work/in/reference.found]
@@ -38,9 +38,13 @@ exec {*}$words {*}$rtl_files >@ stdout 2>@ stderr
 # Netlist copy, with the scan outputs turned into wires
 # ----------------------------------------------------------------------------
 
-set channel [open $synth_dir/$top.v]
+set channel [open $netlist_file]
 set netlist [read $channel]
 close $channel
+
+# Tap and filler cells have no pins
+set physical [regsub -all -line {^\s*(TAPCELL|FILLER)\w*ASAP7_75t_\w+\s+\S+\s*\(\s*\);\s*$} $netlist {} netlist]
+puts "equivalence: $physical tap and filler cells left out of the netlist copy"
 
 regexp -indices {module\s+\S+\s*\(([^;]*)\);} $netlist -> header
 set kept {}
@@ -53,7 +57,7 @@ foreach name [split [string range $netlist {*}$header] ,] {
 set netlist [string replace $netlist {*}$header "\n    [join $kept {, }]"]
 foreach port $scan_ports {
     if {![regsub "\n(\\s*)output(\\s+\[^;\]*\\m$port\\M\\s*;)" $netlist "\n\\1wire\\2" netlist]} {
-        error "no output $port in $synth_dir/$top.v"
+        error "no output $port in $netlist_file"
     }
 }
 

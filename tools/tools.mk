@@ -65,4 +65,85 @@ synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 equiv: $(SYNTH_NETLIST)
-	tclsh tools/equiv.tcl $(SYNTH_DIR) $(TOP) $(THREADS) $(RTL_FILES)
+	tclsh tools/equiv.tcl $(SYNTH_DIR) $(SYNTH_NETLIST) $(SYNTH_DIR)/equiv $(TOP) $(THREADS) $(RTL_FILES)
+
+# The routed netlist carries the stitched scan chains, which the scan enable
+# holds out of the comparison
+ROUTED_NETLIST ?= $(BUILD)/aoa/final/$(TOP).v
+
+.PHONY: equiv_routed
+equiv_routed: $(SYNTH_NETLIST)
+	@test -f $(ROUTED_NETLIST) || { echo "equivalence: no routed netlist $(ROUTED_NETLIST)"; exit 1; }
+	tclsh tools/equiv.tcl $(SYNTH_DIR) $(ROUTED_NETLIST) $(BUILD)/aoa/final/equiv $(TOP) $(THREADS) $(RTL_FILES)
+
+# ----------------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------------
+
+# The bench runs of design.json and the reset check start from unknown
+# registers here. The kit's clock gate cell is given by the bench's own
+# behavioural model, which serves only these two targets.
+FOUR_STATE_DIR   ?= $(BUILD)/four_state
+FOUR_STATE_CELLS ?= tb/cells/clock_gate_cell.sv
+FOUR_STATE_LIMIT ?= 600
+MACRO_MODELS     ?= models/fakeram_256x64.v models/fakeram7_64x256.v
+XCHECK_TOP       ?= aoa_xcheck_tb
+XCHECK_BENCH     ?= tb/aoa_xcheck_tb.sv
+
+SIMULATE_FOUR_STATE = timeout $(FOUR_STATE_LIMIT) $(SIMULATE) --threads $(THREADS) \
+                      --timescale $$($(DESIGN_FIELD) bench timescale) --cache $(FOUR_STATE_DIR)/cache
+
+# One field of design.json, lists one item a line
+DESIGN_FIELD = python3 -c 'import functools, json, sys; \
+                           value = functools.reduce(lambda node, key: node[int(key)] if isinstance(node, list) else node[key], \
+                                                    sys.argv[1:], json.load(open("design.json"))); \
+                           print("\n".join(map(str, value)) if isinstance(value, list) else value)'
+
+# A run passes when the simulator exits 0 and its last BENCH line is BENCH PASS
+bench_passed = [ $$status -eq 0 ] && [ "$$(grep '^BENCH' $(1) | tail -n 1)" = "BENCH PASS" ]
+
+.PHONY: four_state xcheck
+
+four_state:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@{ for file in $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(RTL_FILES); do echo $$file; done; \
+	   $(DESIGN_FIELD) bench inc | sed 's/^/-I/'; \
+	   $(DESIGN_FIELD) bench files; } > $(FOUR_STATE_DIR)/bench.f
+	@$(DESIGN_FIELD) bench plusargs > $(FOUR_STATE_DIR)/runs.txt
+	@top=$$($(DESIGN_FIELD) bench top); period=$$($(DESIGN_FIELD) clocks 0 period_ns); \
+	passed=0; failed=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | sed 's/^+//; s/ +/,/g'); \
+		log=$(FOUR_STATE_DIR)/run.$$name.log; \
+		start=$$(date +%s%N); \
+		$(SIMULATE_FOUR_STATE) -f $(FOUR_STATE_DIR)/bench.f --top $$top $$plusargs +period_ns=$$period \
+			< /dev/null > $$log 2>&1; status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		seconds=$$((tenths / 10)).$$((tenths % 10)); \
+		if $(call bench_passed,$$log); then \
+			passed=$$((passed + 1)); printf "PASS  %-20s %6s s\n" $$name $$seconds; \
+		else \
+			failed=$$((failed + 1)); \
+			printf "FAIL  %-20s %6s s  %s\n" $$name $$seconds "$$(grep -m 1 'BENCH FAIL\|[Ee]rror' $$log)"; \
+		fi; \
+	done < $(FOUR_STATE_DIR)/runs.txt; \
+	echo "four-state bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+xcheck:
+	@mkdir -p $(FOUR_STATE_DIR)
+	@period=$$($(DESIGN_FIELD) clocks 0 period_ns); log=$(FOUR_STATE_DIR)/xcheck.log; \
+	$(SIMULATE_FOUR_STATE) $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(RTL_FILES) $(XCHECK_BENCH) \
+		--top $(XCHECK_TOP) +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
+	cat $$log; \
+	$(call bench_passed,$$log)
+
+# ----------------------------------------------------------------------------
+# Gate-level simulation
+# ----------------------------------------------------------------------------
+
+# A netlist runs in four states with the kit's cell models, their timing
+# paths and checks off. The calling script fills in the file list, the top
+# module and the cache folder.
+SIMULATE_NETLIST = $(SIMULATE) --threads $(THREADS) -nospecify --timescale 1ns/1ps \
+                   --cache {cache} -f {files} --top {top}
