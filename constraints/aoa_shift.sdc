@@ -27,7 +27,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Test controls
 # ----------------------------------------------------------------------------
 
-# Shift mode: scan_mode bypasses the core reset synchronizer and scan_en
+# Shift mode: scan_mode lets rst_core_n reach the logic directly and scan_en
 # selects the scan inputs and opens every clock gate
 set_case_analysis 1 [get_ports {scan_mode scan_en}]
 

@@ -127,14 +127,14 @@ window.
 The scan ports sit on the north edge. They are used only in the ``shift``
 mode and must be held low in functional operation.
 
-================ ==== ===== ================================================
+================ ==== ===== =======================================================
 Port             Dir  Width Description
-================ ==== ===== ================================================
+================ ==== ===== =======================================================
 ``scan_en``      in   1     shift enable, also the clock gates' test enable
-``scan_mode``    in   1     test mode, bypasses the core reset synchronizer
+``scan_mode``    in   1     test mode, lets the reset ports reach the logic directly
 ``scan_in``      in   8     chain inputs; chain 7 is on ``clk_fabric``
 ``scan_out``     out  8     chain outputs
-================ ==== ===== ================================================
+================ ==== ===== =======================================================
 
 2. Registers
 ============

@@ -301,8 +301,11 @@ and forces the port handshakes and RAM enables, so all of them change on
 one clock edge and no clock gate or RAM sees a change inside its setup
 window. The assertion therefore takes effect at the second rising
 ``clk_core`` edge after ``rst_core_n`` falls, and the release at the fourth
-edge after it rises. In ``scan_mode`` the synchronizer is bypassed and
-``rst_core_n`` drives the reset directly.
+edge after it rises. In ``scan_mode`` ``rst_core_n`` also drives the
+reset directly, beside the synchronized reset, whose last two flip-flops are
+then loaded by the scan chains. The two are joined by an OR, and not by a
+multiplexer, so that with ``scan_mode`` low no gate joins ``rst_core_n`` to
+the logic.
 
 From the edge at which the reset takes effect until it is released,
 ``tap_ready`` and ``rec_valid`` are low, so no transfer is taken while the

@@ -33,10 +33,13 @@ module aoa_reset_sync (
     settle2 <= settle1;
   end
 
-  assign rst_out = scan_mode ? !rst_in_n : !settle2;
+  // In scan mode the port reset is added to the synchronized one. A mux here
+  // was built with a redundant term that joined rst_in_n to the logic even
+  // with scan_mode low, and this form has none.
+  assign rst_out = !settle2 | (scan_mode & !rst_in_n);
 
   // One edge ahead of rst_out, for port handshake registers that must be low
   // exactly while the logic behind them is in reset
-  assign rst_early = scan_mode ? !rst_in_n : !settle1;
+  assign rst_early = !settle1 | (scan_mode & !rst_in_n);
 
 endmodule
