@@ -16,7 +16,7 @@ FINAL     ?= $(BUILD)/aoa/final
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route route gds \
-        check_floorplan picture routed_picture clock_report FORCE
+        check_floorplan check_route picture routed_picture doc_picture clock_report FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -114,12 +114,21 @@ CHECK_DEF ?= $(LAYOUT)/6_detail_place.def
 check_floorplan: $(LAYOUT)/6_detail_place.odb
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# Router violations and routed slack, against signoff/pending
+check_route: $(LAYOUT)/9_detail_route.odb
+	tclsh scripts/check_route.tcl $(LAYOUT)/reports
+
 picture: $(LAYOUT)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE_PNG=$(LAYOUT)/placed.png \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 routed_picture: $(FINAL)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT)/routed.png PICTURE_ROUTES=1 \
+		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# The committed picture of the routed block, made by this rule
+doc_picture: $(FINAL)/$(TOP).def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_ROUTES=1 PICTURE_WIDTH=720 \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
 # Clock arrivals, skew, port registers and SLVT share at each corner, one
@@ -150,8 +159,24 @@ model_check:
 	$(MODEL_DIR)/Vaoa_model_check | tee $(MODEL_DIR)/run.log
 	@grep -q "^MODEL CHECK PASS" $(MODEL_DIR)/run.log && ! grep -q "FAIL" $(MODEL_DIR)/run.log
 
+# Scan shift through every chain, of the final netlist once the detailed
+# route has written it and of the placed one before
+SCAN_DIR     ?= $(BUILD)/scan
+SCAN_NETLIST ?= $(if $(wildcard $(FINAL)/$(TOP).v),$(FINAL)/$(TOP).v,$(LAYOUT)/6_detail_place.v)
+SCAN_CHAINS  ?= $(LAYOUT)/reports/5_scan_chains.rpt
+
+$(LAYOUT)/6_detail_place.v: $(LAYOUT)/6_detail_place.odb scripts/write_netlist.tcl
+	@NETLIST_DEF=$(LAYOUT)/6_detail_place.def NETLIST_OUT=$@ openroad -no_init -no_splash -exit \
+		scripts/write_netlist.tcl > $(LAYOUT)/logs/6_netlist.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/logs/6_netlist.log; exit 1; }
+
+scan_check: $(SCAN_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
+		--out $(SCAN_DIR) --simulate '$(SIMULATE_NETLIST)'
+
 signoff_function:
-	signoff run signoff/aoa.toml --only lock,design,bench,mutants
+	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants
 
 early: $(LAYOUT)/6_detail_place.odb
 	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def
@@ -159,4 +184,4 @@ early: $(LAYOUT)/6_detail_place.odb
 ci:
 	scripts/ci.sh
 
-.PHONY: model_check signoff_function early ci
+.PHONY: model_check scan_check signoff_function early ci

@@ -32,9 +32,19 @@ proc liberty_files {corner} {
     return $files
 }
 
-proc read_libraries {corner} {
-    foreach file [liberty_files $corner] {
-        read_liberty $file
+# With several corners, each corner reads its own set of libraries
+proc read_libraries {corners} {
+    if {[llength $corners] == 1} {
+        foreach file [liberty_files $corners] {
+            read_liberty $file
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach file [liberty_files $corner] {
+            read_liberty -corner $corner $file
+        }
     }
 }
 
@@ -49,22 +59,72 @@ proc apply_dont_use {} {
 # Stage database
 # ----------------------------------------------------------------------------
 
-proc load_stage {name {corner ""}} {
+proc load_stage {name {corners ""}} {
     global build_dir platform_dir timing_corner min_layer max_layer
-    if {$corner eq ""} {
-        set corner $timing_corner
+    if {$corners eq ""} {
+        set corners $timing_corner
     }
-    read_libraries $corner
+    read_libraries $corners
     read_db $build_dir/$name.odb
     source $platform_dir/setRC.tcl
     set_routing_layers -signal $min_layer-$max_layer
 }
 
+# The functional constraints go into a mode of their own name. The first
+# mode named takes the unnamed one's place and drops its constraints, which
+# would be these if the shift mode were named first.
 proc load_constraints {} {
-    global port_max_slew
+    global port_max_slew scan_enable
+    set_mode func
     read_sdc $::env(FUNC_SDC)
     set_max_transition $port_max_slew [all_outputs]
+
+    # scan_en has no setup check against the core period here. Sign-off holds
+    # it low in the functional mode and times it in the shift mode against a
+    # 10 ns clock, so repair builds no timing tree for it. Hold stays timed.
+    set_false_path -setup -from [get_ports $scan_enable]
     apply_dont_use
+}
+
+# Sign-off holds scan_en at a constant in every mode, so it never switches
+# within a cycle of either clock. From the clock tree on it is held low, as
+# in the functional mode, because timed as a free input against the core
+# period its network would draw repair and take time from real paths.
+proc hold_scan_enable {} {
+    global scan_enable
+    set_case_analysis 0 [get_ports $scan_enable]
+}
+
+# Scan shift mode beside the functional one, for hold. In that mode
+# rst_core_n reaches the logic and the reset capture stages with a hold
+# budget, which the functional mode waives. Its scenes come before its
+# constraints, so that the port budgets find the tree's arrivals.
+proc load_shift_mode {} {
+    global shift_corners
+    set_mode shift
+    foreach corner $shift_corners {
+        define_scene shift_$corner -mode shift -liberty [liberty_files $corner]
+    }
+    read_sdc $::env(SHIFT_SDC)
+    set_mode func
+}
+
+proc timing_scenes {} {
+    global repair_corners shift_corners
+    return [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
+}
+
+proc report_scene_timing {} {
+    report_tns -max
+    report_wns -max
+    report_tns -min
+    report_wns -min
+    foreach scene [timing_scenes] {
+        puts "\n==== Setup at $scene\n"
+        report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
+        puts "\n==== Hold at $scene\n"
+        report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
+    }
 }
 
 proc save_stage {name} {

@@ -11,6 +11,23 @@ load_constraints
 # Repair
 # ----------------------------------------------------------------------------
 
+# Sign-off asks for a buffer at every port that switches, and repair
+# leaves the ports without one where their wires are short
+buffer_ports
+
+# Later repairs would rebuild the logic behind some port buffers and drop
+# them, so the nets between the ports and their buffers are kept
+foreach bterm [[block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -23,6 +40,13 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 # Detailed placement
 # ----------------------------------------------------------------------------
 
+detailed_placement
+
+# Global placement leaves some cells over the RAMs, and legalization moves
+# them up to 36 um away, which stretched whole lane paths by that much.
+# Setup is repaired once more on the legal places.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

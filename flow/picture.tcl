@@ -14,10 +14,13 @@ foreach macro $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # Nets and the supply grid hide the floorplan at this size, so cells,
-# macros, pins and blockages are drawn
-save_image -width 1600 \
-    -display_option {Nets/Signal false} \
+# macros, pins and blockages are drawn. A routed picture shows the signal
+# and clock wires over them, the supply grid still hidden.
+set routes [expr {[info exists ::env(PICTURE_ROUTES)] && $::env(PICTURE_ROUTES)}]
+set width  [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $width \
+    -display_option [list Nets/Signal $routes] \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Nets/Clock false} \
+    -display_option [list Nets/Clock $routes] \
     $::env(PICTURE_PNG)

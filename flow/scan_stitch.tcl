@@ -324,14 +324,14 @@ proc remove_dead_drivers {net} {
 
 proc stitch_chain {index chain} {
     set previous [port_net "scan_in\[$index\]"]
-    set flops 0
+    set flops {}
     foreach element $chain {
         foreach inst [dict get $element members] {
             set si [$inst findITerm SI]
             $si disconnect
             $si connect $previous
             set previous [[$inst findITerm QN] getNet]
-            incr flops
+            lappend flops [$inst getName]
         }
     }
 
@@ -358,6 +358,7 @@ proc stitch_scan_chains {} {
     }
 
     set band [to_dbu [expr {8 * $row_height}]]
+    set lines {}
     dict for {domain ports} $scan_chains {
         set members [lmap element $elements {
             if {[dict get $element domain] ne $domain} continue
@@ -366,7 +367,22 @@ proc stitch_scan_chains {} {
         set chains [order_chains $members [llength $ports] $band]
         foreach index $ports chain $chains {
             set flops [stitch_chain $index $chain]
-            puts [format "Scan stitch: chain %d on %-10s %5d flops" $index $domain $flops]
+            puts [format "Scan stitch: chain %d on %-10s %5d flops" $index $domain [llength $flops]]
+            lappend lines [format "%-5d %-10s %6d  %s  %s" $index $domain [llength $flops] \
+                [lindex $flops 0] [lindex $flops end]]
         }
     }
+    write_chain_report $lines
+}
+
+# Chain list for the scan shift check, first flop next to scan_in and
+# last flop next to scan_out
+proc write_chain_report {lines} {
+    global report_dir
+    set file [open $report_dir/5_scan_chains.rpt w]
+    puts $file [format "%-5s %-10s %6s  %s  %s" chain domain flops first last]
+    foreach line $lines {
+        puts $file $line
+    }
+    close $file
 }

@@ -177,3 +177,49 @@ set port_max_slew         320
 set slew_margin           20
 set cap_margin            20
 set setup_margin          0
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# From the tree on, setup is repaired at SS and hold at FF in one session,
+# and hold in the scan shift mode at both
+set repair_corners        {SS FF}
+set shift_corners         {SS FF}
+
+set clock_root_buffer     BUFx16f_ASAP7_75t_L
+set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# The platform prices clock wires at 51 ohm/um, and M5, where the trunks
+# run, has 19
+set clock_wire_layer      M5
+
+# The RAM clock pins lead the registers' mean arrival at SS by this much,
+# which gives the read paths time and covers most of the RAMs' 55 ps of hold
+set ram_clock_lead        60
+
+# Hold is repaired to this margin from the tree on, because sign-off's
+# extraction read the worst hold paths up to 5 ps below the flow's. Setup
+# keeps the placement's margin: with 10 ps more, setup repair delayed the
+# record slice's clock and put its port registers 55 ps off the mean.
+set hold_margin           10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+# Clock nets keep off M2 and M3, where the cell pins crowd
+set clock_min_layer       M4
+
+# Share of each layer's tracks held back from the global router
+set route_adjustment      0.10
+
+# ----------------------------------------------------------------------------
+# Detailed route and fill
+# ----------------------------------------------------------------------------
+
+# Decap cells placed after routing can break spacing to the wires, so the
+# rows are filled with plain fillers, of each flavour to match the implant
+# of the cells beside them
+set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set extraction_rules      $platform_dir/rcx_patterns.rules

@@ -148,6 +148,28 @@ proc touches_layer {box name} {
     return [expr {[[$box getTechLayer] getName] eq $name}]
 }
 
+# Layer and x span of each shape of a routed net, read path by path
+proc wire_shapes {wire} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path  [odb::new_dbWirePath]
+    set step  [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $step]} {
+            set shape [odb::dbWirePathShape_shape_get $step]
+            if {[$shape isVia]} {
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                set layer [$via getTopLayer]
+            } else {
+                set layer [$shape getTechLayer]
+            }
+            lappend shapes [list [$layer getName] [$shape xMin] [$shape xMax]]
+        }
+    }
+    return $shapes
+}
+
 set intruders 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -159,9 +181,9 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-            if {[$layer getName] eq $keepout_layer && [inside_keepout [um [$shape xMin]] [um [$shape xMax]]]} {
+        foreach shape [wire_shapes $wire] {
+            lassign $shape layer x0 x1
+            if {$layer eq $keepout_layer && [inside_keepout [um $x0] [um $x1]]} {
                 incr intruders
             }
         }
@@ -345,10 +367,10 @@ foreach net [$block getNets] {
         continue
     }
     incr wired
-    foreach shape [$wire getShapes] {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
-        if {[$layer getRoutingLevel] > [routing_level M7]} {
-            fail layers "[$net getName] is routed on [$layer getName]"
+    foreach shape [wire_shapes $wire] {
+        set layer [lindex $shape 0]
+        if {[routing_level $layer] > [routing_level M7]} {
+            fail layers "[$net getName] is routed on $layer"
             incr layer_faults
             break
         }

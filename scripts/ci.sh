@@ -26,10 +26,15 @@ step() {
 
 step model      make model_check
 step signoff    make signoff_function
+step xcheck     make xcheck
+step fourstate  make four_state
 step synthesis  make synth
 step equiv      make equiv
-step layout     make place
-step floorplan  make check_floorplan
+step layout     make route
+step route      make check_route
+step floorplan  make check_floorplan CHECK_DEF=build/aoa/final/aoa_top.def
+step routed     make equiv_routed
+step scan       make scan_check
 step early      make early
 
 echo

@@ -1,0 +1,82 @@
+# ============================================================================
+# detail_route.tcl   Detailed routing, fill and the final design
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 8_global_route $repair_corners
+set ::clock_tree_built 1
+load_constraints
+hold_scan_enable
+load_shift_mode
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+set drc_report $report_dir/9_route_drc.rpt
+detailed_route \
+    -output_drc           $drc_report \
+    -bottom_routing_layer $min_layer \
+    -top_routing_layer    $max_layer \
+    -verbose              1
+
+# The router writes one entry for each violation that it leaves, and an
+# empty file when none is left
+set violations 0
+set channel [open $drc_report r]
+set text [read $channel]
+close $channel
+foreach line [split $text \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr violations
+    }
+}
+if {!$violations && [string trim $text] ne ""} {
+    error "$drc_report is not empty, but names no violation"
+}
+puts "Detailed route: $violations violations left"
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final design
+# ----------------------------------------------------------------------------
+
+# The databases are written before extraction, which drops the router's
+# patches
+save_stage 9_detail_route
+
+set final_dir $::env(FINAL_DIR)
+file mkdir $final_dir
+write_db      $final_dir/$top_module.odb
+write_def     $final_dir/$top_module.def
+write_verilog $final_dir/$top_module.v
+
+# A violation left by the router is judged by scripts/check_route.tcl
+# against the open list, so extraction and the reports still run
+
+# ----------------------------------------------------------------------------
+# Timing on the extracted wires
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/9_detail_route.spef
+foreach scene [timing_scenes] {
+    read_spef -corner $scene $build_dir/9_detail_route.spef
+}
+
+report_to 9_timing.rpt {
+    report_scene_timing
+}
+
+report_to 9_design.rpt {
+    report_design_area
+    report_check_types -max_slew -max_capacitance -max_fanout
+}

@@ -1,0 +1,219 @@
+# ============================================================================
+# clock_report.tcl   Clock arrivals, skew and SLVT share of a layout
+# ============================================================================
+
+# Run in openroad with CLOCK_DEF naming a stage's DEF and CLOCK_CORNER one
+# corner (SS, TT or FF). A routed DEF is extracted, a placed one estimated.
+# Exits 1 when something can't be measured.
+
+set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
+source $flow_dir/settings.tcl
+
+foreach name {CLOCK_DEF CLOCK_CORNER FUNC_SDC} {
+    if {![info exists ::env($name)]} {
+        puts "clock_report: $name is not set"
+        exit 1
+    }
+}
+set corner $::env(CLOCK_CORNER)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+read_lef $tech_lef
+foreach flavour $flavours {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+    read_lef $lef_dir/$macro.lef
+}
+foreach flavour $flavours {
+    foreach group $liberty_groups {
+        read_liberty [lindex [glob $liberty_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_2*.lib*] 0]
+    }
+}
+foreach macro $macro_masters {
+    read_liberty $liberty_dir/$macro.lib
+}
+read_def $::env(CLOCK_DEF)
+source $platform_dir/setRC.tcl
+
+# Functional mode as sign-off reads it, with the port budgets on the tree
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    extract_parasitics -ext_model_file $extraction_rules
+    close [file tempfile spef clock_report.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+    set parasitics "extracted"
+} else {
+    estimate_parasitics -placement
+    set parasitics "estimated from the placement"
+}
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+
+# Rising-edge arrival at a clock pin, midway between early and late. The
+# report command goes in with its values, because it runs outside this
+# procedure.
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return ""
+    }
+    return [list $clock [expr {($early + $late) / 2}]]
+}
+
+proc is_clock_gate {cell} {
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Register clock pins by clock; macros and clock gates are not sinks
+set sinks  {}
+set macros {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    set found [arrival $pin]
+    if {$found eq ""} {
+        continue
+    }
+    lassign $found clock latency
+    if {[get_property $cell ref_name] in $macro_masters} {
+        dict set macros [get_full_name $pin] [list $clock $latency]
+    } elseif {![is_clock_gate $cell]} {
+        dict set sinks $clock [get_full_name $pin] $latency
+    }
+}
+if {![dict size $sinks]} {
+    puts "clock_report: no register clock pin has a propagated arrival"
+    exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+proc clock_pin_of {pin} {
+    set cell [get_cells -of_objects $pin]
+    foreach name {CLK clk} {
+        set found [get_pins -quiet [get_full_name $cell]/$name]
+        if {[llength $found]} {
+            return [get_full_name $found]
+        }
+    }
+    return ""
+}
+
+# Registers that take an input port by a timed check, without a path delay
+# exception, and registers that start a path to an output port
+set at_ports {}
+set inputs {}
+foreach port [all_inputs] {
+    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
+        lappend inputs $port
+    }
+}
+foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_path_delay] || ![$end is_check]} {
+        continue
+    }
+    set clock_pin [clock_pin_of [$end pin]]
+    if {$clock_pin ne ""} {
+        dict set at_ports $clock_pin 1
+    }
+}
+foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
+    dict set at_ports [get_full_name $pin] 1
+}
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+puts "Clock report of $::env(CLOCK_DEF) at $corner, parasitics $parasitics"
+puts ""
+puts [format "%-12s %7s %9s %9s %9s %9s %7s %11s %9s" \
+    clock sinks "mean ps" "min ps" "max ps" "skew ps" ports "port off" "bar ps"]
+foreach clock [lsort [dict keys $sinks]] {
+    set pins [dict get $sinks $clock]
+    set values [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set lowest [tcl::mathfunc::min {*}$values]
+    set highest [tcl::mathfunc::max {*}$values]
+    set period [get_property [get_clocks $clock] period]
+    set bar [expr {max(0.05 * $period, 30.0)}]
+    set worst 0.0
+    set worst_pin "-"
+    set count 0
+    dict for {pin latency} $pins {
+        if {[dict exists $at_ports $pin]} {
+            incr count
+            if {abs($latency - $mean) > $worst} {
+                set worst [expr {abs($latency - $mean)}]
+                set worst_pin $pin
+            }
+        }
+    }
+    puts [format "%-12s %7d %9.1f %9.1f %9.1f %9.1f %7d %11.1f %9.1f" \
+        $clock [llength $values] $mean $lowest $highest [expr {$highest - $lowest}] $count $worst $bar]
+    puts "             farthest port register: $worst_pin"
+    dict set means $clock $mean
+}
+
+puts ""
+puts "RAM clock pins, lead ahead of the registers' mean arrival"
+dict for {pin entry} $macros {
+    lassign $entry clock latency
+    puts [format "  %-56s %8.1f ps  lead %7.1f ps" $pin $latency [expr {[dict get $means $clock] - $latency}]]
+}
+
+# Largest slew at a register or macro clock pin
+set slews {}
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+        lappend slews [list $slew [get_full_name $pin]]
+    }
+}
+if {![llength $slews]} {
+    puts "clock_report: no slew at any register clock pin"
+    exit 1
+}
+lassign [lindex [lsort -real -decreasing -index 0 $slews] 0] slew pin
+puts ""
+puts [format "Largest clock pin slew %.1f ps at %s" $slew $pin]
+
+# SLVT share of the logic, taps and fill left out
+set logic 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+        continue
+    }
+    incr logic
+    if {[string match *_SL [$master getName]]} {
+        incr slvt
+    }
+}
+puts [format "SLVT share %.1f%% (%d of %d cells)" [expr {100.0 * $slvt / $logic}] $slvt $logic]
