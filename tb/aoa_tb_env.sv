@@ -497,6 +497,16 @@ package aoa_tb_env_pkg;
     // Steering window
     // ------------------------------------------------------------------------
 
+    // Lowest word first, so that the line does not depend on the order in
+    // which a simulator evaluates the parts of a concatenation
+    function logic [255:0] random_line();
+      logic [255:0] data;
+      for (int part = 0; part < 4; part++) begin
+        data[64 * part +: 64] = rng.word64();
+      end
+      return data;
+    endfunction
+
     function logic [15:0] window_address(int line, int word);
       return ADDR_WINDOW + 16'(line * 32 + word * 4);
     endfunction

@@ -163,22 +163,40 @@ package aoa_tb_pkg;
     endfunction
   endclass
 
+  // Phase, delay spread and direction offset of a path. The order of the
+  // draws is fixed here because simulators evaluate arguments in different
+  // orders, and the scenes must not depend on the simulator.
+  function automatic void path_shape(prng rng, output real phase, output real late_share,
+                                     output real du, output real dv);
+    dv         = rng.range(-60, 60) / 1000.0;
+    du         = rng.range(-25, 25) / 1000.0;
+    late_share = rng.range(5, 45) / 100.0;
+    phase      = rng.range(0, 628) / 100.0;
+  endfunction
+
   // A short scene: a strong path, an earlier weaker one and noise, from
   // directions between the beams
   function automatic tap_field scene_field(prng rng, int strength);
     tap_field field;
     int       peak_delay;
+    int       delay;
+    real      phase;
+    real      late_share;
+    real      du;
+    real      dv;
     field = new();
     peak_delay = rng.range(8, 62);
-    field.add_path(rng.range(0, 127), peak_delay, real'(strength), rng.range(0, 628) / 100.0,
-                   rng.range(5, 45) / 100.0, rng.range(-25, 25) / 1000.0, rng.range(-60, 60) / 1000.0);
-    field.add_path(rng.range(0, 127), rng.range(0, peak_delay - 4), real'(strength) * 0.35,
-                   rng.range(0, 628) / 100.0, rng.range(5, 45) / 100.0,
-                   rng.range(-25, 25) / 1000.0, rng.range(-60, 60) / 1000.0);
+    path_shape(rng, phase, late_share, du, dv);
+    field.add_path(rng.range(0, 127), peak_delay, real'(strength), phase, late_share, du, dv);
+
+    path_shape(rng, phase, late_share, du, dv);
+    delay = rng.range(0, peak_delay - 4);
+    field.add_path(rng.range(0, 127), delay, real'(strength) * 0.35, phase, late_share, du, dv);
+
     if (rng.chance(50)) begin
-      field.add_path(rng.range(0, 127), rng.range(0, 63), real'(strength) * 0.5,
-                     rng.range(0, 628) / 100.0, rng.range(5, 45) / 100.0,
-                     rng.range(-25, 25) / 1000.0, rng.range(-60, 60) / 1000.0);
+      path_shape(rng, phase, late_share, du, dv);
+      delay = rng.range(0, 63);
+      field.add_path(rng.range(0, 127), delay, real'(strength) * 0.5, phase, late_share, du, dv);
     end
     field.noise(rng, strength / 10 + 1);
     return field;

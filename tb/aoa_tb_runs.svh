@@ -47,6 +47,93 @@
       end
     endfunction
 
+    // Sum of all map cells the model gives for these symbols
+    function longint map_sum(tap_symbol symbols [$], int gain);
+      aoa_model scratch;
+      longint   sum;
+      scratch = new();
+      scratch.copy_steering(model);
+      scratch.set_config(gain, THRESH_RESET);
+      foreach (symbols[i]) begin
+        scratch.judge(symbols[i]);
+      end
+      sum = 0;
+      for (int i = 0; i < BEAMS * DELAYS; i++) begin
+        sum += scratch.map[i / DELAYS][i % DELAYS];
+      end
+      return sum;
+    endfunction
+
+    // A tap whose power re^2 + im^2 is exactly the value, if there is one
+    function bit square_pair(int value, output int re, output int im);
+      for (re = 0; re <= 127; re++) begin
+        for (im = 0; im <= re; im++) begin
+          if (re * re + im * im == value) begin
+            return 1;
+          end
+        end
+      end
+      return 0;
+    endfunction
+
+    // One symbol, at unit gain, whose peak beam holds a cell of exactly T at
+    // the low delay and one of T + 1 at the high delay, so that the first path
+    // is the high delay. N is the first noise floor from the start value for
+    // which T = (N x THRESH) >> 4 and T + 1 are both tap powers, and taps on
+    // other antennas bring the map sum to the middle of N's range. The peak
+    // region is a list of taps (antenna, delay from the peak, re, im), the
+    // peak first.
+    function tap_symbol threshold_symbol(int ue, int thresh, int start_noise, int peak_delay,
+                                         int low_delay, int high_delay, int region [$], output int noise);
+      tap_field  field;
+      tap_symbol symbols [$];
+      int        fill [$];
+      int        threshold;
+      int        re;
+      int        im;
+      int        high_re;
+      int        high_im;
+      int        level;
+      int        slot;
+      longint    missing;
+
+      // noise floor with tap powers at T and T + 1
+      noise = 0;
+      for (int n = start_noise; n < start_noise + 200 && noise == 0; n++) begin
+        threshold = (n * thresh) >> 4;
+        if (square_pair(threshold, re, im) && square_pair(threshold + 1, high_re, high_im)) begin
+          noise = n;
+        end
+      end
+      if (noise == 0) begin
+        fail($sformatf("no noise floor near %0d gives tap powers at the threshold for THRESH %0d", start_noise, thresh));
+      end
+
+      field = new();
+      for (int i = 0; i < region.size(); i += 4) begin
+        field.set(region[i], peak_delay + region[i + 1], region[i + 2], region[i + 3]);
+      end
+      field.set(region[0], low_delay, re, im);
+      field.set(region[0], high_delay, high_re, high_im);
+
+      // Fill antennas have no tap on either neighbour, so each fill tap adds
+      // re^2 to its own beam and to the two pair beams that see it
+      fill = '{0, 30, 32, 62};
+      symbols = '{make_symbol(ue, 6, 0, 1, field)};
+      missing = longint'(noise) * 8192 + 4096 - map_sum(symbols, 0);
+      slot = 0;
+      while (missing > 300) begin
+        level = missing >= 3 * 60 * 60 ? 60 : $rtoi($floor($sqrt(real'(missing) / 3.0)));
+        if (slot >= fill.size() * DELAYS) begin
+          fail("threshold stimulus runs out of fill taps");
+        end
+        field.set(fill[slot % fill.size()], slot / fill.size(), level, 0);
+        missing -= 3 * level * level;
+        slot++;
+      end
+      return make_symbol(ue, 6, 0, 1, field);
+    endfunction
+
     // Returns at the first falling edge after the design leaves reset
     task wait_core_release();
       @(negedge vif.clk_core);
@@ -224,6 +311,13 @@
       int        square;
       int        thresh;
       int        active [$];
+      int        thresholds [$];
+      int        start_noises [$];
+      int        peak_delays [$];
+      int        low_delays [$];
+      int        high_delays [$];
+      int        regions [2][$];
+      int        signs [3];
 
       // beam k sees antenna k, beam 64 + k antennas k and k + 1: only the
       // antennas that the cases below use carry taps
@@ -308,9 +402,48 @@
       push_symbol(symbols[0]);
       drain();
 
-      // Two symbols that saturate only when added, every bin of the peak beam
-      // before the peak exactly at the threshold: the level and THRESH are
-      // searched so that (N x THRESH) >> 4 equals the cell.
+      // Threshold edges, one UE for each THRESH. The peak beams are 38 and
+      // 40, away from every edge, and the offsets change sign in every
+      // direction from one UE to the next.
+      thresholds   = '{183, 91};
+      start_noises = '{36, 52};
+      peak_delays  = '{50, 45};
+      low_delays   = '{12, 5};
+      high_delays  = '{31, 20};
+      regions[0]   = '{38, 0, 100, 0,     38, -1, 40, 30,    38, 1, 60, 50,
+                       37, 0, -30, 50,    39, 0, -20, -30,
+                       6, 0, 30, 0,       7, 0, 20, 40};
+      regions[1]   = '{40, 0, 0, 110,     40, -1, 50, 50,    40, 1, 30, 20,
+                       39, 0, 10, -40,    41, 0, -60, -30,
+                       8, 0, 60, 0,       9, 0, -40, 10};
+      foreach (thresholds[k]) begin
+        symbols = '{threshold_symbol(16'h0E10 + k, thresholds[k], start_noises[k], peak_delays[k],
+                                     low_delays[k], high_delays[k], regions[k], noise)};
+        r = probe(symbols, 0, thresholds[k]);
+        intend(r, $sformatf("threshold edge at THRESH %0d", thresholds[k]), regions[k][0],
+               peak_delays[k], high_delays[k], 0, 0);
+        if (r.noise_floor != noise) begin
+          fail($sformatf("threshold stimulus gives a noise floor of %0d instead of %0d", r.noise_floor, noise));
+        end
+        if (k == 0) begin
+          signs = '{1, -1, 1};
+        end else begin
+          signs = '{-1, 1, -1};
+        end
+        if ($signed(r.frac_delay) * signs[0] <= 0 || $signed(r.frac_az) * signs[1] <= 0 ||
+            $signed(r.frac_el) * signs[2] <= 0) begin
+          fail("threshold stimulus does not give the intended offset signs");
+        end
+        set_config(1, 0, thresholds[k]);
+        wait_config_sent();
+        push_symbol(symbols[0]);
+        drain();
+      end
+
+      // Two symbols that saturate only when added. Every bin of the peak beam
+      // before the peak is exactly at the threshold but bin 24, one above it:
+      // the level and THRESH are searched so that (N x THRESH) >> 4 equals
+      // the cell.
       thresh = 0;
       for (int level = 6; level <= 40 && thresh == 0; level++) begin
         symbols.delete();
@@ -323,6 +456,7 @@
           for (int d = 0; d < 40; d++) begin
             field.set(9, d, level, 0);
           end
+          field.set(9, 24, level, s);
           symbols.push_back(make_symbol(16'h0E05, 11, s, 2, field));
         end
         r = probe(symbols, 0, 64);
@@ -339,7 +473,7 @@
         fail("no threshold setting lands exactly on the bins before the peak");
       end
       r = probe(symbols, 0, thresh);
-      intend(r, "accumulated saturation at the threshold", 9, 40, 40, 1, 1);
+      intend(r, "accumulated saturation at the threshold", 9, 40, 24, 0, 1);
       set_config(1, 0, thresh);
       wait_config_sent();
       push_symbol(symbols[0]);
@@ -375,8 +509,8 @@
       line_expect(5, model.line_get(5));
 
       // interleaved lines: the buffer restarts, so neither word 7 commits
-      data  = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
-      spare = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+      data  = random_line();
+      spare = random_line();
       for (int w = 0; w < 4; w++) begin
         reg_write(window_address(10, w), data[32 * w +: 32]);
       end
@@ -392,7 +526,7 @@
       line_expect(11, model.line_get(11));
 
       // words out of order and one written twice, with reads in between
-      data = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+      data = random_line();
       reg_write(window_address(12, 6), data[223:192]);
       reg_write(window_address(12, 2), ~data[95:64]);
       reg_write(window_address(12, 0), data[31:0]);
@@ -435,7 +569,7 @@
       // refused while the engine is enabled
       set_enable(1);
       wait_status(1, 1);
-      data = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+      data = random_line();
       line_write(20, data, error, killed);
       if (!error) begin
         fail("commit accepted while the engine is enabled");
@@ -453,7 +587,7 @@
       push_symbol(make_symbol(16'h0F01, 5, 0, 1, scene_field(rng, 60)));
       wait_arrivals(1);
       wait_config_sent();
-      data = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+      data = random_line();
       void'(ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_CTRL, 1));
       void'(ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_CTRL, 0));
       id = line_write_issue(26, data);
@@ -480,7 +614,7 @@
       push_symbol(make_symbol(16'h0F02, 6, 0, 1, scene_field(rng, 60)));
       wait_arrivals(2);
       wait_config_sent();
-      data = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+      data = random_line();
       for (int w = 0; w < 7; w++) begin
         void'(ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, window_address(31, w), data[32 * w +: 32]));
       end
@@ -586,7 +720,7 @@
       wait_status(0, 1);
       for (int k = 0; k < 12; k++) begin
         old_line = model.line_get(40 + k);
-        data     = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+        data     = random_line();
         id       = line_write_issue(40 + k, data);
         wait_address_phase(id, k);
         core_reset_assert();
@@ -696,7 +830,7 @@
       wait_status(0, 1);
       for (int k = 0; k < 12; k++) begin
         old_line = model.line_get(80 + k);
-        data     = {rng.word64(), rng.word64(), rng.word64(), rng.word64()};
+        data     = random_line();
         id       = line_write_issue(80 + k, data);
         wait_address_phase(id, k);
         fabric_reset_begin(1 + k % 3);
