@@ -398,6 +398,20 @@ and macros fill 62% of the core at the synthesis with the final ``LANES``,
 and it is frozen at RTL freeze. The macros take 30,514 um2
 (8 x 16.72 x 42.0 plus 16 x 33.25 x 46.8).
 
+The frozen outline, from the synthesis of the frozen RTL (53,049 cells), is
+given in the following table. The core is inset 2.16 um on every side.
+
+======================== ====================
+Figure                   Value
+======================== ====================
+die width                271.512 um
+die height               226.260 um
+die_area_um2             61,432.3
+core                     267.192 x 221.940 um
+core area                59,300.6 um2
+utilization at floorplan 61.94%
+======================== ====================
+
 ================== ============================================================== ===========================================
 Zone, west to east Contents                                                       Reason
 ================== ============================================================== ===========================================
@@ -475,3 +489,11 @@ sign-off the kit update bans every SLVT cell below x1 drive and every
 AOI333 and OAI333, and raises wire capacitance 12% on M1 to M3 and 8% on M4
 to M7. The ECO replaces every banned instance and repairs timing with under
 5% of the other instances changed.
+
+8. RTL freeze
+=============
+
+The RTL is frozen with the reset synchronizer's OR form of the scan reset
+(section 2), at the outline of section 4. A later change to ``rtl/`` needs
+a reason from a sign-off report, the design review table or a failing
+test, and is recorded with that reason in runs/.

@@ -61,6 +61,12 @@ set die_height [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)**2 - 4*$a*(4*$m*$m 
 set core_height [snap_nearest [expr {$die_height - 2*$m}] $row_height]
 set die_height  [expr {$core_height + 2*$m}]
 set core_width  [snap_nearest [expr {$a*$die_height - 2*$m}] $site_width]
+
+# From RTL freeze on the core keeps its frozen size, and a later synthesis
+# only moves the utilization
+puts [format "Floorplan: 62%% of this synthesis would give a core of %.3f x %.3f um" $core_width $core_height]
+lassign $frozen_core core_width core_height
+set die_height  [expr {$core_height + 2*$m}]
 set die_width   [expr {$core_width + 2*$m}]
 set core_util   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 

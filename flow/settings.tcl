@@ -48,6 +48,10 @@ set utilization           0.62
 set aspect_ratio          1.2
 set core_margin           2.16
 
+# Core frozen at RTL freeze, width and height in um, from 62% at the
+# synthesis of the frozen RTL
+set frozen_core           {267.192 221.940}
+
 # Allowed distance from the target, in points of utilization: snapping the
 # outline at the floorplan, and scan, taps and repair by placement
 set utilization_tolerance 1.0
