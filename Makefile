@@ -112,7 +112,8 @@ gds: $(FINAL)/$(TOP).gds
 CHECK_DEF ?= $(LAYOUT)/6_detail_place.def
 
 check_floorplan: $(LAYOUT)/6_detail_place.odb
-	CHECK_DEF=$(CHECK_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(CHECK_DEF) IR_REPORT=$(LAYOUT)/reports/2_ir_estimate.rpt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Router violations and routed slack, against signoff/pending
 check_route: $(LAYOUT)/9_detail_route.odb
@@ -182,6 +183,12 @@ early: $(LAYOUT)/6_detail_place.odb
 	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def
 
 ci:
-	scripts/ci.sh
+	scripts/ci.sh ci
 
-.PHONY: model_check scan_check signoff_function early ci
+# The block from a clean checkout to GDS, the whole sign-off and the
+# project's own checks. SIGNOFF OPEN passes here too, with every miss listed
+# in signoff/pending.
+signoff:
+	scripts/ci.sh signoff
+
+.PHONY: model_check scan_check signoff_function early ci signoff

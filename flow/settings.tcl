@@ -146,6 +146,9 @@ set cell_activity         0.2
 set source_step           10.8
 set ir_limit_pct          3.0
 
+# Share of SLVT instances allowed in the design, taps and fillers aside
+set slvt_share_limit      32.0
+
 # ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------

@@ -601,6 +601,58 @@ if {!$placed} {
 }
 
 # ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+# Taps and fillers carry no logic and are not counted
+set logic_cells 0
+set slvt_cells  0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER)} $name]} {
+        continue
+    }
+    incr logic_cells
+    if {[string match *_ASAP7_75t_SL $name]} {
+        incr slvt_cells
+    }
+}
+if {$logic_cells == 0} {
+    fail slvt "no logic cells in the design"
+} else {
+    set share [expr {100.0 * $slvt_cells / $logic_cells}]
+    set message [format "%d of %d instances, %.1f%% (at most %.0f%%)" $slvt_cells $logic_cells $share $slvt_share_limit]
+    if {$share > $slvt_share_limit} {
+        fail slvt $message
+    } else {
+        pass slvt $message
+    }
+}
+
+# ----------------------------------------------------------------------------
+# IR estimate
+# ----------------------------------------------------------------------------
+
+# The power grid stage's estimate, one line for each supply
+if {![info exists ::env(IR_REPORT)] || ![file readable $::env(IR_REPORT)]} {
+    fail ir "no readable IR estimate in IR_REPORT"
+} else {
+    set channel [open $::env(IR_REPORT)]
+    set text [read $channel]
+    close $channel
+    foreach supply {VDD VSS} {
+        if {![regexp -line "^\\s*$supply\\s+worst drop\\s+(\\S+) mV\\s+(\\S+)% of supply" $text -> drop share]
+            || ![string is double -strict $share]} {
+            fail ir "no $supply figure in $::env(IR_REPORT)"
+        } elseif {$share > $ir_limit_pct} {
+            fail ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%)"
+        } else {
+            pass ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%)"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# ci.sh   Continuous integration steps and their summary
+# ci.sh   CI and whole sign-off steps with their summary
 # ============================================================================
 
 set -uo pipefail
@@ -24,18 +24,42 @@ step() {
     fi
 }
 
-step model      make model_check
-step signoff    make signoff_function
-step xcheck     make xcheck
-step fourstate  make four_state
-step synthesis  make synth
-step equiv      make equiv
-step layout     make route
-step route      make check_route
-step floorplan  make check_floorplan CHECK_DEF=build/aoa/final/aoa_top.def
-step routed     make equiv_routed
-step scan       make scan_check
-step early      make early
+routed_def=build/aoa/final/aoa_top.def
+
+case "${1:-ci}" in
+    ci)
+        step model      make model_check
+        step signoff    make signoff_function
+        step xcheck     make xcheck
+        step fourstate  make four_state
+        step synthesis  make synth
+        step equiv      make equiv
+        step layout     make route
+        step route      make check_route
+        step floorplan  make check_floorplan CHECK_DEF=$routed_def
+        step routed     make equiv_routed
+        step scan       make scan_check
+        step early      make early
+        ;;
+
+    # The whole sign-off of the block from its sources, then the project's
+    # own checks of what the command does not measure
+    signoff)
+        step layout     make route gds
+        step signoff    signoff run signoff/aoa.toml
+        step route      make check_route
+        step floorplan  make check_floorplan CHECK_DEF=$routed_def
+        step routed     make equiv_routed
+        step scan       make scan_check
+        step xcheck     make xcheck
+        step clocks     make clock_report
+        ;;
+
+    *)
+        echo "usage: scripts/ci.sh [ci|signoff]"
+        exit 2
+        ;;
+esac
 
 echo
 for name in "${failures[@]}"; do
