@@ -197,6 +197,42 @@
       end
     endtask
 
+    task wait_record_valid(int limit = 400000);
+      int guard;
+      guard = 0;
+      while (vif.rec_valid !== 1'b1) begin
+        @(negedge vif.clk_core);
+        guard++;
+        if (guard > limit) begin
+          fail("record never presented");
+        end
+      end
+    endtask
+
+    // Takes the waiting record at the given rising clk_core edge after the
+    // release of the bus reset in progress, counting from one
+    task take_record_after_bus_release(int count);
+      int edges;
+      int taken;
+      if (drive_rst_fabric_n || vif.rec_valid !== 1'b1 || count < 2) begin
+        fail("record take not set up inside a bus reset");
+      end
+      taken = records_taken;
+      edges = 0;
+      while (edges < count - 1) begin
+        @(posedge vif.clk_core);
+        if (drive_rst_fabric_n && $realtime > fabric_release_time) begin
+          edges++;
+        end
+      end
+      rec_hold = 0;
+      @(posedge vif.clk_core);
+      rec_hold = 1;
+      if (records_taken != taken + 1) begin
+        fail($sformatf("record not taken at core edge %0d after the bus reset", count));
+      end
+    endtask
+
     // ========================================================================
     // Back-pressure on both streams
     // ========================================================================
@@ -810,11 +846,22 @@
       wait_arrivals(1);
       judge_next();
       wait_core(8000);
+      rec_hold = 1;
       fabric_reset_begin(10);
       fabric_first_access(32'h15);
       model.disable_engine();
-      wait_records(60000);
+
+      // The core sees a bus reset's release at the fourth rising clk_core
+      // edge after it, and counts a record one edge after the take. So the
+      // abort record, taken at the third edge after a further bus reset, is
+      // not counted, and the next record, taken at the fourth, is.
+      wait_record_valid(60000);
+      fabric_reset_begin(3);
+      take_record_after_bus_release(3);
+      wait_records();
       wait_status(0, 1);
+      reg_check(ADDR_RECORDS, 0);
+      reg_check(ADDR_ABORTS, 0);
 
       // symbol 1 is then discarded, and the next UE measured with the largest
       // gain shift, which gives an empty map
@@ -822,7 +869,14 @@
       judge_next();
       push_symbol(make_symbol(16'h1102, 5, 0, 1, scene_field(rng, 60)));
       judge_next();
+      wait_record_valid();
+      fabric_reset_begin(2);
+      take_record_after_bus_release(4);
       wait_records();
+      wait_status(0, 1);
+      reg_check(ADDR_RECORDS, 1);
+      reg_check(ADDR_ABORTS, 0);
+      rec_hold = 0;
       auto_judge = 1;
 
       // steering commits cut by a bus reset at every offset
@@ -903,8 +957,12 @@
       wait_records(60000);
       wait_status(0, 1);
 
-      // queued symbols stay in the tap buffer, which holds two
-      expect_quiet(30000);
+      // queued symbols stay in the tap buffer, which holds two, and the
+      // engine stays idle
+      repeat (6) begin
+        reg_check(ADDR_STATUS, 32'h4);
+        expect_quiet(600);
+      end
       if (symbols_arrived != 3) begin
         fail($sformatf("%0d symbols taken while the engine is disabled, expected 3", symbols_arrived));
       end
