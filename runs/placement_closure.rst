@@ -64,18 +64,18 @@ instances at synthesis and a design area of 38,033 um2 at 64% utilization.
 It is proved equal to the RTL. The worst path of each group in the final
 run, seed 1, is given in the following table.
 
-=================================== =========== ===================================
-Group                               Slack (ps)  Endpoint
-=================================== =========== ===================================
-coefficient path                         +136.1 ``u_lane[12]`` operand_coef_re[1]
-tap broadcast                             +88.1 ``u_lane[14]`` operand_tap_im[7]
-map read into the peak unit              +101.1 ``u_peak`` word[164]
-map update into the power unit            +68.5 ``u_power`` line[4]
-tap inputs, ``tap_ready``           +96.3, +159.3
+=================================== ============== ===================================
+Group                                   Slack (ps) Endpoint
+=================================== ============== ===================================
+coefficient path                            +136.1 ``u_lane[12]`` operand_coef_re[1]
+tap broadcast                                +88.1 ``u_lane[14]`` operand_tap_im[7]
+map read into the peak unit                 +101.1 ``u_peak`` word[164]
+map update into the power unit               +68.5 ``u_power`` line[4]
+tap inputs, ``tap_ready``            +96.3, +159.3
 ``rec_ready``, ``rec_data``         +108.3, +103.8
 AHB inputs and outputs              +652.8, +467.0
-worst of all                              +46.8 ``u_lane`` complex_i
-=================================== =========== ===================================
+worst of all                                 +46.8 ``u_lane`` complex_i
+=================================== ============== ===================================
 
 4. Not judged
 =============

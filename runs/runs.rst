@@ -2,27 +2,45 @@
 Pamiers-AOA Runs
 =====================================
 
-Each run was made with ``make place`` on the synthesized netlist named by the
-start of its SHA-256 sum, with four threads. Timing is taken at SS with the
-functional constraints, ideal clocks and placement parasitics. It rests on
-the derated typical SRAM views, so every slack here is an estimate. Hold is
-not judged before the clock tree, and nothing is routed yet.
+Each layout run was made with the Makefile's stages on the synthesized
+netlist named by the start of its SHA-256 sum, with four threads. Timing
+rests on the derated typical SRAM views, so every slack here is an
+estimate. Runs place-1 to place-5 stop at detailed placement and are timed
+at SS with ideal clocks and placement parasitics. The route runs give the
+flow's own figures after extraction: setup at SS and hold at FF, in the
+functional and scan shift modes. Sign-off runs give the command's figures
+at every corner.
 
 The following table lists the runs.
 
-========= ======== ================== ======== ========= ========= ============ ======= ===========
-Run       Netlist  Stage reached      WNS (ps) TNS (ps)  Hold      GP overflow  DRC     Area (um2)
-========= ======== ================== ======== ========= ========= ============ ======= ===========
-place-1   25dfbeab detailed placement   -30.8    -188.6  not timed 0.0995       no route   37,661
-place-2   46260b65 detailed placement  -174.5   -1771.9  not timed 0.0995       no route   37,849
-place-3   46260b65 detailed placement   -65.1    -204.2  not timed 0.0991       no route   38,045
-place-4   b0004779 detailed placement    -9.8     -26.5  not timed 0.0988       no route   37,470
-place-5   089fb2fb detailed placement   +46.8       0.0  not timed n/a          no route   38,033
-========= ======== ================== ======== ========= ========= ============ ======= ===========
+========= ======== ================== ======== ======== ========= =========== ======== ==========
+Run       Netlist  Stage reached      WNS (ps) TNS (ps) Hold (ps) GR overflow DRC      Area (um2)
+========= ======== ================== ======== ======== ========= =========== ======== ==========
+place-1   25dfbeab detailed placement    -30.8   -188.6 not timed 0.0995 (GP) no route     37,661
+place-2   46260b65 detailed placement   -174.5  -1771.9 not timed 0.0995 (GP) no route     37,849
+place-3   46260b65 detailed placement    -65.1   -204.2 not timed 0.0991 (GP) no route     38,045
+place-4   b0004779 detailed placement     -9.8    -26.5 not timed 0.0988 (GP) no route     37,470
+place-5   089fb2fb detailed placement    +46.8      0.0 not timed n/a         no route     38,033
+route-1   089fb2fb fill, GDS             +23.0      0.0      +3.6 4 edges     0            38,514
+signoff-1 089fb2fb whole sign-off        +22.2      0.0      +4.2 n/a         clean        38,514
+route-2   b39f6cfa fill, GDS              +0.3      0.0      +8.0 15 edges    0            38,364
+route-3   b39f6cfa fill                  +59.0      0.0      +7.8 6 edges     0            38,357
+========= ======== ================== ======== ======== ========= =========== ======== ==========
 
-Area is that of every cell and macro (report_design_area). The record of
-runs place-1 to place-3 is in ``first_placement.rst``. Run place-4 is the
-CI flow on a clean clone of commit 84744f0, whose datapath RTL is final; its
-worst path is a lane accumulator loop, and the synthesis behind it is
-recorded in ``trial_synthesis.rst``. Run place-5 is the final variant of
-``placement_closure.rst``.
+Area is that of every cell and macro (report_design_area). GR overflow is
+the global route's count of gcell edges still over capacity after repair,
+each by one or two tracks; every such run finished detailed routing with no
+violation.
+
+- place-1 to place-3: ``first_placement.rst``. place-4 is the CI flow on
+  commit 84744f0, recorded in ``trial_synthesis.rst``. place-5 is the final
+  variant of ``placement_closure.rst``.
+- route-1 and signoff-1: the first routed build and its whole sign-off,
+  which failed structure, crossings and electrical
+  (``first_signoff.rst``).
+- route-2: the RTL with the reset synchronizer's OR form, at RTL freeze.
+  Its structure and crossing checks passed with the crossings listed.
+- route-3: the flow with delay cells barred from slew and setup repair and
+  the scan enable tree freed for slew repair (``first_signoff.rst``,
+  section 4). Its worst slew fell from 632 ps (signoff-1, SS) to 282 ps in
+  the flow's own report.
