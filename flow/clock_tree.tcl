@@ -164,7 +164,9 @@ report_to 7_ram_clock_before_repair.rpt {
     report_ram_clocks
 }
 
+bar_delay_cells
 repair_timing -setup -setup_margin $setup_margin
+free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 
 detailed_placement
@@ -186,6 +188,7 @@ report_to 7_timing.rpt {
     report_scene_timing
 }
 
+free_scan_enable
 report_to 7_design.rpt {
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout

@@ -95,6 +95,25 @@ proc hold_scan_enable {} {
     set_case_analysis 0 [get_ports $scan_enable]
 }
 
+# The timer checks no slew on a constant net, so the scan enable tree is
+# freed while design rules are repaired or reported
+proc free_scan_enable {} {
+    global scan_enable
+    unset_case_analysis [get_ports $scan_enable]
+}
+
+# Delay cells serve hold repair alone. As buffers for slew or setup they
+# are weak drivers: on the scan enable tree they gave slews of 630 ps.
+proc bar_delay_cells {} {
+    global delay_cells
+    set_dont_use [get_lib_cells */$delay_cells]
+}
+
+proc free_delay_cells {} {
+    global delay_cells
+    unset_dont_use [get_lib_cells */$delay_cells]
+}
+
 # Scan shift mode beside the functional one, for hold. In that mode
 # rst_core_n reaches the logic and the reset capture stages with a hold
 # budget, which the functional mode waives. Its scenes come before its

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_stage 5_global_place
 load_constraints
+bar_delay_cells
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -76,6 +76,7 @@ report_to 9_timing.rpt {
     report_scene_timing
 }
 
+free_scan_enable
 report_to 9_design.rpt {
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout

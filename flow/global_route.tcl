@@ -31,8 +31,12 @@ report_to 8_timing_before_repair.rpt {
 # ----------------------------------------------------------------------------
 
 global_route -start_incremental
+bar_delay_cells
+free_scan_enable
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin
+free_delay_cells
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/8_congestion_after_repair.rpt
@@ -60,6 +64,7 @@ report_to 8_timing.rpt {
     report_scene_timing
 }
 
+free_scan_enable
 report_to 8_design.rpt {
     report_design_area
     report_check_types -max_slew -max_capacitance -max_fanout

@@ -162,6 +162,9 @@ set tap_distance          25
 set scan_flop             {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$}
 set scan_twin             SDFHx%s_ASAP7_75t_%s
 set scan_enable           scan_en
+
+# Delay cells, kept for hold repair
+set delay_cells           HB*_ASAP7_75t_*
 set scan_chains {
     clk_core   {0 1 2 3 4 5 6}
     clk_fabric {7}
