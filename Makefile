@@ -16,7 +16,8 @@ FINAL     ?= $(BUILD)/aoa/final
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route route gds \
-        check_floorplan check_route picture routed_picture doc_picture clock_report FORCE
+        check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
+        clock_report FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -33,8 +34,8 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 4_scan_swap_inputs    := flow/scan_swap.tcl $(LAYOUT)/3_taps.odb
 5_global_place_inputs := flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT)/4_scan_swap.odb $(FUNC_SDC)
 6_detail_place_inputs := flow/detail_place.tcl $(LAYOUT)/5_global_place.odb $(FUNC_SDC)
-7_clock_tree_inputs   := flow/clock_tree.tcl $(LAYOUT)/6_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
-8_global_route_inputs := flow/global_route.tcl $(LAYOUT)/7_clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC)
+7_clock_tree_inputs   := flow/clock_tree.tcl flow/port_clocks.tcl $(LAYOUT)/6_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
+8_global_route_inputs := flow/global_route.tcl flow/port_clocks.tcl $(LAYOUT)/7_clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC)
 9_detail_route_inputs := flow/detail_route.tcl $(LAYOUT)/8_global_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
@@ -118,6 +119,33 @@ check_floorplan: $(LAYOUT)/6_detail_place.odb
 # Router violations and routed slack, against signoff/pending
 check_route: $(LAYOUT)/9_detail_route.odb
 	tclsh scripts/check_route.tcl $(LAYOUT)/reports
+
+# The same targets on the routed design, with its routes held to the layers,
+# the keep-out and the supply plan
+check_routed: CHECK_DEF = $(FINAL)/$(TOP).def
+check_routed: $(FINAL)/$(TOP).def
+	CHECK_DEF=$(CHECK_DEF) CHECK_ROUTED=1 IR_REPORT=$(LAYOUT)/reports/2_ir_estimate.rpt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The routed check must fail on each fault that the generator writes into a
+# copy of the routed DEF, and name the check that the fault breaks
+ROUTED_FAULTS := layer:layers keepout:keep-out unrouted:routes open:routes supply:supply
+
+check_routed_faults: $(FINAL)/$(TOP).def
+	@mkdir -p $(LAYOUT)/faults
+	@for entry in $(ROUTED_FAULTS); do \
+		fault=$${entry%%:*}; check=$${entry#*:}; \
+		python3 tests/cases/bad_routed_def.py $$fault $< $(LAYOUT)/faults/$$fault.def > /dev/null || exit 1; \
+		CHECK_DEF=$(LAYOUT)/faults/$$fault.def CHECK_ROUTED=1 IR_REPORT=$(LAYOUT)/reports/2_ir_estimate.rpt \
+			openroad -no_init -no_splash -exit \
+			scripts/check_floorplan.tcl > $(LAYOUT)/faults/$$fault.log 2>&1; status=$$?; \
+		rm -f $(LAYOUT)/faults/$$fault.def; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL  $$check:" $(LAYOUT)/faults/$$fault.log; then \
+			echo "caught  $$fault: $$(grep -m 1 "^FAIL  $$check:" $(LAYOUT)/faults/$$fault.log)"; \
+		else \
+			echo "missed  $$fault: exit $$status, no FAIL line for $$check"; exit 1; \
+		fi; \
+	done
 
 picture: $(LAYOUT)/6_detail_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(LAYOUT)/6_detail_place.def PICTURE_PNG=$(LAYOUT)/placed.png \

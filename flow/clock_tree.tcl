@@ -146,6 +146,22 @@ proc report_ram_clocks {} {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every port register near its clock's mean arrival. Repair
+# may change the tree a little where setup is missed narrowly, so the
+# registers are reported before and after it, and the stage stops when one
+# is beyond the limit at a repair corner.
+
+source [file join [file dirname [info script]] port_clocks.tcl]
+
+set port_groups_found [port_register_groups]
+report_to 7_port_clock_before_repair.rpt {
+    report_port_registers $port_groups_found
+}
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 
@@ -184,14 +200,20 @@ report_to 7_ram_clock.rpt {
     report_ram_clocks
 }
 
+report_to 7_port_clock.rpt {
+    set port_over [report_port_registers $port_groups_found]
+}
+if {$port_over} {
+    error "$port_over port register clock arrivals beyond the limit after repair, see 7_port_clock.rpt"
+}
+
 report_to 7_timing.rpt {
     report_scene_timing
 }
 
-free_scan_enable
 report_to 7_design.rpt {
     report_design_area
-    report_check_types -max_slew -max_capacitance -max_fanout
+    report_electrical
 }
 
 save_stage 7_clock_tree

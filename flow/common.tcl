@@ -118,32 +118,46 @@ proc free_delay_cells {} {
 # rst_core_n reaches the logic and the reset capture stages with a hold
 # budget, which the functional mode waives. Its scenes come before its
 # constraints, so that the port budgets find the tree's arrivals.
-proc load_shift_mode {} {
+proc load_shift_mode {{corners ""}} {
     global shift_corners
+    if {$corners eq ""} {
+        set corners $shift_corners
+    }
     set_mode shift
-    foreach corner $shift_corners {
+    foreach corner $corners {
         define_scene shift_$corner -mode shift -liberty [liberty_files $corner]
     }
     read_sdc $::env(SHIFT_SDC)
     set_mode func
 }
 
-proc timing_scenes {} {
+proc timing_scenes {{corners ""}} {
     global repair_corners shift_corners
-    return [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
+    if {$corners eq ""} {
+        return [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
+    }
+    return [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
 }
 
-proc report_scene_timing {} {
+proc report_scene_timing {{corners ""}} {
     report_tns -max
     report_wns -max
     report_tns -min
     report_wns -min
-    foreach scene [timing_scenes] {
+    foreach scene [timing_scenes $corners] {
         puts "\n==== Setup at $scene\n"
         report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
         puts "\n==== Hold at $scene\n"
         report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
     }
+}
+
+# Slew, capacitance and fanout. Sign-off checks the scan enable network in
+# both modes, although each holds it constant, so it is released here.
+proc report_electrical {} {
+    free_scan_enable
+    report_check_types -max_slew -max_capacitance -max_fanout
+    hold_scan_enable
 }
 
 proc save_stage {name} {

@@ -4,11 +4,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 8_global_route $repair_corners
+load_stage 8_global_route $report_corners
 set ::clock_tree_built 1
 load_constraints
 hold_scan_enable
-load_shift_mode
+load_shift_mode $report_corners
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -60,7 +60,14 @@ write_def     $final_dir/$top_module.def
 write_verilog $final_dir/$top_module.v
 
 # A violation left by the router is judged by scripts/check_route.tcl
-# against the open list, so extraction and the reports still run
+# against the open list, so extraction and the reports still run. The
+# kit's technology LEF states no antenna rule, as at global route, so an
+# antenna finding on the detailed routes stops the flow.
+set antennas [check_antennas -report_file $report_dir/9_antennas.rpt]
+puts "Detailed route: $antennas antenna violations"
+if {$antennas > 0} {
+    error "$antennas antenna violations on the detailed routes"
+}
 
 # ----------------------------------------------------------------------------
 # Timing on the extracted wires
@@ -68,16 +75,15 @@ write_verilog $final_dir/$top_module.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/9_detail_route.spef
-foreach scene [timing_scenes] {
+foreach scene [timing_scenes $report_corners] {
     read_spef -corner $scene $build_dir/9_detail_route.spef
 }
 
 report_to 9_timing.rpt {
-    report_scene_timing
+    report_scene_timing $report_corners
 }
 
-free_scan_enable
 report_to 9_design.rpt {
     report_design_area
-    report_check_types -max_slew -max_capacitance -max_fanout
+    report_electrical
 }

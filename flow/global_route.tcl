@@ -44,6 +44,24 @@ global_connect
 check_placement -verbose
 
 # ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Repair on the routes may change the tree as well, so the port registers
+# are reported against the same limit as after the tree. The clock wires'
+# estimate on the global routes read the scan chain ends in the middle of
+# the MAC array 10 ps later than after the tree, so a register over the
+# limit here is reported and judged on the extracted design by sign-off.
+source [file join [file dirname [info script]] port_clocks.tcl]
+estimate_parasitics -global_routing
+report_to 8_port_clock.rpt {
+    set port_over [report_port_registers [port_register_groups]]
+}
+if {$port_over} {
+    puts "Global route: $port_over port register clock arrivals beyond the limit, see 8_port_clock.rpt"
+}
+
+# ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 
@@ -64,10 +82,9 @@ report_to 8_timing.rpt {
     report_scene_timing
 }
 
-free_scan_enable
 report_to 8_design.rpt {
     report_design_area
-    report_check_types -max_slew -max_capacitance -max_fanout
+    report_electrical
 }
 
 save_stage 8_global_route

@@ -208,10 +208,26 @@ set clock_wire_layer      M5
 # which gives the read paths time and covers most of the RAMs' 55 ps of hold
 set ram_clock_lead        60
 
+# Port register groups, by direction and ports. Sign-off wants every
+# register on a port path within 5% of its clock's period, or 30 ps where
+# that is more, of the clock's mean register arrival, at every corner.
+set port_groups {
+    tap_inputs   {in  {tap_valid tap_data[*] tap_last}}
+    tap_ready    {out {tap_ready}}
+    rec_outputs  {out {rec_valid rec_data[*]}}
+    rec_ready    {in  {rec_ready}}
+    ahb_inputs   {in  {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready rst_fabric_n}}
+    ahb_outputs  {out {ahb_hreadyout ahb_hresp ahb_hrdata[*]}}
+    irq          {out {irq}}
+    scan_inputs  {in  {scan_in[*]}}
+    scan_outputs {out {scan_out[*]}}
+}
+set port_skew_share       0.05
+set port_skew_floor       30
+
 # Hold is repaired to this margin from the tree on, because sign-off's
 # extraction read the worst hold paths up to 5 ps below the flow's. Setup
-# keeps the placement's margin: with 10 ps more, setup repair delayed the
-# record slice's clock and put its port registers 55 ps off the mean.
+# keeps the placement's margin.
 set hold_margin           10
 
 # ----------------------------------------------------------------------------
@@ -233,3 +249,6 @@ set route_adjustment      0.10
 # of the cells beside them
 set fill_cells            {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set extraction_rules      $platform_dir/rcx_patterns.rules
+
+# The final timing report covers every corner that sign-off times
+set report_corners        {SS TT FF}

@@ -1,8 +1,10 @@
 # ============================================================================
-# check_floorplan.tcl   Floorplan and scan targets of a placed design
+# check_floorplan.tcl   Floorplan, scan and routing targets of a layout
 # ============================================================================
 
 # Run in openroad with CHECK_DEF naming a stage's DEF; exits 1 on any fault.
+# With CHECK_ROUTED set to 1 the DEF must be routed, and its routes are held
+# to the layers, the keep-out and the supply plan.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -148,7 +150,8 @@ proc touches_layer {box name} {
     return [expr {[[$box getTechLayer] getName] eq $name}]
 }
 
-# Layer and x span of each shape of a routed net, read path by path
+# Layers and box of each shape of a routed net, read path by path. A via
+# gives both of its metal layers.
 proc wire_shapes {wire} {
     set shapes {}
     set paths [odb::new_dbWirePathItr]
@@ -160,37 +163,58 @@ proc wire_shapes {wire} {
             set shape [odb::dbWirePathShape_shape_get $step]
             if {[$shape isVia]} {
                 set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-                set layer [$via getTopLayer]
+                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
             } else {
-                set layer [$shape getTechLayer]
+                set layers [list [[$shape getTechLayer] getName]]
             }
-            lappend shapes [list [$layer getName] [$shape xMin] [$shape xMax]]
+            lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     return $shapes
 }
 
-set intruders 0
+# Shapes of every routed net, read once for the checks below
+set net_shapes {}
+set signal_wires 0
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        dict set net_shapes $net [wire_shapes $wire]
+        if {[$net getSigType] ni {POWER GROUND}} {
+            incr signal_wires
+        }
+    }
+}
+set routed [expr {$signal_wires > 0}]
+set must_route [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
+if {$must_route && !$routed} {
+    puts "FAIL  input: CHECK_ROUTED is set, but no signal net of $::env(CHECK_DEF) is routed"
+    exit 1
+}
+
+set intruders {}
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
         foreach box [$swire getWires] {
             if {[touches_layer $box $keepout_layer] && [inside_keepout [um [$box xMin]] [um [$box xMax]]]} {
-                incr intruders
-            }
-        }
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [wire_shapes $wire] {
-            lassign $shape layer x0 x1
-            if {$layer eq $keepout_layer && [inside_keepout [um $x0] [um $x1]]} {
-                incr intruders
+                dict incr intruders [$net getName]
             }
         }
     }
 }
-if {$intruders} {
-    fail keep-out "$intruders shapes on or into $keepout_layer inside the middle third"
+dict for {net shapes} $net_shapes {
+    foreach shape $shapes {
+        lassign $shape layers x0 y0 x1 y1
+        if {$keepout_layer in $layers && [inside_keepout [um $x0] [um $x1]]} {
+            dict incr intruders [$net getName]
+        }
+    }
+}
+if {[dict size $intruders]} {
+    set named [lrange [dict keys $intruders] 0 4]
+    fail keep-out "[tcl::mathop::+ {*}[dict values $intruders]] shapes of [dict size $intruders] nets on or into $keepout_layer inside the middle third, first $named"
+} elseif {$routed} {
+    pass keep-out "no wire or via of [dict size $net_shapes] routed nets on $keepout_layer inside the middle third"
 } else {
     pass keep-out "no wire or via on $keepout_layer inside the middle third"
 }
@@ -362,13 +386,24 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                lappend layers [[$via getTopLayer] getName]
+            } else {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        }
     }
-    incr wired
-    foreach shape [wire_shapes $wire] {
-        set layer [lindex $shape 0]
+    if {[dict exists $net_shapes $net]} {
+        incr wired
+        foreach shape [dict get $net_shapes $net] {
+            lappend layers {*}[lindex $shape 0]
+        }
+    }
+    foreach layer [lsort -unique $layers] {
         if {[routing_level $layer] > [routing_level M7]} {
             fail layers "[$net getName] is routed on $layer"
             incr layer_faults
@@ -378,6 +413,253 @@ foreach net [$block getNets] {
 }
 if {!$layer_faults} {
     pass layers "signal layers $min_layer to $max_layer in the settings, $wired routed signal nets all on M1 to M7"
+}
+
+# ----------------------------------------------------------------------------
+# Supply straps above M7
+# ----------------------------------------------------------------------------
+
+# Each supply net has the straps of the plan on M8 and M9, each crossing the
+# core, one pitch apart from the first, which lies within a pitch of the
+# core's edge. Vias join M7 to M8 and M8 to M9, and the M9 straps are pins.
+proc strap_faults {net layer plan} {
+    global block core
+    set width [expr {round([dict get $plan width] * [$block getDbUnitsPerMicron])}]
+    set pitch [expr {round([dict get $plan pitch] * [$block getDbUnitsPerMicron])}]
+    set positions {}
+    set short 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+                continue
+            }
+            set across [expr {min([$box getDX], [$box getDY])}]
+            if {$across != $width} {
+                continue
+            }
+            if {[$box getDX] > [$box getDY]} {
+                lappend positions [expr {([$box yMin] + [$box yMax]) / 2}]
+                set span [expr {double([$box getDX]) / [$core dx]}]
+                set core_low  [$core yMin]
+                set core_high [$core yMax]
+            } else {
+                lappend positions [expr {([$box xMin] + [$box xMax]) / 2}]
+                set span [expr {double([$box getDY]) / [$core dy]}]
+                set core_low  [$core xMin]
+                set core_high [$core xMax]
+            }
+            if {$span < 0.95} {
+                incr short
+            }
+        }
+    }
+    set positions [lsort -integer -unique $positions]
+    set name "[$net getName] on $layer"
+    if {[llength $positions] < 2} {
+        return [list "$name has [llength $positions] straps [dict get $plan width] um wide"]
+    }
+    set faults {}
+    if {$short} {
+        lappend faults "$name has $short straps that do not cross the core"
+    }
+    for {set index 1} {$index < [llength $positions]} {incr index} {
+        set step [expr {[lindex $positions $index] - [lindex $positions $index-1]}]
+        if {abs($step - $pitch) > 1} {
+            lappend faults [format "%s has straps %.3f um apart, not %.3f" $name [um $step] [um $pitch]]
+            break
+        }
+    }
+    if {[lindex $positions 0] - $core_low > $pitch || $core_high - [lindex $positions end] > $pitch} {
+        lappend faults "$name leaves more than a pitch of the core without straps"
+    }
+    return $faults
+}
+
+proc via_count {net lower upper} {
+    set count 0
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            if {[[$via getBottomLayer] getName] eq $lower && [[$via getTopLayer] getName] eq $upper} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+set supply_faults 0
+set supply_summary {}
+foreach name [list $power_net $ground_net] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+        fail supply "$name is missing or not a special net"
+        incr supply_faults
+        continue
+    }
+    foreach layer {M8 M9} {
+        foreach message [strap_faults $net $layer [dict get $pdn_straps $layer]] {
+            fail supply $message
+            incr supply_faults
+        }
+    }
+    foreach {lower upper} {M7 M8 M8 M9} {
+        set count [via_count $net $lower $upper]
+        if {!$count} {
+            fail supply "$name has no via from $lower to $upper"
+            incr supply_faults
+        }
+        lappend supply_summary "$name $lower-$upper $count"
+    }
+    set pin_boxes 0
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $pdn_pin_layer} {
+                    incr pin_boxes
+                }
+            }
+        }
+    }
+    if {!$pin_boxes} {
+        fail supply "$name has no pin on $pdn_pin_layer"
+        incr supply_faults
+    }
+}
+if {!$supply_faults} {
+    pass supply "$power_net and $ground_net have their M8 and M9 straps at the planned width and pitch across the core, pins on $pdn_pin_layer, vias [join $supply_summary {, }]"
+}
+
+# ----------------------------------------------------------------------------
+# Routed nets
+# ----------------------------------------------------------------------------
+
+proc boxes_touch {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+proc share_layer {a b} {
+    foreach layer $a {
+        if {$layer in $b} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Metal layers of a master pin, read once for each pin of each master
+proc mterm_layers {mterm} {
+    global mterm_layer_cache
+    if {![info exists mterm_layer_cache($mterm)]} {
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[$box getTechLayer] ne "NULL"} {
+                    lappend layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+        set mterm_layer_cache($mterm) [lsort -unique $layers]
+    }
+    return $mterm_layer_cache($mterm)
+}
+
+# Pins of a signal net as {layers box}
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend pins [list [mterm_layers [$iterm getMTerm]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                lappend pins [list [list [[$box getTechLayer] getName]] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    return $pins
+}
+
+# Number of connected pieces of a net's shapes and its pins together. Shapes
+# are swept by their left edge, so each is compared only with those that
+# start before it ends.
+proc net_pieces {shapes pins} {
+    set items {}
+    foreach shape $shapes {
+        lappend items [list [lindex $shape 0] [lrange $shape 1 4]]
+    }
+    lappend items {*}$pins
+    set count [llength $items]
+    for {set index 0} {$index < $count} {incr index} {
+        set parent($index) $index
+    }
+    set order [lsort -integer -index {1 0} -indices $items]
+    for {set at 0} {$at < $count} {incr at} {
+        set first [lindex $order $at]
+        lassign [lindex $items $first] first_layers first_box
+        set right [lindex $first_box 2]
+        for {set next [expr {$at + 1}]} {$next < $count} {incr next} {
+            set second [lindex $order $next]
+            lassign [lindex $items $second] second_layers second_box
+            if {[lindex $second_box 0] > $right} {
+                break
+            }
+            if {[boxes_touch $first_box $second_box] && [share_layer $first_layers $second_layers]} {
+                set root_first $first
+                while {$parent($root_first) != $root_first} { set root_first $parent($root_first) }
+                set root_second $second
+                while {$parent($root_second) != $root_second} { set root_second $parent($root_second) }
+                if {$root_first != $root_second} {
+                    set parent($root_first) $root_second
+                }
+            }
+        }
+    }
+    set roots {}
+    for {set index 0} {$index < $count} {incr index} {
+        set root $index
+        while {$parent($root) != $root} { set root $parent($root) }
+        dict set roots $root 1
+    }
+    return [dict size $roots]
+}
+
+if {$routed} {
+    set unrouted {}
+    set open {}
+    set checked_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        set pins [net_pins $net]
+        if {[llength $pins] < 2} {
+            continue
+        }
+        incr checked_nets
+        if {![dict exists $net_shapes $net]} {
+            lappend unrouted [$net getName]
+            continue
+        }
+        if {[net_pieces [dict get $net_shapes $net] $pins] > 1} {
+            lappend open [$net getName]
+        }
+    }
+    if {[llength $unrouted]} {
+        fail routes "[llength $unrouted] of $checked_nets nets with two pins or more have no wire, first [lrange $unrouted 0 4]"
+    }
+    if {[llength $open]} {
+        fail routes "[llength $open] nets are in pieces or miss a pin, first [lrange $open 0 4]"
+    }
+    if {![llength $unrouted] && ![llength $open]} {
+        pass routes "$checked_nets nets with two pins or more, each one connected piece that reaches every pin"
+    }
 }
 
 # ----------------------------------------------------------------------------

@@ -24,8 +24,6 @@ step() {
     fi
 }
 
-routed_def=build/aoa/final/aoa_top.def
-
 case "${1:-ci}" in
     ci)
         step model      make model_check
@@ -36,7 +34,7 @@ case "${1:-ci}" in
         step equiv      make equiv
         step layout     make route
         step route      make check_route
-        step floorplan  make check_floorplan CHECK_DEF=$routed_def
+        step floorplan  make check_routed
         step routed     make equiv_routed
         step scan       make scan_check
         step early      make early
@@ -48,7 +46,7 @@ case "${1:-ci}" in
         step layout     make route gds
         step signoff    signoff run signoff/aoa.toml
         step route      make check_route
-        step floorplan  make check_floorplan CHECK_DEF=$routed_def
+        step floorplan  make check_routed
         step routed     make equiv_routed
         step scan       make scan_check
         step xcheck     make xcheck

@@ -60,8 +60,13 @@ if {$routed} {
     file delete $spef
     set parasitics "extracted"
 } else {
+    # Clock wires are priced on the trunk layer, as the flow prices them from
+    # the tree on. At the platform's default the registers' mean arrival read
+    # 454 ps at SS on one tree, which the flow put at 375 and extraction of
+    # the routed tree at 350.
+    set_wire_rc -clock -layer $clock_wire_layer
     estimate_parasitics -placement
-    set parasitics "estimated from the placement"
+    set parasitics "estimated from the placement, clock wires on $clock_wire_layer"
 }
 
 # ----------------------------------------------------------------------------
@@ -113,37 +118,11 @@ if {![dict size $sinks]} {
 # Port registers
 # ----------------------------------------------------------------------------
 
-proc clock_pin_of {pin} {
-    set cell [get_cells -of_objects $pin]
-    foreach name {CLK clk} {
-        set found [get_pins -quiet [get_full_name $cell]/$name]
-        if {[llength $found]} {
-            return [get_full_name $found]
-        }
-    }
-    return ""
-}
-
-# Registers that take an input port by a timed check, without a path delay
-# exception, and registers that start a path to an output port
+source $flow_dir/port_clocks.tcl
+set port_registers [port_register_groups]
 set at_ports {}
-set inputs {}
-foreach port [all_inputs] {
-    if {![sta::is_clock_src [sta::get_port_pin $port]]} {
-        lappend inputs $port
-    }
-}
-foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    if {[$end is_path_delay] || ![$end is_check]} {
-        continue
-    }
-    set clock_pin [clock_pin_of [$end pin]]
-    if {$clock_pin ne ""} {
-        dict set at_ports $clock_pin 1
-    }
-}
-foreach pin [get_fanin -to [all_outputs] -flat -startpoints_only] {
-    dict set at_ports [get_full_name $pin] 1
+foreach pin [concat {*}[dict values $port_registers]] {
+    dict set at_ports $pin 1
 }
 
 # ----------------------------------------------------------------------------
@@ -161,7 +140,7 @@ foreach clock [lsort [dict keys $sinks]] {
     set lowest [tcl::mathfunc::min {*}$values]
     set highest [tcl::mathfunc::max {*}$values]
     set period [get_property [get_clocks $clock] period]
-    set bar [expr {max(0.05 * $period, 30.0)}]
+    set bar [expr {max($port_skew_share * $period, $port_skew_floor)}]
     set worst 0.0
     set worst_pin "-"
     set count 0
@@ -179,6 +158,10 @@ foreach clock [lsort [dict keys $sinks]] {
     puts "             farthest port register: $worst_pin"
     dict set means $clock $mean
 }
+
+puts ""
+puts "Port registers by group, offset from their clock's mean arrival"
+report_port_offsets [port_register_offsets $port_registers $means] [clock_bars]
 
 puts ""
 puts "RAM clock pins, lead ahead of the registers' mean arrival"
