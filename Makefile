@@ -15,7 +15,7 @@ FINAL     ?= $(BUILD)/aoa/final
 
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
-        clock_tree global_route detail_route route gds \
+        clock_tree global_route detail_route eco route gds \
         check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
         clock_report FORCE
 
@@ -37,6 +37,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 7_clock_tree_inputs   := flow/clock_tree.tcl flow/port_clocks.tcl $(LAYOUT)/6_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
 8_global_route_inputs := flow/global_route.tcl flow/port_clocks.tcl $(LAYOUT)/7_clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC)
 9_detail_route_inputs := flow/detail_route.tcl $(LAYOUT)/8_global_route.odb $(FUNC_SDC) $(SHIFT_SDC)
+10_eco_inputs         := flow/eco.tcl $(LAYOUT)/9_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
             FINAL_DIR=$(FINAL)
@@ -66,18 +67,19 @@ $(eval $(call stage,6_detail_place,detail_place))
 $(eval $(call stage,7_clock_tree,clock_tree))
 $(eval $(call stage,8_global_route,global_route))
 $(eval $(call stage,9_detail_route,detail_route))
+$(eval $(call stage,10_eco,eco))
 
 place: detail_place
-route: detail_route
+route: eco
 
 # ----------------------------------------------------------------------------
 # Final layout
 # ----------------------------------------------------------------------------
 
-# The detailed route stage writes the final database, DEF and netlist. The
+# The ECO stage writes the final database, DEF and netlist. The
 # GDS holds the kit's cells from their own GDS. The SRAM macros have no GDS
 # in the kit and stay empty cells under their LEF names.
-$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(LAYOUT)/9_detail_route.odb
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(LAYOUT)/10_eco.odb
 
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -117,7 +119,7 @@ check_floorplan: $(LAYOUT)/6_detail_place.odb
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Router violations and routed slack, against signoff/pending
-check_route: $(LAYOUT)/9_detail_route.odb
+check_route: $(LAYOUT)/10_eco.odb
 	tclsh scripts/check_route.tcl $(LAYOUT)/reports
 
 # The same targets on the routed design, with its routes held to the layers,

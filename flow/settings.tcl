@@ -252,3 +252,12 @@ set extraction_rules      $platform_dir/rcx_patterns.rules
 
 # The final timing report covers every corner that sign-off times
 set report_corners        {SS TT FF}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Hold is repaired once more on the routed design at the fast corner alone,
+# to this margin
+set eco_corner            FF
+set eco_hold_margin       8

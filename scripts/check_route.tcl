@@ -59,28 +59,37 @@ proc listed {check} {
 # Router violations
 # ----------------------------------------------------------------------------
 
-# The router leaves an empty report when nothing is left
+# The router leaves an empty report when nothing is left. The ECO's
+# routing is the last.
 set violations 0
-set text [read_file $report_dir/9_route_drc.rpt]
+set drc_report $report_dir/10_route_drc.rpt
+set text [read_file $drc_report]
 foreach line [split $text \n] {
     if {[string match "violation type:*" [string trim $line]]} {
         incr violations
     }
 }
 if {!$violations && [string trim $text] ne ""} {
-    fail "$report_dir/9_route_drc.rpt is not empty, but names no violation"
+    fail "$drc_report is not empty, but names no violation"
 }
 
 # ----------------------------------------------------------------------------
 # Routed slack
 # ----------------------------------------------------------------------------
 
-set text [read_file $report_dir/9_timing.rpt]
-foreach key {{wns max} {wns min} {tns max} {tns min}} {
-    if {![regexp -line "^$key (\\S+)\\s*$" $text -> value] || ![string is double -strict $value]} {
-        fail "no '$key' figure in $report_dir/9_timing.rpt"
+# The detailed route's report covers SS, TT and FF before the ECO, and the
+# ECO's covers the fast corner after it. The worst of each figure counts.
+foreach report {9_timing.rpt 10_timing.rpt} {
+    set text [read_file $report_dir/$report]
+    foreach key {{wns max} {wns min} {tns max} {tns min}} {
+        if {![regexp -line "^$key (\\S+)\\s*$" $text -> value] || ![string is double -strict $value]} {
+            fail "no '$key' figure in $report_dir/$report"
+        }
+        set index [lindex $key 1],[lindex $key 0]
+        if {![info exists figure($index)] || $value < $figure($index)} {
+            set figure($index) $value
+        }
     }
-    set figure([lindex $key 1],[lindex $key 0]) $value
 }
 
 # ----------------------------------------------------------------------------
