@@ -49,15 +49,9 @@ check_placement -verbose
 # Final design
 # ----------------------------------------------------------------------------
 
-# The databases are written before extraction, which drops the router's
-# patches
+# The database is written before extraction, which drops the router's
+# patches. The ECO stage writes the final design.
 save_stage 9_detail_route
-
-set final_dir $::env(FINAL_DIR)
-file mkdir $final_dir
-write_db      $final_dir/$top_module.odb
-write_def     $final_dir/$top_module.def
-write_verilog $final_dir/$top_module.v
 
 # A violation left by the router is judged by scripts/check_route.tcl
 # against the open list, so extraction and the reports still run. The
