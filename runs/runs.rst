@@ -25,6 +25,10 @@ route-1   089fb2fb fill, GDS             +23.0      0.0      +3.6 4 edges     0 
 signoff-1 089fb2fb whole sign-off        +22.2      0.0      +4.2 n/a         clean        38,514
 route-2   b39f6cfa fill, GDS              +0.3      0.0      +8.0 15 edges    0            38,364
 route-3   b39f6cfa fill                  +59.0      0.0      +7.8 6 edges     0            38,357
+route-4   b39f6cfa fill, GDS             +59.0      0.0      +7.8 6 edges     0            38,357
+signoff-2 b39f6cfa whole sign-off        +65.8      0.0      -9.8 n/a         clean        38,357
+route-5   b39f6cfa ECO, fill, GDS        +64.4      0.0     +10.7 6 edges     0            38,412
+signoff-3 b39f6cfa whole sign-off        +64.4      0.0     +10.7 n/a         clean        38,412
 ========= ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -44,3 +48,12 @@ violation.
   the scan enable tree freed for slew repair (``first_signoff.rst``,
   section 4). Its worst slew fell from 632 ps (signoff-1, SS) to 282 ps in
   the flow's own report.
+- route-4: the flow with the port register guard and every corner in the
+  final report; the same layout as route-3. signoff-2 on it failed only
+  hold at the ``rec_ready`` port (``hold_eco.rst``).
+- route-5: route-4 with the hold ECO stage, and signoff-3 on it
+  (``hold_eco.rst``, ``last_signoff.rst``), which ended SIGNOFF PASS. Its
+  WNS and hold are sign-off's.
+
+``signoff.csv`` holds the main figures of signoff-3, written by
+``signoff run signoff/aoa.toml --record``; later runs are compared with it.
