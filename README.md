@@ -56,7 +56,7 @@ The following table gives each target with its result.
 | LVS (metal and vias traced to pins) | every pin on its net | no open or short in 66,132 nets, 312 ports labelled | signoff-3 | met |
 | Crossings, structure, equivalence, RTL match | listed schemes, proofs | 10 of 10, 7 of 7, 6 of 6, 7 of 7 items (55 of 9,111 registers matched to the RTL on random cycles, the rest proved) | signoff-3 | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | bench 10 runs, gatesim 20 of 20, lines 99.7%, branches 99.6%, mutants 93.3% and 85% | signoff-3 | met |
-| Bench run time in Verilator | 40 s in all | 38.9 s to 46 s over four runs, over 40 s under load | signoff-2, signoff-3 and others | open |
+| Bench run time in Verilator | 40 s in all | 38.9 s to 54 s over nine runs, over 40 s under load | sign-off and CI runs | open |
 | Global route overflow before detailed routing | none | 6 gcell edges, 1 to 2 tracks each | route-5 | open |
 | Scan shift through every chain | every bit | 8 chains, 9,081 flops | route-5, `make scan_check` | met |
 | Four-state reset check | no unknown control output | pass | `make xcheck` | met |
@@ -72,7 +72,7 @@ Open items:
   RAM pin edges, each by one or two tracks, which detailed routing clears
   (`runs/global_route_overflow.rst`). The cure would widen channels in the
   frozen floorplan.
-- The bench's ten runs took 38.9 s in one run and 44 s to 46 s in three
+- The bench's ten runs took 38.9 s in one run and 41 s to 54 s in eight
   under load, against 40 s aimed at.
 - Five mutants survive, each traced to a change that no port shows
   (`runs/mutants.rst`); both bars are met.
