@@ -105,13 +105,37 @@ coefficients ready for use). Each product has a 17-bit real and imaginary
 part, and each sum is held exactly in 23-bit two's complement accumulators
 (``I`` and ``Q``).
 
-Beams are processed in groups of ``LANES`` = 16, so ``G`` = 8 groups. For
-group ``g``, delay ``d`` from 0 to 63 and antenna ``a`` from 0 to 63, in
-that nesting, the sequencer issues one tap address and one coefficient
-address in the same cycle. Lane ``l`` of group ``g`` holds beam
-``16 g + l``, which is slice ``l`` of steering bank ``g``. The RTL also
-accepts ``LANES`` = 8: lane ``l`` of group ``g`` then takes slice
-``8 (g mod 2) + l`` of bank ``g / 2``. Any other value stops elaboration.
+Beams are processed in groups of ``LANES`` = 20, so ``G`` = 7 groups.
+For group ``g``, delay ``d`` from 0 to 63 and antenna ``a`` from 0 to 63,
+in that nesting, the sequencer issues one tap address and one coefficient
+address in the same cycle, with no bubble between bins or groups. Lane
+``l`` of group ``g`` holds beam ``b = 20 g + l``, which is slice
+``b mod 16`` of steering bank ``b / 16``. Groups 0 to 5 are full and each
+spans two adjacent banks, so the steering store reads banks ``20 g / 16``
+and the next one at the same antenna address in the same cycle. Group 6
+holds beams 120 to 127 on lanes 0 to 7 and reads bank 7 alone. Lanes 8 to
+19 have no beam in group 6. The banks of each group are given in the
+following table.
+
+===== ========== ============= ============
+Group Beams      Banks read    Lanes in use
+===== ========== ============= ============
+0     0 to 19    0 and 1       0 to 19
+1     20 to 39   1 and 2       0 to 19
+2     40 to 59   2 and 3       0 to 19
+3     60 to 79   3 and 4       0 to 19
+4     80 to 99   5 and 6       0 to 19
+5     100 to 119 6 and 7       0 to 19
+6     120 to 127 7             0 to 7
+===== ========== ============= ============
+
+Group 4 starts at beam 80, which is slice 0 of bank 5, so it reads banks 5
+and 6. Every group lies within two banks and no bank index above 7 is
+formed. The RTL also accepts ``LANES`` = 16, 17 and 18, for which the same
+rules hold with ``G = ceil(128 / LANES)``. Any other value stops
+elaboration: below 16 lanes the throughput goal is missed (15 lanes need 9
+groups, 36,864 cycles), and at 19 lanes group 5 (beams 95 to 113) spans
+three banks.
 
 1.6 MAC pipeline
 ----------------
@@ -132,12 +156,21 @@ Edge Stage
 6    accumulators updated, loop closed in one cycle
 ==== ==============================================================
 
+Each lane selects its coefficient with a one-hot AND-OR of seven terms
+over the eight banks' outputs, one term for each group, and registers the
+select per lane. The select depth is therefore the same for every lane and
+does not grow with the number of banks that a group spans.
+
 After antenna 63 of a delay bin, each lane moves its 46-bit ``{I, Q}``
 result into its shift stage and restarts its accumulators on the next
 antenna 0. The shift stages form a chain along the lanes towards the power
-unit, which takes one result a cycle, lane 0 first, so a batch of
-``LANES`` results leaves in ``LANES`` cycles, well inside the 64 cycles of
-the next batch.
+unit, which takes one result a cycle, lane 0 first. A batch is one group at
+one delay bin, 448 batches a symbol. A batch of group 0 to 5 holds 20
+results and leaves in 20 cycles, well inside the 64 cycles of the next
+batch. In group 6 the multiply and accumulate stages of lanes 8 to 19 are
+gated off and their results are not valid, but their shift stages keep
+running, so group 5's results for delay bin 63 on those lanes (beams 108
+to 119) leave the chain before group 6's first results arrive.
 
 1.7 Power and map
 -----------------
@@ -159,11 +192,15 @@ symbol, the saturating sum of its symbols' scaled powers.
 
 The map has 128 beams by 64 delay bins in eight 64x256 RAMs. Bank ``k``
 holds beams ``16k`` to ``16k + 15``, the address is the delay bin and the
-slice is ``beam mod 16``. A batch of 16 results of group ``g`` and delay
-``d`` is exactly line ``d`` of bank ``g``, so the power unit reads the line
-once, adds the 16 values and writes it back once (symbol 0 writes without
-reading). The fakeram macros have no write mask, so no partial write is
-used.
+slice is ``beam mod 16``. The sequencer passes the group number with every
+batch, and the batch's length and map lines follow from it. A batch of
+group 0 to 5 and delay ``d`` updates line ``d`` of bank ``20 g / 16`` and
+line ``d`` of the next bank. A batch of group 6 updates line ``d`` of bank
+7 alone. Each line is read, the group's slices are replaced (symbol 0) or
+added to (later symbols), and the whole line is written back, so that the
+slices of a neighbouring group that shares the bank are kept. Both line
+updates of a batch finish within the batch's 64 cycles. The fakeram macros
+have no write mask, so no partial write is used.
 
 1.8 Peak search
 ---------------
@@ -264,13 +301,14 @@ refused otherwise. A refusal gives an ERROR response.
 1.12 Throughput
 ---------------
 
-A symbol takes ``G x 4,096`` = 32,768 cycles of compute. A UE adds a drain
-of about 30 cycles and a peak search of at most 512 + 63 + 6 reads plus
-three serial divisions, under 700 cycles. For UEs of one symbol that is
-about 33,500 cycles a symbol, and about 32,960 for UEs of four symbols.
-The specification's goal is at most 34,000 core cycles a symbol in a
-sustained workload, provided the estimator delivers a symbol within each
-compute pass (1,025 beats) and the record stream is not held off.
+A symbol takes ``G x 4,096`` = 28,672 cycles of compute. A UE adds a drain
+of about 40 cycles (pipeline, shift chain and power unit) and a peak search
+of at most 512 + 63 + 6 reads plus three serial divisions, under 700
+cycles. For UEs of one symbol that is about 29,400 cycles a symbol, and
+about 28,860 for UEs of four symbols. The specification's goal is at most
+34,000 core cycles a symbol in a sustained workload, provided the estimator
+delivers a symbol within each compute pass (1,025 beats) and the record
+stream is not held off.
 
 2. Clocks and resets
 ====================
