@@ -68,7 +68,7 @@ The record fields are given in the following table. Offsets are in units of
 Bits       Field                Description
 ========== ==================== ==================================================
 [15:0]     ``ue_id``            UE id from the headers
-[16]       ``aborted``          the UE was aborted; fields from [38:32] up are zero
+[16]       ``aborted``          the UE was aborted; ``saturated``, ``first_at_peak`` and fields from [38:32] up are zero
 [17]       ``saturated``        a map cell of this UE saturated
 [18]       ``first_at_peak``    no bin before the peak passed the threshold
 [19]       reserved

@@ -89,8 +89,9 @@ Eight 64x256 RAMs hold complex int8 coefficients ``c[beam][antenna]`` for
 0 to 31 and elevation ``el`` 0 to 3. Bank ``k`` holds beams ``16k`` to
 ``16k + 15`` at address ``antenna``. Within the 256-bit line, beam
 ``b`` is slice ``b mod 16`` in bits ``[16 s + 15 : 16 s]`` as ``{im, re}``.
-The store is written and read only over AHB-Lite, one line at a time, and
-only while the engine is disabled and idle (section 1.11).
+The engine reads the store during compute. AHB-Lite writes and reads it
+one line at a time, and only while the engine is disabled and idle
+(section 1.11).
 
 1.5 Beamforming
 ---------------
@@ -105,7 +106,7 @@ coefficients ready for use). Each product has a 17-bit real and imaginary
 part, and each sum is held exactly in 23-bit two's complement accumulators
 (``I`` and ``Q``).
 
-Beams are processed in groups of ``LANES`` = 20, so ``G`` = 7 groups.
+Beams are processed in groups of ``LANES`` = 20, so ``GROUPS`` = 7.
 For group ``g``, delay ``d`` from 0 to 63 and antenna ``a`` from 0 to 63,
 in that nesting, the sequencer issues one tap address and one coefficient
 address in the same cycle, with no bubble between bins or groups. Lane
@@ -131,8 +132,14 @@ Group Beams      Banks read    Lanes in use
 
 Group 4 starts at beam 80, which is slice 0 of bank 5, so it reads banks 5
 and 6. Every group lies within two banks and no bank index above 7 is
-formed. The RTL also accepts ``LANES`` = 16, 17 and 18, for which the same
-rules hold with ``G = ceil(128 / LANES)``. Any other value stops
+formed.
+
+The RTL also accepts ``LANES`` = 16, 17 and 18. In general, with ``L``
+lanes and ``GROUPS = ceil(128 / L)``, group ``g`` holds
+``n = min(L, 128 - L g)`` beams on lanes 0 to ``n - 1`` and reads banks
+``L g / 16`` to ``(L g + n - 1) / 16``, which are one or two banks for the
+accepted values. At 16 lanes every group reads one bank, and at 17 and 18
+lanes the last group (group 7) holds 9 and 2 beams. Any other value stops
 elaboration: below 16 lanes the throughput goal is missed (15 lanes need 9
 groups, 36,864 cycles), and at 19 lanes group 5 (beams 95 to 113) spans
 three banks.
@@ -159,18 +166,31 @@ Edge Stage
 Each lane selects its coefficient with a one-hot AND-OR of seven terms
 over the eight banks' outputs, one term for each group, and registers the
 select per lane. The select depth is therefore the same for every lane and
-does not grow with the number of banks that a group spans.
+does not grow with the number of banks that a group spans. In each cycle
+only the steering banks of the current group and the tap bank of the
+current antenna are enabled.
 
-After antenna 63 of a delay bin, each lane moves its 46-bit ``{I, Q}``
-result into its shift stage and restarts its accumulators on the next
-antenna 0. The shift stages form a chain along the lanes towards the power
+Each stage's enable is a valid bit that travels down the pipeline with the
+data, so a lane's multiply and accumulate stages stop only after the last
+antenna of its last beam has reached the accumulator. A lane with no beam
+in the current group gets no valid bit and its multiply and accumulate
+clock gate stays closed. The shift stage has its own enable and is not
+behind that gate.
+
+When antenna 63 of a delay bin reaches the accumulator, each lane with a
+beam moves its 46-bit ``{I, Q}`` result into its shift stage, marked
+valid, and restarts its accumulator with the next antenna 0. The load
+follows the last antenna and does not wait for a next bin, so the last
+batch of a symbol leaves like any other. The shift stages form a chain along the lanes towards the power
 unit, which takes one result a cycle, lane 0 first. A batch is one group at
 one delay bin, 448 batches a symbol. A batch of group 0 to 5 holds 20
 results and leaves in 20 cycles, well inside the 64 cycles of the next
 batch. In group 6 the multiply and accumulate stages of lanes 8 to 19 are
 gated off and their results are not valid, but their shift stages keep
 running, so group 5's results for delay bin 63 on those lanes (beams 108
-to 119) leave the chain before group 6's first results arrive.
+to 119) leave the chain before group 6's first results arrive. The power
+unit takes only valid results, so the idle lanes never reach the map, the
+saturated flag or a counter.
 
 1.7 Power and map
 -----------------
@@ -193,7 +213,15 @@ symbol, the saturating sum of its symbols' scaled powers.
 The map has 128 beams by 64 delay bins in eight 64x256 RAMs. Bank ``k``
 holds beams ``16k`` to ``16k + 15``, the address is the delay bin and the
 slice is ``beam mod 16``. The sequencer passes the group number with every
-batch, and the batch's length and map lines follow from it. A batch of
+batch, and the batch's length and map lines follow from it. The power unit
+takes a symbol's exponent shift and its init flag (index 0) when the
+symbol's compute starts and applies them from that symbol's first batch,
+counting batches, so the last batches of one symbol, which drain while the
+next symbol's compute has begun, keep their own symbol's settings.
+Saturation reported by batches of a UE that has already been closed is not
+counted in a later UE's flag. A result of exactly 0xFFFF after scaling or
+addition is not a saturation; only a value above 0xFFFF that is clipped
+is. A batch of
 group 0 to 5 and delay ``d`` updates line ``d`` of bank ``20 g / 16`` and
 line ``d`` of the next bank. A batch of group 6 updates line ``d`` of bank
 7 alone. Each line is read, the group's slices are replaced (symbol 0) or
@@ -273,7 +301,7 @@ open, so a partial symbol that was in flight is read as a malformed symbol
 and dropped without a record.
 
 The sequencer takes the queued symbols in order. For a UE of ``count``
-symbols it runs ``count`` compute passes of ``G x 4,096`` cycles with no
+symbols it runs ``count`` compute passes of ``GROUPS x 4,096`` cycles with no
 bubble between them, waits for the power unit to drain, runs the peak
 search and hands the record to the record unit. The next UE's symbol 0 does
 not start until the peak search has finished reading the map, because it
@@ -301,7 +329,7 @@ refused otherwise. A refusal gives an ERROR response.
 1.12 Throughput
 ---------------
 
-A symbol takes ``G x 4,096`` = 28,672 cycles of compute. A UE adds a drain
+A symbol takes ``GROUPS x 4,096`` = 28,672 cycles of compute. A UE adds a drain
 of about 40 cycles (pipeline, shift chain and power unit) and a peak search
 of at most 512 + 63 + 6 reads plus three serial divisions, under 700
 cycles. For UEs of one symbol that is about 29,400 cycles a symbol, and
@@ -354,7 +382,8 @@ register clock gate is open, so that every flip-flop takes its reset, and
 every RAM enable is low.
 
 A core reset clears the tap buffer, the open UE, the queued symbols, the
-map state and the record slice. The steering store is not cleared. The
+map state and the record slice. The map's contents are left as they are
+and are undefined for the next UE, whose symbol 0 writes every cell. The steering store is not cleared. The
 configuration returns to its reset values (engine disabled) until the
 fabric sends the registers again.
 
@@ -384,7 +413,8 @@ either reset released  the fabric sends the whole configuration again, and the c
 
 A fabric reset returns the registers to their reset values, so the
 configuration sent after it disables the engine at the next symbol
-boundary.
+boundary. A UE whose last symbol has not started by then is aborted with
+its record, as in section 1.11.
 
 2.5 Clock domain crossings
 --------------------------
@@ -433,7 +463,7 @@ running fakeram clock pin costs about 3.6 mW.
 
 The outline is a rectangle 1.2 wide by 1 high. It is sized so that cells
 and macros fill 62% of the core at the synthesis with the final ``LANES``,
-and it is frozen at RTL freeze. The macros take 30,514 um2
+and it is frozen at RTL freeze. The macros take 30,515.5 um2
 (8 x 16.72 x 42.0 plus 16 x 33.25 x 46.8).
 
 The frozen outline, from the synthesis of the frozen RTL (53,049 cells), is
