@@ -3,7 +3,7 @@
 // ============================================================================
 
 module aoa_coef_path #(
-  parameter int LANES = 16
+  parameter int LANES = 20
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -19,16 +19,18 @@ module aoa_coef_path #(
   output logic [LANES-1:0]      lane_last
 );
 
-  // Beam groups per symbol
-  localparam int GROUPS = 128 / LANES;
+  // Beam groups per symbol, the last one partial unless LANES divides 128
+  localparam int GROUPS = (128 + LANES - 1) / LANES;
 
   // --------------------------------------------------------------------------
   // Lane count check
   // --------------------------------------------------------------------------
 
-  // Elaboration stops on the missing module for any other lane count
-  if (LANES != 8 && LANES != 16) begin : u_lanes_check
-    aoa_lanes_must_be_8_or_16 u_lanes_must_be_8_or_16 ();
+  // Elaboration stops on the missing module for any other lane count. These
+  // four values meet the symbol cycle goal with every group in at most two
+  // steering banks.
+  if (LANES != 16 && LANES != 17 && LANES != 18 && LANES != 20) begin : u_lanes_check
+    aoa_lanes_must_be_16_17_18_or_20 u_lanes_must_be_16_17_18_or_20 ();
   end
 
   // --------------------------------------------------------------------------
@@ -50,13 +52,11 @@ module aoa_coef_path #(
   gate_open_in_reset: assert property (@(posedge clk) rst |-> gate_enable);
 
   // --------------------------------------------------------------------------
-  // Edge 1 registers, one copy per lane
+  // Edge 1 registers
   // --------------------------------------------------------------------------
 
-  // Each lane owns its group select, one-hot, so that a select bit drives only
-  // the 16 bits of its own lane across the array
-  logic [GROUPS-1:0] lane_select [LANES];
   logic [GROUPS-1:0] group_decoded;
+  logic [LANES-1:0]  lane_has_beam;
 
   always_comb begin
     group_decoded = '0;
@@ -69,32 +69,42 @@ module aoa_coef_path #(
     if (rst) begin
       lane_valid <= '0;
     end else begin
-      lane_valid <= {LANES{mac_valid}};
+      lane_valid <= {LANES{mac_valid}} & lane_has_beam;
     end
   end
 
   always_ff @(posedge gated_clk) begin
     lane_first <= {LANES{mac_first}};
     lane_last  <= {LANES{mac_last}};
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_select[lane] <= group_decoded;
-    end
   end
 
   // --------------------------------------------------------------------------
-  // Bank and slice select
+  // Bank and slice select, one copy per lane
   // --------------------------------------------------------------------------
 
-  // Beam b = g * LANES + l sits at bank_data[16 b +: 16], bank b / 16, slice
-  // b mod 16
-  always_comb begin
-    lane_coef = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int group = 0; group < GROUPS; group++) begin
-        lane_coef[16*lane +: 16] = lane_coef[16*lane +: 16]
-                                 | (bank_data[16*(group*LANES + lane) +: 16] & {16{lane_select[lane][group]}});
+  // Lane l serves beam b = g * LANES + l in every group g with b below 128.
+  // The beam sits at bank_data[16 b +: 16], slice b mod 16 of bank b / 16.
+  // Each lane owns its one-hot select, so that a select bit drives only the
+  // 16 bits of its own lane across the array.
+  for (genvar lane = 0; lane < LANES; lane++) begin : u_select
+    localparam int TERMS = (128 - lane + LANES - 1) / LANES;
+
+    logic [TERMS-1:0] select;
+    logic [15:0]      coef;
+
+    always_ff @(posedge gated_clk) begin
+      select <= group_decoded[TERMS-1:0];
+    end
+
+    always_comb begin
+      coef = '0;
+      for (int group = 0; group < TERMS; group++) begin
+        coef = coef | (bank_data[16*(group*LANES + lane) +: 16] & {16{select[group]}});
       end
     end
+
+    assign lane_coef[16*lane +: 16] = coef;
+    assign lane_has_beam[lane]      = |group_decoded[TERMS-1:0];
   end
 
 endmodule

@@ -3,12 +3,15 @@
 // ============================================================================
 
 module aoa_power #(
-  parameter int LANES = 16
+  parameter int LANES = 20
 ) (
   input  logic         clk,
   input  logic         rst,
   input  logic         scan_en,
   input  logic [46:0]  chain_in,
+  input  logic         batch_valid,
+  input  logic [3:0]   batch_group,
+  input  logic [5:0]   batch_delay,
   input  logic         sym_start,
   input  logic         sym_init,
   input  logic [7:0]   sym_shift,
@@ -21,11 +24,9 @@ module aoa_power #(
   output logic         busy
 );
 
-  localparam int SLOT_BITS  = (LANES == 8) ? 3 : 4;
-  localparam int BATCH_BITS = (LANES == 8) ? 10 : 9;
-  localparam int GROUP_BITS = BATCH_BITS - 6;
-  localparam int LAST_SLOT  = LANES - 1;
-  localparam int LAST_BATCH = 8192 / LANES - 1;
+  localparam int GROUPS      = (128 + LANES - 1) / LANES;
+  localparam int LAST_GROUP  = GROUPS - 1;
+  localparam int LAST_LENGTH = 128 - LANES * LAST_GROUP;
 
   // --------------------------------------------------------------------------
   // Clock gates
@@ -45,8 +46,8 @@ module aoa_power #(
   logic square_clk;
   logic line_clk;
 
-  assign control_enable = rst | sym_start | chain_in[46] | line_open | sym_done | sym_saturated
-                        | peak_rd_enable;
+  assign control_enable = rst | sym_start | batch_valid | chain_in[46] | line_open | sym_done
+                        | sym_saturated | peak_rd_enable;
   assign square_enable  = rst | chain_in[46] | result_valid | square_valid | power_valid
                         | scaled_valid;
   assign line_enable    = rst | load_line | scaled_valid;
@@ -99,50 +100,72 @@ module aoa_power #(
   logic [5:0] active_amount;
 
   // --------------------------------------------------------------------------
-  // Batch position
+  // Batch tag and geometry
   // --------------------------------------------------------------------------
 
-  logic [SLOT_BITS-1:0]  slot;
-  logic [BATCH_BITS-1:0] batch;
-  logic                  batch_start;
-  logic                  batch_end;
-  logic                  batch_first;
-  logic                  batch_last;
-  logic [GROUP_BITS-1:0] batch_group;
-  logic [2:0]            batch_bank;
-  logic                  batch_init;
-  logic                  batch_read;
+  // A batch is one group at one delay bin. Its tag arrives from the
+  // sequencer with the last antenna, about seven cycles before the first
+  // result and 64 cycles before the next tag, so one register holds it.
+  logic [3:0] tag_group;
+  logic [5:0] tag_delay;
 
+  // Beam b of the batch goes to slice b mod 16 of bank b / 16. The two banks
+  // of a group are one even and one odd, so the double line keeps the even
+  // bank in cells 0 to 15 and the odd bank in cells 16 to 31, and beam b
+  // lands in cell b mod 32.
+  logic [8:0]  first_beam;
+  logic [4:0]  batch_bank_low;
+  logic [4:0]  batch_bank_high;
+  logic [7:0]  batch_banks;
+  logic [31:0] batch_cell;
+  logic        batch_partial;
+
+  assign batch_partial   = (tag_group == 4'(LAST_GROUP));
+  assign first_beam      = 9'(LANES) * {5'd0, tag_group};
+  assign batch_bank_low  = first_beam[8:4];
+  assign batch_bank_high = batch_partial ? 5'd7 : 5'((first_beam + 9'(LANES - 1)) >> 4);
+  assign batch_cell      = 32'(1) << first_beam[4:0];
+
+  always_comb begin
+    batch_banks = '0;
+    for (int bank = 0; bank < 8; bank++) begin
+      batch_banks[bank] = (batch_bank_low == 5'(bank)) | (batch_bank_high == 5'(bank));
+    end
+  end
+
+  logic [4:0] slot;
+  logic [4:0] slot_last;
+  logic       batch_start;
+  logic       batch_end;
+  logic       batch_first;
+  logic       batch_last;
+
+  assign slot_last   = batch_partial ? 5'(LAST_LENGTH - 1) : 5'(LANES - 1);
   assign batch_start = chain_in[46] & (slot == '0);
-  assign batch_end   = chain_in[46] & (slot == LAST_SLOT[SLOT_BITS-1:0]);
-  assign batch_first = (batch == '0);
-  assign batch_last  = (batch == LAST_BATCH[BATCH_BITS-1:0]);
-  assign batch_group = batch[BATCH_BITS-1:6];
-  assign batch_bank  = batch_group[GROUP_BITS-1:GROUP_BITS-3];
-  assign batch_init  = batch_first ? pending_init : active_init;
-
-  // Half lines keep their other half, so they are always read first
-  assign batch_read  = (LANES == 8) | !batch_init;
+  assign batch_end   = chain_in[46] & (slot == slot_last);
+  assign batch_first = (tag_group == 4'd0) & (tag_delay == 6'd0);
+  assign batch_last  = batch_partial & (tag_delay == 6'd63);
 
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
 
-  logic       read_request;
-  logic       write_request;
-  logic       line_saturated;
-  logic       line_final;
-  logic       line_half;
-  logic [2:0] line_bank;
-  logic [5:0] line_address;
-  logic [7:0] read_select;
-  logic       scaled_last;
-  logic       cell_saturated;
+  logic        read_request;
+  logic        write_request;
+  logic        line_saturated;
+  logic        line_final;
+  logic [7:0]  line_banks;
+  logic [5:0]  line_address;
+  logic [7:0]  read_select;
+  logic [31:0] fetch_select;
+  logic        scaled_last;
+  logic        cell_saturated;
 
   always_ff @(posedge control_clk) begin
     if (rst) begin
+      tag_group         <= '0;
+      tag_delay         <= '0;
       slot              <= '0;
-      batch             <= '0;
       pending_init      <= 1'b1;
       pending_overflow  <= 1'b0;
       pending_amount    <= 6'd16;
@@ -158,16 +181,17 @@ module aoa_power #(
       sym_done          <= 1'b0;
       sym_saturated     <= 1'b0;
     end else begin
+      // Tag
+      if (batch_valid) begin
+        tag_group <= batch_group;
+        tag_delay <= batch_delay;
+      end
+
       // Position
       if (batch_end) begin
         slot <= '0;
       end else if (chain_in[46]) begin
-        slot <= slot + 1'b1;
-      end
-      if (batch_end && batch_last) begin
-        batch <= '0;
-      end else if (batch_end) begin
-        batch <= batch + 1'b1;
+        slot <= slot + 5'd1;
       end
 
       // Parameters
@@ -182,8 +206,9 @@ module aoa_power #(
         active_amount   <= pending_amount;
       end
 
-      // Line read, accumulate and write
-      read_request  <= batch_start & batch_read;
+      // Both lines are read even at symbol 0, because the slices of the
+      // neighbouring group in a shared bank must be written back unchanged
+      read_request  <= batch_start;
       load_line     <= read_request;
       write_request <= scaled_valid & scaled_last;
       if (batch_start) begin
@@ -201,7 +226,7 @@ module aoa_power #(
       if (peak_rd_enable) begin
         read_select <= 8'(1) << peak_rd_bank;
       end else if (read_request) begin
-        read_select <= 8'(1) << line_bank;
+        read_select <= line_banks;
       end
 
       sym_done      <= write_request & line_final;
@@ -209,23 +234,16 @@ module aoa_power #(
     end
   end
 
+  // The fetch pointer names the cell of the result in the power stage
   always_ff @(posedge control_clk) begin
     if (batch_start) begin
-      line_bank    <= batch_bank;
-      line_address <= batch[5:0];
+      line_banks   <= batch_banks;
+      line_address <= tag_delay;
       line_final   <= batch_last;
+      fetch_select <= batch_cell;
+    end else if (power_valid) begin
+      fetch_select <= {fetch_select[30:0], fetch_select[31]};
     end
-  end
-
-  // Which half of its line a batch fills, at eight lanes only
-  if (LANES == 8) begin : u_half_line
-    always_ff @(posedge control_clk) begin
-      if (batch_start) begin
-        line_half <= batch_group[0];
-      end
-    end
-  end else begin : u_full_line
-    assign line_half = 1'b0;
   end
 
   assign busy = line_open;
@@ -240,6 +258,20 @@ module aoa_power #(
   // first result
   no_late_parameters: assert property (
     @(posedge clk) disable iff (rst !== 1'b0) !(sym_start && batch_start && batch_first)
+  );
+
+  // The map lines of a batch lie in at most two adjacent banks, and no index
+  // past bank 7 is formed
+  map_bank_in_range: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+      batch_start |-> (batch_bank_low <= 5'd7) && (batch_bank_high <= 5'd7)
+                      && (batch_bank_high - batch_bank_low <= 5'd1)
+  );
+
+  // The batch length follows the held tag, so no tag may arrive while a
+  // batch is still coming in
+  no_tag_overrun: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0) !(batch_valid && (slot != '0))
   );
 
   // --------------------------------------------------------------------------
@@ -360,22 +392,36 @@ module aoa_power #(
   // Map line accumulation
   // --------------------------------------------------------------------------
 
-  // The line register turns by one cell per result: the old cell leaves at
-  // the bottom and the new one enters at the top. Half lines are loaded and
-  // written with their halves swapped where needed, so the batch always
-  // starts at the bottom.
-  logic [255:0] line;
-  logic [255:0] read_line;
-  logic [255:0] loaded_line;
-  logic [255:0] write_line;
+  // Every result of a batch has its own cell, so the old cell is fetched one
+  // stage ahead, while the line still holds it, to keep the 32-way select
+  // out of the adder path
+  logic [511:0] line;
+  logic [255:0] read_even;
+  logic [255:0] read_odd;
+  logic [31:0]  write_select;
+  logic [15:0]  fetched_cell;
+  logic [15:0]  old_cell;
   logic         scale_saturated;
   logic [15:0]  rounded;
   logic [16:0]  total;
   logic [15:0]  cell_next;
 
+  assign write_select = {fetch_select[0], fetch_select[31:1]};
+
+  always_comb begin
+    fetched_cell = '0;
+    for (int position = 0; position < 32; position++) begin
+      fetched_cell = fetched_cell | (line[16*position +: 16] & {16{fetch_select[position]}});
+    end
+  end
+
+  always_ff @(posedge square_clk) begin
+    old_cell <= fetched_cell;
+  end
+
   assign scale_saturated = scaled_upper | (&scaled_low);
   assign rounded         = scaled_low[16:1] + {15'd0, scaled_low[0]};
-  assign total           = {1'b0, line[15:0]} + {1'b0, scaled_low[16:1]} + {16'd0, scaled_low[0]};
+  assign total           = {1'b0, old_cell} + {1'b0, scaled_low[16:1]} + {16'd0, scaled_low[0]};
 
   always_comb begin
     if (active_init) begin
@@ -387,14 +433,15 @@ module aoa_power #(
     end
   end
 
-  assign loaded_line = line_half ? {read_line[127:0], read_line[255:128]} : read_line;
-  assign write_line  = (LANES == 8 && !line_half) ? {line[127:0], line[255:128]} : line;
-
   always_ff @(posedge line_clk) begin
     if (load_line) begin
-      line <= loaded_line;
+      line <= {read_odd, read_even};
     end else if (scaled_valid) begin
-      line <= {cell_next, line[255:16]};
+      for (int position = 0; position < 32; position++) begin
+        if (write_select[position]) begin
+          line[16*position +: 16] <= cell_next;
+        end
+      end
     end
   end
 
@@ -414,9 +461,9 @@ module aoa_power #(
     logic write;
 
     assign peak_here = peak_rd_enable & (peak_rd_bank == 3'(bank));
-    assign line_here = (read_request | write_request) & (line_bank == 3'(bank));
+    assign line_here = (read_request | write_request) & line_banks[bank];
     assign enable    = !rst & (peak_here | line_here);
-    assign write     = write_request & (line_bank == 3'(bank));
+    assign write     = write_request & line_banks[bank];
 
     aoa_ram_64x256 u_map_ram (
       .clk        (clk),
@@ -424,19 +471,21 @@ module aoa_power #(
       .enable     (enable),
       .write      (write),
       .address    (map_address),
-      .write_data (write_line),
+      .write_data (line[256*(bank % 2) +: 256]),
       .read_data  (map_read_data[bank])
     );
   end
 
   always_comb begin
-    read_line = '0;
-    for (int bank = 0; bank < 8; bank++) begin
-      read_line = read_line | (map_read_data[bank] & {256{read_select[bank]}});
+    read_even = '0;
+    read_odd  = '0;
+    for (int bank = 0; bank < 8; bank += 2) begin
+      read_even = read_even | (map_read_data[bank] & {256{read_select[bank]}});
+      read_odd  = read_odd | (map_read_data[bank + 1] & {256{read_select[bank + 1]}});
     end
   end
 
-  assign peak_rd_data = read_line;
+  assign peak_rd_data = read_even | read_odd;
 
   // Map writes end before the peak search starts reading
   no_peak_clash: assert property (

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module aoa_seq #(
-  parameter int LANES = 16
+  parameter int LANES = 20
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -51,6 +51,9 @@ module aoa_seq #(
   output logic        mac_last,
 
   // Power unit
+  output logic        batch_valid,
+  output logic [3:0]  batch_group,
+  output logic [5:0]  batch_delay,
   output logic        sym_start,
   output logic        sym_init,
   output logic [7:0]  sym_shift,
@@ -83,7 +86,7 @@ module aoa_seq #(
   // Declarations
   // ==========================================================================
 
-  localparam int GROUPS     = 128 / LANES;
+  localparam int GROUPS     = (128 + LANES - 1) / LANES;
   localparam int LAST_GROUP = GROUPS - 1;
 
   // Applied and requested configuration
@@ -321,6 +324,11 @@ module aoa_seq #(
   assign coef_rd_group   = group;
   assign coef_rd_address = antenna;
   assign mac_valid       = active;
+
+  // Batch tag, sent with the last antenna of every group and delay bin
+  assign batch_valid = mac_last;
+  assign batch_group = group;
+  assign batch_delay = delay;
 
   // ==========================================================================
   // Symbol start, release and queue requests

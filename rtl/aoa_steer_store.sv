@@ -3,7 +3,7 @@
 // ============================================================================
 
 module aoa_steer_store #(
-  parameter int LANES = 16
+  parameter int LANES = 20
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -27,12 +27,20 @@ module aoa_steer_store #(
   // Steering RAMs
   // --------------------------------------------------------------------------
 
-  logic [2:0] read_bank;
+  localparam int GROUPS     = (128 + LANES - 1) / LANES;
+  localparam int LAST_GROUP = GROUPS - 1;
+
+  // Group g holds beams LANES g to LANES g + LANES - 1, cut at beam 127, and
+  // reads the banks of its first and last beam at one address
+  logic [8:0] first_beam;
+  logic [4:0] read_bank_low;
+  logic [4:0] read_bank_high;
   logic       line_access;
 
-  // Group g reads bank g * LANES / 16
-  assign read_bank   = (LANES == 8) ? rd_group[3:1] : rd_group[2:0];
-  assign line_access = line_cmd_valid & engine_quiet;
+  assign first_beam     = 9'(LANES) * {5'd0, rd_group};
+  assign read_bank_low  = first_beam[8:4];
+  assign read_bank_high = (rd_group == 4'(LAST_GROUP)) ? 5'd7 : 5'((first_beam + 9'(LANES - 1)) >> 4);
+  assign line_access    = line_cmd_valid & engine_quiet;
 
   for (genvar bank = 0; bank < 8; bank++) begin : u_steer_ram
     logic       line_here;
@@ -42,7 +50,7 @@ module aoa_steer_store #(
     logic [5:0] address;
 
     assign line_here = line_access & (line_cmd_line[8:6] == 3'(bank));
-    assign read_here = rd_enable & (read_bank == 3'(bank));
+    assign read_here = rd_enable & ((read_bank_low == 5'(bank)) | (read_bank_high == 5'(bank)));
     assign enable    = !rst & (line_here | read_here);
     assign write     = line_here & line_cmd_write;
     assign address   = line_here ? line_cmd_line[5:0] : rd_address;
@@ -62,6 +70,13 @@ module aoa_steer_store #(
   // Checked only while rst is known low, not from an unknown start.
   no_engine_clash: assert property (
     @(posedge clk) disable iff (rst !== 1'b0) !(line_access && rd_enable)
+  );
+
+  // A group spans at most two adjacent banks, and no index past bank 7 is
+  // formed. Checked only while rst is known low.
+  steer_bank_in_range: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0)
+      rd_enable |-> (read_bank_low <= 5'd7) && (read_bank_high <= 5'd7) && (read_bank_high - read_bank_low <= 5'd1)
   );
 
   // --------------------------------------------------------------------------

@@ -5,7 +5,7 @@
 module aoa_tap_path #(
   // Unused here, kept so that every unit takes the same parameter
   /* verilator lint_off UNUSEDPARAM */
-  parameter int LANES = 16
+  parameter int LANES = 20
   /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic        clk,

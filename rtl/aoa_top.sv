@@ -3,7 +3,7 @@
 // ============================================================================
 
 module aoa_top #(
-  parameter int LANES = 16
+  parameter int LANES = 20
 ) (
   // Clocks and resets
   input  logic         clk_core,
@@ -88,6 +88,9 @@ module aoa_top #(
   logic                 mac_valid;
   logic                 mac_first;
   logic                 mac_last;
+  logic                 batch_valid;
+  logic [3:0]           batch_group;
+  logic [5:0]           batch_delay;
 
   // MAC array
   logic [15:0]          tap_sample;
@@ -313,6 +316,9 @@ module aoa_top #(
     .rst             (rst_core),
     .scan_en         (scan_en),
     .chain_in        (chain[0]),
+    .batch_valid     (batch_valid),
+    .batch_group     (batch_group),
+    .batch_delay     (batch_delay),
     .sym_start       (sym_start),
     .sym_init        (sym_init),
     .sym_shift       (sym_shift),
@@ -407,6 +413,9 @@ module aoa_top #(
     .mac_valid              (mac_valid),
     .mac_first              (mac_first),
     .mac_last               (mac_last),
+    .batch_valid            (batch_valid),
+    .batch_group            (batch_group),
+    .batch_delay            (batch_delay),
     .sym_start              (sym_start),
     .sym_init               (sym_init),
     .sym_shift              (sym_shift),
