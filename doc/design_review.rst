@@ -26,13 +26,13 @@ runs are named by their ``+test`` plusarg.
    * - R1
      - Choosing ``LANES`` for the nearest cell count: 3% over at 16 lanes selects 15, which needs 9 groups and 36,864 cycles against 34,000
      - high
-     - ``LANES`` stays 16; a different count corrects the planned size; overruns are cut in the units; 8 only above about 105,000 cells
-     - trial synthesis record with cells per unit; ``test=workload`` prints ``symbol_cycles``
+     - ``LANES`` is chosen among the values that meet the throughput goal with every group in at most two banks (16, 17, 18, 20); the trial synthesis at 16 lanes counted 42,272 cells, 45% under, so 20 was set; a count off the estimate corrects the planned size and no unit is cut or padded
+     - trial synthesis record with cells per unit at 16 and 20 lanes; ``test=workload`` prints ``symbol_cycles``
    * - R2
-     - ``LANES`` = 12 leaves group 10 reaching beam 131, which wraps onto beams 0 to 3
+     - ``LANES`` = 12 leaves group 10 reaching beam 131, whose bank index 8 wraps onto bank 0 and corrupts beams 0 to 3
      - medium
-     - only 8 and 16 elaborate
-     - elaboration with ``LANES`` = 12 fails
+     - first fixed by accepting only 8 and 16; at 20 lanes the partial last group is defined (R13) and only 16, 17, 18 and 20 elaborate (R15)
+     - elaboration with ``LANES`` = 19 fails
    * - R3
      - One absolute shift cannot serve two UEs four exponents apart: the weak UE's floor rounds to 0 or the strong one saturates
      - medium

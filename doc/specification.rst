@@ -466,19 +466,25 @@ and macros fill 62% of the core at the synthesis with the final ``LANES``,
 and it is frozen at RTL freeze. The macros take 30,515.5 um2
 (8 x 16.72 x 42.0 plus 16 x 33.25 x 46.8).
 
-The frozen outline, from the synthesis of the frozen RTL (53,049 cells), is
-given in the following table. The core is inset 2.16 um on every side.
+The frozen outline, from the synthesis of the 20-lane RTL (63,130 cells,
+7,361.8 um2 of cells by their LEF size), is given in the following table.
+The core is inset 2.16 um on every side, its height is a whole number of
+rows (0.270 um) and its width a whole number of sites (0.054 um).
 
 ======================== ====================
 Figure                   Value
 ======================== ====================
-die width                271.512 um
-die height               226.260 um
-die_area_um2             61,432.3
-core                     267.192 x 221.940 um
-core area                59,300.6 um2
-utilization at floorplan 61.94%
+die width                275.400 um
+die height               229.500 um
+die_area_um2             63,204.3
+core                     271.080 x 225.180 um
+core area                61,041.8 um2
+utilization at floorplan 62.05%
 ======================== ====================
+
+The floorplan stage holds the utilization to within one point of 62%.
+Scan flip-flops, taps, clock buffers and repair add to it after the
+floorplan.
 
 ================== ============================================================== ===========================================
 Zone, west to east Contents                                                       Reason
@@ -561,7 +567,14 @@ to M7. The ECO replaces every banned instance and repairs timing with under
 8. RTL freeze
 =============
 
-The RTL is frozen with the reset synchronizer's OR form of the scan reset
-(section 2), at the outline of section 4. A later change to ``rtl/`` needs
-a reason from a sign-off report, the design review table or a failing
-test, and is recorded with that reason in runs/.
+The RTL was first frozen at ``LANES`` = 16 with the reset synchronizer's
+OR form of the scan reset (section 2). Its synthesis counted 42,272 cells
+in the trial and 53,049 in the frozen netlist, far under the planned
+size, so ``LANES`` was raised to 20, the accepted value nearest that size
+(section 1.5). The RTL is frozen again at 20 lanes, and the outline of
+section 4 is derived anew from its synthesis, because the 16-lane core
+would hold the 20-lane netlist at about 63.9% and not at 62%. The
+corrected planned size is the measured 63,130 synthesized cells. A later
+change to ``rtl/`` needs a reason from a sign-off report, the design
+review table or a failing test, and is recorded with that reason in
+runs/.

@@ -50,7 +50,7 @@ set core_margin           2.16
 
 # Core frozen at RTL freeze, width and height in um, from 62% at the
 # synthesis of the frozen RTL
-set frozen_core           {267.192 221.940}
+set frozen_core           {271.080 225.180}
 
 # Allowed distance from the target, in points of utilization: snapping the
 # outline at the floorplan, and scan, taps and repair by placement
