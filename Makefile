@@ -222,3 +222,99 @@ signoff:
 	scripts/ci.sh signoff
 
 .PHONY: model_check scan_check signoff_function early ci signoff
+
+# ============================================================================
+# Kit update ECO
+# ============================================================================
+
+# The updated kit is built from the installed platform under the build
+# folder. The ECO starts from the frozen routed database, which the layout
+# stages above rebuild, or from another one given as KIT_ECO_START.
+KIT_DIR       ?= $(BUILD)/kit
+KIT_ECO_DIR   ?= $(BUILD)/kit_eco
+KIT_ECO_FINAL ?= $(BUILD)/aoa_eco/final
+KIT_ECO_START ?= $(LAYOUT)/10_eco.odb
+FROZEN_DEF    ?= $(FINAL)/$(TOP).def
+
+KIT_ECO_ENV = BUILD_DIR=$(KIT_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(KIT_ECO_FINAL) \
+              FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+.PHONY: kit kit_eco check_eco check_eco_faults kit_eco_gds signoff_eco_validate signoff_eco
+
+$(KIT_DIR)/banned_cells.txt: scripts/kit_update.py
+	@python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) > $(KIT_DIR).log 2>&1; \
+		status=$$?; cat $(KIT_DIR).log; exit $$status
+
+kit: $(KIT_DIR)/banned_cells.txt
+
+# Setup, then hold on the routed result, each in a session of its own
+$(KIT_ECO_DIR)/11_kit_setup.odb: $(KIT_ECO_START) $(KIT_DIR)/banned_cells.txt eco/kit_eco.tcl $(FLOW_COMMON) $(FUNC_SDC)
+	@mkdir -p $(KIT_ECO_DIR)/logs
+	@echo "11_kit_setup: running, log in $(KIT_ECO_DIR)/logs/11_kit_setup.log"
+	@$(KIT_ECO_ENV) ECO_STEP=setup ECO_START=$(KIT_ECO_START) \
+		/usr/bin/time -f "11_kit_setup: %e s, peak %M kB" -o $(KIT_ECO_DIR)/logs/11_kit_setup.time \
+		$(PNR_TCL) eco/kit_eco.tcl > $(KIT_ECO_DIR)/logs/11_kit_setup.log 2>&1 \
+		|| { tail -n 20 $(KIT_ECO_DIR)/logs/11_kit_setup.log; rm -f $@; exit 1; }
+	@cat $(KIT_ECO_DIR)/logs/11_kit_setup.time
+
+$(KIT_ECO_DIR)/12_kit_hold.odb: $(KIT_ECO_DIR)/11_kit_setup.odb
+	@echo "12_kit_hold: running, log in $(KIT_ECO_DIR)/logs/12_kit_hold.log"
+	@$(KIT_ECO_ENV) ECO_STEP=hold ECO_START=$< \
+		/usr/bin/time -f "12_kit_hold: %e s, peak %M kB" -o $(KIT_ECO_DIR)/logs/12_kit_hold.time \
+		$(PNR_TCL) eco/kit_eco.tcl > $(KIT_ECO_DIR)/logs/12_kit_hold.log 2>&1 \
+		|| { tail -n 20 $(KIT_ECO_DIR)/logs/12_kit_hold.log; rm -f $@; exit 1; }
+	@cat $(KIT_ECO_DIR)/logs/12_kit_hold.time
+
+$(KIT_ECO_FINAL)/$(TOP).odb $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_FINAL)/$(TOP).v: $(KIT_ECO_DIR)/12_kit_hold.odb
+
+kit_eco: $(KIT_ECO_DIR)/12_kit_hold.odb
+
+# Barred cells left and other instances changed, against the frozen design
+check_eco: $(KIT_ECO_FINAL)/$(TOP).def $(FROZEN_DEF)
+	@mkdir -p $(KIT_ECO_DIR)/reports
+	@python3 scripts/check_eco.py $(FROZEN_DEF) $< > $(KIT_ECO_DIR)/reports/check_eco.rpt; \
+		status=$$?; cat $(KIT_ECO_DIR)/reports/check_eco.rpt; exit $$status
+
+# The change count must fail on each fault that the generator writes into a
+# copy of the ECO's DEF, and name the check that the fault breaks
+ECO_FAULTS := barred:barred changes:changes
+
+check_eco_faults: $(KIT_ECO_FINAL)/$(TOP).def $(FROZEN_DEF)
+	@mkdir -p $(KIT_ECO_DIR)/faults
+	@for entry in $(ECO_FAULTS); do \
+		fault=$${entry%%:*}; check=$${entry#*:}; \
+		python3 tests/cases/bad_eco_def.py $$fault $< $(KIT_ECO_DIR)/faults/$$fault.def > /dev/null || exit 1; \
+		python3 scripts/check_eco.py $(FROZEN_DEF) $(KIT_ECO_DIR)/faults/$$fault.def \
+			> $(KIT_ECO_DIR)/faults/$$fault.log 2>&1; status=$$?; \
+		rm -f $(KIT_ECO_DIR)/faults/$$fault.def; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL  $$check:" $(KIT_ECO_DIR)/faults/$$fault.log; then \
+			echo "caught  $$fault: $$(grep -m 1 "^FAIL  $$check:" $(KIT_ECO_DIR)/faults/$$fault.log)"; \
+		else \
+			echo "missed  $$fault: exit $$status, no FAIL line for $$check"; exit 1; \
+		fi; \
+	done
+
+# GDS of the ECO, from the kit's cell layouts, which the update leaves alone
+$(KIT_ECO_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $(GDS_LEFS)
+	@mkdir -p $(KIT_ECO_FINAL)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(GDS_LEFS) --reference-dir $(KIT_ECO_FINAL)
+
+$(KIT_ECO_FINAL)/$(TOP).gds: $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_DIR)/12_kit_hold.odb $(KIT_ECO_FINAL)/klayout.lyt $(GDS_CELLS)
+	@echo "12_kit_gds: running, log in $(KIT_ECO_DIR)/logs/12_kit_gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "12_kit_gds: %e s, peak %M kB" -o $(KIT_ECO_DIR)/logs/12_kit_gds.time \
+		klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(GDS_CELLS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=$(KIT_ECO_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) \
+		-r $(FLOW_HOME)/util/def2stream.py > $(KIT_ECO_DIR)/logs/12_kit_gds.log 2>&1 \
+		|| { tail -n 20 $(KIT_ECO_DIR)/logs/12_kit_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
+	@mv -f $(@:.gds=.partial.gds) $@
+	@cat $(KIT_ECO_DIR)/logs/12_kit_gds.time
+
+kit_eco_gds: $(KIT_ECO_FINAL)/$(TOP).gds
+
+signoff_eco_validate:
+	signoff validate signoff/aoa_eco.toml
+
+# The whole sign-off of the ECO, on the frozen design's build
+signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
+	signoff run signoff/aoa_eco.toml
