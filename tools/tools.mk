@@ -82,7 +82,7 @@ equiv_routed: $(SYNTH_NETLIST)
 
 # The bench runs of design.json and the reset check start from unknown
 # registers here. The kit's clock gate cell is given by the bench's own
-# behavioural model, which serves only these two targets.
+# behavioural model, which serves only these two targets and the probe runs.
 FOUR_STATE_DIR   ?= $(BUILD)/four_state
 FOUR_STATE_CELLS ?= tb/cells/clock_gate_cell.sv
 FOUR_STATE_LIMIT ?= 600
@@ -137,6 +137,18 @@ xcheck:
 		--top $(XCHECK_TOP) +period_ns=$$period < /dev/null > $$log 2>&1; status=$$?; \
 	cat $$log; \
 	$(call bench_passed,$$log)
+
+# ----------------------------------------------------------------------------
+# Bench with its probe
+# ----------------------------------------------------------------------------
+
+# The Makefile's probe runs simulate the file list $(1)/bench.f in four
+# states, with their cache beside it. The elaboration alone serves the lane
+# counts that the design must refuse.
+SIMULATE_PROBE  = timeout $(FOUR_STATE_LIMIT) $(SIMULATE) --threads $(THREADS) \
+                  --timescale $$($(DESIGN_FIELD) bench timescale) --cache $(1)/cache -f $(1)/bench.f \
+                  --top $$($(DESIGN_FIELD) bench top)
+ELABORATE_PROBE = $(SIMULATE_PROBE) --lint-only
 
 # ----------------------------------------------------------------------------
 # Gate-level simulation
