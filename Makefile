@@ -206,6 +206,85 @@ scan_check: $(SCAN_NETLIST)
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
 		--out $(SCAN_DIR) --simulate '$(SIMULATE_NETLIST)'
 
+# ----------------------------------------------------------------------------
+# Bench with its probe
+# ----------------------------------------------------------------------------
+
+# The probe binds monitors to the clock gate cells and SRAM macros of the
+# design, so its runs stay out of design.json's bench. They run in four
+# states, as the four-state bench does. PROBE_LANES builds the design at
+# another accepted lane count, for example make bench_probe PROBE_LANES=16.
+PROBE_DIR    ?= $(BUILD)/probe
+PROBE_RUNS   ?= map gates streaming midgroup
+PROBE_LANES  ?=
+PROBE_FAULTS := power_gate_open:gates:gate shift_gate_open:gates:gate shift_gate_busy:gates:gate \
+                steering_extra_bank:gates:bank map_cell:map:map
+
+# The file list of the bench with its probe for the RTL files $(1), in the
+# folder $(2)
+probe_files = mkdir -p $(2) && \
+	{ for file in $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(1); do echo $$file; done; \
+	  $(if $(PROBE_LANES),echo -DAOA_TB_LANES=$(PROBE_LANES);) \
+	  $(DESIGN_FIELD) bench inc | sed 's/^/-I/'; \
+	  $(DESIGN_FIELD) bench files; echo tb/aoa_tb_probe.sv; } > $(2)/bench.f
+
+# Run $(1) in the folder $(2)
+probe_run = $(call SIMULATE_PROBE,$(2)) +test=$(1) $(if $(PROBE_LANES),+lanes=$(PROBE_LANES)) \
+	+period_ns=$$($(DESIGN_FIELD) clocks 0 period_ns) < /dev/null > $(2)/run.$(1).log 2>&1
+
+bench_probe:
+	@$(call probe_files,$(RTL_FILES),$(PROBE_DIR))
+	@passed=0; failed=0; \
+	for run in $(PROBE_RUNS); do \
+		log=$(PROBE_DIR)/run.$$run.log; \
+		start=$$(date +%s%N); \
+		$(call probe_run,$$run,$(PROBE_DIR)); status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		seconds=$$((tenths / 10)).$$((tenths % 10)); \
+		if $(call bench_passed,$$log); then \
+			passed=$$((passed + 1)); \
+			printf "PASS  %-10s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 -o 'power map.*' $$log)"; \
+		else \
+			failed=$$((failed + 1)); \
+			printf "FAIL  %-10s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 'BENCH FAIL\|[Ee]rror' $$log)"; \
+		fi; \
+	done; \
+	echo "probe bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Short runs at 16 lanes, the other accepted value nearest the design's,
+# and an elaboration at 19 lanes, which the design must refuse
+bench_lanes:
+	@$(MAKE) --no-print-directory bench_probe PROBE_LANES=16 PROBE_DIR=$(BUILD)/probe_lanes16 \
+		PROBE_RUNS="map gates streaming"
+	@$(MAKE) --no-print-directory probe_refused PROBE_LANES=19 PROBE_DIR=$(BUILD)/probe_lanes19
+
+probe_refused:
+	@$(call probe_files,$(RTL_FILES),$(PROBE_DIR))
+	@if $(call ELABORATE_PROBE,$(PROBE_DIR)) < /dev/null > $(PROBE_DIR)/build.log 2>&1; then \
+		echo "LANES = $(PROBE_LANES) elaborated, but the design must refuse it"; exit 1; \
+	elif grep -q "lanes_must_be" $(PROBE_DIR)/build.log; then \
+		echo "refused LANES = $(PROBE_LANES): $$(grep -m 1 'lanes_must_be' $(PROBE_DIR)/build.log)"; \
+	else \
+		tail -n 20 $(PROBE_DIR)/build.log; exit 1; \
+	fi
+
+# Every probe check must fail on the fault that the generator plants in a
+# copy of the RTL, with its own message
+probe_faults:
+	@for entry in $(PROBE_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; word=$${rest#*:}; \
+		dir=$(PROBE_DIR)/faults/$$fault; \
+		files=$$(python3 tests/cases/probe_fault.py $$fault $$dir/rtl $(RTL_FILES)) || exit 1; \
+		$(call probe_files,$$files,$$dir); \
+		$(call probe_run,$$run,$$dir); \
+		if grep -q "^BENCH FAIL.*$$word" $$dir/run.$$run.log; then \
+			echo "caught  $$fault: $$(grep -m 1 '^BENCH FAIL' $$dir/run.$$run.log)"; \
+		else \
+			echo "missed  $$fault: no BENCH FAIL line naming the $$word in run $$run"; exit 1; \
+		fi; \
+	done
+
 signoff_function:
 	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants
 
@@ -221,7 +300,7 @@ ci:
 signoff:
 	scripts/ci.sh signoff
 
-.PHONY: model_check scan_check signoff_function early ci signoff
+.PHONY: model_check scan_check bench_probe bench_lanes probe_refused probe_faults signoff_function early ci signoff
 
 # ============================================================================
 # Kit update ECO

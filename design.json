@@ -50,6 +50,7 @@
       "model/aoa_model_pkg.sv",
       "tb/aoa_tb_if.sv",
       "tb/aoa_tb_pkg.sv",
+      "tb/aoa_tb_probe_pkg.sv",
       "tb/aoa_tb_env.sv",
       "tb/aoa_tb.sv"
     ],
@@ -68,6 +69,8 @@
       "+test=exponent",
       "+test=backpressure",
       "+test=peaks",
+      "+test=streaming",
+      "+test=midgroup",
       "+test=workload"
     ],
     "timescale": "1ns/1ps"

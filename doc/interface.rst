@@ -167,7 +167,9 @@ the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
 ``abort`` and ``saturated`` are set by status transfers that carry a
 nonzero count of that event, where ``saturated`` counts records sent with
 the ``saturated`` flag. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set.
+``IRQ_STATUS & IRQ_ENABLE`` is set. The edge at which each event is
+counted, and what either reset does to the counts, are given in section
+2.6 of the Pamiers-AOA Specification.
 
 Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
 reset, makes the fabric send all three to the core. A write during a

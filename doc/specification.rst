@@ -440,6 +440,48 @@ request and is held until the request falls. A status transfer carries the
 events counted since the previous one; the fabric adds them to its
 counters and sets the matching interrupt status bits.
 
+2.6 Event counts
+----------------
+
+The fabric counts records, discarded symbols, aborted UEs and saturated
+records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
+``IRQ_STATUS.saturated``). Each event belongs to one rising ``clk_core``
+edge at the ports, as the following table shows.
+
+=========== ==================================================================
+Event       Edge
+=========== ==================================================================
+record      the transfer of the record, with ``rec_valid`` and ``rec_ready`` high
+saturated   the transfer of a record that has ``saturated`` set
+discard     the edge that takes the last beat of the discarded symbol
+abort       the edge that takes the last beat of the symbol that aborts the UE
+=========== ==================================================================
+
+A record that is presented and never taken is not counted. An abort by a
+disable (section 1.11) belongs to the end of the symbol in progress. The
+core sends its counts by status transfers, and a register shows an event
+within 40 ``clk_fabric`` cycles while neither domain is in reset.
+
+The core holds each event's count until a status transfer carries it to
+the fabric. A core reset drops the counts that no completed transfer has
+carried, because the handshake returns to idle on both sides (section
+2.5). An event at least 40 ``clk_fabric`` cycles before ``rst_core_n``
+falls is therefore counted. An event at one of the three ``clk_core``
+edges before the fall is never counted, because its count cannot have
+reached a status transfer: this holds for a symbol discarded there and for
+a record taken there. An event between those two bounds may be counted or
+not, depending on the phase of the transfer in flight. A symbol whose last
+beat is taken at one of the two edges after ``rst_core_n`` falls is lost
+with the reset and not counted, and so is a record that the reset clears
+from the record slice. Software that needs exact counts across a core
+reset reads the counters before it asserts the reset and waits 40
+``clk_fabric`` cycles after the last event.
+
+A fabric reset clears the counters. The core sees the release of
+``rst_fabric_n`` at the fourth rising ``clk_core`` edge after it, as it sees
+its own reset in section 2.2. An event at that edge or later is counted,
+and an event at an earlier edge is not.
+
 3. Scan and clock gating
 ========================
 
@@ -457,6 +499,17 @@ and per pipeline enable, with their test enable on ``scan_en``. Every
 register clock gate is forced open while its domain is in reset. Each SRAM
 clock is gated by the RAM's own enable inside its wrapper, because a free
 running fakeram clock pin costs about 3.6 mW.
+
+Outside reset a gate is open only while its unit has work. With the engine
+idle, no beat offered, no record waiting and no AHB transfer, no gate
+pulses, SRAM clocks included. While a symbol is computed the sequencer, the
+tap and coefficient paths, the lanes with a beam in the group and the power
+unit run, and the peak unit, the record unit, ingest, the steering store and
+the AHB registers stop unless a beat, a record or a transfer of their own
+is under way. A lane's shift gate is open only while results pass, never
+between batches, and a lane without a beam in the group keeps its multiply
+and accumulate gates closed. A group reads only its own steering banks and
+updates only its own map banks.
 
 4. Floorplan
 ============

@@ -36,6 +36,21 @@ name  = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.v"]
 
 # ----------------------------------------------------------------------------
+# Bench with its probe
+# ----------------------------------------------------------------------------
+
+# The clock gate and power map runs bind monitors into the design, which
+# design.json's bench may not do, so they count for coverage and mutants
+# as a second bench of aoa_top
+[[extra_bench]]
+top       = "aoa_tb"
+files     = ["model/aoa_model_pkg.sv", "tb/aoa_tb_if.sv", "tb/aoa_tb_pkg.sv", "tb/aoa_tb_probe_pkg.sv",
+             "tb/aoa_tb_env.sv", "tb/aoa_tb.sv", "tb/aoa_tb_probe.sv"]
+inc       = ["tb"]
+plusargs  = ["+test=map", "+test=gates"]
+timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

@@ -34,7 +34,12 @@ module aoa_tb;
   logic         started;
   logic [7:0]   scan_out;
 
+  // A build for another accepted lane count defines AOA_TB_LANES
+`ifdef AOA_TB_LANES
+  aoa_top #(.LANES(`AOA_TB_LANES)) dut (
+`else
   aoa_top dut (
+`endif
     .clk_core      (bus.clk_core),
     .rst_core_n    (rst_core_n),
     .clk_fabric    (bus.clk_fabric),
@@ -250,16 +255,20 @@ module aoa_tb;
   initial begin : watchdog
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
-      "registers":    watchdog_us = 70;
+      "registers":    watchdog_us = 55;
       "core_reset":   watchdog_us = 110;
-      "steering":     watchdog_us = 100;
-      "fabric_reset": watchdog_us = 100;
-      "malformed":    watchdog_us = 170;
-      "disable":      watchdog_us = 130;
-      "exponent":     watchdog_us = 170;
-      "backpressure": watchdog_us = 140;
-      "peaks":        watchdog_us = 250;
-      default:        watchdog_us = 270;
+      "steering":     watchdog_us = 85;
+      "fabric_reset": watchdog_us = 90;
+      "malformed":    watchdog_us = 150;
+      "disable":      watchdog_us = 85;
+      "exponent":     watchdog_us = 150;
+      "backpressure": watchdog_us = 135;
+      "peaks":        watchdog_us = 300;
+      "streaming":    watchdog_us = 150;
+      "midgroup":     watchdog_us = 115;
+      "map":          watchdog_us = 120;
+      "gates":        watchdog_us = 90;
+      default:        watchdog_us = 240;
     endcase
     void'($value$plusargs("watchdog_us=%d", watchdog_us));
     #(watchdog_us * 1000.0);

@@ -9,6 +9,7 @@ package aoa_tb_env_pkg;
 
   import aoa_model_pkg::*;
   import aoa_tb_pkg::*;
+  import aoa_tb_probe_pkg::*;
 
   // ==========================================================================
   // Register map
@@ -76,6 +77,9 @@ package aoa_tb_env_pkg;
     bit        auto_judge = 1;
     int        symbols_arrived = 0;
     longint    beats_taken = 0;
+    longint    header_cycle = 0;
+    longint    arrival_cycles [$];
+    longint    intake_cycles [$];
 
     record_t   received [$];
     longint    record_cycles [$];
@@ -88,6 +92,10 @@ package aoa_tb_env_pkg;
     longint    core_cycle = 0;
     bit        core_reset_seen = 0;
     int        core_resets = 0;
+
+    // lanes of the design, for the runs that time its groups
+    int        lanes = 20;
+    int        maps_compared = 0;
 
     // ========================================================================
     // State of the bus
@@ -145,6 +153,7 @@ package aoa_tb_env_pkg;
       bus_rng   = new(seed + 1);
       model     = new();
       verbose   = $test$plusargs("verbose");
+      void'($value$plusargs("lanes=%d", lanes));
       use_antennas(ANTENNAS);
       for (int line = 0; line < STEER_LINES; line++) begin
         line_needed[line] = 0;
@@ -228,6 +237,8 @@ package aoa_tb_env_pkg;
 
     function void symbol_done();
       symbols_arrived++;
+      arrival_cycles.push_back(core_cycle);
+      intake_cycles.push_back(core_cycle - header_cycle + 1);
       if (auto_judge) begin
         model.judge(arriving);
       end else begin
@@ -247,6 +258,7 @@ package aoa_tb_env_pkg;
       beats_taken++;
       if (arriving == null) begin
         arriving = new(beat.data);
+        header_cycle = core_cycle;
       end else begin
         arriving.samples.push_back(beat.data);
       end
@@ -742,8 +754,9 @@ package aoa_tb_env_pkg;
       base_model_aborts   = model.aborts;
     endtask
 
+    // A register shows an event within 40 fabric cycles
     task counters_check();
-      wait_fabric(200);
+      wait_fabric(40);
       reg_check(ADDR_RECORDS,  (base_records  + records_taken  - base_model_records)  & 'hFFFF);
       reg_check(ADDR_DISCARDS, (base_discards + model.discards - base_model_discards) & 'hFFFF);
       reg_check(ADDR_ABORTS,   (base_aborts   + model.aborts   - base_model_aborts)   & 'hFFFF);
@@ -773,6 +786,11 @@ package aoa_tb_env_pkg;
       end
       note($sformatf("%0d symbols, %0d records checked, %0d dropped by %0d core resets, %0d bus resets, %0d core cycles",
                      symbols_arrived, records_checked, records_dropped, core_resets, fabric_resets, core_cycle));
+      if (attached()) begin
+        note($sformatf("power map compared with the model %0d times", maps_compared));
+      end else begin
+        note("power map not compared: the bench is built without its probe");
+      end
     endtask
 
     `include "aoa_tb_runs.svh"
@@ -788,6 +806,10 @@ package aoa_tb_env_pkg;
         "fabric_reset": run_fabric_reset();
         "disable":      run_disable();
         "registers":    run_registers();
+        "streaming":    run_streaming();
+        "midgroup":     run_midgroup();
+        "map":          run_map();
+        "gates":        run_gates();
         "workload":     run_workload();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase

@@ -134,6 +134,12 @@
       return make_symbol(ue, 6, 0, 1, field);
     endfunction
 
+    task wait_until_cycle(longint cycle);
+      while (core_cycle < cycle) begin
+        @(posedge vif.clk_core);
+      end
+    endtask
+
     // Returns at the first falling edge after the design leaves reset
     task wait_core_release();
       @(negedge vif.clk_core);
@@ -249,7 +255,11 @@
       send_ue(16'h0B01, 1, '{3, 0, 0, 0}, '{60, 0, 0, 0});
       send_ue(16'h0B02, 1, '{7, 0, 0, 0}, '{50, 0, 0, 0});
       send_ue(16'h0B03, 1, '{2, 0, 0, 0}, '{80, 0, 0, 0});
-      wait_core(108000);
+
+      // The third symbol is taken when the first has been read, and the
+      // goal of 34,000 cycles a symbol bounds the two passes after it.
+      wait_arrivals(3);
+      wait_core(2 * 34000);
       if (records_taken != 0) begin
         fail("record taken while rec_ready was low");
       end
@@ -817,7 +827,101 @@
         wait_status(0, 1);
       end
       reg_check(ADDR_STATUS, 32'h0, 32'h1);
+      counts_before_core_reset();
       finish_run();
+    endtask
+
+    // A reset asserted at the falling edge that follows the given rising edge
+    // by the given cycles, and released after the design has acted on it
+    task core_reset_after(int cycles);
+      repeat (cycles) @(posedge vif.clk_core);
+      drive_rst_core_n = 1'b0;
+      @(negedge vif.clk_core);
+      wait_core(10);
+      core_reset_release();
+      wait_core_release();
+      wait_core_up();
+    endtask
+
+    task count_expect(logic [15:0] addr, string name, int want, string when);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if (value !== 32'(want & 'hFFFF)) begin
+        fail($sformatf("%s reads %0d after %s, expected %0d", name, value, when, want & 'hFFFF));
+      end
+    endtask
+
+    task count_between(logic [15:0] addr, string name, int low, int high, string when);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if (value < 32'(low & 'hFFFF) || value > 32'(high & 'hFFFF)) begin
+        fail($sformatf("%s reads %0d after %s, expected %0d to %0d", name, value, when, low & 'hFFFF, high & 'hFFFF));
+      end
+    endtask
+
+    // A core reset drops the counts that no status transfer has carried. An
+    // event at one of the three edges before rst_core_n falls is never
+    // counted, and one 40 fabric cycles or more before the fall always is.
+    // A symbol with a bad tag ends k cycles before the fall, then a record
+    // is taken k cycles before it. Each record comes from a short symbol 0,
+    // whose UE is aborted at once; its abort and discard lie between the
+    // two bounds, so either count is allowed for them.
+    localparam int COUNTED_CYCLES = 130;
+
+    task counts_before_core_reset();
+      tap_symbol symbol;
+      int        count;
+      int        cycles [$];
+      int        lost;
+      int        model_discards;
+      int        model_aborts;
+      string     when;
+
+      set_enable(1);
+      wait_status(1, 1);
+      cycles = '{0, 1, 2, COUNTED_CYCLES};
+      foreach (cycles[i]) begin
+        counters_mark();
+        symbol = noise_symbol(20, make_header(16'h1020 + i, 2, 0, 1, 'h5A));
+        repeat (1000) void'(symbol.samples.pop_back());
+        count = symbols_arrived;
+        push_symbol(symbol);
+        while (symbols_arrived == count) begin
+          @(posedge vif.clk_core);
+        end
+        core_reset_after(cycles[i]);
+        wait_fabric(40);
+        lost = (cycles[i] < 3) ? 1 : 0;
+        when = $sformatf("a symbol discarded %0d cycles before rst_core_n fell", cycles[i]);
+        count_expect(ADDR_DISCARDS, "DISCARDS", base_discards + model.discards - base_model_discards - lost, when);
+      end
+
+      cycles = '{0, 1, 2};
+      foreach (cycles[i]) begin
+        counters_mark();
+        symbol = noise_symbol(20, make_header(16'h1030 + i, 2, 0, 1));
+        repeat (1000) void'(symbol.samples.pop_back());
+        rec_hold = 1;
+        push_symbol(symbol);
+        wait_record_valid();
+        count = records_taken;
+        @(posedge vif.clk_core);
+        rec_hold = 0;
+        @(posedge vif.clk_core);
+        rec_hold = 1;
+        if (records_taken != count + 1) begin
+          fail("aborted record not taken at the chosen edge");
+        end
+        core_reset_after(cycles[i]);
+        wait_fabric(40);
+        when = $sformatf("a record taken %0d cycles before rst_core_n fell", cycles[i]);
+        model_aborts   = base_aborts + model.aborts - base_model_aborts;
+        model_discards = base_discards + model.discards - base_model_discards;
+        count_expect(ADDR_RECORDS, "RECORDS", base_records + records_taken - base_model_records - 1, when);
+        count_between(ADDR_ABORTS, "ABORTS", model_aborts - 1, model_aborts, when);
+        count_between(ADDR_DISCARDS, "DISCARDS", model_discards - 1, model_discards, when);
+      end
+      rec_hold = 0;
     endtask
 
     // ========================================================================
@@ -852,9 +956,9 @@
       model.disable_engine();
 
       // The core sees a bus reset's release at the fourth rising clk_core
-      // edge after it, and counts a record one edge after the take. So the
-      // abort record, taken at the third edge after a further bus reset, is
-      // not counted, and the next record, taken at the fourth, is.
+      // edge after it, and counts the records taken from that edge on. So
+      // the abort record, taken at the third edge after a further bus reset,
+      // is not counted, and the next record, taken at the fourth, is.
       wait_record_valid(60000);
       fabric_reset_begin(3);
       take_record_after_bus_release(3);
@@ -1078,7 +1182,7 @@
         push_symbol(noise_symbol(30, make_header(16'h1300 + i, 1, 0, 1, 'h5A)));
       end
       wait_arrivals(3);
-      wait_fabric(200);
+      wait_fabric(40);
       reg_check(ADDR_DISCARDS, 3);
       reg_check(ADDR_IRQ_STATUS, 32'h2);
       check_irq(1);
@@ -1093,7 +1197,7 @@
       repeat (3) void'(symbol.samples.pop_back());
       push_symbol(symbol);
       drain();
-      wait_fabric(200);
+      wait_fabric(40);
       reg_check(ADDR_IRQ_STATUS, 32'h7);
       reg_write(ADDR_IRQ_ENABLE, 0);
       check_irq(0);
@@ -1111,7 +1215,7 @@
       field.noise(rng, 127);
       push_symbol(make_symbol(16'h1320, 9, 0, 1, field));
       drain();
-      wait_fabric(200);
+      wait_fabric(40);
       reg_check(ADDR_IRQ_STATUS, 32'h9);
       check_irq(1);
       reg_write(ADDR_IRQ_STATUS, 32'h9);
@@ -1133,6 +1237,511 @@
       reg_check(ADDR_CTRL, 1);
       reg_check(ADDR_GAIN, 0);
       finish_run();
+    endtask
+
+    // ========================================================================
+    // Back-to-back symbols and UEs at the group boundaries
+    // ========================================================================
+
+    // A path on the peak beam and a weaker one, three bins later, on the beam
+    // across a group or bank boundary, both straight from the beam directions
+    function tap_field boundary_field(int peak_beam, int side_beam, int delay, int strength);
+      tap_field field;
+      real      phase;
+      real      late_share;
+      real      du;
+      real      dv;
+      field = new();
+      path_shape(rng, phase, late_share, du, dv);
+      field.add_path(peak_beam, delay, real'(strength), phase, late_share);
+      path_shape(rng, phase, late_share, du, dv);
+      field.add_path(side_beam, delay + 3, real'(strength) * 0.7, phase, late_share);
+      field.noise(rng, strength / 10 + 1);
+      return field;
+    endfunction
+
+    // Three UEs of one, one and two symbols offered with no gap, so that each
+    // new UE follows the one before at once. Their peaks lie on beams 19, 120
+    // and 64, next to the boundaries 19/20, 119/120 and 63/64, and the second
+    // symbol of the last UE adds a path on beams 16 and 15.
+    task run_streaming();
+      tap_symbol ues [3][$];
+      record_t   r;
+      int        peaks [3];
+      int        counts [3];
+      longint    pass;
+      longint    interval;
+      longint    first_record;
+
+      use_antennas(16);
+      steer_array(model, rng, 6);
+      setup_engine(20, 64);
+      tap_gap_pct = 0;
+
+      // the noise and the path phases are drawn again until the model puts
+      // the peak on the intended beam
+      peaks  = '{19, 120, 64};
+      counts = '{1, 1, 2};
+      for (int u = 0; u < 3; u++) begin
+        for (int attempt = 0; attempt < 20 && ues[u].size() == 0; attempt++) begin
+          case (u)
+            0: ues[u] = '{make_symbol(16'h1301, 5, 0, 1, boundary_field(19, 20, 30, 60))};
+            1: ues[u] = '{make_symbol(16'h1302, 9, 0, 1, boundary_field(120, 119, 45, 80))};
+            default: ues[u] = '{make_symbol(16'h1303, 4, 0, 2, boundary_field(64, 63, 12, 70)),
+                                make_symbol(16'h1303, 4, 1, 2, boundary_field(16, 15, 50, 30))};
+          endcase
+          r = probe(ues[u], 20, 64);
+          if (verbose) begin
+            note($sformatf("UE %0d attempt %0d: %s", u, attempt, record_text(r)));
+          end
+          if (r.peak_beam != peaks[u] || r.saturated) begin
+            ues[u].delete();
+          end
+        end
+        if (ues[u].size() == 0) begin
+          fail($sformatf("no stimulus of UE %0d gives an unsaturated peak on beam %0d", u, peaks[u]));
+          return;
+        end
+        for (int i = 0; i < ues[u].size(); i++) begin
+          push_symbol(ues[u][i]);
+        end
+      end
+      first_record = records_taken;
+      drain();
+
+      // every beat of a symbol taken in the cycle after the one before
+      foreach (intake_cycles[i]) begin
+        if (intake_cycles[i] != SAMPLE_BEATS + 1) begin
+          fail($sformatf("symbol %0d took %0d cycles on the tap stream, expected %0d", i, intake_cycles[i], SAMPLE_BEATS + 1));
+        end
+      end
+
+      // Each UE's record follows the one before by its passes and its peak
+      // search, so no pass waits for the tap stream or for a bubble
+      pass = 4096 * ((BEAMS + lanes - 1) / lanes);
+      for (int u = 1; u < 3; u++) begin
+        interval = record_cycles[first_record + u] - record_cycles[first_record + u - 1];
+        note($sformatf("UE %0d of %0d symbols: record %0d cycles after the one before", u, counts[u], interval));
+        if (interval < counts[u] * pass || interval > counts[u] * pass + 1000) begin
+          fail($sformatf("UE %0d of %0d symbols took %0d cycles, expected %0d passes of %0d and a peak search",
+                         u, counts[u], interval, counts[u], pass));
+        end
+      end
+      map_check("three UEs back to back");
+      finish_run();
+      counters_check();
+    endtask
+
+    // ========================================================================
+    // Discards and aborts in the middle of a group
+    // ========================================================================
+
+    // Group g of a pass runs from 4,096 g cycles after its start, so group 6
+    // lies at the same cycles with 16 and with 20 lanes.
+    task run_midgroup();
+      tap_symbol symbol;
+      tap_symbol held;
+      longint    start;
+      longint    offset;
+
+      use_antennas(16);
+      steer_array(model, rng, 8);
+      setup_engine(21, 64);
+
+      // Symbol 1 of UE 1401 is short and ends in group 6 of symbol 0's pass.
+      // It aborts the UE and is then discarded.
+      push_symbol(make_symbol(16'h1401, 5, 0, 2, scene_field(rng, 60)));
+      wait_arrivals(1);
+      start = arrival_cycles[$];
+      tap_hold = 1;
+      symbol = make_symbol(16'h1401, 6, 1, 2, scene_field(rng, 60));
+      repeat (400) void'(symbol.samples.pop_back());
+      push_symbol(symbol);
+      wait_until_cycle(start + 6 * 4096 + 1000);
+      tap_hold = 0;
+      wait_arrivals(2);
+      offset = arrival_cycles[$] - start;
+      if (offset < 6 * 4096 + 500 || offset > 7 * 4096 - 500) begin
+        fail($sformatf("short symbol ended %0d cycles into the pass, outside group 6", offset));
+      end
+
+      // UE 1402 starts when that pass ends, and a symbol with a bad tag ends
+      // in its group 3 while no UE is open
+      push_symbol(make_symbol(16'h1402, 4, 0, 1, scene_field(rng, 70)));
+      wait_arrivals(3);
+      start += 4096 * ((BEAMS + lanes - 1) / lanes);
+      tap_hold = 1;
+      push_symbol(noise_symbol(20, make_header(16'h1402, 4, 0, 1, 'h5A)));
+      wait_until_cycle(start + 3 * 4096 + 1000);
+      tap_hold = 0;
+      wait_arrivals(4);
+
+      // UE 1403 starts when the peak search of UE 1402 has read the map, just
+      // before its record. The engine is disabled in group 6 of its symbol 0,
+      // which finishes, and the UE is aborted.
+      push_symbol(make_symbol(16'h1403, 7, 0, 2, scene_field(rng, 50)));
+      held = make_symbol(16'h1403, 7, 1, 2, scene_field(rng, 50));
+      wait_records();
+      start = core_cycle;
+      wait_until_cycle(start + 6 * 4096 + 1500);
+      set_enable(0);
+      model.disable_engine();
+      wait_records(60000);
+      wait_status(0, 1);
+      map_check("a UE aborted by a disable in the last group of its first pass");
+
+      // its symbol 1 waits for the enable and is discarded without a record
+      push_symbol(held);
+      set_enable(1);
+      finish_run();
+      counters_check();
+    endtask
+
+    // ========================================================================
+    // Power map through the probe
+    // ========================================================================
+
+    task probe_require();
+      if (!attached()) begin
+        fail("this run needs the probe, tb/aoa_tb_probe.sv, built into the bench");
+      end
+    endtask
+
+    // Where every judged symbol has been computed and no later one has
+    // started, the map RAMs hold the model's map. The last line updates of a
+    // pass may still be on their way behind an aborted record, so the check
+    // waits for the power unit to drain.
+    task map_check(string where);
+      string first;
+      int    mismatches;
+      if (!attached()) begin
+        return;
+      end
+      wait_core(200);
+      first = map_compare(model, mismatches);
+      if (first != "") begin
+        fail($sformatf("power map after %s: %0d of %0d cells differ, %s", where, mismatches, BEAMS * DELAYS, first));
+      end
+      maps_compared++;
+    endtask
+
+    // The smallest gain shift at which the UE saturates no cell
+    function int unsaturated_gain(tap_symbol symbols [$]);
+      record_t r;
+      for (int gain = 0; gain < 64; gain++) begin
+        r = probe(symbols, gain, 64);
+        if (!r.saturated) begin
+          return gain;
+        end
+      end
+      fail("no gain shift keeps the map stimulus out of saturation");
+      return 63;
+    endfunction
+
+    function void map_busy(string name);
+      int filled;
+      filled = 0;
+      for (int i = 0; i < BEAMS * DELAYS; i++) begin
+        filled += model.map[i / DELAYS][i % DELAYS] > 1;
+      end
+      if (filled < BEAMS * DELAYS * 9 / 10) begin
+        fail($sformatf("map stimulus %s fills only %0d cells", name, filled));
+      end
+    endfunction
+
+    // Random steering and taps give every cell of the map its own value, so
+    // that the compare covers every beam at every delay, across every group
+    // and bank boundary. A UE of two symbols adds into the lines that two
+    // groups share, and a UE of one symbol then replaces every cell.
+    task run_map();
+      tap_symbol symbols [$];
+      int        gain;
+
+      use_antennas(16);
+      steer_random(model, rng);
+      bring_up();
+      probe_require();
+      symbols = '{make_symbol(16'h1601, 5, 0, 2, random_field(rng, 40)),
+                  make_symbol(16'h1601, 6, 1, 2, random_field(rng, 25))};
+      gain = unsaturated_gain(symbols);
+      set_config(0, gain, 64);
+      store_load();
+      counters_mark();
+      set_enable(1);
+      push_symbol(symbols[0]);
+      push_symbol(symbols[1]);
+      drain();
+      map_busy("of two symbols");
+      map_check("a UE of two symbols");
+
+      symbols = '{make_symbol(16'h1602, 3, 0, 1, random_field(rng, 30))};
+      set_config(1, unsaturated_gain(symbols), 64);
+      wait_config_sent();
+      push_symbol(symbols[0]);
+      drain();
+      map_busy("of one symbol");
+      map_check("a UE of one symbol that replaces the map");
+      finish_run();
+      counters_check();
+    endtask
+
+    // ========================================================================
+    // Clock gates through the probe
+    // ========================================================================
+
+    counts_t     gates_start;
+    counts_t     gates_seen;
+    ram_counts_t rams_start;
+    ram_counts_t rams_seen;
+    longint      window_start;
+    longint      window_cycles;
+
+    function void window_open();
+      gates_start  = gate_counts();
+      rams_start   = ram_accesses();
+      window_start = core_cycle;
+    endfunction
+
+    function void window_close();
+      counts_t     gates_now;
+      ram_counts_t rams_now;
+      gates_now = gate_counts();
+      rams_now  = ram_accesses();
+      for (int i = 0; i < MAX_GATES; i++) begin
+        gates_seen[i] = gates_now[i] - gates_start[i];
+      end
+      for (int i = 0; i < MAX_RAMS; i++) begin
+        rams_seen[i] = rams_now[i] - rams_start[i];
+      end
+      window_cycles = core_cycle - window_start;
+    endfunction
+
+    // A unit is named as below the design's top, with u_lane[*] for every
+    // lane and * for every unit. Gates inside SRAM wrappers are counted only
+    // when asked.
+    function bit gate_in(int gate, string units [$], bit with_rams);
+      string unit;
+      if (!with_rams && is_ram_gate(gate)) begin
+        return 0;
+      end
+      unit = unit_of(gate_paths[gate]);
+      foreach (units[i]) begin
+        if (units[i] == "*" || unit == units[i] || (units[i] == "u_lane[*]" && starts_with(unit, "u_lane["))) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void gates_stopped(string window, string units [$], bit with_rams = 0);
+      foreach (gate_paths[i]) begin
+        if (gate_in(i, units, with_rams) && gates_seen[i] != 0) begin
+          fail($sformatf("%s: clock gate %s pulsed %0d times in %0d cycles while its unit is idle",
+                         window, gate_name(i), gates_seen[i], window_cycles));
+        end
+      end
+    endfunction
+
+    function void gates_running(string window, string units [$], bit with_rams = 0);
+      int checked;
+      checked = 0;
+      foreach (gate_paths[i]) begin
+        if (gate_in(i, units, with_rams)) begin
+          checked++;
+          if (gates_seen[i] == 0) begin
+            fail($sformatf("%s: clock gate %s stayed closed in %0d cycles while its unit works",
+                           window, gate_name(i), window_cycles));
+          end
+        end
+      end
+      if (checked == 0) begin
+        fail($sformatf("%s: no clock gate found in %p", window, units));
+      end
+    endfunction
+
+    // No AHB transfer, no tap beat and no record for the whole window
+    task idle_window(string name, int cycles);
+      wait_core(300);
+      @(negedge vif.clk_core);
+      window_open();
+      wait_core(cycles);
+      @(negedge vif.clk_core);
+      window_close();
+      gates_stopped(name, '{"*"}, 1);
+    endtask
+
+    // Lanes with a beam in the group run their multiply and accumulate gates,
+    // the others keep them closed. A shift gate is open only while results
+    // pass, LANES cycles and a few a batch, never more than 60% of the time.
+    function void lane_gates(string window, int group, int lane_total);
+      string unit;
+      bit    in_use;
+      int    lane;
+      int    found [$];
+      for (int l = 0; l < lane_total; l++) begin
+        found.push_back(0);
+      end
+      foreach (gate_paths[i]) begin
+        unit = unit_of(gate_paths[i]);
+        if (!starts_with(unit, "u_lane[")) begin
+          continue;
+        end
+        lane   = last_index(unit);
+        in_use = group * lane_total + lane < BEAMS;
+        found[lane]++;
+        if (contains(gate_name(i), "shift")) begin
+          if (in_use && gates_seen[i] == 0) begin
+            fail($sformatf("%s: clock gate %s stayed closed while its lane works", window, gate_name(i)));
+          end
+          if (gates_seen[i] * 10 > window_cycles * 6) begin
+            fail($sformatf("%s: clock gate %s open in %0d of %0d cycles, between batches too",
+                           window, gate_name(i), gates_seen[i], window_cycles));
+          end
+        end else if (in_use && gates_seen[i] == 0) begin
+          fail($sformatf("%s: clock gate %s stayed closed while its lane has a beam", window, gate_name(i)));
+        end else if (!in_use && gates_seen[i] != 0) begin
+          fail($sformatf("%s: clock gate %s pulsed %0d times in a lane without a beam",
+                         window, gate_name(i), gates_seen[i]));
+        end
+      end
+      foreach (found[l]) begin
+        if (found[l] < 2) begin
+          fail($sformatf("lane %0d has %0d clock gates, expected a shift gate and others", l, found[l]));
+        end
+      end
+    endfunction
+
+    // The group's steering banks are read and its map banks updated, and no
+    // other bank is touched
+    function void group_banks(string window, string unit, int group, int lane_total, int rams [8]);
+      int  first_beam;
+      int  last_beam;
+      bit  used;
+      first_beam = group * lane_total;
+      last_beam  = first_beam + lane_total - 1 < BEAMS ? first_beam + lane_total - 1 : BEAMS - 1;
+      for (int k = 0; k < 8; k++) begin
+        used = k >= first_beam / 16 && k <= last_beam / 16;
+        if (used && rams_seen[rams[k]] == 0) begin
+          fail($sformatf("%s: %s bank %0d not accessed for beams %0d to %0d", window, unit, k, first_beam, last_beam));
+        end
+        if (!used && rams_seen[rams[k]] != 0) begin
+          fail($sformatf("%s: %s bank %0d accessed %0d times, but beams %0d to %0d lie outside it",
+                         window, unit, k, rams_seen[rams[k]], first_beam, last_beam));
+        end
+      end
+    endfunction
+
+    // The first tap read after a symbol has arrived starts its pass
+    task wait_pass_start(output longint start);
+      longint reads;
+      reads = tap_reads();
+      for (int guard = 0; tap_reads() == reads; guard++) begin
+        @(negedge vif.clk_core);
+        if (guard > 40000) begin
+          fail("no tap read after the symbol arrived");
+        end
+      end
+      start = core_cycle;
+    endtask
+
+    task run_gates();
+      counts_t gates_since_reset;
+      longint  start;
+      longint  pass;
+      int      lane_total;
+      int      groups;
+      int      steer_rams [8];
+      int      map_rams [8];
+      string   error;
+      string   window;
+      string   compute_units [$];
+      string   other_units [$];
+
+      // the monitors have all reported by the end of the reset
+      use_antennas(16);
+      steer_array(model, rng, 8);
+      bring_up();
+      probe_require();
+      @(negedge vif.clk_core);
+      gates_since_reset = gate_counts();
+      lane_total = lane_count();
+      if (lane_total == 0) begin
+        fail("no lane clock gates found");
+      end
+      groups = (BEAMS + lane_total - 1) / lane_total;
+      pass   = 4096 * groups;
+      error  = bank_rams("u_steer_store", steer_rams);
+      if (error != "") begin
+        fail(error);
+      end
+      error = bank_rams("u_power", map_rams);
+      if (error != "") begin
+        fail(error);
+      end
+      note($sformatf("%0d clock gates, %0d SRAMs; %0d lanes, %0d groups",
+                     gate_paths.size(), ram_paths.size(), lane_total, groups));
+      compute_units = '{"u_seq", "u_tap_path", "u_coef_path", "u_power"};
+      other_units   = '{"u_ingest", "u_peak", "u_record", "u_steer_store", "u_ahb_regs"};
+      set_config(0, 20, 64);
+      store_load();
+      line_expect(0, model.line_get(0));
+      counters_mark();
+      set_enable(1);
+      wait_status(1, 1);
+      idle_window("engine enabled with nothing to do", 1500);
+
+      // Symbol 1 is taken during the first group of symbol 0, so ingest is
+      // idle in the later groups and the windows start after it
+      tap_gap_pct = 0;
+      send_ue(16'h1501, 2, '{6, 7, 0, 0}, '{60, 60, 0, 0});
+      wait_arrivals(1);
+      wait_pass_start(start);
+      for (int g = 0; g < groups; g++) begin
+        window = $sformatf("group %0d of a pass", g);
+        wait_until_cycle(start + g * 4096 + 1300);
+        @(negedge vif.clk_core);
+        window_open();
+        wait_until_cycle(start + (g + 1) * 4096 - 100);
+        @(negedge vif.clk_core);
+        window_close();
+        gates_running(window, compute_units);
+        gates_stopped(window, other_units);
+        lane_gates(window, g, lane_total);
+        group_banks(window, "steering store", g, lane_total, steer_rams);
+        group_banks(window, "power map", g, lane_total, map_rams);
+      end
+
+      // peak search after the second pass, with the lanes idle
+      wait_until_cycle(start + 2 * pass + 200);
+      @(negedge vif.clk_core);
+      window_open();
+      wait_record_count(records_taken + 1, 20000);
+      @(negedge vif.clk_core);
+      window_close();
+      gates_running("peak search", '{"u_peak", "u_record"});
+      gates_stopped("peak search", '{"u_lane[*]", "u_tap_path", "u_coef_path", "u_ingest"});
+      wait_records();
+      map_check("a UE of two symbols");
+      idle_window("engine idle after a UE", 1500);
+
+      // A symbol waits in the tap buffer while the engine is disabled. It is
+      // never judged, because the engine stays disabled.
+      set_enable(0);
+      wait_status(0, 1);
+      auto_judge = 0;
+      push_symbol(make_symbol(16'h1502, 5, 0, 1, scene_field(rng, 60)));
+      wait_arrivals(3);
+      idle_window("engine disabled with a symbol waiting", 1500);
+
+      // every gate has run since the reset
+      @(negedge vif.clk_core);
+      gates_start = gates_since_reset;
+      rams_start  = ram_accesses();
+      window_start = 0;
+      window_close();
+      gates_running("run since the reset", '{"*"}, 1);
+      finish_run();
+      counters_check();
     endtask
 
     // ========================================================================
