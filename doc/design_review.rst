@@ -3,10 +3,13 @@ Pamiers-AOA Design Review Findings
 =====================================
 
 The block's plan was reviewed before design work by readers who had no part
-in it and who worked concrete cases through it. A second reading of the
-plan and the requirements followed. Each finding below shows a failing case
-of the plan as first written. The specification carries every fix, and the
-last column names the test or run that covers it.
+in it and who worked concrete cases through it. A second reading of the plan
+and the requirements followed. When ``LANES`` was raised from 16 to 20, the
+change was reviewed again (R13 to R15), and the revised specification was
+read once more by a reader with no part in it, who worked the group, batch
+and map cases through it (R16 to R20). Each finding below shows a failing
+case of the plan as first written. The specification carries every fix, and
+the last column names the test or run that covers it.
 
 1. Findings
 ===========
@@ -113,3 +116,43 @@ runs are named by their ``+test`` plusarg.
      - medium
      - write buffer with line address and word-valid bits; word 7 commits only a complete line, else ERROR; separate read buffer
      - ``test=steering``
+   * - R13
+     - The partial group 6 at 20 lanes breaks a batch hand-off of ``LANES`` results: 8,192 results a symbol are 409.6 batches of 20, bank index 8 wraps onto bank 0 and overwrites beams 0 to 11; waiting for 20 results hangs the engine at group 6; gating lanes 8 to 19 whole loses group 5's bin-63 results on beams 108 to 119
+     - high
+     - a batch is one group at one bin, 448 a symbol, tagged with its group; groups 0 to 5 update two map lines, group 6 bank 7 alone; idle lanes get no valid bit but their shift stages keep running; an assertion holds every steering and map bank index at 7 or below
+     - ``test=streaming`` (no bubble, new UE after a one-symbol UE), ``test=map`` (all 8,192 cells against the model after each UE), ``test=gates`` (banks per group)
+   * - R14
+     - The 20-lane outline was misstated: macros counted at Liberty area and cells at the trial's count, so the frozen 16-lane core would hold the 20-lane netlist at about 63.9%
+     - medium
+     - outline derived again from the 20-lane netlist, macros by LEF outline, and frozen anew (specification, sections 4 and 8)
+     - synthesis record at 20 lanes; floorplan check on the new outline
+   * - R15
+     - At 19 lanes group 5 (beams 95 to 113) spans three banks, so beams 112 and 113 multiply stale bank 7 data; 6 to 15 lanes miss the throughput goal
+     - medium
+     - only 16, 17, 18 and 20 elaborate
+     - ``make bench_lanes``: three probe runs at 16 lanes, and 19 refused at elaboration
+   * - R16
+     - The group rule stated for 20 lanes, applied to 16, 17 or 18, makes groups read a bank they have no beam in, and leaves group 7 at 17 and 18 lanes undefined
+     - medium
+     - the general rule in section 1.5: group ``g`` holds ``min(L, 128 - L g)`` beams and reads banks ``L g / 16`` to ``(L g + n - 1) / 16``
+     - ``make bench_lanes`` at 16 lanes, with ``test=gates`` checking the banks per group
+   * - R17
+     - Batches carry only their group, so the last batches of symbol 0, drained after symbol 1 starts, would take symbol 1's shift and init flag, and a saturation of an aborted UE's last batch would flag the next UE
+     - medium
+     - the power unit takes each symbol's settings at its start and applies them from its first batch, counting batches; saturation of a closed UE is not counted
+     - ``test=exponent``, ``test=streaming``, ``test=map``
+   * - R18
+     - Closing lanes 8 to 19's gates when group 6's first address is issued drops antennas 58 to 63 of their bin-63 results in group 5
+     - medium
+     - each stage's enable is a valid bit carried with the data; the shift stage has its own enable
+     - ``test=map`` (beams 108 to 119 at bin 63), ``test=gates``
+   * - R19
+     - ``G`` named both the group count and the ``GAIN`` shift, so the scaling formula read with ``G`` = 7 is 2^17 too high
+     - low
+     - the group count is named ``GROUPS``
+     - none needed (text only)
+   * - R20
+     - The macro area in the floorplan section did not match the macro sizes given (30,514 against 30,515.5 um2)
+     - low
+     - corrected to 30,515.5 um2
+     - none needed (text only)
