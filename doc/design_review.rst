@@ -14,7 +14,7 @@ the last column names the test or run that covers it.
 1. Findings
 ===========
 
-The findings of both readings are listed in the following table. Bench
+The findings of every reading are listed in the following table. Bench
 runs are named by their ``+test`` plusarg.
 
 .. list-table::
