@@ -17,6 +17,10 @@ SIMULATE    = poppy sim
 VERILATE    = poppy verilate
 EQUIVALENCE = eqcheck
 
+# laypnr's hold repair also pads ends that already meet the margin; with
+# this option the ECO stage repairs only the ends under it
+HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
