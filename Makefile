@@ -15,9 +15,9 @@ FINAL     ?= $(BUILD)/aoa/final
 
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
-        clock_tree global_route detail_route eco route gds \
+        clock_tree global_route detail_route eco route gds outline \
         check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
-        clock_report FORCE
+        congestion_picture clock_report exception_report FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -40,7 +40,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 10_eco_inputs         := flow/eco.tcl $(LAYOUT)/9_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-            FINAL_DIR=$(FINAL)
+            FINAL_DIR=$(FINAL) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
 define stage
 $(LAYOUT)/$(1).sum: $$($(1)_inputs) $(FLOW_COMMON) FORCE
@@ -71,6 +71,14 @@ $(eval $(call stage,10_eco,eco))
 
 place: detail_place
 route: eco
+
+# Die outline of the netlist at the target utilization and aspect, for the
+# frozen core in flow/settings.tcl
+outline: $(NETLIST)
+	@mkdir -p $(LAYOUT)
+	@$(STAGE_ENV) $(PNR_TCL) flow/outline.tcl > $(LAYOUT)/outline.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/outline.log; exit 1; }
+	@sed -n '/^Outline/,$$p' $(LAYOUT)/outline.log
 
 # ----------------------------------------------------------------------------
 # Final layout
@@ -161,6 +169,29 @@ routed_picture: $(FINAL)/$(TOP).def
 doc_picture: $(FINAL)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_ROUTES=1 PICTURE_WIDTH=720 \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# Global route usage by gcell after the global route stage, as a table and
+# a picture
+CONGESTION_DB ?= $(LAYOUT)/8_global_route.odb
+
+congestion_picture: $(CONGESTION_DB)
+	@mkdir -p $(LAYOUT)/reports
+	@CONGESTION_DB=$< CONGESTION_TABLE=$(LAYOUT)/reports/congestion.txt \
+		$(PNR_TCL) flow/congestion.tcl > $(LAYOUT)/logs/congestion.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT)/logs/congestion.log; exit 1; }
+	python3 flow/congestion_picture.py $(LAYOUT)/reports/congestion.txt $(LAYOUT)/congestion.png
+
+# Timing exceptions of each mode with the endpoints that each reaches
+EXCEPTION_DEF ?= $(FINAL)/$(TOP).def
+
+exception_report: $(EXCEPTION_DEF)
+	@mkdir -p $(LAYOUT)/reports
+	@for mode in func shift; do \
+		EXCEPTION_DEF=$(EXCEPTION_DEF) EXCEPTION_MODE=$$mode EXCEPTION_SDC=constraints/aoa_$$mode.sdc \
+			openroad -no_init -no_splash -exit scripts/exception_report.tcl \
+			> $(LAYOUT)/reports/exceptions_$$mode.log 2>&1 || { tail -n 20 $(LAYOUT)/reports/exceptions_$$mode.log; exit 1; }; \
+		sed -n '/^Exceptions/,$$p' $(LAYOUT)/reports/exceptions_$$mode.log | tee $(LAYOUT)/reports/exceptions_$$mode.rpt; \
+	done
 
 # Clock arrivals, skew, port registers and SLVT share at each corner, one
 # corner a session as sign-off times them

@@ -46,6 +46,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# The SRAM views state no slew limit on their inputs, where the write data
+# nets that reach a whole column read up to 990 ps at SS. A limit on the
+# design holds every pin, the SRAM inputs and the ports too, to the cells'
+# own 320 ps.
+set_max_transition 320 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

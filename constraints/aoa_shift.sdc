@@ -38,6 +38,12 @@ set_case_analysis 1 [get_ports {scan_mode scan_en}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# The SRAM views state no slew limit on their inputs, where the write data
+# nets that reach a whole column read up to 990 ps at SS. A limit on the
+# design holds every pin, the SRAM inputs and the ports too, to the cells'
+# own 320 ps.
+set_max_transition 320 [current_design]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
@@ -84,8 +90,11 @@ set_output_delay {*}$fabric_clock -min 0           $fabric_outputs
 # ----------------------------------------------------------------------------
 
 # The clocks stay asynchronous in this mode and no chain crosses between
-# them. Functional crossings keep the bound of one core period and have no
-# hold check.
+# them. With scan_mode high each reset bypasses its synchronizer, so besides
+# the functional crossings into the synchronizers' first stages, rst_core_n
+# and rst_fabric_n and the reset synchronizers reach the other clock's
+# registers directly. The resets are held inactive while the chains shift.
+# Every such path keeps the bound of one core period and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]

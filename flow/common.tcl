@@ -32,14 +32,9 @@ proc liberty_files {corner} {
     return $files
 }
 
-# With several corners, each corner reads its own set of libraries
+# Each corner reads its own set of libraries, and its scene takes the
+# corner's name
 proc read_libraries {corners} {
-    if {[llength $corners] == 1} {
-        foreach file [liberty_files $corners] {
-            read_liberty $file
-        }
-        return
-    }
     define_corners {*}$corners
     foreach corner $corners {
         foreach file [liberty_files $corner] {
@@ -74,10 +69,9 @@ proc load_stage {name {corners ""}} {
 # mode named takes the unnamed one's place and drops its constraints, which
 # would be these if the shift mode were named first.
 proc load_constraints {} {
-    global port_max_slew scan_enable
+    global scan_enable
     set_mode func
     read_sdc $::env(FUNC_SDC)
-    set_max_transition $port_max_slew [all_outputs]
 
     # scan_en has no setup check against the core period here. Sign-off holds
     # it low in the functional mode and times it in the shift mode against a
@@ -118,37 +112,60 @@ proc free_delay_cells {} {
 # rst_core_n reaches the logic and the reset capture stages with a hold
 # budget, which the functional mode waives. Its scenes come before its
 # constraints, so that the port budgets find the tree's arrivals.
-proc load_shift_mode {{corners ""}} {
-    global shift_corners
-    if {$corners eq ""} {
-        set corners $shift_corners
-    }
+proc load_shift_mode {corners} {
     set_mode shift
+    set scenes [lmap scene [sta::scenes] { $scene name }]
     foreach corner $corners {
-        define_scene shift_$corner -mode shift -liberty [liberty_files $corner]
+        if {"shift_$corner" ni $scenes} {
+            define_scene shift_$corner -mode shift -liberty [liberty_files $corner]
+        }
     }
     read_sdc $::env(SHIFT_SDC)
     set_mode func
 }
 
-proc timing_scenes {{corners ""}} {
-    global repair_corners shift_corners
-    if {$corners eq ""} {
-        return [concat $repair_corners [lmap corner $shift_corners { string cat shift_ $corner }]]
-    }
-    return [concat $corners [lmap corner $corners { string cat shift_ $corner }]]
+# Sign-off times each corner in a session of its own, where the port
+# budgets take their reference register from that corner's tree. With
+# several corners in one session that register is chosen for all of them
+# at once, and at FF it stood 19 ps from the one that sign-off takes, so
+# hold on the ports was repaired against the wrong edge. From the tree on,
+# a stage saves its work and reloads it at the next corner instead.
+#
+# The wires' parasitics come before the constraints, so that the port
+# budgets take their reference register from the tree as the wires delay
+# it. The ports' loads reach the wire models only when the parasitics are
+# read again after the constraints, by the second script if one is given.
+proc load_corner {name corner parasitics {again ""}} {
+    load_stage $name $corner
+    set ::clock_tree_built 1
+    set ::loaded_corner $corner
+    uplevel #0 $parasitics
+    load_constraints
+    hold_scan_enable
+    load_shift_mode $corner
+    uplevel #0 [expr {$again eq "" ? $parasitics : $again}]
 }
 
-proc report_scene_timing {{corners ""}} {
+proc switch_corner {corner parasitics} {
+    global build_dir
+    write_db $build_dir/corner_switch.odb
+    ord::clear
+    load_corner corner_switch $corner $parasitics
+    file delete $build_dir/corner_switch.odb
+}
+
+# Timing of the session's one corner in both modes
+proc report_scene_timing {} {
     report_tns -max
     report_wns -max
     report_tns -min
     report_wns -min
-    foreach scene [timing_scenes $corners] {
-        puts "\n==== Setup at $scene\n"
-        report_checks -path_delay max -scenes $scene -group_path_count 3 -format end
-        puts "\n==== Hold at $scene\n"
-        report_checks -path_delay min -scenes $scene -group_path_count 3 -format end
+    foreach scene [sta::scenes] {
+        set mode [expr {[string match shift_* [$scene name]] ? "shift" : "func"}]
+        puts "\n==== Setup at $::loaded_corner, $mode mode\n"
+        report_checks -path_delay max -scenes [$scene name] -group_path_count 3 -format end
+        puts "\n==== Hold at $::loaded_corner, $mode mode\n"
+        report_checks -path_delay min -scenes [$scene name] -group_path_count 3 -format end
     }
 }
 
@@ -158,6 +175,43 @@ proc report_electrical {} {
     free_scan_enable
     report_check_types -max_slew -max_capacitance -max_fanout
     hold_scan_enable
+}
+
+# Global route overflow from the gcell grid: every gcell and signal layer
+# whose routes use more tracks than it has. Prints a line for each layer and
+# returns the count.
+proc report_overflow {} {
+    global min_layer max_layer
+    set grid [[block] getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "the design has no global route"
+    }
+    set tech    [[ord::get_db] getTech]
+    set lowest  [[$tech findLayer $min_layer] getRoutingLevel]
+    set highest [[$tech findLayer $max_layer] getRoutingLevel]
+    set columns [llength [$grid getGridX]]
+    set rows    [llength [$grid getGridY]]
+    set total   0
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $lowest || [$layer getRoutingLevel] > $highest} {
+            continue
+        }
+        set gcells 0
+        set tracks 0
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set row 0} {$row < $rows} {incr row} {
+                set excess [expr {[$grid getUsage $layer $column $row] - [$grid getCapacity $layer $column $row]}]
+                if {$excess > 0} {
+                    incr gcells
+                    set tracks [expr {$tracks + $excess}]
+                }
+            }
+        }
+        puts [format "Overflow on %-3s %5d gcells, %5.0f tracks" [$layer getName] $gcells $tracks]
+        incr total $gcells
+    }
+    puts "Overflow: $total gcells over capacity"
+    return $total
 }
 
 proc save_stage {name} {
@@ -189,6 +243,20 @@ proc snap_down {value grid} {
 
 proc snap_nearest {value grid} {
     return [expr {round($value / $grid) * $grid}]
+}
+
+# Core of a die with the set aspect whose core, inside the margin, holds
+# the given area at the target utilization, snapped to rows and sites
+proc derived_core {area} {
+    global utilization aspect_ratio core_margin row_height site_width
+    set target [expr {$area / $utilization}]
+    set a $aspect_ratio
+    set m $core_margin
+    set die_height  [expr {(2*$m*($a + 1) + sqrt(4*$m*$m*($a + 1)**2 - 4*$a*(4*$m*$m - $target))) / (2*$a)}]
+    set core_height [snap_nearest [expr {$die_height - 2*$m}] $row_height]
+    set die_height  [expr {$core_height + 2*$m}]
+    set core_width  [snap_nearest [expr {$a*$die_height - 2*$m}] $site_width]
+    return [list $core_width $core_height]
 }
 
 proc instances_of {master pattern} {

@@ -51,9 +51,15 @@ foreach inst [[block] getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing -hold -hold_margin $eco_hold_margin
+# The hold repair of some tools also pads ends that already meet the
+# margin: on a design with eight ends under 8 ps it added 1,161 buffers.
+# Options that keep it to the ends under the margin come from the tool's
+# own settings, where it has them.
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 
 set changed {}
+set added   0
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
@@ -62,9 +68,12 @@ foreach inst [[block] getInsts] {
         }
     } else {
         lappend changed $inst
+        if {![dict exists $masters $name]} {
+            incr added
+        }
     }
 }
-puts "ECO: [llength $changed] new or resized cells"
+puts "ECO: $added new cells, [expr {[llength $changed] - $added}] resized"
 
 detailed_placement
 foreach inst [[block] getInsts] {

@@ -143,23 +143,21 @@ proc clock_bars {} {
     return $bars
 }
 
-# Offsets of the port registers at each repair corner, and the count of
+# Offsets of the port registers at the session's corner, and the count of
 # those beyond the limit
 proc report_port_registers {groups} {
-    global repair_corners
+    set corner $::loaded_corner
     set bars [clock_bars]
     set over 0
-    foreach corner $repair_corners {
-        puts "\n==== Port registers at $corner, offset from the mean register arrival\n"
-        set offsets [port_register_offsets $groups [clock_means $corner] $corner]
-        report_port_offsets $offsets $bars
-        dict for {group pins} $offsets {
-            dict for {pin entry} $pins {
-                lassign $entry clock offset
-                if {abs($offset) > [dict get $bars $clock]} {
-                    puts [format "  over: %s %.1f ps at %s" $pin $offset $corner]
-                    incr over
-                }
+    puts "\n==== Port registers at $corner, offset from the mean register arrival\n"
+    set offsets [port_register_offsets $groups [clock_means $corner] $corner]
+    report_port_offsets $offsets $bars
+    dict for {group pins} $offsets {
+        dict for {pin entry} $pins {
+            lassign $entry clock offset
+            if {abs($offset) > [dict get $bars $clock]} {
+                puts [format "  over: %s %.1f ps at %s" $pin $offset $corner]
+                incr over
             }
         }
     }

@@ -80,17 +80,16 @@ set macro_columns {
     map_east    {fakeram7_64x256 u_power*       {4 5 6 7} R0}
 }
 
-# Channels between the facing tap and map columns, and the density that the
-# MAC array between the steering columns and the power unit east of them are
-# sized for
-set tap_channel           21.6
-set map_channel           25.92
+# Cells of the zones between the columns, and the density that they are
+# sized for. The power and peak units read and write both map columns'
+# pins, so they share the map channel. Channels and pin strips are sized
+# in the floorplan from the pins on each macro edge.
+set array_cells           {u_lane* u_coef_path* u_steer_store*}
+set west_cells            {u_ingest* u_tap_path*}
+set map_cells             {u_power* u_peak*}
 set array_density         0.70
-set array_cells           {u_lane* u_coef_path*}
-set power_cells           {u_power*}
 
-# Soft limit on cell density along each macro pin edge, for pin access
-set pin_strip             4.32
+# Soft limit on cell density beside each macro pin edge, for pin access
 set pin_strip_density     50
 
 # Ports by edge, in order along the edge; the span is the share of the edge
@@ -163,8 +162,10 @@ set scan_flop             {^DFFHQNx([0-9])_ASAP7_75t_(S?L)$}
 set scan_twin             SDFHx%s_ASAP7_75t_%s
 set scan_enable           scan_en
 
-# Delay cells, kept for hold repair
+# Delay cells, kept for hold repair, and the buffer put behind one that
+# drives its loads too slowly
 set delay_cells           HB*_ASAP7_75t_*
+set slew_buffer           BUFx4_ASAP7_75t_L
 set scan_chains {
     clk_core   {0 1 2 3 4 5 6}
     clk_fabric {7}
@@ -181,9 +182,10 @@ set timing_driven         1
 # Repair
 # ----------------------------------------------------------------------------
 
-# Repair leaves nets into output ports alone unless the ports carry a slew
-# limit, so the ports get the cells' own 320 ps
-set port_max_slew         320
+# The constraints' slew limit on every pin, and the share of each slew and
+# capacitance limit kept in hand by repair, from the placement to the last
+# repair before detailed routing
+set slew_limit            320
 set slew_margin           20
 set cap_margin            20
 set setup_margin          0
@@ -192,10 +194,10 @@ set setup_margin          0
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# From the tree on, setup is repaired at SS and hold at FF in one session,
-# and hold in the scan shift mode at both
-set repair_corners        {SS FF}
-set shift_corners         {SS FF}
+# From the tree on, each corner is timed in a session of its own, in both
+# modes. Setup and hold are repaired at SS, then hold at FF.
+set setup_corner          SS
+set fast_corner           FF
 
 set clock_root_buffer     BUFx16f_ASAP7_75t_L
 set clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
@@ -207,6 +209,10 @@ set clock_wire_layer      M5
 # The RAM clock pins lead the registers' mean arrival at SS by this much,
 # which gives the read paths time and covers most of the RAMs' 55 ps of hold
 set ram_clock_lead        60
+
+# A RAM's clock gate moves only onto a net whose pins lie within this
+# distance of it, which keeps the added wire short
+set ram_lead_reach        10.0
 
 # Port register groups, by direction and ports. Sign-off wants every
 # register on a port path within 5% of its clock's period, or 30 ps where

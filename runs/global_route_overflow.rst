@@ -58,3 +58,7 @@ practice of starting detailed routing only with no overflow does not
 allow. Detailed routing has cleared them in every build. A fix would
 widen the channels at the steering RAM pin edges, which moves the MAC
 array and the frozen floorplan's zones, and is left open.
+
+The channels and pin strips are now sized from the pins on each edge, and
+route-11 reached detailed routing with no overflow
+(``global_route_channels.rst``).

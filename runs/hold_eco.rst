@@ -70,3 +70,6 @@ and rests on the 8 ps of the hold buffers' cost being within the setup
 margin, which sign-off confirmed. The flow's earlier hold repair, in the
 clock tree and global route stages, still times the port budgets against
 the slow corner's tree at FF.
+
+The flow now repairs hold with one corner in each session, and the ECO
+repairs only the ends under its margin (``hold_by_corner.rst``).

@@ -29,6 +29,13 @@ route-4   b39f6cfa fill, GDS             +59.0      0.0      +7.8 6 edges     0 
 signoff-2 b39f6cfa whole sign-off        +65.8      0.0      -9.8 n/a         clean        38,357
 route-5   b39f6cfa ECO, fill, GDS        +64.4      0.0     +10.7 6 edges     0            38,412
 signoff-3 b39f6cfa whole sign-off        +64.4      0.0     +10.7 n/a         clean        38,412
+route-6   ccafd626 global route           -9.5     -9.5     +10.0 20 gcells   no route     39,900
+route-7   fca14477 global route          -19.2    -86.9     +10.0 1 gcell     no route     39,800
+route-8   fca14477 global route            0.0      0.0     +10.1 7 gcells    no route     39,830
+route-9   fca14477 global route          -57.4   -169.7     +10.0 20 gcells   no route     39,795
+route-10  fca14477 ECO, fill, GDS        -19.8    -69.6     +10.5 0           0            39,942
+route-11  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
+signoff-4 fca14477 six checks            +34.5      0.0      +3.9 n/a         not run      39,882
 ========= ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -54,6 +61,22 @@ violation.
 - route-5: route-4 with the hold ECO stage, and signoff-3 on it
   (``hold_eco.rst``, ``last_signoff.rst``), which ended SIGNOFF PASS. Its
   WNS and hold are sign-off's.
+
+- route-6 to route-11: the 20-lane netlist (``synthesis_20_lanes.rst``),
+  fca14477 after the slew limit entered the constraints. Route-6 to
+  route-9 stop at the global route and give the flow's figures on the
+  global routes: setup at SS and hold at FF after all repairs. Route-9 is
+  the route-5 floorplan on the 20-lane netlist; route-6 to route-8 and
+  route-10 are trials of the floorplan sized by pins and tracks
+  (``global_route_channels.rst``). Route-10 and route-11 give setup at SS
+  before the ECO and hold at FF after it; route-11 is the flow as it
+  stands (``hold_by_corner.rst``, ``worst_slew.rst``, ``constraints.rst``).
+  Their GR overflow is the count before detailed routing. Placed at SS
+  with ideal clocks, route-11 had a worst slack of +71.7 ps. Built again
+  from an empty layout folder with the flow as committed, route-11 gave
+  the same final DEF.
+- signoff-4: ``signoff run --only slack,electrical,clocks,sdc,constrained,exceptions``
+  on route-11, which passed all six (SIGNOFF PARTIAL, no sign-off).
 
 ``signoff.csv`` holds the main figures of signoff-3, written by
 ``signoff run signoff/aoa.toml --record``; later runs are compared with it.
