@@ -539,15 +539,25 @@ The floorplan stage holds the utilization to within one point of 62%.
 Scan flip-flops, taps, clock buffers and repair add to it after the
 floorplan.
 
-================== ============================================================== ===========================================
-Zone, west to east Contents                                                       Reason
-================== ============================================================== ===========================================
-west edge          tap input slice, 8 tap RAMs in two columns, ingest, tap select taps enter on the west
-centre             4 steering RAMs, the MAC array, 4 steering RAMs                256-bit words reach every lane in one cycle
-east of centre     power unit                                                     lane results and map writes
-east edge          8 power-map RAMs in two columns, peak unit, record slice       records leave on the east
-south edge         AHB registers, line buffers, CDC                               AHB and ``irq`` on the south
-================== ============================================================== ===========================================
+The zones follow the data flow from west to east, as the following table
+shows.
+
+================== ================================================================ ==============================================
+Zone, west to east Contents                                                         Reason
+================== ================================================================ ==============================================
+west edge          tap input slice, 8 tap RAMs in two columns, ingest, tap select   taps enter on the west
+centre             4 steering RAMs, the MAC array of 20 lanes, 4 steering RAMs      two banks' words reach every lane in one cycle
+east edge          8 power-map RAMs in two columns, the power and peak units in     the power unit's double line reaches both
+                   the channel between them, the record slice                       columns' pins without crossing a column
+south edge         AHB registers, line buffers, CDC                                 AHB and ``irq`` on the south
+================== ================================================================ ==============================================
+
+Every channel and pin strip beside a macro pin edge is as wide as the
+pins on that edge need to turn onto a vertical track: the pin count over
+the vertical tracks per micron left after the supply straps and the
+router's reserve, with M7 not counted under the keep-out. A steering RAM
+brings 521 signal pins out of one edge, which needs 9.9 um beside the west
+column and 12.5 um beside the east column, under the keep-out.
 
 Macros are placed in orientation R0 or MY, with their pin edges facing the
 logic they serve, on the manufacturing grid. A routing blockage on M7 covers
