@@ -52,13 +52,44 @@ The bench cannot watch the gated registers, and the specification does not
 state that a gated register holds its value, so survivors 4 and 90 have no
 test. Because both bars pass, no open item is listed for them.
 
-3. Weaknesses found
+3. At 20 lanes
+==============
+
+The RTL at 20 lanes gives a new draw of 30 and 20 mutants. The run was
+made with ``signoff run --only lock,design,bench,coverage,mutants`` on
+commit b84a31d, with the probe bench (``test=map`` and ``test=gates``) as
+an extra bench.
+
+======================== ============ =============== ====================
+Bench                    All (of 30)  Control (of 20) Survivors
+======================== ============ =============== ====================
+own bench and probe      29 (96.7%)   17 (85%)        8, 93, 94, 108
+own bench alone          27 (90.0%)   16 (80%)        as reported
+======================== ============ =============== ====================
+
+The gates run kills mutants 11, 16 and 90 of this draw. Mutant 90 of this
+draw is again a lane's shift gate held open, the earlier survivor 90. The
+earlier survivor 4 (the power unit's control gate held open) was not
+drawn, and ``make probe_faults`` shows the gates run failing on that
+fault. The survivors are the following.
+
+- 8: bit 4 of ``read_bank_high`` inverted in bank 0's read enable. The
+  high bank of a group is 1 to 7, never 0 or 16, so bank 0 is read only
+  through ``read_bank_low`` with or without the mutant. No input can tell
+  them apart.
+- 94: lane 16's ``product_valid`` loses its reset. The register is loaded
+  from the lane's input valid every cycle while its gate is open, and the
+  gate is open in reset, which lasts at least two edges, so reset clears
+  it one edge after the input valid. No input can tell them apart.
+- 93: ``status_settled`` inverted, the earlier survivor 93.
+- 108: ``zero_offset`` loaded on the wrong step, the earlier survivor 107.
+
+4. Weaknesses found
 ===================
 
-- A discard whose symbol ends 0 to 2 core cycles before ``rst_core_n``
-  falls is not counted in DISCARDS. The specification does not say whether
-  it should be.
-- Whether a record taken just before a core reset is counted in RECORDS
-  was not checked.
-- The fabric_reset check relies on a record being counted one core edge
-  after it is taken, which the specification does not state.
+The two cases listed here before are settled in section 2.6 of the
+specification and checked by the core_reset run. The rule that makes
+them hold, that a core reset drops counts not yet carried to the fabric,
+is itself a weakness: events in the last 40 fabric cycles before a core
+reset may be missing from the counters.
+
