@@ -535,7 +535,10 @@ core area                61,041.8 um2
 utilization at floorplan 62.05%
 ======================== ====================
 
-The floorplan stage holds the utilization to within one point of 62%.
+The constraints' transition limit, added after the freeze, makes synthesis
+buffer a few long nets, and the netlist of the same RTL (63,420 cells)
+fills the frozen core to 62.07%. The floorplan stage holds the utilization
+to within one point of 62%.
 Scan flip-flops, taps, clock buffers and repair add to it after the
 floorplan.
 

@@ -51,3 +51,16 @@ synthesis step stops. No unit is cut or padded.
 Synthesis estimates that the clock is missed by 35 ps on the lane
 accumulator path (24 ps at 16 lanes, same logic), before placement and
 repair.
+
+3. Netlist after the transition limit
+=====================================
+
+The constraints later gained a 320 ps transition limit on the whole design
+(``worst_slew.rst``), which makes synthesis buffer a few long nets. The
+netlist of the same RTL then counts 63,420 cells (fca14477): 40,920 in the
+lanes (2,046 each), 7,646 in ``aoa_power``, 22 buffers, 3,217 SLVT
+instances (5.1%) and 10,770 registers as before, with a cell area of
+7,373 um2. The frozen outline derived from ccafd626 holds it at 62.07% at
+the floorplan, within the flow's tolerance of one point, and synthesis
+estimates the clock missed by 18 ps before placement. This is the netlist
+of every layout run from route-10 on.
