@@ -352,6 +352,7 @@ KIT_ECO_ENV = BUILD_DIR=$(KIT_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(KIT_ECO_FI
 .PHONY: kit kit_eco check_eco check_eco_faults kit_eco_gds signoff_eco_validate signoff_eco
 
 $(KIT_DIR)/banned_cells.txt: scripts/kit_update.py
+	@mkdir -p $(dir $(KIT_DIR))
 	@python3 scripts/kit_update.py --platform $(PLATFORM_DIR) --out $(KIT_DIR) > $(KIT_DIR).log 2>&1; \
 		status=$$?; cat $(KIT_DIR).log; exit $$status
 

@@ -26,6 +26,9 @@ if {[llength $banned_cells] == 0} {
     error "no barred cell listed in $kit_dir/banned_cells.txt"
 }
 
+# Both steps load SS and FF together, so that hold repair keeps the setup
+# slack at SS
+set repair_corners {SS FF}
 read_libraries $repair_corners
 read_db $::env(ECO_START)
 source $kit_dir/setRC.tcl

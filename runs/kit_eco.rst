@@ -201,7 +201,43 @@ each. Both were caught::
     caught  barred: FAIL  barred: 1 instances of barred cells left, first hold11349 (HB2xp67_ASAP7_75t_SL)
     caught  changes: FAIL  changes: 3682 other instances changed, 5.31% of 69396, limit 5%
 
-7. Not checked
+7. On the 20-lane database
+==========================
+
+Run kit-eco-2 took the scripts to the routed 20-lane database of the
+build that signoff-5 judged (commit ed29e36, netlist fca14477), with
+``make kit kit_eco check_eco check_eco_faults`` and the start database and
+frozen DEF copied out of that build. The setup stage needed one change:
+the layout stages now load one corner a session, so the ECO names its own
+pair of corners (SS and FF) instead of the flow's former list. The
+change count gave the following::
+
+    frozen instances                82134   (fill left out)
+    barred before                    2361
+    replaced                         2361   (0 inverters beside split AOI333/OAI333)
+    barred left                         0
+    added                             946
+    removed                             0
+    resized                            98
+    moved                               0
+    other changes                    1044   (1.27% of frozen instances, limit 5%)
+    PASS  no barred cell left, other changes within the limit
+
+Most barred instances are SLVT hold buffers below x1 that the flow's hold
+repair placed. The flow's figures were the following.
+
+================================ ============ ============
+Figure                           Setup at SS  Hold at FF
+================================ ============ ============
+before the ECO, updated kit      -59.3 ps     +5.6 ps
+after the setup stage and hold   +12.6 ps     +10.4 ps
+================================ ============ ============
+
+The hold stage added 940 hold buffers, because the worst end lay under
+the 8 ps margin and the stage's repair also pads ends that meet it. Both
+planted faults were caught again (1 barred instance left; 6.33% changed).
+
+8. Not checked
 ==============
 
 - The whole sign-off of ``signoff/aoa_eco.toml`` was not run. Checks not
@@ -215,5 +251,5 @@ each. Both were caught::
   holds those moves.
 - The IR line of ``scripts/check_floorplan.tcl`` reads the frozen
   floorplan's IR estimate, which the ECO does not redo.
-- The 20-lane routed database was not available, and the ECO has not run
-  on it.
+- The whole sign-off of the ECO on the 20-lane database (kit-eco-2) was
+  not run; its figures are the flow's own, with SS and FF loaded together.
