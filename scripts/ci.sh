@@ -30,6 +30,8 @@ case "${1:-ci}" in
         step signoff    make signoff_function
         step xcheck     make xcheck
         step fourstate  make four_state
+        step lanes      make bench_lanes
+        step probes     make probe_faults
         step synthesis  make synth
         step equiv      make equiv
         step layout     make route
@@ -38,6 +40,7 @@ case "${1:-ci}" in
         step routed     make equiv_routed
         step scan       make scan_check
         step early      make early
+        step kit        make kit kit_eco check_eco check_eco_faults
         ;;
 
     # The whole sign-off of the block from its sources, then the project's
@@ -51,6 +54,7 @@ case "${1:-ci}" in
         step scan       make scan_check
         step xcheck     make xcheck
         step clocks     make clock_report
+        step kit        make kit kit_eco check_eco check_eco_faults kit_eco_gds
         ;;
 
     *)
