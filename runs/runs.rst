@@ -36,6 +36,11 @@ route-9   fca14477 global route          -57.4   -169.7     +10.0 20 gcells   no
 route-10  fca14477 ECO, fill, GDS        -19.8    -69.6     +10.5 0           0            39,942
 route-11  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
 signoff-4 fca14477 six checks            +34.5      0.0      +3.9 n/a         not run      39,882
+route-12  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
+signoff-5 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+signoff-6 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+kit-eco-1 b39f6cfa kit ECO, 16 lanes     +18.7      0.0     +10.7 n/a         0            n/a
+kit-eco-2 fca14477 kit ECO, 20 lanes     +12.6      0.0     +10.4 n/a         0            n/a
 ========= ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -78,5 +83,15 @@ violation.
 - signoff-4: ``signoff run --only slack,electrical,clocks,sdc,constrained,exceptions``
   on route-11, which passed all six (SIGNOFF PARTIAL, no sign-off).
 
-``signoff.csv`` holds the main figures of signoff-3, written by
+- route-12: ``make signoff`` from an empty build folder on commit ed29e36,
+  the flow of route-11; it gave route-11's figures. signoff-5 is the
+  whole sign-off in that target, which passed 28 checks and failed only
+  ``record``, whose figures were those recorded at 16 lanes
+  (``last_signoff.rst``). signoff-6 ran the whole sign-off again on the
+  same build with ``--record``.
+- kit-eco-1 and kit-eco-2: the kit update ECO on route-5 and route-12
+  (``kit_eco.rst``). kit-eco-1's figures are sign-off's (``--only`` subsets),
+  kit-eco-2's are the flow's, with the updated kit; neither is signed off.
+
+``signoff.csv`` holds the main figures of signoff-6, written by
 ``signoff run signoff/aoa.toml --record``; later runs are compared with it.
