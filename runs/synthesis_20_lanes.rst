@@ -64,3 +64,21 @@ instances (5.1%) and 10,770 registers as before, with a cell area of
 the floorplan, within the flow's tolerance of one point, and synthesis
 estimates the clock missed by 18 ps before placement. This is the netlist
 of every layout run from route-10 on.
+
+4. Floorplan check on the new outline
+=====================================
+
+``make check_floorplan`` on the placed design of route-12 (the flow of
+commit ed29e36 in the frozen outline) passed every line. Its main lines
+are the following::
+
+    PASS  utilization: 64.40% of the core (cells 8581.5, taps 212.5, macros 30515.5 of 61041.8 um2), allowed 61.0% to 70.0%
+    PASS  outline: die 275.400 x 229.500 um, 1.200 wide for 1 high
+    PASS  keep-out: M7 blocked from x 91.800 to 183.600 um, full height
+    PASS  macros: 24 macros in R0 or MY as their columns face, on the manufacturing and macro grids
+    PASS  scan: 2 clocks, 8 chains, 10764 flops, each chain on one clock, balanced
+    PASS  slvt: 1645 of 67055 instances, 2.5% (at most 32%)
+    PASS  ir: VDD drops 11.90 mV, 1.70% of the supply (at most 3.0%)
+
+The check was also run by the layout trials of ``global_route_channels.rst``
+before the first detailed route at 20 lanes.

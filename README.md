@@ -54,7 +54,7 @@ The following table gives each target with its result.
 | Static IR drop at the workload's power (estimate) | 3% | 2.29% (16.0 mV) on VDD, 2.22% on VSS | signoff-6 | met |
 | Power on the workload at 741 ps, TT (estimate) | recorded | 115.4 mW | signoff-6 | recorded |
 | Throughput, core cycles per symbol | 34,000 | 28,904 | signoff-6 | met |
-| Synthesized logic cells (guard of the plan) | 105,000 | 63,396 of 63,420 instances | route-12, `make synth` | met |
+| Synthesized logic cells (guard of the plan) | 105,000 | 63,396 of 63,420 instances, the corrected planned size (`runs/synthesis_20_lanes.rst`) | route-12, `make synth` | met |
 | SLVT share of instances | 32% | 5.2% (3,894 of 74,823) | route-12, `make check_routed` | met |
 | Utilization at the floorplan | 62% | 62.07% (65.34% routed) | route-12 | met |
 | Outline | 1.2 wide by 1 high | die 275.400 x 229.500 um, 63,204.3 um2 | route-12 | frozen |
