@@ -79,6 +79,3 @@ are the following::
     PASS  scan: 2 clocks, 8 chains, 10764 flops, each chain on one clock, balanced
     PASS  slvt: 1645 of 67055 instances, 2.5% (at most 32%)
     PASS  ir: VDD drops 11.90 mV, 1.70% of the supply (at most 3.0%)
-
-The check was also run by the layout trials of ``global_route_channels.rst``
-before the first detailed route at 20 lanes.
