@@ -329,14 +329,16 @@ refused otherwise. A refusal gives an ERROR response.
 1.12 Throughput
 ---------------
 
-A symbol takes ``GROUPS x 4,096`` = 28,672 cycles of compute. A UE adds a drain
-of about 40 cycles (pipeline, shift chain and power unit) and a peak search
-of at most 512 + 63 + 6 reads plus three serial divisions, under 700
-cycles. For UEs of one symbol that is about 29,400 cycles a symbol, and
-about 28,860 for UEs of four symbols. The specification's goal is at most
-34,000 core cycles a symbol in a sustained workload, provided the estimator
-delivers a symbol within each compute pass (1,025 beats) and the record
-stream is not held off.
+A symbol takes ``GROUPS x 4,096`` = 28,672 cycles of compute. A UE adds
+the end of its last symbol (the last batch leaves the power unit about 20
+cycles after the last address) and a peak search of at most 512 + 63 + 6
+reads plus three serial divisions, under 700 cycles (591 in the workload
+run). For UEs of one symbol that is about 29,300 cycles from one symbol's
+start to the next, and less for UEs of more symbols, which share one peak
+search. The workload run measures 28,904 cycles a symbol. The
+specification's goal is at most 34,000 core cycles a symbol in a sustained
+workload, provided the estimator delivers a symbol within each compute
+pass (1,025 beats) and the record stream is not held off.
 
 2. Clocks and resets
 ====================
