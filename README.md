@@ -137,6 +137,9 @@ keep-out, layer and scan check on the routed design; the routed netlist's
 equivalence with the RTL; the scan shift through every chain; the early
 sign-off of the placed design; and the kit update ECO on the routed
 database with its change count. It prints `N passed, N failed` last.
+A run of `.ci/run` from a clean clone with an empty HOME passed 15 of 15
+steps in 29 minutes on commit 18cf72b, the last commit that changed
+anything but documents and records.
 
 `make route gds` builds the block from a clean checkout to GDS, and
 `make signoff` builds it, runs the whole sign-off and the project's own
