@@ -18,6 +18,12 @@ lanes::
             fail die_area_um2: 63204, recorded as 61432 (within 1.23e+03)
             fail synth_cells: 63396, recorded as 53025 (within 1.06e+03)
 
+``make signoff`` from a clean clone of commit 8488f88 (signoff-7) then
+rebuilt the same layout, whose figures equalled signoff-6's, and ended::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS aoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 1. Summary
 ==========
 

@@ -39,6 +39,7 @@ signoff-4 fca14477 six checks            +34.5      0.0      +3.9 n/a         no
 route-12  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
 signoff-5 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
 signoff-6 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+signoff-7 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
 kit-eco-1 b39f6cfa kit ECO, 16 lanes     +18.7      0.0     +10.7 n/a         0            n/a
 kit-eco-2 fca14477 kit ECO, 20 lanes     +12.6      0.0     +10.4 n/a         0            n/a
 ========= ======== ================== ======== ======== ========= =========== ======== ==========
@@ -89,6 +90,10 @@ violation.
   ``record``, whose figures were those recorded at 16 lanes
   (``last_signoff.rst``). signoff-6 ran the whole sign-off again on the
   same build with ``--record``.
+- signoff-7: ``make signoff`` from a clean clone of commit 8488f88, which
+  rebuilt route-12's layout with the same figures and ended SIGNOFF PASS
+  with 29 checks, ``record`` among them; the project's own checks in that
+  target passed.
 - kit-eco-1 and kit-eco-2: the kit update ECO on route-5 and route-12
   (``kit_eco.rst``). kit-eco-1's figures are sign-off's (``--only`` subsets),
   kit-eco-2's are the flow's, with the updated kit; neither is signed off.

@@ -36,10 +36,13 @@ frozen, antenna (the kit has no antenna rules), rebuilt, levels, faults
 and record had nothing to judge. The run before it on the same build
 (signoff-5, from `make signoff`) passed the same 28 checks with the same
 figures and failed only `record`, which compared them with the figures
-recorded at 16 lanes. `runs/signoff.csv` now holds signoff-6's figures. No item is
-open in `signoff/pending`, which therefore does not exist. The items
-listed as open below are targets of the project's own practice that the
-command does not judge.
+recorded at 16 lanes. `runs/signoff.csv` now holds signoff-6's figures.
+`make signoff` from a clean clone of commit 8488f88 then rebuilt the same
+layout and ended **SIGNOFF PASS** with 29 checks, `record` among them
+(signoff-7), and its own checks and the kit update ECO passed: 9 of 9
+steps in 53 minutes. No item is open in `signoff/pending`, which therefore
+does not exist. The items listed as open below are targets of the
+project's own practice that the command does not judge.
 
 The following table gives each target with its result.
 
