@@ -90,7 +90,8 @@ name    = "*"
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 3.0
 
-# IR drop: each tap and steering SRAM 3 mW; the power-map SRAMs share the steering macro and are taken at its 3 mW
+# IR drop: each tap and steering SRAM 3 mW. The power-map SRAMs are the steering macro, and a macro's power
+# is set by macro, so they are taken at its 3 mW, above their own 1 mW
 [power]
 macro_mw.fakeram_256x64  = 3.0
 macro_mw.fakeram7_64x256 = 3.0
@@ -99,3 +100,9 @@ macro_mw.fakeram7_64x256 = 3.0
 [[goal]]
 figure = "bench_symbol_cycles"
 max    = 34000
+
+# Outline frozen at RTL freeze: 275.400 by 229.500 um, 1.2 : 1 at 62% of the 20-lane netlist
+[[goal]]
+figure = "die_area_um2"
+min    = 63204
+max    = 63205
