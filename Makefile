@@ -347,7 +347,7 @@ KIT_ECO_START ?= $(LAYOUT)/10_eco.odb
 FROZEN_DEF    ?= $(FINAL)/$(TOP).def
 
 KIT_ECO_ENV = BUILD_DIR=$(KIT_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(KIT_ECO_FINAL) \
-              FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+              FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
 .PHONY: kit kit_eco check_eco check_eco_faults kit_eco_gds signoff_eco_validate signoff_eco
 

@@ -258,11 +258,20 @@ if {$step eq "setup"} {
     hold_scan_enable
     repair_timing -setup -setup_margin $kit_setup_margin
 } else {
-    # Hold is repaired only when some end misses the margin, because the
-    # repair also buffers ends that meet it narrowly
+    # Only the ends under the margin are repaired. Without the tool's own
+    # option for that, the repair also pads ends that meet it, 940 buffers
+    # on the 20-lane design.
+    set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
     set worst_hold [worst_slack -min]
     if {$worst_hold < $eco_hold_margin} {
-        repair_timing -hold -hold_margin $eco_hold_margin
+        report_to ${stage}_hold_ends.rpt {
+            foreach corner $repair_corners {
+                puts "\n==== Hold ends under $eco_hold_margin ps at $corner\n"
+                report_checks -path_delay min -scenes $corner -slack_max $eco_hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1 -format end
+            }
+        }
+        repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
     } else {
         puts "Kit ECO: worst hold slack [format %.1f $worst_hold] ps, no hold repair"
     }
