@@ -17,7 +17,7 @@ FINAL     ?= $(BUILD)/aoa/final
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route eco route gds outline \
         check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
-        congestion_picture clock_report exception_report FORCE
+        congestion_picture clock_report port_reference exception_report FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -194,17 +194,45 @@ exception_report: $(EXCEPTION_DEF)
 	done
 
 # Clock arrivals, skew, port registers and SLVT share at each corner, one
-# corner a session as sign-off times them
+# corner a session as sign-off times them. CLOCK_KIT names an updated kit's
+# folder, for a layout made with it; empty reads the installed platform.
 CLOCK_DEF     ?= $(FINAL)/$(TOP).def
 CLOCK_CORNERS ?= SS TT FF
+CLOCK_KIT     ?=
+CLOCK_REPORTS ?= $(LAYOUT)/reports
+
+# Sessions on the DEF $(1) with the kit $(2), reports in the folder $(3)
+define clock_sessions
+	@mkdir -p $(3)
+	@for corner in $(CLOCK_CORNERS); do \
+		CLOCK_DEF=$(1) CLOCK_CORNER=$$corner CLOCK_KIT=$(2) FUNC_SDC=$(FUNC_SDC) \
+			openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
+			> $(3)/clock_$$corner.log 2>&1 || { tail -n 20 $(3)/clock_$$corner.log; exit 1; }; \
+		sed -n '/^Clock report/,$$p' $(3)/clock_$$corner.log | tee $(3)/clock_$$corner.rpt; \
+	done
+endef
 
 clock_report: $(CLOCK_DEF)
+	$(call clock_sessions,$(CLOCK_DEF),$(CLOCK_KIT),$(CLOCK_REPORTS))
+
+# Reference register of the port budgets and hold at the tap inputs on the
+# routed design at one corner, with the parasitics read before the
+# constraints (as sign-off reads them) and after them. PORT_SPEF names a
+# SPEF, or "extract" for the session's own extraction.
+PORT_DEF    ?= $(FINAL)/$(TOP).def
+PORT_CORNER ?= FF
+PORT_SPEF   ?= extract
+PORT_ORDERS ?= parasitics constraints
+PORT_NAME   ?= $(PORT_CORNER)_$(if $(filter extract,$(PORT_SPEF)),extracted,spef)
+
+port_reference: $(PORT_DEF)
 	@mkdir -p $(LAYOUT)/reports
-	@for corner in $(CLOCK_CORNERS); do \
-		CLOCK_DEF=$(CLOCK_DEF) CLOCK_CORNER=$$corner FUNC_SDC=$(FUNC_SDC) \
-			openroad -no_init -no_splash -exit -threads $(THREADS) scripts/clock_report.tcl \
-			> $(LAYOUT)/reports/clock_$$corner.log 2>&1 || { tail -n 20 $(LAYOUT)/reports/clock_$$corner.log; exit 1; }; \
-		sed -n '/^Clock report/,$$p' $(LAYOUT)/reports/clock_$$corner.log | tee $(LAYOUT)/reports/clock_$$corner.rpt; \
+	@for order in $(PORT_ORDERS); do \
+		log=$(LAYOUT)/reports/port_reference_$(PORT_NAME)_$$order; \
+		PORT_DEF=$(PORT_DEF) PORT_CORNER=$(PORT_CORNER) PORT_SPEF=$(PORT_SPEF) PORT_ORDER=$$order FUNC_SDC=$(FUNC_SDC) \
+			openroad -no_init -no_splash -exit -threads $(THREADS) scripts/port_reference.tcl \
+			> $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
+		sed -n '/^Port reference/,$$p' $$log.log | tee $$log.rpt; \
 	done
 
 # ----------------------------------------------------------------------------
@@ -349,7 +377,7 @@ FROZEN_DEF    ?= $(FINAL)/$(TOP).def
 KIT_ECO_ENV = BUILD_DIR=$(KIT_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(KIT_ECO_FINAL) \
               FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
 
-.PHONY: kit kit_eco check_eco check_eco_faults kit_eco_gds signoff_eco_validate signoff_eco
+.PHONY: kit kit_eco check_eco check_eco_faults kit_eco_gds clock_report_eco signoff_eco_validate signoff_eco check_routed_eco scan_check_eco eco_except
 
 $(KIT_DIR)/banned_cells.txt: scripts/kit_update.py
 	@mkdir -p $(dir $(KIT_DIR))
@@ -381,14 +409,27 @@ $(KIT_ECO_FINAL)/$(TOP).odb $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_FINAL)/$(TOP).
 kit_eco: $(KIT_ECO_DIR)/12_kit_hold.odb
 
 # Barred cells left and other instances changed, against the frozen design
+# and the cells it resized and moved against the frozen table's exceptions
+ECO_EXCEPT := signoff/aoa_eco.except.toml
+
 check_eco: $(KIT_ECO_FINAL)/$(TOP).def $(FROZEN_DEF)
 	@mkdir -p $(KIT_ECO_DIR)/reports
-	@python3 scripts/check_eco.py $(FROZEN_DEF) $< > $(KIT_ECO_DIR)/reports/check_eco.rpt; \
-		status=$$?; cat $(KIT_ECO_DIR)/reports/check_eco.rpt; exit $$status
+	@python3 scripts/check_eco.py $(FROZEN_DEF) $< --except-file $(KIT_ECO_DIR)/reports/$(notdir $(ECO_EXCEPT)) \
+		> $(KIT_ECO_DIR)/reports/check_eco.rpt; \
+		status=$$?; cat $(KIT_ECO_DIR)/reports/check_eco.rpt; [ $$status -eq 0 ] || exit $$status; \
+		if cmp -s $(KIT_ECO_DIR)/reports/$(notdir $(ECO_EXCEPT)) $(ECO_EXCEPT); then \
+			echo "PASS  except: $(ECO_EXCEPT) names the cells that the ECO resized and moved"; \
+		else \
+			echo "FAIL  except: $(ECO_EXCEPT) differs from the ECO's moved cells, run make eco_except"; exit 1; \
+		fi
+
+# The frozen table's exceptions, written again from the ECO's result
+eco_except: $(KIT_ECO_FINAL)/$(TOP).def $(FROZEN_DEF)
+	python3 scripts/check_eco.py $(FROZEN_DEF) $< --except-file $(ECO_EXCEPT)
 
 # The change count must fail on each fault that the generator writes into a
 # copy of the ECO's DEF, and name the check that the fault breaks
-ECO_FAULTS := barred:barred changes:changes
+ECO_FAULTS := barred:barred changes:changes moved:placement
 
 check_eco_faults: $(KIT_ECO_FINAL)/$(TOP).def $(FROZEN_DEF)
 	@mkdir -p $(KIT_ECO_DIR)/faults
@@ -423,8 +464,23 @@ $(KIT_ECO_FINAL)/$(TOP).gds: $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_DIR)/12_kit_h
 
 kit_eco_gds: $(KIT_ECO_FINAL)/$(TOP).gds
 
+# Clock report of the ECO's layout on the updated kit
+clock_report_eco: $(KIT_ECO_FINAL)/$(TOP).def
+	$(call clock_sessions,$<,$(KIT_DIR),$(KIT_ECO_DIR)/reports)
+
 signoff_eco_validate:
 	signoff validate signoff/aoa_eco.toml
+
+# The routed floorplan, keep-out, layer, pin and SLVT checks, and the scan
+# shift through every chain, on the ECO's database and netlist
+check_routed_eco: $(KIT_ECO_FINAL)/$(TOP).def
+	CHECK_DEF=$< CHECK_ROUTED=1 IR_REPORT=$(LAYOUT)/reports/2_ir_estimate.rpt \
+		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+scan_check_eco: $(KIT_ECO_FINAL)/$(TOP).v
+	python3 scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
+		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
+		--out $(SCAN_DIR)_eco --simulate '$(SIMULATE_NETLIST)'
 
 # The whole sign-off of the ECO, on the frozen design's build
 signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds

@@ -115,14 +115,82 @@ moves only onto a net whose pins lie within 10 um of it. On route-11 the
 RAMs lead the mean by -5.6 ps to +113.9 ps at SS, ten of the 24 by less
 than 6 ps, and hold repair covers those RAMs' inputs.
 
-6. Not done
+6. Port reference at FF
+=======================
+
+The port budgets take as reference the register whose clock arrival lies
+nearest the mean at the moment the constraints are read, and keep it when
+the parasitics change later. Read before any parasitics, the tree's
+arrivals carry no wire delay, the mean of ``clk_core`` reads 144.7 ps in
+place of 224.9 ps at FF, and another register is chosen. The ECO stage
+(``flow/eco.tcl``) extracts, reads the constraints and only then reads its
+SPEF. In openroad ``extract_parasitics`` alone leaves the timer without
+wire parasitics, so that order chooses as if the constraints came first.
+
+This was checked on the frozen routed DEF that signoff-7 judged, by
+``make port_reference`` (``scripts/port_reference.tcl``), in one FF session
+for each order, with sign-off's FF SPEF and with the session's own
+extraction. Read after the constraints, the reference is
+``u_peak.ue_id[0]``, whose early arrival with the wires is 7.2 ps later
+than that of sign-off's ``u_lane[13].u_lane.operand_tap_im[5]``, and every
+tap input gains the same 7.2 ps of hold::
+
+    clk_core    at choice    u_peak.ue_id[0]$_SDFFE_PP0P_/CLK                             134.2     155.1     144.7      -0.0
+    clk_core    final        u_peak.ue_id[0]$_SDFFE_PP0P_/CLK                             215.4     247.8     224.9       6.7
+      tap_data[20]        11.1 ps  tap_data[20] to u_ingest.beat_data[20]$_DFFE_PP_/D
+
+Read before the constraints, as sign-off reads them, the session chooses
+sign-off's register and repeats its hold report of ``tap_data[20]`` line
+for line::
+
+    clk_core    final        u_lane[13].u_lane.operand_tap_im[5]$_DFF_P_/CLK              208.2     241.6     224.9       0.0
+      tap_data[20]         3.9 ps  tap_data[20] to u_ingest.beat_data[20]$_DFFE_PP_/D
+
+The following table gives the four sessions beside signoff-7. The offset
+is the reference's arrival, midway between early and late, less the mean
+of the registers, both with the wires timed.
+
+================================= ============================ ========== ======== ==========
+Session at FF                     Reference of ``clk_core``    Early (ps) Offset   Tap hold
+                                                                          (ps)     (ps)
+================================= ============================ ========== ======== ==========
+sign-off SPEF, constraints first  ``u_peak.ue_id[0]``          215.4      +6.7     +11.1
+own extraction, constraints first ``u_peak.ue_id[0]``          215.4      +6.7     +11.1
+sign-off SPEF, parasitics first   ``u_lane[13].u_lane.``       208.2      0.0      +3.9
+                                  ``operand_tap_im[5]``
+own extraction, parasitics first  as above                     208.2      0.0      +3.9
+signoff-7                         as above                     208.2      not read +3.9
+================================= ============================ ========== ======== ==========
+
+The tap hold is that of ``tap_data[20]``, the worst tap input in every
+session. The reference of ``clk_fabric`` moves as well, to
+``u_cdc.fab_status_aborts[0]`` in place of ``u_ahb_regs.aborts[6]``, 2.2 ps
+later. The session's own extraction and sign-off's SPEF agree to 0.1 ps,
+so the extraction plays no part, and the order of reading accounts for
+the whole difference.
+
+The flow's +8.3 ps is its worst end after the ECO
+(``u_lane[18].u_lane.shift_data[41]``, a scan input), not the tap input.
+The ECO stage's report lists no tap input among its three worst ends of
+``clk_core``, which agrees with the +11.1 ps of its order. The difference
+at the tap input is therefore 7.2 ps, not 4 ps. The frozen flow and its
+database are left as they are. A rebuild should read the SPEF before the
+constraints in the ECO stage, as the kit update ECO already does (Kit
+Update ECO, section 4.2).
+
+7. Not done
 ===========
 
 TT is not repaired, only reported. The flow's hold repairs at SS and FF
 add about 7,000 delay cells in all, most of them on scan inputs, because
 the tool pads near-margin ends there too. They were left so, since they
-keep the margin that the ECO no longer adds. The difference in the
-reference register between a read and an extracted session was seen on
-one port path and not explained, and sign-off's reference for the tap
-inputs still differs from the flow's by 4 ps at FF, where hold is left
-with 3.9 ps.
+keep the margin that the ECO no longer adds. The ECO stage still chooses the
+port reference before its parasitics (section 6), and hold at the tap
+inputs is left with 3.9 ps at FF. The detailed route stage's reports
+extract before the constraints, which in openroad leaves the timer
+without wire parasitics until its SPEF is read, so they choose the
+reference the same way. Whether the layout tool's extraction feeds its
+timer at once was not checked. The ECO stage's report also lists no end
+at the map RAMs' write data, where these sessions and signoff-7 read
++6.2 ps (``u_power.line[231]`` to ``u_map_ram[4]``), and that was not
+traced.

@@ -3,8 +3,9 @@
 # ============================================================================
 
 # Run in openroad with CLOCK_DEF naming a stage's DEF and CLOCK_CORNER one
-# corner (SS, TT or FF). A routed DEF is extracted, a placed one estimated.
-# Exits 1 when something can't be measured.
+# corner (SS, TT or FF), and CLOCK_KIT naming an updated kit's folder where
+# the layout was made with one. A routed DEF is extracted, a placed one
+# estimated. Exits 1 when something can't be measured.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -16,6 +17,23 @@ foreach name {CLOCK_DEF CLOCK_CORNER FUNC_SDC} {
     }
 }
 set corner $::env(CLOCK_CORNER)
+
+# An updated kit, built as an overlay of the platform, brings its own
+# Liberty, layer RC and extraction rules. The LEF stays the platform's.
+set rc_script $platform_dir/setRC.tcl
+set kit installed
+if {[info exists ::env(CLOCK_KIT)] && $::env(CLOCK_KIT) ne ""} {
+    set kit [file normalize $::env(CLOCK_KIT)]
+    set liberty_dir      $kit/lib/NLDM
+    set extraction_rules $kit/rcx_patterns.rules
+    set rc_script        $kit/setRC.tcl
+    foreach file [list $liberty_dir $extraction_rules $rc_script] {
+        if {![file readable $file]} {
+            puts "clock_report: no readable $file in the kit"
+            exit 1
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -37,7 +55,7 @@ foreach macro $macro_masters {
     read_liberty $liberty_dir/$macro.lib
 }
 read_def $::env(CLOCK_DEF)
-source $platform_dir/setRC.tcl
+source $rc_script
 
 # Functional mode as sign-off reads it, with the port budgets on the tree
 set ::env(SIGNOFF_MODE) func
@@ -130,6 +148,11 @@ foreach pin [concat {*}[dict values $port_registers]] {
 # ----------------------------------------------------------------------------
 
 puts "Clock report of $::env(CLOCK_DEF) at $corner, parasitics $parasitics"
+if {$kit ne "installed"} {
+    puts "updated kit $kit"
+}
+puts ""
+puts "Register arrivals count from each clock's port, midway between early and late"
 puts ""
 puts [format "%-12s %7s %9s %9s %9s %9s %7s %11s %9s" \
     clock sinks "mean ps" "min ps" "max ps" "skew ps" ports "port off" "bar ps"]

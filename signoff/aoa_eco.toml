@@ -2,7 +2,7 @@
 # aoa_eco.toml   Sign-off configuration of the kit update ECO
 # ============================================================================
 
-include  = "signoff/aoa.limits.toml"
+include  = ["signoff/aoa.limits.toml", "signoff/aoa_eco.except.toml"]
 name     = "aoa_eco"
 design   = "design.json"
 patience = 3
@@ -49,9 +49,9 @@ rcx  = "$kit/rcx_patterns.rules"
 
 [frozen]
 start  = "$frozen/final/aoa_top.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "logic"]
 layers = ["M8", "M9"]
-reason = """placement is not kept: the legalizer moves a resized cell that grew, and the project's change count holds every added, removed, resized or moved instance beside the replacements under 5% of the frozen ones"""
+reason = """the ECO changes cells in their places: barred cells take a twin of the same footprint, and only added and resized cells are legalized, with every other cell locked. The exceptions, in signoff/aoa_eco.except.toml, are the cells that repair resized and the legalizer then moved, most of them off a neighbour that the wider cell overlapped"""
 
 # ----------------------------------------------------------------------------
 # Modes

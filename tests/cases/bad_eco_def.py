@@ -10,6 +10,7 @@ import sys
 FAULTS = {
     "barred": "one LVT cell below x1 turned back into its SLVT twin",
     "changes": "5% of the instances and one more moved by one site",
+    "moved": "one cell that the ECO left as it was moved by one site",
 }
 
 COMPONENT = re.compile(r"^(\s*-\s+\S+\s+)(\S+)(\s.*)$")
@@ -34,7 +35,8 @@ def main():
         lines[index] = found.group(1) + found.group(2)[:-1] + "SL" + found.group(3) + "\n"
         changed = [index]
     else:
-        changed = [index for index in logic if PLACED.search(lines[index])][:math.floor(0.05 * len(logic)) + 1]
+        count = 1 if fault == "moved" else math.floor(0.05 * len(logic)) + 1
+        changed = [index for index in logic if PLACED.search(lines[index])][:count]
         for index in changed:
             lines[index] = PLACED.sub(lambda match: f"{match.group(1)}{int(match.group(2)) + 54}{match.group(3)}",
                                       lines[index], count=1)
