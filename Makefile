@@ -17,7 +17,7 @@ FINAL     ?= $(BUILD)/aoa/final
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route eco route gds outline \
         check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
-        congestion_picture clock_report port_reference exception_report FORCE
+        congestion_picture clock_report port_reference exception_report risk_paths hold_end FORCE
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -234,6 +234,49 @@ port_reference: $(PORT_DEF)
 			> $$log.log 2>&1 || { tail -n 20 $$log.log; exit 1; }; \
 		sed -n '/^Port reference/,$$p' $$log.log | tee $$log.rpt; \
 	done
+
+# Setup slack at SS of the coefficient bus, the tap broadcast and the map
+# read, with the routes of their worst paths, on a routed DEF with a kit
+# and its extraction rules. RISK_SPEF reads parasitics in place of the
+# extraction, and RISK_NAME names the reports. The DEF is not a
+# prerequisite, so that timing a finished layout never starts the layout
+# stages.
+RISK_DEF   ?= $(FINAL)/$(TOP).def
+RISK_KIT   ?= $(PLATFORM_DIR)
+RISK_RULES ?= $(RISK_KIT)/rcx_patterns.rules
+RISK_SPEF  ?=
+RISK_NAME  ?= frozen
+RISK_DIR   ?= $(BUILD)/risk
+
+risk_paths:
+	@mkdir -p $(RISK_DIR)
+	@RISK_DEF=$(RISK_DEF) RISK_KIT=$(RISK_KIT) RISK_RULES=$(RISK_RULES) RISK_SPEF=$(RISK_SPEF) \
+		RISK_SPEF_OUT=$(RISK_DIR)/$(RISK_NAME).spef FUNC_SDC=$(FUNC_SDC) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/risk_paths.tcl \
+		> $(RISK_DIR)/$(RISK_NAME).log 2>&1 || { tail -n 20 $(RISK_DIR)/$(RISK_NAME).log; exit 1; }
+	@sed -n '/^Risk paths/,$$p' $(RISK_DIR)/$(RISK_NAME).log > $(RISK_DIR)/$(RISK_NAME).rpt
+	@sed -n '/^Risk paths/,/^Routed length/p' $(RISK_DIR)/$(RISK_NAME).rpt | head -n -1
+
+# Hold path of one end at one corner, with its clock arrivals and the port
+# reference, and every end under the ECO's hold margin. A name with a
+# dollar sign takes it twice (beat_data[20]$$_DFFE_PP_).
+HOLD_DEF    ?= $(FINAL)/$(TOP).def
+HOLD_KIT    ?= $(PLATFORM_DIR)
+HOLD_RULES  ?= $(HOLD_KIT)/rcx_patterns.rules
+HOLD_SPEF   ?=
+HOLD_CORNER ?= FF
+HOLD_END    ?= u_ingest.beat_data[20]$$_DFFE_PP_/D
+HOLD_NAME   ?= frozen
+
+hold_end:
+	@mkdir -p $(RISK_DIR)
+	@HOLD_DEF=$(HOLD_DEF) HOLD_KIT=$(HOLD_KIT) HOLD_RULES=$(HOLD_RULES) HOLD_SPEF=$(HOLD_SPEF) \
+		HOLD_SPEF_OUT=$(RISK_DIR)/hold_$(HOLD_NAME).spef HOLD_CORNER=$(HOLD_CORNER) HOLD_END='$(HOLD_END)' \
+		FUNC_SDC=$(FUNC_SDC) openroad -no_init -no_splash -exit -threads $(THREADS) scripts/hold_end.tcl \
+		> $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).log 2>&1 \
+		|| { tail -n 20 $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).log; exit 1; }
+	@sed -n '/^Hold end/,$$p' $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).log > $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).rpt
+	@sed -n '/^Hold end/,/^====/p' $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).rpt | head -n -1
 
 # ----------------------------------------------------------------------------
 # Verification

@@ -253,3 +253,188 @@ planted faults were caught again (1 barred instance left; 6.33% changed).
   floorplan's IR estimate, which the ECO does not redo.
 - The whole sign-off of the ECO on the 20-lane database (kit-eco-2) was
   not run; its figures are the flow's own, with SS and FF loaded together.
+
+9. Wide macro paths
+===================
+
+Three groups of paths take a RAM's read word across the block in one cycle
+(specification, section 6.2), and their long routes take the raised wire
+capacitance first. The following table gives their start and end points
+by netlist name, with the RTL signal that joins them and the number of
+pins of each side. The tap broadcast word is selected from the tap RAMs'
+outputs by the ``sample_select`` register, so both start that group. The
+coefficient bus starts at the RAMs alone, without the ``select``
+registers of ``u_coef_path``.
+
+=============== ================================================== ================= ==============================================
+Group           Starts                                             Through           Ends
+=============== ================================================== ================= ==============================================
+coefficient bus ``u_steer_store.u_steer_ram[*].u_steer_ram.u_ram`` ``bank_data``     ``u_lane[*].u_lane.operand_coef_re[*]`` and
+                (8)                                                (``u_coef_path``) ``operand_coef_im[*]`` (320)
+tap broadcast   ``u_tap_path.u_tap_ram[*].u_tap_ram.u_ram`` and    ``tap_sample``    ``u_lane[*].u_lane.operand_tap_re[*]`` and
+                ``u_tap_path.sample_select[*]`` (40)                                 ``operand_tap_im[*]`` (320)
+map read        ``u_power.u_map_ram[*].u_map_ram.u_ram`` (8)       ``peak_rd_data``  ``u_peak.word[*]``, ahead of the compare (256)
+=============== ================================================== ================= ==============================================
+
+``make risk_paths`` runs ``scripts/risk_paths.tcl`` in openroad on a
+routed DEF with a kit folder and its extraction rules. The session
+extracts the wires, reads the functional constraints after the parasitics
+as sign-off does, and gives the worst setup slack of each group at SS, its
+worst path and the routed length by layer of every net on that path, read
+from the DEF's wires. Run risk-1 timed three states of the build of commit
+64b8aba. Each state was extracted by the script, and the frozen and
+updated states were timed again from their SPEFs (``RISK_SPEF``) after a
+fault in the report step had ended their first sessions.
+
+- frozen kit: the frozen DEF with the installed Liberty and rules
+  (``make risk_paths``);
+- updated kit before repair: the frozen DEF with ``build/kit``, barred
+  cells still in place (``RISK_NAME=updated RISK_KIT=build/kit``);
+- after the ECO: ``build/aoa_eco/final/aoa_top.def`` with ``build/kit``
+  (``RISK_NAME=eco``).
+
+The following table gives the worst slack of each group on the frozen
+kit, on the updated kit before repair and after the ECO, and the longest
+net of its worst path, with the share of that net's routed length on each
+layer. The worst path of each group joins the same pins in the three
+states.
+
+=============== =========== ============ ======== =================== =========== ==== ==== ==== ==== ==== ====
+Group           Frozen (ps) Updated (ps) ECO (ps) Longest net         Length (um) M2 % M3 % M4 % M5 % M6 % M7 %
+=============== =========== ============ ======== =================== =========== ==== ==== ==== ==== ==== ====
+coefficient bus +86.8       +60.3        +49.7    ``_2175_``          168.9       5.9  47.2 18.2 18.0 10.6 0.0
+tap broadcast   +103.1      +87.3        +62.7    ``net11719``        84.9        1.0  16.7 5.8  75.9 0.6  0.0
+map read        +112.0      +89.6        +70.6    ``u_power._02725_`` 147.0       9.7  57.1 17.2 11.4 2.3  2.2
+=============== =========== ============ ======== =================== =========== ==== ==== ==== ==== ==== ====
+
+The worst paths start at ``rd_out[209]`` of steering RAM 4, ``rd_out[61]``
+of tap RAM 0 and ``rd_out[17]`` of map RAM 0, and end at
+``u_lane[17].u_lane.operand_coef_re[1]``,
+``u_lane[17].u_lane.operand_tap_im[5]`` and ``u_peak.word[17]``. The
+longest nets of the coefficient and map paths are the RAM output nets. The
+map read net is 146.7 um after the ECO, with the same shares to within a
+point.
+
+The frozen figures equal those of the frozen layout's sign-off at SS to
+0.1 ps, and the session's SPEF of the frozen DEF is that of sign-off. The
+raised capacitance alone costs 26.5, 15.8 and 22.4 ps. On the coefficient
+path the RAM clock pin arrives 7.5 ps later and the capture clock 6.8 ps
+later, while the data path from ``rd_out`` grows by 26.0 ps, 10.7 ps of it
+across the RAM output net and the first gate of the bank select. The ECO
+costs 10.6, 24.6 and 19.0 ps more, because the SLVT cells below x1 on
+these paths took their LVT twins (NAND3xp33 on the coefficient path,
+NAND4xp25 and NOR3xp33 on the tap path, NAND2xp5 on the map path). Setup
+repair left the paths alone, since they stayed above its 10 ps margin. The
+coefficient path after the ECO reads::
+
+    393.5 ^ u_steer_store.u_steer_ram[4].u_steer_ram.u_ram/clk (fakeram7_64x256)
+    633.3 v u_steer_store.u_steer_ram[4].u_steer_ram.u_ram/rd_out[209] (fakeram7_64x256)
+    771.2 ^ u_coef_path._1600_/Y (AOI22xp5_ASAP7_75t_L)
+    814.5 v u_coef_path._1602_/Y (NAND3xp33_ASAP7_75t_L)
+    896.9 ^ rebuffer12153/Y (INVx1_ASAP7_75t_SL)
+    981.3 v rebuffer12154/Y (INVx1_ASAP7_75t_SL)
+    991.6 v u_lane[17].u_lane.operand_coef_re[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+   1041.3   data required time
+     49.7   slack (MET)
+
+The longest nets are not mainly M4 to M6 routes. The RAM output nets of
+the coefficient and map paths run 47% and 57% of their length on M3,
+which takes the larger 12% factor, and only the tap broadcast net runs
+mostly on M5. After the ECO every group keeps at least 49.7 ps at SS.
+
+The ECO stages time the layout with their own SPEF, which reads these
+paths lower. Read with the hold step's ``build/kit_eco/12_kit_hold.spef``
+(``RISK_NAME=eco_stage_spef RISK_SPEF=build/kit_eco/12_kit_hold.spef``),
+the groups give +31.9, +58.1 and +53.8 ps after the ECO. That extraction
+puts 39.4 fF on ``_2175_`` where the session's puts 37.0 fF, and a
+session of the layout tool on the frozen DEF with the installed rules,
+which was not kept, put 35.8 fF against sign-off's 33.6 fF. The gap of
+about 6.5% is thus the extractor's and not the update's. With the stage's
+SPEF the design's worst setup at SS reads +12.6 ps, the stages' own
+figure, and with the session's extraction +19.9 ps, so the difference
+between the flow's and sign-off's setup figures lies in the extraction.
+
+Not run: these groups at TT and FF, their hold, and sign-off on the
+updated states.
+
+10. Tap input hold end
+======================
+
+The hold step of the kit ECO on the build of commit 64b8aba found one end
+under the 8 ps margin at FF, and one hold buffer (``hold20916``, HB1xp67)
+raised it::
+
+    u_ingest.beat_data[20]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  253.31  260.63    7.32 (MET)
+
+The end captures ``tap_data[20]`` through the input buffer ``input11026``
+(HB2xp67, LVT) and ``remap20888`` (AO22x1, LVT). Its minimum input delay
+of 0 counts from the port reference, the register clock pin that the
+constraints take as nearest the mean ``clk_core`` arrival when they are
+read.
+
+``make hold_end`` runs ``scripts/hold_end.tcl`` on a DEF at one corner in
+a session of its own, as sign-off times each corner. It gives the end's
+path with its clock arrivals and port reference, and every end under the
+margin. Run hold-end-1 took three states at FF and SS
+(``HOLD_CORNER``), each with parasitics extracted in openroad with its
+kit's rules:
+
+- the frozen DEF with the installed kit (``HOLD_SPEF=build/risk/frozen.spef``,
+  from run risk-1);
+- the setup step's ``build/kit_eco/11_kit_setup.def`` with ``build/kit``,
+  extracted at FF and read again at SS;
+- the ECO's DEF with ``build/kit`` (``HOLD_SPEF=build/risk/eco.spef``, from
+  run risk-1).
+
+The update did not cost this end its slack. On the frozen layout it reads
++3.92 ps at FF, the worst hold of the frozen sign-off, so it lay under the
+ECO's margin before the update. The frozen flow's last report read every
+end above the margin (route-12, +8.3 ps), and its ``flow/eco.tcl`` reads
+the constraints before the parasitics (section 4.2). A session of
+``scripts/hold_end.tcl`` with the two reads swapped, which was not kept,
+put the reference on ``u_peak.ue_id[0]``, 7.2 ps later than
+``u_lane[13].u_lane.operand_tap_im[5]``, which sign-off takes, and read
+the end at +11.1 ps. The kit ECO reads the parasitics first, so its hold
+step found the end.
+
+On the updated kit after the setup step the end reads +4.78 ps, 0.9 ps more
+than before. No cell on the data path or on either clock path changed, and
+the path holds no barred cell. The raised capacitance delays the capture
+clock by 4.7 ps through the same buffers and the data path by 1.3 ps, most
+of it in ``input11026``. The reference moves to
+``u_lane[2].u_lane.product_re_re[8]``, 4.3 ps later, with the mean arrival.
+
+The following table compares the end at FF in the three states, and the
+ends under the 8 ps margin at both corners.
+
+=================================== ============ ================= =============
+Figure                              Frozen kit   Updated kit,      After the ECO
+                                                 after setup step
+=================================== ============ ================= =============
+mean register arrival at FF (ps)    224.9        229.5             229.5
+port reference, early (ps)          208.2        212.5             212.5
+capture clock, late (ps)            237.9        242.6             242.6
+data path from the reference (ps)   46.9         48.2              58.3
+library hold time (ps)              5.27         5.30              5.25
+hold slack at FF (ps)               +3.92        +4.78             +14.98
+ends under 8 ps at FF               2            1                 0
+ends under 8 ps at SS               0            0                 0
+worst hold at FF (ps)               +3.92        +4.78             +8.21
+worst hold at SS (ps)               +24.12       +22.77            +22.77
+=================================== ============ ================= =============
+
+The second end under the margin on the frozen layout is the write data of
+map RAM 4 from ``u_power.line[231]`` (+6.18 ps), which rose above the
+margin on the updated kit.
+
+The ECO's own reports read the end higher, +5.62 ps in the setup step and
++7.32 ps in the hold step, because both load SS and FF in one session,
+where the reference is the register nearest the mean at both corners at
+once, and time the layout with the stage's own extraction. Read at FF
+alone with the setup step's SPEF
+(``HOLD_SPEF=build/kit_eco/11_kit_setup.spef``), the end gives +6.00 ps.
+In every view this end was the only one under the margin after the update,
+so the one buffer was the whole repair.
+
+Not run: the end at TT, the scan shift mode, and sign-off's own hold
+check on the ECO's layout.
