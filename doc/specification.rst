@@ -604,7 +604,7 @@ Path                                Derivation                              Budg
 =================================== ======================================= ========
 steering RAM to lane operand        741 - 22 - 240 - 20 (flip-flop setup)    459 ps
 tap RAM to lane operand             741 - 22 - 240 - 20                      459 ps
-power-map RAM to peak register      RAM output registered directly           459 ps
+power-map RAM to peak register      741 - 22 - 240 - 20 (with bank select)   459 ps
 tap input to first register         741 - 300 - 22                           419 ps
 last register to record output      741 - 370 - 22                           349 ps
 AHB input and output                2,222 - 1,000 - 60                       1,162 ps

@@ -237,25 +237,93 @@ The hold stage added 940 hold buffers, because the worst end lay under
 the 8 ps margin and the stage's repair also pads ends that meet it. Both
 planted faults were caught again (1 barred instance left; 6.33% changed).
 
-8. Not checked
-==============
+8. Hold at the missed ends and frozen placement
+===============================================
 
-- The whole sign-off of ``signoff/aoa_eco.toml`` was not run. Checks not
-  run on the ECO: lock, design, bench, coverage, mutants, gatesim, size,
-  rtl, crossings, placement, macros, grid, antenna, power, ir, drc, lvs,
-  sdc, constrained, exceptions, goals and record.
-- Sign-off does not judge ``dont_use``, so the change count alone finds a
-  barred cell left in the layout.
-- ``[frozen]`` keeps no placement, because the legalizer moves a resized
-  cell that grew (9 such moves in the first trial). The change count
-  holds those moves.
-- The IR line of ``scripts/check_floorplan.tcl`` reads the frozen
-  floorplan's IR estimate, which the ECO does not redo.
-- The whole sign-off of the ECO on the 20-lane database (kit-eco-2) was
-  not run; its figures are the flow's own, with SS and FF loaded together.
+Run kit-eco-3, on the build of commit 64b8aba (route-12's layout), gave
+the hold stage the option that repairs only the ends under the margin,
+which the frozen ECO stage already uses. Before its repair the stage now
+writes every end under the margin (``12_kit_hold_hold_ends.rpt``). One end
+missed, at FF::
 
-9. Wide macro paths
-===================
+    u_ingest.beat_data[20]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  253.31  260.63    7.32 (MET)
+
+and the stage added one hold buffer. Section 11 traces that end: it lay
+under the margin on the frozen layout already, and the update raised it
+by 0.9 ps. The following table compares the change count before and after
+the option.
+
+============================== ============ ============
+Figure                         kit-eco-2    kit-eco-3
+============================== ============ ============
+barred instances replaced      2,361        2,361
+barred instances left          0            0
+added                          946          13
+resized                        98           92
+moved, not resized             0            0
+other changes                  1,044        105
+share of frozen instances      1.27%        0.13%
+setup at SS, flow              +12.6 ps     +12.6 ps
+hold at FF, flow               +10.4 ps     +8.4 ps
+============================== ============ ============
+
+The frozen table of ``signoff/aoa_eco.toml`` now keeps placement. Every
+cell that the ECO does not change is locked while the legalizer runs, but
+a resized cell that is wider than its old one overlaps a neighbour and is
+moved. Run kit-eco-3 resized and moved 26 such cells, from 0.054 to
+1.9 um, among them five hold buffers that setup repair made BUFx2 or
+BUFx3. They are listed under ``except`` in ``signoff/aoa_eco.except.toml``,
+which ``make eco_except`` writes from the two DEFs with
+``scripts/check_eco.py``. ``make check_eco`` fails when a cell moved that
+the ECO did not replace or resize, and when the committed list differs
+from the ECO's. Both were seen to fail: the planted fault ``moved`` of
+``make check_eco_faults``, and a copy of the list without its last name::
+
+    caught  moved: FAIL  placement: 1 cells moved that the ECO did not replace or resize
+    FAIL  except: /tmp/bad_except.toml differs from the ECO's moved cells, run make eco_except
+
+9. Sign-off of the ECO
+======================
+
+Run signoff-8, ``signoff run signoff/aoa_eco.toml --record`` on kit-eco-3
+(43 minutes), passed 28 checks and failed one, ``frozen``, before the
+exceptions above were written::
+
+    FAIL  frozen       8 of 9 items passed, 557 s
+            fail placement: 26 changes: hold14639 (was 236.466 105.57 R180, is 236.412 105.57 R180), ...
+    SIGNOFF FAIL aoa_eco (not signed off): 28 passed; failed: frozen; not applicable: antenna, rebuilt, levels, faults, record
+
+With the exceptions, ``signoff run --only frozen`` on the same build passed
+10 of 10 items (``placement: frozen.except allows 26 changes``). The
+following table compares the ECO's sign-off figures with the frozen
+block's (signoff-7). Every figure rests on the derated typical SRAM views
+and is an estimate.
+
+=================================== ======================== ========================
+Figure                              Frozen block, signoff-7  ECO, signoff-8
+=================================== ======================== ========================
+setup at SS, TT, FF                 +34.5, +140.9, +187.7 ps +19.9, +141.3, +194.6 ps
+hold at SS, TT, FF                  +24.1, +13.2, +3.9 ps    +22.8, +13.6, +8.2 ps
+worst hold end                      ``tap_data[20]``         ``u_lane[6]`` scan input
+shift mode setup at SS              +0.63 ns                 +0.53 ns
+port registers from the mean        27.7 ps                  29.8 ps (limit 37.05 ps)
+clock slew at TT                    32.6 ps                  33.8 ps
+worst slew at SS                    254.4 ps                 249.7 ps
+static IR drop, VDD and VSS         2.29%, 2.22%             2.31%, 2.25%
+power on the workload, TT           115.4 mW                 115.8 mW
+wire capacitance                    174.5 pF                 190.2 pF
+SLVT share (``check_routed``)       5.2%                     2.1%
+cells resized, added, moved         n/a                      2,453, 13, 26
+router violations, DRC, LVS         0, clean, clean          0, clean, clean
+=================================== ======================== ========================
+
+The setup figures at TT and FF include the output paths, which sign-off
+counts in its figure. The SLVT share fell because 2,361 SLVT cells below x1
+became LVT. Mutants gave 93.3% and 80% against 96.7% and 85% in signoff-7,
+from the command's own draw, above the bars of 85% and 70%.
+
+10. Wide macro paths
+====================
 
 Three groups of paths take a RAM's read word across the block in one cycle
 (specification, section 6.2), and their long routes take the raised wire
@@ -357,7 +425,7 @@ between the flow's and sign-off's setup figures lies in the extraction.
 Not run: these groups at TT and FF, their hold, and sign-off on the
 updated states.
 
-10. Tap input hold end
+11. Tap input hold end
 ======================
 
 The hold step of the kit ECO on the build of commit 64b8aba found one end
@@ -436,5 +504,17 @@ alone with the setup step's SPEF
 In every view this end was the only one under the margin after the update,
 so the one buffer was the whole repair.
 
-Not run: the end at TT, the scan shift mode, and sign-off's own hold
-check on the ECO's layout.
+Not run: the end at TT and the scan shift mode. Sign-off's own hold
+check on the ECO's layout (signoff-8, section 9) found every end at or
+above +8.2 ps at FF.
+
+12. Not checked
+===============
+
+- Sign-off does not judge ``dont_use``, so the change count alone finds a
+  barred cell left in the layout.
+- The IR line of ``scripts/check_floorplan.tcl`` on the ECO
+  (``make check_routed_eco``) reads the frozen floorplan's IR estimate,
+  which the ECO does not redo; sign-off's IR check judges the ECO.
+- The AOI333 and OAI333 split was tried only on a planted copy, since the
+  design holds none (section 5).

@@ -42,6 +42,8 @@ signoff-6 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         cl
 signoff-7 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
 kit-eco-1 b39f6cfa kit ECO, 16 lanes     +18.7      0.0     +10.7 n/a         0            n/a
 kit-eco-2 fca14477 kit ECO, 20 lanes     +12.6      0.0     +10.4 n/a         0            n/a
+kit-eco-3 fca14477 kit ECO, 20 lanes     +12.6      0.0      +8.4 n/a         0            39,885
+signoff-8 fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
 ========= ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -97,6 +99,18 @@ violation.
 - kit-eco-1 and kit-eco-2: the kit update ECO on route-5 and route-12
   (``kit_eco.rst``). kit-eco-1's figures are sign-off's (``--only`` subsets),
   kit-eco-2's are the flow's, with the updated kit; neither is signed off.
+- kit-eco-3: the kit update ECO with hold repaired only at the ends under
+  the margin, on the build of commit 64b8aba (route-12's layout). Its
+  figures are the flow's, with the updated kit.
+- signoff-8: ``signoff run signoff/aoa_eco.toml --record`` on kit-eco-3.
+  It passed 28 checks and failed only ``frozen``, whose placement item
+  named the 26 resized and moved cells that the table did not yet except;
+  with the exceptions, ``--only frozen`` passed 10 of 10 items. The ECO's
+  figures in ``signoff.csv`` are signoff-8's.
+- port-reference-1, risk-1 and hold-end-1: timing sessions on the frozen
+  and the ECO's layouts (``hold_by_corner.rst``, section 6, and
+  ``kit_eco.rst``, sections 9 and 10).
 
-``signoff.csv`` holds the main figures of signoff-6, written by
-``signoff run signoff/aoa.toml --record``; later runs are compared with it.
+``signoff.csv`` holds the main figures of signoff-6 for the frozen block
+and of signoff-8 for the ECO, written by ``signoff run --record``; later
+runs are compared with them.

@@ -40,21 +40,27 @@ case "${1:-ci}" in
         step routed     make equiv_routed
         step scan       make scan_check
         step early      make early
-        step kit        make kit kit_eco check_eco check_eco_faults
+        step kit        make kit kit_eco check_eco check_eco_faults check_routed_eco scan_check_eco
         ;;
 
-    # The whole sign-off of the block from its sources, then the project's
-    # own checks of what the command does not measure
+    # The whole sign-off of the frozen block from its sources with the
+    # project's own checks, then the kit update ECO, its hand-off views and
+    # its whole sign-off with the same checks
     signoff)
-        step layout     make route gds
-        step signoff    signoff run signoff/aoa.toml
-        step route      make check_route
-        step floorplan  make check_routed
-        step routed     make equiv_routed
-        step scan       make scan_check
-        step xcheck     make xcheck
-        step clocks     make clock_report
-        step kit        make kit kit_eco check_eco check_eco_faults kit_eco_gds
+        step layout      make route gds
+        step signoff     signoff run signoff/aoa.toml --release
+        step route       make check_route
+        step floorplan   make check_routed
+        step routed      make equiv_routed
+        step scan        make scan_check
+        step xcheck      make xcheck
+        step clocks      make clock_report
+        step kit         make kit kit_eco check_eco check_eco_faults kit_eco_gds
+        step handoff     make handoff check_handoff check_handoff_faults
+        step signoff_eco signoff run signoff/aoa_eco.toml --release
+        step floorplan_eco make check_routed_eco
+        step scan_eco    make scan_check_eco
+        step clocks_eco  make clock_report_eco
         ;;
 
     *)
