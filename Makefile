@@ -528,3 +528,163 @@ scan_check_eco: $(KIT_ECO_FINAL)/$(TOP).v
 # The whole sign-off of the ECO, on the frozen design's build
 signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
 	signoff run signoff/aoa_eco.toml
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Views of the post-ECO block for the SoC, all with the updated kit. Each
+# timing session loads one corner, so run make -j2 handoff for two at a time.
+HANDOFF_DIR     ?= $(BUILD)/handoff
+HANDOFF_DEF     ?= $(KIT_ECO_FINAL)/$(TOP).def
+HANDOFF_GDS     ?= $(KIT_ECO_FINAL)/$(TOP).gds
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES   := func shift
+TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+VIEWS_DIR       := views
+
+HANDOFF_ENV = HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_DIR=$(HANDOFF_DIR) KIT_DIR=$(KIT_DIR) \
+              FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+# One session of scripts/handoff.tcl: step $(1), log name $(2), more
+# variables $(3)
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@echo "$(2): running, log in $(HANDOFF_DIR)/logs/$(2).log"
+	@$(HANDOFF_ENV) HANDOFF_STEP=$(1) $(3) /usr/bin/time -f "$(2): %e s, peak %M kB" -o $(HANDOFF_DIR)/logs/$(2).time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/handoff.tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+		|| { tail -n 20 $(HANDOFF_DIR)/logs/$(2).log; exit 1; }
+	@cat $(HANDOFF_DIR)/logs/$(2).time
+endef
+
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .v _supply.v .lef _pin_order.csv \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+                     $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
+
+.PHONY: handoff views check_handoff check_handoff_faults
+
+handoff: $(HANDOFF_FILES)
+
+# The signed-off GDS of the ECO, as it is
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_supply.v &: $(HANDOFF_DEF) scripts/handoff.tcl
+	$(call handoff_session,netlist,netlist)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DEF) scripts/write_views.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/write_views.py lef $< $@ --tech-lef $(TECH_LEF)
+
+$(HANDOFF_DIR)/$(TOP)_pin_order.csv: $(HANDOFF_DEF) scripts/write_views.py
+	@mkdir -p $(HANDOFF_DIR)
+	python3 scripts/write_views.py pin_order $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_DEF) $(KIT_DIR)/rcx_patterns.rules scripts/handoff.tcl
+	$(call handoff_session,spef,spef_$*,HANDOFF_CORNER=$*)
+
+# The functional session writes the model's constraints beside its own
+$(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(FUNC_SDC)
+	$(call handoff_session,sdc,sdc_func_$*,HANDOFF_CORNER=$* HANDOFF_MODE=func)
+
+$(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC)
+	$(call handoff_session,sdc,sdc_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
+
+# The model's constraints are kept for the check, which reads them
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/model_%.sdc
+	$(call handoff_session,model,model_$*,HANDOFF_CORNER=$*)
+
+# The integration contract: the abstract, the timing models and the pin
+# order, committed under views/
+VIEW_FILES := $(TOP).lef $(TOP)_pin_order.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
+
+views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
+	@mkdir -p $(VIEWS_DIR)
+	@for file in $(VIEW_FILES); do cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; echo "views: $(VIEWS_DIR)/$$file"; done
+
+# Views against the database. The model is timed as the one cell of a top
+# with the block's ports, and each port's setup slack is compared with the
+# flat block's, both at SS under the model's own constraints: the written
+# ones with each driving cell replaced by the slew that it gives. A slack
+# takes in the model's setup or clock-to-output arc and the paths outside
+# it alike, so the two differ only by the model's error. Under the written
+# file with its driving cells, a driver sees the model's pin as one lumped
+# load where the block has its wire, which the check reports beside.
+HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
+FLAT_SLACKS       := $(HANDOFF_CHECK_DIR)/flat_model.txt $(HANDOFF_CHECK_DIR)/flat_written.txt
+
+CHECK_LEF    ?= $(HANDOFF_DIR)/$(TOP).lef
+CHECK_RECORD ?= $(HANDOFF_DIR)/$(TOP)_pin_order.csv
+CHECK_LIB    ?= $(HANDOFF_DIR)/$(TOP)_SS.lib
+CHECK_SDC    ?= $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
+MODEL_SDC    := $(HANDOFF_DIR)/model_SS.sdc
+
+$(HANDOFF_CHECK_DIR)/flat_model.txt: CHECK_FLAT_SDC = $(MODEL_SDC)
+$(HANDOFF_CHECK_DIR)/flat_written.txt: CHECK_FLAT_SDC = $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
+
+$(HANDOFF_CHECK_DIR)/flat_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_func_SS.sdc \
+                                 scripts/check_handoff_timing.tcl
+	@mkdir -p $(@D)
+	@echo "check_flat_$*: running, log in $(@D)/flat_$*.log"
+	@CHECK_VIEW=flat CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
+		CHECK_SDC=$(CHECK_FLAT_SDC) CHECK_SLACKS=$@ KIT_DIR=$(KIT_DIR) \
+		/usr/bin/time -f "check_flat_$*: %e s, peak %M kB" -o $(@D)/flat_$*.time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl > $(@D)/flat_$*.log 2>&1 \
+		|| { tail -n 20 $(@D)/flat_$*.log; rm -f $@; exit 1; }
+	@cat $(@D)/flat_$*.time
+
+# The model's top under the constraints $(2), slacks to $(3), from the
+# Liberty model $(1)
+model_slacks = CHECK_VIEW=model CHECK_LIBERTY=$(1) CHECK_WRAPPER=$(dir $(3))box.v CHECK_SDC=$(2) \
+	CHECK_SLACKS=$(3) KIT_DIR=$(KIT_DIR) sta -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/check_handoff_timing.tcl > $(3:.txt=.log) 2>&1
+
+# The check of the LEF $(1), record $(2), Liberty model $(3) and SDC $(4),
+# with its files in the folder $(5). A model that can't be timed leaves no
+# slacks, which the check reports as a failure.
+handoff_check = mkdir -p $(5) && rm -f $(5)/model_*.txt && \
+	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --wrapper $(5)/box.v && \
+	{ $(call model_slacks,$(3),$(MODEL_SDC),$(5)/model_own.txt); \
+	  $(call model_slacks,$(3),$(4),$(5)/model_written.txt); \
+	  python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DEF) \
+	    --lef $(1) --record $(2) --liberty $(3) --sdc $(4) \
+	    --flat $(HANDOFF_CHECK_DIR)/flat_model.txt --model $(5)/model_own.txt \
+	    --flat-written $(HANDOFF_CHECK_DIR)/flat_written.txt --model-written $(5)/model_written.txt \
+	    --signoff $(HANDOFF_DIR)/ports_func_SS.txt \
+	    --written $(filter-out $(HANDOFF_DIR)/$(TOP)_func_SS.sdc,$(WRITTEN_SDC)); }
+
+WRITTEN_SDC  := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
+CHECK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.v .lef _pin_order.csv _SS.lib) $(WRITTEN_SDC) $(FLAT_SLACKS)
+
+check_handoff: $(CHECK_INPUTS)
+	@$(call handoff_check,$(CHECK_LEF),$(CHECK_RECORD),$(CHECK_LIB),$(CHECK_SDC),$(HANDOFF_CHECK_DIR)) \
+		> $(HANDOFF_CHECK_DIR)/check.rpt; status=$$?; cat $(HANDOFF_CHECK_DIR)/check.rpt; exit $$status
+
+# The check must fail on each fault that the generator writes into a copy
+# of one view, and name the check that the fault breaks: fault, view, check
+HANDOFF_FAULTS := pin_moved:lef:pins opening_closed:lef:opening record_swapped:record:record \
+                  pin_dropped:liberty:liberty arc_dropped:liberty:arcs arc_off:liberty:timing sdc_sourced:sdc:sdc
+
+check_handoff_faults: $(CHECK_INPUTS)
+	@for entry in $(HANDOFF_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; view=$${rest%%:*}; check=$${rest#*:}; \
+		dir=$(HANDOFF_CHECK_DIR)/faults/$$fault; mkdir -p $$dir; \
+		lef=$(CHECK_LEF); record=$(CHECK_RECORD); liberty=$(CHECK_LIB); sdc=$(CHECK_SDC); \
+		case $$view in \
+			lef)     lef=$$dir/$(TOP).lef; source=$(CHECK_LEF) ;; \
+			record)  record=$$dir/$(TOP)_pin_order.csv; source=$(CHECK_RECORD) ;; \
+			liberty) liberty=$$dir/$(TOP)_SS.lib; source=$(CHECK_LIB) ;; \
+			sdc)     sdc=$$dir/$(TOP)_func_SS.sdc; source=$(CHECK_SDC) ;; \
+		esac; \
+		target=$$(eval echo \$$$$view); \
+		python3 tests/cases/bad_handoff.py $$fault $$source $$target > /dev/null || exit 1; \
+		{ $(call handoff_check,$$lef,$$record,$$liberty,$$sdc,$$dir); } > $$dir/check.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep "^FAIL  $$check:" $$dir/check.log | grep -vq "can't run"; then \
+			echo "caught  $$fault: $$(grep -m 1 "^FAIL  $$check:" $$dir/check.log)"; \
+		else \
+			echo "missed  $$fault: exit $$status, no FAIL line for $$check that the check could run"; exit 1; \
+		fi; \
+	done

@@ -1,0 +1,728 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_handoff.py   Hand-off views against the post-ECO database
+# ============================================================================
+
+import argparse
+import functools
+import math
+import re
+import sys
+
+KEEPOUT_LAYER = "M7"
+KEEPOUT_SPAN = (1 / 3, 2 / 3)
+OBSTRUCTED_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6"]
+SUPPLY_LAYERS = {"M8", "M9"}
+INTERFACES = {"clock", "reset", "tap stream", "record stream", "AHB-Lite", "interrupt", "scan"}
+CLOCKS = {"clk_core", "clk_fabric"}
+
+# Positions match to one database unit; a pin may leave this much of its
+# layer open around it, in um
+POSITION_TOLERANCE = 0.0005
+PIN_CLEARANCE = 0.1
+
+# Model against the flat block: 2 ps or 1% of the arc, whichever is larger.
+# The written constraints must time the flat block as sign-off does, to
+# within the rounding of their numbers.
+MODEL_TOLERANCE_PS = 2.0
+MODEL_TOLERANCE_SHARE = 0.01
+SDC_TOLERANCE_PS = 0.1
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_text(path, what):
+    try:
+        with open(path) as source:
+            return source.read()
+    except OSError as error:
+        raise Unreadable(f"{what}: {error}")
+
+
+# ----------------------------------------------------------------------------
+# DEF
+# ----------------------------------------------------------------------------
+
+def def_section(text, name):
+    found = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
+    if not found:
+        raise Unreadable(f"DEF: no {name} section")
+    return [" ".join(part.split()) for part in found.group(1).split(";") if part.strip()]
+
+
+@functools.lru_cache(maxsize=None)
+def read_def(path):
+    # The sections before NETS hold all that the views need
+    with open(path) as source:
+        lines = []
+        for line in source:
+            if line.startswith("NETS "):
+                break
+            lines.append(line)
+    text = "".join(lines)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    if not units or not die:
+        raise Unreadable("DEF: no UNITS or DIEAREA")
+    scale = int(units.group(1))
+    design = {"die": tuple(int(value) / scale for value in die.groups()), "pins": {}, "supply": {}, "opening": None}
+
+    for statement in def_section(text, "PINS"):
+        if "+ SPECIAL" in statement:
+            continue
+        found = re.fullmatch(r"- (\S+) \+ NET \S+ \+ DIRECTION (\w+) \+ USE SIGNAL \+ PORT "
+                             r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) "
+                             r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N", statement)
+        if not found:
+            raise Unreadable(f"DEF: can't read the pin {statement[:80]}")
+        name, direction, layer = found.group(1), found.group(2).lower(), found.group(3)
+        x0, y0, x1, y1, x, y = (int(value) for value in found.groups()[3:])
+        design["pins"][name] = (direction, layer, ((x + x0) / scale, (y + y0) / scale, (x + x1) / scale, (y + y1) / scale))
+
+    for statement in def_section(text, "SPECIALNETS"):
+        found = re.match(r"- (\S+) .*\+ USE (POWER|GROUND)", statement)
+        if not found:
+            raise Unreadable(f"DEF: can't read the supply net {statement[:80]}")
+        shapes = set()
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(M\d) (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\S+) (\S+) \)", statement):
+            if layer not in SUPPLY_LAYERS or width == "0":
+                continue
+            x1, y1 = (x0 if x1 == "*" else x1), (y0 if y1 == "*" else y1)
+            half = int(width) / 2
+            xs, ys = sorted([int(x0), int(x1)]), sorted([int(y0), int(y1)])
+            if xs[0] == xs[1]:
+                rect = (xs[0] - half, ys[0], xs[1] + half, ys[1])
+            else:
+                rect = (xs[0], ys[0] - half, xs[1], ys[1] + half)
+            shapes.add((layer, tuple(round(value / scale, 4) for value in rect)))
+        design["supply"][found.group(1)] = (found.group(2), shapes)
+
+    x0, y0, x1, y1 = design["die"]
+    for statement in def_section(text, "BLOCKAGES"):
+        found = re.fullmatch(rf"- LAYER {KEEPOUT_LAYER} RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if found:
+            rect = tuple(int(value) / scale for value in found.groups())
+            if rect[1] <= y0 and rect[3] >= y1:
+                design["opening"] = (rect[0], rect[2])
+    if design["opening"] is None:
+        raise Unreadable(f"DEF: no full-height {KEEPOUT_LAYER} keep-out")
+    return design
+
+
+# ----------------------------------------------------------------------------
+# LEF
+# ----------------------------------------------------------------------------
+
+@functools.lru_cache(maxsize=None)
+def read_lef(path):
+    lef = {"pins": {}, "obs": {}, "size": None, "class": None}
+    current = None
+    layer = None
+    for number, raw in enumerate(read_text(path, "LEF").splitlines(), 1):
+        line = raw.split("#", 1)[0].strip()
+        if not line:
+            continue
+        words = line.rstrip(";").split()
+        keyword = words[0]
+        try:
+            if keyword == "SIZE":
+                lef["size"] = (float(words[1]), float(words[3]))
+            elif keyword == "CLASS" and current is None:
+                lef["class"] = words[1]
+            elif keyword == "PIN":
+                current = lef["pins"].setdefault(words[1], {"direction": None, "use": None, "shapes": []})
+            elif keyword == "OBS":
+                current = "obs"
+            elif keyword == "DIRECTION" and isinstance(current, dict):
+                current["direction"] = words[1].lower()
+            elif keyword == "USE" and isinstance(current, dict):
+                current["use"] = words[1]
+            elif keyword == "LAYER":
+                layer = words[1]
+            elif keyword == "RECT":
+                rect = tuple(float(value) for value in words[1:5])
+                if current == "obs":
+                    lef["obs"].setdefault(layer, []).append(rect)
+                elif isinstance(current, dict):
+                    current["shapes"].append((layer, rect))
+                else:
+                    raise ValueError("RECT outside a pin or OBS")
+            elif keyword == "END" and len(words) > 1 and words[1] in lef["pins"]:
+                current = None
+            elif keyword == "END" and current == "obs" and len(words) == 1:
+                current = None
+        except (IndexError, ValueError) as error:
+            raise Unreadable(f"LEF line {number}: {error}: {line}")
+    if lef["size"] is None or not lef["pins"]:
+        raise Unreadable("LEF: no SIZE or no PIN")
+    return lef
+
+
+# ----------------------------------------------------------------------------
+# Liberty
+# ----------------------------------------------------------------------------
+
+TOKEN = re.compile(r'\s+|/\*.*?\*/|\\\n|("(?:[^"\\]|\\.)*")|([(){}:;,])|([^\s(){}:;,"]+)', re.S)
+
+
+def tokens(text):
+    position = 0
+    while position < len(text):
+        found = TOKEN.match(text, position)
+        if not found:
+            raise Unreadable(f"Liberty: can't read at {text[position:position + 40]!r}")
+        position = found.end()
+        if found.group(1) is not None:
+            yield found.group(1)[1:-1]
+        elif found.group(2) is not None:
+            yield found.group(2)
+        elif found.group(3) is not None:
+            yield found.group(3)
+
+
+def parse_group(stream, kind, arguments):
+    group = {"kind": kind, "args": arguments, "attrs": {}, "groups": []}
+    while True:
+        name = next(stream)
+        if name == "}":
+            return group
+        mark = next(stream)
+        if mark == ":":
+            value = next(stream)
+            if next(stream) != ";":
+                raise Unreadable(f"Liberty: no semicolon after {name} : {value}")
+            group["attrs"][name] = value
+        elif mark == "(":
+            values = []
+            for item in stream:
+                if item == ")":
+                    break
+                if item != ",":
+                    values.append(item)
+            after = next(stream)
+            if after == "{":
+                group["groups"].append(parse_group(stream, name, values))
+            elif after == ";":
+                group["attrs"][name] = values
+            else:
+                raise Unreadable(f"Liberty: unexpected {after!r} after {name}(...)")
+        else:
+            raise Unreadable(f"Liberty: unexpected {mark!r} after {name}")
+
+
+@functools.lru_cache(maxsize=None)
+def read_liberty(path):
+    stream = tokens(read_text(path, "Liberty"))
+    try:
+        if next(stream) != "library" or next(stream) != "(":
+            raise Unreadable("Liberty: no library group")
+        name = next(stream)
+        if next(stream) != ")" or next(stream) != "{":
+            raise Unreadable("Liberty: no library group")
+        library = parse_group(stream, "library", [name])
+    except StopIteration:
+        raise Unreadable("Liberty: ends inside a group")
+    cells = [group for group in library["groups"] if group["kind"] == "cell"]
+    if len(cells) != 1:
+        raise Unreadable(f"Liberty: expected one cell, found {len(cells)}")
+    pins = {}
+    for group in cells[0]["groups"]:
+        members = [group] if group["kind"] == "pin" else \
+            [member for member in group["groups"] if member["kind"] == "pin"] if group["kind"] == "bus" else []
+        for pin in members:
+            pins[pin["args"][0]] = pin
+    return library, pins
+
+
+def numbers(group, name):
+    for child in group["groups"]:
+        if child["kind"] == name:
+            values = [float(value) for text in child["attrs"].get("values", []) for value in text.split(",")]
+            index = [float(value) for text in child["attrs"].get("index_1", []) for value in text.split(",")]
+            return index, values
+    return [], []
+
+
+def arcs_of(pin):
+    """{(related clock, timing type): timing group} of a Liberty pin."""
+    arcs = {}
+    for timing in pin["groups"]:
+        if timing["kind"] == "timing":
+            arcs[(timing["attrs"].get("related_pin"), timing["attrs"].get("timing_type"))] = timing
+    return arcs
+
+
+def interpolate(index, values, load):
+    if len(values) == 1:
+        return values[0]
+    if len(index) != len(values):
+        raise Unreadable("Liberty: a delay table that is not one-dimensional")
+    for lower in range(len(index) - 1):
+        if load <= index[lower + 1] or lower == len(index) - 2:
+            share = (load - index[lower]) / (index[lower + 1] - index[lower])
+            return values[lower] + share * (values[lower + 1] - values[lower])
+
+
+# ----------------------------------------------------------------------------
+# Netlist, constraints and slacks
+# ----------------------------------------------------------------------------
+
+@functools.lru_cache(maxsize=None)
+def netlist_ports(path):
+    text = read_text(path, "netlist")
+    header = re.search(r"^module (\S+)\s*\((.*?)\);", text, re.M | re.S)
+    if not header:
+        raise Unreadable("netlist: no module header")
+    ports = {}
+    for direction, width, names in re.findall(r"^\s*(input|output|inout)\s+(\[\d+:\d+\])?\s*([^;]+);", text, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if width:
+                high, low = (int(value) for value in width[1:-1].split(":"))
+                for bit in range(min(high, low), max(high, low) + 1):
+                    ports[f"{name}[{bit}]"] = (direction, name, width)
+            else:
+                ports[name] = (direction, name, "")
+    if not ports:
+        raise Unreadable("netlist: no port declaration")
+    return header.group(1), ports
+
+
+def sdc_ports(text):
+    found = re.findall(r"\[get_ports \{([^}]*)\}\]|\[get_ports ([^\s\[\]{}]+)\]", text)
+    return [name for braced, plain in found for name in (braced or plain).split()]
+
+
+@functools.lru_cache(maxsize=None)
+def read_constraints(path):
+    text = read_text(path, "SDC")
+    joined = text.replace("\\\n", " ")
+    timed = {}
+    for command, clock, rest in re.findall(r"^set_(input|output)_delay \S+ -clock \[get_clocks \{(\S+)\}\](.*)$", text, re.M):
+        for port in sdc_ports(rest):
+            timed.setdefault(port, set()).add(clock)
+    constant = {port for line in re.findall(r"^set_case_analysis .*$", text, re.M) for port in sdc_ports(line)}
+    loads = {}
+    for value, rest in re.findall(r"^set_load (?:-pin_load )?([0-9.]+)(.*)$", text, re.M):
+        for port in sdc_ports(rest):
+            loads[port] = float(value)
+    bounded = {port for line in re.findall(r"^set_max_delay .*-ignore_clock_latency.*$", joined, re.M)
+               for port in sdc_ports(line.split(" -to ")[0])}
+    if not timed:
+        raise Unreadable("SDC: no port delay")
+    return text, {port: clocks for port, clocks in timed.items() if port not in constant}, loads, bounded
+
+
+@functools.lru_cache(maxsize=None)
+def read_slacks(path, what):
+    slacks = {}
+    for number, line in enumerate(read_text(path, what).splitlines(), 1):
+        words = line.split()
+        if len(words) != 4 or words[1] not in ("in", "out"):
+            raise Unreadable(f"{what} line {number}: {line}")
+        values = []
+        for word in words[2:]:
+            value = float(word)
+            values.append(None if abs(value) >= 1e29 or math.isinf(value) else value)
+        slacks[words[0]] = values
+    if not slacks:
+        raise Unreadable(f"{what}: empty")
+    return slacks
+
+
+# ----------------------------------------------------------------------------
+# Geometry
+# ----------------------------------------------------------------------------
+
+def overlap(first, second):
+    return min(first[2], second[2]) - max(first[0], second[0]) > 1e-9 and \
+        min(first[3], second[3]) - max(first[1], second[1]) > 1e-9
+
+
+def union_area(rects):
+    xs = sorted({value for rect in rects for value in (rect[0], rect[2])})
+    area = 0.0
+    for left, right in zip(xs, xs[1:]):
+        spans = sorted((rect[1], rect[3]) for rect in rects if rect[0] <= left and rect[2] >= right)
+        covered = 0.0
+        top = None
+        for low, high in spans:
+            if top is None or low > top:
+                covered += high - low
+                top = high
+            elif high > top:
+                covered += high - top
+                top = high
+        area += covered * (right - left)
+    return area
+
+
+def clip(rect, area):
+    return (max(rect[0], area[0]), max(rect[1], area[1]), min(rect[2], area[2]), min(rect[3], area[3]))
+
+
+def close(first, second):
+    return all(abs(a - b) <= POSITION_TOLERANCE for a, b in zip(first, second))
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Report:
+    def __init__(self):
+        self.failed = []
+        self.passed = []
+        self.notes = []
+
+    def result(self, check, problems, summary):
+        if problems:
+            more = f" (and {len(problems) - 1} more)" if len(problems) > 1 else ""
+            self.failed.append(f"FAIL  {check}: {problems[0]}{more}")
+        else:
+            self.passed.append(f"PASS  {check}: {summary}")
+
+
+def check_pins(report, design, lef):
+    problems = []
+    die = design["die"]
+    if lef["class"] != "BLOCK":
+        problems.append(f"the LEF's class is {lef['class']}, not BLOCK")
+    if not close(lef["size"], (die[2] - die[0], die[3] - die[1])):
+        problems.append(f"the LEF's size {lef['size']} is not the die's")
+    signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
+    for name in sorted(set(design["pins"]) - set(signal)):
+        problems.append(f"{name} is in the DEF but not among the LEF's signal pins")
+    for name in sorted(set(signal) - set(design["pins"])):
+        problems.append(f"{name} is in the LEF but not in the DEF")
+    for name in sorted(set(signal) & set(design["pins"])):
+        direction, layer, rect = design["pins"][name]
+        shapes = signal[name]["shapes"]
+        if signal[name]["direction"] != direction:
+            problems.append(f"{name} is {signal[name]['direction']} in the LEF, {direction} in the DEF")
+        if len(shapes) != 1 or shapes[0][0] != layer or not close(shapes[0][1], rect):
+            problems.append(f"{name} is {shapes} in the LEF, {layer} {rect} in the DEF")
+    report.result("pins", problems, f"{len(design['pins'])} signal pins equal the DEF's in name, layer and place")
+
+
+def check_supply(report, design, lef):
+    problems = []
+    for net, (use, shapes) in sorted(design["supply"].items()):
+        pin = lef["pins"].get(net)
+        if pin is None:
+            problems.append(f"no {net} pin in the LEF")
+            continue
+        if pin["use"] != use:
+            problems.append(f"{net} has USE {pin['use']} in the LEF, {use} in the DEF")
+        drawn = {(layer, tuple(round(value, 4) for value in rect)) for layer, rect in pin["shapes"]}
+        for layer in sorted(SUPPLY_LAYERS):
+            if not any(shape[0] == layer for shape in drawn):
+                problems.append(f"{net} has no {layer} shape in the LEF")
+        if drawn != shapes:
+            problems.append(f"{net}: {len(drawn ^ shapes)} of the LEF's and the DEF's M8 and M9 straps differ")
+    if not design["supply"]:
+        problems.append("the DEF has no supply net")
+    report.result("supply", problems, ", ".join(f"{net} {len(shapes)} straps" for net, (_, shapes)
+                                                in sorted(design["supply"].items())))
+
+
+def check_opening(report, design, lef):
+    problems = []
+    x0, y0, x1, y1 = design["die"]
+    left, right = design["opening"]
+    width = x1 - x0
+    if left > x0 + KEEPOUT_SPAN[0] * width + 1e-6 or right < x0 + KEEPOUT_SPAN[1] * width - 1e-6:
+        problems.append(f"the DEF's keep-out {left:.3f} to {right:.3f} um does not cover the middle third")
+    opening = (left, y0, right, y1)
+    shapes = lef["obs"].get(KEEPOUT_LAYER, []) + \
+        [rect for pin in lef["pins"].values() for layer, rect in pin["shapes"] if layer == KEEPOUT_LAYER]
+    for rect in shapes:
+        if overlap(rect, opening):
+            problems.append(f"{KEEPOUT_LAYER} shape {rect} lies in the opening {left:.3f} to {right:.3f} um")
+    outside = union_area([clip(rect, design["die"]) for rect in lef["obs"].get(KEEPOUT_LAYER, [])])
+    expected = width * (y1 - y0) - (right - left) * (y1 - y0)
+    if abs(outside - expected) > 1e-3:
+        problems.append(f"{KEEPOUT_LAYER} is obstructed over {outside:.3f} um2 outside the opening, not {expected:.3f}")
+    report.result("opening", problems,
+                  f"{KEEPOUT_LAYER} open from x {left:.3f} to {right:.3f} um over the whole height, obstructed elsewhere")
+
+
+def check_obstructions(report, design, lef):
+    problems = []
+    x0, y0, x1, y1 = design["die"]
+    for layer in OBSTRUCTED_LAYERS:
+        rects = lef["obs"].get(layer, [])
+        pins = [rect for _, pin_layer, rect in design["pins"].values() if pin_layer == layer]
+        for rect in pins:
+            if any(overlap(rect, obstruction) for obstruction in rects):
+                problems.append(f"an obstruction covers a {layer} pin at {rect}")
+                break
+        allowance = sum((rect[2] - rect[0] + 2 * PIN_CLEARANCE) * (rect[3] - rect[1] + 2 * PIN_CLEARANCE) for rect in pins)
+        uncovered = (x1 - x0) * (y1 - y0) - union_area([clip(rect, design["die"]) for rect in rects])
+        if uncovered > allowance + 1e-3:
+            problems.append(f"{layer} is open over {uncovered:.3f} um2, more than {allowance:.3f} um2 around its pins")
+    report.result("obstructions", problems, "M1 to M6 obstructed but around the pins")
+
+
+def check_record(report, design, lef, path):
+    problems = []
+    text = read_text(path, "pin-order record")
+    lines = text.splitlines()
+    if not any(line.startswith("#") and "generated" in line.lower() for line in lines):
+        problems.append("the record's header does not say that it is generated")
+    rows = [line.split(",") for line in lines if line and not line.startswith("#")]
+    if not rows or rows[0] != ["edge", "index", "pin", "direction", "layer", "x_um", "y_um", "interface"]:
+        raise Unreadable("pin-order record: no column line")
+    signal = {name: pin for name, pin in lef["pins"].items() if pin["use"] == "SIGNAL"}
+    seen = set()
+    previous = {}
+    x0, y0, x1, y1 = design["die"]
+    for row in rows[1:]:
+        if len(row) != 8:
+            raise Unreadable(f"pin-order record: can't read {','.join(row)}")
+        edge, index, name, direction, layer, x, y, interface = row
+        x, y, index = float(x), float(y), int(index)
+        seen.add(name)
+        pin = signal.get(name)
+        if pin is None:
+            problems.append(f"{name} is in the record but not in the LEF")
+            continue
+        shape_layer, rect = pin["shapes"][0]
+        centre = ((rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+        if (direction, layer) != (pin["direction"], shape_layer) or not close((x, y), centre):
+            problems.append(f"{name} is {direction} {layer} at {x:.3f} {y:.3f} in the record, "
+                            f"{pin['direction']} {shape_layer} at {centre[0]:.3f} {centre[1]:.3f} in the LEF")
+        on_edge = {"west": rect[0] <= x0, "east": rect[2] >= x1, "south": rect[1] <= y0, "north": rect[3] >= y1}
+        if not on_edge.get(edge, False):
+            problems.append(f"{name} is on the {edge} edge in the record, not in the LEF")
+        along = y if edge in ("west", "east") else x
+        last_index, last_along = previous.get(edge, (0, -math.inf))
+        if index != last_index + 1 or along <= last_along:
+            problems.append(f"{name} is out of order along the {edge} edge")
+        previous[edge] = (index, along)
+        if interface not in INTERFACES:
+            problems.append(f"{name} has the unknown interface {interface!r}")
+    for name in sorted(set(signal) - seen):
+        problems.append(f"{name} is in the LEF but not in the record")
+    report.result("record", problems, f"{len(seen)} pins in order, equal to the LEF")
+
+
+def check_liberty(report, netlist, pins, module):
+    problems = []
+    _, ports = netlist
+    for name in sorted(set(ports) - set(pins)):
+        problems.append(f"netlist port {name} has no Liberty pin")
+    for name in sorted(set(pins) - set(ports) - {"VDD", "VSS"}):
+        problems.append(f"Liberty pin {name} is no port of {module}")
+    for name in sorted(set(ports) & set(pins)):
+        direction = pins[name]["attrs"].get("direction")
+        if direction != ports[name][0]:
+            problems.append(f"{name} is {direction} in the Liberty model, {ports[name][0]} in the netlist")
+    for clock in sorted(CLOCKS):
+        pin = pins.get(clock, {"attrs": {}})
+        if pin["attrs"].get("clock") != "true" or "capacitance" not in pin["attrs"]:
+            problems.append(f"clock pin {clock} has no clock attribute or no capacitance")
+    report.result("liberty", problems, f"{len(ports)} netlist ports, each with its Liberty pin")
+
+
+def check_arcs(report, pins, timed, flat):
+    problems = []
+    pathless = []
+    for port, clocks in sorted(timed.items()):
+        if port in CLOCKS:
+            continue
+        setup, hold = flat.get(port, (None, None))
+        if setup is None and hold is None:
+            pathless.append(port)
+            continue
+        pin = pins.get(port)
+        if pin is None:
+            problems.append(f"timed port {port} has no Liberty pin")
+            continue
+        arcs = arcs_of(pin)
+        if pin["attrs"].get("direction") == "input":
+            wanted = [kind for kind, slack in (("setup_rising", setup), ("hold_rising", hold)) if slack is not None]
+        else:
+            wanted = ["rising_edge"]
+        for clock in sorted(clocks):
+            for kind in wanted:
+                if (clock, kind) not in arcs:
+                    problems.append(f"{port} has no {kind} arc on {clock}")
+    unreached = f", {len(pathless)} with no timed path ({' '.join(pathless)})" if pathless else ""
+    report.result("arcs", problems, f"{len(timed) - len(pathless)} timed ports, each with its arcs on its clock{unreached}")
+
+
+def arc_size(pin, clock, load):
+    """The model's setup time or clock-to-output delay of a port, in ps."""
+    arcs = arcs_of(pin)
+    if (clock, "setup_rising") in arcs:
+        group = arcs[(clock, "setup_rising")]
+        return max(value for kind in ("rise_constraint", "fall_constraint") for value in numbers(group, kind)[1])
+    if (clock, "rising_edge") in arcs:
+        group = arcs[(clock, "rising_edge")]
+        return max(interpolate(*numbers(group, kind), load) for kind in ("cell_rise", "cell_fall"))
+    return None
+
+
+def slack_gaps(pins, timed, loads, bounded, flat, model):
+    """(port, flat slack, model slack, limit) of every compared port, and problems."""
+    rows = []
+    problems = []
+    for port, clocks in sorted(timed.items()):
+        if port in CLOCKS or port not in pins or port in bounded:
+            continue
+        if port not in flat or port not in model:
+            problems.append(f"{port} has no slack in the flat block or in the model's top")
+            continue
+        flat_slack, model_slack = flat[port][0], model[port][0]
+        if flat_slack is None and model_slack is None:
+            continue
+        if flat_slack is None or model_slack is None:
+            problems.append(f"{port} is timed in one of the flat block ({flat_slack}) and the model ({model_slack}) only")
+            continue
+        sizes = [size for size in (arc_size(pins[port], clock, loads.get(port, 0.0)) for clock in clocks) if size is not None]
+        if not sizes:
+            problems.append(f"{port} has no setup or clock-to-output arc to compare")
+            continue
+        rows.append((port, flat_slack, model_slack, max(MODEL_TOLERANCE_PS, MODEL_TOLERANCE_SHARE * max(sizes))))
+    return rows, problems
+
+
+# Both tops are timed under the model's own constraints, where a port sees
+# the same slew and no driver in each, so a gap is the model's own error.
+# The written file's driving cells see the model's pin as a lumped load,
+# and that comparison is only reported. A port under a max-delay bound that
+# ignores clock latency is left out: the model's arc holds the latency of
+# its clock tree, which the bound leaves out of the flat timing.
+def check_timing(report, pins, timed, loads, bounded, flat, model, flat_written, model_written):
+    rows, problems = slack_gaps(pins, timed, loads, bounded, flat, model)
+    for port, flat_slack, model_slack, limit in rows:
+        if abs(model_slack - flat_slack) > limit:
+            problems.append(f"{port}: setup slack {model_slack:.2f} ps through the model, {flat_slack:.2f} ps flat, "
+                            f"{model_slack - flat_slack:+.2f} ps against a limit of {limit:.2f} ps")
+    if not rows:
+        problems.append("no port was compared")
+    worst = max(rows, key=lambda row: abs(row[2] - row[1]), default=("", 0.0, 0.0, 0.0))
+    left = f", {' '.join(sorted(bounded))} under max-delay bounds not compared" if bounded else ""
+    report.result("timing", problems,
+                  f"{len(rows)} ports at SS, setup and clock-to-output slacks within the limit, "
+                  f"largest gap {worst[2] - worst[1]:+.2f} ps at {worst[0]}{left}")
+
+    # Under the written file's driving cells
+    rows, _ = slack_gaps(pins, timed, loads, bounded, flat_written, model_written)
+    beyond = [row for row in rows if abs(row[2] - row[1]) > row[3]]
+    if rows:
+        low = min(rows, key=lambda row: row[2] - row[1])
+        high = max(rows, key=lambda row: row[2] - row[1])
+        report.notes.append(f"note  timing under the written SDC's driving cells: gaps {low[2] - low[1]:+.2f} ps "
+                            f"({low[0]}) to {high[2] - high[1]:+.2f} ps ({high[0]}), {len(beyond)} of {len(rows)} "
+                            f"ports beyond the limit")
+
+
+# Pin names hold $ (u_x.q[3]$_DFF_P_/CLK), so an unresolved variable is
+# sought only outside braces
+def check_sdc(report, texts, flat, signoff):
+    problems = []
+    for path, text in texts.items():
+        bare = re.sub(r"\{[^}]*\}", "{}", text)
+        for pattern, what in ((r"^\s*source\b", "sources a file"), (r"/opt/|signoff", "names the sign-off installation"),
+                              (r"-reference_pin", "keeps a reference pin"), (r"\$|\[expr", "has an unresolved value")):
+            found = re.search(pattern, bare, re.M)
+            if found:
+                line = bare[bare.rfind("\n", 0, found.start()) + 1:bare.find("\n", found.start())]
+                problems.append(f"{path} {what}: {line.strip()[:100]}")
+    for port, (setup, hold) in sorted(signoff.items()):
+        if port in CLOCKS:
+            continue
+        written = flat.get(port)
+        if written is None:
+            problems.append(f"{port} is missing from the flat timing under the written SDC")
+            continue
+        for kind, ours, theirs in (("setup", written[0], setup), ("hold", written[1], hold)):
+            if (ours is None) != (theirs is None) or (ours is not None and abs(ours - theirs) > SDC_TOLERANCE_PS):
+                problems.append(f"{port}: {kind} slack {ours} ps under the written SDC, {theirs} ps under sign-off's")
+    report.result("sdc", problems, f"{len(texts)} files stand alone, and the SS functional one times "
+                                   f"{len(signoff)} ports as the sign-off constraints do")
+
+
+# ----------------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------------
+
+def write_wrapper(netlist_path, target):
+    module, ports = netlist_ports(netlist_path)
+    declared = {}
+    for direction, name, width in ports.values():
+        declared[name] = (direction, width)
+    lines = [f"module {module}_box ({', '.join(sorted(declared))});"]
+    lines += [f"  {direction} {width + ' ' if width else ''}{name};" for name, (direction, width) in sorted(declared.items())]
+    lines += [f"  {module} u_block ({', '.join(f'.{name}({name})' for name in sorted(declared))});", "endmodule", ""]
+    with open(target, "w") as output:
+        output.write("\n".join(lines))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="hand-off views of the block against its database")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--wrapper", help="only write the model's one-cell top to this file")
+    parser.add_argument("--def", dest="def_file")
+    parser.add_argument("--lef")
+    parser.add_argument("--record")
+    parser.add_argument("--liberty")
+    parser.add_argument("--sdc")
+    parser.add_argument("--flat", help="port slacks of the flat block under the model's SDC")
+    parser.add_argument("--model", help="port slacks of the model's one-cell top under the model's SDC")
+    parser.add_argument("--flat-written", help="port slacks of the flat block under the written SDC")
+    parser.add_argument("--model-written", help="port slacks of the model's one-cell top under the written SDC")
+    parser.add_argument("--signoff", help="port slacks of the flat block under sign-off's SDC")
+    parser.add_argument("--written", nargs="*", default=[], help="every other written SDC, to stand alone")
+    args = parser.parse_args()
+
+    if args.wrapper:
+        try:
+            write_wrapper(args.netlist, args.wrapper)
+        except Unreadable as error:
+            sys.exit(f"check_handoff: {error}")
+        return
+    missing = [name for name in ("def_file", "lef", "record", "liberty", "sdc", "flat", "model", "flat_written",
+                                 "model_written", "signoff")
+               if getattr(args, name) is None]
+    if missing:
+        parser.error("missing " + ", ".join(missing))
+
+    report = Report()
+    steps = [
+        ("pins", lambda: check_pins(report, read_def(args.def_file), read_lef(args.lef))),
+        ("supply", lambda: check_supply(report, read_def(args.def_file), read_lef(args.lef))),
+        ("opening", lambda: check_opening(report, read_def(args.def_file), read_lef(args.lef))),
+        ("obstructions", lambda: check_obstructions(report, read_def(args.def_file), read_lef(args.lef))),
+        ("record", lambda: check_record(report, read_def(args.def_file), read_lef(args.lef), args.record)),
+        ("liberty", lambda: check_liberty(report, netlist_ports(args.netlist), read_liberty(args.liberty)[1],
+                                          netlist_ports(args.netlist)[0])),
+        ("arcs", lambda: check_arcs(report, read_liberty(args.liberty)[1], read_constraints(args.sdc)[1],
+                                    read_slacks(args.flat, "flat slacks"))),
+        ("timing", lambda: check_timing(report, read_liberty(args.liberty)[1], *read_constraints(args.sdc)[1:],
+                                        read_slacks(args.flat, "flat slacks"), read_slacks(args.model, "model slacks"),
+                                        read_slacks(args.flat_written, "flat slacks under the written SDC"),
+                                        read_slacks(args.model_written, "model slacks under the written SDC"))),
+        ("sdc", lambda: check_sdc(report, {path: read_constraints(path)[0] for path in [args.sdc] + args.written},
+                                  read_slacks(args.flat_written, "flat slacks under the written SDC"),
+                                  read_slacks(args.signoff, "sign-off slacks"))),
+    ]
+    for check, step in steps:
+        try:
+            step()
+        except (Unreadable, OSError, ValueError, StopIteration) as error:
+            report.failed.append(f"FAIL  {check}: can't run: {error}")
+    for line in report.passed + report.notes + report.failed:
+        print(line)
+    if report.failed:
+        print(f"check_handoff: {len(report.failed)} of {len(steps)} checks failed")
+        sys.exit(1)
+    print(f"check_handoff: all {len(steps)} checks passed")
+
+
+if __name__ == "__main__":
+    main()
