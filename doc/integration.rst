@@ -1,0 +1,326 @@
+=====================================
+Pamiers-AOA Integration
+=====================================
+
+``aoa_top`` is a flat ASAP7 block of 275.400 by 229.500 um with 24 SRAM
+macros, two asynchronous clocks, a tap stream in on the west edge, a
+record stream out on the east edge and an AHB-Lite subordinate on the
+south edge. It is delivered as the database after the kit update ECO, on
+the updated kit. Its function and ports are given in the Pamiers-AOA
+Specification and the Pamiers-AOA Interface document.
+
+The SRAMs have typical views only, used at every corner with a 10% derate,
+and no layout. Every slack inside the block that passes through an SRAM,
+the power and the IR drop rest on those views and are estimates. The GDS
+holds the SRAMs as empty cells under their LEF names, and the block's DRC
+and LVS treat them as black boxes.
+
+1. Views
+========
+
+1.1 Deliverables
+----------------
+
+``make handoff`` builds the views from the post-ECO database into
+``build/handoff/``, and ``make check_handoff`` checks them against that
+database. The LEF abstract, the timing models and the pin-order record are
+the integration contract and are also kept in the repository under
+``views/``, where ``make views`` copies them. The views are listed in the
+following table.
+
+==================================== =====================================================
+View                                 Contents
+==================================== =====================================================
+``aoa_top.gds``                      the merged layout as signed off, SRAMs as empty cells
+``aoa_top.v``                        Verilog netlist without fill and tap cells
+``aoa_top_supply.v``                 the same with ``VDD`` and ``VSS``, for the SoC's LVS
+``views/aoa_top.lef``                LEF abstract: outline, signal pins, ``VDD`` and ``VSS``
+                                     straps on M8 and M9, obstructions on M1 to M7 with
+                                     the M7 opening of section 5
+``views/aoa_top_SS.lib``             Liberty timing model at SS, with ``_TT`` and ``_FF``
+                                     models made alike
+``aoa_top_SS.spef``                  parasitics, extracted with the updated rules, at SS,
+                                     TT and FF (``_TT``, ``_FF``)
+``aoa_top_func_SS.sdc``              constraints of each mode (``func``, ``shift``) at each
+                                     corner, written by the timing tool with the port
+                                     budgets resolved to numbers
+``views/aoa_top_pin_order.csv``      every pin in order along each edge, with its layer,
+                                     place and interface
+==================================== =====================================================
+
+The port budgets count from a register's clock arrival (section 2.3),
+which differs by corner, so the written constraints are given for each
+corner. The models hold the block's 5% derates in their tables, and are
+timed by the SoC with derates of 1.0. Each output has one clock-to-output
+arc, taken from its late path, so the models serve setup at the outputs
+and setup and hold at the inputs. Hold behind the block's outputs must be
+timed with the netlist and SPEF, where the models read 55 to 365 ps
+optimistic at SS. The reset ports' arcs hold the clock tree's latency,
+which the written ``set_max_delay`` bounds leave out, so those bounds are
+kept from the SDC. ``make check_handoff`` holds the SS model's setup and
+clock-to-output within 2 ps or 1% of the flat block's timing of the same
+paths, port by port.
+
+1.2 Corners
+-----------
+
+The block is timed at the three corners of the following table, with 5%
+on-chip variation on cells and nets, early and late.
+
+====== ==================== ===========================================
+Corner Conditions           Use
+====== ==================== ===========================================
+SS     0.63 V, 100 C        setup
+TT     0.70 V, 25 C         setup and hold, power, IR drop
+FF     0.77 V, 0 C          hold
+====== ==================== ===========================================
+
+2. Clocks
+=========
+
+2.1 Clock ports
+---------------
+
+The two clocks are given in the following table. They are asynchronous,
+so the SoC may drive them from unrelated sources. Every crossing inside
+the block passes a two-flop synchronizer, or is a word held by its sender
+and taken by a synchronized enable, and needs no timing at the top.
+
+============== ===== ======= ============ ===================== =============================
+Clock          Edge  Pin     Period       Uncertainty, setup    Registers
+                     layer                and hold
+============== ===== ======= ============ ===================== =============================
+``clk_core``   west  M4      741 ps       22 ps, 8 ps           all units but the AHB side
+``clk_fabric`` south M5      2.222 ns     60 ps, 8 ps           AHB registers, fabric side of
+                                                                the crossings
+============== ===== ======= ============ ===================== =============================
+
+In the scan shift mode both clocks run at 10 ns.
+
+2.2 Insertion delay
+-------------------
+
+The insertion delay is the clock arrival at the registers' clock pins,
+counted from the clock port, midway between early and late. It includes
+the port's own delay behind the constraints' ``BUFx2_ASAP7_75t_L``
+driver. SRAM clock pins and clock gates are not counted. The following
+table gives the figures of the post-ECO database with the updated kit,
+from ``make clock_report_eco`` on the layout of run kit-eco-3, one corner
+a session, with the wires extracted by the updated rules.
+
+============== ====== ========== ========= ========== ==========
+Clock          Corner Registers  Min (ps)  Mean (ps)  Max (ps)
+============== ====== ========== ========= ========== ==========
+``clk_core``   SS     10,060     350.7     368.0      397.8
+``clk_core``   TT     10,060     266.3     279.4      309.2
+``clk_core``   FF     10,060     218.2     229.5      258.6
+``clk_fabric`` SS     710        210.8     214.7      218.5
+``clk_fabric`` TT     710        158.7     162.9      166.4
+``clk_fabric`` FF     710        129.7     134.0      137.6
+============== ====== ========== ========= ========== ==========
+
+2.3 Port budget reference
+-------------------------
+
+Every input and output budget counts from the clock edge as it reaches the
+block's registers at their mean arrival, at the corner that is timed, and
+not from the clock port. The constraints take as reference the register
+whose arrival lies nearest that mean. An input with a 300 ps budget must
+therefore settle at the pin within 300 ps after the edge reaches the mean
+of the block's registers, that is after the mean insertion delay of
+section 2.2, and must not change before that instant. An output with a
+370 ps budget leaves the SoC 370 ps from the pin to its capturing register,
+counted from the same instant of the next edge. The SoC aligns its own
+clock to the mean insertion delay, or counts the difference into its side
+of each budget.
+
+The registers on port paths lie within 5% of their clock's period, or
+30 ps where that is more, of the mean: 37.05 ps on ``clk_core`` and
+111.1 ps on ``clk_fabric``. The following table gives the farthest port
+register from the mean.
+
+=================================== ============================== ==============================
+Run                                 ``clk_core`` at SS, TT, FF     ``clk_fabric`` at SS, TT, FF
+=================================== ============================== ==============================
+signoff-7, frozen design            27.7, 27.8, 27.3 ps            3.4, 3.8, 4.0 ps
+signoff-8, post-ECO                 29.8, 29.8, 29.1 ps            4.0, 4.3, 4.3 ps
+=================================== ============================== ==============================
+
+3. Ports
+========
+
+3.1 Port budgets
+----------------
+
+The budgets of the functional mode are given in the following table. Each
+is the SoC's share of the period, counted as in section 2.3. The minimum
+of every budget is 0. The block's own share is the period less the budget
+and the setup uncertainty. Inputs are timed as driven by a
+``BUFx2_ASAP7_75t_L`` and outputs as loaded with 3 fF, so the SoC must
+drive each input at least that strongly and load each output no more. The
+transition limit of 320 ps holds every pin of the block, the ports
+included.
+
+==================== ============================================ ============ ========== ===========
+Interface            Ports                                        Clock        Budget     Block's
+                                                                                          share
+==================== ============================================ ============ ========== ===========
+tap stream, in       ``tap_valid``, ``tap_data``, ``tap_last``    clk_core     300 ps     419 ps
+tap stream, out      ``tap_ready``                                clk_core     300 ps     419 ps
+record stream, in    ``rec_ready``                                clk_core     370 ps     349 ps
+record stream, out   ``rec_valid``, ``rec_data``                  clk_core     370 ps     349 ps
+AHB-Lite, in         ``ahb_*`` inputs, ``rst_fabric_n``           clk_fabric   1.0 ns     1.162 ns
+AHB-Lite, out        ``ahb_hreadyout``, ``ahb_hresp``,            clk_fabric   1.0 ns     1.162 ns
+                     ``ahb_hrdata``, ``irq``
+scan, chains 0 to 6  ``scan_in[6:0]``, ``scan_out[6:0]``,         clk_core     296.4 ps   422.6 ps
+                     ``scan_en``, ``scan_mode``
+scan, chain 7        ``scan_in[7]``, ``scan_out[7]``              clk_fabric   888.8 ps   1.273 ns
+==================== ============================================ ============ ========== ===========
+
+``rst_core_n`` is asynchronous. Its wire inside the block is bounded by
+one core period (741 ps), and it has no hold check. The path from
+``rst_fabric_n`` to the core's view of the fabric reset is bounded by its
+1.0 ns budget plus 741 ps. In the scan shift mode every port has a 4.0 ns
+budget at 10 ns.
+
+3.2 Resets
+----------
+
+Each domain has its own reset, as the following table gives. The
+behaviour is that of the Pamiers-AOA Specification, sections 2.2 to 2.4.
+
+================ ============== =========================================== ==========================================
+Reset            Domain         Assertion and release                       Ports while in reset
+================ ============== =========================================== ==========================================
+``rst_core_n``   ``clk_core``   asserted asynchronously, acts at the second ``tap_ready`` and ``rec_valid`` low,
+                                rising edge after it falls, released at the ``rec_data`` zero; a beat taken at the
+                                fourth rising edge after it rises           first two edges after the fall is discarded
+``rst_fabric_n`` ``clk_fabric`` AHB ``HRESETn``, synchronous to             ``ahb_hreadyout`` high, ``ahb_hresp`` low,
+                                ``clk_fabric``; a transfer in the first     ``irq`` low, from the first rising edge in
+                                cycle after release is taken                reset
+================ ============== =========================================== ==========================================
+
+While the core alone is in reset the AHB registers keep working,
+steering accesses get ERROR without a handshake and ``STATUS.core_reset``
+reads 1. While the fabric alone is in reset the core keeps its applied
+configuration and finishes the UE in progress, and its status events are
+not reported.
+
+3.3 Scan
+--------
+
+The scan ports sit on the north edge (M5). ``scan_en`` and ``scan_mode``
+must be held low in functional operation, where sign-off times the block
+with both at 0. The shift mode has ``scan_mode`` and ``scan_en`` high and
+both clocks at 10 ns. ``scan_en`` is also the test enable of every clock
+gate. The chains are given in the following table, as stitched by
+location in run route-12, whose scan shift passed through every chain
+(``make scan_check``). The kit update ECO replaced no flip-flop.
+
+====== ============== ======== =====================================
+Chain  Clock          Flops    Ports
+====== ============== ======== =====================================
+0 to 6 ``clk_core``   1,436 or ``scan_in[0]`` to ``scan_in[6]``,
+                      1,437    ``scan_out[0]`` to ``scan_out[6]``
+7      ``clk_fabric`` 708      ``scan_in[7]``, ``scan_out[7]``
+====== ============== ======== =====================================
+
+The eight chains hold 10,764 flip-flops. No chain mixes clocks, and none
+ends on a synchronizer's first stage.
+
+4. Power
+========
+
+4.1 Supply pins and grid
+------------------------
+
+``VDD`` and ``VSS`` are the only supply pins. Each has 13 vertical M9
+straps, 1.6 um wide, over the full core height at a 21.6 um pitch, and
+each ``VSS`` strap lies 3.2 um west of a ``VDD`` strap, centre to centre. The grid is given in the following table.
+
+====== ========== =========== ========== ======================================
+Layer  Direction  Width (um)  Pitch (um) Use
+====== ========== =========== ========== ======================================
+M1, M2 horizontal 0.018       0.270      cell rails along the rows
+M5     vertical   0.120       5.40       from the rails up to M6
+M6     horizontal 0.288       5.40       with a second 0.544 um pair under the
+                                         M7 opening
+M7     vertical   0.544       10.80      outside the M7 opening only
+M8     horizontal 1.600       21.60      block mesh
+M9     vertical   1.600       21.60      block mesh and supply pins
+====== ========== =========== ========== ======================================
+
+Over the SRAMs M5 straps at a 2.70 um pitch reach the macros' M4 supply
+pins.
+
+4.2 IR drop
+-----------
+
+The static drop of each rail is limited to 3% of the 0.70 V supply in
+all, from the SoC's supply to every cell pin. The SoC grid's drop to the
+block's M9 pins adds to the block's own. Sign-off feeds each net at its 13
+M9 pin shapes with an ideal supply, at the workload's power at TT with
+3 mW for each SRAM (Pamiers-AOA Specification, section 5), so its figure
+is the block's own share. The following table gives that share and what
+is left for the SoC grid (estimates).
+
+================= =================== =================== ==================== ====================
+Run               Block, ``VDD``      Block, ``VSS``      Left for the SoC,    Left for the SoC,
+                                                          ``VDD``              ``VSS``
+================= =================== =================== ==================== ====================
+signoff-7, frozen 2.29% (16.0 mV)     2.22% (15.6 mV)     0.71% (5.0 mV)       0.78% (5.4 mV)
+signoff-8, ECO    2.31% (16.2 mV)     2.25% (15.7 mV)     0.69% (4.8 mV)       0.75% (5.3 mV)
+================= =================== =================== ==================== ====================
+
+The largest drop lies near the south edge under the M7 opening (at
+146.0 um, 13.8 um in signoff-7), where no strap reaches down through M7
+and M6 brings the current in from both sides.
+
+4.3 Power
+---------
+
+The following table gives the power of the block on the bench's workload
+at TT, with ``clk_core`` at 741 ps (estimate).
+
+================= ============ ============
+Run               Total        SRAMs
+================= ============ ============
+signoff-7, frozen 115.4 mW     85.5 mW
+signoff-8, ECO    115.8 mW     85.6 mW
+================= ============ ============
+
+5. Routing
+==========
+
+Signals may use M1 to M7 and in practice use M2 to M7 (signoff-7 found no
+wire on M1). M8 and M9 carry only the supply. The middle third of the die's
+width is left free on M7 over the full height for the SoC's fronthaul
+buses, from x = 91.776 um to x = 183.616 um (91.84 um, whole M7 tracks).
+The block's M8 and M9 straps cross it. M1 to M6 over the whole die, and M7
+outside the opening, are the block's.
+
+The pins sit on the edges given in the following table, in the order of
+the pin-order record.
+
+====== ====== ==================================================== =================
+Edge   Layer  Ports                                                Span of the edge
+====== ====== ==================================================== =================
+west   M4     ``clk_core``, ``rst_core_n``, tap stream             5% to 95%
+east   M4     record stream                                        5% to 95%
+south  M5     ``clk_fabric``, ``rst_fabric_n``, AHB-Lite, ``irq``  10% to 90%
+north  M5     scan                                                 30% to 70%
+====== ====== ==================================================== =================
+
+6. Kit update
+=============
+
+The views are made on the updated kit, which bars every SLVT cell below x1
+drive and every AOI333 and OAI333, and raises wire capacitance by 12% on
+M1 to M3 and by 8% on M4 to M7. The ECO on the frozen routed database gave
+each SLVT cell below x1 its LVT twin, with the same drive, footprint and
+pins, so its wires stayed. An AOI333 or OAI333 would have been split into
+an AO333 or OA333 and an inverter, and the design holds none. The change
+count of ``make check_eco`` against the frozen design gives 2,361
+instances replaced, none split, and 105 other instances changed (13 added
+and 92 resized, 0.13% of 82,134, against a limit of 5%). The LEF and the
+GDS cells are those of the installed kit.
