@@ -56,7 +56,8 @@ case "${1:-ci}" in
         step xcheck      make xcheck
         step clocks      make clock_report
         step kit         make kit kit_eco check_eco check_eco_faults kit_eco_gds
-        step handoff     make handoff check_handoff check_handoff_faults
+        step handoff     make -j2 handoff check_handoff
+        step handoff_faults make check_handoff_faults
         step signoff_eco signoff run signoff/aoa_eco.toml --release
         step floorplan_eco make check_routed_eco
         step scan_eco    make scan_check_eco
