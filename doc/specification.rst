@@ -630,7 +630,12 @@ under 32% of instances. The frozen design uses the installed kit. After
 sign-off the kit update bans every SLVT cell below x1 drive and every
 AOI333 and OAI333, and raises wire capacitance 12% on M1 to M3 and 8% on M4
 to M7. The ECO replaces every banned instance and repairs timing with under
-5% of the other instances changed.
+5% of the other instances changed. An SLVT cell below x1 takes its LVT twin,
+which has the same footprint, and an AOI333 or OAI333 becomes an AO333 or
+OA333 with an inverter. The ports, pins, outline, clock tree and logic stay
+as frozen, and every cell that the ECO does not replace or resize keeps its
+place. The hand-off views of the block are made from the ECO's database on
+the updated kit.
 
 8. RTL freeze
 =============
