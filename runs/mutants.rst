@@ -84,7 +84,28 @@ fault. The survivors are the following.
 - 93: ``status_settled`` inverted, the earlier survivor 93.
 - 108: ``zero_offset`` loaded on the wrong step, the earlier survivor 107.
 
-4. Weaknesses found
+4. At release
+=============
+
+A release run counts the own bench alone, since sign-off leaves extra
+benches out of a release. Runs signoff-9 and signoff-10 (``--release``,
+the same draw as section 3) gave the following.
+
+======================== ============ =============== ========================
+Run                      All (of 30)  Control (of 20) Survivors
+======================== ============ =============== ========================
+signoff-9, signoff-10    28 (93.3%)   16 (80%)        8, 16, 90, 93, 94, 108
+======================== ============ =============== ========================
+
+Mutants 16 and 90 are the two that the probe's gates run kills (section
+3), and the probe bench does not count at a release. Mutant 90 holds a
+lane's shift gate open, which no port shows. Mutant 16 inverts the reset
+value of ``u_peak.word_valid``. It was not traced beyond this: the gates
+run catches it and no run of the own bench does, so whether a port can
+show it is not settled, and it stays listed without a better test of the
+own bench. Both bars (85% and 70%) are met.
+
+5. Weaknesses found
 ===================
 
 The two cases listed here before are settled in section 2.6 of the

@@ -13,38 +13,40 @@ at every corner.
 
 The following table lists the runs.
 
-========= ======== ================== ======== ======== ========= =========== ======== ==========
-Run       Netlist  Stage reached      WNS (ps) TNS (ps) Hold (ps) GR overflow DRC      Area (um2)
-========= ======== ================== ======== ======== ========= =========== ======== ==========
-place-1   25dfbeab detailed placement    -30.8   -188.6 not timed 0.0995 (GP) no route     37,661
-place-2   46260b65 detailed placement   -174.5  -1771.9 not timed 0.0995 (GP) no route     37,849
-place-3   46260b65 detailed placement    -65.1   -204.2 not timed 0.0991 (GP) no route     38,045
-place-4   b0004779 detailed placement     -9.8    -26.5 not timed 0.0988 (GP) no route     37,470
-place-5   089fb2fb detailed placement    +46.8      0.0 not timed n/a         no route     38,033
-route-1   089fb2fb fill, GDS             +23.0      0.0      +3.6 4 edges     0            38,514
-signoff-1 089fb2fb whole sign-off        +22.2      0.0      +4.2 n/a         clean        38,514
-route-2   b39f6cfa fill, GDS              +0.3      0.0      +8.0 15 edges    0            38,364
-route-3   b39f6cfa fill                  +59.0      0.0      +7.8 6 edges     0            38,357
-route-4   b39f6cfa fill, GDS             +59.0      0.0      +7.8 6 edges     0            38,357
-signoff-2 b39f6cfa whole sign-off        +65.8      0.0      -9.8 n/a         clean        38,357
-route-5   b39f6cfa ECO, fill, GDS        +64.4      0.0     +10.7 6 edges     0            38,412
-signoff-3 b39f6cfa whole sign-off        +64.4      0.0     +10.7 n/a         clean        38,412
-route-6   ccafd626 global route           -9.5     -9.5     +10.0 20 gcells   no route     39,900
-route-7   fca14477 global route          -19.2    -86.9     +10.0 1 gcell     no route     39,800
-route-8   fca14477 global route            0.0      0.0     +10.1 7 gcells    no route     39,830
-route-9   fca14477 global route          -57.4   -169.7     +10.0 20 gcells   no route     39,795
-route-10  fca14477 ECO, fill, GDS        -19.8    -69.6     +10.5 0           0            39,942
-route-11  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
-signoff-4 fca14477 six checks            +34.5      0.0      +3.9 n/a         not run      39,882
-route-12  fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
-signoff-5 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
-signoff-6 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
-signoff-7 fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
-kit-eco-1 b39f6cfa kit ECO, 16 lanes     +18.7      0.0     +10.7 n/a         0            n/a
-kit-eco-2 fca14477 kit ECO, 20 lanes     +12.6      0.0     +10.4 n/a         0            n/a
-kit-eco-3 fca14477 kit ECO, 20 lanes     +12.6      0.0      +8.4 n/a         0            39,885
-signoff-8 fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
-========= ======== ================== ======== ======== ========= =========== ======== ==========
+========== ======== ================== ======== ======== ========= =========== ======== ==========
+Run        Netlist  Stage reached      WNS (ps) TNS (ps) Hold (ps) GR overflow DRC      Area (um2)
+========== ======== ================== ======== ======== ========= =========== ======== ==========
+place-1    25dfbeab detailed placement    -30.8   -188.6 not timed 0.0995 (GP) no route     37,661
+place-2    46260b65 detailed placement   -174.5  -1771.9 not timed 0.0995 (GP) no route     37,849
+place-3    46260b65 detailed placement    -65.1   -204.2 not timed 0.0991 (GP) no route     38,045
+place-4    b0004779 detailed placement     -9.8    -26.5 not timed 0.0988 (GP) no route     37,470
+place-5    089fb2fb detailed placement    +46.8      0.0 not timed n/a         no route     38,033
+route-1    089fb2fb fill, GDS             +23.0      0.0      +3.6 4 edges     0            38,514
+signoff-1  089fb2fb whole sign-off        +22.2      0.0      +4.2 n/a         clean        38,514
+route-2    b39f6cfa fill, GDS              +0.3      0.0      +8.0 15 edges    0            38,364
+route-3    b39f6cfa fill                  +59.0      0.0      +7.8 6 edges     0            38,357
+route-4    b39f6cfa fill, GDS             +59.0      0.0      +7.8 6 edges     0            38,357
+signoff-2  b39f6cfa whole sign-off        +65.8      0.0      -9.8 n/a         clean        38,357
+route-5    b39f6cfa ECO, fill, GDS        +64.4      0.0     +10.7 6 edges     0            38,412
+signoff-3  b39f6cfa whole sign-off        +64.4      0.0     +10.7 n/a         clean        38,412
+route-6    ccafd626 global route           -9.5     -9.5     +10.0 20 gcells   no route     39,900
+route-7    fca14477 global route          -19.2    -86.9     +10.0 1 gcell     no route     39,800
+route-8    fca14477 global route            0.0      0.0     +10.1 7 gcells    no route     39,830
+route-9    fca14477 global route          -57.4   -169.7     +10.0 20 gcells   no route     39,795
+route-10   fca14477 ECO, fill, GDS        -19.8    -69.6     +10.5 0           0            39,942
+route-11   fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
+signoff-4  fca14477 six checks            +34.5      0.0      +3.9 n/a         not run      39,882
+route-12   fca14477 ECO, fill, GDS        +23.0      0.0      +8.3 0           0            39,882
+signoff-5  fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+signoff-6  fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+signoff-7  fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+kit-eco-1  b39f6cfa kit ECO, 16 lanes     +18.7      0.0     +10.7 n/a         0            n/a
+kit-eco-2  fca14477 kit ECO, 20 lanes     +12.6      0.0     +10.4 n/a         0            n/a
+kit-eco-3  fca14477 kit ECO, 20 lanes     +12.6      0.0      +8.4 n/a         0            39,885
+signoff-8  fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
+signoff-9  fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
+signoff-10 fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
+========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
 the global route's count of gcell edges still over capacity after repair,
@@ -107,6 +109,12 @@ violation.
   named the 26 resized and moved cells that the table did not yet except;
   with the exceptions, ``--only frozen`` passed 10 of 10 items. The ECO's
   figures in ``signoff.csv`` are signoff-8's.
+- handoff-1 and handoff-2: the hand-off views of kit-eco-3
+  (``handoff.rst``).
+- signoff-9 and signoff-10: ``make signoff`` from a clean clone of commit
+  eef998e, release 1.0. Both whole sign-offs ran with ``--release`` and
+  ended SIGNOFF PASS (29 and 31 checks), and the 13 other steps passed
+  (``release_1_0.rst``).
 - port-reference-1, risk-1 and hold-end-1: timing sessions on the frozen
   and the ECO's layouts (``hold_by_corner.rst``, section 6, and
   ``kit_eco.rst``, sections 9 and 10).
