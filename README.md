@@ -30,9 +30,9 @@ in 1 hour 49 minutes (`runs/release_1_0.rst`). Later commits change
 documents and records only. Every figure below comes from those two runs
 on the layout of run route-12 (netlist fca14477) and its ECO kit-eco-3.
 
-Timing, power and IR drop rest on the SRAMs'
-typical-only views and are estimates. `doc/integration.rst` describes the
-hand-off views for the SoC top, and `runs/` keeps the record of every run.
+Timing, power and IR drop rest on the SRAMs' typical-only views and are
+estimates. `doc/integration.rst` describes the hand-off views for the SoC
+top, and `runs/` keeps the record of every run.
 
 The following table gives each target with its result on the frozen block
 and on the ECO.
@@ -58,7 +58,7 @@ and on the ECO.
 | Crossings, structure, equivalence, RTL match | proved | pass | pass | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 93.3% and 80% | 99.7% lines, 93.3% and 80% | met |
 | Bench run time in Verilator | 40 s | 40.1 s | 45.1 s | open |
-| Scan shift through every chain | every bit | 8 chains, 10,764 flops | 8 chains | met |
+| Scan shift through every chain | every bit | 8 chains, 10,764 flops | 8 chains, 10,764 flops | met |
 | Barred cells left, other instances changed | 0, under 5% | | 0 of 2,361, 0.13% | met |
 | Frozen ports, pins, outline, placement, clock tree, logic | unchanged | | unchanged, 26 resized cells moved and listed | met |
 | Hand-off views against the database | `make check_handoff` | | 9 of 9 checks, 7 faults caught | met |
@@ -106,6 +106,10 @@ to a cache folder.
 | `make kit kit_eco kit_eco_gds` | the updated kit and the ECO on the frozen routed database |
 | `make handoff check_handoff` | the hand-off views of the ECO in `build/handoff/`, checked against its database |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of both configurations and every own check |
+
+A run of `.ci/run` from a clean clone of commit e363303, which holds the
+release's design and flow, with an empty HOME, passed 15 of 15 steps in 21
+minutes.
 
 ## Repository
 
