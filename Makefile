@@ -278,6 +278,62 @@ hold_end:
 	@sed -n '/^Hold end/,$$p' $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).log > $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).rpt
 	@sed -n '/^Hold end/,/^====/p' $(RISK_DIR)/hold_$(HOLD_NAME)_$(HOLD_CORNER).rpt | head -n -1
 
+# Workload power at TT by group, unit and clock gate on a routed DEF, with
+# the parasitics, activity and instance table of sign-off's run of that
+# layout. POWER_KIT names an updated kit's folder, as the ECO needs; empty
+# reads the installed platform. The SRAM views are sign-off's power copies
+# from the same run, whose read data arc is combinational: with the kit's
+# clocked arc the timer derives the activity of the read data loads from
+# the clock and drops the workload's. The DEF is not a prerequisite, so
+# that a breakdown never starts the layout stages.
+POWER_NAME       ?= frozen
+POWER_DEF        ?= $(FINAL)/$(TOP).def
+POWER_SIGNOFF    ?= $(BUILD)/signoff/aoa
+POWER_SPEF       ?= $(POWER_SIGNOFF)/parasitics/TT.spef
+POWER_ACTIVITY   ?= $(POWER_SIGNOFF)/activity/activity.tcl
+POWER_REFERENCE  ?= $(POWER_SIGNOFF)/power/instances.tsv
+POWER_KIT        ?=
+POWER_MACRO_LIBS ?= $(POWER_SIGNOFF)/power/macro0.lib $(POWER_SIGNOFF)/power/macro1.lib
+POWER_DIR        ?= $(BUILD)/power
+
+# One session on the activity file $(1), log and table named $(2)
+define power_session
+	POWER_DEF=$(POWER_DEF) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(1) POWER_KIT=$(POWER_KIT) \
+		POWER_MACRO_LIBS="$(POWER_MACRO_LIBS)" POWER_REFERENCE=$(POWER_REFERENCE) POWER_TABLE=$(POWER_DIR)/$(2).tsv FUNC_SDC=$(FUNC_SDC) \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/power_breakdown.tcl > $(POWER_DIR)/$(2).log 2>&1
+endef
+
+power_breakdown:
+	@mkdir -p $(POWER_DIR)
+	@$(call power_session,$(POWER_ACTIVITY),$(POWER_NAME)); status=$$?; \
+		sed -n '/^Power breakdown/,$$p' $(POWER_DIR)/$(POWER_NAME).log | tee $(POWER_DIR)/$(POWER_NAME).rpt; \
+		[ $$status -eq 0 ] || { tail -n 20 $(POWER_DIR)/$(POWER_NAME).log; exit 1; }
+
+# The ECO's layout on the updated kit, against sign-off's run of the ECO
+power_breakdown_eco:
+	@$(MAKE) --no-print-directory power_breakdown POWER_NAME=eco POWER_DEF=$(KIT_ECO_FINAL)/$(TOP).def \
+		POWER_SIGNOFF=$(BUILD)/signoff/aoa_eco POWER_KIT=$(KIT_DIR)
+
+# The breakdown must fail on each fault that the generator writes into a
+# copy of the activity file, and name the check that the fault breaks
+POWER_FAULTS := garbled:activity dropped:annotation
+
+power_breakdown_faults:
+	@mkdir -p $(POWER_DIR)/faults
+	@for entry in $(POWER_FAULTS); do \
+		fault=$${entry%%:*}; check=$${entry#*:}; \
+		python3 tests/cases/bad_activity.py $$fault $(POWER_ACTIVITY) $(POWER_DIR)/faults/$$fault.tcl > /dev/null || exit 1; \
+		$(call power_session,$(POWER_DIR)/faults/$$fault.tcl,faults/$$fault); status=$$?; \
+		rm -f $(POWER_DIR)/faults/$$fault.tcl; \
+		if [ $$status -ne 0 ] && grep -q "^FAIL  $$check:" $(POWER_DIR)/faults/$$fault.log; then \
+			echo "caught  $$fault: $$(grep -m 1 "^FAIL  $$check:" $(POWER_DIR)/faults/$$fault.log)"; \
+		else \
+			echo "missed  $$fault: exit $$status, no FAIL line for $$check"; exit 1; \
+		fi; \
+	done
+
+.PHONY: power_breakdown power_breakdown_eco power_breakdown_faults
+
 # ----------------------------------------------------------------------------
 # Verification
 # ----------------------------------------------------------------------------

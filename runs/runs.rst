@@ -118,6 +118,11 @@ violation.
 - port-reference-1, risk-1 and hold-end-1: timing sessions on the frozen
   and the ECO's layouts (``hold_by_corner.rst``, section 6, and
   ``kit_eco.rst``, sections 9 and 10).
+- power-breakdown-1 and power-breakdown-2: the workload power at TT of the
+  frozen block and of the ECO, by group, unit, clock gate and SRAM, with
+  the parasitics and activity of signoff-9 and signoff-10
+  (``power_breakdown.rst``). Each gave sign-off's total to 0.00%, 43.399 mW
+  and 43.836 mW without the SRAMs' 72 mW for the IR analysis.
 
 ``signoff.csv`` holds the main figures of signoff-6 for the frozen block
 and of signoff-8 for the ECO, written by ``signoff run --record``; later
