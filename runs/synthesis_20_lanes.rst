@@ -79,3 +79,10 @@ are the following::
     PASS  scan: 2 clocks, 8 chains, 10764 flops, each chain on one clock, balanced
     PASS  slvt: 1645 of 67055 instances, 2.5% (at most 32%)
     PASS  ir: VDD drops 11.90 mV, 1.70% of the supply (at most 3.0%)
+
+The ``ir`` line is the flow's own estimate from the power grid stage, not
+the signed-off drop. It takes a throwaway placement with no clock tree,
+3 mW in each of the 24 SRAMs and the cells at an input activity of 0.2.
+Sign-off analyses the routed layout with the workload's activity, and
+gave 2.29% on ``VDD`` and 2.22% on ``VSS`` for the frozen design
+(signoff-7).

@@ -915,21 +915,32 @@ if {$logic_cells == 0} {
 # IR estimate
 # ----------------------------------------------------------------------------
 
-# The power grid stage's estimate, one line for each supply
+# The power grid stage's estimate, one line for each supply. It is the
+# flow's own figure, on a throwaway placement with no clock tree and a fixed
+# input activity, so every line says so and names the inputs it took. The
+# signed-off drop is sign-off's, on the routed layout with the workload's
+# activity.
 if {![info exists ::env(IR_REPORT)] || ![file readable $::env(IR_REPORT)]} {
     fail ir "no readable IR estimate in IR_REPORT"
 } else {
     set channel [open $::env(IR_REPORT)]
     set text [read $channel]
     close $channel
-    foreach supply {VDD VSS} {
-        if {![regexp -line "^\\s*$supply\\s+worst drop\\s+(\\S+) mV\\s+(\\S+)% of supply" $text -> drop share]
-            || ![string is double -strict $share]} {
-            fail ir "no $supply figure in $::env(IR_REPORT)"
-        } elseif {$share > $ir_limit_pct} {
-            fail ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%)"
-        } else {
-            pass ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%)"
+    if {![regexp -line {^IR estimate at the floorplan, (\S+) V, (\d+) SRAMs at (\S+) mW, cell activity (\S+)$} \
+            $text -> volts sram_count sram_mw activity]} {
+        fail ir "no heading line with the estimate's inputs in $::env(IR_REPORT)"
+    } else {
+        set basis "flow estimate at the floorplan ($sram_count SRAMs at $sram_mw mW, cells at input activity $activity,\
+            no clock tree), not the signed-off drop, which sign-off takes on the routed layout with the workload's activity"
+        foreach supply {VDD VSS} {
+            if {![regexp -line "^\\s*$supply\\s+worst drop\\s+(\\S+) mV\\s+(\\S+)% of supply" $text -> drop share]
+                || ![string is double -strict $share]} {
+                fail ir "no $supply figure in $::env(IR_REPORT)"
+            } elseif {$share > $ir_limit_pct} {
+                fail ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%), $basis"
+            } else {
+                pass ir "$supply drops $drop mV, $share% of the supply (at most $ir_limit_pct%), $basis"
+            }
         }
     }
 }
