@@ -614,7 +614,7 @@ define handoff_session
 endef
 
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/$(TOP), .gds .v _supply.v .lef _pin_order.csv \
-                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef \
+                   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner)_min.lib _$(corner).spef \
                      $(foreach mode,$(HANDOFF_MODES),_$(mode)_$(corner).sdc)))
 
 .PHONY: handoff views check_handoff check_handoff_faults
@@ -650,94 +650,116 @@ $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC)
 # The model's constraints are kept for the check, which reads them
 .SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/model_%.sdc
-	$(call handoff_session,model,model_$*,HANDOFF_CORNER=$*)
+# Late and early model of a corner, from one session
+define handoff_model
+$(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1)_min.lib &: $(HANDOFF_DIR)/model_$(1).sdc scripts/handoff.tcl
+	$$(call handoff_session,model,model_$(1),HANDOFF_CORNER=$(1))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
-# The integration contract: the abstract, the timing models and the pin
-# order, committed under views/
-VIEW_FILES := $(TOP).lef $(TOP)_pin_order.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib)
+# The integration contract: the abstract, the late and early timing models
+# and the pin order, committed under views/
+VIEW_FILES := $(TOP).lef $(TOP)_pin_order.csv $(foreach corner,$(HANDOFF_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner)_min.lib)
 
 views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 	@mkdir -p $(VIEWS_DIR)
 	@for file in $(VIEW_FILES); do cp $(HANDOFF_DIR)/$$file $(VIEWS_DIR)/$$file; echo "views: $(VIEWS_DIR)/$$file"; done
 
-# Views against the database. The model is timed as the one cell of a top
-# with the block's ports, and each port's setup slack is compared with the
-# flat block's, both at SS under the model's own constraints: the written
-# ones with each driving cell replaced by the slew that it gives. A slack
-# takes in the model's setup or clock-to-output arc and the paths outside
-# it alike, so the two differ only by the model's error. Under the written
-# file with its driving cells, a driver sees the model's pin as one lumped
-# load where the block has its wire, which the check reports beside.
+# Views against the database. The late and early models of a corner are
+# timed as the one cell of a top with the block's ports, the late one read
+# with -max and the early one with -min as the SoC reads them. Each port's
+# setup and hold slacks are compared with the flat block's, at every corner
+# under the model's own constraints: the written ones with each driving cell
+# replaced by the slew that it gives. A slack takes in the model's arc and
+# the paths outside it alike, so the two differ only by the model's error.
+# Under the written file with its driving cells, a driver sees the model's
+# pin as one lumped load where the block has its wire, which the check
+# reports beside, at SS.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
-FLAT_SLACKS       := $(HANDOFF_CHECK_DIR)/flat_model.txt $(HANDOFF_CHECK_DIR)/flat_written.txt
+CHECK_CORNERS     := $(HANDOFF_CORNERS)
+FLAT_SLACKS       := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt) \
+                     $(HANDOFF_CHECK_DIR)/flat_written.txt
 
 CHECK_LEF    ?= $(HANDOFF_DIR)/$(TOP).lef
 CHECK_RECORD ?= $(HANDOFF_DIR)/$(TOP)_pin_order.csv
-CHECK_LIB    ?= $(HANDOFF_DIR)/$(TOP)_SS.lib
+CHECK_MODELS ?= $(HANDOFF_DIR)
 CHECK_SDC    ?= $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
-MODEL_SDC    := $(HANDOFF_DIR)/model_SS.sdc
 
-$(HANDOFF_CHECK_DIR)/flat_model.txt: CHECK_FLAT_SDC = $(MODEL_SDC)
-$(HANDOFF_CHECK_DIR)/flat_written.txt: CHECK_FLAT_SDC = $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
-
-$(HANDOFF_CHECK_DIR)/flat_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_func_SS.sdc \
-                                 scripts/check_handoff_timing.tcl
+# The flat block at corner $(1) under the constraints $(2), slacks to the target
+define flat_session
 	@mkdir -p $(@D)
-	@echo "check_flat_$*: running, log in $(@D)/flat_$*.log"
-	@CHECK_VIEW=flat CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_SS.spef \
-		CHECK_SDC=$(CHECK_FLAT_SDC) CHECK_SLACKS=$@ KIT_DIR=$(KIT_DIR) \
-		/usr/bin/time -f "check_flat_$*: %e s, peak %M kB" -o $(@D)/flat_$*.time \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl > $(@D)/flat_$*.log 2>&1 \
-		|| { tail -n 20 $(@D)/flat_$*.log; rm -f $@; exit 1; }
-	@cat $(@D)/flat_$*.time
+	@echo "check_$(basename $(@F)): running, log in $(basename $@).log"
+	@CHECK_VIEW=flat CHECK_CORNER=$(1) CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
+		CHECK_SDC=$(2) CHECK_SLACKS=$@ KIT_DIR=$(KIT_DIR) \
+		/usr/bin/time -f "check_$(basename $(@F)): %e s, peak %M kB" -o $(basename $@).time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl > $(basename $@).log 2>&1 \
+		|| { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
+	@cat $(basename $@).time
+endef
 
-# The model's top under the constraints $(2), slacks to $(3), from the
-# Liberty model $(1)
-model_slacks = CHECK_VIEW=model CHECK_LIBERTY=$(1) CHECK_WRAPPER=$(dir $(3))box.v CHECK_SDC=$(2) \
-	CHECK_SLACKS=$(3) KIT_DIR=$(KIT_DIR) sta -no_init -no_splash -exit -threads $(THREADS) \
-	scripts/check_handoff_timing.tcl > $(3:.txt=.log) 2>&1
+$(HANDOFF_CHECK_DIR)/flat_model_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/model_%.sdc \
+                                       scripts/check_handoff_timing.tcl
+	$(call flat_session,$*,$(HANDOFF_DIR)/model_$*.sdc)
 
-# The check of the LEF $(1), record $(2), Liberty model $(3) and SDC $(4),
-# with its files in the folder $(5). A model that can't be timed leaves no
-# slacks, which the check reports as a failure.
+$(HANDOFF_CHECK_DIR)/flat_written.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_func_SS.sdc \
+                                       scripts/check_handoff_timing.tcl
+	$(call flat_session,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.sdc)
+
+# The models' top at corner $(2) under the constraints $(3), slacks to $(4),
+# from the models in the folder $(1)
+model_slacks = CHECK_VIEW=model CHECK_CORNER=$(2) CHECK_LIBERTY=$(1)/$(TOP)_$(2).lib \
+	CHECK_LIBERTY_MIN=$(1)/$(TOP)_$(2)_min.lib CHECK_WRAPPER=$(dir $(4))box.v CHECK_SDC=$(3) \
+	CHECK_SLACKS=$(4) KIT_DIR=$(KIT_DIR) sta -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/check_handoff_timing.tcl > $(4:.txt=.log) 2>&1
+
+# The check of the LEF $(1), record $(2), models in the folder $(3) and SDC
+# $(4), with its files in the folder $(5). A model that can't be timed
+# leaves no slacks, which the check reports as a failure.
 handoff_check = mkdir -p $(5) && rm -f $(5)/model_*.txt && \
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --wrapper $(5)/box.v && \
-	{ $(call model_slacks,$(3),$(MODEL_SDC),$(5)/model_own.txt); \
-	  $(call model_slacks,$(3),$(4),$(5)/model_written.txt); \
+	{ $(foreach corner,$(CHECK_CORNERS),$(call model_slacks,$(3),$(corner),$(HANDOFF_DIR)/model_$(corner).sdc,$(5)/model_own_$(corner).txt);) \
+	  $(call model_slacks,$(3),SS,$(4),$(5)/model_written.txt); \
 	  python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DEF) \
-	    --lef $(1) --record $(2) --liberty $(3) --sdc $(4) \
-	    --flat $(HANDOFF_CHECK_DIR)/flat_model.txt --model $(5)/model_own.txt \
+	    --lef $(1) --record $(2) --sdc $(4) \
+	    $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(3)/$(TOP)_$(corner).lib $(3)/$(TOP)_$(corner)_min.lib \
+	      $(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt $(5)/model_own_$(corner).txt) \
 	    --flat-written $(HANDOFF_CHECK_DIR)/flat_written.txt --model-written $(5)/model_written.txt \
 	    --signoff $(HANDOFF_DIR)/ports_func_SS.txt \
 	    --written $(filter-out $(HANDOFF_DIR)/$(TOP)_func_SS.sdc,$(WRITTEN_SDC)); }
 
 WRITTEN_SDC  := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))
-CHECK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.v .lef _pin_order.csv _SS.lib) $(WRITTEN_SDC) $(FLAT_SLACKS)
+CHECK_INPUTS := $(addprefix $(HANDOFF_DIR)/$(TOP),.v .lef _pin_order.csv) \
+                $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib $(HANDOFF_DIR)/$(TOP)_$(corner)_min.lib) \
+                $(WRITTEN_SDC) $(FLAT_SLACKS)
 
 check_handoff: $(CHECK_INPUTS)
-	@$(call handoff_check,$(CHECK_LEF),$(CHECK_RECORD),$(CHECK_LIB),$(CHECK_SDC),$(HANDOFF_CHECK_DIR)) \
+	@$(call handoff_check,$(CHECK_LEF),$(CHECK_RECORD),$(CHECK_MODELS),$(CHECK_SDC),$(HANDOFF_CHECK_DIR)) \
 		> $(HANDOFF_CHECK_DIR)/check.rpt; status=$$?; cat $(HANDOFF_CHECK_DIR)/check.rpt; exit $$status
 
 # The check must fail on each fault that the generator writes into a copy
-# of one view, and name the check that the fault breaks: fault, view, check
+# of one view, and name the check that the fault breaks: fault, view, check.
+# A model view is named by its corner, with _min for the early model, and
+# the fault's folder takes a copy of every model.
 HANDOFF_FAULTS := pin_moved:lef:pins opening_closed:lef:opening record_swapped:record:record \
-                  pin_dropped:liberty:liberty arc_dropped:liberty:arcs arc_off:liberty:timing sdc_sourced:sdc:sdc
+                  pin_dropped:SS:liberty arc_dropped:SS:arcs arc_off:SS:timing sdc_sourced:sdc:sdc \
+                  early_dropped:SS_min:arcs early_late:FF_min:hold
 
 check_handoff_faults: $(CHECK_INPUTS)
 	@for entry in $(HANDOFF_FAULTS); do \
 		fault=$${entry%%:*}; rest=$${entry#*:}; view=$${rest%%:*}; check=$${rest#*:}; \
-		dir=$(HANDOFF_CHECK_DIR)/faults/$$fault; mkdir -p $$dir; \
-		lef=$(CHECK_LEF); record=$(CHECK_RECORD); liberty=$(CHECK_LIB); sdc=$(CHECK_SDC); \
+		dir=$(HANDOFF_CHECK_DIR)/faults/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+		lef=$(CHECK_LEF); record=$(CHECK_RECORD); models=$(CHECK_MODELS); sdc=$(CHECK_SDC); \
 		case $$view in \
-			lef)     lef=$$dir/$(TOP).lef; source=$(CHECK_LEF) ;; \
-			record)  record=$$dir/$(TOP)_pin_order.csv; source=$(CHECK_RECORD) ;; \
-			liberty) liberty=$$dir/$(TOP)_SS.lib; source=$(CHECK_LIB) ;; \
-			sdc)     sdc=$$dir/$(TOP)_func_SS.sdc; source=$(CHECK_SDC) ;; \
+			lef)    lef=$$dir/$(TOP).lef; source=$(CHECK_LEF); target=$$lef ;; \
+			record) record=$$dir/$(TOP)_pin_order.csv; source=$(CHECK_RECORD); target=$$record ;; \
+			sdc)    sdc=$$dir/$(TOP)_func_SS.sdc; source=$(CHECK_SDC); target=$$sdc ;; \
+			*)      for corner in $(CHECK_CORNERS); do \
+			            cp $(CHECK_MODELS)/$(TOP)_$$corner.lib $(CHECK_MODELS)/$(TOP)_$${corner}_min.lib $$dir/ || exit 1; \
+			        done; \
+			        models=$$dir; source=$(CHECK_MODELS)/$(TOP)_$$view.lib; target=$$dir/$(TOP)_$$view.lib ;; \
 		esac; \
-		target=$$(eval echo \$$$$view); \
 		python3 tests/cases/bad_handoff.py $$fault $$source $$target > /dev/null || exit 1; \
-		{ $(call handoff_check,$$lef,$$record,$$liberty,$$sdc,$$dir); } > $$dir/check.log 2>&1; status=$$?; \
+		{ $(call handoff_check,$$lef,$$record,$$models,$$sdc,$$dir); } > $$dir/check.log 2>&1; status=$$?; \
 		if [ $$status -ne 0 ] && grep "^FAIL  $$check:" $$dir/check.log | grep -vq "can't run"; then \
 			echo "caught  $$fault: $$(grep -m 1 "^FAIL  $$check:" $$dir/check.log)"; \
 		else \

@@ -37,8 +37,11 @@ View                                 Contents
 ``views/aoa_top.lef``                LEF abstract: outline, signal pins, ``VDD`` and ``VSS``
                                      straps on M8 and M9, obstructions on M1 to M7 with
                                      the M7 opening of section 5
-``views/aoa_top_SS.lib``             Liberty timing model at SS, with ``_TT`` and ``_FF``
-                                     models made alike
+``views/aoa_top_SS.lib``             late Liberty timing model at SS, with ``_TT`` and
+                                     ``_FF`` models made alike
+``views/aoa_top_SS_min.lib``         early Liberty timing model at SS, read with
+                                     ``read_liberty -min``, with ``_TT_min`` and
+                                     ``_FF_min`` models made alike
 ``aoa_top_SS.spef``                  parasitics, extracted with the updated rules, at SS,
                                      TT and FF (``_TT``, ``_FF``)
 ``aoa_top_func_SS.sdc``              constraints of each mode (``func``, ``shift``) at each
@@ -50,16 +53,42 @@ View                                 Contents
 
 The port budgets count from a register's clock arrival (section 2.3),
 which differs by corner, so the written constraints are given for each
-corner. The models hold the block's 5% derates in their tables, and are
-timed by the SoC with derates of 1.0. Each output has one clock-to-output
-arc, taken from its late path, so the models serve setup at the outputs
-and setup and hold at the inputs. Hold behind the block's outputs must be
-timed with the netlist and SPEF, where the models read 55 to 365 ps
-optimistic at SS. The reset ports' arcs hold the clock tree's latency,
+corner.
+
+Each corner has a late model (``aoa_top_SS.lib``) and an early model
+(``aoa_top_SS_min.lib``). The early model is the late one with each
+clock-to-output table moved from the output's late path to its early path,
+and is otherwise equal to it. The late model serves setup at the inputs and
+behind the outputs, and the early model hold at the inputs and behind the
+outputs. OpenSTA and OpenROAD take them as the max and min libraries of the
+``aoa_top`` cell, in one corner or in each corner of ``define_corners``:
+
+.. code-block:: tcl
+
+   read_liberty -corner SS -max views/aoa_top_SS.lib
+   read_liberty -corner SS -min views/aoa_top_SS_min.lib
+
+Without ``-corner`` the two files serve the one corner of the session. A
+late model read alone, without ``-max``, also serves min paths and reads
+hold behind the outputs 55 to 365 ps optimistic at SS. Where the early
+model lacks an arc of the late one, OpenSTA warns (``Warning 1111``) and
+times that arc from the late model. The models hold the block's 5%
+derates in their tables, so the SoC times the ``aoa_top`` cell with
+derates of 1.0. The reset ports' arcs hold the clock tree's latency,
 which the written ``set_max_delay`` bounds leave out, so those bounds are
-kept from the SDC. ``make check_handoff`` holds the SS model's setup and
-clock-to-output within 2 ps or 1% of the flat block's timing of the same
-paths, port by port.
+kept from the SDC.
+
+``make check_handoff`` times the models as the SoC does, and holds each
+port's setup and hold slack through them to the flat block's within 2 ps
+or 1% of the port's arc, whichever is larger, at SS, TT and FF under the
+model's constraints. In run handoff-3 the early arcs agreed within 1.25 ps
+and the late arcs within 2.22 ps. Under the written constraints' driving
+cells, which see the model's pin as one lumped load where the block has
+its wire, the inputs read up to 4.2 ps pessimistic in setup and up to
+7.2 ps optimistic in hold at SS, both at the AHB write data inputs. 7
+inputs lie beyond the limit in setup and 25 in hold. That comparison is
+made at SS only. The SoC can add 7.2 ps of hold margin at the ``ahb_*``
+and ``tap_last`` inputs, or time them with the netlist and SPEF.
 
 1.2 Corners
 -----------

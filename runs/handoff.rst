@@ -25,6 +25,8 @@ aoa_top.v                  netlist without fill and taps                    no
 aoa_top_supply.v           the same with the VDD and VSS pins, for LVS      no
 aoa_top.lef                LEF abstract                                     yes
 aoa_top_SS.lib (TT, FF)    Liberty model of each corner                     yes
+aoa_top_SS_min.lib         early Liberty model of each corner, from         yes
+(TT, FF)                   handoff-3 (section 8)
 aoa_top_pin_order.csv      pins in order along each edge                    yes
 aoa_top_SS.spef (TT, FF)   parasitics extracted with the updated rules      no
 aoa_top_func_SS.sdc        constraints of each mode and corner              no
@@ -175,13 +177,13 @@ named check's FAIL line. Every fault was caught::
 6. Limits of the views
 ======================
 
-- The model has one clock-to-output arc for each output, from the late
-  path. At SS the outputs' hold slacks read 55 ps to 365 ps higher through
-  the model than on the flat block, so hold at the SoC's registers behind
-  the block's outputs must be timed with the netlist and SPEF, not with the
-  model.
+- The models of handoff-1 and handoff-2 have one clock-to-output arc for
+  each output, from the late path. At SS the outputs' hold slacks read
+  55 ps to 365 ps higher through them than on the flat block. Since
+  handoff-3 an early model of each corner holds the early arcs (section 8).
 - Under the written SDC's driving cells, 7 inputs miss the check's limit
-  (section 4), by up to 4.2 ps on the pessimistic side.
+  in setup (section 4), by up to 4.2 ps on the pessimistic side, and 25
+  in hold, by up to 7.2 ps on the optimistic side (section 8).
 - The arcs of ``rst_core_n`` and of ``rst_fabric_n`` towards ``clk_core``
   hold the clock tree's latency, which their max-delay bounds ignore. The
   SoC keeps those bounds from the written SDC.
@@ -192,9 +194,9 @@ named check's FAIL line. Every fault was caught::
 - The clock tree latency arcs of the model and the one hold arc with no
   timed path under the constraints (``rst_fabric_n`` to ``clk_core``,
   rising data) are left without derates.
-- Only the SS model is compared with the flat block. The TT and FF models
-  are made the same way and were not compared. No model is made for the
-  shift mode.
+- Up to handoff-2 only the SS model was compared with the flat block.
+  Since handoff-3 the models of all three corners are (section 8). No
+  model is made for the shift mode.
 - The LEF abstract has no antenna data and no obstruction on the cut
   layers. The GDS is copied without a comparison with the DEF.
 - The hand-off targets depend on the post-ECO DEF and GDS, whose rules
@@ -214,3 +216,144 @@ ran the functional sessions again; they are now kept. With them gone, the
 timing comparison could not run. A FAIL line that says the check can't run
 no longer counts as a catch, and the fault was caught again on its slack
 gap.
+
+8. Early arcs
+=============
+
+The models of handoff-1 gave each output one clock-to-output arc, from its
+late path, so hold at the SoC's registers behind the outputs read 55 to
+365 ps more slack at SS through the model than on the flat block. Run
+handoff-3 adds an early model of each corner, ``aoa_top_SS_min.lib`` (TT,
+FF), which OpenSTA reads as the cell's min library with
+``read_liberty -min`` beside the late model read with ``-max``, and takes
+its pins and arcs by name from the late one. Early tables inside the one
+model were not tried.
+
+8.1 How the early model is made
+-------------------------------
+
+The model session of each corner writes both models, one corner a session
+as before. With the block's derates set, it reads the early and late
+arrival of each output's rising and falling data from its clock, and moves
+each clock-to-output table of the finished late model by the difference
+between the two. Every other group, the output transition tables included,
+is copied unchanged, so the inputs' setup and hold arcs equal the late
+model's. Each corner moved 346 tables. The late models equal those of
+handoff-1 but for their comment.
+
+8.2 Check
+---------
+
+The check times the two models of a corner in one top, the late one read
+with ``-max`` and the early one with ``-min``, in a session of its own
+corner, and compares each port's hold slack with a flat session of the
+same corner under the model's constraints. The limit is 2 ps or 1% of the
+port's hold arc or early clock-to-output arc, whichever is larger. The new
+check ``hold`` fails beyond it, ``arcs`` requires every timed arc in both
+models, and ``liberty`` every port in all six. The setup comparison of
+section 4 now runs at every corner too.
+
+All three corners are held. SS is where the late arcs were first compared
+and where the integration notes give their figures, FF is where the
+block's hold margin is smallest (+8.2 ps in signoff-8), and TT is also a
+hold corner of the block. Each corner adds one flat session, of 126 to
+155 s in handoff-3.
+
+8.3 Run
+-------
+
+Run handoff-3 rebuilt the views from the database of kit-eco-3 with
+``make -o build/aoa_eco/final/aoa_top.def -o build/aoa_eco/final/aoa_top.gds
+-j2 THREADS=2 handoff check_handoff``, which took 987 s with four flat
+sessions, two sessions at a time on two threads each. Its LEF and
+pin-order record equal the committed views. The check printed::
+
+    PASS  liberty: 310 netlist ports, each with its pin in the 6 models
+    PASS  arcs: 304 timed ports at SS, TT, FF, each with its arcs on its clock in the late and the early model,
+          1 with no timed path (ahb_htrans[0])
+    PASS  timing: 303 ports at SS, TT, FF, setup and clock-to-output slacks within the limit, largest gap
+          +2.22 ps at rec_data[27] (SS), rst_core_n rst_fabric_n under max-delay bounds not compared
+    PASS  hold: 303 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit, largest gap
+          -1.25 ps at rec_data[71] (FF), rst_core_n rst_fabric_n under max-delay bounds not compared
+    note  setup under the written SDC's driving cells: gaps -4.16 ps (ahb_hwdata[27]) to +2.07 ps
+          (rec_data[27]), 7 of 303 ports beyond the limit
+    note  hold under the written SDC's driving cells: gaps +0.06 ps (scan_in[1]) to +7.21 ps
+          (ahb_hwdata[16]), 25 of 303 ports beyond the limit
+    check_handoff: all 10 checks passed
+
+The other six checks printed the lines of section 4. A second run of the
+same command, made after the scripts' files had been rewritten, rebuilt
+every view in 1,058 s and printed the same lines. The following table
+gives the gap in hold slack behind each group of outputs, through the
+model less the flat block, under the model's constraints. The gaps before
+were taken in the same sessions with the late model read as the early one
+too, which is how the handoff-1 models were read.
+
+=================================== ===== ============= ============= ============= ============= ============= =============
+Outputs                             Ports SS before     SS after      TT before     TT after      FF before     FF after
+                                          (ps)          (ps)          (ps)          (ps)          (ps)          (ps)
+=================================== ===== ============= ============= ============= ============= ============= =============
+``rec_data``                        128   +66.8..+80.4  -1.20..-0.03  +48.7..+58.5  -1.18..-0.09  +38.3..+45.7  -1.25..-0.10
+``rec_valid``                       1     +75.0         -0.44         +54.5         -0.47         +42.5         -0.56
+``tap_ready``                       1     +71.8         -0.11         +52.7         -0.18         +41.5         -0.22
+``ahb_hrdata``                      32    +280.0..      -0.12..-0.09  +201.9..      -0.12..-0.10  +152.6..      -0.13..-0.11
+                                          +364.9                      +248.7                      +180.8
+``ahb_hreadyout``, ``ahb_hresp``    2     +54.8..+55.2  -0.10..-0.09  +39.0..+39.4  -0.10         +29.9..+30.2  -0.11..-0.10
+``irq``                             1     +63.5         -0.10         +45.0         -0.11         +34.5         -0.11
+``scan_out[6:0]``                   7     +69.1..+78.2  -0.59..-0.15  +50.0..+55.8  -0.64..-0.23  +39.2..+43.4  -0.67..-0.25
+``scan_out[7]``                     1     +57.0         -0.26         +41.9         -0.36         +32.9         -0.43
+=================================== ===== ============= ============= ============= ============= ============= =============
+
+The worst gap after is -1.25 ps (``rec_data[71]`` at FF), on the
+pessimistic side for hold. Every output reads slightly pessimistic,
+because each early table is moved from the late one and carries its error,
+which section 4 gives as up to 2.2 ps. The inputs' hold slacks agree within
+0.001 ps at every corner, as their setup slacks do.
+
+A timing session loaded the SS models as the SoC would, with the written
+functional SDC of SS, its driving cells and derates of 1.0 on the cell,
+and reported both arcs of ``rec_valid``::
+
+    Path Type: min
+       0.00    6.79 ^ u_block/clk_core (aoa_top)
+     499.98  506.78 v u_block/rec_valid (aoa_top)
+             169.57   slack (MET)
+    Path Type: max
+       0.00    7.51 ^ u_block/clk_core (aoa_top)
+     578.50  586.01 ^ u_block/rec_valid (aoa_top)
+             148.08   slack (MET)
+
+The same session at FF read 298.70 ps early and 343.00 ps late. A session
+with both corners under ``define_corners``, each corner's models read with
+``-corner``, took the FF early arc at FF and the SS one at SS.
+
+8.4 Faults
+----------
+
+Two faults were added to ``tests/cases/bad_handoff.py``. ``make
+check_handoff_faults`` caught them, and the seven of section 5 again, in
+293 s::
+
+    caught  early_dropped: FAIL  arcs: rec_valid has no rising_edge arc on clk_core in
+            build/handoff/check/faults/early_dropped/aoa_top_SS_min.lib
+    caught  early_late: FAIL  hold: FF ahb_hrdata[0]: hold slack 290.45 ps through the model, 132.92 ps flat,
+            +157.53 ps against a limit of 4.24 ps (and 172 more)
+
+With the arc of ``rec_valid`` dropped from the early model, OpenSTA warned
+(``Warning 1111``, timing group not found in ``aoa_top_SS_min``) and timed
+hold through the late arc, 75.0 ps optimistic. The ``hold`` check failed on
+that port as well, because it found no early arc to size the limit by. A
+late model read alone times hold as the ``early_late`` copy does, so the
+SoC must read the early model with ``-min``.
+
+8.5 Not checked
+---------------
+
+- Each early table keeps the late table's load slope, without derates. The
+  check compares the two at the 3 fF load of the constraints only.
+- The early model's output transition tables are those of the late paths.
+- Under the written SDC's driving cells the comparison is made at SS only.
+  There 25 inputs read up to 7.2 ps optimistic in hold (17 ``ahb_hwdata``,
+  6 ``ahb_haddr``, ``ahb_hwrite`` and ``tap_last``), beyond the limit.
+- The committed views under ``views/`` are still those of release 1.0.
+  ``make views`` adds the three early models to them.

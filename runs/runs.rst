@@ -111,6 +111,8 @@ violation.
   figures in ``signoff.csv`` are signoff-8's.
 - handoff-1 and handoff-2: the hand-off views of kit-eco-3
   (``handoff.rst``).
+- handoff-3: the hand-off views of kit-eco-3 with an early model of each
+  corner, checked at SS, TT and FF (``handoff.rst``, section 8).
 - signoff-9 and signoff-10: ``make signoff`` from a clean clone of commit
   eef998e, release 1.0. Both whole sign-offs ran with ``--release`` and
   ended SIGNOFF PASS (29 and 31 checks), and the 13 other steps passed

@@ -509,56 +509,62 @@ def check_record(report, design, lef, path):
     report.result("record", problems, f"{len(seen)} pins in order, equal to the LEF")
 
 
-def check_liberty(report, netlist, pins, module):
+def check_liberty(report, netlist, models, module):
     problems = []
     _, ports = netlist
-    for name in sorted(set(ports) - set(pins)):
-        problems.append(f"netlist port {name} has no Liberty pin")
-    for name in sorted(set(pins) - set(ports) - {"VDD", "VSS"}):
-        problems.append(f"Liberty pin {name} is no port of {module}")
-    for name in sorted(set(ports) & set(pins)):
-        direction = pins[name]["attrs"].get("direction")
-        if direction != ports[name][0]:
-            problems.append(f"{name} is {direction} in the Liberty model, {ports[name][0]} in the netlist")
-    for clock in sorted(CLOCKS):
-        pin = pins.get(clock, {"attrs": {}})
-        if pin["attrs"].get("clock") != "true" or "capacitance" not in pin["attrs"]:
-            problems.append(f"clock pin {clock} has no clock attribute or no capacitance")
-    report.result("liberty", problems, f"{len(ports)} netlist ports, each with its Liberty pin")
+    for path, pins in models.items():
+        for name in sorted(set(ports) - set(pins)):
+            problems.append(f"netlist port {name} has no Liberty pin in {path}")
+        for name in sorted(set(pins) - set(ports) - {"VDD", "VSS"}):
+            problems.append(f"Liberty pin {name} of {path} is no port of {module}")
+        for name in sorted(set(ports) & set(pins)):
+            direction = pins[name]["attrs"].get("direction")
+            if direction != ports[name][0]:
+                problems.append(f"{name} is {direction} in {path}, {ports[name][0]} in the netlist")
+        for clock in sorted(CLOCKS):
+            pin = pins.get(clock, {"attrs": {}})
+            if pin["attrs"].get("clock") != "true" or "capacitance" not in pin["attrs"]:
+                problems.append(f"clock pin {clock} has no clock attribute or no capacitance in {path}")
+    report.result("liberty", problems, f"{len(ports)} netlist ports, each with its pin in the {len(models)} models")
 
 
-def check_arcs(report, pins, timed, flat):
+# The early model is a whole copy of the late one, so both must hold every
+# arc that the constraints time
+def check_arcs(report, models, timed):
     problems = []
-    pathless = []
-    for port, clocks in sorted(timed.items()):
-        if port in CLOCKS:
-            continue
-        setup, hold = flat.get(port, (None, None))
-        if setup is None and hold is None:
-            pathless.append(port)
-            continue
-        pin = pins.get(port)
-        if pin is None:
-            problems.append(f"timed port {port} has no Liberty pin")
-            continue
-        arcs = arcs_of(pin)
-        if pin["attrs"].get("direction") == "input":
-            wanted = [kind for kind, slack in (("setup_rising", setup), ("hold_rising", hold)) if slack is not None]
-        else:
-            wanted = ["rising_edge"]
-        for clock in sorted(clocks):
-            for kind in wanted:
-                if (clock, kind) not in arcs:
-                    problems.append(f"{port} has no {kind} arc on {clock}")
-    unreached = f", {len(pathless)} with no timed path ({' '.join(pathless)})" if pathless else ""
-    report.result("arcs", problems, f"{len(timed) - len(pathless)} timed ports, each with its arcs on its clock{unreached}")
+    pathless = set()
+    for corner, (late, early, flat, _) in models.items():
+        for name, pins in ((late, read_liberty(late)[1]), (early, read_liberty(early)[1])):
+            for port, clocks in sorted(timed.items()):
+                if port in CLOCKS:
+                    continue
+                setup, hold = flat.get(port, (None, None))
+                if setup is None and hold is None:
+                    pathless.add(port)
+                    continue
+                pin = pins.get(port)
+                if pin is None:
+                    problems.append(f"timed port {port} has no Liberty pin in {name}")
+                    continue
+                arcs = arcs_of(pin)
+                if pin["attrs"].get("direction") == "input":
+                    wanted = [kind for kind, slack in (("setup_rising", setup), ("hold_rising", hold)) if slack is not None]
+                else:
+                    wanted = ["rising_edge"]
+                for clock in sorted(clocks):
+                    for kind in wanted:
+                        if (clock, kind) not in arcs:
+                            problems.append(f"{port} has no {kind} arc on {clock} in {name}")
+    unreached = f", {len(pathless)} with no timed path ({' '.join(sorted(pathless))})" if pathless else ""
+    report.result("arcs", problems, f"{len(timed) - len(pathless)} timed ports at {', '.join(models)}, each with "
+                                    f"its arcs on its clock in the late and the early model{unreached}")
 
 
-def arc_size(pin, clock, load):
-    """The model's setup time or clock-to-output delay of a port, in ps."""
+def arc_size(pin, clock, load, check="setup_rising"):
+    """The model's setup or hold time or clock-to-output delay of a port, in ps."""
     arcs = arcs_of(pin)
-    if (clock, "setup_rising") in arcs:
-        group = arcs[(clock, "setup_rising")]
+    if (clock, check) in arcs:
+        group = arcs[(clock, check)]
         return max(value for kind in ("rise_constraint", "fall_constraint") for value in numbers(group, kind)[1])
     if (clock, "rising_edge") in arcs:
         group = arcs[(clock, "rising_edge")]
@@ -566,25 +572,28 @@ def arc_size(pin, clock, load):
     return None
 
 
-def slack_gaps(pins, timed, loads, bounded, flat, model):
+def slack_gaps(pins, timed, loads, bounded, flat, model, check="setup"):
     """(port, flat slack, model slack, limit) of every compared port, and problems."""
     rows = []
     problems = []
+    column = 0 if check == "setup" else 1
     for port, clocks in sorted(timed.items()):
         if port in CLOCKS or port not in pins or port in bounded:
             continue
         if port not in flat or port not in model:
             problems.append(f"{port} has no slack in the flat block or in the model's top")
             continue
-        flat_slack, model_slack = flat[port][0], model[port][0]
+        flat_slack, model_slack = flat[port][column], model[port][column]
         if flat_slack is None and model_slack is None:
             continue
         if flat_slack is None or model_slack is None:
-            problems.append(f"{port} is timed in one of the flat block ({flat_slack}) and the model ({model_slack}) only")
+            problems.append(f"{port} is timed for {check} in one of the flat block ({flat_slack}) and the model "
+                            f"({model_slack}) only")
             continue
-        sizes = [size for size in (arc_size(pins[port], clock, loads.get(port, 0.0)) for clock in clocks) if size is not None]
+        sizes = [size for size in (arc_size(pins[port], clock, loads.get(port, 0.0), f"{check}_rising")
+                                   for clock in clocks) if size is not None]
         if not sizes:
-            problems.append(f"{port} has no setup or clock-to-output arc to compare")
+            problems.append(f"{port} has no {check} or clock-to-output arc to compare")
             continue
         rows.append((port, flat_slack, model_slack, max(MODEL_TOLERANCE_PS, MODEL_TOLERANCE_SHARE * max(sizes))))
     return rows, problems
@@ -592,33 +601,49 @@ def slack_gaps(pins, timed, loads, bounded, flat, model):
 
 # Both tops are timed under the model's own constraints, where a port sees
 # the same slew and no driver in each, so a gap is the model's own error.
-# The written file's driving cells see the model's pin as a lumped load,
-# and that comparison is only reported. A port under a max-delay bound that
-# ignores clock latency is left out: the model's arc holds the latency of
-# its clock tree, which the bound leaves out of the flat timing.
-def check_timing(report, pins, timed, loads, bounded, flat, model, flat_written, model_written):
-    rows, problems = slack_gaps(pins, timed, loads, bounded, flat, model)
-    for port, flat_slack, model_slack, limit in rows:
-        if abs(model_slack - flat_slack) > limit:
-            problems.append(f"{port}: setup slack {model_slack:.2f} ps through the model, {flat_slack:.2f} ps flat, "
-                            f"{model_slack - flat_slack:+.2f} ps against a limit of {limit:.2f} ps")
-    if not rows:
-        problems.append("no port was compared")
-    worst = max(rows, key=lambda row: abs(row[2] - row[1]), default=("", 0.0, 0.0, 0.0))
+# Setup slacks take the late model's setup and clock-to-output arcs, hold
+# slacks the early model's hold and clock-to-output arcs. A port under a
+# max-delay bound that ignores clock latency is left out: the model's arc
+# holds the latency of its clock tree, which the bound leaves out of the
+# flat timing.
+def check_corners(report, check, timed, loads, bounded, models):
+    problems = []
+    counts = set()
+    worst = None
+    for corner, (late, early, flat, model) in models.items():
+        pins = read_liberty(late if check == "setup" else early)[1]
+        rows, found = slack_gaps(pins, timed, loads, bounded, flat, model, check)
+        problems += [f"{corner}: {problem}" for problem in found]
+        for port, flat_slack, model_slack, limit in rows:
+            if abs(model_slack - flat_slack) > limit:
+                problems.append(f"{corner} {port}: {check} slack {model_slack:.2f} ps through the model, "
+                                f"{flat_slack:.2f} ps flat, {model_slack - flat_slack:+.2f} ps against a limit of "
+                                f"{limit:.2f} ps")
+            if worst is None or abs(model_slack - flat_slack) > abs(worst[2]):
+                worst = (corner, port, model_slack - flat_slack)
+        if not rows:
+            problems.append(f"{corner}: no port was compared")
+        counts.add(len(rows))
     left = f", {' '.join(sorted(bounded))} under max-delay bounds not compared" if bounded else ""
-    report.result("timing", problems,
-                  f"{len(rows)} ports at SS, setup and clock-to-output slacks within the limit, "
-                  f"largest gap {worst[2] - worst[1]:+.2f} ps at {worst[0]}{left}")
+    arcs = "setup and clock-to-output" if check == "setup" else "hold and early clock-to-output"
+    worst = worst or ("", "", 0.0)
+    report.result("timing" if check == "setup" else "hold", problems,
+                  f"{' or '.join(str(count) for count in sorted(counts))} ports at {', '.join(models)}, {arcs} "
+                  f"slacks within the limit, largest gap {worst[2]:+.2f} ps at {worst[1]} ({worst[0]}){left}")
 
-    # Under the written file's driving cells
-    rows, _ = slack_gaps(pins, timed, loads, bounded, flat_written, model_written)
-    beyond = [row for row in rows if abs(row[2] - row[1]) > row[3]]
-    if rows:
-        low = min(rows, key=lambda row: row[2] - row[1])
-        high = max(rows, key=lambda row: row[2] - row[1])
-        report.notes.append(f"note  timing under the written SDC's driving cells: gaps {low[2] - low[1]:+.2f} ps "
-                            f"({low[0]}) to {high[2] - high[1]:+.2f} ps ({high[0]}), {len(beyond)} of {len(rows)} "
-                            f"ports beyond the limit")
+
+# The written file's driving cells see the model's pin as a lumped load,
+# so that comparison, at SS, is only reported
+def written_notes(report, timed, loads, bounded, late, early, flat_written, model_written):
+    for check, pins in (("setup", read_liberty(late)[1]), ("hold", read_liberty(early)[1])):
+        rows, _ = slack_gaps(pins, timed, loads, bounded, flat_written, model_written, check)
+        beyond = [row for row in rows if abs(row[2] - row[1]) > row[3]]
+        if rows:
+            low = min(rows, key=lambda row: row[2] - row[1])
+            high = max(rows, key=lambda row: row[2] - row[1])
+            report.notes.append(f"note  {check} under the written SDC's driving cells: gaps {low[2] - low[1]:+.2f} ps "
+                                f"({low[0]}) to {high[2] - high[1]:+.2f} ps ({high[0]}), {len(beyond)} of {len(rows)} "
+                                f"ports beyond the limit")
 
 
 # Pin names hold $ (u_x.q[3]$_DFF_P_/CLK), so an unresolved variable is
@@ -670,12 +695,13 @@ def main():
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef")
     parser.add_argument("--record")
-    parser.add_argument("--liberty")
+    parser.add_argument("--corner", nargs=5, action="append", default=[],
+                        metavar=("CORNER", "LIBERTY", "LIBERTY_MIN", "FLAT", "MODEL"),
+                        help="a corner's late and early models, and the port slacks of the flat block and of the "
+                             "models' one-cell top under the model's SDC")
     parser.add_argument("--sdc")
-    parser.add_argument("--flat", help="port slacks of the flat block under the model's SDC")
-    parser.add_argument("--model", help="port slacks of the model's one-cell top under the model's SDC")
-    parser.add_argument("--flat-written", help="port slacks of the flat block under the written SDC")
-    parser.add_argument("--model-written", help="port slacks of the model's one-cell top under the written SDC")
+    parser.add_argument("--flat-written", help="port slacks of the flat block under the written SDC at SS")
+    parser.add_argument("--model-written", help="port slacks of the SS models' one-cell top under the written SDC")
     parser.add_argument("--signoff", help="port slacks of the flat block under sign-off's SDC")
     parser.add_argument("--written", nargs="*", default=[], help="every other written SDC, to stand alone")
     args = parser.parse_args()
@@ -686,12 +712,23 @@ def main():
         except Unreadable as error:
             sys.exit(f"check_handoff: {error}")
         return
-    missing = [name for name in ("def_file", "lef", "record", "liberty", "sdc", "flat", "model", "flat_written",
-                                 "model_written", "signoff")
-               if getattr(args, name) is None]
+    missing = [name for name in ("def_file", "lef", "record", "corner", "sdc", "flat_written", "model_written",
+                                 "signoff")
+               if not getattr(args, name)]
+    if "SS" not in [corner[0] for corner in args.corner]:
+        missing.append("corner SS")
     if missing:
         parser.error("missing " + ", ".join(missing))
 
+    def models():
+        return {corner: (late, early, read_slacks(flat, f"flat slacks at {corner}"),
+                         read_slacks(model, f"model slacks at {corner}"))
+                for corner, late, early, flat, model in args.corner}
+
+    def libraries():
+        return [path for corner in args.corner for path in corner[1:3]]
+
+    late_ss, early_ss = next(corner[1:3] for corner in args.corner if corner[0] == "SS")
     report = Report()
     steps = [
         ("pins", lambda: check_pins(report, read_def(args.def_file), read_lef(args.lef))),
@@ -699,14 +736,15 @@ def main():
         ("opening", lambda: check_opening(report, read_def(args.def_file), read_lef(args.lef))),
         ("obstructions", lambda: check_obstructions(report, read_def(args.def_file), read_lef(args.lef))),
         ("record", lambda: check_record(report, read_def(args.def_file), read_lef(args.lef), args.record)),
-        ("liberty", lambda: check_liberty(report, netlist_ports(args.netlist), read_liberty(args.liberty)[1],
+        ("liberty", lambda: check_liberty(report, netlist_ports(args.netlist),
+                                          {path: read_liberty(path)[1] for path in libraries()},
                                           netlist_ports(args.netlist)[0])),
-        ("arcs", lambda: check_arcs(report, read_liberty(args.liberty)[1], read_constraints(args.sdc)[1],
-                                    read_slacks(args.flat, "flat slacks"))),
-        ("timing", lambda: check_timing(report, read_liberty(args.liberty)[1], *read_constraints(args.sdc)[1:],
-                                        read_slacks(args.flat, "flat slacks"), read_slacks(args.model, "model slacks"),
-                                        read_slacks(args.flat_written, "flat slacks under the written SDC"),
-                                        read_slacks(args.model_written, "model slacks under the written SDC"))),
+        ("arcs", lambda: check_arcs(report, models(), read_constraints(args.sdc)[1])),
+        ("timing", lambda: (check_corners(report, "setup", *read_constraints(args.sdc)[1:], models()),
+                            written_notes(report, *read_constraints(args.sdc)[1:], late_ss, early_ss,
+                                          read_slacks(args.flat_written, "flat slacks under the written SDC"),
+                                          read_slacks(args.model_written, "model slacks under the written SDC")))),
+        ("hold", lambda: check_corners(report, "hold", *read_constraints(args.sdc)[1:], models())),
         ("sdc", lambda: check_sdc(report, {path: read_constraints(path)[0] for path in [args.sdc] + args.written},
                                   read_slacks(args.flat_written, "flat slacks under the written SDC"),
                                   read_slacks(args.signoff, "sign-off slacks"))),

@@ -3,10 +3,11 @@
 # ============================================================================
 
 # Run with CHECK_VIEW flat (in openroad, from CHECK_DEF and CHECK_SPEF) or
-# model (in sta, the Liberty model CHECK_LIBERTY in the one-cell top
-# CHECK_WRAPPER), both at SS under the written constraints CHECK_SDC.
-# Writes each port's worst setup and hold slack to CHECK_SLACKS. Exits 1
-# when something can't be read.
+# model (in sta, the late Liberty model CHECK_LIBERTY and the early one
+# CHECK_LIBERTY_MIN in the one-cell top CHECK_WRAPPER), both at the corner
+# CHECK_CORNER under the written constraints CHECK_SDC. Writes each port's
+# worst setup and hold slack to CHECK_SLACKS. Exits 1 when something can't
+# be read.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -16,12 +17,13 @@ proc fail {message} {
     exit 1
 }
 
-foreach name {CHECK_VIEW CHECK_SDC CHECK_SLACKS KIT_DIR} {
+foreach name {CHECK_VIEW CHECK_CORNER CHECK_SDC CHECK_SLACKS KIT_DIR} {
     if {![info exists ::env($name)]} {
         fail "$name is not set"
     }
 }
 set view        $::env(CHECK_VIEW)
+set corner      $::env(CHECK_CORNER)
 set liberty_dir $::env(KIT_DIR)/lib/NLDM
 
 # ----------------------------------------------------------------------------
@@ -32,9 +34,9 @@ set liberty_dir $::env(KIT_DIR)/lib/NLDM
 # SRAM derates that the constraints name
 foreach flavour $flavours {
     foreach group $liberty_groups {
-        set found [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${flavour}VT_${timing_corner}_nldm_2*.lib*]
+        set found [glob -nocomplain $liberty_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_2*.lib*]
         if {[llength $found] != 1} {
-            fail "expected one $group ${flavour}VT $timing_corner Liberty file, found [llength $found]"
+            fail "expected one $group ${flavour}VT $corner Liberty file, found [llength $found]"
         }
         read_liberty [lindex $found 0]
     }
@@ -61,20 +63,26 @@ switch $view {
         read_sdc $::env(CHECK_SDC)
     }
     model {
-        read_liberty $::env(CHECK_LIBERTY)
+        foreach name {CHECK_LIBERTY CHECK_LIBERTY_MIN CHECK_WRAPPER} {
+            if {![info exists ::env($name)] || ![file readable $::env($name)]} {
+                fail "$name is not set or can't be read"
+            }
+        }
+        read_liberty -max $::env(CHECK_LIBERTY)
+        read_liberty -min $::env(CHECK_LIBERTY_MIN)
         read_verilog $::env(CHECK_WRAPPER)
         link_design ${top_module}_box
         read_sdc $::env(CHECK_SDC)
 
-        # The model's arcs already hold the block's derates, so its cell
-        # takes none again
-        set model [get_lib_cells */$top_module]
-        if {[llength $model] != 1} {
-            fail "no $top_module cell in $::env(CHECK_LIBERTY)"
+        # The model's arcs already hold the block's derates, so neither
+        # library's cell takes them again
+        set models [get_lib_cells */$top_module]
+        if {[llength $models] != 2} {
+            fail "expected the $top_module cell in both Liberty models, found [llength $models]"
         }
         foreach type {cell_delay cell_check} {
-            set_timing_derate -early 1.0 -$type $model
-            set_timing_derate -late  1.0 -$type $model
+            set_timing_derate -early 1.0 -$type $models
+            set_timing_derate -late  1.0 -$type $models
         }
     }
     default {

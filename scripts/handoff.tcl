@@ -312,6 +312,28 @@ proc arc_slacks {clocks} {
     return $slacks
 }
 
+# Early and late arrival of each output's rising and falling data from
+# each of its clocks, {pin clock rise|fall} {early late}
+proc output_arrivals {clocks} {
+    set arrivals {}
+    dict for {pin related} $clocks {
+        set port [get_ports $pin]
+        if {[get_property $port direction] ne "output"} {
+            continue
+        }
+        with_output_to_variable text [list report_arrival -digits 4 $port]
+        foreach clock $related {
+            set pattern [format {\(%s \^\) r ([-0-9.]+):([-0-9.]+) f ([-0-9.]+):([-0-9.]+)} $clock]
+            if {![regexp $pattern $text -> rise_early rise_late fall_early fall_late]} {
+                fail "no rising and falling arrival at $pin from $clock"
+            }
+            dict set arrivals [list $pin $clock rise] [list $rise_early $rise_late]
+            dict set arrivals [list $pin $clock fall] [list $fall_early $fall_late]
+        }
+    }
+    return $arrivals
+}
+
 proc finite {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e20}]
 }
@@ -367,6 +389,59 @@ proc derate_model {source target derated plain} {
     puts "handoff: $shifted tables derated, [llength $untimed] left as written: $untimed"
 }
 
+# Copies a finished model with each clock-to-output table moved from the
+# late path to the early one, by the gap between the two arrivals at the
+# port. Every other group stays as it is, because OpenSTA takes a min
+# library's pins and arcs by name from the max library of the same cell.
+proc early_model {source target arrivals} {
+    set input  [open $source r]
+    set output [open $target w]
+    set shifted 0
+    set missing {}
+    set table ""
+    while {[gets $input line] >= 0} {
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set type ""
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set type ""
+            set clock ""
+        } elseif {[regexp {related_pin\s*:\s*"([^"]+)"} $line -> clock]} {
+        } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+        } elseif {[regexp {^\s*cell_(rise|fall)\(} $line -> edge] && $type eq "rising_edge"} {
+            set key [list $pin $clock $edge]
+            set table ""
+            if {[dict exists $arrivals $key] && [finite [lindex [dict get $arrivals $key] 0]] &&
+                    [finite [lindex [dict get $arrivals $key] 1]]} {
+                lassign [dict get $arrivals $key] early late
+                set table [expr {$early - $late}]
+                incr shifted
+            } else {
+                lappend missing "$pin $clock $edge"
+            }
+        } elseif {[regexp {^\s*(rise|fall)_(transition|constraint)\(|^\s*cell_(rise|fall)\(} $line]} {
+            set table ""
+        }
+        if {$table ne "" && [string match "*values(*" $line]} {
+            set parts [split $line \"]
+            for {set index 1} {$index < [llength $parts]} {incr index 2} {
+                set numbers [lmap value [split [lindex $parts $index] ,] { format %.5f [expr {[string trim $value] + $table}] }]
+                lset parts $index [join $numbers ", "]
+            }
+            set line [join $parts \"]
+            if {[string match "*)*" $line]} {
+                set table ""
+            }
+        }
+        puts $output $line
+    }
+    close $input
+    close $output
+    if {[llength $missing]} {
+        fail "no early arrival for [llength $missing] clock-to-output tables: $missing"
+    }
+    puts "handoff: $shifted clock-to-output tables moved to the early path"
+}
+
 if {$step eq "model"} {
     set constraints $handoff_dir/model_$corner.sdc
     if {![file readable $constraints]} {
@@ -382,8 +457,9 @@ if {$step eq "model"} {
     # same with the constraints' derates, with none and with 0.8 and 1.2.
     # Each table is shifted here by the change in its slack that the derates
     # make on the block, which is timed with them and then without.
-    set clocks  [model_clocks $model.written]
-    set derated [arc_slacks $clocks]
+    set clocks   [model_clocks $model.written]
+    set derated  [arc_slacks $clocks]
+    set arrivals [output_arrivals $clocks]
     set_timing_derate -early 1.0
     set_timing_derate -late  1.0
     foreach type {cell_delay cell_check} {
@@ -403,8 +479,9 @@ if {$step eq "model"} {
         extracted with its rules, functional constraints written with the clock tree\
         built, port budgets resolved, driving cells left out. Setup, hold and\
         clock-to-output tables hold the block's derates, so the SoC times this cell with\
-        derates of 1.0. The SRAM views are typical-only, so arcs through them are\
-        estimates."
+        derates of 1.0. Clock-to-output arcs are those of the late paths, and\
+        ${library}_min.lib holds the early ones for hold behind the outputs. The SRAM\
+        views are typical-only, so arcs through them are estimates."
     if {![regsub {comment\s*:\s*"[^"]*";} $body "comment : \"$note\";" body]} {
         fail "no comment line in the written model"
     }
@@ -416,6 +493,29 @@ if {$step eq "model"} {
     puts -nonewline $text $body
     close $text
     finish $model
+
+    # Early model, read by the SoC with read_liberty -min beside the late one
+    set early ${library}_min
+    set early_path $handoff_dir/$early.lib
+    early_model $model $early_path.written $arrivals
+    set text [open $early_path.written r]
+    set body [read $text]
+    close $text
+    file delete $early_path.written
+    set note "Generated by make handoff (scripts/handoff.tcl), copied to views/ by make views.\
+        Early model of $top_module at $corner, read with read_liberty -min beside $library.lib,\
+        which is read with -max. It equals that model but for the clock-to-output tables,\
+        which hold the early path of each output under the block's derates, so hold behind\
+        the outputs can be timed with it. The SoC times this cell with derates of 1.0. The\
+        SRAM views are typical-only, so arcs through them are estimates."
+    if {![regsub "^library \\($library\\)" $body "library ($early)" body] ||
+        ![regsub {comment\s*:\s*"[^"]*";} $body "comment : \"$note\";" body]} {
+        fail "no library name or comment line in $model"
+    }
+    set text [open $early_path.partial w]
+    puts -nonewline $text $body
+    close $text
+    finish $early_path
     exit 0
 }
 

@@ -14,6 +14,8 @@ FAULTS = {
     "arc_dropped": "the setup arc of rec_ready removed from the Liberty model",
     "arc_off": "the setup arc of tap_valid made 5 ps longer in the Liberty model",
     "sdc_sourced": "the written SDC made to source the sign-off helper",
+    "early_dropped": "the clock-to-output arc of rec_valid removed from the early model",
+    "early_late": "the early model's clock-to-output arcs replaced by the late model's",
 }
 
 SHIFT = 0.48
@@ -40,14 +42,18 @@ def pin_group(text, name):
     return found.start(), group_end(text, found.start())
 
 
-def setup_group(text, name):
+def timing_group(text, name, kind):
     start, end = pin_group(text, name)
     for found in re.finditer(r"timing\(\)\s*\{", text[start:end]):
         first = start + found.start()
         last = group_end(text, first)
-        if "setup_rising" in text[first:last]:
+        if re.search(rf"timing_type\s*:\s*{kind}\s*;", text[first:last]):
             return first, last
-    raise SystemExit(f"bad_handoff: {name} has no setup arc")
+    raise SystemExit(f"bad_handoff: {name} has no {kind} arc")
+
+
+def setup_group(text, name):
+    return timing_group(text, name, "setup_rising")
 
 
 def pin_moved(text):
@@ -104,13 +110,31 @@ def sdc_sourced(text):
     return "source /opt/signoff/sdc.tcl\n" + text
 
 
+def early_dropped(text):
+    start, end = timing_group(text, "rec_valid", "rising_edge")
+    return text[:start] + text[end:]
+
+
+# The late model lies beside the early one, under the same name without _min
+def early_late(text, source):
+    late_path = re.sub(r"_min\.lib$", ".lib", source)
+    if late_path == source:
+        raise SystemExit(f"bad_handoff: {source} is not an early model")
+    with open(late_path) as late:
+        late_text = late.read()
+    name = re.match(r"library \((\S+)\)", late_text)
+    if not name:
+        raise SystemExit(f"bad_handoff: no library name in {late_path}")
+    return late_text.replace(f"library ({name.group(1)})", f"library ({name.group(1)}_min)", 1)
+
+
 def main():
     if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
         sys.exit("usage: bad_handoff.py FAULT VIEW COPY, FAULT one of " + " ".join(FAULTS))
     fault, source, target = sys.argv[1:]
     with open(source) as view:
         text = view.read()
-    faulty = globals()[fault](text)
+    faulty = early_late(text, source) if fault == "early_late" else globals()[fault](text)
     if faulty == text:
         sys.exit(f"bad_handoff: {fault} changed nothing")
     with open(target, "w") as copy:

@@ -76,10 +76,14 @@ and on the ECO.
 - A core reset drops the event counts that no status transfer has carried
   to the fabric, so events in the last 40 fabric cycles before a core
   reset may be missing from the counters (specification, section 2.6).
-- The Liberty models give each output one clock-to-output arc, from its
-  late path, so hold behind the block's outputs must be timed with the
-  netlist and SPEF. Under the written SDC's driving cells, 7 inputs read
-  up to 4.2 ps pessimistic against the flat block (`runs/handoff.rst`).
+- The release-1.0 Liberty models give each output one clock-to-output
+  arc, from its late path, so hold behind the block's outputs must be
+  timed with the netlist and SPEF. `make handoff` now also writes an early
+  model of each corner, whose arcs agree with the flat block within
+  1.25 ps (run handoff-3). The early models come into `views/` with the
+  next release's views. Under the written SDC's driving cells, 7 inputs
+  read up to 4.2 ps pessimistic in setup and 25 up to 7.2 ps optimistic in
+  hold against the flat block (`runs/handoff.rst`, section 8).
 - The frozen flow's ECO stage reads its constraints before the parasitics,
   so it takes `u_peak.ue_id[0]` as the port reference at FF, 7.2 ps later
   than sign-off's, and reads `tap_data[20]` at +11.1 ps where sign-off
