@@ -3,14 +3,19 @@ Pamiers-AOA Design Review Findings
 =====================================
 
 The block's plan was reviewed before design work by readers who had no part
-in it and who worked concrete cases through it. A second reading of the plan
-and the requirements followed. When ``LANES`` was raised from 16 to 20, the
-change was reviewed again (R13 to R15), and the revised specification was
-read once more by a reader with no part in it, who worked the group, batch
-and map cases through it (R16 to R20). The closure of the 20-lane block and its kit update ECO
-were reviewed in the same way (R21 to R24). Each finding below shows a failing
-case of the plan as first written. The specification carries every fix, and
-the last column names the test or run that covers it.
+in it and who worked concrete cases through it. A second reading of the
+plan and the requirements followed. When ``LANES`` was raised from 16 to
+20, the change was reviewed again (R13 to R15), and the revised
+specification was read once more by a reader with no part in it, who worked
+the group, batch and map cases through it (R16 to R20). The closure of the
+20-lane block and its kit update ECO were reviewed in the same way (R21 to
+R24), and so was release 1.0 as handed off (R25 to R27). The power recovery
+of release 1.1, which takes the delay bins in pairs, was reviewed from the
+requirements and the revised specification by a reader with no part in it
+(R28 to R34). Its RTL had been written and simulated by then, and its
+layout not yet built. Each finding below shows a failing case of the plan
+as first written. The specification carries every fix, and the last column
+names the test or run that covers it.
 
 1. Findings
 ===========
@@ -177,3 +182,53 @@ runs are named by their ``+test`` plusarg.
      - medium
      - worst SS setup of each group on the frozen kit, on the updated kit before repair and after the ECO: +86.8, +60.3, +49.7 ps; +103.1, +87.3, +62.7 ps; +112.0, +89.6, +70.6 ps
      - ``make risk_paths`` (risk-1)
+   * - R25
+     - Each output of the Liberty models has one clock-to-output arc, from its late path, so the SoC cannot time hold behind the block's outputs from the views (55 to 365 ps optimistic at SS)
+     - medium
+     - ``make handoff`` writes an early model of each corner beside the late one (``aoa_top_<corner>_min.lib``, read with ``read_liberty -min``), whose clock-to-output tables are the late ones moved by each output's early-to-late difference with the derates; ``make check_handoff`` holds both models' setup and hold at the ports to the flat block's within 2 ps or 1% at SS, TT and FF (worst early difference 1.25 ps) and fails on a missing early arc, which OpenSTA would only warn of
+     - ``make check_handoff check_handoff_faults`` (handoff-3)
+   * - R26
+     - The README's targets table gave the synthesized-cell guard as 105,000, while the size check reads a plan of 104,000 cells and a ceiling of 156,000
+     - low
+     - the table gives the planned 104,000 cells and the check's ceiling of 156,000 as the check states them; 105,000 is the synthesis script's own guard and is named as such
+     - README targets table; ``size`` in sign-off
+   * - R27
+     - The routed floorplan check printed an IR drop of 1.70% and 1.71%, the flow's estimate, beside sign-off's 2.29% and 2.22%, with nothing to tell them apart
+     - low
+     - each line of the check now names the flow's estimate at the floorplan and its inputs (24 SRAMs at 3.0 mW, cells at input activity 0.20, no clock tree) and says that it is not the signed-off drop; the check fails when the report's line of inputs is missing; the run records quote both figures with their source
+     - ``make check_routed`` and ``check_floorplan`` (``ir`` lines)
+   * - R28
+     - Two 46-bit registers a lane (odd bank, hold) add 1,840 flip-flops with their selects, and the frozen core then holds the netlist at 63.4% against the 62% it was sized for
+     - high
+     - accepted: the outline stays as handed off (the SoC's floorplan and fronthaul buses depend on it), so the die cost is unchanged; the starting utilization of the release 1.1 netlist is recorded as 63.44%, the MAC array is sized at 0.80 density instead of 0.70, and placement, routing and timing are judged on the result; halving the reads needs these registers
+     - floorplan and routed checks (``make check_floorplan check_routed``); sign-off ``placement``, ``routing``
+   * - R29
+     - The frozen RTL is reopened for power, which no requirement sets
+     - medium
+     - the reason is the power goal now in both sign-off configurations (own power at least 10% under release 1.0), which release 1.0 misses (115.4 mW against 111.0 mW); the power breakdown names the causes, and both configurations, the ECO and the hand-off views are rebuilt and signed off
+     - ``runs/power_breakdown.rst``; sign-off ``goals`` in both configurations
+   * - R30
+     - A ``k`` = 1 product uses a coefficient fetched by the address of the cycle before, 7 cycles before its accumulator, against the 6 of requirement 9
+     - medium
+     - the ``k`` = 1 address equals the ``k`` = 0 address and no line access can reach the steering store while a pass runs, so the held operand is the RAM's content at the ``k`` = 1 address, delivered with the same depth; RTL assertions check the equal addresses and the absence of line access in a pass
+     - ``second_bin_same_address`` and ``no_line_access_in_pass`` in the sequencer, in every bench run
+   * - R31
+     - The new batch schedule depends on when the power unit takes a tag and closes a line, which the plan did not state; it still said a batch's line updates finish within 64 cycles
+     - medium
+     - the specification gives the tag register's timing and the line's close 6 cycles after the last result; batches of a pair start 7 and 42 cycles after its last antenna, at least 8 cycles after the line before has closed, the closest case being the 16-lane serial pair; the power unit's existing assertions hold no tag during a batch's intake and no batch start on an open line
+     - ``no_tag_overrun`` and ``no_batch_overlap`` in the power unit; probe runs at 16 lanes (``make bench_lanes``)
+   * - R32
+     - The serial pair was written as group 6, which at 16, 17 and 18 lanes is not the last group, so read literally the last pair would stay paired and its bin 63 would leave 35 cycles later
+     - low
+     - the specification names the last group; the RTL takes the serial pair in the last group at every accepted lane count
+     - ``make bench_lanes`` (16 lanes); ``test=workload`` measures 28,904 cycles a symbol at 20 lanes
+   * - R33
+     - The claim that the stores are read in every other cycle left out the serial pair, which reads in all of its 128 cycles
+     - low
+     - the specification gives 14,400 reads of each store in a pass of 28,672 cycles and the gates that the serial pair opens in every cycle
+     - ``runs/power_recovery.rst``
+   * - R34
+     - Lanes 8 to 19 keep group 5's odd results in their hold registers through group 6, and nothing in the plan stopped a later emit pulse from sending them again
+     - low
+     - the hold register has a valid bit, set only when a lane with a beam loads it and cleared by the emit pulse that empties it; no emit pulse follows the serial pair
+     - ``test=gates`` (no gate of lanes 8 to 19 pulses in group 6); map compared with the model in every probe and bench run

@@ -78,8 +78,10 @@ Sample beat ``b`` of a symbol is written to bank ``b / 256`` of its half at
 address ``b mod 256``, so bank ``a / 16`` holds antennas ``16 (a / 16)`` to
 ``16 (a / 16) + 15`` and a word holds four consecutive taps of one antenna.
 Ingest fills a free half while the engine reads the other. A half is freed
-when the engine has issued the last tap read of its symbol, or when ingest
-discards the symbol it was filling.
+when the engine has issued the last tap address of its symbol, or when
+ingest discards the symbol it was filling. A RAM's read data holds until its
+next access, and the engine relies on this for the second delay bin of a
+pair (section 1.5). Ingest never writes the half that the engine reads.
 
 1.4 Steering store
 ------------------
@@ -89,9 +91,9 @@ Eight 64x256 RAMs hold complex int8 coefficients ``c[beam][antenna]`` for
 0 to 31 and elevation ``el`` 0 to 3. Bank ``k`` holds beams ``16k`` to
 ``16k + 15`` at address ``antenna``. Within the 256-bit line, beam
 ``b`` is slice ``b mod 16`` in bits ``[16 s + 15 : 16 s]`` as ``{im, re}``.
-The engine reads the store during compute. AHB-Lite writes and reads it
-one line at a time, and only while the engine is disabled and idle
-(section 1.11).
+The engine reads the banks of its group once for each antenna of a pair
+of delay bins (section 1.5). AHB-Lite writes and reads it one line at a
+time, and only while the engine is disabled and idle (section 1.11).
 
 1.5 Beamforming
 ---------------
@@ -106,10 +108,22 @@ coefficients ready for use). Each product has a 17-bit real and imaginary
 part, and each sum is held exactly in 23-bit two's complement accumulators
 (``I`` and ``Q``).
 
-Beams are processed in groups of ``LANES`` = 20, so ``GROUPS`` = 7.
-For group ``g``, delay ``d`` from 0 to 63 and antenna ``a`` from 0 to 63,
-in that nesting, the sequencer issues one tap address and one coefficient
-address in the same cycle, with no bubble between bins or groups. Lane
+Beams are processed in groups of ``LANES`` = 20, so ``GROUPS`` = 7. The
+delay bins are taken in pairs ``(2p, 2p + 1)``, and each lane holds two
+accumulator banks, even and odd. For group ``g``, pair ``p`` from 0 to 31,
+antenna ``a`` from 0 to 63 and bin ``k`` of the pair from 0 to 1, in that
+nesting, the sequencer issues one tap address and one coefficient address
+in the same cycle, with no bubble between bins, pairs or groups. Both bins
+of a pair lie in the same tap word, and both use the same coefficient, so
+the tap and steering RAMs are read only for ``k`` = 0. For ``k`` = 1 the
+tap sample is taken from the word that the tap RAM still holds, and each
+lane keeps its coefficient operand. This halves the reads of both stores
+against one read a cycle. The last pair of a pass (bins 62 and 63 of the
+last group, group 6 at 20 lanes) is taken serially instead, bin 62 over
+all antennas and then bin 63, with both RAMs read in every cycle and the
+even bank used for both bins, so that the pass ends with the batch of bin
+63 as soon as with one bin at a time. Each store is therefore read in
+14,400 of a pass's 28,672 cycles. Lane
 ``l`` of group ``g`` holds beam ``b = 20 g + l``, which is slice
 ``b mod 16`` of steering bank ``b / 16``. Groups 0 to 5 are full and each
 spans two adjacent banks, so the steering store reads banks ``20 g / 16``
@@ -166,31 +180,56 @@ Edge Stage
 Each lane selects its coefficient with a one-hot AND-OR of seven terms
 over the eight banks' outputs, one term for each group, and registers the
 select per lane. The select depth is therefore the same for every lane and
-does not grow with the number of banks that a group spans. In each cycle
-only the steering banks of the current group and the tap bank of the
-current antenna are enabled.
+does not grow with the number of banks that a group spans. In a ``k`` = 0
+cycle only the steering banks of the current group and the tap bank of the
+current antenna are enabled, and in a ``k`` = 1 cycle of a paired bin no
+tap or steering RAM is. The coefficient address of a ``k`` = 1 cycle equals
+that of the cycle before, and no line access can reach the steering store
+while a pass runs (section 1.11), so the held coefficient is the RAM's
+content at that address, delivered with the same six edges from address
+to accumulator. RTL assertions in the sequencer check both conditions.
 
 Each stage's enable is a valid bit that travels down the pipeline with the
 data, so a lane's multiply and accumulate stages stop only after the last
-antenna of its last beam has reached the accumulator. A lane with no beam
-in the current group gets no valid bit and its multiply and accumulate
-clock gate stays closed. The shift stage has its own enable and is not
-behind that gate.
+antenna of its last beam has reached the accumulator. The accumulators
+also need the first and last antenna and the bin ``k`` of each product.
+These marks run through one delay line in the coefficient path and reach
+every lane at edge 4, aligned with the products, so a lane registers them
+once and not at every stage. The bin selects the accumulator bank, each
+bank behind its own clock gate, so each bank closes its loop in one cycle
+and is clocked every other cycle. The coefficient operand registers have their own gate, open only
+for ``k`` = 0. A lane with no beam in the current group gets no valid bit,
+and its multiply, coefficient and accumulator gates stay closed. The hold
+and shift stages have their own enables and are not behind those gates.
 
-When antenna 63 of a delay bin reaches the accumulator, each lane with a
-beam moves its 46-bit ``{I, Q}`` result into its shift stage, marked
-valid, and restarts its accumulator with the next antenna 0. The load
-follows the last antenna and does not wait for a next bin, so the last
-batch of a symbol leaves like any other. The shift stages form a chain along the lanes towards the power
-unit, which takes one result a cycle, lane 0 first. A batch is one group at
-one delay bin, 448 batches a symbol. A batch of group 0 to 5 holds 20
-results and leaves in 20 cycles, well inside the 64 cycles of the next
-batch. In group 6 the multiply and accumulate stages of lanes 8 to 19 are
-gated off and their results are not valid, but their shift stages keep
-running, so group 5's results for delay bin 63 on those lanes (beams 108
-to 119) leave the chain before group 6's first results arrive. The power
-unit takes only valid results, so the idle lanes never reach the map, the
-saturated flag or a counter.
+When antenna 63 of the odd bin reaches the accumulator, each lane with a
+beam moves the even bank's 46-bit ``{I, Q}`` result into its shift stage,
+marked valid, and the odd bank's result into its hold register. The banks
+restart with the next pair's antenna 0 at the same edges. The sequencer
+sends the even bin's batch tag with the last antenna of the pair, and 40
+cycles later the odd bin's tag with an emit pulse, which moves each held
+result into its lane's shift stage. By then the even batch has left the
+chain and the power unit has closed its line. The emit pulse runs from its
+own counter and reaches every lane. A lane's hold register has a valid bit,
+set when the odd result is loaded, which happens only in a lane with a beam
+in the pair's group, and cleared when the emit pulse moves the result into
+the shift stage. A lane with no valid hold ignores the pulse, so lanes 8 to
+19 send nothing in group 6. In the serial last pair, each bin's result goes
+into the shift stage at its last antenna, as with one bin at a time,
+nothing is held and no emit pulse follows. The shift stages form a chain along the lanes
+towards the power unit, which takes one result a cycle, lane 0 first. A
+batch is one group at one delay bin, 448 batches a symbol. A batch of group
+0 to 5 holds 20 results and leaves in 20 cycles. The batches of a pair
+start 7 and 42 cycles after its last antenna, and the next pair's first
+batch follows 128 cycles after the first. Each batch starts at least 8
+cycles after the power unit has closed the line of the one before, the
+closest case being a 16-lane design's serial pair. In group 6 the
+multiply and accumulate stages of lanes 8 to 19 are gated off and their
+results are not valid, but their shift stages keep running, so group 5's
+results for delay bins 62 and 63 on those lanes (beams 108 to 119) leave
+the chain before group 6's first results arrive.
+The power unit takes only valid results, so the idle lanes never reach the
+map, the saturated flag or a counter.
 
 1.7 Power and map
 -----------------
@@ -226,9 +265,13 @@ group 0 to 5 and delay ``d`` updates line ``d`` of bank ``20 g / 16`` and
 line ``d`` of the next bank. A batch of group 6 updates line ``d`` of bank
 7 alone. Each line is read, the group's slices are replaced (symbol 0) or
 added to (later symbols), and the whole line is written back, so that the
-slices of a neighbouring group that shares the bank are kept. Both line
-updates of a batch finish within the batch's 64 cycles. The fakeram macros
-have no write mask, so no partial write is used.
+slices of a neighbouring group that shares the bank are kept. The power
+unit takes a batch tag at the edge after the sequencer sends it and keeps
+it in one register, which is written only between batches. It opens a
+line at the first result of a batch and writes it back and closes it 6
+cycles after the last result, so a batch of 20 results holds the line for
+26 cycles. The fakeram macros have no write mask, so no partial write is
+used.
 
 1.8 Peak search
 ---------------
@@ -509,9 +552,16 @@ tap and coefficient paths, the lanes with a beam in the group and the power
 unit run, and the peak unit, the record unit, ingest, the steering store and
 the AHB registers stop unless a beat, a record or a transfer of their own
 is under way. A lane's shift gate is open only while results pass, never
-between batches, and a lane without a beam in the group keeps its multiply
-and accumulate gates closed. A group reads only its own steering banks and
-updates only its own map banks.
+between batches, and a lane without a beam in the group keeps its multiply,
+coefficient and accumulator gates closed. Each lane has six gates: the
+multiply pipeline, the coefficient operands (open in every other cycle),
+the even and the odd accumulator bank (each open in every other cycle), the
+hold register (open at the two edges that load and empty it) and the shift
+stage. A group reads only its own steering banks and updates only its own
+map banks, and the tap and steering RAM clocks pulse in every other compute
+cycle, except in the serial last pair of a pass, which reads in every cycle
+and clocks the coefficient gate and the even bank in every cycle and the
+odd bank in none.
 
 4. Floorplan
 ============

@@ -285,8 +285,8 @@ lassign [master_size [dict get $macro_columns map_west]]   map_width
 # MAC array, whose sides hold their escapes at the pin strip density and
 # whose middle holds the rest of its cells. The west logic lies between the
 # tap and steering columns. The power and peak units lie in the map channel
-# at the pin strip density, since the escapes of both columns spread
-# through them. A gap of two halos parts the steering and map columns.
+# beside both columns' escapes, which spread through them, at a density of
+# their own. A gap of two halos parts the steering and map columns.
 set column_height [expr {4*$steer_height + 3*$macro_gap}]
 set x $core_x0
 
@@ -321,7 +321,7 @@ set centre_gap   [expr {2*$macro_halo}]
 set map_pins    [expr {[facing_pins [dict get $macro_columns map_west] east] + [facing_pins [dict get $macro_columns map_east] west]}]
 set map_x1      [expr {$core_x1 - $map_width}]
 set map_escape  [escape_width $map_pins [expr {$map_x1 - $macro_halo}] $map_x1]
-set map_logic   [expr {[dict get $zone_area map] / ($pin_strip_density / 100.0 * $column_height)}]
+set map_logic   [expr {[dict get $zone_area map] / ($map_density * $column_height)}]
 set map_channel [expr {max($map_escape + $map_logic, 2*$macro_halo)}]
 
 # The width left over, for the growth of the logic in repair, is shared by

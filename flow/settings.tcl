@@ -87,7 +87,12 @@ set macro_columns {
 set array_cells           {u_lane* u_coef_path* u_steer_store*}
 set west_cells            {u_ingest* u_tap_path*}
 set map_cells             {u_power* u_peak*}
-set array_density         0.70
+set array_density         0.80
+
+# The power and peak units' density in the map channel. Release 1.0 held
+# them at the pin strip density, 50%, which left the channel's middle
+# sparse while the 20 lanes with two accumulator banks fill the MAC array.
+set map_density           0.60
 
 # Soft limit on cell density beside each macro pin edge, for pin access
 set pin_strip_density     50

@@ -13,10 +13,15 @@ module aoa_coef_path #(
   input  logic                  mac_valid,
   input  logic                  mac_first,
   input  logic                  mac_last,
+  input  logic                  mac_second,
+  input  logic                  mac_emit,
   output logic [LANES*16-1:0]   lane_coef,
   output logic [LANES-1:0]      lane_valid,
+  output logic [LANES-1:0]      lane_second,
   output logic [LANES-1:0]      lane_first,
-  output logic [LANES-1:0]      lane_last
+  output logic [LANES-1:0]      lane_last,
+  output logic [LANES-1:0]      lane_odd,
+  output logic [LANES-1:0]      lane_emit
 );
 
   // Beam groups per symbol, the last one partial unless LANES divides 128
@@ -37,10 +42,11 @@ module aoa_coef_path #(
   // Clock gate
   // --------------------------------------------------------------------------
 
-  logic gate_enable;
-  logic gated_clk;
+  logic [2:0] valid_delay;
+  logic       gate_enable;
+  logic       gated_clk;
 
-  assign gate_enable = rst | mac_valid | lane_valid[0];
+  assign gate_enable = rst | mac_valid | (|valid_delay) | mac_emit | lane_emit[0];
 
   aoa_clock_gate u_clock_gate (
     .clk         (clk),
@@ -68,14 +74,43 @@ module aoa_coef_path #(
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       lane_valid <= '0;
+      lane_emit  <= '0;
     end else begin
       lane_valid <= {LANES{mac_valid}} & lane_has_beam;
+      lane_emit  <= {LANES{mac_emit}};
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    lane_first <= {LANES{mac_first}};
-    lane_last  <= {LANES{mac_last}};
+    lane_second <= {LANES{mac_second}};
+  end
+
+  // --------------------------------------------------------------------------
+  // Antenna and bin marks (edges 1 to 4)
+  // --------------------------------------------------------------------------
+
+  // The accumulators need the first and last antenna and the bin of each
+  // product. One shared delay line brings them to the products' edge, so the
+  // lanes register them only once.
+  logic [2:0] first_delay;
+  logic [2:0] last_delay;
+  logic [2:0] odd_delay;
+
+  always_ff @(posedge gated_clk) begin
+    if (rst) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[1:0], mac_valid};
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    first_delay <= {first_delay[1:0], mac_first};
+    last_delay  <= {last_delay[1:0], mac_last};
+    odd_delay   <= {odd_delay[1:0], mac_second};
+    lane_first  <= {LANES{first_delay[2]}};
+    lane_last   <= {LANES{last_delay[2]}};
+    lane_odd    <= {LANES{odd_delay[2]}};
   end
 
   // --------------------------------------------------------------------------

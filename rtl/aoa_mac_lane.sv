@@ -7,8 +7,11 @@ module aoa_mac_lane (
   input  logic        rst,
   input  logic        scan_en,
   input  logic        in_valid,
+  input  logic        in_second,
   input  logic        in_first,
   input  logic        in_last,
+  input  logic        in_odd,
+  input  logic        in_emit,
   input  logic [15:0] in_coef,
   input  logic [15:0] in_tap,
   input  logic [46:0] chain_in,
@@ -78,20 +81,35 @@ module aoa_mac_lane (
   logic partial_valid;
   logic product_valid;
   logic accumulate;
+  logic complex_second;
   logic result_ready;
+  logic pair_ready;
+  logic held_valid;
+  logic emit;
   logic shift_valid;
 
   logic pipeline_enable;
-  logic accumulator_enable;
+  logic coefficient_enable;
+  logic even_enable;
+  logic odd_enable;
+  logic hold_enable;
   logic shift_enable;
   logic pipeline_clk;
-  logic accumulator_clk;
+  logic coefficient_clk;
+  logic even_clk;
+  logic odd_clk;
+  logic hold_clk;
   logic shift_clk;
 
+  assign emit               = in_emit & held_valid;
   assign pipeline_enable    = rst | in_valid | operand_valid | partial_valid | product_valid
                             | accumulate | result_ready;
-  assign accumulator_enable = rst | accumulate;
-  assign shift_enable       = rst | result_ready | shift_valid | chain_in[46];
+  // The second product of a pair uses the coefficient already held
+  assign coefficient_enable = rst | (in_valid & !in_second);
+  assign even_enable        = rst | (accumulate & !complex_second);
+  assign odd_enable         = rst | (accumulate & complex_second);
+  assign hold_enable        = rst | pair_ready | emit;
+  assign shift_enable       = rst | result_ready | emit | shift_valid | chain_in[46];
 
   aoa_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -100,11 +118,32 @@ module aoa_mac_lane (
     .gated_clk   (pipeline_clk)
   );
 
-  aoa_clock_gate u_accumulator_gate (
+  aoa_clock_gate u_coefficient_gate (
     .clk         (clk),
-    .enable      (accumulator_enable),
+    .enable      (coefficient_enable),
     .test_enable (scan_en),
-    .gated_clk   (accumulator_clk)
+    .gated_clk   (coefficient_clk)
+  );
+
+  aoa_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (even_enable),
+    .test_enable (scan_en),
+    .gated_clk   (even_clk)
+  );
+
+  aoa_clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (odd_enable),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clk)
+  );
+
+  aoa_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
   );
 
   aoa_clock_gate u_shift_gate (
@@ -115,22 +154,19 @@ module aoa_mac_lane (
   );
 
   gates_open_in_reset: assert property (
-    @(posedge clk) rst |-> (pipeline_enable && accumulator_enable && shift_enable)
+    @(posedge clk) rst |-> (pipeline_enable && coefficient_enable && even_enable && odd_enable
+                            && hold_enable && shift_enable)
   );
 
   // --------------------------------------------------------------------------
   // Multiply pipeline (edges 2 to 5)
   // --------------------------------------------------------------------------
 
-  logic               operand_first;
-  logic               operand_last;
   logic        [7:0]  operand_coef_re;
   logic        [7:0]  operand_coef_im;
   logic        [7:0]  operand_tap_re;
   logic        [7:0]  operand_tap_im;
 
-  logic               partial_first;
-  logic               partial_last;
   logic        [25:0] carry_save_re_re;
   logic        [25:0] carry_save_im_im;
   logic        [25:0] carry_save_re_im;
@@ -144,8 +180,6 @@ module aoa_mac_lane (
   logic        [10:0] partial_carry_re_im;
   logic        [10:0] partial_carry_im_re;
 
-  logic               product_first;
-  logic               product_last;
   logic        [15:0] product_re_re;
   logic        [15:0] product_im_im;
   logic        [15:0] product_re_im;
@@ -164,12 +198,14 @@ module aoa_mac_lane (
       product_valid <= 1'b0;
       accumulate    <= 1'b0;
       result_ready  <= 1'b0;
+      pair_ready    <= 1'b0;
     end else begin
       operand_valid <= in_valid;
       partial_valid <= operand_valid;
       product_valid <= partial_valid;
       accumulate    <= product_valid;
       result_ready  <= accumulate & complex_last;
+      pair_ready    <= accumulate & complex_last & complex_second;
     end
   end
 
@@ -178,18 +214,17 @@ module aoa_mac_lane (
   assign carry_save_re_im = product_carry_save(operand_coef_re, operand_tap_im);
   assign carry_save_im_re = product_carry_save(operand_coef_im, operand_tap_re);
 
-  always_ff @(posedge pipeline_clk) begin
-    // Operand registers
-    operand_first   <= in_first;
-    operand_last    <= in_last;
+  always_ff @(posedge coefficient_clk) begin
     operand_coef_re <= in_coef[7:0];
     operand_coef_im <= in_coef[15:8];
-    operand_tap_re  <= in_tap[7:0];
-    operand_tap_im  <= in_tap[15:8];
+  end
+
+  always_ff @(posedge pipeline_clk) begin
+    // Operand registers
+    operand_tap_re <= in_tap[7:0];
+    operand_tap_im <= in_tap[15:8];
 
     // Partial products compressed
-    partial_first       <= operand_first;
-    partial_last        <= operand_last;
     partial_sum_re_re   <= carry_save_re_re[14:0];
     partial_sum_im_im   <= carry_save_im_im[14:0];
     partial_sum_re_im   <= carry_save_re_im[14:0];
@@ -200,34 +235,80 @@ module aoa_mac_lane (
     partial_carry_im_re <= carry_save_im_re[25:15];
 
     // Four 16-bit products
-    product_first <= partial_first;
-    product_last  <= partial_last;
     product_re_re <= {1'b0, partial_sum_re_re} + {partial_carry_re_re, 5'd0} + 16'h8000;
     product_im_im <= {1'b0, partial_sum_im_im} + {partial_carry_im_im, 5'd0} + 16'h8000;
     product_re_im <= {1'b0, partial_sum_re_im} + {partial_carry_re_im, 5'd0} + 16'h8000;
     product_im_re <= {1'b0, partial_sum_im_re} + {partial_carry_im_re, 5'd0} + 16'h8000;
 
-    // Complex product
-    complex_first <= product_first;
-    complex_last  <= product_last;
-    complex_i     <= {product_re_re[15], product_re_re} - {product_im_im[15], product_im_im};
-    complex_q     <= {product_re_im[15], product_re_im} + {product_im_re[15], product_im_re};
+    // Complex product, with the antenna and bin marks that the coefficient
+    // path sends aligned with the products
+    complex_first  <= in_first;
+    complex_last   <= in_last;
+    complex_second <= in_odd;
+    complex_i      <= {product_re_re[15], product_re_re} - {product_im_im[15], product_im_im};
+    complex_q      <= {product_re_im[15], product_re_im} + {product_im_re[15], product_im_re};
   end
 
   // --------------------------------------------------------------------------
   // Accumulators (edge 6)
   // --------------------------------------------------------------------------
 
-  logic signed [22:0] accumulator_i;
-  logic signed [22:0] accumulator_q;
+  // The even delay bin of a pair takes the first product of each antenna and
+  // the odd bin the second. Each bank closes its loop in one cycle.
+  logic signed [22:0] even_i;
+  logic signed [22:0] even_q;
+  logic signed [22:0] odd_i;
+  logic signed [22:0] odd_q;
+  logic signed [22:0] base_i;
+  logic signed [22:0] base_q;
+  logic signed [22:0] sum_i;
+  logic signed [22:0] sum_q;
 
-  always_ff @(posedge accumulator_clk) begin
+  always_comb begin
     if (complex_first) begin
-      accumulator_i <= {{6{complex_i[16]}}, complex_i};
-      accumulator_q <= {{6{complex_q[16]}}, complex_q};
+      base_i = '0;
+      base_q = '0;
+    end else if (complex_second) begin
+      base_i = odd_i;
+      base_q = odd_q;
     end else begin
-      accumulator_i <= accumulator_i + {{6{complex_i[16]}}, complex_i};
-      accumulator_q <= accumulator_q + {{6{complex_q[16]}}, complex_q};
+      base_i = even_i;
+      base_q = even_q;
+    end
+  end
+
+  assign sum_i = base_i + {{6{complex_i[16]}}, complex_i};
+  assign sum_q = base_q + {{6{complex_q[16]}}, complex_q};
+
+  always_ff @(posedge even_clk) begin
+    even_i <= sum_i;
+    even_q <= sum_q;
+  end
+
+  always_ff @(posedge odd_clk) begin
+    odd_i <= sum_i;
+    odd_q <= sum_q;
+  end
+
+  // --------------------------------------------------------------------------
+  // Odd result hold
+  // --------------------------------------------------------------------------
+
+  // The odd bin's result of a pair waits here for the sequencer's emit pulse,
+  // until the even batch has left the power unit's line
+  logic [45:0] held_data;
+
+  always_ff @(posedge hold_clk) begin
+    if (rst) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= pair_ready;
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    if (pair_ready) begin
+      held_data <= {odd_i, odd_q};
     end
   end
 
@@ -237,19 +318,21 @@ module aoa_mac_lane (
 
   logic [45:0] shift_data;
 
-  // The accumulators are read one edge after the last antenna, while they may
-  // already take antenna 0 of the next delay bin at that same edge
+  // The banks are read one edge after the last antenna, while the even bank
+  // may already take antenna 0 of the next pair at that same edge
   always_ff @(posedge shift_clk) begin
     if (rst) begin
       shift_valid <= 1'b0;
     end else begin
-      shift_valid <= result_ready | chain_in[46];
+      shift_valid <= result_ready | emit | chain_in[46];
     end
   end
 
   always_ff @(posedge shift_clk) begin
     if (result_ready) begin
-      shift_data <= {accumulator_i, accumulator_q};
+      shift_data <= {even_i, even_q};
+    end else if (emit) begin
+      shift_data <= held_data;
     end else begin
       shift_data <= chain_in[45:0];
     end
@@ -259,7 +342,11 @@ module aoa_mac_lane (
 
   // Checked only while rst is known low, not from an unknown start
   no_chain_overrun: assert property (
-    @(posedge clk) disable iff (rst !== 1'b0) !(result_ready && chain_in[46])
+    @(posedge clk) disable iff (rst !== 1'b0) !((result_ready || emit) && chain_in[46])
+  );
+
+  no_hold_overrun: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0) !(pair_ready && held_valid)
   );
 
 endmodule

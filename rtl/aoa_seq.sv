@@ -40,6 +40,7 @@ module aoa_seq #(
 
   // Tap and coefficient reads, edge 0
   output logic        tap_rd_enable,
+  output logic        tap_rd_advance,
   output logic [2:0]  tap_rd_ram,
   output logic [7:0]  tap_rd_address,
   output logic [1:0]  tap_rd_sample,
@@ -49,6 +50,8 @@ module aoa_seq #(
   output logic        mac_valid,
   output logic        mac_first,
   output logic        mac_last,
+  output logic        mac_second,
+  output logic        mac_emit,
 
   // Power unit
   output logic        batch_valid,
@@ -100,6 +103,8 @@ module aoa_seq #(
   logic [3:0]  group;
   logic [5:0]  delay;
   logic [5:0]  antenna;
+  logic        second;
+  logic        serial;
   logic        half;
   logic        pass_last;
   logic        at_last;
@@ -149,6 +154,12 @@ module aoa_seq #(
   logic [5:0]  gain_next;
   logic        enable_applied_next;
 
+  // Odd batch of the last pair, sent half a pair later
+  logic        echo_pending;
+  logic [5:0]  echo_count;
+  logic [3:0]  echo_group;
+  logic [5:0]  echo_delay;
+
   logic        pass_enable;
   logic        pass_clk;
 
@@ -172,11 +183,16 @@ module aoa_seq #(
   // Decisions
   // ==========================================================================
 
+  // The last pair of a pass takes its two bins one after the other, so that
+  // its batches leave as early as with one bin at a time
+  assign serial = (group == 4'(LAST_GROUP)) && (delay == 6'd62);
+
   // Last address of a pass
   assign at_last = active &&
                    (group == 4'(LAST_GROUP)) &&
-                   (delay == 6'd63) &&
-                   (antenna == 6'd63);
+                   (delay == 6'd62) &&
+                   (antenna == 6'd63) &&
+                   second;
 
   // A job pulse in flight has not yet been seen by the peak unit
   assign peak_free = job_ready && !job_valid;
@@ -270,7 +286,7 @@ module aoa_seq #(
   // Pass counters and edge-0 registers
   // ==========================================================================
 
-  assign pass_enable = active || launch || rst;
+  assign pass_enable = active || launch || echo_pending || mac_emit || rst;
 
   aoa_clock_gate u_pass_gate (
     .clk         (clk),
@@ -285,6 +301,7 @@ module aoa_seq #(
       group     <= '0;
       delay     <= '0;
       antenna   <= '0;
+      second    <= 1'b0;
       half      <= 1'b0;
       pass_last <= 1'b0;
       mac_first <= 1'b0;
@@ -294,41 +311,83 @@ module aoa_seq #(
       group     <= '0;
       delay     <= '0;
       antenna   <= '0;
+      second    <= 1'b0;
       half      <= command_half;
       pass_last <= command_last;
       mac_first <= 1'b1;
       mac_last  <= 1'b0;
     end else if (pass_end) begin
       active    <= 1'b0;
+      second    <= 1'b0;
       mac_first <= 1'b0;
       mac_last  <= 1'b0;
-    end else begin
+    end else if (serial) begin
       antenna   <= antenna + 6'd1;
       mac_first <= antenna == 6'd63;
       mac_last  <= antenna == 6'd62;
       if (antenna == 6'd63) begin
-        delay <= delay + 6'd1;
-        if (delay == 6'd63) begin
-          group <= group + 4'd1;
+        second <= 1'b1;
+      end
+    end else begin
+      second    <= !second;
+      mac_first <= second ? (antenna == 6'd63) : (antenna == 6'd0);
+      mac_last  <= !second && (antenna == 6'd63);
+      if (second) begin
+        antenna <= antenna + 6'd1;
+        if (antenna == 6'd63) begin
+          delay <= delay + 6'd2;
+          if (delay == 6'd62) begin
+            group <= group + 4'd1;
+          end
         end
       end
     end
   end
 
-  // Tap word of antenna a and delay d: bank a / 16, address 16 (a mod 16) + d / 4
-  assign tap_rd_enable   = active && !rst;
+  // The odd bin's batch tag and the lanes' emit pulse follow the last
+  // antenna of a pair by 40 cycles, once the even batch has left the power
+  // unit's line
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      echo_pending <= 1'b0;
+      echo_count   <= '0;
+      echo_group   <= '0;
+      echo_delay   <= '0;
+      mac_emit     <= 1'b0;
+    end else begin
+      mac_emit <= echo_pending && (echo_count == 6'd38);
+      if (mac_last && !serial) begin
+        echo_pending <= 1'b1;
+        echo_count   <= '0;
+        echo_group   <= group;
+        echo_delay   <= {delay[5:1], 1'b1};
+      end else if (echo_pending) begin
+        echo_count <= echo_count + 6'd1;
+        if (echo_count == 6'd38) begin
+          echo_pending <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Tap word of antenna a and delay d: bank a / 16, address 16 (a mod 16) + d / 4.
+  // A pair of delay bins shares the word, which is read for the first.
+  assign tap_rd_enable   = active && (!second || serial) && !rst;
+  assign tap_rd_advance  = active && !rst;
   assign tap_rd_ram      = {half, antenna[5:4]};
   assign tap_rd_address  = {antenna[3:0], delay[5:2]};
-  assign tap_rd_sample   = delay[1:0];
-  assign coef_rd_enable  = active && !rst;
+  assign tap_rd_sample   = {delay[1], second};
+  assign coef_rd_enable  = active && (!second || serial) && !rst;
   assign coef_rd_group   = group;
   assign coef_rd_address = antenna;
   assign mac_valid       = active;
+  assign mac_second      = second && !serial;
 
-  // Batch tag, sent with the last antenna of every group and delay bin
-  assign batch_valid = mac_last;
-  assign batch_group = group;
-  assign batch_delay = delay;
+  // Batch tags, the even bin's with the last antenna of a pair and the odd
+  // bin's with the emit pulse; each bin of the serial pair with its own
+  assign batch_valid = mac_last || mac_emit;
+  assign batch_group = mac_emit ? echo_group : group;
+  assign batch_delay = mac_emit ? echo_delay : {delay[5:1], serial && second};
 
   // ==========================================================================
   // Symbol start, release and queue requests
@@ -512,6 +571,18 @@ module aoa_seq #(
   // ==========================================================================
 
   pass_gate_open_in_reset: assert property (@(posedge clk) rst |-> pass_enable);
+
+  // The two batch tags of a pair never meet
+  no_tag_clash: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(mac_last && mac_emit));
+
+  // The second bin of a pair takes the tap word and the coefficients read
+  // for the first. Its addresses are the same, and no line access can
+  // change the steering store while a pass runs.
+  second_bin_same_address: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (active && second && !serial) |-> $stable(antenna) && $stable(delay) && $stable(group) && $stable(half));
+
+  no_line_access_in_pass: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    active |-> !engine_quiet);
 
   // Abort payload of the open UE
   abort_matches_ue: assert property (@(posedge clk) disable iff (rst !== 1'b0)

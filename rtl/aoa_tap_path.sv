@@ -16,6 +16,7 @@ module aoa_tap_path #(
   input  logic [7:0]  wr_address,
   input  logic [63:0] wr_data,
   input  logic        rd_enable,
+  input  logic        rd_advance,
   input  logic [2:0]  rd_ram,
   input  logic [7:0]  rd_address,
   input  logic [1:0]  rd_sample,
@@ -58,6 +59,11 @@ module aoa_tap_path #(
     @(posedge clk) disable iff (rst !== 1'b0) !(wr_enable && rd_enable && wr_ram == rd_ram)
   );
 
+  // A write would replace the word held for the second sample of a pair
+  no_write_under_held_word: assert property (
+    @(posedge clk) disable iff (rst !== 1'b0) !(wr_enable && rd_advance && !rd_enable && wr_ram == rd_ram)
+  );
+
   // --------------------------------------------------------------------------
   // Clock gate
   // --------------------------------------------------------------------------
@@ -65,7 +71,7 @@ module aoa_tap_path #(
   logic gate_enable;
   logic gated_clk;
 
-  assign gate_enable = rst | rd_enable;
+  assign gate_enable = rst | rd_advance;
 
   aoa_clock_gate u_clock_gate (
     .clk         (clk),
@@ -80,8 +86,9 @@ module aoa_tap_path #(
   // Sample select (edge 1)
   // --------------------------------------------------------------------------
 
-  // One-hot over RAM and sample, taken only on a read, so that the broadcast
-  // holds still between reads
+  // One-hot over RAM and sample, taken only while the sequencer advances, so
+  // that the broadcast holds still between passes. The second sample of a
+  // pair comes from the word read for the first, which the RAM holds.
   logic [31:0] sample_select;
 
   always_ff @(posedge gated_clk) begin

@@ -79,6 +79,7 @@ module aoa_top #(
 
   // Sequencer reads, edge 0
   logic                 tap_rd_enable;
+  logic                 tap_rd_advance;
   logic [2:0]           tap_rd_ram;
   logic [7:0]           tap_rd_address;
   logic [1:0]           tap_rd_sample;
@@ -88,6 +89,8 @@ module aoa_top #(
   logic                 mac_valid;
   logic                 mac_first;
   logic                 mac_last;
+  logic                 mac_second;
+  logic                 mac_emit;
   logic                 batch_valid;
   logic [3:0]           batch_group;
   logic [5:0]           batch_delay;
@@ -97,8 +100,11 @@ module aoa_top #(
   logic [2047:0]        bank_data;
   logic [LANES*16-1:0]  lane_coef;
   logic [LANES-1:0]     lane_valid;
+  logic [LANES-1:0]     lane_second;
   logic [LANES-1:0]     lane_first;
   logic [LANES-1:0]     lane_last;
+  logic [LANES-1:0]     lane_odd;
+  logic [LANES-1:0]     lane_emit;
   logic [46:0]          chain [LANES+1];
 
   // Power unit and peak unit
@@ -235,6 +241,7 @@ module aoa_top #(
     .wr_address (wr_address),
     .wr_data    (wr_data),
     .rd_enable  (tap_rd_enable),
+    .rd_advance (tap_rd_advance),
     .rd_ram     (tap_rd_ram),
     .rd_address (tap_rd_address),
     .rd_sample  (tap_rd_sample),
@@ -269,18 +276,23 @@ module aoa_top #(
   aoa_coef_path #(
     .LANES (LANES)
   ) u_coef_path (
-    .clk        (clk_core),
-    .rst        (rst_core),
-    .scan_en    (scan_en),
-    .bank_data  (bank_data),
-    .rd_group   (coef_rd_group),
-    .mac_valid  (mac_valid),
-    .mac_first  (mac_first),
-    .mac_last   (mac_last),
-    .lane_coef  (lane_coef),
-    .lane_valid (lane_valid),
-    .lane_first (lane_first),
-    .lane_last  (lane_last)
+    .clk         (clk_core),
+    .rst         (rst_core),
+    .scan_en     (scan_en),
+    .bank_data   (bank_data),
+    .rd_group    (coef_rd_group),
+    .mac_valid   (mac_valid),
+    .mac_first   (mac_first),
+    .mac_last    (mac_last),
+    .mac_second  (mac_second),
+    .mac_emit    (mac_emit),
+    .lane_coef   (lane_coef),
+    .lane_valid  (lane_valid),
+    .lane_second (lane_second),
+    .lane_first  (lane_first),
+    .lane_last   (lane_last),
+    .lane_odd    (lane_odd),
+    .lane_emit   (lane_emit)
   );
 
   // ==========================================================================
@@ -296,8 +308,11 @@ module aoa_top #(
       .rst       (rst_core),
       .scan_en   (scan_en),
       .in_valid  (lane_valid[lane]),
+      .in_second (lane_second[lane]),
       .in_first  (lane_first[lane]),
       .in_last   (lane_last[lane]),
+      .in_odd    (lane_odd[lane]),
+      .in_emit   (lane_emit[lane]),
       .in_coef   (lane_coef[16 * lane +: 16]),
       .in_tap    (tap_sample),
       .chain_in  (chain[lane + 1]),
@@ -404,6 +419,7 @@ module aoa_top #(
     .close_tag              (close_tag),
     .drop_valid             (drop_valid),
     .tap_rd_enable          (tap_rd_enable),
+    .tap_rd_advance         (tap_rd_advance),
     .tap_rd_ram             (tap_rd_ram),
     .tap_rd_address         (tap_rd_address),
     .tap_rd_sample          (tap_rd_sample),
@@ -413,6 +429,8 @@ module aoa_top #(
     .mac_valid              (mac_valid),
     .mac_first              (mac_first),
     .mac_last               (mac_last),
+    .mac_second             (mac_second),
+    .mac_emit               (mac_emit),
     .batch_valid            (batch_valid),
     .batch_group            (batch_group),
     .batch_delay            (batch_delay),

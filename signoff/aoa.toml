@@ -118,3 +118,14 @@ scheme = "qualified"
 from   = ["u_cdc.sent_enabled", "u_cdc.sent_idle", "u_cdc.sent_records", "u_cdc.sent_aborts", "u_cdc.sent_saturated",
           "u_cdc.sent_discards"]
 reason = "status snapshot held in the core domain while status_request is high, taken in the fabric after its synchronized request"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Own power on the workload at TT at least 10% under release 1.0's 43.4 mW:
+# at most 39.0 mW, plus the 72.0 mW that the locked limits add for the 24
+# SRAMs' IR analysis
+[[goal]]
+figure = "power_mw"
+max    = 111.0

@@ -162,3 +162,14 @@ built     = "build/handoff/aoa_top_pin_order.csv"
 [[rebuilt]]
 committed = "views/aoa_top_*.lib"
 built     = "build/handoff/aoa_top_*.lib"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# Own power on the workload at TT at least 10% under release 1.0's 43.8 mW:
+# at most 39.4 mW, plus the 72.0 mW that the locked limits add for the 24
+# SRAMs' IR analysis
+[[goal]]
+figure = "power_mw"
+max    = 111.4
