@@ -278,22 +278,35 @@ if {$step eq "setup"} {
 }
 
 # Cells that the repair left as they were keep their places, and wires of
-# every net on a new, resized or moved cell are routed again
+# every net on a new, resized or split cell are routed again. The repair
+# shoves a neighbour aside where it widens a cell, so a cell of the same
+# master that it moved goes back to its place, and the legalizer moves the
+# wider cell instead.
 set changed $split_cells
+set restored {}
 foreach inst [[block] getInsts] {
     if {[is_fill $inst] || $inst in $split_cells} {
         continue
     }
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {![dict exists $start_state $name] || [dict get $start_state $name] ne $now} {
+    if {![dict exists $start_state $name]} {
         lappend changed $inst
+    } elseif {[dict get $start_state $name] ne $now} {
+        lassign [dict get $start_state $name] master location orient
+        if {$master eq [lindex $now 0]} {
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            lappend restored $inst
+        } else {
+            lappend changed $inst
+        }
     }
 }
-puts "Kit ECO: [llength $changed] new, resized, moved or split cells"
+puts "Kit ECO: [llength $changed] new, resized or split cells, [llength $restored] moved cells put back"
 
 legalize $changed
-puts "Kit ECO: wires of [unroute $changed] nets removed for routing again"
+puts "Kit ECO: wires of [unroute [concat $changed $restored]] nets removed for routing again"
 
 route_changes $stage
 
