@@ -24,8 +24,8 @@ FAULTS = {
     "shift_gate_busy": (
         "every lane's shift gate open while the lane accumulates",
         "rtl/aoa_mac_lane.sv",
-        "shift_enable       = rst | result_ready | shift_valid | chain_in[46];",
-        "shift_enable       = rst | result_ready | shift_valid | chain_in[46] | accumulate;",
+        "shift_enable       = rst | result_ready | emit | shift_valid | chain_in[46];",
+        "shift_enable       = rst | result_ready | emit | shift_valid | chain_in[46] | accumulate;",
     ),
     "steering_extra_bank": (
         "the last group reading steering bank 6 beside bank 7",
