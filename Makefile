@@ -40,7 +40,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 10_eco_inputs         := flow/eco.tcl $(LAYOUT)/9_detail_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 STAGE_ENV = BUILD_DIR=$(LAYOUT) NETLIST=$(NETLIST) FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-            FINAL_DIR=$(FINAL) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)"
+            FINAL_DIR=$(FINAL) HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" CLOCK_TREE_OPTIONS="$(CLOCK_TREE_OPTIONS)"
 
 define stage
 $(LAYOUT)/$(1).sum: $$($(1)_inputs) $(FLOW_COMMON) FORCE

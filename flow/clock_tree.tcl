@@ -14,7 +14,9 @@ set_wire_rc -clock -layer $clock_wire_layer
 # Clock trees
 # ----------------------------------------------------------------------------
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+# The tool's own tree options come from the make include
+set tree_options [expr {[info exists ::env(CLOCK_TREE_OPTIONS)] ? $::env(CLOCK_TREE_OPTIONS) : ""}]
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 estimate_parasitics -placement
