@@ -589,10 +589,13 @@ utilization at floorplan 62.05%
 
 The constraints' transition limit, added after the freeze, makes synthesis
 buffer a few long nets, and the netlist of the same RTL (63,420 cells)
-fills the frozen core to 62.07%. The floorplan stage holds the utilization
-to within one point of 62%.
-Scan flip-flops, taps, clock buffers and repair add to it after the
-floorplan.
+fills the frozen core to 62.07%. The power recovery of release 1.1 adds
+two accumulator banks and a hold register to every lane, and its netlist
+(67,779 logic cells, 8,149.4 um2) fills the same core to 63.34%. The
+outline is kept as handed off, so the MAC array's zone is sized at 0.80
+density instead of 0.70, and the power and peak units' at 0.60 instead of
+the pin strip density of 50%. Scan flip-flops, taps, clock buffers and
+repair add to the utilization after the floorplan.
 
 The zones follow the data flow from west to east, as the following table
 shows.
@@ -700,4 +703,7 @@ would hold the 20-lane netlist at about 63.9% and not at 62%. The
 corrected planned size is the measured 63,130 synthesized cells. A later
 change to ``rtl/`` needs a reason from a sign-off report, the design
 review table or a failing test, and is recorded with that reason in
-runs/.
+runs/. Release 1.1 changed the RTL for the power goal that both sign-off
+configurations now carry, which release 1.0 missed, with the causes that
+the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
+their gains are recorded in ``runs/power_recovery.rst``.
