@@ -46,6 +46,13 @@ kit-eco-3  fca14477 kit ECO, 20 lanes     +12.6      0.0      +8.4 n/a         0
 signoff-8  fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
 signoff-9  fca14477 whole sign-off        +34.5      0.0      +3.9 n/a         clean        39,882
 signoff-10 fca14477 ECO sign-off          +19.9      0.0      +8.2 n/a         clean        39,885
+route-13   a08e81d7 ECO, fill             +44.9      0.0      +8.6 0           0            40,940
+route-14   29370d1b global route          +21.9      0.0 not timed 1 gcell     no route        n/a
+route-15   29370d1b ECO, fill             +17.7      0.0      +9.5 0           0            41,126
+route-16   7372e4a1 ECO, fill, GDS        +35.6      0.0      +8.2 0           0            41,060
+kit-eco-4  7372e4a1 kit ECO, 20 lanes       n/a      n/a       n/a n/a         0               n/a
+route-17   7372e4a1 ECO, fill, GDS        +36.8      0.0      +8.2 0           0            40,971
+kit-eco-5  7372e4a1 kit ECO, 20 lanes       n/a      n/a       n/a n/a         0               n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -125,6 +132,21 @@ violation.
   the parasitics and activity of signoff-9 and signoff-10
   (``power_breakdown.rst``). Each gave sign-off's total to 0.00%, 43.399 mW
   and 43.836 mW without the SRAMs' 72 mW for the IR analysis.
+
+- route-13 to route-17: the release 1.1 RTL, which takes the delay bins
+  in pairs (``power_recovery.rst``). Their setup is the flow's worst
+  ``clk_core`` slack at SS on the global routes after repair, and their
+  hold the worst at FF after the ECO stage. Route-13 holds every pair,
+  route-14 adds the serial last pair with the MAC array at 0.80 density
+  and stopped with one gcell one track over after three reroutes,
+  route-15 sizes the power and peak units at 0.60, route-16 adds the
+  shared mark delay line, and route-17 builds the clock tree with a load
+  ratio of 0.8. power-3 and power-4 are ``signoff run --only power`` on
+  route-15 and route-16: 111.19 and 110.73 mW. kit-eco-4 and kit-eco-5 are
+  the kit ECO on route-16 and route-17 (88 and 37 other changes).
+- clock-tree-1 and clock-tree-2: clock tree stage runs of the tree
+  builder's settings on the placements of route-15 and route-16
+  (``power_recovery.rst``, section 3).
 
 ``signoff.csv`` holds the main figures of signoff-6 for the frozen block
 and of signoff-8 for the ECO, written by ``signoff run --record``; later
