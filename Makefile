@@ -16,7 +16,7 @@ FINAL     ?= $(BUILD)/aoa/final
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route eco route gds outline \
-        check_floorplan check_route check_routed check_routed_faults picture routed_picture doc_picture \
+        check_floorplan check_route check_route_faults check_routed check_routed_faults picture routed_picture doc_picture \
         congestion_picture clock_report port_reference exception_report risk_paths hold_end FORCE
 
 # ----------------------------------------------------------------------------
@@ -129,6 +129,22 @@ check_floorplan: $(LAYOUT)/6_detail_place.odb
 # Router violations and routed slack, against signoff/pending
 check_route: $(LAYOUT)/10_eco.odb
 	tclsh scripts/check_route.tcl $(LAYOUT)/reports
+
+# The route check must fail on each fault that the generator writes into a
+# copy of its reports, on the line that the generator names
+ROUTE_FAULTS := hold setup router corner
+
+check_route_faults: $(LAYOUT)/10_eco.odb
+	@for fault in $(ROUTE_FAULTS); do \
+		dir=$(LAYOUT)/faults/route_$$fault; \
+		line=$$(python3 tests/cases/bad_route_reports.py $$fault $(LAYOUT)/reports $$dir) || exit 1; \
+		tclsh scripts/check_route.tcl $$dir /dev/null > $$dir/check.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q "$$line" $$dir/check.log; then \
+			echo "caught  $$fault: exit $$status, $$(grep -m 1 "$$line" $$dir/check.log)"; \
+		else \
+			echo "missed  $$fault: exit $$status, no line with '$$line'"; exit 1; \
+		fi; \
+	done
 
 # The same targets on the routed design, with its routes held to the layers,
 # the keep-out and the supply plan

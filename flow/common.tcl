@@ -169,6 +169,51 @@ proc report_scene_timing {} {
     }
 }
 
+# Timing of a saved stage in one session for each corner, as sign-off
+# times them. Each extracts the wires again before the constraints: with
+# the parasitics read from the file there instead, a scan input's reference
+# register read 9 ps later at FF, and its hold 9 ps better, than in an
+# extracted session. The report opens with the worst figure of each kind
+# over all corners, followed by each corner's summary and worst ends. A
+# design report, when named, is written at the setup corner.
+proc report_corner_timing {stage spef timing_report {design_report ""}} {
+    global report_corners setup_corner report_dir
+    set worst {}
+    set sections {}
+    foreach corner $report_corners {
+        ord::clear
+        load_corner $stage $corner {
+            extract_parasitics -ext_model_file $extraction_rules
+        } [list apply {{spef} {
+            foreach scene [sta::scenes] {
+                read_spef -corner [$scene name] $spef
+            }
+        }} $spef]
+        with_output_to_variable section report_scene_timing
+        append sections $section
+        foreach {kind side} {tns max wns max tns min wns min} {
+            if {![regexp -line "^$kind $side (\\S+)" $section -> value]} {
+                error "no $kind $side figure at $corner"
+            }
+            if {![dict exists $worst "$kind $side"] || $value < [dict get $worst "$kind $side"]} {
+                dict set worst "$kind $side" $value
+            }
+        }
+        if {$corner eq $setup_corner && $design_report ne ""} {
+            report_to $design_report {
+                report_design_area
+                report_electrical
+            }
+        }
+    }
+    set channel [open $report_dir/$timing_report w]
+    dict for {key value} $worst {
+        puts $channel "$key $value"
+    }
+    puts $channel $sections
+    close $channel
+}
+
 # Slew, capacitance and fanout. Sign-off checks the scan enable network in
 # both modes, although each holds it constant, so it is released here.
 proc report_electrical {} {

@@ -71,43 +71,5 @@ if {$antennas > 0} {
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/9_detail_route.spef
 
-# One session for each corner, as sign-off times them. Each extracts the
-# wires again before the constraints: with the parasitics read from the
-# file there instead, a scan input's reference register read 9 ps later at
-# FF, and its hold 9 ps better, than in an extracted session. The report
-# opens with the worst figure of each kind over all corners.
-set worst {}
-set sections {}
-foreach corner $report_corners {
-    ord::clear
-    load_corner 9_detail_route $corner {
-        extract_parasitics -ext_model_file $extraction_rules
-    } {
-        foreach scene [sta::scenes] {
-            read_spef -corner [$scene name] $build_dir/9_detail_route.spef
-        }
-    }
-    with_output_to_variable section report_scene_timing
-    append sections $section
-    foreach {kind side} {tns max wns max tns min wns min} {
-        if {![regexp -line "^$kind $side (\\S+)" $section -> value]} {
-            error "no $kind $side figure at $corner"
-        }
-        if {![dict exists $worst "$kind $side"] || $value < [dict get $worst "$kind $side"]} {
-            dict set worst "$kind $side" $value
-        }
-    }
-    if {$corner eq $setup_corner} {
-        report_to 9_design.rpt {
-            report_design_area
-            report_electrical
-        }
-    }
-}
-
-set channel [open $report_dir/9_timing.rpt w]
-dict for {key value} $worst {
-    puts $channel "$key $value"
-}
-puts $channel $sections
-close $channel
+# One session for each corner, as sign-off times them
+report_corner_timing 9_detail_route $build_dir/9_detail_route.spef 9_timing.rpt 9_design.rpt

@@ -149,3 +149,9 @@ report_to 10_design.rpt {
     report_design_area
     report_electrical
 }
+
+# Every corner and both modes after the repair, one session a corner, for
+# scripts/check_route.tcl. This session's report above is the ECO's corner
+# in the functional mode alone.
+write_spef $build_dir/10_eco.spef
+report_corner_timing 10_eco $build_dir/10_eco.spef 10_timing_corners.rpt

@@ -77,17 +77,25 @@ if {!$violations && [string trim $text] ne ""} {
 # Routed slack
 # ----------------------------------------------------------------------------
 
-# The detailed route's report covers SS, TT and FF before the ECO, and the
-# ECO's covers the fast corner after it. The worst of each figure counts.
-foreach report {9_timing.rpt 10_timing.rpt} {
-    set text [read_file $report_dir/$report]
-    foreach key {{wns max} {wns min} {tns max} {tns min}} {
-        if {![regexp -line "^$key (\\S+)\\s*$" $text -> value] || ![string is double -strict $value]} {
-            fail "no '$key' figure in $report_dir/$report"
-        }
-        set index [lindex $key 1],[lindex $key 0]
-        if {![info exists figure($index)] || $value < $figure($index)} {
-            set figure($index) $value
+# The ECO stage times the final design at SS, TT and FF, one session a
+# corner with both modes, after its hold repair. Its report opens with the
+# worst figure of each kind over all corners. The detailed route's report
+# is the same before the repair, whose hold misses at the ECO's corner the
+# repair is there to mend, so it is not judged here.
+set report $report_dir/10_timing_corners.rpt
+set text [read_file $report]
+foreach key {{wns max} {wns min} {tns max} {tns min}} {
+    if {![regexp -line "^$key (\\S+)\\s*$" $text -> value] || ![string is double -strict $value]} {
+        fail "no '$key' figure in $report"
+    }
+    set figure([lindex $key 1],[lindex $key 0]) $value
+}
+foreach corner {SS TT FF} {
+    foreach mode {func shift} {
+        foreach kind {Setup Hold} {
+            if {![regexp -line "^==== $kind at $corner, $mode mode" $text]} {
+                fail "no $kind section at $corner in the $mode mode in $report"
+            }
         }
     }
 }

@@ -35,7 +35,7 @@ case "${1:-ci}" in
         step synthesis  make synth
         step equiv      make equiv
         step layout     make route
-        step route      make check_route
+        step route      make check_route check_route_faults
         step floorplan  make check_routed
         step routed     make equiv_routed
         step scan       make scan_check
@@ -49,7 +49,7 @@ case "${1:-ci}" in
     signoff)
         step layout      make route gds
         step signoff     signoff run signoff/aoa.toml --release
-        step route       make check_route
+        step route       make check_route check_route_faults
         step floorplan   make check_routed
         step routed      make equiv_routed
         step scan        make scan_check
