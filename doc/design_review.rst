@@ -198,9 +198,9 @@ runs are named by their ``+test`` plusarg.
      - each line of the check now names the flow's estimate at the floorplan and its inputs (24 SRAMs at 3.0 mW, cells at input activity 0.20, no clock tree) and says that it is not the signed-off drop; the check fails when the report's line of inputs is missing; the run records quote both figures with their source
      - ``make check_routed`` and ``check_floorplan`` (``ir`` lines)
    * - R28
-     - Two 46-bit registers a lane (odd bank, hold) add 1,840 flip-flops with their selects, and the frozen core then holds the netlist at 63.4% against the 62% it was sized for
+     - Two 46-bit registers a lane (odd bank, hold) add 1,840 flip-flops with their selects, and the frozen core then holds the netlist at about 63.4% against the 62% it was sized for
      - high
-     - accepted: the outline stays as handed off (the SoC's floorplan and fronthaul buses depend on it), so the die cost is unchanged; the starting utilization of the release 1.1 netlist is recorded as 63.44%, the MAC array is sized at 0.80 density instead of 0.70, and placement, routing and timing are judged on the result; halving the reads needs these registers
+     - accepted: the outline stays as handed off (the SoC's floorplan and fronthaul buses depend on it), so the die cost is unchanged; the starting utilization of the release 1.1 netlist is recorded at the floorplan (63.34% in route-17), the MAC array is sized at 0.80 density instead of 0.70, and placement, routing and timing are judged on the result; halving the reads needs these registers
      - floorplan and routed checks (``make check_floorplan check_routed``); sign-off ``placement``, ``routing``
    * - R29
      - The frozen RTL is reopened for power, which no requirement sets
