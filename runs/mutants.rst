@@ -105,7 +105,42 @@ run catches it and no run of the own bench does, so whether a port can
 show it is not settled, and it stays listed without a better test of the
 own bench. Both bars (85% and 70%) are met.
 
-5. Weaknesses found
+5. At release 1.1
+=================
+
+Release 1.1 changes the lanes, the tap path, the coefficient path and the
+sequencer, so the command draws its mutants over the new RTL. The release
+runs signoff-14 (``signoff/aoa.toml``) and signoff-15
+(``signoff/aoa_eco.toml``), with ``--release`` and the own bench alone,
+gave the following, the same in both; the command also proved one drawn
+mutant equivalent.
+
+======================== ============ =============== ========================
+Run                      All (of 30)  Control (of 20) Survivors
+======================== ============ =============== ========================
+release 1.1, both        28 (93.3%)   18 (90%)        8, 16, 93, 94
+======================== ============ =============== ========================
+
+Survivors 8, 93 and 94 are the changes traced in section 3: bit 4 of
+``read_bank_high`` in bank 0's read enable, ``status_settled`` inverted,
+and the reset of lane 16's ``product_valid``, here drawn as the core
+reset net, which carries a synchronizer's name, held at 0 in that
+register's logic. In the release 1.1 lane the register loads the partial
+products' valid whenever the lane's pipeline gate is open, the gate is
+open in reset, and that valid is cleared at reset's first edge, so the
+register is 0 from the second edge of a reset, which lasts at least
+two. Survivor 16 inverts the reset value
+of ``u_peak.word_valid``, the earlier survivor 17; the peak unit has not
+changed since release 1.0. Read in the RTL, the register then holds 1
+through reset, so one edge after reset ``compare_valid`` is set with the
+reset tag 0 and ``compare_scan`` low, and the next edge writes the map
+word that the compare stage took in reset into ``neighbour_cell[0]``.
+That cell is read only by the interpolation after a search, and each
+search's neighbour reads write all six cells before it. Tag 0 is not the
+walk's tag, and ``start_search`` clears the first-path flag, so no port
+can show the change. Both bars (85% and 70%) are met.
+
+6. Weaknesses found
 ===================
 
 The two cases listed here before are settled in section 2.6 of the
