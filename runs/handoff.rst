@@ -355,5 +355,39 @@ SoC must read the early model with ``-min``.
 - Under the written SDC's driving cells the comparison is made at SS only.
   There 25 inputs read up to 7.2 ps optimistic in hold (17 ``ahb_hwdata``,
   6 ``ahb_haddr``, ``ahb_hwrite`` and ``tap_last``), beyond the limit.
-- The committed views under ``views/`` are still those of release 1.0.
-  ``make views`` adds the three early models to them.
+- The views of handoff-3 were not committed. The committed views under
+  ``views/`` are those of handoff-4 (section 9), with the three early
+  models.
+
+9. Release 1.1
+==============
+
+Run handoff-4 made the views of the release 1.1 layout from the database
+of kit-eco-5 with ``make -j2 handoff check_handoff``, and ``make views``
+copied them into ``views/``. The release run of ``make signoff`` on commit
+e4e310d rebuilt them from a clean clone, and sign-off's ``rebuilt`` check
+of ``signoff/aoa_eco.toml`` found the LEF and the pin-order record equal to
+the committed ones, and no entry of the six models different. Its
+``handoff`` step printed::
+
+    PASS  liberty: 310 netlist ports, each with its pin in the 6 models
+    PASS  arcs: 304 timed ports at SS, TT, FF, each with its arcs on its clock in the late and the early model,
+          1 with no timed path (ahb_htrans[0])
+    PASS  timing: 303 ports at SS, TT, FF, setup and clock-to-output slacks within the limit, largest gap
+          +2.21 ps at rec_data[70] (SS), rst_core_n rst_fabric_n under max-delay bounds not compared
+    PASS  hold: 303 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit, largest gap
+          -1.29 ps at rec_data[70] (FF), rst_core_n rst_fabric_n under max-delay bounds not compared
+    note  setup under the written SDC's driving cells: gaps -4.79 ps (ahb_hwrite) to +2.06 ps
+          (rec_data[70]), 3 of 303 ports beyond the limit
+    note  hold under the written SDC's driving cells: gaps +0.06 ps (tap_data[5]) to +6.63 ps
+          (ahb_hwdata[30]), 19 of 303 ports beyond the limit
+    check_handoff: all 10 checks passed
+
+The pin, supply, opening, obstruction, record and SDC checks passed as in
+section 4, and ``make check_handoff_faults`` caught all nine faults of
+sections 5 and 8.4. Against handoff-3 the late arcs' largest gap is
+0.01 ps smaller and the early arcs' 0.04 ps larger. Under the written
+SDC's driving cells, which are compared at SS only, 3 inputs lie beyond
+the limit in setup (7 before) and 19 in hold (25 before), the largest
+hold gap being 6.63 ps at ``ahb_hwdata[30]``.
+
