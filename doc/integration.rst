@@ -81,14 +81,15 @@ kept from the SDC.
 ``make check_handoff`` times the models as the SoC does, and holds each
 port's setup and hold slack through them to the flat block's within 2 ps
 or 1% of the port's arc, whichever is larger, at SS, TT and FF under the
-model's constraints. In run handoff-3 the early arcs agreed within 1.25 ps
-and the late arcs within 2.22 ps. Under the written constraints' driving
-cells, which see the model's pin as one lumped load where the block has
-its wire, the inputs read up to 4.2 ps pessimistic in setup and up to
-7.2 ps optimistic in hold at SS, both at the AHB write data inputs. 7
-inputs lie beyond the limit in setup and 25 in hold. That comparison is
-made at SS only. The SoC can add 7.2 ps of hold margin at the ``ahb_*``
-and ``tap_last`` inputs, or time them with the netlist and SPEF.
+model's constraints. For the views of release 1.1 (run handoff-4, rebuilt
+in the release run) the early arcs agreed within 1.29 ps and the late arcs
+within 2.21 ps. Under the written constraints' driving cells, which see
+the model's pin as one lumped load where the block has its wire, the
+inputs read up to 4.79 ps pessimistic in setup (at ``ahb_hwrite``) and up
+to 6.63 ps optimistic in hold (at ``ahb_hwdata[30]``) at SS. 3 inputs lie
+beyond the limit in setup and 19 in hold. That comparison is made at SS
+only. The SoC can add 6.63 ps of hold margin at the inputs, or time them
+with the netlist and SPEF.
 
 1.2 Corners
 -----------
@@ -134,18 +135,19 @@ counted from the clock port, midway between early and late. It includes
 the port's own delay behind the constraints' ``BUFx2_ASAP7_75t_L``
 driver. SRAM clock pins and clock gates are not counted. The following
 table gives the figures of the post-ECO database with the updated kit,
-from ``make clock_report_eco`` on the layout of run kit-eco-3, one corner
-a session, with the wires extracted by the updated rules.
+from ``make clock_report_eco`` on the layout of run kit-eco-5 (release
+1.1) in the release run, one corner a session, with the wires extracted by
+the updated rules.
 
 ============== ====== ========== ========= ========== ==========
 Clock          Corner Registers  Min (ps)  Mean (ps)  Max (ps)
 ============== ====== ========== ========= ========== ==========
-``clk_core``   SS     10,060     350.7     368.0      397.8
-``clk_core``   TT     10,060     266.3     279.4      309.2
-``clk_core``   FF     10,060     218.2     229.5      258.6
-``clk_fabric`` SS     710        210.8     214.7      218.5
-``clk_fabric`` TT     710        158.7     162.9      166.4
-``clk_fabric`` FF     710        129.7     134.0      137.6
+``clk_core``   SS     11,931     323.5     346.4      377.4
+``clk_core``   TT     11,931     248.0     265.4      290.9
+``clk_core``   FF     11,931     204.5     219.7      244.2
+``clk_fabric`` SS     710        171.3     178.1      183.7
+``clk_fabric`` TT     710        128.8     134.3      139.7
+``clk_fabric`` FF     710        104.5     109.4      115.2
 ============== ====== ========== ========= ========== ==========
 
 2.3 Port budget reference
@@ -173,6 +175,8 @@ Run                                 ``clk_core`` at SS, TT, FF     ``clk_fabric`
 =================================== ============================== ==============================
 signoff-7, frozen design            27.7, 27.8, 27.3 ps            3.4, 3.8, 4.0 ps
 signoff-8, post-ECO                 29.8, 29.8, 29.1 ps            4.0, 4.3, 4.3 ps
+signoff-14, frozen, release 1.1     29.5, 20.2, 18.4 ps            6.6, 5.3, 5.6 ps
+signoff-15, post-ECO, release 1.1   31.1, 21.1, 19.6 ps            6.8, 5.4, 5.8 ps
 =================================== ============================== ==============================
 
 3. Ports
@@ -243,18 +247,19 @@ must be held low in functional operation, where sign-off times the block
 with both at 0. The shift mode has ``scan_mode`` and ``scan_en`` high and
 both clocks at 10 ns. ``scan_en`` is also the test enable of every clock
 gate. The chains are given in the following table, as stitched by
-location in run route-12, whose scan shift passed through every chain
-(``make scan_check``). The kit update ECO replaced no flip-flop.
+location in run route-17 (release 1.1), whose scan shift passed through
+every chain (``make scan_check`` and ``make scan_check_eco`` in the
+release run). The kit update ECO replaced no flip-flop.
 
 ====== ============== ======== =====================================
 Chain  Clock          Flops    Ports
 ====== ============== ======== =====================================
-0 to 6 ``clk_core``   1,436 or ``scan_in[0]`` to ``scan_in[6]``,
-                      1,437    ``scan_out[0]`` to ``scan_out[6]``
+0 to 6 ``clk_core``   1,703 or ``scan_in[0]`` to ``scan_in[6]``,
+                      1,704    ``scan_out[0]`` to ``scan_out[6]``
 7      ``clk_fabric`` 708      ``scan_in[7]``, ``scan_out[7]``
 ====== ============== ======== =====================================
 
-The eight chains hold 10,764 flip-flops. No chain mixes clocks, and none
+The eight chains hold 12,635 flip-flops. No chain mixes clocks, and none
 ends on a synchronizer's first stage.
 
 4. Power
@@ -299,11 +304,15 @@ Run               Block, ``VDD``      Block, ``VSS``      Left for the SoC,    L
 ================= =================== =================== ==================== ====================
 signoff-7, frozen 2.29% (16.0 mV)     2.22% (15.6 mV)     0.71% (5.0 mV)       0.78% (5.4 mV)
 signoff-8, ECO    2.31% (16.2 mV)     2.25% (15.7 mV)     0.69% (4.8 mV)       0.75% (5.3 mV)
+signoff-14, 1.1   1.73% (12.1 mV)     1.62% (11.4 mV)     1.27% (8.9 mV)       1.38% (9.6 mV)
+signoff-15, 1.1   1.75% (12.2 mV)     1.64% (11.5 mV)     1.25% (8.8 mV)       1.36% (9.5 mV)
 ================= =================== =================== ==================== ====================
 
 The largest drop lies near the south edge under the M7 opening (at
-146.0 um, 13.8 um in signoff-7), where no strap reaches down through M7
-and M6 brings the current in from both sides.
+146.0 um, 13.8 um in signoff-7; at 134.8 um, 14.9 um in signoff-14 and
+signoff-15), where no strap reaches down through M7 and M6 brings the
+current in from both sides. Release 1.1 is the block to integrate; the
+release 1.0 rows are kept for comparison.
 
 4.3 Power
 ---------
@@ -316,13 +325,15 @@ Run               Total        SRAMs
 ================= ============ ============
 signoff-7, frozen 115.4 mW     85.5 mW
 signoff-8, ECO    115.8 mW     85.6 mW
+signoff-14, 1.1   110.4 mW     80.5 mW
+signoff-15, 1.1   110.8 mW     80.6 mW
 ================= ============ ============
 
 5. Routing
 ==========
 
-Signals may use M1 to M7 and in practice use M2 to M7 (signoff-7 found no
-wire on M1). M8 and M9 carry only the supply. The middle third of the die's
+Signals may use M1 to M7 and in practice use M2 to M7 (signoff-7, and
+signoff-14 and signoff-15 for release 1.1, found no wire on M1). M8 and M9 carry only the supply. The middle third of the die's
 width is left free on M7 over the full height for the SoC's fronthaul
 buses, from x = 91.776 um to x = 183.616 um (91.84 um, whole M7 tracks).
 The block's M8 and M9 straps cross it. M1 to M6 over the whole die, and M7
@@ -349,7 +360,8 @@ M1 to M3 and by 8% on M4 to M7. The ECO on the frozen routed database gave
 each SLVT cell below x1 its LVT twin, with the same drive, footprint and
 pins, so its wires stayed. An AOI333 or OAI333 would have been split into
 an AO333 or OA333 and an inverter, and the design holds none. The change
-count of ``make check_eco`` against the frozen design gives 2,361
-instances replaced, none split, and 105 other instances changed (13 added
-and 92 resized, 0.13% of 82,134, against a limit of 5%). The LEF and the
+count of ``make check_eco`` against the frozen design of release 1.1, in
+the release run, gives 1,883 instances replaced, none split, and 37 other
+instances changed (10 added and 27 resized, 0.04% of 89,554 frozen
+instances with fill left out, against a limit of 5%). The LEF and the
 GDS cells are those of the installed kit.
