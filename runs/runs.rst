@@ -53,6 +53,11 @@ route-16   7372e4a1 ECO, fill, GDS        +35.6      0.0      +8.2 0           0
 kit-eco-4  7372e4a1 kit ECO, 20 lanes       n/a      n/a       n/a n/a         0               n/a
 route-17   7372e4a1 ECO, fill, GDS        +36.8      0.0      +8.2 0           0            40,971
 kit-eco-5  7372e4a1 kit ECO, 20 lanes       n/a      n/a       n/a n/a         0               n/a
+signoff-11 7372e4a1 whole sign-off          n/a      n/a       n/a n/a         clean        41,060
+signoff-12 7372e4a1 --only, record        +35.7      0.0      +4.5 n/a         not run      40,971
+signoff-13 7372e4a1 --only, record        +16.0      0.0      +4.8 n/a         not run      40,971
+signoff-14 7372e4a1 whole sign-off        +35.7      0.0      +4.5 n/a         clean        40,971
+signoff-15 7372e4a1 ECO sign-off          +16.0      0.0      +4.8 n/a         clean        40,971
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -147,7 +152,31 @@ violation.
 - clock-tree-1 and clock-tree-2: clock tree stage runs of the tree
   builder's settings on the placements of route-15 and route-16
   (``power_recovery.rst``, section 3).
+- signoff-11: the whole sign-off of ``signoff/aoa.toml`` on route-16's
+  layout. It passed 28 checks and failed only ``record``, whose figures
+  were still release 1.0's; its static IR drop was 1.79% and 1.67%, and
+  its mutant scores 93.3% and 90.0%. Its report was not kept beyond these
+  figures.
+- signoff-12 and signoff-13: ``signoff run --record --only
+  bench,size,placement,routing,slack,exceptions,constrained,power,goals``
+  on route-17 (``signoff/aoa.toml``) and on kit-eco-5
+  (``signoff/aoa_eco.toml``). Both passed every check they ran, the power
+  goals among them (110.38 and 110.75 mW), and wrote the figures of
+  ``signoff.csv``.
+- power-breakdown-3 and power-breakdown-4: the breakdown of
+  power-breakdown-1 and -2 on route-17 and kit-eco-5, with the parasitics
+  and activity of signoff-12 and signoff-13 (``power_recovery.rst``,
+  section 2): 38.38 and 38.76 mW.
+- handoff-4: the hand-off views of kit-eco-5, the views of release 1.1
+  under ``views/`` (``handoff.rst``, section 9).
+- signoff-14 and signoff-15: ``make signoff`` from a clean clone of commit
+  e4e310d, release 1.1, with an empty HOME: the frozen block rebuilt from
+  its RTL (route-17's layout again) and the kit ECO (kit-eco-5's again),
+  each signed off with ``--release``. SIGNOFF PASS for both (29 and 31
+  checks passed); all 15 steps passed in 150 minutes
+  (``release_1_1.rst``).
 
-``signoff.csv`` holds the main figures of signoff-6 for the frozen block
-and of signoff-8 for the ECO, written by ``signoff run --record``; later
-runs are compared with them.
+``signoff.csv`` holds the main figures of signoff-12 for the frozen block
+and of signoff-13 for the ECO, written by ``signoff run --record``; later
+runs are compared with them. Before release 1.1 it held those of signoff-6
+and signoff-8.
