@@ -186,7 +186,7 @@ runs are named by their ``+test`` plusarg.
      - Each output of the Liberty models has one clock-to-output arc, from its late path, so the SoC cannot time hold behind the block's outputs from the views (55 to 365 ps optimistic at SS)
      - medium
      - ``make handoff`` writes an early model of each corner beside the late one (``aoa_top_<corner>_min.lib``, read with ``read_liberty -min``), whose clock-to-output tables are the late ones moved by each output's early-to-late difference with the derates; ``make check_handoff`` holds both models' setup and hold at the ports to the flat block's within 2 ps or 1% at SS, TT and FF (worst early difference 1.25 ps) and fails on a missing early arc, which OpenSTA would only warn of
-     - ``make check_handoff check_handoff_faults`` (handoff-3)
+     - ``make check_handoff check_handoff_faults`` (handoff-3, handoff-4, and the ``handoff`` steps of the release 1.1 run); sign-off ``rebuilt`` of ``signoff/aoa_eco.toml`` on the six committed models
    * - R26
      - The README's targets table gave the synthesized-cell guard as 105,000, while the size check reads a plan of 104,000 cells and a ceiling of 156,000
      - low
