@@ -6,6 +6,7 @@ BUILD   ?= build
 THREADS := 4
 
 include tools/tools.mk
+include eco/threshold.mk
 
 NETLIST   ?= $(SYNTH_NETLIST)
 FUNC_SDC  ?= constraints/aoa_func.sdc
