@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import filecmp
 import json
 import os
 import shutil
@@ -63,9 +64,20 @@ with open(design_path, "w") as handle:
 
 # Only files whose content changed are replaced, so that later steps see
 # the dates of unchanged files as they were
-result = subprocess.run(["rsync", "-rc", "--delete", args.out + "/", final + "/"])
+for root, folders, files in os.walk(args.out):
+    target_root = os.path.join(final, os.path.relpath(root, args.out))
+    os.makedirs(target_root, exist_ok=True)
+    for name in files:
+        source = os.path.join(root, name)
+        target = os.path.join(target_root, name)
+        if not (os.path.isfile(target) and filecmp.cmp(source, target, shallow=False)):
+            shutil.copy(source, target)
+for root, folders, files in os.walk(final, topdown=False):
+    source_root = os.path.join(args.out, os.path.relpath(root, final))
+    for name in files:
+        if not os.path.isfile(os.path.join(source_root, name)):
+            os.remove(os.path.join(root, name))
+    if not os.path.isdir(source_root):
+        os.rmdir(root)
 shutil.rmtree(scratch)
-if result.returncode != 0:
-    print(f"FAIL  copy: {final} not updated")
-    sys.exit(1)
 print(f"PASS  design: {os.path.join(final, 'design.json')}")
