@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 58a1263..bad7709 100644
+index 58a1263..5d7e10a 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,7 +70,7 @@ Bits       Field                Description
@@ -24,11 +24,24 @@ index 58a1263..bad7709 100644
  0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
  0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
  0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
-@@ -171,6 +171,12 @@ the ``saturated`` flag. ``irq`` is high while any bit of
+@@ -162,7 +162,11 @@ Offset Name              Access Reset        Fields
+ ``enabled`` and ``idle`` are the core's applied enable and idle state as of
+ the last status transfer; they are for software polling and never decide a
+ steering access. ``config_busy`` is 1 while a configuration transfer is in
+-flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
++flight or waiting. It rises at the second ``clk_fabric`` edge after the
++data phase of a write to ``CTRL``, ``GAIN`` or ``THRESH``, so a ``STATUS``
++read in the access right after such a write can still read 0, and
++software that waits for the transfer polls from the second access after
++the write. ``IRQ_STATUS.core_reset`` is set when the fabric sees
+ the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
+ ``abort`` and ``saturated`` are set by status transfers that carry a
+ nonzero count of that event, where ``saturated`` counts records sent with
+@@ -171,6 +175,12 @@ the ``saturated`` flag. ``irq`` is high while any bit of
  counted, and what either reset does to the counts, are given in section
  2.6 of the Pamiers-AOA Specification.
  
-+``THRESH`` resets to 64, a threshold factor of 4 with the peak shift 0,
++``THRESH`` resets to 64, ``THRESH[7:0]`` = 64 for a factor of 4 with the peak shift 0,
 +which leaves the first path to the noise threshold alone (section 1.8 of the
 +Pamiers-AOA Specification). A core reset alone leaves ``THRESH`` as it is,
 +and the core applies it again when the fabric sends the registers after the
@@ -37,7 +50,7 @@ index 58a1263..bad7709 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -247,4 +253,6 @@ AHB access while the core is in reset     registers work normally; steering comm
+@@ -247,4 +257,6 @@ AHB access while the core is in reset     registers work normally; steering comm
  engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
                                            queued symbols stay buffered until the engine is enabled
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
@@ -45,7 +58,7 @@ index 58a1263..bad7709 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index aad040f..ad170cf 100644
+index aad040f..97bef8e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -93,24 +106,33 @@ index aad040f..ad170cf 100644
  and are undefined for the next UE, whose symbol 0 writes every cell. The steering store is not cleared. The
 -configuration returns to its reset values (engine disabled) until the
 -fabric sends the registers again.
-+configuration returns to its reset values (engine disabled, threshold
-+factor 64, peak shift 0) until the fabric sends the registers again, and
++configuration returns to its reset values (engine disabled,
++``THRESH[7:0]`` = 64 for a factor of 4, peak shift 0) until the fabric sends the registers again, and
 +then follows them, so a core reset alone leaves the peak shift that
 +software wrote in ``THRESH`` in force from the first UE after the release.
  
  2.3 Fabric reset
  ----------------
-@@ -458,7 +471,8 @@ either reset released  the fabric sends the whole configuration again, and the c
+@@ -452,13 +465,16 @@ the following table.
+ Case                   Behaviour
+ ====================== ======================================================
+ core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
+-fabric in reset        the core keeps its applied configuration and finishes the UE in progress; status events are not reported
++fabric in reset        the core keeps its applied configuration and goes on starting and finishing UEs with it; status events are not reported
+ either reset released  the fabric sends the whole configuration again, and the core applies it as in section 1.11
+ ====================== ======================================================
  
  A fabric reset returns the registers to their reset values, so the
  configuration sent after it disables the engine at the next symbol
 -boundary. A UE whose last symbol has not started by then is aborted with
-+boundary and sets the peak shift to 0. A UE that started before it keeps
-+the threshold factor and peak shift latched at its symbol 0. A UE whose last symbol has not started by then is aborted with
++boundary and sets the peak shift to 0. Every UE whose symbol 0 starts
++before the core takes that configuration uses the threshold factor and
++peak shift from before the reset, including UEs that start while the
++fabric is in reset, and keeps them to its record. A UE whose last symbol has not started by then is aborted with
  its record, as in section 1.11.
  
  2.5 Clock domain crossings
-@@ -474,7 +488,7 @@ seen the acknowledge of the previous one fall.
+@@ -474,7 +490,7 @@ seen the acknowledge of the previous one fall.
  ======================= ============ =========================================
  Channel                 Direction    Data
  ======================= ============ =========================================
@@ -119,12 +141,12 @@ index aad040f..ad170cf 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -706,4 +720,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -706,4 +722,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
 -their gains are recorded in ``runs/power_recovery.rst``.
 +their gains are recorded in ``runs/power_recovery.rst``. Release 1.2 adds
 +the peak shift of section 1.8 as a functional ECO on release 1.1's
-+database, with the RTL change kept as a patch beside the frozen RTL
-+(``runs/threshold_eco.rst``).
++database, with the RTL change kept as a patch beside the frozen RTL. The
++run record Peak-Relative Threshold ECO gives the change and its layout.
