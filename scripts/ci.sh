@@ -9,19 +9,25 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+timings=()
 
+# One timed step
 step() {
     local name=$1
     shift
-    echo "=== $name: $*"
+    local start=$SECONDS verdict
+    echo "=== $name: $* (started $(date +%T))"
     if "$@"; then
-        echo "=== $name: PASS"
+        verdict=PASS
         passed=$((passed + 1))
     else
-        echo "=== $name: FAIL"
+        verdict=FAIL
         failed=$((failed + 1))
         failures+=("$name")
     fi
+    local seconds=$((SECONDS - start))
+    echo "=== $name: $verdict in $seconds s"
+    timings+=("$(printf '%-16s %-5s %6d s' "$name" "$verdict" "$seconds")")
 }
 
 case "${1:-ci}" in
@@ -71,6 +77,8 @@ case "${1:-ci}" in
 esac
 
 echo
+printf '%s\n' "${timings[@]}"
+echo "wall time: $SECONDS s ($((SECONDS / 60)) min $((SECONDS % 60)) s)"
 for name in "${failures[@]}"; do
     echo "failed step: $name"
 done
