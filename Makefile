@@ -460,11 +460,14 @@ probe_faults:
 		fi; \
 	done
 
+# Function groups and early checks, each in a folder of its own so that
+# they can run beside each other and beside a whole run
 signoff_function:
-	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+		--out $(BUILD)/signoff/function
 
 early: $(LAYOUT)/6_detail_place.odb
-	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def
+	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci:
 	scripts/ci.sh ci
