@@ -466,6 +466,12 @@ signoff_function:
 	signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out $(BUILD)/signoff/function
 
+# The threshold configuration's corners name the updated kit's Liberty,
+# which the design and bench checks read too
+signoff_threshold: threshold_src kit
+	signoff run signoff/aoa_threshold_eco.toml --only lock,design,bench -j $(THREADS) \
+		--out $(BUILD)/signoff/threshold_function
+
 early: $(LAYOUT)/6_detail_place.odb
 	signoff run signoff/aoa.toml --early $(LAYOUT)/6_detail_place.def -j $(THREADS) --out $(BUILD)/signoff/early
 
@@ -478,7 +484,7 @@ ci:
 signoff:
 	scripts/ci.sh signoff
 
-.PHONY: model_check scan_check bench_probe bench_lanes probe_refused probe_faults signoff_function early ci signoff
+.PHONY: model_check scan_check bench_probe bench_lanes probe_refused probe_faults signoff_function signoff_threshold early ci signoff
 
 # ============================================================================
 # Kit update ECO
