@@ -6,47 +6,128 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+CI_DIR=build/ci
 passed=0
 failed=0
 failures=()
 timings=()
 
+# Verdict and wall time of one step, for the summary
+count() {
+    local name=$1 chain=$2 verdict=$3 seconds=$4
+    if [ "$verdict" = PASS ]; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+    timings+=("$(printf '%-16s %-15s %-5s %6d s' "$name" "$chain" "$verdict" "$seconds")")
+}
+
 # One timed step
 step() {
     local name=$1
     shift
-    local start=$SECONDS verdict
+    local start=$SECONDS verdict=FAIL
     echo "=== $name: $* (started $(date +%T))"
-    if "$@"; then
-        verdict=PASS
-        passed=$((passed + 1))
-    else
+    "$@" && verdict=PASS
+    echo "=== $name: $verdict in $((SECONDS - start)) s"
+    count "$name" - "$verdict" $((SECONDS - start))
+}
+
+# ----------------------------------------------------------------------------
+# CI chains
+# ----------------------------------------------------------------------------
+
+# The two chains share only the sources and the updated kit, and CI runs
+# them side by side, one make job each at THREADS
+FUNCTION_STEPS=(
+    "model      make model_check"
+    "signoff    make signoff_function"
+    "threshold  make signoff_threshold"
+    "xcheck     make xcheck"
+    "fourstate  make four_state"
+    "lanes      make bench_lanes"
+    "probes     make probe_faults"
+)
+
+IMPLEMENTATION_STEPS=(
+    "synthesis  make synth"
+    "equiv      make equiv"
+    "layout     make route"
+    "route      make check_route check_route_faults"
+    "floorplan  make check_routed"
+    "routed     make equiv_routed"
+    "scan       make scan_check"
+    "early      make early"
+    "kit        make kit kit_eco check_eco check_eco_faults check_routed_eco scan_check_eco"
+)
+
+# Steps of one chain in turn. Each step's output is kept in its own log and
+# printed whole when the step ends, under a lock, so that the two chains'
+# outputs never interleave.
+chain() {
+    local chain=$1 begin=$SECONDS entry name action start verdict seconds
+    shift
+    for entry in "$@"; do
+        read -r name action <<< "$entry"
+        start=$SECONDS
         verdict=FAIL
-        failed=$((failed + 1))
-        failures+=("$name")
-    fi
-    local seconds=$((SECONDS - start))
-    echo "=== $name: $verdict in $seconds s"
-    timings+=("$(printf '%-16s %-5s %6d s' "$name" "$verdict" "$seconds")")
+        echo "=== $name: started $(date +%T) in the $chain chain"
+        $action > "$CI_DIR/$name.log" 2>&1 && verdict=PASS
+        seconds=$((SECONDS - start))
+        {
+            flock 9
+            echo "=== $name: $action"
+            cat "$CI_DIR/$name.log"
+            echo "=== $name: $verdict in $seconds s"
+            echo "$name $verdict $seconds" >> "$CI_DIR/results"
+        } 9> "$CI_DIR/lock"
+    done
+    echo "=== $chain chain: done at $(date +%T), $((SECONDS - begin)) s"
+}
+
+# Verdicts of one chain's steps. A step that left none, in a chain that
+# died, has failed.
+tally() {
+    local chain=$1 entry name action verdict seconds
+    shift
+    for entry in "$@"; do
+        read -r name action <<< "$entry"
+        if ! read -r _ verdict seconds < <(grep "^$name " "$CI_DIR/results"); then
+            echo "=== $name: no verdict, the $chain chain stopped before it"
+            verdict=FAIL
+            seconds=0
+        fi
+        count "$name" "$chain" "$verdict" "$seconds"
+    done
 }
 
 case "${1:-ci}" in
     ci)
-        step model      make model_check
-        step signoff    make signoff_function
-        step xcheck     make xcheck
-        step fourstate  make four_state
-        step lanes      make bench_lanes
-        step probes     make probe_faults
-        step synthesis  make synth
-        step equiv      make equiv
-        step layout     make route
-        step route      make check_route check_route_faults
-        step floorplan  make check_routed
-        step routed     make equiv_routed
-        step scan       make scan_check
-        step early      make early
-        step kit        make kit kit_eco check_eco check_eco_faults check_routed_eco scan_check_eco
+        rm -rf "$CI_DIR"
+        mkdir -p "$CI_DIR"
+        touch "$CI_DIR/results"
+
+        # Both chains read the updated kit, so it is built before they start
+        step kit_update make kit
+
+        if [ "$failed" -eq 0 ]; then
+            chain function "${FUNCTION_STEPS[@]}" &
+            function_pid=$!
+            chain implementation "${IMPLEMENTATION_STEPS[@]}" &
+            implementation_pid=$!
+            wait "$function_pid"
+            wait "$implementation_pid"
+        else
+            # Both chains would then try to build the kit at once, so they
+            # run in turn
+            chain function "${FUNCTION_STEPS[@]}"
+            chain implementation "${IMPLEMENTATION_STEPS[@]}"
+        fi
+
+        tally function "${FUNCTION_STEPS[@]}"
+        tally implementation "${IMPLEMENTATION_STEPS[@]}"
         ;;
 
     # The whole sign-off of the frozen block from its sources with the
@@ -77,6 +158,7 @@ case "${1:-ci}" in
 esac
 
 echo
+printf '%-16s %-15s %-5s %8s\n' step chain state "wall"
 printf '%s\n' "${timings[@]}"
 echo "wall time: $SECONDS s ($((SECONDS / 60)) min $((SECONDS % 60)) s)"
 for name in "${failures[@]}"; do
