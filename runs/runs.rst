@@ -176,6 +176,11 @@ violation.
   checks passed); all 15 steps passed in 150 minutes
   (``release_1_1.rst``).
 
+- ci-1 to ci-4: ``.ci/run`` on clean clones with an empty HOME, timed
+  step by step with the machine's load beside it. ci-1 ran release 1.1's
+  steps in turn in 13 min 49 s, and ci-2 to ci-4 the two chains with the
+  threshold checks in 12 min 6 s to 12 min 46 s (CI Time record).
+
 ``signoff.csv`` holds the main figures of signoff-12 for the frozen block
 and of signoff-13 for the ECO, written by ``signoff run --record``; later
 runs are compared with them. Before release 1.1 it held those of signoff-6
