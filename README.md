@@ -117,7 +117,7 @@ to a cache folder.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command that CI runs (`.ci/run`, about 50 minutes): model checks, bench, coverage and mutants through `signoff`, four-state and probe runs, synthesis and its equivalence, the layout flow to detailed routing with its own checks, scan shift, the early sign-off, and the kit ECO with its change count |
+| `make ci` | the test command that CI runs (`.ci/run`, about 12 minutes): model checks, bench, coverage and mutants through `signoff`, the threshold ECO's design and bench checks, four-state and probe runs, synthesis and its equivalence, the layout flow to detailed routing with its own checks, scan shift, the early sign-off, and the kit ECO with its change count |
 | `make route gds` | the frozen block from a clean checkout to GDS |
 | `make kit kit_eco kit_eco_gds` | the updated kit and the ECO on the frozen routed database |
 | `make handoff check_handoff` | the hand-off views of the ECO in `build/handoff/`, checked against its database |
@@ -126,7 +126,12 @@ to a cache folder.
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of both configurations and every own check |
 
 A run of `.ci/run` from a clean clone of commit e4e310d, with an empty
-HOME, passed 15 of 15 steps in 47 minutes.
+HOME, passed 15 of 15 steps in 47 minutes while the release run shared the
+machine. Without the release run, the same steps took 13 min 49 s (run
+ci-1). CI now runs its function and implementation steps in two chains
+side by side, at four threads each, and took 12 min 6 s to 12 min 46 s
+with the threshold checks added on the shared machine (runs ci-2 to ci-4,
+record CI Time).
 
 ## Repository
 
