@@ -664,13 +664,65 @@ $(HANDOFF_DIR)/$(TOP)_func_%.sdc $(HANDOFF_DIR)/model_%.sdc: $(HANDOFF_DIR)/$(TO
 $(HANDOFF_DIR)/$(TOP)_shift_%.sdc: $(HANDOFF_DIR)/$(TOP)_%.spef $(SHIFT_SDC)
 	$(call handoff_session,sdc,sdc_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift)
 
-# The model's constraints are kept for the check, which reads them
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc)
+# Models as written, and port slacks under the written functional
+# constraints with their driving cells
+HANDOFF_RAW    := $(HANDOFF_DIR)/raw
+HANDOFF_DRIVEN := $(HANDOFF_DIR)/driven
 
-# Late and early model of a corner, from one session
+# The model's constraints and the driven timing are kept for the check,
+# which reads them
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/model_$(corner).sdc \
+              $(HANDOFF_RAW)/$(TOP)_$(corner).lib $(HANDOFF_RAW)/$(TOP)_$(corner)_min.lib \
+              $(HANDOFF_DRIVEN)/flat_$(corner).txt $(HANDOFF_DRIVEN)/raw_$(corner).txt $(HANDOFF_DRIVEN)/margin_$(corner).txt)
+
+# The flat block at corner $(1) under the constraints $(2), slacks to the target
+define flat_session
+	@mkdir -p $(@D)
+	@echo "$(notdir $(@D))_$(basename $(@F)): running, log in $(basename $@).log"
+	@CHECK_VIEW=flat CHECK_CORNER=$(1) CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
+		CHECK_SDC=$(2) CHECK_SLACKS=$@ KIT_DIR=$(KIT_DIR) \
+		/usr/bin/time -f "$(notdir $(@D))_$(basename $(@F)): %e s, peak %M kB" -o $(basename $@).time \
+		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl > $(basename $@).log 2>&1 \
+		|| { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
+	@cat $(basename $@).time
+endef
+
+# The models' top at corner $(2) under the constraints $(3), slacks to $(4),
+# from the models in the folder $(1)
+model_slacks = CHECK_VIEW=model CHECK_CORNER=$(2) CHECK_LIBERTY=$(1)/$(TOP)_$(2).lib \
+	CHECK_LIBERTY_MIN=$(1)/$(TOP)_$(2)_min.lib CHECK_WRAPPER=$(dir $(4))box.v CHECK_SDC=$(3) \
+	CHECK_SLACKS=$(4) KIT_DIR=$(KIT_DIR) sta -no_init -no_splash -exit -threads $(THREADS) \
+	scripts/check_handoff_timing.tcl > $(4:.txt=.log) 2>&1
+
+$(HANDOFF_DRIVEN)/box.v: $(HANDOFF_DIR)/$(TOP).v scripts/check_handoff.py
+	@mkdir -p $(@D)
+	python3 scripts/check_handoff.py --netlist $< --wrapper $@
+
+$(HANDOFF_DRIVEN)/flat_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/$(TOP)_func_%.sdc \
+                              scripts/check_handoff_timing.tcl
+	$(call flat_session,$*,$(HANDOFF_DIR)/$(TOP)_func_$*.sdc)
+
+# Late and early model of a corner, written in one session to raw/. Under
+# the written constraints a driving cell sees each pin of a model as one
+# lumped load where the block has its wire, and the models as written read
+# more slack than the block at most ports. The models in $(HANDOFF_DIR)
+# take the difference as a margin, port by port.
 define handoff_model
-$(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1)_min.lib &: $(HANDOFF_DIR)/model_$(1).sdc scripts/handoff.tcl
+$(HANDOFF_RAW)/$(TOP)_$(1).lib $(HANDOFF_RAW)/$(TOP)_$(1)_min.lib &: $(HANDOFF_DIR)/model_$(1).sdc scripts/handoff.tcl
 	$$(call handoff_session,model,model_$(1),HANDOFF_CORNER=$(1))
+
+$(HANDOFF_DRIVEN)/raw_$(1).txt: $(HANDOFF_RAW)/$(TOP)_$(1).lib $(HANDOFF_RAW)/$(TOP)_$(1)_min.lib \
+                                $(HANDOFF_DIR)/$(TOP)_func_$(1).sdc $(HANDOFF_DRIVEN)/box.v scripts/check_handoff_timing.tcl
+	@$$(call model_slacks,$(HANDOFF_RAW),$(1),$(HANDOFF_DIR)/$(TOP)_func_$(1).sdc,$$@) \
+		|| { tail -n 20 $$(@:.txt=.log); rm -f $$@; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1)_min.lib $(HANDOFF_DRIVEN)/margin_$(1).txt &: \
+    $(HANDOFF_RAW)/$(TOP)_$(1).lib $(HANDOFF_RAW)/$(TOP)_$(1)_min.lib $(HANDOFF_DRIVEN)/flat_$(1).txt \
+    $(HANDOFF_DRIVEN)/raw_$(1).txt $(HANDOFF_DIR)/$(TOP)_func_$(1).sdc scripts/write_views.py
+	python3 scripts/write_views.py margin --corner $(1) \
+		--models $(HANDOFF_RAW)/$(TOP)_$(1).lib $(HANDOFF_RAW)/$(TOP)_$(1)_min.lib \
+		--slacks $(HANDOFF_DRIVEN)/flat_$(1).txt $(HANDOFF_DRIVEN)/raw_$(1).txt --sdc $(HANDOFF_DIR)/$(TOP)_func_$(1).sdc \
+		--out $(HANDOFF_DIR)/$(TOP)_$(1).lib $(HANDOFF_DIR)/$(TOP)_$(1)_min.lib $(HANDOFF_DRIVEN)/margin_$(1).txt
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(corner))))
 
@@ -685,63 +737,41 @@ views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 # Views against the database. The late and early models of a corner are
 # timed as the one cell of a top with the block's ports, the late one read
 # with -max and the early one with -min as the SoC reads them. Each port's
-# setup and hold slacks are compared with the flat block's, at every corner
-# under the model's own constraints: the written ones with each driving cell
-# replaced by the slew that it gives. A slack takes in the model's arc and
-# the paths outside it alike, so the two differ only by the model's error.
-# Under the written file with its driving cells, a driver sees the model's
-# pin as one lumped load where the block has its wire, which the check
-# reports beside, at SS.
+# setup and hold slacks are compared with the flat block's at every corner,
+# twice. Under the model's own constraints (the written ones with each
+# driving cell replaced by the slew that it gives) a slack takes in the
+# model's arc and the paths outside it alike, so the two differ only by the
+# model's error, once the margins are taken back. Under the written
+# constraints with their driving cells, no model may read more slack than
+# the flat block.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 CHECK_CORNERS     := $(HANDOFF_CORNERS)
-FLAT_SLACKS       := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt) \
-                     $(HANDOFF_CHECK_DIR)/flat_written.txt
+FLAT_SLACKS       := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt \
+                       $(HANDOFF_DRIVEN)/flat_$(corner).txt $(HANDOFF_DRIVEN)/margin_$(corner).txt)
 
 CHECK_LEF    ?= $(HANDOFF_DIR)/$(TOP).lef
 CHECK_RECORD ?= $(HANDOFF_DIR)/$(TOP)_pin_order.csv
 CHECK_MODELS ?= $(HANDOFF_DIR)
 CHECK_SDC    ?= $(HANDOFF_DIR)/$(TOP)_func_SS.sdc
 
-# The flat block at corner $(1) under the constraints $(2), slacks to the target
-define flat_session
-	@mkdir -p $(@D)
-	@echo "check_$(basename $(@F)): running, log in $(basename $@).log"
-	@CHECK_VIEW=flat CHECK_CORNER=$(1) CHECK_DEF=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_DIR)/$(TOP)_$(1).spef \
-		CHECK_SDC=$(2) CHECK_SLACKS=$@ KIT_DIR=$(KIT_DIR) \
-		/usr/bin/time -f "check_$(basename $(@F)): %e s, peak %M kB" -o $(basename $@).time \
-		openroad -no_init -no_splash -exit -threads $(THREADS) scripts/check_handoff_timing.tcl > $(basename $@).log 2>&1 \
-		|| { tail -n 20 $(basename $@).log; rm -f $@; exit 1; }
-	@cat $(basename $@).time
-endef
-
 $(HANDOFF_CHECK_DIR)/flat_model_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(HANDOFF_DIR)/model_%.sdc \
                                        scripts/check_handoff_timing.tcl
 	$(call flat_session,$*,$(HANDOFF_DIR)/model_$*.sdc)
-
-$(HANDOFF_CHECK_DIR)/flat_written.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_SS.spef $(HANDOFF_DIR)/$(TOP)_func_SS.sdc \
-                                       scripts/check_handoff_timing.tcl
-	$(call flat_session,SS,$(HANDOFF_DIR)/$(TOP)_func_SS.sdc)
-
-# The models' top at corner $(2) under the constraints $(3), slacks to $(4),
-# from the models in the folder $(1)
-model_slacks = CHECK_VIEW=model CHECK_CORNER=$(2) CHECK_LIBERTY=$(1)/$(TOP)_$(2).lib \
-	CHECK_LIBERTY_MIN=$(1)/$(TOP)_$(2)_min.lib CHECK_WRAPPER=$(dir $(4))box.v CHECK_SDC=$(3) \
-	CHECK_SLACKS=$(4) KIT_DIR=$(KIT_DIR) sta -no_init -no_splash -exit -threads $(THREADS) \
-	scripts/check_handoff_timing.tcl > $(4:.txt=.log) 2>&1
 
 # The check of the LEF $(1), record $(2), models in the folder $(3) and SDC
 # $(4), with its files in the folder $(5). A model that can't be timed
 # leaves no slacks, which the check reports as a failure.
 handoff_check = mkdir -p $(5) && rm -f $(5)/model_*.txt && \
 	python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --wrapper $(5)/box.v && \
-	{ $(foreach corner,$(CHECK_CORNERS),$(call model_slacks,$(3),$(corner),$(HANDOFF_DIR)/model_$(corner).sdc,$(5)/model_own_$(corner).txt);) \
-	  $(call model_slacks,$(3),SS,$(4),$(5)/model_written.txt); \
+	{ $(foreach corner,$(CHECK_CORNERS),$(call model_slacks,$(3),$(corner),$(HANDOFF_DIR)/model_$(corner).sdc,$(5)/model_own_$(corner).txt); \
+	    $(call model_slacks,$(3),$(corner),$(HANDOFF_DIR)/$(TOP)_func_$(corner).sdc,$(5)/model_driven_$(corner).txt);) \
 	  python3 scripts/check_handoff.py --netlist $(HANDOFF_DIR)/$(TOP).v --def $(HANDOFF_DEF) \
 	    --lef $(1) --record $(2) --sdc $(4) \
 	    $(foreach corner,$(CHECK_CORNERS),--corner $(corner) $(3)/$(TOP)_$(corner).lib $(3)/$(TOP)_$(corner)_min.lib \
-	      $(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt $(5)/model_own_$(corner).txt) \
-	    --flat-written $(HANDOFF_CHECK_DIR)/flat_written.txt --model-written $(5)/model_written.txt \
-	    --signoff $(HANDOFF_DIR)/ports_func_SS.txt \
+	      $(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt $(5)/model_own_$(corner).txt \
+	      --driven $(corner) $(HANDOFF_DRIVEN)/flat_$(corner).txt $(5)/model_driven_$(corner).txt \
+	      $(HANDOFF_DRIVEN)/margin_$(corner).txt) \
+	    --table $(5)/driven.txt --signoff $(HANDOFF_DIR)/ports_func_SS.txt \
 	    --written $(filter-out $(HANDOFF_DIR)/$(TOP)_func_SS.sdc,$(WRITTEN_SDC)); }
 
 WRITTEN_SDC  := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(TOP)_$(mode)_$(corner).sdc))

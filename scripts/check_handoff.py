@@ -28,6 +28,14 @@ MODEL_TOLERANCE_PS = 2.0
 MODEL_TOLERANCE_SHARE = 0.01
 SDC_TOLERANCE_PS = 0.1
 
+# Under the written constraints' driving cells no model may read more slack
+# than the flat block. The margins bring the early models to 0.1 ps under
+# the block in hold, so hold may be no more pessimistic than the limit
+# above. In setup the late models keep the lumped load's own pessimism, up
+# to 5.65 ps at an input in run handoff-5, so setup may be up to 8 ps
+# pessimistic.
+DRIVEN_SETUP_PESSIMISM_PS = 8.0
+
 
 class Unreadable(Exception):
     pass
@@ -316,6 +324,22 @@ def read_constraints(path):
 
 
 @functools.lru_cache(maxsize=None)
+def read_margins(path):
+    """{(port, setup|hold): margin in ps} of a margin record."""
+    margins = {}
+    for number, line in enumerate(read_text(path, "margin record").splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 7 or words[2] not in ("setup", "hold"):
+            raise Unreadable(f"margin record {path} line {number}: {line}")
+        margins[(words[0], words[2])] = float(words[6])
+    if not margins:
+        raise Unreadable(f"margin record {path}: empty")
+    return margins
+
+
+@functools.lru_cache(maxsize=None)
 def read_slacks(path, what):
     slacks = {}
     for number, line in enumerate(read_text(path, what).splitlines(), 1):
@@ -578,7 +602,7 @@ def slack_gaps(pins, timed, loads, bounded, flat, model, check="setup"):
     problems = []
     column = 0 if check == "setup" else 1
     for port, clocks in sorted(timed.items()):
-        if port in CLOCKS or port not in pins or port in bounded:
+        if port in CLOCKS or port not in pins or (check == "setup" and port in bounded):
             continue
         if port not in flat or port not in model:
             problems.append(f"{port} has no slack in the flat block or in the model's top")
@@ -600,13 +624,13 @@ def slack_gaps(pins, timed, loads, bounded, flat, model, check="setup"):
 
 
 # Both tops are timed under the model's own constraints, where a port sees
-# the same slew and no driver in each, so a gap is the model's own error.
-# Setup slacks take the late model's setup and clock-to-output arcs, hold
-# slacks the early model's hold and clock-to-output arcs. A port under a
-# max-delay bound that ignores clock latency is left out: the model's arc
-# holds the latency of its clock tree, which the bound leaves out of the
-# flat timing.
-def check_corners(report, check, timed, loads, bounded, models):
+# the same slew and no driver in each, so a gap is the model's own error
+# once the port's margin is added back. Setup slacks take the late model's
+# setup and clock-to-output arcs, hold slacks the early model's hold and
+# clock-to-output arcs. The setup of a port under a max-delay bound that
+# ignores clock latency is left out: the model's arc holds the latency of
+# its clock tree, which the bound leaves out of the flat timing.
+def check_corners(report, check, timed, loads, bounded, models, margins):
     problems = []
     counts = set()
     worst = None
@@ -615,35 +639,90 @@ def check_corners(report, check, timed, loads, bounded, models):
         rows, found = slack_gaps(pins, timed, loads, bounded, flat, model, check)
         problems += [f"{corner}: {problem}" for problem in found]
         for port, flat_slack, model_slack, limit in rows:
-            if abs(model_slack - flat_slack) > limit:
-                problems.append(f"{corner} {port}: {check} slack {model_slack:.2f} ps through the model, "
-                                f"{flat_slack:.2f} ps flat, {model_slack - flat_slack:+.2f} ps against a limit of "
+            margin = margins[corner].get((port, check), 0.0)
+            gap = model_slack + margin - flat_slack
+            if abs(gap) > limit:
+                problems.append(f"{corner} {port}: {check} slack {model_slack:.2f} ps through the model with a "
+                                f"{margin:.2f} ps margin, {flat_slack:.2f} ps flat, {gap:+.2f} ps against a limit of "
                                 f"{limit:.2f} ps")
-            if worst is None or abs(model_slack - flat_slack) > abs(worst[2]):
-                worst = (corner, port, model_slack - flat_slack)
+            if worst is None or abs(gap) > abs(worst[2]):
+                worst = (corner, port, gap)
         if not rows:
             problems.append(f"{corner}: no port was compared")
         counts.add(len(rows))
-    left = f", {' '.join(sorted(bounded))} under max-delay bounds not compared" if bounded else ""
+    left = f", {' '.join(sorted(bounded))} under max-delay bounds not compared" if bounded and check == "setup" else ""
     arcs = "setup and clock-to-output" if check == "setup" else "hold and early clock-to-output"
     worst = worst or ("", "", 0.0)
     report.result("timing" if check == "setup" else "hold", problems,
                   f"{' or '.join(str(count) for count in sorted(counts))} ports at {', '.join(models)}, {arcs} "
-                  f"slacks within the limit, largest gap {worst[2]:+.2f} ps at {worst[1]} ({worst[0]}){left}")
+                  f"slacks within the limit without the margins, largest gap {worst[2]:+.2f} ps at {worst[1]} "
+                  f"({worst[0]}){left}")
 
 
-# The written file's driving cells see the model's pin as a lumped load,
-# so that comparison, at SS, is only reported
-def written_notes(report, timed, loads, bounded, late, early, flat_written, model_written):
-    for check, pins in (("setup", read_liberty(late)[1]), ("hold", read_liberty(early)[1])):
-        rows, _ = slack_gaps(pins, timed, loads, bounded, flat_written, model_written, check)
-        beyond = [row for row in rows if abs(row[2] - row[1]) > row[3]]
-        if rows:
-            low = min(rows, key=lambda row: row[2] - row[1])
-            high = max(rows, key=lambda row: row[2] - row[1])
-            report.notes.append(f"note  {check} under the written SDC's driving cells: gaps {low[2] - low[1]:+.2f} ps "
-                                f"({low[0]}) to {high[2] - high[1]:+.2f} ps ({high[0]}), {len(beyond)} of {len(rows)} "
-                                f"ports beyond the limit")
+# Under the written constraints a driving cell sees the model's pin as one
+# lumped load where the block has its wire. Every port timed in either top
+# is compared, the setup of bounded ports aside, as in check_corners.
+def check_driven(report, loads, bounded, models, driven, table):
+    problems = []
+    rows = []
+    for corner, (flat, model, margins) in driven.items():
+        for port in sorted(set(flat) | set(model)):
+            if port in CLOCKS:
+                continue
+            if port not in flat or port not in model:
+                problems.append(f"{corner} {port} has no slack in the flat block or in the model's top")
+                continue
+            for check, column in (("setup", 0), ("hold", 1)):
+                if check == "setup" and port in bounded:
+                    continue
+                flat_slack, model_slack = flat[port][column], model[port][column]
+                if flat_slack is None and model_slack is None:
+                    continue
+                if flat_slack is None or model_slack is None:
+                    problems.append(f"{corner} {port} is timed for {check} in one of the flat block ({flat_slack}) "
+                                    f"and the model ({model_slack}) only")
+                    continue
+                rows.append((corner, port, check, flat_slack, model_slack, margins.get((port, check), 0.0)))
+    # Worst first, so that the report's line names it
+    beyond = []
+    for corner, port, check, flat_slack, model_slack, margin in rows:
+        gap = model_slack - flat_slack
+        model_name = "late" if check == "setup" else "early"
+        pins = read_liberty(models[corner][0 if check == "setup" else 1])[1]
+        if port not in pins:
+            problems.append(f"{corner} {port} has no pin in the {model_name} model")
+            continue
+        if check == "setup":
+            bound = DRIVEN_SETUP_PESSIMISM_PS
+        else:
+            sizes = [arc_size(pins[port], clock, loads.get(port, 0.0), "hold_rising") for clock in sorted(CLOCKS)]
+            bound = max([MODEL_TOLERANCE_PS] + [MODEL_TOLERANCE_SHARE * size for size in sizes if size is not None])
+        if gap > 0:
+            beyond.append((gap, f"{corner} {port}: {check} slack {model_slack:.2f} ps through the {model_name} model, "
+                                f"{flat_slack:.2f} ps flat, {gap:+.2f} ps optimistic"))
+        elif -gap > bound:
+            beyond.append((-gap - bound, f"{corner} {port}: {check} slack {model_slack:.2f} ps through the "
+                                         f"{model_name} model, {flat_slack:.2f} ps flat, {gap:+.2f} ps beyond the "
+                                         f"pessimism bound of {bound:.2f} ps"))
+    problems += [message for _, message in sorted(beyond, key=lambda item: -item[0])]
+    if table:
+        with open(table, "w") as output:
+            output.write("# corner port check flat_ps model_ps gap_ps margin_ps\n")
+            for corner, port, check, flat_slack, model_slack, margin in rows:
+                output.write(f"{corner} {port} {check} {flat_slack:.4f} {model_slack:.4f} "
+                             f"{model_slack - flat_slack:+.4f} {margin:.4f}\n")
+    if not rows:
+        problems.append("no port was compared")
+    summary = []
+    for check in ("setup", "hold"):
+        gaps = [(model_slack - flat_slack, port, corner) for corner, port, kind, flat_slack, model_slack, _ in rows
+                if kind == check]
+        if gaps:
+            low, high = min(gaps), max(gaps)
+            summary.append(f"{check} gaps {low[0]:+.2f} ps ({low[1]}, {low[2]}) to {high[0]:+.2f} ps "
+                           f"({high[1]}, {high[2]}) over {len(gaps)} slacks")
+    report.result("driven", problems, f"no model reads more slack than the flat block under the written SDC's "
+                                      f"driving cells at {', '.join(driven)}: {'; '.join(summary)}")
 
 
 # Pin names hold $ (u_x.q[3]$_DFF_P_/CLK), so an unresolved variable is
@@ -699,9 +778,12 @@ def main():
                         metavar=("CORNER", "LIBERTY", "LIBERTY_MIN", "FLAT", "MODEL"),
                         help="a corner's late and early models, and the port slacks of the flat block and of the "
                              "models' one-cell top under the model's SDC")
+    parser.add_argument("--driven", nargs=4, action="append", default=[],
+                        metavar=("CORNER", "FLAT", "MODEL", "MARGIN"),
+                        help="a corner's port slacks of the flat block and of the models' one-cell top under the "
+                             "written SDC with its driving cells, and the margin record of its models")
+    parser.add_argument("--table", help="every port's slacks under the driving cells, written to this file")
     parser.add_argument("--sdc")
-    parser.add_argument("--flat-written", help="port slacks of the flat block under the written SDC at SS")
-    parser.add_argument("--model-written", help="port slacks of the SS models' one-cell top under the written SDC")
     parser.add_argument("--signoff", help="port slacks of the flat block under sign-off's SDC")
     parser.add_argument("--written", nargs="*", default=[], help="every other written SDC, to stand alone")
     args = parser.parse_args()
@@ -712,11 +794,12 @@ def main():
         except Unreadable as error:
             sys.exit(f"check_handoff: {error}")
         return
-    missing = [name for name in ("def_file", "lef", "record", "corner", "sdc", "flat_written", "model_written",
-                                 "signoff")
+    missing = [name for name in ("def_file", "lef", "record", "corner", "driven", "sdc", "signoff")
                if not getattr(args, name)]
-    if "SS" not in [corner[0] for corner in args.corner]:
-        missing.append("corner SS")
+    if "SS" not in [corner[0] for corner in args.driven]:
+        missing.append("driven SS")
+    if sorted(corner[0] for corner in args.driven) != sorted(corner[0] for corner in args.corner):
+        missing.append("the same corners in --corner and --driven")
     if missing:
         parser.error("missing " + ", ".join(missing))
 
@@ -728,7 +811,15 @@ def main():
     def libraries():
         return [path for corner in args.corner for path in corner[1:3]]
 
-    late_ss, early_ss = next(corner[1:3] for corner in args.corner if corner[0] == "SS")
+    def margins():
+        return {corner: read_margins(margin) for corner, _, _, margin in args.driven}
+
+    def driven():
+        return {corner: (read_slacks(flat, f"flat slacks under the written SDC at {corner}"),
+                         read_slacks(model, f"model slacks under the written SDC at {corner}"), read_margins(margin))
+                for corner, flat, model, margin in args.driven}
+
+    flat_ss = next(corner[1] for corner in args.driven if corner[0] == "SS")
     report = Report()
     steps = [
         ("pins", lambda: check_pins(report, read_def(args.def_file), read_lef(args.lef))),
@@ -740,13 +831,11 @@ def main():
                                           {path: read_liberty(path)[1] for path in libraries()},
                                           netlist_ports(args.netlist)[0])),
         ("arcs", lambda: check_arcs(report, models(), read_constraints(args.sdc)[1])),
-        ("timing", lambda: (check_corners(report, "setup", *read_constraints(args.sdc)[1:], models()),
-                            written_notes(report, *read_constraints(args.sdc)[1:], late_ss, early_ss,
-                                          read_slacks(args.flat_written, "flat slacks under the written SDC"),
-                                          read_slacks(args.model_written, "model slacks under the written SDC")))),
-        ("hold", lambda: check_corners(report, "hold", *read_constraints(args.sdc)[1:], models())),
+        ("timing", lambda: check_corners(report, "setup", *read_constraints(args.sdc)[1:], models(), margins())),
+        ("hold", lambda: check_corners(report, "hold", *read_constraints(args.sdc)[1:], models(), margins())),
+        ("driven", lambda: check_driven(report, *read_constraints(args.sdc)[2:], models(), driven(), args.table)),
         ("sdc", lambda: check_sdc(report, {path: read_constraints(path)[0] for path in [args.sdc] + args.written},
-                                  read_slacks(args.flat_written, "flat slacks under the written SDC"),
+                                  read_slacks(flat_ss, "flat slacks under the written SDC at SS"),
                                   read_slacks(args.signoff, "sign-off slacks"))),
     ]
     for check, step in steps:

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# write_views.py   LEF abstract and pin-order record from the DEF
+# write_views.py   LEF abstract, pin order and timing model margins
 # ============================================================================
 
 import argparse
+import os
 import re
 import sys
 
@@ -333,15 +334,201 @@ def write_pin_order(design, target):
         output.write("\n".join(lines) + "\n")
 
 
+# ----------------------------------------------------------------------------
+# Timing model margins
+# ----------------------------------------------------------------------------
+
+CLOCKS = {"clk_core", "clk_fabric"}
+
+# Every slack that takes a margin ends this far below the flat block's, so
+# that the rounding of the tables and of the reported slacks never makes a
+# model read more slack than the block
+GUARD_PS = 0.1
+
+# Tables that a margin moves, by model, port direction and check, with the
+# sign that lowers the slack
+SHIFTED = {
+    ("late", "input", "setup"): ("setup_rising", 1),
+    ("late", "input", "hold"): ("hold_rising", 1),
+    ("late", "output", "setup"): ("rising_edge", 1),
+    ("early", "input", "setup"): ("setup_rising", 1),
+    ("early", "input", "hold"): ("hold_rising", 1),
+    ("early", "output", "hold"): ("rising_edge", -1),
+}
+TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"), "hold_rising": ("rise_constraint", "fall_constraint"),
+          "rising_edge": ("cell_rise", "cell_fall")}
+
+
+def read_port_slacks(path):
+    """{port: (direction, setup, hold)} of a slack file, None where no path is timed."""
+    slacks = {}
+    try:
+        source = open(path)
+    except OSError as error:
+        raise ViewError(str(error))
+    with source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if len(words) != 4 or words[1] not in ("in", "out"):
+                raise ViewError(f"{path} line {number}: {line.strip()}")
+            values = [float(word) for word in words[2:]]
+            setup, hold = (None if abs(value) >= 1e29 else value for value in values)
+            slacks[words[0]] = ("input" if words[1] == "in" else "output", setup, hold)
+    if not slacks:
+        raise ViewError(f"{path} holds no slack")
+    return slacks
+
+
+def bounded_ports(sdc_path):
+    """Ports under a max-delay bound that ignores clock latency."""
+    try:
+        text = open(sdc_path).read().replace("\\\n", " ")
+    except OSError as error:
+        raise ViewError(str(error))
+    bounded = set()
+    for line in re.findall(r"^set_max_delay .*-ignore_clock_latency.*$", text, re.M):
+        for braced, plain in re.findall(r"\[get_ports \{([^}]*)\}\]|\[get_ports ([^\s\[\]{}]+)\]",
+                                        line.split(" -to ")[0]):
+            bounded.update((braced or plain).split())
+    return bounded
+
+
+# A model's arcs hold the clock tree latency that a bound of a reset port
+# leaves out, so the setup of those ports is not compared
+def port_margins(flat, model, bounded):
+    """Rows (port, direction, check, flat slack, model slack, margin) of every compared slack."""
+    rows = []
+    for port in sorted(flat):
+        if port in CLOCKS:
+            continue
+        if port not in model:
+            raise ViewError(f"{port} has no slack in the model's top")
+        direction = flat[port][0]
+        for check, column in (("setup", 1), ("hold", 2)):
+            if check == "setup" and port in bounded:
+                continue
+            flat_slack, model_slack = flat[port][column], model[port][column]
+            if flat_slack is None and model_slack is None:
+                continue
+            if flat_slack is None or model_slack is None:
+                raise ViewError(f"{port} is timed for {check} in one of the flat block ({flat_slack}) and the model "
+                                f"({model_slack}) only")
+            margin = max(0.0, model_slack - flat_slack + GUARD_PS)
+            rows.append((port, direction, check, flat_slack, model_slack, margin))
+    return rows
+
+
+def shift_tables(text, shifts):
+    """A model with the tables of each (pin, timing type) moved by its shift in ps, and the tables moved."""
+    lines = []
+    moved = {}
+    pin = kind = None
+    shift = None
+    for line in text.splitlines(keepends=True):
+        found = re.match(r'\s*pin\("([^"]+)"\)', line)
+        if found:
+            pin, kind, shift = found.group(1), None, None
+        elif re.match(r"\s*timing\(\)", line):
+            kind, shift = None, None
+        elif re.match(r"\s*timing_type\s*:", line):
+            kind = re.match(r"\s*timing_type\s*:\s*(\w+)", line).group(1)
+        elif re.match(r"\s*\w+\(", line) and not re.match(r"\s*(values|index_\d)\(", line):
+            table = re.match(r"\s*(\w+)\(", line).group(1)
+            shift = shifts.get((pin, kind)) if table in TABLES.get(kind, ()) else None
+            if shift is not None:
+                moved[(pin, kind)] = moved.get((pin, kind), 0) + 1
+        if shift is not None and "values(" in line:
+            parts = line.split('"')
+            for index in range(1, len(parts), 2):
+                parts[index] = ", ".join(f"{float(value) + shift:.5f}" for value in parts[index].split(","))
+            line = '"'.join(parts)
+            if ")" in line:
+                shift = None
+        lines.append(line)
+    return "".join(lines), moved
+
+
+def write_margins(corner, late_path, early_path, flat_path, model_path, sdc_path, targets):
+    rows = port_margins(read_port_slacks(flat_path), read_port_slacks(model_path), bounded_ports(sdc_path))
+    late_target, early_target, record_target = targets
+    notes = {}
+    for model, source, target in (("late", late_path, late_target), ("early", early_path, early_target)):
+        shifts = {}
+        for port, direction, check, _, _, margin in rows:
+            if margin > 0 and (model, direction, check) in SHIFTED:
+                kind, sign = SHIFTED[(model, direction, check)]
+                shifts[(port, kind)] = sign * margin
+        try:
+            text = open(source).read()
+        except OSError as error:
+            raise ViewError(str(error))
+        text, moved = shift_tables(text, shifts)
+        for key in sorted(shifts):
+            if moved.get(key, 0) < 2:
+                raise ViewError(f"{source}: {key[0]} has {moved.get(key, 0)} {key[1]} tables, "
+                                f"expected a rise and a fall one")
+        parts = []
+        for direction, check in (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")):
+            if (model, direction, check) not in SHIFTED:
+                continue
+            sizes = [margin for _, kind_direction, kind, _, _, margin in rows
+                     if margin > 0 and (kind_direction, kind) == (direction, check)]
+            tables = f"{check} tables" if direction == "input" else f"clock-to-output tables for {check}"
+            if sizes:
+                parts.append(f"the {tables} of {len(sizes)} {direction}s (up to {max(sizes):.2f} ps)")
+        note = "No table carries a margin."
+        if parts:
+            note = (f"Under the written constraints' driving cells at {corner} a driver sees each pin of this model "
+                    f"as one lumped load where the block has its wire. So that no port reads more slack through the "
+                    f"model than on the block there, {', '.join(parts[:-1]) + ' and ' if len(parts) > 1 else ''}"
+                    f"{parts[-1]} carry a margin of the difference plus {GUARD_PS} ps.")
+        text, count = re.subn(r'(comment\s*:\s*"[^"]*)(";)', lambda found: f"{found.group(1)} {note}{found.group(2)}",
+                              text, count=1)
+        if not count:
+            raise ViewError(f"{source} has no comment line")
+        with open(target + ".partial", "w") as output:
+            output.write(text)
+        notes[model] = note
+
+    lines = [f"# Port slacks at {corner} under the written constraints with their driving cells, flat block and",
+             "# models as written, and the margin that the models take. Generated by make handoff",
+             f"# (scripts/write_views.py margin), guard {GUARD_PS} ps. Slacks in ps.",
+             "# port direction check flat model gap margin"]
+    lines += [f"{port} {direction} {check} {flat_slack:.4f} {model_slack:.4f} {model_slack - flat_slack:+.4f} "
+              f"{margin:.4f}" for port, direction, check, flat_slack, model_slack, margin in rows]
+    with open(record_target + ".partial", "w") as output:
+        output.write("\n".join(lines) + "\n")
+
+    # Renamed once all three are complete
+    for target in targets:
+        os.replace(target + ".partial", target)
+    for model in ("late", "early"):
+        print(f"write_views: {corner} {model} model: {notes[model]}")
+
+
 def main():
-    parser = argparse.ArgumentParser(description="LEF abstract and pin-order record of a block from its DEF")
-    parser.add_argument("view", choices=["lef", "pin_order"])
-    parser.add_argument("def_file")
-    parser.add_argument("target")
+    parser = argparse.ArgumentParser(description="LEF abstract and pin-order record of a block from its DEF, and timing model margins")
+    parser.add_argument("view", choices=["lef", "pin_order", "margin"])
+    parser.add_argument("def_file", nargs="?")
+    parser.add_argument("target", nargs="?")
     parser.add_argument("--tech-lef", help="technology LEF, for the spacing around pins")
     parser.add_argument("--cell", default="aoa_top")
+    parser.add_argument("--corner", help="corner of the models that take margins")
+    parser.add_argument("--models", nargs=2, metavar=("LIBERTY", "LIBERTY_MIN"), help="late and early models as written")
+    parser.add_argument("--slacks", nargs=2, metavar=("FLAT", "MODEL"),
+                        help="port slacks of the flat block and of the models' top under the written constraints")
+    parser.add_argument("--sdc", help="the written constraints")
+    parser.add_argument("--out", nargs=3, metavar=("LIBERTY", "LIBERTY_MIN", "RECORD"),
+                        help="late and early models with their margins, and the margin record")
     args = parser.parse_args()
     try:
+        if args.view == "margin":
+            if not (args.corner and args.models and args.slacks and args.sdc and args.out):
+                raise ViewError("margins need --corner, --models, --slacks, --sdc and --out")
+            write_margins(args.corner, *args.models, *args.slacks, args.sdc, args.out)
+            return
+        if not (args.def_file and args.target):
+            raise ViewError(f"{args.view} needs a DEF and a target")
         design = read_def(args.def_file)
         if args.view == "lef":
             if not args.tech_lef:
