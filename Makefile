@@ -786,10 +786,12 @@ check_handoff: $(CHECK_INPUTS)
 # The check must fail on each fault that the generator writes into a copy
 # of one view, and name the check that the fault breaks: fault, view, check.
 # A model view is named by its corner, with _min for the early model, and
-# the fault's folder takes a copy of every model.
+# the fault's folder takes a copy of every model. The margin faults read
+# the models as written from raw/ beside the views.
 HANDOFF_FAULTS := pin_moved:lef:pins opening_closed:lef:opening record_swapped:record:record \
                   pin_dropped:SS:liberty arc_dropped:SS:arcs arc_off:SS:timing sdc_sourced:sdc:sdc \
-                  early_dropped:SS_min:arcs early_late:FF_min:hold
+                  early_dropped:SS_min:arcs early_late:FF_min:hold \
+                  hold_margin_removed:FF_min:driven hold_lowered:TT_min:driven setup_margin_removed:SS:driven
 
 check_handoff_faults: $(CHECK_INPUTS)
 	@for entry in $(HANDOFF_FAULTS); do \

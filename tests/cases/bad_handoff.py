@@ -3,6 +3,7 @@
 # bad_handoff.py   Hand-off view copies with one fault each
 # ============================================================================
 
+import os
 import re
 import sys
 
@@ -16,10 +17,14 @@ FAULTS = {
     "sdc_sourced": "the written SDC made to source the sign-off helper",
     "early_dropped": "the clock-to-output arc of rec_valid removed from the early model",
     "early_late": "the early model's clock-to-output arcs replaced by the late model's",
+    "hold_margin_removed": "the hold margin of the input that takes the largest one removed from the early model",
+    "hold_lowered": "the hold tables of the input that takes the largest margin lowered by 1 ps in the early model",
+    "setup_margin_removed": "the setup margin of the port that takes the largest one removed from the late model",
 }
 
 SHIFT = 0.48
 ARC_SHIFT = 5.0
+HOLD_SHIFT = 1.0
 
 
 def group_end(text, start):
@@ -54,6 +59,48 @@ def timing_group(text, name, kind):
 
 def setup_group(text, name):
     return timing_group(text, name, "setup_rising")
+
+
+def group_values(text, span):
+    return [float(value) for values in re.findall(r'values\("([^"]*)"\)', text[span[0]:span[1]])
+            for value in values.split(",")]
+
+
+def shift_values(text, span, shift):
+    moved = re.sub(r'values\("([^"]*)"\)',
+                   lambda found: 'values("' + ", ".join(f"{float(value) + shift:.5f}"
+                                                         for value in found.group(1).split(",")) + '")',
+                   text[span[0]:span[1]])
+    return text[:span[0]] + moved + text[span[1]:]
+
+
+def raw_model(source):
+    """The model as written before its margins, in raw/ beside the view."""
+    path = os.path.join(os.path.dirname(source), "raw", os.path.basename(source))
+    try:
+        with open(path) as raw:
+            return raw.read()
+    except OSError as error:
+        raise SystemExit(f"bad_handoff: {error}")
+
+
+# The port and timing type whose tables the margins moved furthest, with
+# the group's span in the view and in the raw model
+def largest_margin(text, raw, kinds):
+    largest = None
+    for name, direction in re.findall(r'^\s*pin\("([^"]+)"\)\s*\{\s*direction\s*:\s*(\w+)\s*;', text, re.M):
+        kind = kinds.get(direction)
+        try:
+            view_span, raw_span = timing_group(text, name, kind), timing_group(raw, name, kind)
+        except SystemExit:
+            continue
+        margin = max(abs(view - written) for view, written in
+                     zip(group_values(text, view_span), group_values(raw, raw_span)))
+        if largest is None or margin > largest[0]:
+            largest = (margin, name, view_span, raw_span)
+    if largest is None or largest[0] <= 0:
+        raise SystemExit("bad_handoff: no table of the view carries a margin")
+    return largest
 
 
 def pin_moved(text):
@@ -115,6 +162,23 @@ def early_dropped(text):
     return text[:start] + text[end:]
 
 
+def hold_margin_removed(text, source):
+    raw = raw_model(source)
+    _, _, view_span, raw_span = largest_margin(text, raw, {"input": "hold_rising"})
+    return text[:view_span[0]] + raw[raw_span[0]:raw_span[1]] + text[view_span[1]:]
+
+
+def hold_lowered(text, source):
+    _, _, view_span, _ = largest_margin(text, raw_model(source), {"input": "hold_rising"})
+    return shift_values(text, view_span, -HOLD_SHIFT)
+
+
+def setup_margin_removed(text, source):
+    raw = raw_model(source)
+    _, _, view_span, raw_span = largest_margin(text, raw, {"input": "setup_rising", "output": "rising_edge"})
+    return text[:view_span[0]] + raw[raw_span[0]:raw_span[1]] + text[view_span[1]:]
+
+
 # The late model lies beside the early one, under the same name without _min
 def early_late(text, source):
     late_path = re.sub(r"_min\.lib$", ".lib", source)
@@ -134,7 +198,10 @@ def main():
     fault, source, target = sys.argv[1:]
     with open(source) as view:
         text = view.read()
-    faulty = early_late(text, source) if fault == "early_late" else globals()[fault](text)
+    if fault in ("early_late", "hold_margin_removed", "hold_lowered", "setup_margin_removed"):
+        faulty = globals()[fault](text, source)
+    else:
+        faulty = globals()[fault](text)
     if faulty == text:
         sys.exit(f"bad_handoff: {fault} changed nothing")
     with open(target, "w") as copy:
