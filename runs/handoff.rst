@@ -391,3 +391,226 @@ SDC's driving cells, which are compared at SS only, 3 inputs lie beyond
 the limit in setup (7 before) and 19 in hold (25 before), the largest
 hold gap being 6.63 ps at ``ahb_hwdata[30]``.
 
+
+10. Margins under the driving cells
+===================================
+
+The written functional SDC drives every input with a
+``BUFx2_ASAP7_75t_L``. Under it a driving cell sees each pin of a model as
+one lumped load, the whole capacitance of the net inside the block
+(15.88 fF at ``ahb_hwdata[30]`` at SS), where the flat block gives it the
+net's resistance and capacitance. The driving cells of the clock ports see
+the model's clock pin as one capacitance in the same way. Through the
+models of release 1.1, data on the long AHB input nets therefore arrive
+later than on the block, and the clock arrives later at the model's
+registers. Up to handoff-4 this comparison was made at SS only and was
+reported as a note.
+
+Run handoff-5 made it at every corner. Every input read optimistic in hold
+at SS and TT, and 124 of 131 at FF, up to 6.92 ps (``ahb_hwdata[30]`` at
+TT). Section 9 counted only the 19 inputs beyond the 2 ps limit at SS.
+Setup at most inputs and hold behind most outputs read up to 1.80 ps
+optimistic, because the clock reaches the model's registers later
+(section 6), and setup behind most outputs up to 2.06 ps, the late arcs'
+own error (section 9). The late models were therefore optimistic in setup
+too, and both models now take margins.
+
+10.1 How the margins are made
+-----------------------------
+
+The model session of each corner writes both models to
+``build/handoff/raw/`` as before. Make then times the flat block
+(``build/handoff/driven/flat_SS.txt``) and the one-cell top of the models
+as written (``driven/raw_SS.txt``) under the written functional SDC of
+the same corner, with its driving cells. ``scripts/write_views.py margin``
+compares each port's setup and hold slack. Where the model's slack
+exceeds the block's less 0.1 ps, the port's tables are moved by the
+difference plus 0.1 ps, as the following table gives, and the models are
+written to ``build/handoff/``.
+
+====================== =============================== ================
+Slack                  Tables moved                    Models
+====================== =============================== ================
+setup at an input      setup constraint, up            late and early
+hold at an input       hold constraint, up             late and early
+setup behind an output clock-to-output delay, up       late
+hold behind an output  clock-to-output delay, down     early
+====================== =============================== ================
+
+Every slack that takes a margin then reads 0.1 ps under the block's, and
+the others keep their own pessimism. The guard of 0.1 ps is the tolerance
+to which the written SDC times the block as sign-off does (section 4), so
+at SS no model reads more slack than sign-off's own timing either. The
+input arcs of the two models stay equal, so a late model read alone still
+carries the hold margins. The setup of the reset ports, which sit under
+max-delay bounds that ignore clock latency, takes no margin. The margin
+record ``driven/margin_SS.txt`` (TT, FF) lists each port's two slacks,
+their gap and its margin, and the comment of each model counts the tables
+that carry one.
+
+10.2 Check
+----------
+
+The new ``driven`` check times the final models' top under the written
+functional SDC of each corner and compares each port's setup slack (late
+model) and hold slack (early model) with the flat block's from the same
+``driven/flat_SS.txt`` (TT, FF). It fails when a model reads more slack
+than the block, and when it reads more pessimistic than a bound. In hold
+the bound is the limit of section 4 (2 ps or 1% of the arc), because after
+the margins every early slack lies 0.1 ps under the block's, or lower only
+where the model as written was already pessimistic (0.36 ps at most). In
+setup the bound is 8 ps, because the late models keep the pessimism that
+the lumped load gives the long AHB input nets, up to 5.65 ps
+(``ahb_hwrite`` at TT). 8 ps leaves room for another database and is
+under 3% of the smallest port budget (296.4 ps, scan).
+
+The agreement checks ``timing`` and ``hold`` add each port's recorded
+margin back to its slack through the model, so they still hold the models
+as written to the flat block under the model's own constraints. ``hold``
+now also compares ``rst_fabric_n``, whose hold is not under its max-delay
+bound and which takes a hold margin. The ``sdc`` check reads the flat
+slacks under the written SDC at SS from the same file as ``driven``.
+
+10.3 Run
+--------
+
+Run handoff-5 made the views from the release 1.1 database of kit-eco-5,
+read from another build folder through ``HANDOFF_DEF``, ``HANDOFF_GDS``
+and ``KIT_DIR``, with an empty ``build/handoff``. ``make -j2 handoff``
+took 515.7 s, of which the three flat sessions under the driving cells
+took 99.1 s, 85.8 s and 71.8 s (SS, TT, FF). ``make -j2 check_handoff``
+took 184.9 s, and printed::
+
+    PASS  timing: 303 ports at SS, TT, FF, setup and clock-to-output slacks within the limit without the
+          margins, largest gap +2.21 ps at rec_data[70] (SS), rst_core_n rst_fabric_n under max-delay bounds
+          not compared
+    PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
+          margins, largest gap -1.29 ps at rec_data[70] (FF)
+    PASS  driven: no model reads more slack than the flat block under the written SDC's driving cells at SS,
+          TT, FF: setup gaps -5.65 ps (ahb_hwrite, TT) to -0.10 ps (ahb_hwdata[6], SS) over 909 slacks; hold
+          gaps -0.36 ps (rec_data[70], FF) to -0.10 ps (rec_data[121], SS) over 912 slacks
+    check_handoff: all 11 checks passed
+
+The other eight checks printed the lines of sections 4 and 9. The models as
+written equal those of handoff-4 but for their comment. Their one-cell
+top was timed by hand with ``scripts/check_handoff_timing.tcl`` at each
+corner, and ``scripts/check_handoff.py`` run on it with margin records of
+zero failed on 1,694 of the 1,821 slacks::
+
+    FAIL  driven: TT ahb_hwdata[30]: hold slack 91.02 ps through the early model, 84.11 ps flat, +6.92 ps
+          optimistic (and 1693 more)
+
+The following table gives the gap under the driving cells, through the
+model less the flat block, before (the models as written, as in
+handoff-4) and after the margins. Positive gaps are optimistic.
+
+====== ========================= ===== ============ ================ ======== ================ =============
+Corner Slack                     Ports Optimistic   Largest gap      Beyond   Smallest gap     Gaps after
+                                       before       before (ps)      2 ps     before (ps)      (ps)
+====== ========================= ===== ============ ================ ======== ================ =============
+SS     hold at the inputs        131   131          +6.63            19       +0.06            -0.10
+SS     setup at the inputs       130   115          +1.80            0        -4.79            -4.79..-0.10
+SS     hold behind the outputs   173   173          +1.73            0        +0.62            -0.10
+SS     setup behind the outputs  173   166          +2.06            8        -0.01            -0.10
+TT     hold at the inputs        131   131          +6.92            17       +0.00            -0.10
+TT     setup at the inputs       130   111          +1.29            0        -5.65            -5.65..-0.10
+TT     hold behind the outputs   173   173          +1.20            0        +0.16            -0.10
+TT     setup behind the outputs  173   136          +1.78            0        -0.03            -0.10
+FF     hold at the inputs        131   124          +6.24            17       -0.03            -0.10
+FF     setup at the inputs       130   110          +0.92            0        -5.22            -5.22..-0.10
+FF     hold behind the outputs   173   161          +0.83            0        -0.36            -0.36..-0.10
+FF     setup behind the outputs  173   163          +1.59            0        -0.01            -0.10
+====== ========================= ===== ============ ================ ======== ================ =============
+
+The largest gaps before lie at ``ahb_hwdata[30]`` in hold at every
+corner, at ``ahb_haddr[2]``, ``scan_in[7]`` and ``tap_data[5]`` in setup
+at the inputs (SS, TT, FF), and at ``ahb_hreadyout``, ``rec_data[70]``,
+``rec_data[105]``, ``rec_data[3]`` and ``rec_data[39]`` behind the
+outputs. The inputs beyond 2 ps in hold are ``ahb_hwrite`` and
+``ahb_hwdata[31:24]``, ``[22:15]``, with ``[14]`` and ``[12]`` at SS.
+
+The following table gives the hold gap of each group of inputs before the
+margins. After them every input reads -0.10 ps in hold at every corner.
+
+=================== ===== =============== =============== ===============
+Inputs              Ports SS (ps)         TT (ps)         FF (ps)
+=================== ===== =============== =============== ===============
+``ahb_haddr``       16    +0.19..+0.37    +0.06..+0.23    +0.01..+0.18
+``ahb_hwdata``      32    +0.19..+6.63    +0.06..+6.92    +0.02..+6.24
+``ahb_hwrite``      1     +6.07           +6.21           +5.48
+``ahb_hready``,     6     +0.19..+0.29    +0.06..+0.12    +0.01..+0.05
+``ahb_hsel``,
+``ahb_hsize``,
+``ahb_htrans[1]``
+``rst_fabric_n``    1     +0.83           +0.53           +0.41
+``tap_data``        64    +0.06..+1.00    +0.01..+0.81    -0.03..+0.79
+``tap_valid``       1     +0.70           +0.56           +0.44
+``tap_last``        1     +0.34           +0.23           +0.14
+``rec_ready``       1     +0.74           +0.33           +0.32
+``scan_in``         8     +0.06..+0.22    +0.00..+0.12    -0.03..+0.07
+=================== ===== =============== =============== ===============
+
+The following table gives the setup gap of the same groups before the
+margins. After them each input reads -0.10 ps, or its own gap where that
+was lower, which leaves ``ahb_hwdata`` down to -4.59 ps (FF) and
+``ahb_hwrite`` at -4.79, -5.65 and -5.22 ps (SS, TT, FF).
+
+=================== ===== =============== =============== ===============
+Inputs              Ports SS (ps)         TT (ps)         FF (ps)
+=================== ===== =============== =============== ===============
+``ahb_haddr``       16    +1.65..+1.80    +1.12..+1.28    +0.76..+0.91
+``ahb_hwdata``      32    -3.82..+1.80    -4.15..+1.28    -4.59..+0.91
+``ahb_hwrite``      1     -4.79           -5.65           -5.22
+``ahb_hready``,     6     +1.80           +1.26..+1.28    +0.90..+0.91
+``ahb_hsel``,
+``ahb_hsize``,
+``ahb_htrans[1]``
+``tap_data``        64    +0.69..+1.78    +0.49..+1.26    +0.25..+0.92
+``tap_valid``       1     +1.29           +0.72           +0.46
+``tap_last``        1     +1.52           +1.00           +0.69
+``rec_ready``       1     +1.42           +0.97           +0.42
+``scan_in``         8     +1.77..+1.78    +1.25..+1.29    +0.90..+0.92
+=================== ===== =============== =============== ===============
+
+Each port's slacks before are in ``build/handoff/driven/margin_SS.txt``
+(TT, FF) and after in ``build/handoff/check/driven.txt``. The largest
+margins are 6.73 ps, 7.02 ps and 6.34 ps in hold at ``ahb_hwdata[30]`` and
+1.90 ps, 1.39 ps and 1.02 ps in setup at the inputs (SS, TT, FF), and
+2.16 ps, 1.88 ps and 1.69 ps on the late and 1.83 ps, 1.30 ps and 0.93 ps
+on the early clock-to-output tables.
+
+10.4 Faults
+-----------
+
+Three faults were added to ``tests/cases/bad_handoff.py``. Each finds the
+port whose tables the margins moved furthest, against the model as
+written in ``raw/``. ``make check_handoff_faults`` caught them, and the
+nine of sections 5 and 8.4 again, in 400.5 s at a load average near 18
+on the machine::
+
+    caught  hold_margin_removed: FAIL  driven: FF ahb_hwdata[30]: hold slack 68.53 ps through the early
+            model, 62.29 ps flat, +6.24 ps optimistic
+    caught  hold_lowered: FAIL  driven: TT ahb_hwdata[30]: hold slack 85.01 ps through the early model,
+            84.11 ps flat, +0.90 ps optimistic
+    caught  setup_margin_removed: FAIL  driven: SS rec_data[70]: setup slack 137.31 ps through the late model,
+            135.25 ps flat, +2.06 ps optimistic
+
+With the hold margin removed, the ``hold`` check failed too, by the
+6.34 ps margin that the record gives and the model no longer holds. The
+other two faults stay within the limit of the agreement checks and were
+caught by ``driven`` alone.
+
+10.5 Not checked
+----------------
+
+- The margins are made for the written SDC's ``BUFx2_ASAP7_75t_L`` on
+  every input and 3 fF on every output. A stronger driving cell at the
+  SoC was not timed.
+- The flat block's slacks under the driving cells are timed once, in
+  ``make handoff``, and the check reads the same files. It times the
+  models again, not the block.
+- A margin applied twice reads pessimistic only. The check finds it in
+  hold where the margin exceeds 2 ps, and in setup only beyond 8 ps.
+- The views under ``views/`` are those of handoff-4, without the margins.
+  They are replaced when the views are next made and copied with
+  ``make views``.
