@@ -78,18 +78,34 @@ derates of 1.0. The reset ports' arcs hold the clock tree's latency,
 which the written ``set_max_delay`` bounds leave out, so those bounds are
 kept from the SDC.
 
-``make check_handoff`` times the models as the SoC does, and holds each
-port's setup and hold slack through them to the flat block's within 2 ps
-or 1% of the port's arc, whichever is larger, at SS, TT and FF under the
-model's constraints. For the views of release 1.1 (run handoff-4, rebuilt
-in the release run) the early arcs agreed within 1.29 ps and the late arcs
-within 2.21 ps. Under the written constraints' driving cells, which see
-the model's pin as one lumped load where the block has its wire, the
-inputs read up to 4.79 ps pessimistic in setup (at ``ahb_hwrite``) and up
-to 6.63 ps optimistic in hold (at ``ahb_hwdata[30]``) at SS. 3 inputs lie
-beyond the limit in setup and 19 in hold. That comparison is made at SS
-only. The SoC can add 6.63 ps of hold margin at the inputs, or time them
-with the netlist and SPEF.
+``make check_handoff`` times the models as the SoC does, at SS, TT and FF.
+Under the model's own constraints, which give each input the slew of its
+driving cell, it holds each port's setup and hold slack through them, with
+the margins below taken back, to the flat block's within 2 ps or 1% of the
+port's arc, whichever is larger. For the views of release 1.1 (run
+handoff-4, rebuilt in the release run) the early arcs agreed within
+1.29 ps and the late arcs within 2.21 ps.
+
+Under the written constraints with their driving cells, a driving cell
+sees each pin of a model as one lumped load where the block has its wire,
+and the clock reaches the model's registers later than the block's. The
+models that ``make handoff`` writes take the difference as a margin, port
+by port and corner by corner, so that no port reads more setup slack
+through the late model or more hold slack through the early model than on
+the block, by at least 0.1 ps. The check fails on any port that reads
+more, and on any that reads more pessimistic than 2 ps or 1% of its arc in
+hold or 8 ps in setup. The late models keep the lumped load's own
+pessimism in setup at the long AHB write nets, up to 5.65 ps at
+``ahb_hwrite`` (run handoff-5, TT). The margins hold for a
+``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output, as the
+constraints give them.
+
+The committed views of release 1.1 (run handoff-4) were made before the
+margins. Under the driving cells they read up to 6.92 ps optimistic in
+hold at the inputs (``ahb_hwdata[30]`` at TT) and 1.73 ps behind the
+outputs, and up to 1.80 ps optimistic in setup at the inputs and 2.06 ps
+behind the outputs (run handoff-5). With those views the SoC must add
+that much margin, or time the interface with the netlist and SPEF.
 
 1.2 Corners
 -----------

@@ -89,10 +89,12 @@ synthesis gave 67,790 cells with buffers and ties.
   reset may be missing from the counters (specification, section 2.6).
 - The hand-off models hold the flat block within 2 ps or 1% under the
   models' constraints. Under the written SDC's driving cells, which see
-  the model's pin as one lumped load, 3 inputs read up to 4.79 ps
-  pessimistic in setup and 19 up to 6.63 ps optimistic in hold at SS
-  (`runs/handoff.rst`, section 9); the SoC can add that hold margin at
-  those inputs or time them with the netlist and SPEF.
+  the model's pin as one lumped load, the committed models of release 1.1
+  read up to 6.92 ps optimistic in hold at the inputs and up to 2.06 ps
+  in setup, at every corner (Hand-off Views, section 10). The models that
+  `make handoff` now writes carry that difference as a margin, and
+  `make check_handoff` holds them to it. The committed views are replaced
+  when they are next made.
 - The release 1.1 netlist fills the frozen core to 63.34% at the
   floorplan, against the 62% it was sized for, since the outline stays as
   handed off (`doc/design_review.rst`, R28).
