@@ -340,9 +340,9 @@ def write_pin_order(design, target):
 
 CLOCKS = {"clk_core", "clk_fabric"}
 
-# Every slack that takes a margin ends this far below the flat block's, so
-# that the rounding of the tables and of the reported slacks never makes a
-# model read more slack than the block
+# Every slack that takes a margin ends this far below the flat block's.
+# The written SDC times the block as sign-off does to within the same
+# amount, so the models also stay under sign-off's own slacks.
 GUARD_PS = 0.1
 
 # Tables that a margin moves, by model, port direction and check, with the
@@ -371,7 +371,10 @@ def read_port_slacks(path):
             words = line.split()
             if len(words) != 4 or words[1] not in ("in", "out"):
                 raise ViewError(f"{path} line {number}: {line.strip()}")
-            values = [float(word) for word in words[2:]]
+            try:
+                values = [float(word) for word in words[2:]]
+            except ValueError:
+                raise ViewError(f"{path} line {number}: {line.strip()}")
             setup, hold = (None if abs(value) >= 1e29 else value for value in values)
             slacks[words[0]] = ("input" if words[1] == "in" else "output", setup, hold)
     if not slacks:
