@@ -706,7 +706,7 @@ $(HANDOFF_DRIVEN)/flat_%.txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(TOP)_%.spef $(HAND
 # the written constraints a driving cell sees each pin of a model as one
 # lumped load where the block has its wire, and the models as written read
 # more slack than the block at most ports. The models in $(HANDOFF_DIR)
-# take the difference as a margin, port by port.
+# take the difference as a margin, by port and data edge.
 define handoff_model
 $(HANDOFF_RAW)/$(TOP)_$(1).lib $(HANDOFF_RAW)/$(TOP)_$(1)_min.lib &: $(HANDOFF_DIR)/model_$(1).sdc scripts/handoff.tcl
 	$$(call handoff_session,model,model_$(1),HANDOFF_CORNER=$(1))
@@ -743,7 +743,7 @@ views: $(addprefix $(HANDOFF_DIR)/,$(VIEW_FILES))
 # model's arc and the paths outside it alike, so the two differ only by the
 # model's error, once the margins are taken back. Under the written
 # constraints with their driving cells, no model may read more slack than
-# the flat block.
+# the flat block on either data edge.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
 CHECK_CORNERS     := $(HANDOFF_CORNERS)
 FLAT_SLACKS       := $(foreach corner,$(CHECK_CORNERS),$(HANDOFF_CHECK_DIR)/flat_model_$(corner).txt \

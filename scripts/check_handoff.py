@@ -29,12 +29,12 @@ MODEL_TOLERANCE_SHARE = 0.01
 SDC_TOLERANCE_PS = 0.1
 
 # Under the written constraints' driving cells no model may read more slack
-# than the flat block. The margins bring the early models to 0.1 ps under
-# the block in hold, so hold may be no more pessimistic than the limit
-# above. In setup the late models keep the lumped load's own pessimism, up
-# to 5.65 ps at an input in run handoff-5, so setup may be up to 8 ps
-# pessimistic.
-DRIVEN_SETUP_PESSIMISM_PS = 8.0
+# than the flat block on either data edge. The margins bring the early
+# models to 0.1 ps under the block in hold, so hold may be no more
+# pessimistic than the limit above. In setup the late models keep the
+# lumped load's own pessimism, up to 6.41 ps on one edge of an input in run
+# handoff-5, so setup may be up to 10 ps pessimistic.
+DRIVEN_SETUP_PESSIMISM_PS = 10.0
 
 
 class Unreadable(Exception):
@@ -325,15 +325,15 @@ def read_constraints(path):
 
 @functools.lru_cache(maxsize=None)
 def read_margins(path):
-    """{(port, setup|hold): margin in ps} of a margin record."""
+    """{(port, setup|hold, rise|fall): margin in ps} of a margin record."""
     margins = {}
     for number, line in enumerate(read_text(path, "margin record").splitlines(), 1):
         if line.startswith("#"):
             continue
         words = line.split()
-        if len(words) != 7 or words[2] not in ("setup", "hold"):
+        if len(words) != 8 or words[2] not in ("setup", "hold") or words[3] not in ("rise", "fall"):
             raise Unreadable(f"margin record {path} line {number}: {line}")
-        margins[(words[0], words[2])] = float(words[6])
+        margins[(words[0], words[2], words[3])] = float(words[7])
     if not margins:
         raise Unreadable(f"margin record {path}: empty")
     return margins
@@ -341,10 +341,12 @@ def read_margins(path):
 
 @functools.lru_cache(maxsize=None)
 def read_slacks(path, what):
+    """{port: [setup, hold]}, with the setup and hold of the rising and of the falling data edge after them where
+    the file gives them."""
     slacks = {}
     for number, line in enumerate(read_text(path, what).splitlines(), 1):
         words = line.split()
-        if len(words) != 4 or words[1] not in ("in", "out"):
+        if len(words) not in (4, 8) or words[1] not in ("in", "out"):
             raise Unreadable(f"{what} line {number}: {line}")
         values = []
         for word in words[2:]:
@@ -562,7 +564,7 @@ def check_arcs(report, models, timed):
             for port, clocks in sorted(timed.items()):
                 if port in CLOCKS:
                     continue
-                setup, hold = flat.get(port, (None, None))
+                setup, hold = flat.get(port, (None, None))[:2]
                 if setup is None and hold is None:
                     pathless.add(port)
                     continue
@@ -639,12 +641,19 @@ def check_corners(report, check, timed, loads, bounded, models, margins):
         rows, found = slack_gaps(pins, timed, loads, bounded, flat, model, check)
         problems += [f"{corner}: {problem}" for problem in found]
         for port, flat_slack, model_slack, limit in rows:
-            margin = margins[corner].get((port, check), 0.0)
-            gap = model_slack + margin - flat_slack
+            if len(model[port]) != 6:
+                raise Unreadable(f"{corner}: no slacks by data edge for {port} in the model's top")
+            columns = (2, 3) if check == "setup" else (4, 5)
+            taken_back = [model[port][column] + margins[corner].get((port, check, edge), 0.0)
+                          for column, edge in zip(columns, ("rise", "fall")) if model[port][column] is not None]
+            if not taken_back:
+                problems.append(f"{corner} {port} has a {check} slack but none by data edge in the model's top")
+                continue
+            gap = min(taken_back) - flat_slack
             if abs(gap) > limit:
-                problems.append(f"{corner} {port}: {check} slack {model_slack:.2f} ps through the model with a "
-                                f"{margin:.2f} ps margin, {flat_slack:.2f} ps flat, {gap:+.2f} ps against a limit of "
-                                f"{limit:.2f} ps")
+                problems.append(f"{corner} {port}: {check} slack {model_slack:.2f} ps through the model, "
+                                f"{min(taken_back):.2f} ps without its margins, {flat_slack:.2f} ps flat, "
+                                f"{gap:+.2f} ps against a limit of {limit:.2f} ps")
             if worst is None or abs(gap) > abs(worst[2]):
                 worst = (corner, port, gap)
         if not rows:
@@ -661,7 +670,8 @@ def check_corners(report, check, timed, loads, bounded, models, margins):
 
 # Under the written constraints a driving cell sees the model's pin as one
 # lumped load where the block has its wire. Every port timed in either top
-# is compared, the setup of bounded ports aside, as in check_corners.
+# is compared on each data edge, the setup of bounded ports aside, as in
+# check_corners.
 def check_driven(report, loads, bounded, models, driven, table):
     problems = []
     rows = []
@@ -669,23 +679,26 @@ def check_driven(report, loads, bounded, models, driven, table):
         for port in sorted(set(flat) | set(model)):
             if port in CLOCKS:
                 continue
-            if port not in flat or port not in model:
-                problems.append(f"{corner} {port} has no slack in the flat block or in the model's top")
+            if port not in flat or port not in model or len(flat[port]) != 6 or len(model[port]) != 6:
+                problems.append(f"{corner} {port} has no slacks by data edge in the flat block or in the model's top")
                 continue
-            for check, column in (("setup", 0), ("hold", 1)):
+            for column, (check, edge) in enumerate((("setup", "rise"), ("setup", "fall"), ("hold", "rise"),
+                                                    ("hold", "fall")), 2):
                 if check == "setup" and port in bounded:
                     continue
                 flat_slack, model_slack = flat[port][column], model[port][column]
                 if flat_slack is None and model_slack is None:
                     continue
                 if flat_slack is None or model_slack is None:
-                    problems.append(f"{corner} {port} is timed for {check} in one of the flat block ({flat_slack}) "
-                                    f"and the model ({model_slack}) only")
+                    problems.append(f"{corner} {port} is timed for {check} on its {edge} edge in one of the flat "
+                                    f"block ({flat_slack}) and the model ({model_slack}) only")
                     continue
-                rows.append((corner, port, check, flat_slack, model_slack, margins.get((port, check), 0.0)))
+                rows.append((corner, port, check, edge, flat_slack, model_slack,
+                             margins.get((port, check, edge), 0.0)))
+
     # Worst first, so that the report's line names it
     beyond = []
-    for corner, port, check, flat_slack, model_slack, margin in rows:
+    for corner, port, check, edge, flat_slack, model_slack, margin in rows:
         gap = model_slack - flat_slack
         model_name = "late" if check == "setup" else "early"
         pins = read_liberty(models[corner][0 if check == "setup" else 1])[1]
@@ -697,32 +710,34 @@ def check_driven(report, loads, bounded, models, driven, table):
         else:
             sizes = [arc_size(pins[port], clock, loads.get(port, 0.0), "hold_rising") for clock in sorted(CLOCKS)]
             bound = max([MODEL_TOLERANCE_PS] + [MODEL_TOLERANCE_SHARE * size for size in sizes if size is not None])
+        where = f"{corner} {port}: {check} slack of the {edge} edge"
         if gap > 0:
-            beyond.append((gap, f"{corner} {port}: {check} slack {model_slack:.2f} ps through the {model_name} model, "
-                                f"{flat_slack:.2f} ps flat, {gap:+.2f} ps optimistic"))
+            beyond.append((gap, f"{where} {model_slack:.2f} ps through the {model_name} model, {flat_slack:.2f} ps "
+                                f"flat, {gap:+.2f} ps optimistic"))
         elif -gap > bound:
-            beyond.append((-gap - bound, f"{corner} {port}: {check} slack {model_slack:.2f} ps through the "
-                                         f"{model_name} model, {flat_slack:.2f} ps flat, {gap:+.2f} ps beyond the "
-                                         f"pessimism bound of {bound:.2f} ps"))
+            beyond.append((-gap - bound, f"{where} {model_slack:.2f} ps through the {model_name} model, "
+                                         f"{flat_slack:.2f} ps flat, {gap:+.2f} ps beyond the pessimism bound of "
+                                         f"{bound:.2f} ps"))
     problems += [message for _, message in sorted(beyond, key=lambda item: -item[0])]
     if table:
         with open(table, "w") as output:
-            output.write("# corner port check flat_ps model_ps gap_ps margin_ps\n")
-            for corner, port, check, flat_slack, model_slack, margin in rows:
-                output.write(f"{corner} {port} {check} {flat_slack:.4f} {model_slack:.4f} "
+            output.write("# corner port check edge flat_ps model_ps gap_ps margin_ps\n")
+            for corner, port, check, edge, flat_slack, model_slack, margin in rows:
+                output.write(f"{corner} {port} {check} {edge} {flat_slack:.4f} {model_slack:.4f} "
                              f"{model_slack - flat_slack:+.4f} {margin:.4f}\n")
     if not rows:
         problems.append("no port was compared")
     summary = []
     for check in ("setup", "hold"):
-        gaps = [(model_slack - flat_slack, port, corner) for corner, port, kind, flat_slack, model_slack, _ in rows
+        gaps = [(model_slack - flat_slack, port, corner) for corner, port, kind, _, flat_slack, model_slack, _ in rows
                 if kind == check]
         if gaps:
             low, high = min(gaps), max(gaps)
             summary.append(f"{check} gaps {low[0]:+.2f} ps ({low[1]}, {low[2]}) to {high[0]:+.2f} ps "
                            f"({high[1]}, {high[2]}) over {len(gaps)} slacks")
     report.result("driven", problems, f"no model reads more slack than the flat block under the written SDC's "
-                                      f"driving cells at {', '.join(driven)}: {'; '.join(summary)}")
+                                      f"driving cells at {', '.join(driven)}, on either data edge: "
+                                      f"{'; '.join(summary)}")
 
 
 # Pin names hold $ (u_x.q[3]$_DFF_P_/CLK), so an unresolved variable is
@@ -737,7 +752,8 @@ def check_sdc(report, texts, flat, signoff):
             if found:
                 line = bare[bare.rfind("\n", 0, found.start()) + 1:bare.find("\n", found.start())]
                 problems.append(f"{path} {what}: {line.strip()[:100]}")
-    for port, (setup, hold) in sorted(signoff.items()):
+    for port, values in sorted(signoff.items()):
+        setup, hold = values[:2]
         if port in CLOCKS:
             continue
         written = flat.get(port)

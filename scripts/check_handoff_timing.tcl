@@ -6,8 +6,8 @@
 # model (in sta, the late Liberty model CHECK_LIBERTY and the early one
 # CHECK_LIBERTY_MIN in the one-cell top CHECK_WRAPPER), both at the corner
 # CHECK_CORNER under the written constraints CHECK_SDC. Writes each port's
-# worst setup and hold slack to CHECK_SLACKS. Exits 1 when something can't
-# be read.
+# worst setup and hold slack, and those of each data edge, to CHECK_SLACKS.
+# Exits 1 when something can't be read.
 
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/settings.tcl
@@ -94,11 +94,13 @@ switch $view {
 # Slacks
 # ----------------------------------------------------------------------------
 
-proc port_slack {port direction check} {
+# Worst slack of the paths from an input or to an output on one data edge
+# at the port
+proc port_slack {port direction check edge} {
     if {$direction eq "in"} {
-        set paths [find_timing_paths -from $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+        set paths [find_timing_paths -${edge}_from $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
     } else {
-        set paths [find_timing_paths -to $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+        set paths [find_timing_paths -${edge}_to $port -path_delay $check -group_path_count 1 -endpoint_path_count 1]
     }
     set worst INF
     foreach path $paths {
@@ -110,12 +112,31 @@ proc port_slack {port direction check} {
     return $worst
 }
 
+proc smaller {first second} {
+    if {$first eq "INF"} {
+        return $second
+    }
+    if {$second eq "INF" || $first < $second} {
+        return $first
+    }
+    return $second
+}
+
+# Port, direction, worst setup and hold slack, then setup and hold of the
+# rising and of the falling data edge
 set output [open $::env(CHECK_SLACKS).partial w]
 foreach direction {in out} ports [list [all_inputs] [all_outputs]] {
     foreach port [lsort [lmap port $ports { get_full_name $port }]] {
         set object [get_ports $port]
-        puts $output [format "%s %s %s %s" $port $direction \
-            [port_slack $object $direction max] [port_slack $object $direction min]]
+        set edges {}
+        foreach check {max min} {
+            foreach edge {rise fall} {
+                lappend edges [port_slack $object $direction $check $edge]
+            }
+        }
+        lassign $edges setup_rise setup_fall hold_rise hold_fall
+        set slacks [list [smaller $setup_rise $setup_fall] [smaller $hold_rise $hold_fall]]
+        puts $output [join [concat $port $direction $slacks $edges]]
     }
 }
 close $output

@@ -346,7 +346,8 @@ CLOCKS = {"clk_core", "clk_fabric"}
 GUARD_PS = 0.1
 
 # Tables that a margin moves, by model, port direction and check, with the
-# sign that lowers the slack
+# sign that lowers the slack. An input's tables are named by its data edge,
+# an output's by its own.
 SHIFTED = {
     ("late", "input", "setup"): ("setup_rising", 1),
     ("late", "input", "hold"): ("hold_rising", 1),
@@ -355,12 +356,14 @@ SHIFTED = {
     ("early", "input", "hold"): ("hold_rising", 1),
     ("early", "output", "hold"): ("rising_edge", -1),
 }
-TABLES = {"setup_rising": ("rise_constraint", "fall_constraint"), "hold_rising": ("rise_constraint", "fall_constraint"),
-          "rising_edge": ("cell_rise", "cell_fall")}
+TABLES = {"setup_rising": {"rise_constraint": "rise", "fall_constraint": "fall"},
+          "hold_rising": {"rise_constraint": "rise", "fall_constraint": "fall"},
+          "rising_edge": {"cell_rise": "rise", "cell_fall": "fall"}}
+EDGES_OF_SLACKS = [("setup", "rise"), ("setup", "fall"), ("hold", "rise"), ("hold", "fall")]
 
 
 def read_port_slacks(path):
-    """{port: (direction, setup, hold)} of a slack file, None where no path is timed."""
+    """{port: (direction, {(check, edge): slack})} of a slack file, None where no path is timed."""
     slacks = {}
     try:
         source = open(path)
@@ -369,14 +372,14 @@ def read_port_slacks(path):
     with source:
         for number, line in enumerate(source, 1):
             words = line.split()
-            if len(words) != 4 or words[1] not in ("in", "out"):
+            if len(words) != 8 or words[1] not in ("in", "out"):
                 raise ViewError(f"{path} line {number}: {line.strip()}")
             try:
-                values = [float(word) for word in words[2:]]
+                values = [float(word) for word in words[4:]]
             except ValueError:
                 raise ViewError(f"{path} line {number}: {line.strip()}")
-            setup, hold = (None if abs(value) >= 1e29 else value for value in values)
-            slacks[words[0]] = ("input" if words[1] == "in" else "output", setup, hold)
+            by_edge = {key: (None if abs(value) >= 1e29 else value) for key, value in zip(EDGES_OF_SLACKS, values)}
+            slacks[words[0]] = ("input" if words[1] == "in" else "output", by_edge)
     if not slacks:
         raise ViewError(f"{path} holds no slack")
     return slacks
@@ -399,30 +402,30 @@ def bounded_ports(sdc_path):
 # A model's arcs hold the clock tree latency that a bound of a reset port
 # leaves out, so the setup of those ports is not compared
 def port_margins(flat, model, bounded):
-    """Rows (port, direction, check, flat slack, model slack, margin) of every compared slack."""
+    """Rows (port, direction, check, edge, flat slack, model slack, margin) of every compared slack."""
     rows = []
     for port in sorted(flat):
         if port in CLOCKS:
             continue
         if port not in model:
             raise ViewError(f"{port} has no slack in the model's top")
-        direction = flat[port][0]
-        for check, column in (("setup", 1), ("hold", 2)):
+        direction, flat_slacks = flat[port]
+        for check, edge in EDGES_OF_SLACKS:
             if check == "setup" and port in bounded:
                 continue
-            flat_slack, model_slack = flat[port][column], model[port][column]
+            flat_slack, model_slack = flat_slacks[(check, edge)], model[port][1][(check, edge)]
             if flat_slack is None and model_slack is None:
                 continue
             if flat_slack is None or model_slack is None:
-                raise ViewError(f"{port} is timed for {check} in one of the flat block ({flat_slack}) and the model "
-                                f"({model_slack}) only")
+                raise ViewError(f"{port} is timed for {check} on its {edge} edge in one of the flat block "
+                                f"({flat_slack}) and the model ({model_slack}) only")
             margin = max(0.0, model_slack - flat_slack + GUARD_PS)
-            rows.append((port, direction, check, flat_slack, model_slack, margin))
+            rows.append((port, direction, check, edge, flat_slack, model_slack, margin))
     return rows
 
 
 def shift_tables(text, shifts):
-    """A model with the tables of each (pin, timing type) moved by its shift in ps, and the tables moved."""
+    """A model with the tables of each (pin, timing type, edge) moved by its shift in ps, and the tables moved."""
     lines = []
     moved = {}
     pin = kind = None
@@ -437,9 +440,10 @@ def shift_tables(text, shifts):
             kind = re.match(r"\s*timing_type\s*:\s*(\w+)", line).group(1)
         elif re.match(r"\s*\w+\(", line) and not re.match(r"\s*(values|index_\d)\(", line):
             table = re.match(r"\s*(\w+)\(", line).group(1)
-            shift = shifts.get((pin, kind)) if table in TABLES.get(kind, ()) else None
+            key = (pin, kind, TABLES.get(kind, {}).get(table))
+            shift = shifts.get(key)
             if shift is not None:
-                moved[(pin, kind)] = moved.get((pin, kind), 0) + 1
+                moved[key] = moved.get(key, 0) + 1
         if shift is not None and "values(" in line:
             parts = line.split('"')
             for index in range(1, len(parts), 2):
@@ -457,33 +461,35 @@ def write_margins(corner, late_path, early_path, flat_path, model_path, sdc_path
     notes = {}
     for model, source, target in (("late", late_path, late_target), ("early", early_path, early_target)):
         shifts = {}
-        for port, direction, check, _, _, margin in rows:
+        for port, direction, check, edge, _, _, margin in rows:
             if margin > 0 and (model, direction, check) in SHIFTED:
                 kind, sign = SHIFTED[(model, direction, check)]
-                shifts[(port, kind)] = sign * margin
+                shifts[(port, kind, edge)] = sign * margin
         try:
             text = open(source).read()
         except OSError as error:
             raise ViewError(str(error))
         text, moved = shift_tables(text, shifts)
         for key in sorted(shifts):
-            if moved.get(key, 0) < 2:
-                raise ViewError(f"{source}: {key[0]} has {moved.get(key, 0)} {key[1]} tables, "
-                                f"expected a rise and a fall one")
+            if not moved.get(key):
+                raise ViewError(f"{source}: {key[0]} has no {key[1]} table for its {key[2]} edge")
         parts = []
         for direction, check in (("input", "setup"), ("input", "hold"), ("output", "setup"), ("output", "hold")):
             if (model, direction, check) not in SHIFTED:
                 continue
-            sizes = [margin for _, kind_direction, kind, _, _, margin in rows
-                     if margin > 0 and (kind_direction, kind) == (direction, check)]
+            sizes = {}
+            for port, kind_direction, kind, _, _, _, margin in rows:
+                if margin > 0 and (kind_direction, kind) == (direction, check):
+                    sizes[port] = max(margin, sizes.get(port, 0.0))
             tables = f"{check} tables" if direction == "input" else f"clock-to-output tables for {check}"
             if sizes:
-                parts.append(f"the {tables} of {len(sizes)} {direction}s (up to {max(sizes):.2f} ps)")
+                parts.append(f"the {tables} of {len(sizes)} {direction}s (up to {max(sizes.values()):.2f} ps)")
         note = "No table carries a margin."
         if parts:
             note = (f"Under the written constraints' driving cells at {corner} a driver sees each pin of this model "
                     f"as one lumped load where the block has its wire. So that no port reads more slack through the "
-                    f"model than on the block there, {', '.join(parts[:-1]) + ' and ' if len(parts) > 1 else ''}"
+                    f"model than on the block there, on either data edge, "
+                    f"{', '.join(parts[:-1]) + ' and ' if len(parts) > 1 else ''}"
                     f"{parts[-1]} carry a margin of the difference plus {GUARD_PS} ps.")
         text, count = re.subn(r'(comment\s*:\s*"[^"]*)(";)', lambda found: f"{found.group(1)} {note}{found.group(2)}",
                               text, count=1)
@@ -494,11 +500,11 @@ def write_margins(corner, late_path, early_path, flat_path, model_path, sdc_path
         notes[model] = note
 
     lines = [f"# Port slacks at {corner} under the written constraints with their driving cells, flat block and",
-             "# models as written, and the margin that the models take. Generated by make handoff",
+             "# models as written, by data edge, and the margin that the models take. Generated by make handoff",
              f"# (scripts/write_views.py margin), guard {GUARD_PS} ps. Slacks in ps.",
-             "# port direction check flat model gap margin"]
-    lines += [f"{port} {direction} {check} {flat_slack:.4f} {model_slack:.4f} {model_slack - flat_slack:+.4f} "
-              f"{margin:.4f}" for port, direction, check, flat_slack, model_slack, margin in rows]
+             "# port direction check edge flat model gap margin"]
+    lines += [f"{port} {direction} {check} {edge} {flat_slack:.4f} {model_slack:.4f} {model_slack - flat_slack:+.4f} "
+              f"{margin:.4f}" for port, direction, check, edge, flat_slack, model_slack, margin in rows]
     with open(record_target + ".partial", "w") as output:
         output.write("\n".join(lines) + "\n")
 
@@ -507,7 +513,6 @@ def write_margins(corner, late_path, early_path, flat_path, model_path, sdc_path
         os.replace(target + ".partial", target)
     for model in ("late", "early"):
         print(f"write_views: {corner} {model} model: {notes[model]}")
-
 
 def main():
     parser = argparse.ArgumentParser(description="LEF abstract and pin-order record of a block from its DEF, and timing model margins")
