@@ -89,14 +89,14 @@ handoff-4, rebuilt in the release run) the early arcs agreed within
 Under the written constraints with their driving cells, a driving cell
 sees each pin of a model as one lumped load where the block has its wire,
 and the clock reaches the model's registers later than the block's. The
-models that ``make handoff`` writes take the difference as a margin, port
-by port and corner by corner, so that no port reads more setup slack
-through the late model or more hold slack through the early model than on
-the block, by at least 0.1 ps. The check fails on any port that reads
-more, and on any that reads more pessimistic than 2 ps or 1% of its arc in
-hold or 8 ps in setup. The late models keep the lumped load's own
-pessimism in setup at the long AHB write nets, up to 5.65 ps at
-``ahb_hwrite`` (run handoff-5, TT). The margins hold for a
+models that ``make handoff`` writes take the difference as a margin, by
+port, data edge and corner. Every port then reads at least 0.1 ps less
+setup slack through the late model, and less hold slack through the early
+model, than on the block. The check fails on any edge that reads more,
+and on any that reads more pessimistic than 2 ps or 1% of its arc in hold
+or 10 ps in setup. The late models keep the lumped load's own pessimism in
+setup at the long AHB write nets, up to 6.41 ps on the falling edge of
+``ahb_hwdata[30]`` (run handoff-5, TT). The margins hold for a
 ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output, as the
 constraints give them.
 

@@ -422,20 +422,23 @@ The model session of each corner writes both models to
 ``build/handoff/raw/`` as before. Make then times the flat block
 (``build/handoff/driven/flat_SS.txt``) and the one-cell top of the models
 as written (``driven/raw_SS.txt``) under the written functional SDC of
-the same corner, with its driving cells. ``scripts/write_views.py margin``
-compares each port's setup and hold slack. Where the model's slack
-exceeds the block's less 0.1 ps, the port's tables are moved by the
-difference plus 0.1 ps, as the following table gives, and the models are
-written to ``build/handoff/``.
+the same corner, with its driving cells. ``scripts/check_handoff_timing.tcl``
+now gives each port's setup and hold slack on the rising and on the
+falling data edge as well as the worst of the two. ``scripts/write_views.py
+margin`` compares the slacks edge by edge. Where the model's slack of an
+edge exceeds the block's less 0.1 ps, the tables of that edge are moved by
+the difference plus 0.1 ps, as the following table gives, and the models
+are written to ``build/handoff/``.
 
-====================== =============================== ================
-Slack                  Tables moved                    Models
-====================== =============================== ================
-setup at an input      setup constraint, up            late and early
-hold at an input       hold constraint, up             late and early
-setup behind an output clock-to-output delay, up       late
-hold behind an output  clock-to-output delay, down     early
-====================== =============================== ================
+====================== ======================================= ================
+Slack                  Tables moved                            Models
+====================== ======================================= ================
+setup at an input      rise or fall setup constraint, up       late and early
+hold at an input       rise or fall hold constraint, up        late and early
+setup behind an output rise or fall clock-to-output delay, up  late
+hold behind an output  rise or fall clock-to-output delay,     early
+                       down
+====================== ======================================= ================
 
 Every slack that takes a margin then reads 0.1 ps under the block's, and
 the others keep their own pessimism. The guard of 0.1 ps is the tolerance
@@ -444,32 +447,39 @@ at SS no model reads more slack than sign-off's own timing either. The
 input arcs of the two models stay equal, so a late model read alone still
 carries the hold margins. The setup of the reset ports, which sit under
 max-delay bounds that ignore clock latency, takes no margin. The margin
-record ``driven/margin_SS.txt`` (TT, FF) lists each port's two slacks,
-their gap and its margin, and the comment of each model counts the tables
-that carry one.
+record ``driven/margin_SS.txt`` (TT, FF) lists each port's two slacks on
+each edge, their gap and its margin, and the comment of each model counts
+the tables that carry one.
+
+A first version sized one margin a port on the worse of its two edges.
+Timed by hand by edge, its models left the other edge of some ports up to
+0.28 ps optimistic (``tap_valid`` in hold, falling data, at SS and FF), so
+the margins and the check now go by edge.
 
 10.2 Check
 ----------
 
 The new ``driven`` check times the final models' top under the written
 functional SDC of each corner and compares each port's setup slack (late
-model) and hold slack (early model) with the flat block's from the same
-``driven/flat_SS.txt`` (TT, FF). It fails when a model reads more slack
-than the block, and when it reads more pessimistic than a bound. In hold
-the bound is the limit of section 4 (2 ps or 1% of the arc), because after
-the margins every early slack lies 0.1 ps under the block's, or lower only
-where the model as written was already pessimistic (0.36 ps at most). In
-setup the bound is 8 ps, because the late models keep the pessimism that
-the lumped load gives the long AHB input nets, up to 5.65 ps
-(``ahb_hwrite`` at TT). 8 ps leaves room for another database and is
-under 3% of the smallest port budget (296.4 ps, scan).
+model) and hold slack (early model) on each data edge with the flat
+block's from the same ``driven/flat_SS.txt`` (TT, FF). It fails when a
+model reads more slack than the block on any edge, and when it reads more
+pessimistic than a bound. In hold the bound is the limit of section 4
+(2 ps or 1% of the arc), because after the margins every early slack lies
+0.1 ps under the block's, or lower only where the model as written was
+already pessimistic (0.36 ps at most). In setup the bound is 10 ps,
+because the late models keep the pessimism that the lumped load gives the
+long AHB input nets, up to 6.41 ps on the falling edge of
+``ahb_hwdata[30]`` at TT. 10 ps leaves room for another database and is
+under 3.5% of the smallest port budget (296.4 ps, scan).
 
-The agreement checks ``timing`` and ``hold`` add each port's recorded
-margin back to its slack through the model, so they still hold the models
-as written to the flat block under the model's own constraints. ``hold``
-now also compares ``rst_fabric_n``, whose hold is not under its max-delay
-bound and which takes a hold margin. The ``sdc`` check reads the flat
-slacks under the written SDC at SS from the same file as ``driven``.
+The agreement checks ``timing`` and ``hold`` add each edge's recorded
+margin back to its slack through the model and take the worse edge, so
+they still hold the models as written to the flat block under the model's
+own constraints, port by port as before. ``hold`` now also compares
+``rst_fabric_n``, whose hold is not under its max-delay bound and which
+takes a hold margin. The ``sdc`` check reads the flat slacks under the
+written SDC at SS from the same file as ``driven``.
 
 10.3 Run
 --------
@@ -477,9 +487,13 @@ slacks under the written SDC at SS from the same file as ``driven``.
 Run handoff-5 made the views from the release 1.1 database of kit-eco-5,
 read from another build folder through ``HANDOFF_DEF``, ``HANDOFF_GDS``
 and ``KIT_DIR``, with an empty ``build/handoff``. ``make -j2 handoff``
-took 515.7 s, of which the three flat sessions under the driving cells
-took 99.1 s, 85.8 s and 71.8 s (SS, TT, FF). ``make -j2 check_handoff``
-took 184.9 s, and printed::
+took 508.6 s, of which the three flat sessions under the driving cells
+took 115.8 s, 97.7 s and 97.7 s (SS, TT, FF). ``make -j2 check_handoff``
+took 232.9 s, its three flat sessions under the model's constraints 111.3
+to 116.6 s. Timing each edge adds two path searches a port. One flat
+session at SS under the model's constraints took 91.0 s with them, alone
+on the machine, against 73.3 s without them beside another session in a
+rebuild of handoff-4. ``make -j2 check_handoff`` printed::
 
     PASS  timing: 303 ports at SS, TT, FF, setup and clock-to-output slacks within the limit without the
           margins, largest gap +2.21 ps at rec_data[70] (SS), rst_core_n rst_fabric_n under max-delay bounds
@@ -487,22 +501,25 @@ took 184.9 s, and printed::
     PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
           margins, largest gap -1.29 ps at rec_data[70] (FF)
     PASS  driven: no model reads more slack than the flat block under the written SDC's driving cells at SS,
-          TT, FF: setup gaps -5.65 ps (ahb_hwrite, TT) to -0.10 ps (ahb_hwdata[6], SS) over 909 slacks; hold
-          gaps -0.36 ps (rec_data[70], FF) to -0.10 ps (rec_data[121], SS) over 912 slacks
+          TT, FF, on either data edge: setup gaps -6.41 ps (ahb_hwdata[30], TT) to -0.10 ps (ahb_hwdata[6],
+          SS) over 1818 slacks; hold gaps -0.36 ps (rec_data[70], FF) to -0.10 ps (rec_data[56], SS) over
+          1824 slacks
     check_handoff: all 11 checks passed
 
-The other eight checks printed the lines of sections 4 and 9. The models as
-written equal those of handoff-4 but for their comment. Their one-cell
-top was timed by hand with ``scripts/check_handoff_timing.tcl`` at each
-corner, and ``scripts/check_handoff.py`` run on it with margin records of
-zero failed on 1,694 of the 1,821 slacks::
+The other eight checks printed the lines of sections 4 and 9. The models
+as written equal the committed ones of handoff-4 but for their comment.
+The committed models' one-cell top was timed by hand with
+``scripts/check_handoff_timing.tcl`` at each corner, and
+``scripts/check_handoff.py`` run on it with margin records of zero failed
+on 3,380 of the 3,642 edge slacks::
 
-    FAIL  driven: TT ahb_hwdata[30]: hold slack 91.02 ps through the early model, 84.11 ps flat, +6.92 ps
-          optimistic (and 1693 more)
+    FAIL  driven: TT ahb_hwdata[30]: hold slack of the fall edge 91.02 ps through the early model, 84.11 ps
+          flat, +6.92 ps optimistic (and 3379 more)
 
-The following table gives the gap under the driving cells, through the
-model less the flat block, before (the models as written, as in
-handoff-4) and after the margins. Positive gaps are optimistic.
+The following table gives the gap of each port's worst slack under the
+driving cells, through the model less the flat block, before (the models
+as written, as in handoff-4) and after the margins. Positive gaps are
+optimistic.
 
 ====== ========================= ===== ============ ================ ======== ================ =============
 Corner Slack                     Ports Optimistic   Largest gap      Beyond   Smallest gap     Gaps after
@@ -521,6 +538,27 @@ FF     setup at the inputs       130   110          +0.92            0        -5
 FF     hold behind the outputs   173   161          +0.83            0        -0.36            -0.36..-0.10
 FF     setup behind the outputs  173   163          +1.59            0        -0.01            -0.10
 ====== ========================= ===== ============ ================ ======== ================ =============
+
+The following table gives the same by data edge, as the ``driven`` check
+counts them.
+
+====== ========================= ====== ============ ================ ================= ==============
+Corner Slack                     Edge   Optimistic   Largest gap      Smallest gap      Gaps after
+                                 slacks before       before (ps)      before (ps)       (ps)
+====== ========================= ====== ============ ================ ================= ==============
+SS     hold at the inputs        262    262          +6.63            +0.06             -0.10
+SS     setup at the inputs       260    226          +1.80            -5.52             -5.52..-0.10
+SS     hold behind the outputs   346    346          +1.73            +0.58             -0.10
+SS     setup behind the outputs  346    333          +2.06            -0.01             -0.10
+TT     hold at the inputs        262    262          +6.92            +0.00             -0.10
+TT     setup at the inputs       260    221          +1.29            -6.41             -6.41..-0.10
+TT     hold behind the outputs   346    346          +1.20            +0.04             -0.10
+TT     setup behind the outputs  346    270          +1.78            -0.03             -0.10
+FF     hold at the inputs        262    248          +6.24            -0.04             -0.10
+FF     setup at the inputs       260    216          +0.92            -6.08             -6.08..-0.10
+FF     hold behind the outputs   346    321          +0.83            -0.36             -0.36..-0.10
+FF     setup behind the outputs  346    329          +1.69            -0.01             -0.10
+====== ========================= ====== ============ ================ ================= ==============
 
 The largest gaps before lie at ``ahb_hwdata[30]`` in hold at every
 corner, at ``ahb_haddr[2]``, ``scan_in[7]`` and ``tap_data[5]`` in setup
@@ -574,10 +612,10 @@ Inputs              Ports SS (ps)         TT (ps)         FF (ps)
 
 Each port's slacks before are in ``build/handoff/driven/margin_SS.txt``
 (TT, FF) and after in ``build/handoff/check/driven.txt``. The largest
-margins are 6.73 ps, 7.02 ps and 6.34 ps in hold at ``ahb_hwdata[30]`` and
-1.90 ps, 1.39 ps and 1.02 ps in setup at the inputs (SS, TT, FF), and
-2.16 ps, 1.88 ps and 1.69 ps on the late and 1.83 ps, 1.30 ps and 0.93 ps
-on the early clock-to-output tables.
+margins are 6.73 ps, 7.02 ps and 6.34 ps in hold at ``ahb_hwdata[30]``
+(falling data) and 1.90 ps, 1.39 ps and 1.02 ps in setup at the inputs
+(SS, TT, FF), and 2.16 ps, 1.88 ps and 1.79 ps on the late and 1.83 ps,
+1.30 ps and 0.93 ps on the early clock-to-output tables.
 
 10.4 Faults
 -----------
@@ -585,15 +623,14 @@ on the early clock-to-output tables.
 Three faults were added to ``tests/cases/bad_handoff.py``. Each finds the
 port whose tables the margins moved furthest, against the model as
 written in ``raw/``. ``make check_handoff_faults`` caught them, and the
-nine of sections 5 and 8.4 again, in 400.5 s at a load average near 18
-on the machine::
+nine of sections 5 and 8.4 again, in 350.8 s::
 
-    caught  hold_margin_removed: FAIL  driven: FF ahb_hwdata[30]: hold slack 68.53 ps through the early
-            model, 62.29 ps flat, +6.24 ps optimistic
-    caught  hold_lowered: FAIL  driven: TT ahb_hwdata[30]: hold slack 85.01 ps through the early model,
-            84.11 ps flat, +0.90 ps optimistic
-    caught  setup_margin_removed: FAIL  driven: SS rec_data[70]: setup slack 137.31 ps through the late model,
-            135.25 ps flat, +2.06 ps optimistic
+    caught  hold_margin_removed: FAIL  driven: FF ahb_hwdata[30]: hold slack of the fall edge 68.53 ps through
+            the early model, 62.29 ps flat, +6.24 ps optimistic (and 1 more)
+    caught  hold_lowered: FAIL  driven: TT ahb_hwdata[30]: hold slack of the fall edge 85.01 ps through the
+            early model, 84.11 ps flat, +0.90 ps optimistic (and 1 more)
+    caught  setup_margin_removed: FAIL  driven: SS rec_data[70]: setup slack of the rise edge 137.31 ps through
+            the late model, 135.25 ps flat, +2.06 ps optimistic (and 1 more)
 
 With the hold margin removed, the ``hold`` check failed too, by the
 6.34 ps margin that the record gives and the model no longer holds. The
@@ -608,9 +645,11 @@ caught by ``driven`` alone.
   SoC was not timed.
 - The flat block's slacks under the driving cells are timed once, in
   ``make handoff``, and the check reads the same files. It times the
-  models again, not the block.
+  models again, not the block. At SS the ``sdc`` check holds those flat
+  slacks to sign-off's own. At TT and FF nothing else does.
 - A margin applied twice reads pessimistic only. The check finds it in
-  hold where the margin exceeds 2 ps, and in setup only beyond 8 ps.
-- The views under ``views/`` are those of handoff-4, without the margins.
-  They are replaced when the views are next made and copied with
+  hold where the margin exceeds 2 ps, and in setup only beyond 10 ps.
+- The views under ``views/`` are those of handoff-4, without the margins,
+  so sign-off's ``rebuilt`` check of the post-ECO configuration fails on
+  the six models until the views are made again and copied with
   ``make views``.
