@@ -28,3 +28,47 @@ threshold_synth: threshold_src
 
 threshold_equiv: threshold_synth
 	@$(MAKE) --no-print-directory equiv SYNTH_DIR=$(THRESH_SYNTH) RTL_FILES="$(THRESH_RTL)"
+
+# ----------------------------------------------------------------------------
+# Model of the peak shift
+# ----------------------------------------------------------------------------
+
+THRESH_MODEL_DIR := $(THRESH_DIR)/model
+THRESH_PACKAGE   := $(THRESH_SRC)/model/aoa_model_pkg.sv
+RELEASE_PACKAGE  := $(THRESH_MODEL_DIR)/aoa_model_release_pkg.sv
+
+.PHONY: threshold_model_check
+
+# Build the check $(1) from the sources $(3) in the folder $(2)
+model_check_build = mkdir -p $(2) && \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(THREADS) -O1 \
+		--top-module $(1) -Mdir $(2) $(3) > $(2)/build.log 2>&1 \
+		|| { tail -n 20 $(2)/build.log; exit 1; }
+
+# Run the check $(1) built in the folder $(2); true when it prints MODEL
+# CHECK PASS and no FAIL
+model_check_passed = { $(2)/V$(1) > $(2)/run.log 2>&1; \
+	grep -q "^MODEL CHECK PASS" $(2)/run.log && ! grep -q "FAIL" $(2)/run.log; }
+
+# The release 1.1 package under another name, so that the patched model can
+# be built beside it and compared
+$(RELEASE_PACKAGE): model/aoa_model_pkg.sv
+	@mkdir -p $(dir $@)
+	@sed 's/\baoa_model_pkg\b/aoa_model_release_pkg/g' $< > $@
+
+# The patched model's own checks, then the patched model against the release
+threshold_model_check: threshold_src $(RELEASE_PACKAGE)
+	@$(call model_check_build,aoa_model_check,$(THRESH_MODEL_DIR)/check,\
+		$(THRESH_PACKAGE) $(THRESH_SRC)/model/aoa_model_check.sv)
+	@if $(call model_check_passed,aoa_model_check,$(THRESH_MODEL_DIR)/check); then \
+		echo "PASS  model checks"; \
+	else \
+		cat $(THRESH_MODEL_DIR)/check/run.log; echo "FAIL  model checks"; exit 1; \
+	fi
+	@$(call model_check_build,aoa_model_release_check,$(THRESH_MODEL_DIR)/release,\
+		$(RELEASE_PACKAGE) $(THRESH_PACKAGE) $(THRESH_SRC)/model/aoa_model_release_check.sv)
+	@if $(call model_check_passed,aoa_model_release_check,$(THRESH_MODEL_DIR)/release); then \
+		echo "PASS  release comparison: $$(grep 'searches' $(THRESH_MODEL_DIR)/release/run.log)"; \
+	else \
+		cat $(THRESH_MODEL_DIR)/release/run.log; echo "FAIL  release comparison"; exit 1; \
+	fi
