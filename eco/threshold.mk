@@ -72,3 +72,51 @@ threshold_model_check: threshold_src $(RELEASE_PACKAGE)
 	else \
 		cat $(THRESH_MODEL_DIR)/release/run.log; echo "FAIL  release comparison"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Bench of the peak shift
+# ----------------------------------------------------------------------------
+
+# The peak shift runs stand beside the probe runs in the sign-off
+# configuration's extra bench, because design.json's bench already holds the
+# twelve runs that the sign-off takes at most. They run here in four states,
+# as the probe runs do, with the register run.
+THRESH_BENCH_DIR := $(THRESH_DIR)/bench
+THRESH_RUNS      ?= registers peak_shift_below peak_shift_equal peak_shift_above
+
+.PHONY: threshold_bench
+
+# One field of the patched design.json
+THRESH_FIELD = python3 -c 'import json, sys; value = json.load(open("$(THRESH_DESIGN)"))["bench"][sys.argv[1]]; \
+                           print("\n".join(value) if isinstance(value, list) else value)'
+
+# The file list of the patched bench with its probe for the design and model
+# files $(1), in the folder $(2)
+threshold_files = mkdir -p $(2) && \
+	{ for file in $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(1); do echo $$file; done; \
+	  $(THRESH_FIELD) inc | sed 's/^/-I/'; \
+	  $(THRESH_FIELD) files | grep -v '/aoa_model_pkg.sv$$'; echo $(THRESH_SRC)/tb/aoa_tb_probe.sv; } > $(2)/bench.f
+
+# Run $(1) in the folder $(2)
+threshold_run = $(call SIMULATE_PROBE,$(2)) +test=$(1) \
+	+period_ns=$$($(DESIGN_FIELD) clocks 0 period_ns) < /dev/null > $(2)/run.$(1).log 2>&1
+
+threshold_bench: threshold_src
+	@$(call threshold_files,$(THRESH_RTL) $(THRESH_PACKAGE),$(THRESH_BENCH_DIR))
+	@passed=0; failed=0; \
+	for run in $(THRESH_RUNS); do \
+		log=$(THRESH_BENCH_DIR)/run.$$run.log; \
+		start=$$(date +%s%N); \
+		$(call threshold_run,$$run,$(THRESH_BENCH_DIR)); status=$$?; \
+		tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+		seconds=$$((tenths / 10)).$$((tenths % 10)); \
+		if $(call bench_passed,$$log); then \
+			passed=$$((passed + 1)); \
+			printf "PASS  %-18s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 -o '[0-9]* symbols, .*' $$log)"; \
+		else \
+			failed=$$((failed + 1)); \
+			printf "FAIL  %-18s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 'BENCH FAIL\|[Ee]rror' $$log)"; \
+		fi; \
+	done; \
+	echo "peak shift bench: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]

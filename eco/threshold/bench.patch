@@ -1,0 +1,604 @@
+diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
+index 78d4676..626cea4 100644
+--- a/tb/aoa_tb.sv
++++ b/tb/aoa_tb.sv
+@@ -264,6 +264,9 @@ module aoa_tb;
+       "exponent":     watchdog_us = 150;
+       "backpressure": watchdog_us = 135;
+       "peaks":        watchdog_us = 300;
++      "peak_shift_below": watchdog_us = 560;
++      "peak_shift_equal": watchdog_us = 560;
++      "peak_shift_above": watchdog_us = 620;
+       "streaming":    watchdog_us = 150;
+       "midgroup":     watchdog_us = 115;
+       "map":          watchdog_us = 120;
+diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
+index f8b912a..7a6b452 100644
+--- a/tb/aoa_tb_env.sv
++++ b/tb/aoa_tb_env.sv
+@@ -26,7 +26,7 @@ package aoa_tb_env_pkg;
+   localparam logic [15:0] ADDR_DISCARDS   = 16'h0020;
+   localparam logic [15:0] ADDR_ABORTS     = 16'h0024;
+   localparam logic [15:0] ADDR_WINDOW     = 16'h4000;
+-  localparam logic [31:0] ID_VALUE        = 32'h414F_4101;
++  localparam logic [31:0] ID_VALUE        = 32'h414F_4102;
+ 
+   localparam logic [1:0] TRANS_IDLE   = 2'd0;
+   localparam logic [1:0] TRANS_BUSY   = 2'd1;
+@@ -801,6 +801,9 @@ package aoa_tb_env_pkg;
+         "malformed":    run_malformed();
+         "exponent":     run_exponent();
+         "peaks":        run_peaks();
++        "peak_shift_below": run_peak_shift("below");
++        "peak_shift_equal": run_peak_shift("equal");
++        "peak_shift_above": run_peak_shift("above");
+         "steering":     run_steering();
+         "core_reset":   run_core_reset();
+         "fabric_reset": run_fabric_reset();
+diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
+index 66eed69..30b7f7e 100644
+--- a/tb/aoa_tb_runs.svh
++++ b/tb/aoa_tb_runs.svh
+@@ -528,6 +528,551 @@
+       counters_check();
+     endtask
+ 
++    // ========================================================================
++    // Peak shift of the first-path threshold
++    // ========================================================================
++
++    // Taps whose power re^2 + im^2 is exactly the value, magnitudes up to 128
++    function bit tap_power(int value, output int re, output int im);
++      int rest;
++      int root;
++      re = 0;
++      im = 0;
++      if (value < 0 || value > 2 * 128 * 128) begin
++        return 0;
++      end
++      for (int a = 0; a <= 128; a++) begin
++        rest = value - a * a;
++        if (rest < 0) begin
++          break;
++        end
++        root = $rtoi($sqrt(real'(rest)));
++        while (root * root > rest) begin
++          root--;
++        end
++        while ((root + 1) * (root + 1) <= rest) begin
++          root++;
++        end
++        if (root * root == rest && root <= 128) begin
++          re = a == 128 ? -128 : a;
++          im = root == 128 ? -128 : root;
++          return 1;
++        end
++      end
++      return 0;
++    endfunction
++
++    function bit is_power(int value);
++      int re;
++      int im;
++      return tap_power(value, re, im);
++    endfunction
++
++    // The largest tap power from low to high, or -1
++    function int power_below(int low, int high);
++      for (int value = high; value >= low; value--) begin
++        if (is_power(value)) begin
++          return value;
++        end
++      end
++      return -1;
++    endfunction
++
++    // The model after these symbols, which holds their map for more searches
++    function aoa_model scratch_model(tap_symbol symbols [$], int thresh);
++      aoa_model scratch;
++      scratch = new();
++      scratch.copy_steering(model);
++      scratch.set_config(0, thresh);
++      foreach (symbols[i]) begin
++        scratch.judge(symbols[i]);
++      end
++      return scratch;
++    endfunction
++
++    function bit same_first(record_t a, record_t b);
++      return a.first_delay == b.first_delay && a.first_at_peak == b.first_at_peak;
++    endfunction
++
++    // A factor F and a noise floor N from low to high with (N x F) >> 4 = T.
++    // T = 0 may also come from F = 0.
++    function bit noise_for(int threshold, int low, int high, bit any_factor, output int factor,
++                           output int noise);
++      int start;
++      int least;
++      int most;
++      factor = 0;
++      noise  = low;
++      if (threshold == 0 && any_factor && rng.chance(30)) begin
++        return low <= high;
++      end
++      start = any_factor ? rng.range(1, 255) : 64;
++      for (int i = 0; i < (any_factor ? 255 : 1); i++) begin
++        factor = 1 + (start - 1 + i) % 255;
++        least  = (16 * threshold + factor - 1) / factor;
++        most   = (16 * threshold + 15) / factor;
++        least  = least > low ? least : low;
++        most   = most < high ? most : high;
++        if (least <= most) begin
++          noise = rng.range(least, most);
++          return 1;
++        end
++      end
++      return 0;
++    endfunction
++
++    // One UE of the peak shift run, on the map of a single antenna's beam
++    // (8, 20 or 45), or on beam 84, which adds antennas 20 and 21, for the
++    // saturated peak. Before the peak at dp the beam holds bins d1 < d2 < d3:
++    //
++    //   d1  a cell above the term of max(T, P >> K) that loses, if one fits
++    //   d2  T' itself, not taken because the rule is strict
++    //   d3  T' + 1, the first path, left out in the first_at_peak case
++    //
++    // The fill antennas 0, 30, 32 and 62 bring the map sum to the noise floor
++    // that gives T. No active antenna has an active neighbour, so a fill tap
++    // of power p adds 3 p. Returns 0 when the draw has no solution.
++    function bit shift_ue(string kind, int shift, int antenna, int ue, int count, int shift_before,
++                          output tap_symbol symbols [$], output int thresh);
++      tap_field  field;
++      aoa_model  scratch;
++      record_t   r;
++      record_t   alone;
++      int        fill [$];
++      int        peak;
++      int        peak_beam;
++      int        peak_delay;
++      int        delays [3];
++      int        values [3];
++      int        shifted;
++      int        threshold;
++      int        limit;
++      int        fill_power;
++      int        factor;
++      int        noise;
++      int        exponent;
++      int        re;
++      int        im;
++      int        slot;
++      longint    sum;
++      longint    missing;
++
++      symbols.delete();
++      fill       = '{0, 30, 32, 62};
++      peak_delay = rng.range(8, 63);
++      delays[0]  = rng.range(0, peak_delay - 3);
++      delays[1]  = rng.range(delays[0] + 1, peak_delay - 2);
++      delays[2]  = rng.range(delays[1] + 1, peak_delay - 1);
++      values     = '{-1, -1, -1};
++      exponent   = rng.range(0, 15);
++
++      // peak, with P >> K and the one above it tap powers where they are bins
++      if (kind == "saturated") begin
++        peak = CELL_MAX;
++      end else begin
++        limit = 1 << shift;
++        limit = limit > 4096 ? limit : (kind == "zero" ? 24000 : 4096);
++        peak  = -1;
++        for (int p = rng.range(limit, 32768); p >= limit && peak < 0; p--) begin
++          shifted = p >> shift;
++          if (is_power(p) && (kind == "below" || kind == "zero" ||
++                              (is_power(shifted) && (kind == "at_peak" || is_power(shifted + 1))))) begin
++            peak = p;
++          end
++        end
++        if (peak < 0) begin
++          return 0;
++        end
++      end
++      shifted = peak >> shift;
++
++      // T and the bins
++      case (kind)
++        "above", "at_peak": begin
++          values[0] = power_below((peak >> (shift + 1)) + 1, shifted - 1);
++          values[1] = shifted;
++          values[2] = kind == "above" ? shifted + 1 : -1;
++          limit     = (values[0] >= 0 ? values[0] : shifted) - 1;
++          threshold = rng.range(0, limit);
++        end
++        "saturated": begin
++          values[1] = power_below(1, shifted);
++          values[0] = power_below((peak >> (shift + 1)) + 1, values[1] - 1);
++          values[2] = shifted + 1;
++          limit     = (values[0] >= 0 ? values[0] : values[1]) - 1;
++          threshold = rng.range(0, limit);
++        end
++        "equal": begin
++          threshold = shifted;
++          values[0] = power_below((peak >> (shift + 1)) + 1, shifted - 1);
++          values[1] = shifted;
++          values[2] = shifted + 1;
++        end
++        "below": begin
++          threshold = -1;
++          for (int t = rng.range(shifted + 1, peak - 2); t < peak - 1 && threshold < 0; t++) begin
++            if (is_power(t) && is_power(t + 1)) begin
++              threshold = t;
++            end
++          end
++          if (threshold < 0) begin
++            return 0;
++          end
++          values[0] = power_below(shifted + 1, threshold - 1);
++          values[1] = threshold;
++          values[2] = threshold + 1;
++        end
++        default: begin
++          // K = 0 with the reset factor, T = 4 N, and P >> K of the
++          // configuration before above T + 1
++          threshold = -1;
++          for (int n = rng.range(12, 40); 4 * n + 2 < (peak >> shift_before) && threshold < 0; n++) begin
++            if (is_power(4 * n) && is_power(4 * n + 1)) begin
++              threshold = 4 * n;
++            end
++          end
++          if (threshold < 0) begin
++            return 0;
++          end
++          values[1] = threshold;
++          values[2] = threshold + 1;
++        end
++      endcase
++
++      // peak region
++      field = new();
++      if (kind == "saturated") begin
++        peak_beam = 64 + antenna;
++        field.set(antenna, peak_delay, 127, 127);
++        field.set(antenna + 1, peak_delay, 127, 127);
++      end else begin
++        peak_beam = antenna;
++        void'(tap_power(peak, re, im));
++        field.set(antenna, peak_delay, re, im);
++      end
++      for (int k = 0; k < 3; k++) begin
++        if (values[k] >= 0) begin
++          void'(tap_power(values[k], re, im));
++          field.set(antenna, delays[k], re, im);
++        end
++      end
++
++      // noise floor and factor, then the fill
++      symbols = '{make_symbol(ue, exponent, 0, count, field)};
++      sum = map_sum(symbols, 0);
++      fill_power = power_below(1, (peak < 32258 ? peak : 32258) - 1);
++      if (!noise_for(threshold, sum <= 4096 ? 0 : int'((sum - 4096 + 8191) / 8192),
++                     int'((sum + 4 * DELAYS * 3 * longint'(fill_power) - 8192) / 8192),
++                     kind != "zero", factor, noise)) begin
++        return 0;
++      end
++      missing = longint'(noise) * 8192 + 4096 - sum;
++      slot = 0;
++      while (missing > 2048) begin
++        if (slot >= fill.size() * DELAYS) begin
++          return 0;
++        end
++        re = power_below(1, missing / 3 < fill_power ? int'(missing / 3) : fill_power);
++        void'(tap_power(re, re, im));
++        field.set(fill[slot % fill.size()], slot / fill.size(), re, im);
++        missing -= 3 * (re * re + im * im);
++        slot++;
++      end
++      thresh = factor | (shift << 8);
++      symbols = '{make_symbol(ue, exponent, 0, count, field)};
++      if (count == 2) begin
++        field = new();
++        symbols.push_back(make_symbol(ue, exponent, 1, count, field));
++      end
++
++      // the model must give the intended first path, noise floor and case
++      scratch = scratch_model(symbols, thresh);
++      r = scratch.records[$];
++      intend(r, $sformatf("%s at K %0d", kind, shift), peak_beam, peak_delay,
++             kind == "at_peak" ? peak_delay : delays[2], kind == "at_peak", kind == "saturated");
++      threshold = (noise * factor) >> 4;
++      if (r.noise_floor != noise || r.peak_power != peak || (shift > 0 &&
++          ((kind == "below") != (shifted < threshold) || (kind == "equal") != (shifted == threshold)))) begin
++        $display("  model gives %s, F %0d", record_text(r), factor);
++        fail($sformatf("stimulus %s at K %0d does not give the intended P >> K and T", kind, shift));
++      end
++
++      // T alone takes an earlier bin wherever P >> K decides
++      alone = scratch.search(factor);
++      if ((kind == "above" || kind == "at_peak" || kind == "saturated") == same_first(r, alone)) begin
++        $display("  model gives %s, and %s with K = 0", record_text(r), record_text(alone));
++        fail($sformatf("stimulus %s at K %0d does not show the peak shift", kind, shift));
++      end
++      return 1;
++    endfunction
++
++    // THRESH written and read back from the first cycle after a reset, the
++    // read first where asked, when it still shows the value held before
++    task thresh_first_access(string reset, int value, int held, bit read_first, bit bus_reset);
++      int        first_id;
++      int        write_id;
++      int        read_id;
++      ahb_xfer_t xfer;
++      first_id = ahb_next_id;
++      if (read_first) begin
++        read_id  = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++        write_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000);
++      end else begin
++        write_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000);
++        read_id  = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++      end
++      void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_ID, 0));
++      if (bus_reset) begin
++        fabric_reset_end();
++      end
++
++      for (int id = first_id; id < first_id + 3; id++) begin
++        ahb_wait(id, xfer);
++        if (xfer.error || xfer.killed || xfer.cycles != 1) begin
++          fail($sformatf("THRESH access %0d after the %s reset not completed at once", id - first_id, reset));
++        end
++        if (id == first_id && bus_reset && xfer.address_cycle != fabric_release_cycle) begin
++          fail($sformatf("first THRESH access after the %s reset not taken in the first cycle", reset));
++        end
++        if (id == read_id && xfer.rdata !== 32'((read_first ? held : value) & 'hFFF)) begin
++          fail($sformatf("THRESH read in the first cycles after the %s reset gives %08h, expected %08h",
++                         reset, xfer.rdata, (read_first ? held : value) & 'hFFF));
++        end
++        if (id == first_id + 2 && xfer.rdata !== ID_VALUE) begin
++          fail($sformatf("ID read after the %s reset gives %08h", reset, xfer.rdata));
++        end
++      end
++      reg_check(ADDR_THRESH, value & 'hFFF);
++    endtask
++
++    // The UE has started its pass once its symbol is in and every earlier UE
++    // has given its record or lost it to a reset
++    task shift_wait_started(int records_before, int arrival);
++      wait_arrivals(arrival);
++      for (int guard = 0; records_checked + records_dropped < records_before; guard++) begin
++        @(posedge vif.clk_core);
++        if (guard > 100000) begin
++          fail($sformatf("%0d of %0d records before a peak shift UE", records_checked + records_dropped, records_before));
++        end
++      end
++      wait_core(1500);
++    endtask
++
++    // The symbol count at which this symbol has arrived
++    function int push_counted(tap_symbol symbol);
++      int ahead;
++      ahead = 0;
++      foreach (tap_queue[i]) begin
++        ahead += tap_queue[i].last;
++      end
++      push_symbol(symbol);
++      return symbols_arrived + ahead + 1;
++    endfunction
++
++    // UEs back to back on maps where P >> K is below, equal to or above T
++    // for every K, one case a run, and a saturated peak and a first_at_peak
++    // case with the UEs above. Each UE's THRESH is written while the UE
++    // before it is in its pass, and both UEs give another record if the write
++    // were taken at once or lost. A UE of two symbols has the write between
++    // them. The run below starts with a bus reset and the run equal ends with
++    // a core reset, both while the core is idle. The run above has a bus
++    // reset and a core reset in the middle of the traffic, and a core reset
++    // while idle. THRESH is read and written from the first cycle after each
++    // reset.
++    task run_peak_shift(string part);
++      string       kinds [$];
++      int          shifts [$];
++      string       events [$];
++      int          counts [$];
++      tap_symbol   symbols [$];
++      tap_symbol   firsts [$];
++      tap_symbol   seconds [$];
++      int          threshes [$];
++      int          arrivals [$];
++      aoa_model    scratch;
++      aoa_model    previous;
++      record_t     r;
++      int          antennas [3];
++      int          active [$];
++      int          thresh;
++      int          value;
++      int          base;
++      int          writes;
++      bit          built;
++      bit          changes;
++
++      // the plan: each UE's case, K and what comes before its symbols
++      if (part == "below") begin
++        kinds.push_back("zero");
++        shifts.push_back(0);
++        events.push_back("bus reset while idle");
++      end
++      for (int k = 1; k <= 15; k++) begin
++        if (part == "above" && k == 10) begin
++          kinds.push_back("spare");
++          shifts.push_back(0);
++          events.push_back("write");
++        end
++        kinds.push_back(part);
++        shifts.push_back(k);
++        if (part == "above") begin
++          events.push_back(k == 5 ? "bus reset" : (k == 10 ? "core reset" : (k == 15 ? "core reset while idle" : "write")));
++        end else begin
++          events.push_back(part == "equal" && k == 15 ? "core reset while idle" : "write");
++        end
++        if (part == "above" && k == 2) begin
++          kinds.push_back("saturated");
++          shifts.push_back(1);
++          events.push_back("write");
++        end
++        if (part == "above" && k == 7) begin
++          kinds.push_back("at_peak");
++          shifts.push_back(6);
++          events.push_back("write");
++        end
++      end
++      foreach (kinds[i]) begin
++        counts.push_back(kinds[i] == "equal" && shifts[i] == 9 ? 2 : 1);
++      end
++
++      active = '{0, 8, 20, 21, 30, 32, 45, 62};
++      for (int a = 0; a < ANTENNAS; a++) begin
++        antenna_active[a] = 0;
++      end
++      foreach (active[i]) begin
++        antenna_active[active[i]] = 1;
++      end
++      antennas = '{8, 20, 45};
++      steer_pairs(model);
++
++      // The stimulus of every UE, drawn again until the record differs with
++      // the THRESH of the UE before, and the UE before gives another record
++      // with this one. After a reset it must also differ with the values
++      // that the reset would leave.
++      thresh = 'h7C8;
++      previous = null;
++      writes = 0;
++      foreach (kinds[i]) begin
++        built   = 0;
++        changes = 0;
++        for (int attempt = 0; attempt < 40 && !built; attempt++) begin
++          if (kinds[i] == "spare") begin
++            symbols = '{make_symbol(16'h1700 + i, 3, 0, 1, random_field(rng, 20))};
++            built = 1;
++            break;
++          end
++          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3], 16'h1700 + i,
++                        counts[i], 7, symbols, value)) begin
++            continue;
++          end
++          scratch = scratch_model(symbols, value);
++          r = scratch.records[$];
++          built = !same_first(r, scratch.search(thresh));
++          if (events[i] != "write" && events[i] != "bus reset while idle") begin
++            built &= !same_first(r, scratch.search(THRESH_RESET));
++          end
++          if (events[i] == "core reset") begin
++            built &= !same_first(r, scratch.search(value & 'hFF));
++          end
++          if (previous != null && !same_first(previous.records[$], previous.search(value))) begin
++            changes = 1;
++          end else if (attempt < 30) begin
++            built = 0;
++          end
++        end
++        if (!built) begin
++          fail($sformatf("no stimulus found for the %s case at K %0d", kinds[i], shifts[i]));
++        end
++        if (kinds[i] == "spare") begin
++          threshes.push_back(thresh);
++          previous = null;
++        end else begin
++          threshes.push_back(value);
++          writes += changes;
++          previous = scratch;
++          thresh = value;
++        end
++        firsts.push_back(symbols[0]);
++        seconds.push_back(symbols.size() > 1 ? symbols[1] : null);
++        if (verbose) begin
++          note($sformatf("UE %0d: %s at K %0d, THRESH %03h, %s", i, kinds[i], shifts[i], threshes[i], events[i]));
++        end
++      end
++      note($sformatf("%0d peak shift UEs; %0d THRESH writes change the record of the UE in its pass if taken at once",
++                     kinds.size(), writes));
++
++      // ID, the 12-bit THRESH, and a peak shift of 7 before the bus reset
++      bring_up();
++      reg_check(ADDR_ID, ID_VALUE);
++      reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
++      reg_check(ADDR_THRESH, 32'hFFF);
++      set_config(0, 0, 'h7C8);
++      store_load();
++      set_enable(1);
++      wait_config_sent();
++
++      foreach (kinds[i]) begin
++        case (events[i])
++          "bus reset while idle", "bus reset": begin
++            if (i > 0) begin
++              shift_wait_started(i - 1, arrivals[i - 1]);
++              wait_core(2000);
++            end
++            fabric_reset_begin(2 + i % 3);
++            thresh_first_access("bus", threshes[i], THRESH_RESET, events[i] == "bus reset while idle", 1);
++            reg_write(ADDR_GAIN, 0);
++            reg_write(ADDR_CTRL, 1);
++            model.set_config(0, threshes[i]);
++            wait_config_sent();
++          end
++          "core reset while idle": begin
++            drain();
++            core_reset_assert();
++            wait_core(5);
++            core_reset_release();
++            wait_core_release();
++            thresh_first_access("core", threshes[i], threshes[i - 1], 0, 0);
++            model.set_config(0, threshes[i]);
++            wait_core_up();
++            counters_mark();
++          end
++          default: begin
++            if (i > 0) begin
++              shift_wait_started(i - 1, arrivals[i - 1]);
++            end
++            reg_write(ADDR_THRESH, threshes[i]);
++            model.set_config(0, threshes[i]);
++            wait_config_sent();
++          end
++        endcase
++
++        // the second symbol of the UE before, then this UE
++        if (i > 0 && seconds[i - 1] != null) begin
++          push_symbol(seconds[i - 1]);
++        end
++        arrivals.push_back(push_counted(firsts[i]));
++
++        // A core reset while the spare UE is in its pass and this UE's symbol
++        // is half taken. The UE is sent again and must keep its THRESH.
++        if (events[i] == "core reset") begin
++          base = beats_taken;
++          while (beats_taken < base + 500) begin
++            @(posedge vif.clk_core);
++          end
++          core_reset_assert();
++          wait_core(7);
++          core_reset_release();
++          wait_core_release();
++          thresh_first_access("core", threshes[i], threshes[i], 1, 0);
++          wait_core_up();
++          wait_taps_sent();
++          arrivals[i] = push_counted(firsts[i]);
++        end
++      end
++      finish_run();
++      counters_check();
++    endtask
++
+     // ========================================================================
+     // Steering window rules and the race against engine enable
+     // ========================================================================
+@@ -1110,7 +1655,9 @@
+       reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
+       reg_check(ADDR_GAIN, 32'h3F);
+       reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
+-      reg_check(ADDR_THRESH, 32'hFF);
++      reg_check(ADDR_THRESH, 32'hFFF);
++      reg_write(ADDR_THRESH, 32'h0000_A500);
++      reg_check(ADDR_THRESH, 32'h500);
+       reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+       reg_check(ADDR_IRQ_ENABLE, 32'h1F);
+       reg_write(ADDR_IRQ_ENABLE, 0);
