@@ -36,8 +36,10 @@ threshold_equiv: threshold_synth
 THRESH_MODEL_DIR := $(THRESH_DIR)/model
 THRESH_PACKAGE   := $(THRESH_SRC)/model/aoa_model_pkg.sv
 RELEASE_PACKAGE  := $(THRESH_MODEL_DIR)/aoa_model_release_pkg.sv
+THRESH_MODEL_FAULTS := model_shift_ignored model_shift_replaces model_shift_one_more model_zero_is_peak \
+                       model_thresh_eight_bits model_shift_at_search model_factor_with_shift
 
-.PHONY: threshold_model_check
+.PHONY: threshold_model_check threshold_model_faults
 
 # Build the check $(1) from the sources $(3) in the folder $(2)
 model_check_build = mkdir -p $(2) && \
@@ -73,6 +75,30 @@ threshold_model_check: threshold_src $(RELEASE_PACKAGE)
 		cat $(THRESH_MODEL_DIR)/release/run.log; echo "FAIL  release comparison"; exit 1; \
 	fi
 
+# Every model fault of the generator must fail the model checks or the
+# comparison with the release
+threshold_model_faults: threshold_src $(RELEASE_PACKAGE)
+	@for fault in $(THRESH_MODEL_FAULTS); do \
+		dir=$(THRESH_MODEL_DIR)/faults/$$fault; mkdir -p $$dir; \
+		package=$$(python3 tests/cases/threshold_fault.py $$fault $$dir $(THRESH_PACKAGE) 2> $$dir.txt) \
+			|| { cat $$dir.txt; exit 1; }; \
+		$(call model_check_build,aoa_model_check,$$dir/check,$$package $(THRESH_SRC)/model/aoa_model_check.sv); \
+		$(call model_check_build,aoa_model_release_check,$$dir/release,\
+			$(RELEASE_PACKAGE) $$package $(THRESH_SRC)/model/aoa_model_release_check.sv); \
+		caught=""; \
+		if ! $(call model_check_passed,aoa_model_check,$$dir/check); then \
+			caught="model checks, $$(grep -c '^MODEL CHECK FAIL' $$dir/check/run.log) lines"; \
+		fi; \
+		if ! $(call model_check_passed,aoa_model_release_check,$$dir/release); then \
+			caught="$${caught:+$$caught; }release comparison"; \
+		fi; \
+		if [ -n "$$caught" ]; then \
+			echo "caught  $$(cat $$dir.txt): $$caught"; \
+		else \
+			echo "missed  $$(cat $$dir.txt)"; exit 1; \
+		fi; \
+	done
+
 # ----------------------------------------------------------------------------
 # Bench of the peak shift
 # ----------------------------------------------------------------------------
@@ -83,8 +109,16 @@ threshold_model_check: threshold_src $(RELEASE_PACKAGE)
 # as the probe runs do, with the register run.
 THRESH_BENCH_DIR := $(THRESH_DIR)/bench
 THRESH_RUNS      ?= registers peak_shift_below peak_shift_equal peak_shift_above
+THRESH_FAULTS    := id_old:registers:register_0000 thresh_narrow:registers:register_000c \
+                    shift_lost:peak_shift_above:differs_from_the_model \
+                    shift_bit3_lost:peak_shift_above:differs_from_the_model \
+                    shift_one_less:peak_shift_above:differs_from_the_model \
+                    shift_zero_as_one:peaks:differs_from_the_model \
+                    bus_release_write_lost:peak_shift_above:after_the_bus_reset \
+                    core_release_write_lost:peak_shift_equal:after_the_core_reset \
+                    model_shift_ignored:peak_shift_above:stimulus
 
-.PHONY: threshold_bench
+.PHONY: threshold_bench threshold_faults
 
 # One field of the patched design.json
 THRESH_FIELD = python3 -c 'import json, sys; value = json.load(open("$(THRESH_DESIGN)"))["bench"][sys.argv[1]]; \
@@ -120,3 +154,22 @@ threshold_bench: threshold_src
 	done; \
 	echo "peak shift bench: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+
+# Every new check of the bench must fail on the fault that the generator
+# plants in a copy of the patched design or model, with its own message.
+# Underscores in the expected text stand for spaces.
+threshold_faults: threshold_src
+	@for entry in $(THRESH_FAULTS); do \
+		fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; text=$$(echo $${rest#*:} | tr _ ' '); \
+		dir=$(THRESH_BENCH_DIR)/faults/$$fault; mkdir -p $$dir; \
+		files=$$(python3 tests/cases/threshold_fault.py $$fault $$dir/src $(THRESH_RTL) $(THRESH_PACKAGE) 2> $$dir.txt) \
+			|| { cat $$dir.txt; exit 1; }; \
+		$(call threshold_files,$$files,$$dir); \
+		$(call threshold_run,$$run,$$dir); \
+		if grep -q "^BENCH FAIL.*$$text" $$dir/run.$$run.log; then \
+			echo "caught  $$(cat $$dir.txt)"; \
+			echo "        $$(grep -m 1 '^BENCH FAIL' $$dir/run.$$run.log)"; \
+		else \
+			echo "missed  $$(cat $$dir.txt): no BENCH FAIL line with '$$text' in run $$run"; exit 1; \
+		fi; \
+	done
