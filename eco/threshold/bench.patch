@@ -36,7 +36,7 @@ index f8b912a..7a6b452 100644
          "core_reset":   run_core_reset();
          "fabric_reset": run_fabric_reset();
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
-index 66eed69..30b7f7e 100644
+index 66eed69..d845da9 100644
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
 @@ -528,6 +528,551 @@
@@ -325,16 +325,15 @@ index 66eed69..30b7f7e 100644
 +    // read first where asked, when it still shows the value held before
 +    task thresh_first_access(string reset, int value, int held, bit read_first, bit bus_reset);
 +      int        first_id;
-+      int        write_id;
 +      int        read_id;
 +      ahb_xfer_t xfer;
 +      first_id = ahb_next_id;
 +      if (read_first) begin
-+        read_id  = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
-+        write_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000);
++        read_id = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++        void'(ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000));
 +      end else begin
-+        write_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000);
-+        read_id  = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++        void'(ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, 32'(value) | 32'h5A5A_F000));
++        read_id = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
 +      end
 +      void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_ID, 0));
 +      if (bus_reset) begin
@@ -361,7 +360,8 @@ index 66eed69..30b7f7e 100644
 +    endtask
 +
 +    // The UE has started its pass once its symbol is in and every earlier UE
-+    // has given its record or lost it to a reset
++    // has given its record or lost it to a reset. The wait after that covers
++    // the cycles from the arrival to the start where the engine was idle.
 +    task shift_wait_started(int records_before, int arrival);
 +      wait_arrivals(arrival);
 +      for (int guard = 0; records_checked + records_dropped < records_before; guard++) begin
