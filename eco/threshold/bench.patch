@@ -36,10 +36,10 @@ index f8b912a..7a6b452 100644
          "core_reset":   run_core_reset();
          "fabric_reset": run_fabric_reset();
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
-index 66eed69..d845da9 100644
+index 66eed69..87a28eb 100644
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -528,6 +528,551 @@
+@@ -528,6 +528,574 @@
        counters_check();
      endtask
  
@@ -390,7 +390,8 @@ index 66eed69..d845da9 100644
 +    // before it is in its pass, and both UEs give another record if the write
 +    // were taken at once or lost. A UE of two symbols has the write between
 +    // them. The run below starts with a bus reset and the run equal ends with
-+    // a core reset, both while the core is idle. The run above has a bus
++    // a core reset, both while the core is idle. The run equal starts with the
++    // smallest peak, a single cell of 1, in the first search after reset. The run above has a bus
 +    // reset and a core reset in the middle of the traffic, and a core reset
 +    // while idle. THRESH is read and written from the first cycle after each
 +    // reset.
@@ -415,12 +416,18 @@ index 66eed69..d845da9 100644
 +      int          writes;
 +      bit          built;
 +      bit          changes;
++      tap_field    field;
 +
 +      // the plan: each UE's case, K and what comes before its symbols
 +      if (part == "below") begin
 +        kinds.push_back("zero");
 +        shifts.push_back(0);
 +        events.push_back("bus reset while idle");
++      end
++      if (part == "equal") begin
++        kinds.push_back("least");
++        shifts.push_back(1);
++        events.push_back("write");
 +      end
 +      for (int k = 1; k <= 15; k++) begin
 +        if (part == "above" && k == 10) begin
@@ -476,6 +483,18 @@ index 66eed69..d845da9 100644
 +            built = 1;
 +            break;
 +          end
++
++          // The first search after the reset finds the smallest peak, a
++          // cell of 1 tied on beams 8, 71 and 72, so T' is 0 with any K
++          if (kinds[i] == "least") begin
++            field = new();
++            field.set(8, 40, 1, 0);
++            symbols = '{make_symbol(16'h1700 + i, 5, 0, 1, field)};
++            value   = (thresh & 'hFF) | 'h100;
++            intend(scratch_model(symbols, value).records[$], "least", 8, 40, 40, 1, 0);
++            built = 1;
++            break;
++          end
 +          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3], 16'h1700 + i,
 +                        counts[i], 7, symbols, value)) begin
 +            continue;
@@ -501,6 +520,10 @@ index 66eed69..d845da9 100644
 +        if (kinds[i] == "spare") begin
 +          threshes.push_back(thresh);
 +          previous = null;
++        end else if (kinds[i] == "least") begin
++          threshes.push_back(value);
++          previous = null;
++          thresh   = value;
 +        end else begin
 +          threshes.push_back(value);
 +          writes += changes;
@@ -591,7 +614,7 @@ index 66eed69..d845da9 100644
      // ========================================================================
      // Steering window rules and the race against engine enable
      // ========================================================================
-@@ -1110,7 +1655,9 @@
+@@ -1110,7 +1678,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
