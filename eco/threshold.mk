@@ -116,7 +116,9 @@ THRESH_FAULTS    := id_old:registers:register_0000 thresh_narrow:registers:regis
                     shift_zero_as_one:peaks:differs_from_the_model \
                     bus_release_write_lost:peak_shift_above:after_the_bus_reset \
                     core_release_write_lost:peak_shift_equal:after_the_core_reset \
-                    model_shift_ignored:peak_shift_above:stimulus
+                    model_shift_ignored:peak_shift_above:stimulus \
+                    model_shift_at_search:peak_shift_equal:differs_from_the_model \
+                    model_core_reset_shift:peak_shift_above:differs_from_the_model
 
 .PHONY: threshold_bench threshold_faults
 

@@ -157,7 +157,8 @@ DEFAULTS = {
 
 # Model faults replace one piece of text in the patched model package; a
 # missing text is an error, so that a changed model does not leave a fault
-# unplanted
+# unplanted. In the bench a model fault stands for the same fault in the
+# design, because the bench compares the two.
 MODEL_FAULTS = {
     "model_shift_ignored": (
         "the peak shift has no effect",
@@ -193,6 +194,11 @@ MODEL_FAULTS = {
         "the threshold factor takes the peak shift's bits too",
         "threshold = (noise * (thresh_value & 'hFF)) >> 4;",
         "threshold = (noise * (thresh_value & 'hFFF)) >> 4;",
+    ),
+    "model_core_reset_shift": (
+        "a core reset leaves the peak shift at 0 until THRESH is written",
+        "    function void core_reset();\n      ue_open = 0;",
+        "    function void core_reset();\n      ue_open = 0;\n      thresh  = thresh & 'hFF;",
     ),
 }
 
