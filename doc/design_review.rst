@@ -13,7 +13,11 @@ R24), and so was release 1.0 as handed off (R25 to R27). The power recovery
 of release 1.1, which takes the delay bins in pairs, was reviewed from the
 requirements and the revised specification by a reader with no part in it
 (R28 to R34). Its RTL had been written and simulated by then, and its
-layout not yet built. Each finding below shows a failing case of the plan
+layout not yet built. Release 1.1 as handed off was read for its views and
+its CI (R35 and R36). The peak shift of release 1.2 was reviewed from the
+requirements and the revised specification by a reader with no part in it,
+with its RTL patch written and its bench and layout not yet done (R37 to
+R43). Each finding below shows a failing case of the plan
 as first written. The specification carries every fix, and the last column
 names the test or run that covers it.
 
@@ -232,3 +236,48 @@ runs are named by their ``+test`` plusarg.
      - low
      - the hold register has a valid bit, set only when a lane with a beam loads it and cleared by the emit pulse that empties it; no emit pulse follows the serial pair
      - ``test=gates`` (no gate of lanes 8 to 19 pulses in group 6); map compared with the model in every probe and bench run
+   * - R35
+     - Under the written SDC's driving cells, which see a model's pin as one lumped load where the block has its wire, the early models read hold at the inputs optimistic: every input at SS, up to 6.63 ps (``ahb_hwdata[30]``), 6.92 ps at TT and 6.24 ps at FF, and the late models up to 2.06 ps optimistic in setup behind the outputs; a model that is optimistic in hold leaves a hold miss at the SoC's interface
+     - medium
+     - ``make handoff`` times the flat block and the raw models under each corner's written SDC with its driving cells, and moves each port's tables, by data edge, by the model's gap plus 0.1 ps, so that no model reads more slack than the block; ``make check_handoff`` holds every edge slack there at SS, TT and FF (none optimistic, pessimism within 2 ps or 1% in hold and 10 ps in setup)
+     - ``make check_handoff check_handoff_faults`` (handoff-5; faults ``hold_margin_removed``, ``hold_lowered`` and ``setup_margin_removed`` caught by the ``driven`` line)
+   * - R36
+     - CI took 47 minutes on a clean clone of release 1.1 against the 30 aimed at
+     - medium
+     - the steps alone took 13 min 49 s; the 47 minutes came from sharing the machine with the release run, whose whole sign-off and CI's function sign-off each started a process per core. The function groups now run at four cores in a folder of their own, and CI runs its function and implementation steps in two chains side by side, with the threshold configuration's lock, design and bench checks added
+     - record CI Time (ci-1 to ci-4: 12 min 6 s to 12 min 46 s with the threshold checks)
+   * - R37
+     - The bench was not patched with the RTL: on the patched RTL the ``registers`` run reads ``ID`` 0x414F4102 against 0x414F4101, and after writing 0xFFFFFFFF to ``THRESH`` reads 0xFFF against 0xFF
+     - high
+     - the bench patch expects the new ``ID``, a 12-bit ``THRESH`` and its reset of 64
+     - ``test=registers`` of the patched bench
+   * - R38
+     - The reference model was not updated, so no run checked ``K`` above 0, and release 1.1's search passes every run: with ``P`` = 0xFFFF at beam 77 and delay 40, cells 0x7FFF at delay 20, 0x8000 at 30 and 1 at 5, ``F`` = 0 and ``K`` = 1, the specification gives a first path at delay 30 and release 1.1's logic at delay 5
+     - high
+     - the model patch takes ``F`` and ``K`` from ``THRESH`` and searches against ``T'``, with hand-worked checks and a comparison with release 1.1's model (equal records at ``K`` = 0 on 300 random maps); the bench gains the peak shift run, ``K`` = 1 to 15 on maps where ``P >> K`` is above, equal to and below ``T``
+     - ``make threshold_model_check threshold_model_faults threshold_faults``; the peak shift run
+   * - R39
+     - The core's applied enable stays 1 through a fabric reset, so it goes on starting UEs with the earlier ``F`` and ``K``: with ``K`` = 3, ``F`` = 72 and six queued one-symbol UEs, a fabric reset of 50,000 cycles sees UEs 0x4001 to 0x4005 start with ``THRESH`` 0x348, and the last record leaves after the release, computed with ``K`` = 3; the specification said only that the UE in progress finishes
+     - medium
+     - the specification states that the core goes on starting and finishing UEs with its applied configuration during a fabric reset, and that every UE whose symbol 0 starts before the core takes the configuration sent after the release uses the earlier ``F`` and ``K``; the RTL is unchanged, since release 1.1 behaves so at ``K`` = 0
+     - the peak shift run's long fabric reset
+   * - R40
+     - ``STATUS.config_busy`` reads 0 in the access right after a ``THRESH`` write, before the new ``K`` is sent: a write of 0xF40 followed by a ``STATUS`` read returns 0x4 while the core holds 0x540, and the next read returns 0xC
+     - low
+     - the interface gives the rise of ``config_busy`` at the second ``clk_fabric`` edge after the write's data phase, and software polls from the second access after the write; the ports stay as in release 1.1
+     - the peak shift run's write followed by a ``STATUS`` read
+   * - R41
+     - The reset value of the threshold factor was written as 64 in one document and as a factor of 4 in the other
+     - low
+     - both write ``THRESH[7:0]`` = 64 for a factor of 4
+     - none needed
+   * - R42
+     - The specification cited the record of the change by its file name, and the record did not exist yet
+     - low
+     - the specification cites the run record Peak-Relative Threshold ECO by title, and the record is written
+     - none needed
+   * - R43
+     - The threshold ECO's configuration listed no exceptions, while the change adds 44 flip-flops and removes cells, so its frozen placement and clock tree would fail; no make target built its database
+     - low
+     - the ECO's stages build the database, and its change report writes the exceptions file from the result, each removed cell and added flip-flop by name
+     - sign-off ``frozen`` of ``signoff/aoa_threshold_eco.toml``
