@@ -21,6 +21,11 @@ EQUIVALENCE = eqcheck
 # this option the ECO stage repairs only the ends under it
 HOLD_REPAIR_OPTIONS = -hold_missed_only
 
+# laypnr's setup repair weighs slack against area, and gave up the threshold
+# ECO's new compare paths at -0.02 ns for 1.8% of area for 1% of period. This
+# price lets it go on to close them.
+THRESHOLD_REPAIR_CONFIG = -area_per_period 30
+
 # laypnr's tree leaves aim at the libraries' slew pace times the load ratio
 # over 0.6. At 0.8 they aim at 44 ps at SS in place of 33 ps and each drives
 # more registers, which took about 370 buffers out of the clock trees.
