@@ -1,0 +1,273 @@
+# ============================================================================
+# repair.tcl   Threshold ECO, stage 15: repair where the change reaches
+# ============================================================================
+#
+# Extracts the routed patch and times it at SS and FF in both modes. Only
+# the new cells, the start cells on their nets and the inputs of the
+# registers that share a clock net with a new register may change: every
+# other cell and net is held by dont_touch during the repair, so that slew,
+# load, setup and hold are repaired on the paths that the change reaches
+# and nowhere else. Cells that the repair adds or resizes are legalized
+# with the others locked, and their nets are routed again. A round is
+# repeated, up to three times, while setup or hold misses on the routed
+# result.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set stage 15_thr_repair
+set repair_corners {SS FF}
+read_libraries $repair_corners
+read_db $::env(STAGE_IN)
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer
+set ::clock_tree_built 1
+set banned_cells [read_banned_cells]
+
+# Setup keeps 10 ps in hand, as in the kit ECO; hold the ECO margin, at the
+# ends under it only
+set thr_setup_margin 10
+set thr_rounds       3
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+
+# As in the kit ECO: parasitics, then the constraints, whose port budgets
+# follow the tree's extracted arrivals, then the parasitics again for the
+# port loads. The shift mode is loaded beside the functional one, so that
+# the new scan paths get their hold repair.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/${stage}_start.spef
+read_parasitics $repair_corners $build_dir/${stage}_start.spef
+load_constraints
+set_dont_use [get_lib_cells -quiet [lmap name $banned_cells { string cat */ $name }]]
+hold_scan_enable
+load_shift_mode $repair_corners
+
+proc read_scene_parasitics {file} {
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $file
+    }
+}
+read_scene_parasitics $build_dir/${stage}_start.spef
+
+proc report_eco_timing {} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        puts [format "%-10s worst setup slack %7.1f ps, worst hold slack %7.1f ps" $name \
+                  [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+    }
+    foreach scene [sta::scenes] {
+        puts "\n==== Setup at [$scene name]\n"
+        report_checks -path_delay max -scenes [$scene name] -group_path_count 3 -format end
+        puts "\n==== Hold at [$scene name]\n"
+        report_checks -path_delay min -scenes [$scene name] -group_path_count 3 -format end
+    }
+}
+
+proc worst_slacks {} {
+    set setup 1e9
+    set hold 1e9
+    foreach scene [sta::scenes] {
+        set setup [expr {min($setup, [worst_slack -max -scene [$scene name]])}]
+        set hold [expr {min($hold, [worst_slack -min -scene [$scene name]])}]
+    }
+    return [list $setup $hold]
+}
+
+report_to ${stage}_timing_before.rpt {
+    report_eco_timing
+    report_electrical
+}
+
+# ----------------------------------------------------------------------------
+# Reach of the change
+# ----------------------------------------------------------------------------
+
+set patch_added [dict create]
+foreach line [read_list $::env(PATCH_ADDED)] {
+    dict set patch_added [lindex $line 0] 1
+}
+set start_state [cell_state]
+
+# The new cells of the patch and of the repair, every cell on a net of
+# theirs, and the data and scan inputs of the registers on the clock nets
+# of new registers, which see another clock arrival. Clock nets and their
+# cells stay out.
+proc reach {} {
+    global patch_added start_state
+    set new {}
+    foreach inst [[block] getInsts] {
+        if {[dict exists $patch_added [$inst getName]] || ![dict exists $start_state [$inst getName]]} {
+            lappend new $inst
+        }
+    }
+    set cells [dict create]
+    set nets [dict create]
+    foreach inst $new {
+        dict set cells $inst 1
+        foreach iterm [$inst getITerms] {
+            set net [signal_net $iterm]
+            if {$net eq "" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+                continue
+            }
+            dict set nets $net 1
+            foreach other [$net getITerms] {
+                dict set cells [$other getInst] 1
+            }
+        }
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL" || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        foreach sink [[$clock getNet] getITerms] {
+            set register [$sink getInst]
+            if {![[$register getMaster] isSequential]} {
+                continue
+            }
+            foreach pin {D SI} {
+                set input [$register findITerm $pin]
+                if {$input eq "NULL" || [signal_net $input] eq ""} {
+                    continue
+                }
+                set net [$input getNet]
+                dict set nets $net 1
+                foreach other [$net getITerms] {
+                    dict set cells [$other getInst] 1
+                }
+            }
+        }
+    }
+    return [list $cells $nets]
+}
+
+# Everything out of reach is held for the repair, and released after it
+proc hold_out_of_reach {} {
+    global held_cells held_nets
+    lassign [reach] cells nets
+    set held_cells {}
+    set held_nets {}
+    foreach inst [[block] getInsts] {
+        if {![dict exists $cells $inst] && ![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend held_cells $inst
+        }
+    }
+    foreach net [[block] getNets] {
+        if {![dict exists $nets $net] && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend held_nets $net
+        }
+    }
+    puts "Threshold ECO: repair reaches [dict size $cells] cells and [dict size $nets] nets;\
+        [llength $held_cells] cells and [llength $held_nets] nets held"
+}
+
+proc release_held {} {
+    global held_cells held_nets
+    foreach inst $held_cells {
+        $inst setDoNotTouch 0
+    }
+    foreach net $held_nets {
+        $net setDoNotTouch 0
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Setup is repaired before slew and load: with the slews repaired first,
+# the repair set the new compare paths, 1.3 ns late, apart as out of reach
+# and left them at -0.71 ns. Repair settings of the tool, where it has
+# them, come from THR_REPAIR_CONFIG.
+set repair_config [expr {[info exists ::env(THR_REPAIR_CONFIG)] ? $::env(THR_REPAIR_CONFIG) : ""}]
+if {$repair_config ne ""} {
+    set_opt_config {*}$repair_config
+}
+set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+
+proc repair_round {round} {
+    global stage thr_setup_margin eco_hold_margin slew_margin cap_margin hold_options start_state build_dir
+    set name ${stage}_round$round
+    set before [cell_state]
+    hold_out_of_reach
+    remove_fillers
+    global_route -start_incremental
+
+    bar_delay_cells
+    repair_timing -setup -setup_margin $thr_setup_margin
+    free_scan_enable
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+    hold_scan_enable
+    repair_timing -setup -setup_margin $thr_setup_margin
+    free_delay_cells
+
+    report_to ${name}_hold_ends.rpt {
+        foreach scene [sta::scenes] {
+            puts "\n==== Hold ends under $eco_hold_margin ps at [$scene name]\n"
+            report_checks -path_delay min -scenes [$scene name] -slack_max $eco_hold_margin \
+                -group_path_count 1000 -endpoint_path_count 1 -format end
+        }
+    }
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
+    release_held
+
+    # Start cells that the repair only moved go back to their places; new
+    # and resized cells are legalized and their nets routed again
+    set changed {}
+    set restored {}
+    foreach inst [[block] getInsts] {
+        if {[is_fill $inst]} {
+            continue
+        }
+        set cell [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $before $cell]} {
+            lappend changed $inst
+        } elseif {[dict get $before $cell] ne $now} {
+            lassign [dict get $before $cell] master location orient
+            if {$master eq [lindex $now 0] && [dict exists $start_state $cell]} {
+                $inst setOrient $orient
+                $inst setLocation {*}$location
+                lappend restored $inst
+            } else {
+                lappend changed $inst
+            }
+        }
+    }
+    puts "Threshold ECO: round $round added or resized [llength $changed] cells, [llength $restored] moved cells put back"
+    legalize $changed
+    set rerouted [unroute_cells [concat $changed $restored]]
+    puts "Threshold ECO: round $round removed the wires of [llength $rerouted] nets for routing again"
+    route_changes $name
+
+    set left [unrouted_nets]
+    if {[llength $left]} {
+        error "[llength $left] nets left without wires, first [[lindex $left 0] getName]"
+    }
+
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $build_dir/$stage.spef
+    read_scene_parasitics $build_dir/$stage.spef
+}
+
+for {set round 1} {$round <= $thr_rounds} {incr round} {
+    repair_round $round
+    lassign [worst_slacks] setup hold
+    puts [format "Threshold ECO: after round %d worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
+    if {$setup >= 0 && $hold >= 0} {
+        break
+    }
+}
+
+check_placement -verbose
+save_stage $stage
+
+report_to ${stage}_timing.rpt {
+    report_eco_timing
+}
+report_to ${stage}_design.rpt {
+    report_design_area
+    report_electrical
+}
