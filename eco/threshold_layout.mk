@@ -31,7 +31,7 @@ THR_PATCH     = $(THR_ECO_DIR)/12_thr_cones.tcl
 
 THR_ENV = BUILD_DIR=$(THR_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(THR_ECO_FINAL) \
           FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_START=$(THR_START) PATCH_FILE=$(THR_PATCH) \
-          START_CHAINS=$(THR_START_CHAINS) PATCH_ADDED=$(THR_ECO_DIR)/13_thr_patch_added.txt \
+          START_CHAINS=$(THR_START_CHAINS) PATCH_ADDED="$(THR_ECO_DIR)/13_thr_patch_added.txt" \
           HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" THR_REPAIR_CONFIG="$(THRESHOLD_REPAIR_CONFIG)"
 
 .PHONY: threshold_cones threshold_eco threshold_gds threshold_check threshold_except threshold_scan_check \
@@ -68,39 +68,78 @@ threshold_cones: $(THR_PATCH)
 # Layout stages
 # ----------------------------------------------------------------------------
 
-13_thr_patch_inputs  = eco/threshold/patch.tcl flow/scan_stitch.tcl $(THR_PATCH) $(THR_START) $(THR_START_CHAINS) $(FUNC_SDC)
-14_thr_route_inputs  = eco/threshold/route.tcl $(THR_ECO_DIR)/13_thr_patch.odb
-15_thr_repair_inputs = eco/threshold/repair.tcl $(THR_ECO_DIR)/14_thr_route.odb $(THR_ECO_DIR)/13_thr_patch_added.txt \
-                        $(FUNC_SDC) $(SHIFT_SDC)
-16_thr_final_inputs  = eco/threshold/final.tcl $(THR_ECO_DIR)/15_thr_repair.odb $(FUNC_SDC) $(SHIFT_SDC)
+13_thr_patch_inputs   = eco/threshold/patch.tcl flow/scan_stitch.tcl $(THR_PATCH) $(THR_START) $(THR_START_CHAINS) $(FUNC_SDC)
+14_thr_route_inputs   = $(THR_ROUTE_SCRIPTS) $(THR_ECO_DIR)/13_thr_patch.odb
+15_thr_repair_inputs  = eco/threshold/repair.tcl $(THR_ROUTE_SCRIPTS) $(THR_ECO_DIR)/14_thr_route.odb \
+                        $(THR_ECO_DIR)/13_thr_patch_added.txt $(FUNC_SDC) $(SHIFT_SDC)
+16_thr_repair2_inputs = eco/threshold/repair.tcl $(THR_ROUTE_SCRIPTS) $(THR_ECO_DIR)/15_thr_repair.odb \
+                        $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt $(FUNC_SDC) $(SHIFT_SDC)
+17_thr_final_inputs   = eco/threshold/final.tcl $(THR_ECO_DIR)/16_thr_repair2.odb $(FUNC_SDC) $(SHIFT_SDC)
 
-# Stage $(1) runs eco/threshold/$(2).tcl on the database $(3)
-define thr_stage
+THR_ROUTE_SCRIPTS = eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl
+
+# One session of eco/threshold/$(2).tcl for the step $(1), with the
+# variables $(3)
+define thr_session
+	@echo "$(1): running, log in $(THR_ECO_DIR)/logs/$(1).log"
+	@$(THR_ENV) $(3) /usr/bin/time -f "$(1): %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/$(1).time \
+		$(PNR_TCL) eco/threshold/$(2).tcl > $(THR_ECO_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 20 $(THR_ECO_DIR)/logs/$(1).log; exit 1; }
+	@cat $(THR_ECO_DIR)/logs/$(1).time
+endef
+
+# The held route of the nets without wires in the database $(2) and its DEF
+# $(3), with the pins of the cells listed in $(4) made reachable, and the
+# database of the stage $(1) from the spliced result
+define thr_held_route
+$(call thr_session,$(1)_route,route_held,ROUTE_NAME=$(1) ROUTE_DB=$(2) ROUTE_CELLS=$(4) ROUTE_OUT=$(THR_ECO_DIR)/$(1)_held.def)
+	@python3 eco/threshold/splice.py $(3) $(THR_ECO_DIR)/$(1)_held.def $(THR_ECO_DIR)/$(1)_spliced.def
+$(call thr_session,$(1)_load,load,STAGE_NAME=$(1) ROUTE_DB=$(2) ROUTE_SPLICED=$(THR_ECO_DIR)/$(1)_spliced.def)
+	@rm -f $(THR_ECO_DIR)/$(1)_held.def $(THR_ECO_DIR)/$(1)_spliced.def
+endef
+
+# Each stage's checksum of its inputs, rewritten only when one has changed
+define thr_sum
 $(THR_ECO_DIR)/$(1).sum: $$$$($(1)_inputs) $$$$(THR_COMMON) FORCE
 	@mkdir -p $(THR_ECO_DIR)/logs
 	@sha256sum $$(filter-out FORCE,$$^) $(THR_KIT_FILES) > $$@.new
 	@echo "options $$(HOLD_REPAIR_OPTIONS) $$(THRESHOLD_REPAIR_CONFIG)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
-
-$(THR_ECO_DIR)/$(1).odb: $(THR_ECO_DIR)/$(1).sum
-	@echo "$(1): running, log in $(THR_ECO_DIR)/logs/$(1).log"
-	@$$(THR_ENV) STAGE_IN=$(3) /usr/bin/time -f "$(1): %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/$(1).time \
-		$(PNR_TCL) eco/threshold/$(2).tcl > $(THR_ECO_DIR)/logs/$(1).log 2>&1 \
-		|| { tail -n 20 $(THR_ECO_DIR)/logs/$(1).log; rm -f $$@; exit 1; }
-	@cat $(THR_ECO_DIR)/logs/$(1).time
 endef
+$(foreach stage,13_thr_patch 14_thr_route 15_thr_repair 16_thr_repair2 17_thr_final,$(eval $(call thr_sum,$(stage))))
 
-$(eval $(call thr_stage,13_thr_patch,patch,$(THR_START)))
-$(eval $(call thr_stage,14_thr_route,route,$(THR_ECO_DIR)/13_thr_patch.odb))
-$(eval $(call thr_stage,15_thr_repair,repair,$(THR_ECO_DIR)/14_thr_route.odb))
-$(eval $(call thr_stage,16_thr_final,final,$(THR_ECO_DIR)/15_thr_repair.odb))
+$(THR_ECO_DIR)/13_thr_patch.odb: $(THR_ECO_DIR)/13_thr_patch.sum
+	@rm -f $@
+	$(call thr_session,13_thr_patch,patch,STAGE_IN=$(THR_START))
 
-# The patch stage writes the list of new cells beside its database
+$(THR_ECO_DIR)/14_thr_route.odb: $(THR_ECO_DIR)/14_thr_route.sum
+	@rm -f $@
+	$(call thr_held_route,14_thr_route,$(THR_ECO_DIR)/13_thr_patch.odb,$(THR_ECO_DIR)/13_thr_patch.def,$(THR_ECO_DIR)/13_thr_patch_added.txt)
+
+$(THR_ECO_DIR)/15_thr_repair.odb: $(THR_ECO_DIR)/15_thr_repair.sum
+	@rm -f $@
+	$(call thr_session,15_thr_repair,repair,STAGE_NAME=15_thr_repair STAGE_IN=$(THR_ECO_DIR)/14_thr_route.odb)
+	$(call thr_held_route,15_thr_repair,$(THR_ECO_DIR)/15_thr_repair_open.odb,$(THR_ECO_DIR)/15_thr_repair_open.def,$(THR_ECO_DIR)/15_thr_repair_cells.txt)
+
+# The second round repairs only what still misses
+$(THR_ECO_DIR)/16_thr_repair2.odb: $(THR_ECO_DIR)/16_thr_repair2.sum
+	@rm -f $@
+	$(call thr_session,16_thr_repair2,repair,STAGE_NAME=16_thr_repair2 STAGE_IN=$(THR_ECO_DIR)/15_thr_repair.odb REPAIR_IF_MISSED=1 \
+	PATCH_ADDED="$(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt")
+	$(call thr_held_route,16_thr_repair2,$(THR_ECO_DIR)/16_thr_repair2_open.odb,$(THR_ECO_DIR)/16_thr_repair2_open.def,$(THR_ECO_DIR)/16_thr_repair2_cells.txt)
+
+$(THR_ECO_DIR)/17_thr_final.odb: $(THR_ECO_DIR)/17_thr_final.sum
+	@rm -f $@
+	$(call thr_session,17_thr_final,final,STAGE_IN=$(THR_ECO_DIR)/16_thr_repair2.odb)
+
+# The patch and repair stages write the lists of their new cells beside
+# their databases
 $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/reports/5_scan_chains.rpt: $(THR_ECO_DIR)/13_thr_patch.odb
+$(THR_ECO_DIR)/15_thr_repair_cells.txt: $(THR_ECO_DIR)/15_thr_repair.odb
 
-$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/16_thr_final.odb
+$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/17_thr_final.odb
 
-threshold_eco: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_eco: $(THR_ECO_DIR)/17_thr_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -111,15 +150,15 @@ $(THR_ECO_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $$(GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(GDS_LEFS) --reference-dir $(THR_ECO_FINAL)
 
-$(THR_ECO_FINAL)/$(TOP).gds: $(THR_ECO_DIR)/16_thr_final.odb $(THR_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
-	@echo "16_thr_gds: running, log in $(THR_ECO_DIR)/logs/16_thr_gds.log"
-	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "16_thr_gds: %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/16_thr_gds.time \
+$(THR_ECO_FINAL)/$(TOP).gds: $(THR_ECO_DIR)/17_thr_final.odb $(THR_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
+	@echo "17_thr_gds: running, log in $(THR_ECO_DIR)/logs/17_thr_gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "17_thr_gds: %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/17_thr_gds.time \
 		klayout -zz -rd design_name=$(TOP) -rd in_def=$(THR_ECO_FINAL)/$(TOP).def -rd in_files="$(GDS_CELLS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(THR_ECO_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) \
-		-r $(FLOW_HOME)/util/def2stream.py > $(THR_ECO_DIR)/logs/16_thr_gds.log 2>&1 \
-		|| { tail -n 20 $(THR_ECO_DIR)/logs/16_thr_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
+		-r $(FLOW_HOME)/util/def2stream.py > $(THR_ECO_DIR)/logs/17_thr_gds.log 2>&1 \
+		|| { tail -n 20 $(THR_ECO_DIR)/logs/17_thr_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
 	@mv -f $(@:.gds=.partial.gds) $@
-	@cat $(THR_ECO_DIR)/logs/16_thr_gds.time
+	@cat $(THR_ECO_DIR)/logs/17_thr_gds.time
 
 threshold_gds: $(THR_ECO_FINAL)/$(TOP).gds
 
@@ -131,7 +170,7 @@ threshold_gds: $(THR_ECO_FINAL)/$(TOP).gds
 # of its sign-off, which must equal the committed ones
 THR_EXCEPT := signoff/aoa_threshold_eco.except.toml
 
-threshold_check: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_check: $(THR_ECO_DIR)/17_thr_final.odb
 	@mkdir -p $(THR_ECO_DIR)/reports
 	@python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def \
 		--except-file $(THR_ECO_DIR)/reports/$(notdir $(THR_EXCEPT)) --nets $(THR_ECO_DIR)/reports/rerouted_nets.txt \
@@ -143,26 +182,26 @@ threshold_check: $(THR_ECO_DIR)/16_thr_final.odb
 			echo "FAIL  except: $(THR_EXCEPT) differs from the ECO's result, run make threshold_except"; exit 1; \
 		fi
 
-threshold_except: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_except: $(THR_ECO_DIR)/17_thr_final.odb
 	python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def --except-file $(THR_EXCEPT)
 
 # Scan shift through every chain of the ECO's netlist, with its own chain
 # report
-threshold_scan_check: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_scan_check: $(THR_ECO_DIR)/17_thr_final.odb
 	python3 scripts/scan_shift.py --netlist $(THR_ECO_FINAL)/$(TOP).v --chains $(THR_ECO_DIR)/reports/5_scan_chains.rpt \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
 		--out $(SCAN_DIR)_threshold --simulate '$(SIMULATE_NETLIST)'
 
 # The final netlist against the patched RTL, as make equiv_routed does for
 # the release
-threshold_equiv_routed: $(THR_ECO_DIR)/16_thr_final.odb threshold_synth
+threshold_equiv_routed: $(THR_ECO_DIR)/17_thr_final.odb threshold_synth
 	tclsh tools/equiv.tcl $(THRESH_SYNTH) $(THR_ECO_FINAL)/$(TOP).v $(THR_ECO_DIR)/equiv $(TOP) $(THREADS) $(THRESH_RTL)
 
 # Layers, keep-out, routes, pins, supply, scan and SLVT share of the routed
 # DEF
-threshold_check_routed: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_check_routed: $(THR_ECO_DIR)/17_thr_final.odb
 	CHECK_DEF=$(THR_ECO_FINAL)/$(TOP).def CHECK_ROUTED=1 IR_REPORT=$(THR_IR_REPORT) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-threshold_clock_report: $(THR_ECO_DIR)/16_thr_final.odb
+threshold_clock_report: $(THR_ECO_DIR)/17_thr_final.odb
 	$(call clock_sessions,$(THR_ECO_FINAL)/$(TOP).def,$(KIT_DIR),$(THR_ECO_DIR)/reports)

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set stage 16_thr_final
+set stage 17_thr_final
 load_eco_stage $::env(STAGE_IN) $setup_corner
 
 filler_placement $fill_cells

@@ -1,20 +1,20 @@
 # ============================================================================
-# repair.tcl   Threshold ECO, stage 15: repair where the change reaches
+# repair.tcl   Threshold ECO, stages 15 and 16: repair where the change reaches
 # ============================================================================
 #
-# Extracts the routed patch and times it at SS and FF in both modes. Only
+# Extracts the routed layout and times it at SS and FF in both modes. Only
 # the new cells, the start cells on their nets and the inputs of the
 # registers that share a clock net with a new register may change: every
 # other cell and net is held by dont_touch during the repair, so that slew,
 # load, setup and hold are repaired on the paths that the change reaches
 # and nowhere else. Cells that the repair adds or resizes are legalized
-# with the others locked, and their nets are routed again. A round is
-# repeated, up to three times, while setup or hold misses on the routed
-# result.
+# with the others locked, and the wires of their nets are removed for the
+# held route that follows. The second round repairs only if setup or hold
+# still misses.
 
 source [file join [file dirname [info script]] common.tcl]
 
-set stage 15_thr_repair
+set stage $::env(STAGE_NAME)
 set repair_corners {SS FF}
 read_libraries $repair_corners
 read_db $::env(STAGE_IN)
@@ -26,7 +26,6 @@ set banned_cells [read_banned_cells]
 # Setup keeps 10 ps in hand, as in the kit ECO; hold the ECO margin, at the
 # ends under it only
 set thr_setup_margin 10
-set thr_rounds       3
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -84,9 +83,12 @@ report_to ${stage}_timing_before.rpt {
 # Reach of the change
 # ----------------------------------------------------------------------------
 
+# The cells that the patch and the earlier repairs added or resized
 set patch_added [dict create]
-foreach line [read_list $::env(PATCH_ADDED)] {
-    dict set patch_added [lindex $line 0] 1
+foreach file $::env(PATCH_ADDED) {
+    foreach line [read_list $file] {
+        dict set patch_added [lindex $line 0] 1
+    }
 }
 set start_state [cell_state]
 
@@ -187,13 +189,16 @@ if {$repair_config ne ""} {
 }
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
-proc repair_round {round} {
-    global stage thr_setup_margin eco_hold_margin slew_margin cap_margin hold_options start_state build_dir
-    set name ${stage}_round$round
-    set before [cell_state]
+set before [cell_state]
+lassign [worst_slacks] setup hold
+puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+set changed {}
+set restored {}
+if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 0} {
+    puts "Threshold ECO: setup and hold met, nothing repaired"
+} else {
     hold_out_of_reach
     remove_fillers
-    global_route -start_incremental
 
     bar_delay_cells
     repair_timing -setup -setup_margin $thr_setup_margin
@@ -203,7 +208,7 @@ proc repair_round {round} {
     repair_timing -setup -setup_margin $thr_setup_margin
     free_delay_cells
 
-    report_to ${name}_hold_ends.rpt {
+    report_to ${stage}_hold_ends.rpt {
         foreach scene [sta::scenes] {
             puts "\n==== Hold ends under $eco_hold_margin ps at [$scene name]\n"
             report_checks -path_delay min -scenes [$scene name] -slack_max $eco_hold_margin \
@@ -215,8 +220,6 @@ proc repair_round {round} {
 
     # Start cells that the repair only moved go back to their places; new
     # and resized cells are legalized and their nets routed again
-    set changed {}
-    set restored {}
     foreach inst [[block] getInsts] {
         if {[is_fill $inst]} {
             continue
@@ -227,7 +230,7 @@ proc repair_round {round} {
             lappend changed $inst
         } elseif {[dict get $before $cell] ne $now} {
             lassign [dict get $before $cell] master location orient
-            if {$master eq [lindex $now 0] && [dict exists $start_state $cell]} {
+            if {$master eq [lindex $now 0]} {
                 $inst setOrient $orient
                 $inst setLocation {*}$location
                 lappend restored $inst
@@ -236,37 +239,15 @@ proc repair_round {round} {
             }
         }
     }
-    puts "Threshold ECO: round $round added or resized [llength $changed] cells, [llength $restored] moved cells put back"
     legalize $changed
-    set rerouted [unroute_cells [concat $changed $restored]]
-    puts "Threshold ECO: round $round removed the wires of [llength $rerouted] nets for routing again"
-    route_changes $name
-
-    set left [unrouted_nets]
-    if {[llength $left]} {
-        error "[llength $left] nets left without wires, first [[lindex $left 0] getName]"
-    }
-
-    extract_parasitics -ext_model_file $::extraction_rules
-    write_spef $build_dir/$stage.spef
-    read_scene_parasitics $build_dir/$stage.spef
 }
-
-for {set round 1} {$round <= $thr_rounds} {incr round} {
-    repair_round $round
-    lassign [worst_slacks] setup hold
-    puts [format "Threshold ECO: after round %d worst setup slack %.1f ps, worst hold slack %.1f ps" $round $setup $hold]
-    if {$setup >= 0 && $hold >= 0} {
-        break
-    }
-}
-
+set unrouted [unroute_cells [concat $changed $restored]]
+puts "Threshold ECO: [llength $changed] cells added or resized, [llength $restored] moved cells put back,\
+    wires of [llength $unrouted] nets removed for the held route"
+write_list $build_dir/${stage}_cells.txt [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }]
 check_placement -verbose
-save_stage $stage
+save_stage ${stage}_open
 
-report_to ${stage}_timing.rpt {
-    report_eco_timing
-}
 report_to ${stage}_design.rpt {
     report_design_area
     report_electrical
