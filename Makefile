@@ -7,7 +7,6 @@ THREADS := 4
 
 include tools/tools.mk
 include eco/threshold.mk
-include eco/threshold_layout.mk
 
 NETLIST   ?= $(SYNTH_NETLIST)
 FUNC_SDC  ?= constraints/aoa_func.sdc
@@ -619,8 +618,8 @@ signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
 # Views of the post-ECO block for the SoC, all with the updated kit. Each
 # timing session loads one corner, so run make -j2 handoff for two at a time.
 HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_DEF     ?= $(KIT_ECO_FINAL)/$(TOP).def
-HANDOFF_GDS     ?= $(KIT_ECO_FINAL)/$(TOP).gds
+HANDOFF_DEF     ?= $(THR_ECO_FINAL)/$(TOP).def
+HANDOFF_GDS     ?= $(THR_ECO_FINAL)/$(TOP).gds
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -825,3 +824,6 @@ check_handoff_faults: $(CHECK_INPUTS)
 			echo "missed  $$fault: exit $$status, no FAIL line for $$check that the check could run"; exit 1; \
 		fi; \
 	done
+
+# The threshold ECO's layout stages, which name the variables above
+include eco/threshold_layout.mk

@@ -404,7 +404,7 @@ class Hasher:
                 return self.intern(("constant", base_of(masters[inst]) == "TIEHI"))
             return None
 
-        all_nets = set(driver) | set(netlist.loads)
+        all_nets = sorted(set(driver) | set(netlist.loads))
         order = []
         netlist.order = order
         visiting = set()
@@ -542,7 +542,7 @@ class Patch:
                     continue
                 if kind == "gate" and base_of(db.masters[inst]) in BUFFER_BASES:
                     rank = 2
-            if node not in self.db_net_of or rank < self.db_net_of[node][0]:
+            if node not in self.db_net_of or (rank, net) < self.db_net_of[node]:
                 self.db_net_of[node] = (rank, net)
             value = db_values[net]
             if informative(value, width):
@@ -555,6 +555,11 @@ class Patch:
         self.constants = 0
         self.twins = 0
         self.banned = set()
+        self.db_values = db_values
+        self.old_cone = []        # start nets of the replaced cones, with their values
+        self.resolved = {}
+        self.decomposed = []
+        self.unmatched_cost = {}
 
     def db_net(self, net):
         """The start database's net with the function of the patched
@@ -574,6 +579,11 @@ class Patch:
     def resolve(self, net):
         """The start database's net, or a new one, that carries the patched
         netlist's net."""
+        if net not in self.resolved:
+            self.resolved[net] = self.resolve_anew(net)
+        return self.resolved[net]
+
+    def resolve_anew(self, net):
         db_net = self.db_net(net)
         if db_net is not None:
             source = self.db.driver.get(db_net)
@@ -592,7 +602,118 @@ class Patch:
             return self.registers[inst]["pins"][pin]
         if kind in ("macro", "clock_gate"):
             raise RuntimeError(f"{inst} of the patched netlist is not in the start database")
+        decomposed = self.decompose(net)
+        if decomposed is not None:
+            return decomposed
         return self.copy(inst, pin)
+
+    # ------------------------------------------------------------------
+    # A changed cone as the replaced one and a difference
+    # ------------------------------------------------------------------
+
+    def set_old_cones(self, nets, depth=30):
+        """Start nets in the fan-in of the replaced end points, up to
+        registers, ports and macros."""
+        seen = set()
+        frontier = list(nets)
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                source = self.db.driver.get(net)
+                if source is None or source[0] == "PORT" or kind_of(self.db.masters[source[0]]) != "gate":
+                    continue
+                inst = source[0]
+                master = self.db.masters[inst]
+                for pin, other in self.db.pins[inst].items():
+                    if self.lef[master][pin] != "OUTPUT":
+                        following.append(other)
+            frontier = following
+        self.old_cone = [(net, self.db_values[net]) for net in sorted(seen)
+                         if net in self.db_values and informative(self.db_values[net], self.width)
+                         and not net.startswith("clknet")]
+
+    def cost(self, net, depth=0):
+        """Gates of the patched netlist that copying a net would add."""
+        if net in self.unmatched_cost:
+            return self.unmatched_cost[net]
+        self.unmatched_cost[net] = 0
+        total = 0
+        if self.db_net(net) is None and depth < 200:
+            source = self.new.driver.get(net)
+            if source and source[0] != "PORT" and kind_of(self.new.masters[source[0]]) == "gate":
+                inst = source[0]
+                master = self.new.masters[inst]
+                total = 1 + sum(self.cost(other, depth + 1) for pin, other in self.new.pins[inst].items()
+                                if self.lef[master][pin] != "OUTPUT")
+        self.unmatched_cost[net] = total
+        return total
+
+    def cone_nets(self, net, depth=30):
+        seen = set()
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                source = self.new.driver.get(current)
+                if source is None or source[0] == "PORT" or kind_of(self.new.masters[source[0]]) != "gate":
+                    continue
+                inst = source[0]
+                master = self.new.masters[inst]
+                for pin, other in self.new.pins[inst].items():
+                    if self.lef[master][pin] != "OUTPUT" and other not in seen:
+                        seen.add(other)
+                        following.append(other)
+            frontier = following
+        seen.discard(net)
+        return seen
+
+    def decompose(self, net):
+        """The net as one two-input gate of a net of the replaced cones and
+        a smaller part of the patched cone, when the values allow it: the
+        replaced logic stays, and only the difference is new."""
+        if not self.old_cone:
+            return None
+        mask = (1 << self.width) - 1
+        value = self.new_values[net]
+        if not informative(value, self.width):
+            return None
+        own = self.cost(net)
+        if own < 3:
+            return None
+        best = None
+        parts = [(other, self.new_values[other]) for other in sorted(self.cone_nets(net))
+                 if informative(self.new_values[other], self.width)]
+        # gate, output inverted, operation
+        for gate, out_inverted, combine in (("AND2x2", False, "and"), ("OR2x2", False, "or"),
+                                            ("NAND2xp5", True, "and"), ("NOR2xp33", True, "or")):
+            target = value ^ mask if out_inverted else value
+            for old, old_value in self.old_cone:
+                if combine == "and" and target & ~old_value & mask:
+                    continue
+                if combine == "or" and old_value & ~target & mask:
+                    continue
+                for part, part_value in parts:
+                    result = (old_value & part_value) if combine == "and" else (old_value | part_value)
+                    if result != target:
+                        continue
+                    price = self.cost(part) + 1
+                    if price < own and (best is None or price < best[0]):
+                        best = (price, gate, old, part)
+        if best is None:
+            return None
+        price, gate, old, part = best
+        name = new_name(net) + "_rect"
+        output = new_name(net)
+        self.nets.add(output)
+        master = f"{gate}_ASAP7_75t_L"
+        self.gates[name] = (master, {"Y": output}, f"{net} = {gate}({old}, {part})")
+        self.gates[name][1]["A"] = old
+        self.gates[name][1]["B"] = self.resolve(part)
+        self.decomposed.append((net, gate, old, part, own, price))
+        return output
 
     def copy(self, inst, out_pin):
         name = new_name(inst)
@@ -670,6 +791,8 @@ def main():
     parser.add_argument("--banned", help="the updated kit's list of barred cells")
     parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the leaves")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--decompose", action="store_true",
+                        help="build changed nets from nets of the replaced cones where one gate suffices")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -716,6 +839,19 @@ def main():
     patch = Patch(patched, patched_nodes, patched_values, start, start_nodes, start_values, lef, args.patterns)
     if args.banned:
         patch.banned = set(pathlib.Path(args.banned).read_text().split())
+    # The start nets that the changed end points read now, through the
+    # buffers in front of the ports
+    old_nets = []
+    for inst, pin in changed:
+        if inst == "PORT":
+            source = start.driver.get(pin)
+            if source and source[0] != "PORT" and base_of(start.masters[source[0]]) in BUFFER_BASES:
+                old_nets.append(start.pins[source[0]]["A"])
+        elif inst in start.masters and pin in start.pins[inst]:
+            old_nets.append(start.pins[inst][pin])
+    if args.decompose:
+        patch.set_old_cones(old_nets)
+
     rewire = []
     for inst, pin in changed:
         if inst == "PORT":
@@ -789,6 +925,7 @@ def main():
         line(f"new nets                   {len(patch.nets)}")
         line(f"barred cells as LVT twins  {patch.twins}")
         line(f"tie cells copied           {patch.constants}")
+        line(f"nets from replaced cones   {len(patch.decomposed)}")
         line(f"rewired loads              {len(rewire)}")
         line()
         line("New registers:")
@@ -802,6 +939,9 @@ def main():
         line("Output ports with a new cone:")
         for name in changed_ports:
             line(f"    {name}")
+        line("Nets built from a net of the replaced cones and a part of the new one:")
+        for net, gate, old, part, own, price in patch.decomposed:
+            line(f"    {net} = {gate}({old}, {part}): {price} gates in place of {own}")
         line("Dropped end points:")
         for inst, pin in dropped:
             line(f"    {inst}/{pin}")

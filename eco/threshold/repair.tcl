@@ -1,5 +1,5 @@
 # ============================================================================
-# repair.tcl   Threshold ECO, stages 15 and 16: repair where the change reaches
+# repair.tcl   Threshold ECO, stages 15 to 17: repair where the change reaches
 # ============================================================================
 #
 # Extracts the routed layout and times it at SS and FF in both modes. Only
@@ -9,8 +9,8 @@
 # load, setup and hold are repaired on the paths that the change reaches
 # and nowhere else. Cells that the repair adds or resizes are legalized
 # with the others locked, and the wires of their nets are removed for the
-# held route that follows. The second round repairs only if setup or hold
-# still misses.
+# held route that follows. The later rounds repair only if setup, hold,
+# slew or load still misses.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -190,12 +190,23 @@ if {$repair_config ne ""} {
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 set before [cell_state]
+set eco_start [dict create]
+foreach line [read_list $::env(START_CELLS)] {
+    dict set eco_start [lindex $line 0] [lrange $line 1 end]
+}
 lassign [worst_slacks] setup hold
-puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+free_scan_enable
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+hold_scan_enable
+puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d load violations" \
+    $setup $hold $slews $loads]
 set changed {}
 set restored {}
-if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 0} {
-    puts "Threshold ECO: setup and hold met, nothing repaired"
+# A later round repairs when setup misses, or hold has less than 3 ps in
+# hand, or a slew or load misses
+if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews == 0 && $loads == 0} {
+    puts "Threshold ECO: setup, hold, slew and load met, nothing repaired"
 } else {
     hold_out_of_reach
     remove_fillers
@@ -218,25 +229,29 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 0} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
     release_held
 
-    # Start cells that the repair only moved go back to their places; new
-    # and resized cells are legalized and their nets routed again
+    # A start cell that has its start cell again, moved by this repair or
+    # resized back after an earlier one, goes back to its start place, and
+    # so does a cell that this repair only moved. New and resized cells are
+    # legalized around them and their nets routed again.
     foreach inst [[block] getInsts] {
         if {[is_fill $inst]} {
             continue
         }
         set cell [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before $cell]} {
+        if {[dict exists $eco_start $cell] && [lindex [dict get $eco_start $cell] 0] eq [lindex $now 0]} {
+            set home [dict get $eco_start $cell]
+        } elseif {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] eq [lindex $now 0]} {
+            set home [dict get $before $cell]
+        } else {
             lappend changed $inst
-        } elseif {[dict get $before $cell] ne $now} {
-            lassign [dict get $before $cell] master location orient
-            if {$master eq [lindex $now 0]} {
-                $inst setOrient $orient
-                $inst setLocation {*}$location
-                lappend restored $inst
-            } else {
-                lappend changed $inst
-            }
+            continue
+        }
+        if {$home ne $now} {
+            lassign $home master location orient
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            lappend restored $inst
         }
     }
     legalize $changed
