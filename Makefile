@@ -611,6 +611,9 @@ scan_check_eco: $(KIT_ECO_FINAL)/$(TOP).v
 signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
 	signoff run signoff/aoa_eco.toml
 
+# The threshold ECO's layout stages, which name the variables above
+include eco/threshold_layout.mk
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
@@ -824,6 +827,3 @@ check_handoff_faults: $(CHECK_INPUTS)
 			echo "missed  $$fault: exit $$status, no FAIL line for $$check that the check could run"; exit 1; \
 		fi; \
 	done
-
-# The threshold ECO's layout stages, which name the variables above
-include eco/threshold_layout.mk

@@ -63,6 +63,36 @@ IMPLEMENTATION_STEPS=(
     "kit        make kit kit_eco check_eco check_eco_faults check_routed_eco scan_check_eco"
 )
 
+# ----------------------------------------------------------------------------
+# Whole sign-off chains
+# ----------------------------------------------------------------------------
+
+# Whole runs take the cores that the checks' chain leaves, one at a time
+SIGNOFF_JOBS=11
+
+SIGNOFF_STEPS=(
+    "signoff            signoff run signoff/aoa.toml --release -j $SIGNOFF_JOBS"
+    "signoff_eco        signoff run signoff/aoa_eco.toml --release -j $SIGNOFF_JOBS"
+    "signoff_threshold  signoff run signoff/aoa_threshold_eco.toml --release -j $SIGNOFF_JOBS"
+)
+
+CHECK_STEPS=(
+    "route              make check_route check_route_faults"
+    "floorplan          make check_routed"
+    "routed             make equiv_routed"
+    "scan               make scan_check"
+    "xcheck             make xcheck"
+    "clocks             make clock_report"
+    "floorplan_eco      make check_routed_eco"
+    "scan_eco           make scan_check_eco"
+    "clocks_eco         make clock_report_eco"
+    "handoff_faults     make check_handoff_faults"
+    "routed_threshold   make threshold_equiv_routed"
+    "floorplan_threshold make threshold_check_routed"
+    "scan_threshold     make threshold_scan_check"
+    "clocks_threshold   make threshold_clock_report"
+)
+
 # Steps of one chain in turn. Each step's output is kept in its own log and
 # printed whole when the step ends, under a lock, so that the two chains'
 # outputs never interleave.
@@ -130,25 +160,30 @@ case "${1:-ci}" in
         tally implementation "${IMPLEMENTATION_STEPS[@]}"
         ;;
 
-    # The whole sign-off of the frozen block from its sources with the
-    # project's own checks, then the kit update ECO, its hand-off views and
-    # its whole sign-off with the same checks
+    # The whole sign-off from a clean checkout. The frozen block, the kit
+    # update ECO and the threshold ECO with its hand-off views are built in
+    # turn, since each starts from the one before. The three whole sign-off
+    # runs then follow one another in one chain, while the project's own
+    # checks run in the other.
     signoff)
+        rm -rf "$CI_DIR"
+        mkdir -p "$CI_DIR"
+        touch "$CI_DIR/results"
+
         step layout      make route gds
-        step signoff     signoff run signoff/aoa.toml --release
-        step route       make check_route check_route_faults
-        step floorplan   make check_routed
-        step routed      make equiv_routed
-        step scan        make scan_check
-        step xcheck      make xcheck
-        step clocks      make clock_report
         step kit         make kit kit_eco check_eco check_eco_faults kit_eco_gds
+        step threshold   make threshold_synth threshold_equiv threshold_eco threshold_gds threshold_check
         step handoff     make -j2 handoff check_handoff
-        step handoff_faults make check_handoff_faults
-        step signoff_eco signoff run signoff/aoa_eco.toml --release
-        step floorplan_eco make check_routed_eco
-        step scan_eco    make scan_check_eco
-        step clocks_eco  make clock_report_eco
+
+        chain signoff "${SIGNOFF_STEPS[@]}" &
+        signoff_pid=$!
+        chain checks "${CHECK_STEPS[@]}" &
+        checks_pid=$!
+        wait "$signoff_pid"
+        wait "$checks_pid"
+
+        tally signoff "${SIGNOFF_STEPS[@]}"
+        tally checks "${CHECK_STEPS[@]}"
         ;;
 
     *)
