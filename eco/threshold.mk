@@ -103,22 +103,22 @@ threshold_model_faults: threshold_src $(RELEASE_PACKAGE)
 # Bench of the peak shift
 # ----------------------------------------------------------------------------
 
-# The peak shift runs stand beside the probe runs in the sign-off
-# configuration's extra bench, because design.json's bench already holds the
-# twelve runs that the sign-off takes at most. They run here in four states,
-# as the probe runs do, with the register run.
+# The peak shift run follows the peak search's run in one entry of
+# design.json's bench, which holds the twelve runs that the sign-off takes at
+# most. Here it runs in four states, as the probe runs do, with the register
+# run. A name a+b runs b after a in one simulation (+then=b).
 THRESH_BENCH_DIR := $(THRESH_DIR)/bench
-THRESH_RUNS      ?= registers peak_shift_below peak_shift_equal peak_shift_above
+THRESH_RUNS      ?= registers peaks+peak_shift
 THRESH_FAULTS    := id_old:registers:register_0000 thresh_narrow:registers:register_000c \
-                    shift_lost:peak_shift_above:differs_from_the_model \
-                    shift_bit3_lost:peak_shift_above:differs_from_the_model \
-                    shift_one_less:peak_shift_above:differs_from_the_model \
-                    shift_zero_as_one:peaks:differs_from_the_model \
-                    bus_release_write_lost:peak_shift_above:after_the_bus_reset \
-                    core_release_write_lost:peak_shift_equal:after_the_core_reset \
-                    model_shift_ignored:peak_shift_above:stimulus \
-                    model_shift_at_search:peak_shift_equal:differs_from_the_model \
-                    model_core_reset_shift:peak_shift_above:differs_from_the_model
+                    shift_lost:peaks+peak_shift:differs_from_the_model \
+                    shift_bit3_lost:peak_shift:differs_from_the_model \
+                    shift_one_less:peak_shift:differs_from_the_model \
+                    shift_zero_as_one:peaks+peak_shift:differs_from_the_model \
+                    bus_release_write_lost:peak_shift:after_the_bus_reset \
+                    core_release_write_lost:peak_shift:after_the_core_reset \
+                    model_shift_ignored:peak_shift:stimulus \
+                    model_shift_at_search:peak_shift:differs_from_the_model \
+                    model_core_reset_shift:peak_shift:differs_from_the_model
 
 .PHONY: threshold_bench threshold_faults
 
@@ -134,7 +134,7 @@ threshold_files = mkdir -p $(2) && \
 	  $(THRESH_FIELD) files | grep -v '/aoa_model_pkg.sv$$'; echo $(THRESH_SRC)/tb/aoa_tb_probe.sv; } > $(2)/bench.f
 
 # Run $(1) in the folder $(2)
-threshold_run = $(call SIMULATE_PROBE,$(2)) +test=$(1) \
+threshold_run = $(call SIMULATE_PROBE,$(2)) $$(echo +test=$(1) | sed 's/\(.\)+/\1 +then=/') \
 	+period_ns=$$($(DESIGN_FIELD) clocks 0 period_ns) < /dev/null > $(2)/run.$(1).log 2>&1
 
 threshold_bench: threshold_src
@@ -148,7 +148,7 @@ threshold_bench: threshold_src
 		seconds=$$((tenths / 10)).$$((tenths % 10)); \
 		if $(call bench_passed,$$log); then \
 			passed=$$((passed + 1)); \
-			printf "PASS  %-18s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 -o '[0-9]* symbols, .*' $$log)"; \
+			printf "PASS  %-18s %6s s  %s\n" $$run $$seconds "$$(grep -o '[0-9]* symbols, .*' $$log | tail -n 1)"; \
 		else \
 			failed=$$((failed + 1)); \
 			printf "FAIL  %-18s %6s s  %s\n" $$run $$seconds "$$(grep -m 1 'BENCH FAIL\|[Ee]rror' $$log)"; \

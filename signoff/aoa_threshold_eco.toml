@@ -85,16 +85,15 @@ model = ["models/fakeram7_64x256.v"]
 
 # The clock gate and power map runs bind monitors into the design, which
 # design.json's bench may not do, so they count for coverage and mutants
-# as a second bench of aoa_top. The peak shift runs stand here too, because
-# design.json's bench already holds the twelve runs that it may have.
+# as a second bench of aoa_top. The peak shift run follows the peak search's
+# run in design.json's bench.
 [[extra_bench]]
 top       = "aoa_tb"
 files     = ["$patched/src/model/aoa_model_pkg.sv", "$patched/src/tb/aoa_tb_if.sv", "$patched/src/tb/aoa_tb_pkg.sv",
              "$patched/src/tb/aoa_tb_probe_pkg.sv", "$patched/src/tb/aoa_tb_env.sv", "$patched/src/tb/aoa_tb.sv",
              "$patched/src/tb/aoa_tb_probe.sv"]
 inc       = ["$patched/src/tb"]
-plusargs  = ["+test=map", "+test=gates", "+test=peak_shift_below", "+test=peak_shift_equal",
-             "+test=peak_shift_above"]
+plusargs  = ["+test=map", "+test=gates"]
 timescale = "1ns/1ps"
 
 # ----------------------------------------------------------------------------

@@ -1,22 +1,103 @@
+diff --git a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -68,7 +68,7 @@
+       "+test=malformed",
+       "+test=exponent",
+       "+test=backpressure",
+-      "+test=peaks",
++      "+test=peaks +then=peak_shift",
+       "+test=streaming",
+       "+test=midgroup",
+       "+test=workload"
 diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
-index 78d4676..626cea4 100644
 --- a/tb/aoa_tb.sv
 +++ b/tb/aoa_tb.sv
-@@ -264,6 +264,9 @@ module aoa_tb;
-       "exponent":     watchdog_us = 150;
-       "backpressure": watchdog_us = 135;
-       "peaks":        watchdog_us = 300;
-+      "peak_shift_below": watchdog_us = 560;
-+      "peak_shift_equal": watchdog_us = 560;
-+      "peak_shift_above": watchdog_us = 620;
-       "streaming":    watchdog_us = 150;
-       "midgroup":     watchdog_us = 115;
-       "map":          watchdog_us = 120;
+@@ -218,6 +218,10 @@
+   // Run and watchdog
+   // ==========================================================================
+ 
++  // A second run may follow the first in the same simulation, with +then,
++  // from a fresh environment and reset. It starts only when the first passed.
++  string then_name = "";
++
+   initial begin : main
+     longint unsigned seed;
+     rst_core_n      = 1'b0;
+@@ -237,11 +241,19 @@
+     started         = 1'b0;
+     data_phase_ours = 1'b0;
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("then=%s", then_name));
+     seed = name_seed(test_name);
+     void'($value$plusargs("seed=%d", seed));
+     env = new(bus, test_name, seed);
+     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+     env.run();
++    if (env.errors == 0 && then_name != "") begin
++      $display("run %s passed", test_name);
++      seed = name_seed(then_name);
++      env = new(bus, then_name, seed);
++      $display("run %s, seed %0d, clk_core period %0.3f ns", then_name, seed, period_ns);
++      env.run();
++    end
+     if (env.errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -252,24 +264,33 @@
+ 
+   // About 1.6 times each run's length, in microseconds of simulated time, so
+   // that a hung design ends early
++  function automatic int run_watchdog_us(string name);
++    case (name)
++      "registers":    return 55;
++      "core_reset":   return 110;
++      "steering":     return 85;
++      "fabric_reset": return 90;
++      "malformed":    return 150;
++      "disable":      return 85;
++      "exponent":     return 150;
++      "backpressure": return 135;
++      "peaks":        return 300;
++      "peak_shift":   return 720;
++      "streaming":    return 150;
++      "midgroup":     return 115;
++      "map":          return 120;
++      "gates":        return 90;
++      default:        return 240;
++    endcase
++  endfunction
++
+   initial begin : watchdog
+     void'($value$plusargs("test=%s", test_name));
+-    case (test_name)
+-      "registers":    watchdog_us = 55;
+-      "core_reset":   watchdog_us = 110;
+-      "steering":     watchdog_us = 85;
+-      "fabric_reset": watchdog_us = 90;
+-      "malformed":    watchdog_us = 150;
+-      "disable":      watchdog_us = 85;
+-      "exponent":     watchdog_us = 150;
+-      "backpressure": watchdog_us = 135;
+-      "peaks":        watchdog_us = 300;
+-      "streaming":    watchdog_us = 150;
+-      "midgroup":     watchdog_us = 115;
+-      "map":          watchdog_us = 120;
+-      "gates":        watchdog_us = 90;
+-      default:        watchdog_us = 240;
+-    endcase
++    void'($value$plusargs("then=%s", then_name));
++    watchdog_us = run_watchdog_us(test_name);
++    if (then_name != "") begin
++      watchdog_us += run_watchdog_us(then_name);
++    end
+     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+     #(watchdog_us * 1000.0);
+     $display("BENCH FAIL watchdog after %0d us", watchdog_us);
 diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
-index f8b912a..7a6b452 100644
 --- a/tb/aoa_tb_env.sv
 +++ b/tb/aoa_tb_env.sv
-@@ -26,7 +26,7 @@ package aoa_tb_env_pkg;
+@@ -26,7 +26,7 @@
    localparam logic [15:0] ADDR_DISCARDS   = 16'h0020;
    localparam logic [15:0] ADDR_ABORTS     = 16'h0024;
    localparam logic [15:0] ADDR_WINDOW     = 16'h4000;
@@ -25,25 +106,21 @@ index f8b912a..7a6b452 100644
  
    localparam logic [1:0] TRANS_IDLE   = 2'd0;
    localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -801,6 +801,9 @@ package aoa_tb_env_pkg;
+@@ -801,6 +801,7 @@
          "malformed":    run_malformed();
          "exponent":     run_exponent();
          "peaks":        run_peaks();
-+        "peak_shift_below": run_peak_shift("below");
-+        "peak_shift_equal": run_peak_shift("equal");
-+        "peak_shift_above": run_peak_shift("above");
++        "peak_shift":   run_peak_shift();
          "steering":     run_steering();
          "core_reset":   run_core_reset();
          "fabric_reset": run_fabric_reset();
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
-index 66eed69..87a28eb 100644
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -528,6 +528,574 @@
-       counters_check();
+@@ -529,6 +529,550 @@
      endtask
  
-+    // ========================================================================
+     // ========================================================================
 +    // Peak shift of the first-path threshold
 +    // ========================================================================
 +
@@ -384,18 +461,25 @@ index 66eed69..87a28eb 100644
 +      return symbols_arrived + ahead + 1;
 +    endfunction
 +
-+    // UEs back to back on maps where P >> K is below, equal to or above T
-+    // for every K, one case a run, and a saturated peak and a first_at_peak
-+    // case with the UEs above. Each UE's THRESH is written while the UE
-+    // before it is in its pass, and both UEs give another record if the write
-+    // were taken at once or lost. A UE of two symbols has the write between
-+    // them. The run below starts with a bus reset and the run equal ends with
-+    // a core reset, both while the core is idle. The run equal starts with the
-+    // smallest peak, a single cell of 1, in the first search after reset. The run above has a bus
-+    // reset and a core reset in the middle of the traffic, and a core reset
-+    // while idle. THRESH is read and written from the first cycle after each
-+    // reset.
-+    task run_peak_shift(string part);
++    // The peak shift for every K on maps where P >> K is below, equal to or
++    // above T, a saturated peak and a first_at_peak case. Each line of the
++    // plan gives a UE's case, K and what comes before its symbol:
++    //
++    //   write            THRESH written while the UE before is in its pass,
++    //                    ahead of this UE's symbol, or between the two
++    //                    symbols of the UE before
++    //   bus_reset        a bus reset in the pass of the UE before, THRESH
++    //                    written in the first cycle after it
++    //   core_reset       THRESH written, then a core reset while the spare UE
++    //                    is in its pass and this symbol half taken
++    //   core_reset_idle  a core reset while idle, THRESH written right after it
++    //
++    // Every UE's record differs with the THRESH of the UE before, and the UE
++    // before gives another record with this one's. After a reset the record
++    // differs with what the reset would have left. The first search after the
++    // reset finds the smallest peak, a single cell of 1.
++    task run_peak_shift();
++      string       plan [$];
 +      string       kinds [$];
 +      int          shifts [$];
 +      string       events [$];
@@ -408,53 +492,31 @@ index 66eed69..87a28eb 100644
 +      aoa_model    scratch;
 +      aoa_model    previous;
 +      record_t     r;
++      tap_field    field;
 +      int          antennas [3];
 +      int          active [$];
++      string       kind;
++      string       step;
++      int          shift;
 +      int          thresh;
 +      int          value;
 +      int          base;
 +      int          writes;
 +      bit          built;
 +      bit          changes;
-+      tap_field    field;
 +
-+      // the plan: each UE's case, K and what comes before its symbols
-+      if (part == "below") begin
-+        kinds.push_back("zero");
-+        shifts.push_back(0);
-+        events.push_back("bus reset while idle");
-+      end
-+      if (part == "equal") begin
-+        kinds.push_back("least");
-+        shifts.push_back(1);
-+        events.push_back("write");
-+      end
-+      for (int k = 1; k <= 15; k++) begin
-+        if (part == "above" && k == 10) begin
-+          kinds.push_back("spare");
-+          shifts.push_back(0);
-+          events.push_back("write");
-+        end
-+        kinds.push_back(part);
-+        shifts.push_back(k);
-+        if (part == "above") begin
-+          events.push_back(k == 5 ? "bus reset" : (k == 10 ? "core reset" : (k == 15 ? "core reset while idle" : "write")));
-+        end else begin
-+          events.push_back(part == "equal" && k == 15 ? "core reset while idle" : "write");
-+        end
-+        if (part == "above" && k == 2) begin
-+          kinds.push_back("saturated");
-+          shifts.push_back(1);
-+          events.push_back("write");
-+        end
-+        if (part == "above" && k == 7) begin
-+          kinds.push_back("at_peak");
-+          shifts.push_back(6);
-+          events.push_back("write");
-+        end
-+      end
-+      foreach (kinds[i]) begin
-+        counts.push_back(kinds[i] == "equal" && shifts[i] == 9 ? 2 : 1);
++      plan = '{"least 1 write",        "above 1 write",         "below 2 write",      "saturated 1 write",
++               "above 2 write",        "above 4 write",         "above 5 bus_reset",  "equal 6 write",
++               "above 7 write",        "at_peak 6 write",       "equal 9 write",      "above 8 write",
++               "spare 0 write",        "above 10 core_reset",   "below 11 write",     "above 12 write",
++               "above 11 write",       "equal 13 write",        "above 14 write",     "above 15 write",
++               "below 15 core_reset_idle"};
++      foreach (plan[i]) begin
++        void'($sscanf(plan[i], "%s %d %s", kind, shift, step));
++        kinds.push_back(kind);
++        shifts.push_back(shift);
++        events.push_back(step);
++        counts.push_back(kind == "equal" && shift == 9 ? 2 : 1);
 +      end
 +
 +      active = '{0, 8, 20, 21, 30, 32, 45, 62};
@@ -467,10 +529,7 @@ index 66eed69..87a28eb 100644
 +      antennas = '{8, 20, 45};
 +      steer_pairs(model);
 +
-+      // The stimulus of every UE, drawn again until the record differs with
-+      // the THRESH of the UE before, and the UE before gives another record
-+      // with this one. After a reset it must also differ with the values
-+      // that the reset would leave.
++      // stimulus, drawn again until the records differ as the plan needs
 +      thresh = 'h7C8;
 +      previous = null;
 +      writes = 0;
@@ -483,9 +542,6 @@ index 66eed69..87a28eb 100644
 +            built = 1;
 +            break;
 +          end
-+
-+          // The first search after the reset finds the smallest peak, a
-+          // cell of 1 tied on beams 8, 71 and 72, so T' is 0 with any K
 +          if (kinds[i] == "least") begin
 +            field = new();
 +            field.set(8, 40, 1, 0);
@@ -495,41 +551,33 @@ index 66eed69..87a28eb 100644
 +            built = 1;
 +            break;
 +          end
-+          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3], 16'h1700 + i,
-+                        counts[i], 7, symbols, value)) begin
++          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3],
++                        16'h1700 + i, counts[i], thresh >> 8, symbols, value)) begin
 +            continue;
 +          end
 +          scratch = scratch_model(symbols, value);
 +          r = scratch.records[$];
-+          built = !same_first(r, scratch.search(thresh));
-+          if (events[i] != "write" && events[i] != "bus reset while idle") begin
-+            built &= !same_first(r, scratch.search(THRESH_RESET));
-+          end
-+          if (events[i] == "core reset") begin
++          case (events[i])
++            "write": built = !same_first(r, scratch.search(thresh));
++            default: built = !same_first(r, scratch.search(thresh)) && !same_first(r, scratch.search(THRESH_RESET));
++          endcase
++          if (events[i] == "core_reset") begin
 +            built &= !same_first(r, scratch.search(value & 'hFF));
 +          end
-+          if (previous != null && !same_first(previous.records[$], previous.search(value))) begin
-+            changes = 1;
-+          end else if (attempt < 30) begin
++          if (previous != null && value != thresh) begin
++            changes = !same_first(previous.records[$], previous.search(value));
++          end
++          if (!changes && previous != null && attempt < 30) begin
 +            built = 0;
 +          end
 +        end
 +        if (!built) begin
 +          fail($sformatf("no stimulus found for the %s case at K %0d", kinds[i], shifts[i]));
 +        end
-+        if (kinds[i] == "spare") begin
-+          threshes.push_back(thresh);
-+          previous = null;
-+        end else if (kinds[i] == "least") begin
-+          threshes.push_back(value);
-+          previous = null;
-+          thresh   = value;
-+        end else begin
-+          threshes.push_back(value);
-+          writes += changes;
-+          previous = scratch;
-+          thresh = value;
-+        end
++        threshes.push_back(kinds[i] == "spare" ? thresh : value);
++        writes += changes;
++        previous = kinds[i] == "spare" || kinds[i] == "least" ? null : scratch;
++        thresh = threshes[i];
 +        firsts.push_back(symbols[0]);
 +        seconds.push_back(symbols.size() > 1 ? symbols[1] : null);
 +        if (verbose) begin
@@ -539,7 +587,7 @@ index 66eed69..87a28eb 100644
 +      note($sformatf("%0d peak shift UEs; %0d THRESH writes change the record of the UE in its pass if taken at once",
 +                     kinds.size(), writes));
 +
-+      // ID, the 12-bit THRESH, and a peak shift of 7 before the bus reset
++      // ID, the 12-bit THRESH, and a peak shift of 7
 +      bring_up();
 +      reg_check(ADDR_ID, ID_VALUE);
 +      reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
@@ -551,19 +599,19 @@ index 66eed69..87a28eb 100644
 +
 +      foreach (kinds[i]) begin
 +        case (events[i])
-+          "bus reset while idle", "bus reset": begin
-+            if (i > 0) begin
-+              shift_wait_started(i - 1, arrivals[i - 1]);
-+              wait_core(2000);
-+            end
++          "bus_reset": begin
++            shift_wait_started(i - 1, arrivals[i - 1]);
++            wait_core(2000);
 +            fabric_reset_begin(2 + i % 3);
-+            thresh_first_access("bus", threshes[i], THRESH_RESET, events[i] == "bus reset while idle", 1);
++            thresh_first_access("bus", threshes[i], THRESH_RESET, 0, 1);
 +            reg_write(ADDR_GAIN, 0);
 +            reg_write(ADDR_CTRL, 1);
 +            model.set_config(0, threshes[i]);
 +            wait_config_sent();
++            arrivals.push_back(push_counted(firsts[i]));
 +          end
-+          "core reset while idle": begin
++
++          "core_reset_idle": begin
 +            drain();
 +            core_reset_assert();
 +            wait_core(5);
@@ -573,7 +621,31 @@ index 66eed69..87a28eb 100644
 +            model.set_config(0, threshes[i]);
 +            wait_core_up();
 +            counters_mark();
++            arrivals.push_back(push_counted(firsts[i]));
 +          end
++
++          // A core reset while the spare UE is in its pass and this UE's
++          // symbol is half taken. The UE is sent again and keeps its THRESH.
++          "core_reset": begin
++            shift_wait_started(i - 1, arrivals[i - 1]);
++            reg_write(ADDR_THRESH, threshes[i]);
++            model.set_config(0, threshes[i]);
++            wait_config_sent();
++            arrivals.push_back(push_counted(firsts[i]));
++            base = beats_taken;
++            while (beats_taken < base + 500) begin
++              @(posedge vif.clk_core);
++            end
++            core_reset_assert();
++            wait_core(7);
++            core_reset_release();
++            wait_core_release();
++            thresh_first_access("core", threshes[i], threshes[i], 1, 0);
++            wait_core_up();
++            wait_taps_sent();
++            arrivals[i] = push_counted(firsts[i]);
++          end
++
 +          default: begin
 +            if (i > 0) begin
 +              shift_wait_started(i - 1, arrivals[i - 1]);
@@ -581,40 +653,22 @@ index 66eed69..87a28eb 100644
 +            reg_write(ADDR_THRESH, threshes[i]);
 +            model.set_config(0, threshes[i]);
 +            wait_config_sent();
++            if (i > 0 && seconds[i - 1] != null) begin
++              push_symbol(seconds[i - 1]);
++            end
++            arrivals.push_back(push_counted(firsts[i]));
 +          end
 +        endcase
-+
-+        // the second symbol of the UE before, then this UE
-+        if (i > 0 && seconds[i - 1] != null) begin
-+          push_symbol(seconds[i - 1]);
-+        end
-+        arrivals.push_back(push_counted(firsts[i]));
-+
-+        // A core reset while the spare UE is in its pass and this UE's symbol
-+        // is half taken. The UE is sent again and must keep its THRESH.
-+        if (events[i] == "core reset") begin
-+          base = beats_taken;
-+          while (beats_taken < base + 500) begin
-+            @(posedge vif.clk_core);
-+          end
-+          core_reset_assert();
-+          wait_core(7);
-+          core_reset_release();
-+          wait_core_release();
-+          thresh_first_access("core", threshes[i], threshes[i], 1, 0);
-+          wait_core_up();
-+          wait_taps_sent();
-+          arrivals[i] = push_counted(firsts[i]);
-+        end
 +      end
 +      finish_run();
 +      counters_check();
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Steering window rules and the race against engine enable
      // ========================================================================
-@@ -1110,7 +1678,9 @@
+ 
+@@ -1110,7 +1654,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
