@@ -117,7 +117,7 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -529,6 +529,550 @@
+@@ -529,6 +529,565 @@
      endtask
  
      // ========================================================================
@@ -466,8 +466,8 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +    // plan gives a UE's case, K and what comes before its symbol:
 +    //
 +    //   write            THRESH written while the UE before is in its pass,
-+    //                    ahead of this UE's symbol, or between the two
-+    //                    symbols of the UE before
++    //                    after this UE's symbol has arrived, or between the
++    //                    two symbols of the UE before
 +    //   bus_reset        a bus reset in the pass of the UE before, THRESH
 +    //                    written in the first cycle after it
 +    //   core_reset       THRESH written, then a core reset while the spare UE
@@ -501,6 +501,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      int          thresh;
 +      int          value;
 +      int          base;
++      int          taken;
 +      int          writes;
 +      bit          built;
 +      bit          changes;
@@ -646,17 +647,31 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            arrivals[i] = push_counted(firsts[i]);
 +          end
 +
++          // The model takes the new THRESH before the symbol arrives, because
++          // it judges at the arrival and the design at the start of the pass
 +          default: begin
 +            if (i > 0) begin
 +              shift_wait_started(i - 1, arrivals[i - 1]);
 +            end
-+            reg_write(ADDR_THRESH, threshes[i]);
 +            model.set_config(0, threshes[i]);
-+            wait_config_sent();
-+            if (i > 0 && seconds[i - 1] != null) begin
-+              push_symbol(seconds[i - 1]);
++            if (i == 0 || seconds[i - 1] != null) begin
++              reg_write(ADDR_THRESH, threshes[i]);
++              wait_config_sent();
++              if (i > 0) begin
++                push_symbol(seconds[i - 1]);
++              end
++              arrivals.push_back(push_counted(firsts[i]));
++            end else begin
++              arrivals.push_back(push_counted(firsts[i]));
++              wait_arrivals(arrivals[i]);
++              taken = records_taken;
++              reg_write(ADDR_THRESH, threshes[i]);
++              wait_config_sent();
++              wait_core(2000);
++              if (records_taken != taken) begin
++                fail($sformatf("THRESH of UE %0d applied too late to fall before its pass", i));
++              end
 +            end
-+            arrivals.push_back(push_counted(firsts[i]));
 +          end
 +        endcase
 +      end
@@ -668,7 +683,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
      // Steering window rules and the race against engine enable
      // ========================================================================
  
-@@ -1110,7 +1654,9 @@
+@@ -1110,7 +1669,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);

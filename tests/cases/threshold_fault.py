@@ -50,6 +50,10 @@ PORT_FAULTS = {
         "a THRESH write in the 16 bus cycles after rst_core_n rises is lost, the first release aside",
         "assign core_hsel = ahb_hsel && !(core_window != 5'd0 && thresh_address);",
     ),
+    "queued_write_lost": (
+        "a THRESH write while both tap buffer halves are full never reaches the core",
+        "assign core_hsel = ahb_hsel && !(thresh_address && !tap_ready);",
+    ),
 }
 
 WRAPPER = """\
