@@ -116,6 +116,7 @@ THRESH_FAULTS    := id_old:registers:register_0000 thresh_narrow:registers:regis
                     shift_zero_as_one:peaks+peak_shift:differs_from_the_model \
                     bus_release_write_lost:peak_shift:after_the_bus_reset \
                     core_release_write_lost:peak_shift:after_the_core_reset \
+                    busy_late:peak_shift:second_access_after_a_THRESH_write \
                     queued_write_lost:peak_shift:differs_from_the_model \
                     model_shift_ignored:peak_shift:stimulus \
                     model_shift_at_search:peak_shift:differs_from_the_model \

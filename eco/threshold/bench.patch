@@ -117,7 +117,7 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -529,6 +529,565 @@
+@@ -529,6 +529,611 @@
      endtask
  
      // ========================================================================
@@ -461,6 +461,51 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      return symbols_arrived + ahead + 1;
 +    endfunction
 +
++    // STATUS polled from the second access after a configuration write. The
++    // access right after the write may still read config_busy 0.
++    task wait_config_applied();
++      wait_fabric(2);
++      wait_config_sent();
++    endtask
++
++    // A THRESH write with STATUS read in each access behind it. The first read
++    // may show config_busy either way, the reads from the second on show 1
++    // until the transfer ends, then 0.
++    task status_after_write(int value);
++      ahb_xfer_t xfer;
++      int        first_id;
++      int        busy;
++      bit        ended;
++      first_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, value);
++      for (int k = 0; k < 40; k++) begin
++        void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_STATUS, 0));
++      end
++      busy  = 0;
++      ended = 0;
++      for (int id = first_id; id <= first_id + 40; id++) begin
++        ahb_wait(id, xfer);
++        if (xfer.error || xfer.cycles != 1) begin
++          fail($sformatf("access %0d of the STATUS reads behind a THRESH write not completed at once", id - first_id));
++        end
++        if (id == first_id + 1) begin
++          note($sformatf("STATUS right behind the THRESH write: config_busy %0d", xfer.rdata[3]));
++        end else if (id > first_id + 1) begin
++          if (id == first_id + 2 && !xfer.rdata[3]) begin
++            fail("STATUS in the second access after a THRESH write shows config_busy 0");
++          end
++          if (ended && xfer.rdata[3]) begin
++            fail($sformatf("config_busy rises again in access %0d after a single THRESH write", id - first_id));
++          end
++          busy  += xfer.rdata[3];
++          ended |= !xfer.rdata[3];
++        end
++      end
++      if (!ended) begin
++        fail("config_busy still 1 forty accesses after a THRESH write");
++      end
++      note($sformatf("config_busy read 1 in %0d accesses from the second after the write", busy));
++    endtask
++
 +    // The peak shift for every K on maps where P >> K is below, equal to or
 +    // above T, a saturated peak and a first_at_peak case. Each line of the
 +    // plan gives a UE's case, K and what comes before its symbol:
@@ -588,15 +633,16 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      note($sformatf("%0d peak shift UEs; %0d THRESH writes change the record of the UE in its pass if taken at once",
 +                     kinds.size(), writes));
 +
-+      // ID, the 12-bit THRESH, and a peak shift of 7
++      // STATUS behind a write, ID, the 12-bit THRESH, and a peak shift of 7
 +      bring_up();
++      status_after_write('h3A5);
 +      reg_check(ADDR_ID, ID_VALUE);
 +      reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
 +      reg_check(ADDR_THRESH, 32'hFFF);
 +      set_config(0, 0, 'h7C8);
 +      store_load();
 +      set_enable(1);
-+      wait_config_sent();
++      wait_config_applied();
 +
 +      foreach (kinds[i]) begin
 +        case (events[i])
@@ -608,7 +654,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            reg_write(ADDR_GAIN, 0);
 +            reg_write(ADDR_CTRL, 1);
 +            model.set_config(0, threshes[i]);
-+            wait_config_sent();
++            wait_config_applied();
 +            arrivals.push_back(push_counted(firsts[i]));
 +          end
 +
@@ -631,7 +677,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            shift_wait_started(i - 1, arrivals[i - 1]);
 +            reg_write(ADDR_THRESH, threshes[i]);
 +            model.set_config(0, threshes[i]);
-+            wait_config_sent();
++            wait_config_applied();
 +            arrivals.push_back(push_counted(firsts[i]));
 +            base = beats_taken;
 +            while (beats_taken < base + 500) begin
@@ -656,7 +702,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            model.set_config(0, threshes[i]);
 +            if (i == 0 || seconds[i - 1] != null) begin
 +              reg_write(ADDR_THRESH, threshes[i]);
-+              wait_config_sent();
++              wait_config_applied();
 +              if (i > 0) begin
 +                push_symbol(seconds[i - 1]);
 +              end
@@ -666,7 +712,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +              wait_arrivals(arrivals[i]);
 +              taken = records_taken;
 +              reg_write(ADDR_THRESH, threshes[i]);
-+              wait_config_sent();
++              wait_config_applied();
 +              wait_core(2000);
 +              if (records_taken != taken) begin
 +                fail($sformatf("THRESH of UE %0d applied too late to fall before its pass", i));
@@ -683,7 +729,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
      // Steering window rules and the race against engine enable
      // ========================================================================
  
-@@ -1110,7 +1669,9 @@
+@@ -1110,7 +1715,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);

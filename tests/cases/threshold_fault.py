@@ -50,6 +50,10 @@ PORT_FAULTS = {
         "a THRESH write in the 16 bus cycles after rst_core_n rises is lost, the first release aside",
         "assign core_hsel = ahb_hsel && !(core_window != 5'd0 && thresh_address);",
     ),
+    "busy_late": (
+        "STATUS reads config_busy 0 in the two accesses after a write to CTRL, GAIN or THRESH",
+        "assign ahb_hrdata = status_read && accesses_after != 2'd3 ? core_hrdata & ~32'h8 : core_hrdata;",
+    ),
     "queued_write_lost": (
         "a THRESH write while both tap buffer halves are full never reaches the core",
         "assign core_hsel = ahb_hsel && !(thresh_address && !tap_ready);",
@@ -105,6 +109,9 @@ module aoa_top #(
   logic        id_read;
   logic        thresh_address;
   logic        bus_released;
+  logic        config_write;
+  logic        status_read;
+  logic [1:0]  accesses_after;
 
   aoa_top_core #(.LANES(LANES)) u_core (
     .*,
@@ -118,6 +125,8 @@ module aoa_top #(
   assign thresh_read    = phase_valid && !phase_write && phase_address == 16'h000C;
   assign id_read        = phase_valid && !phase_write && phase_address == 16'h0000;
   assign thresh_address = ahb_htrans[1] && ahb_hwrite && ahb_haddr == 16'h000C;
+  assign config_write   = phase_valid && phase_write && phase_address inside {{16'h0004, 16'h0008, 16'h000C}};
+  assign status_read    = phase_valid && !phase_write && phase_address == 16'h0010;
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
@@ -147,6 +156,19 @@ module aoa_top #(
   end
 
   assign bus_released = rst_fabric_n && bus_reset_before;
+
+  // data phases completed since the last configuration write, up to three
+  always_ff @(posedge clk_fabric) begin
+    if (!rst_fabric_n) begin
+      accesses_after <= 2'd3;
+    end else if (ahb_hready && phase_valid) begin
+      if (config_write) begin
+        accesses_after <= 2'd1;
+      end else if (accesses_after != 2'd3) begin
+        accesses_after <= accesses_after + 2'd1;
+      end
+    end
+  end
 
 {assigns}
 
