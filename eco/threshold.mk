@@ -118,6 +118,8 @@ THRESH_FAULTS    := id_old:registers:register_0000 thresh_narrow:registers:regis
                     core_release_write_lost:peak_shift:after_the_core_reset \
                     busy_late:peak_shift:second_access_after_a_THRESH_write \
                     queued_write_lost:peak_shift:differs_from_the_model \
+                    reset_records_counted:peak_shift:during_the_bus_reset_were_counted \
+                    bench_bus_reset_at_assertion:peak_shift:differs_from_the_model \
                     model_shift_ignored:peak_shift:stimulus \
                     model_shift_at_search:peak_shift:differs_from_the_model \
                     model_core_reset_shift:peak_shift:differs_from_the_model
@@ -129,18 +131,19 @@ THRESH_FIELD = python3 -c 'import json, sys; value = json.load(open("$(THRESH_DE
                            print("\n".join(value) if isinstance(value, list) else value)'
 
 # The file list of the patched bench with its probe for the design and model
-# files $(1), in the folder $(2)
+# files $(1), in the folder $(2), with the bench files from the folder $(3)
 threshold_files = mkdir -p $(2) && \
 	{ for file in $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(1); do echo $$file; done; \
-	  $(THRESH_FIELD) inc | sed 's/^/-I/'; \
-	  $(THRESH_FIELD) files | grep -v '/aoa_model_pkg.sv$$'; echo $(THRESH_SRC)/tb/aoa_tb_probe.sv; } > $(2)/bench.f
+	  $(THRESH_FIELD) inc | sed "s|^$(THRESH_SRC)/tb|$(3)|; s/^/-I/"; \
+	  $(THRESH_FIELD) files | grep -v '/aoa_model_pkg.sv$$' | sed "s|^$(THRESH_SRC)/tb|$(3)|"; \
+	  echo $(3)/aoa_tb_probe.sv; } > $(2)/bench.f
 
 # Run $(1) in the folder $(2)
 threshold_run = $(call SIMULATE_PROBE,$(2)) $$(echo +test=$(1) | sed 's/\(.\)+/\1 +then=/') \
 	+period_ns=$$($(DESIGN_FIELD) clocks 0 period_ns) < /dev/null > $(2)/run.$(1).log 2>&1
 
 threshold_bench: threshold_src
-	@$(call threshold_files,$(THRESH_RTL) $(THRESH_PACKAGE),$(THRESH_BENCH_DIR))
+	@$(call threshold_files,$(THRESH_RTL) $(THRESH_PACKAGE),$(THRESH_BENCH_DIR),$(THRESH_SRC)/tb)
 	@passed=0; failed=0; \
 	for run in $(THRESH_RUNS); do \
 		log=$(THRESH_BENCH_DIR)/run.$$run.log; \
@@ -160,15 +163,16 @@ threshold_bench: threshold_src
 	[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # Every new check of the bench must fail on the fault that the generator
-# plants in a copy of the patched design or model, with its own message.
-# Underscores in the expected text stand for spaces.
+# plants in a copy of the patched design, model or bench, with its own
+# message. Underscores in the expected text stand for spaces.
 threshold_faults: threshold_src
 	@for entry in $(THRESH_FAULTS); do \
 		fault=$${entry%%:*}; rest=$${entry#*:}; run=$${rest%%:*}; text=$$(echo $${rest#*:} | tr _ ' '); \
-		dir=$(THRESH_BENCH_DIR)/faults/$$fault; mkdir -p $$dir; \
+		dir=$(THRESH_BENCH_DIR)/faults/$$fault; rm -rf $$dir/src; mkdir -p $$dir; \
 		files=$$(python3 tests/cases/threshold_fault.py $$fault $$dir/src $(THRESH_RTL) $(THRESH_PACKAGE) 2> $$dir.txt) \
 			|| { cat $$dir.txt; exit 1; }; \
-		$(call threshold_files,$$files,$$dir); \
+		bench=$(THRESH_SRC)/tb; [ -d $$dir/src/tb ] && bench=$$dir/src/tb; \
+		$(call threshold_files,$$files,$$dir,$$bench); \
 		$(call threshold_run,$$run,$$dir); \
 		if grep -q "^BENCH FAIL.*$$text" $$dir/run.$$run.log; then \
 			echo "caught  $$(cat $$dir.txt)"; \

@@ -59,7 +59,7 @@ diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
 +      "exponent":     return 150;
 +      "backpressure": return 135;
 +      "peaks":        return 300;
-+      "peak_shift":   return 720;
++      "peak_shift":   return 880;
 +      "streaming":    return 150;
 +      "midgroup":     return 115;
 +      "map":          return 120;
@@ -106,7 +106,21 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
  
    localparam logic [1:0] TRANS_IDLE   = 2'd0;
    localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -801,6 +801,7 @@
+@@ -354,9 +354,13 @@
+         ahb_address_busy = 0;
+         other_wait       = 0;
+       end else begin
++        // The core keeps its configuration through the bus reset and takes
++        // the reset values only with the transfer after the release, so the
++        // model changes here and not at the assertion.
+         if (!drive_rst_fabric_n) begin
+           fabric_release_cycle = fabric_cycle;
+           fabric_release_time  = $realtime;
++          model.set_config(GAIN_RESET, THRESH_RESET);
+         end
+         drive_rst_fabric_n = 1'b1;
+       end
+@@ -801,6 +805,7 @@
          "malformed":    run_malformed();
          "exponent":     run_exponent();
          "peaks":        run_peaks();
@@ -117,7 +131,15 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -529,6 +529,611 @@
+@@ -161,7 +161,6 @@
+       while (drive_rst_fabric_n) begin
+         @(posedge vif.clk_fabric);
+       end
+-      model.set_config(GAIN_RESET, THRESH_RESET);
+       fabric_resets++;
+     endtask
+ 
+@@ -529,6 +528,691 @@
      endtask
  
      // ========================================================================
@@ -186,20 +208,20 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      return a.first_delay == b.first_delay && a.first_at_peak == b.first_at_peak;
 +    endfunction
 +
-+    // A factor F and a noise floor N from low to high with (N x F) >> 4 = T.
-+    // T = 0 may also come from F = 0.
-+    function bit noise_for(int threshold, int low, int high, bit any_factor, output int factor,
++    // A noise floor N from low to high and a factor F with (N x F) >> 4 = T,
++    // F as given or any F when 0. T = 0 may also come from F = 0.
++    function bit noise_for(int threshold, int low, int high, int wanted, output int factor,
 +                           output int noise);
 +      int start;
 +      int least;
 +      int most;
 +      factor = 0;
 +      noise  = low;
-+      if (threshold == 0 && any_factor && rng.chance(30)) begin
++      if (threshold == 0 && wanted == 0 && rng.chance(30)) begin
 +        return low <= high;
 +      end
-+      start = any_factor ? rng.range(1, 255) : 64;
-+      for (int i = 0; i < (any_factor ? 255 : 1); i++) begin
++      start = wanted == 0 ? rng.range(1, 255) : wanted;
++      for (int i = 0; i < (wanted == 0 ? 255 : 1); i++) begin
 +        factor = 1 + (start - 1 + i) % 255;
 +        least  = (16 * threshold + factor - 1) / factor;
 +        most   = (16 * threshold + 15) / factor;
@@ -213,6 +235,11 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      return 0;
 +    endfunction
 +
++    // The largest T up to this one that the factor can give, any T when 0
++    function int reachable(int threshold, int factor);
++      return factor == 0 ? threshold : ((16 * threshold / factor) * factor) >> 4;
++    endfunction
++
 +    // One UE of the peak shift run, on the map of a single antenna's beam
 +    // (8, 20 or 45), or on beam 84, which adds antennas 20 and 21, for the
 +    // saturated peak. Before the peak at dp the beam holds bins d1 < d2 < d3:
@@ -223,8 +250,9 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +    //
 +    // The fill antennas 0, 30, 32 and 62 bring the map sum to the noise floor
 +    // that gives T. No active antenna has an active neighbour, so a fill tap
-+    // of power p adds 3 p. Returns 0 when the draw has no solution.
-+    function bit shift_ue(string kind, int shift, int antenna, int ue, int count, int shift_before,
++    // of power p adds 3 p. The factor is drawn unless one is given. Returns 0
++    // when the draw has no solution.
++    function bit shift_ue(string kind, int shift, int wanted, int antenna, int ue, int count, int shift_before,
 +                          output tap_symbol symbols [$], output int thresh);
 +      tap_field  field;
 +      aoa_model  scratch;
@@ -285,14 +313,14 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +          values[1] = shifted;
 +          values[2] = kind == "above" ? shifted + 1 : -1;
 +          limit     = (values[0] >= 0 ? values[0] : shifted) - 1;
-+          threshold = rng.range(0, limit);
++          threshold = reachable(rng.range(0, limit), wanted);
 +        end
 +        "saturated": begin
 +          values[1] = power_below(1, shifted);
 +          values[0] = power_below((peak >> (shift + 1)) + 1, values[1] - 1);
 +          values[2] = shifted + 1;
 +          limit     = (values[0] >= 0 ? values[0] : values[1]) - 1;
-+          threshold = rng.range(0, limit);
++          threshold = reachable(rng.range(0, limit), wanted);
 +        end
 +        "equal": begin
 +          threshold = shifted;
@@ -355,7 +383,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      fill_power = power_below(1, (peak < 32258 ? peak : 32258) - 1);
 +      if (!noise_for(threshold, sum <= 4096 ? 0 : int'((sum - 4096 + 8191) / 8192),
 +                     int'((sum + 4 * DELAYS * 3 * longint'(fill_power) - 8192) / 8192),
-+                     kind != "zero", factor, noise)) begin
++                     kind == "zero" ? 64 : wanted, factor, noise)) begin
 +        return 0;
 +      end
 +      missing = longint'(noise) * 8192 + 4096 - sum;
@@ -508,7 +536,8 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +
 +    // The peak shift for every K on maps where P >> K is below, equal to or
 +    // above T, a saturated peak and a first_at_peak case. Each line of the
-+    // plan gives a UE's case, K and what comes before its symbol:
++    // plan gives a UE's case, K and what comes before its symbol, and the
++    // last UEs a fixed factor:
 +    //
 +    //   write            THRESH written while the UE before is in its pass,
 +    //                    after this UE's symbol has arrived, or between the
@@ -518,16 +547,21 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +    //   core_reset       THRESH written, then a core reset while the spare UE
 +    //                    is in its pass and this symbol half taken
 +    //   core_reset_idle  a core reset while idle, THRESH written right after it
++    //   queued           queued behind the UE before, same THRESH
++    //   long_bus_reset   a bus reset from the pass of the third UE before to
++    //                    the pass of the one before, THRESH left at reset
 +    //
 +    // Every UE's record differs with the THRESH of the UE before, and the UE
 +    // before gives another record with this one's. After a reset the record
-+    // differs with what the reset would have left. The first search after the
-+    // reset finds the smallest peak, a single cell of 1.
++    // differs with what the reset would have left, and the queued UEs differ
++    // with the reset values. The first search after the reset finds the
++    // smallest peak, a single cell of 1.
 +    task run_peak_shift();
 +      string       plan [$];
 +      string       kinds [$];
 +      int          shifts [$];
 +      string       events [$];
++      int          factors [$];
 +      int          counts [$];
 +      tap_symbol   symbols [$];
 +      tap_symbol   firsts [$];
@@ -543,6 +577,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      string       kind;
 +      string       step;
 +      int          shift;
++      int          factor;
 +      int          thresh;
 +      int          value;
 +      int          base;
@@ -556,12 +591,15 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +               "above 7 write",        "at_peak 6 write",       "equal 9 write",      "above 8 write",
 +               "spare 0 write",        "above 10 core_reset",   "below 11 write",     "above 12 write",
 +               "above 11 write",       "equal 13 write",        "above 14 write",     "above 15 write",
-+               "below 15 core_reset_idle"};
++               "below 15 core_reset_idle",
++               "above 3 write 72",     "equal 3 queued 72",     "above 3 queued 72",  "zero 0 long_bus_reset"};
 +      foreach (plan[i]) begin
-+        void'($sscanf(plan[i], "%s %d %s", kind, shift, step));
++        factor = 0;
++        void'($sscanf(plan[i], "%s %d %s %d", kind, shift, step, factor));
 +        kinds.push_back(kind);
 +        shifts.push_back(shift);
 +        events.push_back(step);
++        factors.push_back(factor);
 +        counts.push_back(kind == "equal" && shift == 9 ? 2 : 1);
 +      end
 +
@@ -597,13 +635,15 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            built = 1;
 +            break;
 +          end
-+          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3],
++          if (!shift_ue(kinds[i], shifts[i], factors[i], kinds[i] == "saturated" ? 20 : antennas[i % 3],
 +                        16'h1700 + i, counts[i], thresh >> 8, symbols, value)) begin
 +            continue;
 +          end
 +          scratch = scratch_model(symbols, value);
 +          r = scratch.records[$];
 +          case (events[i])
++            "queued": built = !same_first(r, scratch.search(THRESH_RESET));
++            "long_bus_reset": built = !same_first(r, scratch.search(thresh));
 +            "write": built = !same_first(r, scratch.search(thresh));
 +            default: built = !same_first(r, scratch.search(thresh)) && !same_first(r, scratch.search(THRESH_RESET));
 +          endcase
@@ -613,7 +653,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +          if (previous != null && value != thresh) begin
 +            changes = !same_first(previous.records[$], previous.search(value));
 +          end
-+          if (!changes && previous != null && attempt < 30) begin
++          if (!changes && previous != null && attempt < 30 && events[i] != "queued") begin
 +            built = 0;
 +          end
 +        end
@@ -693,6 +733,12 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +            arrivals[i] = push_counted(firsts[i]);
 +          end
 +
++          "queued": begin
++            arrivals.push_back(push_counted(firsts[i]));
++          end
++
++          "long_bus_reset": long_bus_reset(i, threshes[i], firsts[i], arrivals);
++
 +          // The model takes the new THRESH before the symbol arrives, because
 +          // it judges at the arrival and the design at the start of the pass
 +          default: begin
@@ -725,11 +771,67 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
 +      counters_check();
 +    endtask
 +
++    // The last three UEs, one symbol each, start under F = 72 and K = 3: the
++    // first before a bus reset and the other two during it. The reset ends
++    // in the pass of the third, and the UE here, queued behind it, starts
++    // after the configuration sent at the release with F = 64 and K = 0.
++    // Records taken during the reset are not counted.
++    task long_bus_reset(int ue, int value, tap_symbol symbol, ref int arrivals [$]);
++      ahb_xfer_t xfer;
++      int        first_id;
++      int        taken;
++
++      shift_wait_started(ue - 3, arrivals[ue - 3]);
++      fabric_reset_begin(1 << 30);
++      taken = records_taken;
++      shift_wait_started(ue - 1, arrivals[ue - 1]);
++      wait_core(6000);
++      if (records_taken < taken + 2) begin
++        fail($sformatf("%0d records taken during the long bus reset, expected 2", records_taken - taken));
++      end
++
++      // THRESH and CTRL read in the first cycles after the release
++      first_id = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++      void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_CTRL, 0));
++      fabric_reset_cycles = 0;
++      fabric_reset_end();
++      ahb_wait(first_id, xfer);
++      if (xfer.error || xfer.address_cycle != fabric_release_cycle || xfer.rdata !== THRESH_RESET) begin
++        fail($sformatf("THRESH read in the first cycle after the long bus reset gives %08h", xfer.rdata));
++      end
++      ahb_wait(first_id + 1, xfer);
++      if (xfer.error || xfer.rdata !== 0) begin
++        fail($sformatf("CTRL reads %08h after the long bus reset", xfer.rdata));
++      end
++      model.disable_engine();
++
++      wait_fabric(40);
++      reg_read(ADDR_RECORDS, xfer.rdata);
++      if (xfer.rdata !== 0) begin
++        fail($sformatf("RECORDS reads %0d after the long bus reset: records taken during the bus reset were counted",
++                       xfer.rdata));
++      end
++      reg_check(ADDR_IRQ_STATUS, 0);
++      counters_mark();
++
++      // queued while the engine is disabled, started by the enable
++      model.set_config(0, value);
++      arrivals.push_back(push_counted(symbol));
++      wait_arrivals(arrivals[ue]);
++      taken = records_taken;
++      reg_write(ADDR_GAIN, 0);
++      reg_write(ADDR_CTRL, 1);
++      wait_config_applied();
++      if (records_taken != taken) begin
++        fail("the UE after the long bus reset was enabled too late to wait for the one before");
++      end
++    endtask
++
 +    // ========================================================================
      // Steering window rules and the race against engine enable
      // ========================================================================
  
-@@ -1110,7 +1715,9 @@
+@@ -1110,7 +1794,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);

@@ -5,6 +5,7 @@
 
 import pathlib
 import re
+import shutil
 import sys
 
 # Port faults wrap the design in a new aoa_top that changes what passes on
@@ -57,6 +58,10 @@ PORT_FAULTS = {
     "queued_write_lost": (
         "a THRESH write while both tap buffer halves are full never reaches the core",
         "assign core_hsel = ahb_hsel && !(thresh_address && !tap_ready);",
+    ),
+    "reset_records_counted": (
+        "RECORDS counts the records taken while the bus is in reset",
+        "assign ahb_hrdata = records_read ? core_hrdata + {16'd0, reset_records} : core_hrdata;",
     ),
 }
 
@@ -111,7 +116,9 @@ module aoa_top #(
   logic        bus_released;
   logic        config_write;
   logic        status_read;
+  logic        records_read;
   logic [1:0]  accesses_after;
+  logic [15:0] reset_records = '0;
 
   aoa_top_core #(.LANES(LANES)) u_core (
     .*,
@@ -127,6 +134,7 @@ module aoa_top #(
   assign thresh_address = ahb_htrans[1] && ahb_hwrite && ahb_haddr == 16'h000C;
   assign config_write   = phase_valid && phase_write && phase_address inside {{16'h0004, 16'h0008, 16'h000C}};
   assign status_read    = phase_valid && !phase_write && phase_address == 16'h0010;
+  assign records_read   = phase_valid && !phase_write && phase_address == 16'h001C;
 
   always_ff @(posedge clk_fabric) begin
     if (!rst_fabric_n) begin
@@ -167,6 +175,13 @@ module aoa_top #(
       end else if (accesses_after != 2'd3) begin
         accesses_after <= accesses_after + 2'd1;
       end
+    end
+  end
+
+  // records taken while the bus is in reset, from zero at the start
+  always @(posedge clk_core) begin
+    if (!rst_fabric_n && rec_valid && rec_ready) begin
+      reset_records <= reset_records + 16'd1;
     end
   end
 
@@ -229,6 +244,21 @@ MODEL_FAULTS = {
 }
 
 
+# Bench faults replace one piece of text in a copy of the patched bench,
+# which stands beside the patched model as tb/. They stand for a design fault
+# of the same effect where the bench's model handling is what the check
+# relies on.
+BENCH_FAULTS = {
+    "bench_bus_reset_at_assertion": (
+        "the bench's model takes the reset configuration when the bus reset is asserted",
+        "aoa_tb_runs.svh",
+        "        @(posedge vif.clk_fabric);\n      end\n      fabric_resets++;",
+        "        @(posedge vif.clk_fabric);\n      end\n      model.set_config(GAIN_RESET, THRESH_RESET);\n"
+        "      fabric_resets++;",
+    ),
+}
+
+
 def port_fault(name, out_dir, files):
     description, body = PORT_FAULTS[name]
     copies = []
@@ -279,13 +309,34 @@ def model_fault(name, out_dir, files):
     return copies
 
 
+def bench_fault(name, out_dir, files):
+    description, file_name, old, new = BENCH_FAULTS[name]
+    packages = [pathlib.Path(path) for path in files if pathlib.Path(path).name == "aoa_model_pkg.sv"]
+    if len(packages) != 1:
+        sys.exit(f"{name}: expected one model package among the files")
+    bench = out_dir / "tb"
+    shutil.rmtree(bench, ignore_errors=True)
+    shutil.copytree(packages[0].parent.parent / "tb", bench)
+    target = bench / file_name
+    text = target.read_text()
+    if text.count(old) != 1:
+        sys.exit(f"{name}: {file_name} does not hold the text to replace exactly once")
+    target.write_text(text.replace(old, new))
+    return [pathlib.Path(path) for path in files]
+
+
 def main():
-    faults = {**PORT_FAULTS, **MODEL_FAULTS}
+    faults = {**PORT_FAULTS, **MODEL_FAULTS, **BENCH_FAULTS}
     if len(sys.argv) < 4 or sys.argv[1] not in faults:
         sys.exit(f"usage: threshold_fault.py FAULT OUT_DIR FILE...; faults: {', '.join(faults)}")
     name, out_dir, files = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3:]
     out_dir.mkdir(parents=True, exist_ok=True)
-    copies = port_fault(name, out_dir, files) if name in PORT_FAULTS else model_fault(name, out_dir, files)
+    if name in PORT_FAULTS:
+        copies = port_fault(name, out_dir, files)
+    elif name in MODEL_FAULTS:
+        copies = model_fault(name, out_dir, files)
+    else:
+        copies = bench_fault(name, out_dir, files)
     for copy in copies:
         print(copy)
     description = faults[name][0]
