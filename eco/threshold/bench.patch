@@ -1,22 +1,103 @@
+diff --git a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -68,7 +68,7 @@
+       "+test=malformed",
+       "+test=exponent",
+       "+test=backpressure",
+-      "+test=peaks",
++      "+test=peaks +then=peak_shift",
+       "+test=streaming",
+       "+test=midgroup",
+       "+test=workload"
 diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
-index 78d4676..626cea4 100644
 --- a/tb/aoa_tb.sv
 +++ b/tb/aoa_tb.sv
-@@ -264,6 +264,9 @@ module aoa_tb;
-       "exponent":     watchdog_us = 150;
-       "backpressure": watchdog_us = 135;
-       "peaks":        watchdog_us = 300;
-+      "peak_shift_below": watchdog_us = 560;
-+      "peak_shift_equal": watchdog_us = 560;
-+      "peak_shift_above": watchdog_us = 620;
-       "streaming":    watchdog_us = 150;
-       "midgroup":     watchdog_us = 115;
-       "map":          watchdog_us = 120;
+@@ -218,6 +218,10 @@
+   // Run and watchdog
+   // ==========================================================================
+ 
++  // A second run may follow the first in the same simulation, with +then,
++  // from a fresh environment and reset. It starts only when the first passed.
++  string then_name = "";
++
+   initial begin : main
+     longint unsigned seed;
+     rst_core_n      = 1'b0;
+@@ -237,11 +241,19 @@
+     started         = 1'b0;
+     data_phase_ours = 1'b0;
+     void'($value$plusargs("test=%s", test_name));
++    void'($value$plusargs("then=%s", then_name));
+     seed = name_seed(test_name);
+     void'($value$plusargs("seed=%d", seed));
+     env = new(bus, test_name, seed);
+     $display("run %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+     env.run();
++    if (env.errors == 0 && then_name != "") begin
++      $display("run %s passed", test_name);
++      seed = name_seed(then_name);
++      env = new(bus, then_name, seed);
++      $display("run %s, seed %0d, clk_core period %0.3f ns", then_name, seed, period_ns);
++      env.run();
++    end
+     if (env.errors == 0) begin
+       $display("BENCH PASS");
+     end else begin
+@@ -252,24 +264,33 @@
+ 
+   // About 1.6 times each run's length, in microseconds of simulated time, so
+   // that a hung design ends early
++  function automatic int run_watchdog_us(string name);
++    case (name)
++      "registers":    return 55;
++      "core_reset":   return 110;
++      "steering":     return 85;
++      "fabric_reset": return 90;
++      "malformed":    return 150;
++      "disable":      return 85;
++      "exponent":     return 150;
++      "backpressure": return 135;
++      "peaks":        return 300;
++      "peak_shift":   return 880;
++      "streaming":    return 150;
++      "midgroup":     return 115;
++      "map":          return 120;
++      "gates":        return 90;
++      default:        return 240;
++    endcase
++  endfunction
++
+   initial begin : watchdog
+     void'($value$plusargs("test=%s", test_name));
+-    case (test_name)
+-      "registers":    watchdog_us = 55;
+-      "core_reset":   watchdog_us = 110;
+-      "steering":     watchdog_us = 85;
+-      "fabric_reset": watchdog_us = 90;
+-      "malformed":    watchdog_us = 150;
+-      "disable":      watchdog_us = 85;
+-      "exponent":     watchdog_us = 150;
+-      "backpressure": watchdog_us = 135;
+-      "peaks":        watchdog_us = 300;
+-      "streaming":    watchdog_us = 150;
+-      "midgroup":     watchdog_us = 115;
+-      "map":          watchdog_us = 120;
+-      "gates":        watchdog_us = 90;
+-      default:        watchdog_us = 240;
+-    endcase
++    void'($value$plusargs("then=%s", then_name));
++    watchdog_us = run_watchdog_us(test_name);
++    if (then_name != "") begin
++      watchdog_us += run_watchdog_us(then_name);
++    end
+     void'($value$plusargs("watchdog_us=%d", watchdog_us));
+     #(watchdog_us * 1000.0);
+     $display("BENCH FAIL watchdog after %0d us", watchdog_us);
 diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
-index f8b912a..7a6b452 100644
 --- a/tb/aoa_tb_env.sv
 +++ b/tb/aoa_tb_env.sv
-@@ -26,7 +26,7 @@ package aoa_tb_env_pkg;
+@@ -26,7 +26,7 @@
    localparam logic [15:0] ADDR_DISCARDS   = 16'h0020;
    localparam logic [15:0] ADDR_ABORTS     = 16'h0024;
    localparam logic [15:0] ADDR_WINDOW     = 16'h4000;
@@ -25,25 +106,43 @@ index f8b912a..7a6b452 100644
  
    localparam logic [1:0] TRANS_IDLE   = 2'd0;
    localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -801,6 +801,9 @@ package aoa_tb_env_pkg;
+@@ -354,9 +354,13 @@
+         ahb_address_busy = 0;
+         other_wait       = 0;
+       end else begin
++        // The core keeps its configuration through the bus reset and takes
++        // the reset values only with the transfer after the release, so the
++        // model changes here and not at the assertion.
+         if (!drive_rst_fabric_n) begin
+           fabric_release_cycle = fabric_cycle;
+           fabric_release_time  = $realtime;
++          model.set_config(GAIN_RESET, THRESH_RESET);
+         end
+         drive_rst_fabric_n = 1'b1;
+       end
+@@ -801,6 +805,7 @@
          "malformed":    run_malformed();
          "exponent":     run_exponent();
          "peaks":        run_peaks();
-+        "peak_shift_below": run_peak_shift("below");
-+        "peak_shift_equal": run_peak_shift("equal");
-+        "peak_shift_above": run_peak_shift("above");
++        "peak_shift":   run_peak_shift();
          "steering":     run_steering();
          "core_reset":   run_core_reset();
          "fabric_reset": run_fabric_reset();
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
-index 66eed69..87a28eb 100644
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -528,6 +528,574 @@
-       counters_check();
+@@ -161,7 +161,6 @@
+       while (drive_rst_fabric_n) begin
+         @(posedge vif.clk_fabric);
+       end
+-      model.set_config(GAIN_RESET, THRESH_RESET);
+       fabric_resets++;
      endtask
  
-+    // ========================================================================
+@@ -529,6 +528,691 @@
+     endtask
+ 
+     // ========================================================================
 +    // Peak shift of the first-path threshold
 +    // ========================================================================
 +
@@ -109,20 +208,20 @@ index 66eed69..87a28eb 100644
 +      return a.first_delay == b.first_delay && a.first_at_peak == b.first_at_peak;
 +    endfunction
 +
-+    // A factor F and a noise floor N from low to high with (N x F) >> 4 = T.
-+    // T = 0 may also come from F = 0.
-+    function bit noise_for(int threshold, int low, int high, bit any_factor, output int factor,
++    // A noise floor N from low to high and a factor F with (N x F) >> 4 = T,
++    // F as given or any F when 0. T = 0 may also come from F = 0.
++    function bit noise_for(int threshold, int low, int high, int wanted, output int factor,
 +                           output int noise);
 +      int start;
 +      int least;
 +      int most;
 +      factor = 0;
 +      noise  = low;
-+      if (threshold == 0 && any_factor && rng.chance(30)) begin
++      if (threshold == 0 && wanted == 0 && rng.chance(30)) begin
 +        return low <= high;
 +      end
-+      start = any_factor ? rng.range(1, 255) : 64;
-+      for (int i = 0; i < (any_factor ? 255 : 1); i++) begin
++      start = wanted == 0 ? rng.range(1, 255) : wanted;
++      for (int i = 0; i < (wanted == 0 ? 255 : 1); i++) begin
 +        factor = 1 + (start - 1 + i) % 255;
 +        least  = (16 * threshold + factor - 1) / factor;
 +        most   = (16 * threshold + 15) / factor;
@@ -136,6 +235,11 @@ index 66eed69..87a28eb 100644
 +      return 0;
 +    endfunction
 +
++    // The largest T up to this one that the factor can give, any T when 0
++    function int reachable(int threshold, int factor);
++      return factor == 0 ? threshold : ((16 * threshold / factor) * factor) >> 4;
++    endfunction
++
 +    // One UE of the peak shift run, on the map of a single antenna's beam
 +    // (8, 20 or 45), or on beam 84, which adds antennas 20 and 21, for the
 +    // saturated peak. Before the peak at dp the beam holds bins d1 < d2 < d3:
@@ -146,8 +250,9 @@ index 66eed69..87a28eb 100644
 +    //
 +    // The fill antennas 0, 30, 32 and 62 bring the map sum to the noise floor
 +    // that gives T. No active antenna has an active neighbour, so a fill tap
-+    // of power p adds 3 p. Returns 0 when the draw has no solution.
-+    function bit shift_ue(string kind, int shift, int antenna, int ue, int count, int shift_before,
++    // of power p adds 3 p. The factor is drawn unless one is given. Returns 0
++    // when the draw has no solution.
++    function bit shift_ue(string kind, int shift, int wanted, int antenna, int ue, int count, int shift_before,
 +                          output tap_symbol symbols [$], output int thresh);
 +      tap_field  field;
 +      aoa_model  scratch;
@@ -208,14 +313,14 @@ index 66eed69..87a28eb 100644
 +          values[1] = shifted;
 +          values[2] = kind == "above" ? shifted + 1 : -1;
 +          limit     = (values[0] >= 0 ? values[0] : shifted) - 1;
-+          threshold = rng.range(0, limit);
++          threshold = reachable(rng.range(0, limit), wanted);
 +        end
 +        "saturated": begin
 +          values[1] = power_below(1, shifted);
 +          values[0] = power_below((peak >> (shift + 1)) + 1, values[1] - 1);
 +          values[2] = shifted + 1;
 +          limit     = (values[0] >= 0 ? values[0] : values[1]) - 1;
-+          threshold = rng.range(0, limit);
++          threshold = reachable(rng.range(0, limit), wanted);
 +        end
 +        "equal": begin
 +          threshold = shifted;
@@ -278,7 +383,7 @@ index 66eed69..87a28eb 100644
 +      fill_power = power_below(1, (peak < 32258 ? peak : 32258) - 1);
 +      if (!noise_for(threshold, sum <= 4096 ? 0 : int'((sum - 4096 + 8191) / 8192),
 +                     int'((sum + 4 * DELAYS * 3 * longint'(fill_power) - 8192) / 8192),
-+                     kind != "zero", factor, noise)) begin
++                     kind == "zero" ? 64 : wanted, factor, noise)) begin
 +        return 0;
 +      end
 +      missing = longint'(noise) * 8192 + 4096 - sum;
@@ -384,21 +489,79 @@ index 66eed69..87a28eb 100644
 +      return symbols_arrived + ahead + 1;
 +    endfunction
 +
-+    // UEs back to back on maps where P >> K is below, equal to or above T
-+    // for every K, one case a run, and a saturated peak and a first_at_peak
-+    // case with the UEs above. Each UE's THRESH is written while the UE
-+    // before it is in its pass, and both UEs give another record if the write
-+    // were taken at once or lost. A UE of two symbols has the write between
-+    // them. The run below starts with a bus reset and the run equal ends with
-+    // a core reset, both while the core is idle. The run equal starts with the
-+    // smallest peak, a single cell of 1, in the first search after reset. The run above has a bus
-+    // reset and a core reset in the middle of the traffic, and a core reset
-+    // while idle. THRESH is read and written from the first cycle after each
-+    // reset.
-+    task run_peak_shift(string part);
++    // STATUS polled from the second access after a configuration write. The
++    // access right after the write may still read config_busy 0.
++    task wait_config_applied();
++      wait_fabric(2);
++      wait_config_sent();
++    endtask
++
++    // A THRESH write with STATUS read in each access behind it. The first read
++    // may show config_busy either way, the reads from the second on show 1
++    // until the transfer ends, then 0.
++    task status_after_write(int value);
++      ahb_xfer_t xfer;
++      int        first_id;
++      int        busy;
++      bit        ended;
++      first_id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, ADDR_THRESH, value);
++      for (int k = 0; k < 40; k++) begin
++        void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_STATUS, 0));
++      end
++      busy  = 0;
++      ended = 0;
++      for (int id = first_id; id <= first_id + 40; id++) begin
++        ahb_wait(id, xfer);
++        if (xfer.error || xfer.cycles != 1) begin
++          fail($sformatf("access %0d of the STATUS reads behind a THRESH write not completed at once", id - first_id));
++        end
++        if (id == first_id + 1) begin
++          note($sformatf("STATUS right behind the THRESH write: config_busy %0d", xfer.rdata[3]));
++        end else if (id > first_id + 1) begin
++          if (id == first_id + 2 && !xfer.rdata[3]) begin
++            fail("STATUS in the second access after a THRESH write shows config_busy 0");
++          end
++          if (ended && xfer.rdata[3]) begin
++            fail($sformatf("config_busy rises again in access %0d after a single THRESH write", id - first_id));
++          end
++          busy  += xfer.rdata[3];
++          ended |= !xfer.rdata[3];
++        end
++      end
++      if (!ended) begin
++        fail("config_busy still 1 forty accesses after a THRESH write");
++      end
++      note($sformatf("config_busy read 1 in %0d accesses from the second after the write", busy));
++    endtask
++
++    // The peak shift for every K on maps where P >> K is below, equal to or
++    // above T, a saturated peak and a first_at_peak case. Each line of the
++    // plan gives a UE's case, K and what comes before its symbol, and the
++    // last UEs a fixed factor:
++    //
++    //   write            THRESH written while the UE before is in its pass,
++    //                    after this UE's symbol has arrived, or between the
++    //                    two symbols of the UE before
++    //   bus_reset        a bus reset in the pass of the UE before, THRESH
++    //                    written in the first cycle after it
++    //   core_reset       THRESH written, then a core reset while the spare UE
++    //                    is in its pass and this symbol half taken
++    //   core_reset_idle  a core reset while idle, THRESH written right after it
++    //   queued           queued behind the UE before, same THRESH
++    //   long_bus_reset   a bus reset from the pass of the third UE before to
++    //                    the pass of the one before, THRESH left at reset
++    //
++    // Every UE's record differs with the THRESH of the UE before, and the UE
++    // before gives another record with this one's. After a reset the record
++    // differs with what the reset would have left, and the queued UEs differ
++    // with the reset values. The first search after the reset finds the
++    // smallest peak, a single cell of 1.
++    task run_peak_shift();
++      string       plan [$];
 +      string       kinds [$];
 +      int          shifts [$];
 +      string       events [$];
++      int          factors [$];
 +      int          counts [$];
 +      tap_symbol   symbols [$];
 +      tap_symbol   firsts [$];
@@ -408,53 +571,36 @@ index 66eed69..87a28eb 100644
 +      aoa_model    scratch;
 +      aoa_model    previous;
 +      record_t     r;
++      tap_field    field;
 +      int          antennas [3];
 +      int          active [$];
++      string       kind;
++      string       step;
++      int          shift;
++      int          factor;
 +      int          thresh;
 +      int          value;
 +      int          base;
++      int          taken;
 +      int          writes;
 +      bit          built;
 +      bit          changes;
-+      tap_field    field;
 +
-+      // the plan: each UE's case, K and what comes before its symbols
-+      if (part == "below") begin
-+        kinds.push_back("zero");
-+        shifts.push_back(0);
-+        events.push_back("bus reset while idle");
-+      end
-+      if (part == "equal") begin
-+        kinds.push_back("least");
-+        shifts.push_back(1);
-+        events.push_back("write");
-+      end
-+      for (int k = 1; k <= 15; k++) begin
-+        if (part == "above" && k == 10) begin
-+          kinds.push_back("spare");
-+          shifts.push_back(0);
-+          events.push_back("write");
-+        end
-+        kinds.push_back(part);
-+        shifts.push_back(k);
-+        if (part == "above") begin
-+          events.push_back(k == 5 ? "bus reset" : (k == 10 ? "core reset" : (k == 15 ? "core reset while idle" : "write")));
-+        end else begin
-+          events.push_back(part == "equal" && k == 15 ? "core reset while idle" : "write");
-+        end
-+        if (part == "above" && k == 2) begin
-+          kinds.push_back("saturated");
-+          shifts.push_back(1);
-+          events.push_back("write");
-+        end
-+        if (part == "above" && k == 7) begin
-+          kinds.push_back("at_peak");
-+          shifts.push_back(6);
-+          events.push_back("write");
-+        end
-+      end
-+      foreach (kinds[i]) begin
-+        counts.push_back(kinds[i] == "equal" && shifts[i] == 9 ? 2 : 1);
++      plan = '{"least 1 write",        "above 1 write",         "below 2 write",      "saturated 1 write",
++               "above 2 write",        "above 4 write",         "above 5 bus_reset",  "equal 6 write",
++               "above 7 write",        "at_peak 6 write",       "equal 9 write",      "above 8 write",
++               "spare 0 write",        "above 10 core_reset",   "below 11 write",     "above 12 write",
++               "above 11 write",       "equal 13 write",        "above 14 write",     "above 15 write",
++               "below 15 core_reset_idle",
++               "above 3 write 72",     "equal 3 queued 72",     "above 3 queued 72",  "zero 0 long_bus_reset"};
++      foreach (plan[i]) begin
++        factor = 0;
++        void'($sscanf(plan[i], "%s %d %s %d", kind, shift, step, factor));
++        kinds.push_back(kind);
++        shifts.push_back(shift);
++        events.push_back(step);
++        factors.push_back(factor);
++        counts.push_back(kind == "equal" && shift == 9 ? 2 : 1);
 +      end
 +
 +      active = '{0, 8, 20, 21, 30, 32, 45, 62};
@@ -467,10 +613,7 @@ index 66eed69..87a28eb 100644
 +      antennas = '{8, 20, 45};
 +      steer_pairs(model);
 +
-+      // The stimulus of every UE, drawn again until the record differs with
-+      // the THRESH of the UE before, and the UE before gives another record
-+      // with this one. After a reset it must also differ with the values
-+      // that the reset would leave.
++      // stimulus, drawn again until the records differ as the plan needs
 +      thresh = 'h7C8;
 +      previous = null;
 +      writes = 0;
@@ -483,9 +626,6 @@ index 66eed69..87a28eb 100644
 +            built = 1;
 +            break;
 +          end
-+
-+          // The first search after the reset finds the smallest peak, a
-+          // cell of 1 tied on beams 8, 71 and 72, so T' is 0 with any K
 +          if (kinds[i] == "least") begin
 +            field = new();
 +            field.set(8, 40, 1, 0);
@@ -495,41 +635,35 @@ index 66eed69..87a28eb 100644
 +            built = 1;
 +            break;
 +          end
-+          if (!shift_ue(kinds[i], shifts[i], kinds[i] == "saturated" ? 20 : antennas[i % 3], 16'h1700 + i,
-+                        counts[i], 7, symbols, value)) begin
++          if (!shift_ue(kinds[i], shifts[i], factors[i], kinds[i] == "saturated" ? 20 : antennas[i % 3],
++                        16'h1700 + i, counts[i], thresh >> 8, symbols, value)) begin
 +            continue;
 +          end
 +          scratch = scratch_model(symbols, value);
 +          r = scratch.records[$];
-+          built = !same_first(r, scratch.search(thresh));
-+          if (events[i] != "write" && events[i] != "bus reset while idle") begin
-+            built &= !same_first(r, scratch.search(THRESH_RESET));
-+          end
-+          if (events[i] == "core reset") begin
++          case (events[i])
++            "queued": built = !same_first(r, scratch.search(THRESH_RESET));
++            "long_bus_reset": built = !same_first(r, scratch.search(thresh));
++            "write": built = !same_first(r, scratch.search(thresh));
++            default: built = !same_first(r, scratch.search(thresh)) && !same_first(r, scratch.search(THRESH_RESET));
++          endcase
++          if (events[i] == "core_reset") begin
 +            built &= !same_first(r, scratch.search(value & 'hFF));
 +          end
-+          if (previous != null && !same_first(previous.records[$], previous.search(value))) begin
-+            changes = 1;
-+          end else if (attempt < 30) begin
++          if (previous != null && value != thresh) begin
++            changes = !same_first(previous.records[$], previous.search(value));
++          end
++          if (!changes && previous != null && attempt < 30 && events[i] != "queued") begin
 +            built = 0;
 +          end
 +        end
 +        if (!built) begin
 +          fail($sformatf("no stimulus found for the %s case at K %0d", kinds[i], shifts[i]));
 +        end
-+        if (kinds[i] == "spare") begin
-+          threshes.push_back(thresh);
-+          previous = null;
-+        end else if (kinds[i] == "least") begin
-+          threshes.push_back(value);
-+          previous = null;
-+          thresh   = value;
-+        end else begin
-+          threshes.push_back(value);
-+          writes += changes;
-+          previous = scratch;
-+          thresh = value;
-+        end
++        threshes.push_back(kinds[i] == "spare" ? thresh : value);
++        writes += changes;
++        previous = kinds[i] == "spare" || kinds[i] == "least" ? null : scratch;
++        thresh = threshes[i];
 +        firsts.push_back(symbols[0]);
 +        seconds.push_back(symbols.size() > 1 ? symbols[1] : null);
 +        if (verbose) begin
@@ -539,31 +673,32 @@ index 66eed69..87a28eb 100644
 +      note($sformatf("%0d peak shift UEs; %0d THRESH writes change the record of the UE in its pass if taken at once",
 +                     kinds.size(), writes));
 +
-+      // ID, the 12-bit THRESH, and a peak shift of 7 before the bus reset
++      // STATUS behind a write, ID, the 12-bit THRESH, and a peak shift of 7
 +      bring_up();
++      status_after_write('h3A5);
 +      reg_check(ADDR_ID, ID_VALUE);
 +      reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
 +      reg_check(ADDR_THRESH, 32'hFFF);
 +      set_config(0, 0, 'h7C8);
 +      store_load();
 +      set_enable(1);
-+      wait_config_sent();
++      wait_config_applied();
 +
 +      foreach (kinds[i]) begin
 +        case (events[i])
-+          "bus reset while idle", "bus reset": begin
-+            if (i > 0) begin
-+              shift_wait_started(i - 1, arrivals[i - 1]);
-+              wait_core(2000);
-+            end
++          "bus_reset": begin
++            shift_wait_started(i - 1, arrivals[i - 1]);
++            wait_core(2000);
 +            fabric_reset_begin(2 + i % 3);
-+            thresh_first_access("bus", threshes[i], THRESH_RESET, events[i] == "bus reset while idle", 1);
++            thresh_first_access("bus", threshes[i], THRESH_RESET, 0, 1);
 +            reg_write(ADDR_GAIN, 0);
 +            reg_write(ADDR_CTRL, 1);
 +            model.set_config(0, threshes[i]);
-+            wait_config_sent();
++            wait_config_applied();
++            arrivals.push_back(push_counted(firsts[i]));
 +          end
-+          "core reset while idle": begin
++
++          "core_reset_idle": begin
 +            drain();
 +            core_reset_assert();
 +            wait_core(5);
@@ -573,48 +708,130 @@ index 66eed69..87a28eb 100644
 +            model.set_config(0, threshes[i]);
 +            wait_core_up();
 +            counters_mark();
++            arrivals.push_back(push_counted(firsts[i]));
 +          end
++
++          // A core reset while the spare UE is in its pass and this UE's
++          // symbol is half taken. The UE is sent again and keeps its THRESH.
++          "core_reset": begin
++            shift_wait_started(i - 1, arrivals[i - 1]);
++            reg_write(ADDR_THRESH, threshes[i]);
++            model.set_config(0, threshes[i]);
++            wait_config_applied();
++            arrivals.push_back(push_counted(firsts[i]));
++            base = beats_taken;
++            while (beats_taken < base + 500) begin
++              @(posedge vif.clk_core);
++            end
++            core_reset_assert();
++            wait_core(7);
++            core_reset_release();
++            wait_core_release();
++            thresh_first_access("core", threshes[i], threshes[i], 1, 0);
++            wait_core_up();
++            wait_taps_sent();
++            arrivals[i] = push_counted(firsts[i]);
++          end
++
++          "queued": begin
++            arrivals.push_back(push_counted(firsts[i]));
++          end
++
++          "long_bus_reset": long_bus_reset(i, threshes[i], firsts[i], arrivals);
++
++          // The model takes the new THRESH before the symbol arrives, because
++          // it judges at the arrival and the design at the start of the pass
 +          default: begin
 +            if (i > 0) begin
 +              shift_wait_started(i - 1, arrivals[i - 1]);
 +            end
-+            reg_write(ADDR_THRESH, threshes[i]);
 +            model.set_config(0, threshes[i]);
-+            wait_config_sent();
++            if (i == 0 || seconds[i - 1] != null) begin
++              reg_write(ADDR_THRESH, threshes[i]);
++              wait_config_applied();
++              if (i > 0) begin
++                push_symbol(seconds[i - 1]);
++              end
++              arrivals.push_back(push_counted(firsts[i]));
++            end else begin
++              arrivals.push_back(push_counted(firsts[i]));
++              wait_arrivals(arrivals[i]);
++              taken = records_taken;
++              reg_write(ADDR_THRESH, threshes[i]);
++              wait_config_applied();
++              wait_core(2000);
++              if (records_taken != taken) begin
++                fail($sformatf("THRESH of UE %0d applied too late to fall before its pass", i));
++              end
++            end
 +          end
 +        endcase
-+
-+        // the second symbol of the UE before, then this UE
-+        if (i > 0 && seconds[i - 1] != null) begin
-+          push_symbol(seconds[i - 1]);
-+        end
-+        arrivals.push_back(push_counted(firsts[i]));
-+
-+        // A core reset while the spare UE is in its pass and this UE's symbol
-+        // is half taken. The UE is sent again and must keep its THRESH.
-+        if (events[i] == "core reset") begin
-+          base = beats_taken;
-+          while (beats_taken < base + 500) begin
-+            @(posedge vif.clk_core);
-+          end
-+          core_reset_assert();
-+          wait_core(7);
-+          core_reset_release();
-+          wait_core_release();
-+          thresh_first_access("core", threshes[i], threshes[i], 1, 0);
-+          wait_core_up();
-+          wait_taps_sent();
-+          arrivals[i] = push_counted(firsts[i]);
-+        end
 +      end
 +      finish_run();
 +      counters_check();
 +    endtask
 +
-     // ========================================================================
++    // The last three UEs, one symbol each, start under F = 72 and K = 3: the
++    // first before a bus reset and the other two during it. The reset ends
++    // in the pass of the third, and the UE here, queued behind it, starts
++    // after the configuration sent at the release with F = 64 and K = 0.
++    // Records taken during the reset are not counted.
++    task long_bus_reset(int ue, int value, tap_symbol symbol, ref int arrivals [$]);
++      ahb_xfer_t xfer;
++      int        first_id;
++      int        taken;
++
++      shift_wait_started(ue - 3, arrivals[ue - 3]);
++      fabric_reset_begin(1 << 30);
++      taken = records_taken;
++      shift_wait_started(ue - 1, arrivals[ue - 1]);
++      wait_core(6000);
++      if (records_taken < taken + 2) begin
++        fail($sformatf("%0d records taken during the long bus reset, expected 2", records_taken - taken));
++      end
++
++      // THRESH and CTRL read in the first cycles after the release
++      first_id = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_THRESH, 0);
++      void'(ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, ADDR_CTRL, 0));
++      fabric_reset_cycles = 0;
++      fabric_reset_end();
++      ahb_wait(first_id, xfer);
++      if (xfer.error || xfer.address_cycle != fabric_release_cycle || xfer.rdata !== THRESH_RESET) begin
++        fail($sformatf("THRESH read in the first cycle after the long bus reset gives %08h", xfer.rdata));
++      end
++      ahb_wait(first_id + 1, xfer);
++      if (xfer.error || xfer.rdata !== 0) begin
++        fail($sformatf("CTRL reads %08h after the long bus reset", xfer.rdata));
++      end
++      model.disable_engine();
++
++      wait_fabric(40);
++      reg_read(ADDR_RECORDS, xfer.rdata);
++      if (xfer.rdata !== 0) begin
++        fail($sformatf("RECORDS reads %0d after the long bus reset: records taken during the bus reset were counted",
++                       xfer.rdata));
++      end
++      reg_check(ADDR_IRQ_STATUS, 0);
++      counters_mark();
++
++      // queued while the engine is disabled, started by the enable
++      model.set_config(0, value);
++      arrivals.push_back(push_counted(symbol));
++      wait_arrivals(arrivals[ue]);
++      taken = records_taken;
++      reg_write(ADDR_GAIN, 0);
++      reg_write(ADDR_CTRL, 1);
++      wait_config_applied();
++      if (records_taken != taken) begin
++        fail("the UE after the long bus reset was enabled too late to wait for the one before");
++      end
++    endtask
++
++    // ========================================================================
      // Steering window rules and the race against engine enable
      // ========================================================================
-@@ -1110,7 +1678,9 @@
+ 
+@@ -1110,7 +1794,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
