@@ -381,3 +381,84 @@ the release run, gives 1,883 instances replaced, none split, and 37 other
 instances changed (10 added and 27 resized, 0.04% of 89,554 frozen
 instances with fill left out, against a limit of 5%). The LEF and the
 GDS cells are those of the installed kit.
+
+7. Release 1.2
+==============
+
+Release 1.2 adds the peak shift of the first-path search (section 1.8 of
+the Pamiers-AOA Specification) as a functional ECO on the database of
+release 1.1. Outline, pins, pin order, LEF abstract, supply grid and clock
+tree cells are those of release 1.1. This section lists what the SoC sees
+change.
+
+7.1 Registers
+-------------
+
+The register map changes in two places, given in the following table.
+Software written for release 1.1 leaves ``THRESH[11:8]`` at 0, and the
+block then sends exactly the records of release 1.1.
+
+========== =========== ============ ============================================
+Register   Release 1.1 Release 1.2  Change
+========== =========== ============ ============================================
+``ID``     0x414F4101  0x414F4102   version
+``THRESH`` [7:0]       [11:0]       [11:8] peak shift ``K``, read and write, reset 0
+========== =========== ============ ============================================
+
+7.2 Scan chains
+---------------
+
+The ECO adds 44 flip-flops, all scan flip-flops stitched into the chains
+of their own clock beside their neighbours, so the chain lengths change as
+the following table shows (threshold ECO database, scan chain report of
+the ECO).
+
+========== =========== ============ ============
+Chain      Clock       Release 1.1  Release 1.2
+========== =========== ============ ============
+0 to 2     clk_core    1,704 each   1,709 each
+3          clk_core    1,703        1,709
+4 to 6     clk_core    1,704 each   1,709 each
+7          clk_fabric  708          716
+all                    12,635       12,679
+========== =========== ============ ============
+
+7.3 Port timing
+---------------
+
+The models of release 1.2 differ from those of release 1.1 for two
+reasons. Every port's tables now carry the margin under the written SDC's
+driving cells (section 1.1), of up to 6.73 ps on the hold of an input and
+up to 1.90 ps on its setup at SS. The database change moves the timing at
+the ports as well, which the following table gives as the change of the
+models without margins against the committed models of release 1.1, over
+each group's arcs, at SS (run handoff-6, compared by
+``scripts/compare_models.py``). A positive setup change needs more time
+before the clock edge, and a positive output change gives a later output.
+
+========================================= ================== ================= ====================================================
+Ports                                     Setup or output    Hold              Cause
+========================================= ================== ================= ====================================================
+``ahb_hwdata[11:8]``                      +21.7 to +135.6 ps -6.5 to +3.8 ps   new paths into ``THRESH[11:8]``
+``ahb_hrdata[0,1,8:11]``                  -36.1 to +74.2 ps                    read multiplexer of ``ID`` and ``THRESH`` rebuilt
+other ``ahb_hrdata``                      +2.5 to +44.3 ps                     read multiplexer's cells resized by the repair
+``rst_fabric_n``                          +39.0 to +50.5 ps  +9.9 to +11.7 ps  new registers of ``THRESH[11:8]`` on its reset
+``rst_core_n``                            -28.8 ps                             clock insertion delay, below
+other AHB inputs                          -10.3 to -2.6 ps   +4.1 to +9.0 ps   clock insertion delay of ``clk_fabric``, below
+``ahb_hreadyout``, ``ahb_hresp``, ``irq`` +3.0 to +19.6 ps                     clock insertion delay of ``clk_fabric``, below
+``tap_*`` inputs                          -17.7 to -10.0 ps  +10.9 to +19.7 ps clock insertion delay of ``clk_core``, below
+``tap_ready``                             +14.3 ps                             clock insertion delay of ``clk_core``, below
+``rec_data``, ``rec_valid``               +10.3 to +16.2 ps                    clock insertion delay of ``clk_core``, below
+``rec_ready``                             -13.1 to -12.3 ps  +14.4 to +14.9 ps clock insertion delay of ``clk_core``, below
+``scan_*``                                -13.9 to +15.3 ps  +4.3 to +15.3 ps  clock insertion delay of both clocks, below
+========================================= ================== ================= ====================================================
+
+The clock tree keeps its cells, places and wires, but its extracted
+capacitance rises by 185 fF over 81 of its 590 nets at TT, up to 3.1 fF
+on a trunk (``clknet_1_0_0_clk_core``) and up to 19 fF on the leaves that
+took the new flip-flops. The wires that the ECO routed again now lie
+closer to the clock wires than the tree's double spacing kept the routes
+of release 1.1. The models' clock tree paths grow by 13.6 to 14.2 ps on
+``clk_core`` and 6.1 to 7.2 ps on ``clk_fabric`` at SS, so the SoC's
+clock budget to the block's pins and its port timing must be read from the
+views of release 1.2.
