@@ -649,7 +649,38 @@ caught by ``driven`` alone.
   slacks to sign-off's own. At TT and FF nothing else does.
 - A margin applied twice reads pessimistic only. The check finds it in
   hold where the margin exceeds 2 ps, and in setup only beyond 10 ps.
-- The views under ``views/`` are those of handoff-4, without the margins,
-  so sign-off's ``rebuilt`` check of the post-ECO configuration fails on
-  the six models until the views are made again and copied with
-  ``make views``.
+- The views of handoff-5 were made from release 1.1's database and not
+  copied to ``views/``. Release 1.2's views come from handoff-6 (section
+  11).
+
+11. Release 1.2 views
+=====================
+
+Run handoff-6 made the views with ``make -j2 handoff check_handoff`` from
+the threshold ECO's database (section 7 of the integration notes) and
+copied them with ``make views``. The LEF and the pin order equal those of
+release 1.1. The margins under the driving cells, the largest over the
+inputs, are given in the following table.
+
+====== ================== ================== ========================
+Corner Setup, inputs      Hold, inputs       Hold behind outputs
+====== ================== ================== ========================
+SS     116, up to 1.90 ps 131, up to 6.73 ps 173 outputs
+TT     111, up to 1.39 ps 131, up to 7.02 ps 173 outputs
+FF     111, up to 1.03 ps 131, up to 6.34 ps 173 outputs
+====== ================== ================== ========================
+
+The check printed, among its lines::
+
+    PASS  timing: 303 ports at SS, TT, FF, setup and clock-to-output slacks within the limit without the
+          margins, largest gap +2.21 ps at rec_data[70] (SS)
+    PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
+          margins, largest gap -1.29 ps at rec_data[70] (FF)
+    PASS  driven: no model reads more slack than the flat block under the written SDC's driving cells at
+          SS, TT, FF, on either data edge: setup gaps -6.41 ps (ahb_hwdata[30], TT) to -0.10 ps
+          (ahb_hwdata[9], TT) over 1818 slacks; hold gaps -0.36 ps (rec_data[70], FF) to -0.10 ps
+          (tap_ready, SS) over 1824 slacks
+    check_handoff: all 11 checks passed
+
+The flat sessions under the driving cells took 88.6 to 98.4 s each, and
+the model sessions 46.1 to 57.3 s.
