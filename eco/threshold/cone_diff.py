@@ -171,9 +171,20 @@ class Simulator:
         self.random = random.Random(seed)
 
     def leaf(self, key):
+        """Half the patterns even, a quarter with the leaf mostly 0 and a
+        quarter mostly 1 (one in eight), so that conditions that need many
+        leaves at one value are met too: with even patterns alone, 8,192 of
+        them took a gate for the next value of u_seq.ue_thresh[10] that
+        differed in 4 of 16,384 other patterns."""
         value = self.leaf_values.get(key)
         if value is None:
-            value = self.leaf_values[key] = self.random.getrandbits(self.width)
+            half = self.width // 2
+            quarter = (self.width - half) // 2
+            rest = self.width - half - quarter
+            bits = self.random.getrandbits
+            low = bits(quarter) & bits(quarter) & bits(quarter)
+            high = bits(rest) | bits(rest) | bits(rest)
+            value = self.leaf_values[key] = bits(half) | (low << half) | (high << (half + quarter))
         return value
 
     def gate(self, master, pin):
@@ -404,7 +415,7 @@ class Hasher:
                 return self.intern(("constant", base_of(masters[inst]) == "TIEHI"))
             return None
 
-        all_nets = set(driver) | set(netlist.loads)
+        all_nets = sorted(set(driver) | set(netlist.loads))
         order = []
         netlist.order = order
         visiting = set()
@@ -542,7 +553,7 @@ class Patch:
                     continue
                 if kind == "gate" and base_of(db.masters[inst]) in BUFFER_BASES:
                     rank = 2
-            if node not in self.db_net_of or rank < self.db_net_of[node][0]:
+            if node not in self.db_net_of or (rank, net) < self.db_net_of[node]:
                 self.db_net_of[node] = (rank, net)
             value = db_values[net]
             if informative(value, width):
@@ -555,6 +566,17 @@ class Patch:
         self.constants = 0
         self.twins = 0
         self.banned = set()
+        self.db_values = db_values
+        self.old_cone = []        # start nets of the replaced cones, with their values
+        self.resolved = {}
+        self.decomposed = []
+        self.unmatched_cost = {}
+        self.check_new = self.check_db = None
+        self.check_width = 0
+        self.refuted = 0
+        self.supports = {}
+        self.exact_limit = 20
+        self.exact_simulator = None
 
     def db_net(self, net):
         """The start database's net with the function of the patched
@@ -567,6 +589,12 @@ class Patch:
         candidates = self.db_nets_of_value.get(value) if informative(value, self.width) else None
         if not candidates:
             return None
+        # The match must hold on a second, independent set of patterns too
+        candidates = [entry for entry in candidates if self.check_db[entry[1]] == self.check_new[net]
+                      and self.same_function(net, entry[1])]
+        if not candidates:
+            self.refuted += 1
+            return None
         unit = unit_of(net)
         self.by_value += 1
         return min(candidates, key=lambda entry: (unit_of(entry[1]) != unit, entry[0], entry[1]))[1]
@@ -574,6 +602,11 @@ class Patch:
     def resolve(self, net):
         """The start database's net, or a new one, that carries the patched
         netlist's net."""
+        if net not in self.resolved:
+            self.resolved[net] = self.resolve_anew(net)
+        return self.resolved[net]
+
+    def resolve_anew(self, net):
         db_net = self.db_net(net)
         if db_net is not None:
             source = self.db.driver.get(db_net)
@@ -592,7 +625,243 @@ class Patch:
             return self.registers[inst]["pins"][pin]
         if kind in ("macro", "clock_gate"):
             raise RuntimeError(f"{inst} of the patched netlist is not in the start database")
+        decomposed = self.decompose(net)
+        if decomposed is not None:
+            return decomposed
         return self.copy(inst, pin)
+
+    # ------------------------------------------------------------------
+    # Supports and exact checks
+    # ------------------------------------------------------------------
+
+    def support(self, netlist, net):
+        """The leaves (registers, macros, clock gates, ports) that a net's
+        cone reads."""
+        memo = self.supports.setdefault(netlist.label, {})
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                memo[current] = frozenset([("undriven", current)])
+                continue
+            inst, pin = source
+            if inst == "PORT":
+                memo[current] = frozenset([("port", current)])
+                continue
+            kind = kind_of(netlist.masters[inst])
+            if kind == "tie":
+                memo[current] = frozenset()
+                continue
+            if kind != "gate":
+                memo[current] = frozenset([("leaf", inst, pin)])
+                continue
+            master = netlist.masters[inst]
+            inputs = [other for name, other in netlist.pins[inst].items() if self.lef[master][name] != "OUTPUT"]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in memo)
+                continue
+            memo[current] = frozenset().union(*(memo[other] for other in inputs))
+        return memo[net]
+
+    def exact_values(self, netlist, net, leaves):
+        """The net's values over every assignment of the given leaves."""
+        count = len(leaves)
+        width = 1 << count
+        mask = (1 << width) - 1
+        patterns = {}
+        for index, leaf in enumerate(leaves):
+            # bit j of the pattern word is bit index of j
+            block = (1 << (1 << index)) - 1
+            word = 0
+            period = 1 << (index + 1)
+            for start in range(1 << index, width, period):
+                word |= block << start
+            patterns[leaf] = word
+        values = {}
+        stack = [(net, False)]
+        simulator = self.exact_simulator
+        while stack:
+            current, expanded = stack.pop()
+            if current in values:
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                values[current] = patterns[("undriven", current)]
+                continue
+            inst, pin = source
+            if inst == "PORT":
+                values[current] = patterns[("port", current)]
+                continue
+            master = netlist.masters[inst]
+            kind = kind_of(master)
+            if kind == "tie":
+                values[current] = mask if base_of(master) == "TIEHI" else 0
+                continue
+            if kind != "gate":
+                values[current] = patterns[("leaf", inst, pin)]
+                continue
+            function, names = simulator.gate(master, pin)
+            inputs = [netlist.pins[inst][name] for name in names]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in values)
+                continue
+            values[current] = function(*(values[other] for other in inputs)) & mask
+        return values[net], mask
+
+    def same_function(self, new_net, db_net):
+        """False where the supports differ or, for small supports, where the
+        functions differ on some assignment; True otherwise."""
+        support = self.support(self.new, new_net)
+        if support != self.support(self.db, db_net):
+            return False
+        if len(support) <= self.exact_limit:
+            leaves = sorted(support)
+            first, _ = self.exact_values(self.new, new_net, leaves)
+            second, _ = self.exact_values(self.db, db_net, leaves)
+            return first == second
+        return True
+
+    # ------------------------------------------------------------------
+    # A changed cone as the replaced one and a difference
+    # ------------------------------------------------------------------
+
+    def set_old_cones(self, nets, depth=30):
+        """Start nets in the fan-in of the replaced end points, up to
+        registers, ports and macros."""
+        seen = set()
+        frontier = list(nets)
+        for _ in range(depth):
+            following = []
+            for net in frontier:
+                if net in seen:
+                    continue
+                seen.add(net)
+                source = self.db.driver.get(net)
+                if source is None or source[0] == "PORT" or kind_of(self.db.masters[source[0]]) != "gate":
+                    continue
+                inst = source[0]
+                master = self.db.masters[inst]
+                for pin, other in self.db.pins[inst].items():
+                    if self.lef[master][pin] != "OUTPUT":
+                        following.append(other)
+            frontier = following
+        self.old_cone = [(net, self.db_values[net]) for net in sorted(seen)
+                         if net in self.db_values and informative(self.db_values[net], self.width)
+                         and not net.startswith("clknet")]
+
+    def cost(self, net, depth=0):
+        """Gates of the patched netlist that copying a net would add."""
+        if net in self.unmatched_cost:
+            return self.unmatched_cost[net]
+        self.unmatched_cost[net] = 0
+        total = 0
+        if self.db_net(net) is None and depth < 200:
+            source = self.new.driver.get(net)
+            if source and source[0] != "PORT" and kind_of(self.new.masters[source[0]]) == "gate":
+                inst = source[0]
+                master = self.new.masters[inst]
+                total = 1 + sum(self.cost(other, depth + 1) for pin, other in self.new.pins[inst].items()
+                                if self.lef[master][pin] != "OUTPUT")
+        self.unmatched_cost[net] = total
+        return total
+
+    def cone_nets(self, net, depth=30):
+        seen = set()
+        frontier = [net]
+        for _ in range(depth):
+            following = []
+            for current in frontier:
+                source = self.new.driver.get(current)
+                if source is None or source[0] == "PORT" or kind_of(self.new.masters[source[0]]) != "gate":
+                    continue
+                inst = source[0]
+                master = self.new.masters[inst]
+                for pin, other in self.new.pins[inst].items():
+                    if self.lef[master][pin] != "OUTPUT" and other not in seen:
+                        seen.add(other)
+                        following.append(other)
+            frontier = following
+        seen.discard(net)
+        return seen
+
+    def same_decomposition(self, net, combine, out_inverted, old, part):
+        """The same test for a net built as one gate of a start net and a
+        patched one."""
+        support = self.support(self.new, net)
+        if support != self.support(self.db, old) | self.support(self.new, part):
+            return False
+        if len(support) > self.exact_limit:
+            return True
+        leaves = sorted(support)
+        target, mask = self.exact_values(self.new, net, leaves)
+        old_value, _ = self.exact_values(self.db, old, leaves)
+        part_value, _ = self.exact_values(self.new, part, leaves)
+        result = (old_value & part_value) if combine == "and" else (old_value | part_value)
+        if out_inverted:
+            result ^= mask
+        return result == target
+
+    def decompose(self, net):
+        """The net as one two-input gate of a net of the replaced cones and
+        a smaller part of the patched cone, when the values allow it: the
+        replaced logic stays, and only the difference is new."""
+        if not self.old_cone:
+            return None
+        mask = (1 << self.width) - 1
+        value = self.new_values[net]
+        if not informative(value, self.width):
+            return None
+        own = self.cost(net)
+        if own < 3:
+            return None
+        best = None
+        parts = [(other, self.new_values[other]) for other in sorted(self.cone_nets(net))
+                 if informative(self.new_values[other], self.width)]
+        # gate, output inverted, operation
+        for gate, out_inverted, combine in (("AND2x2", False, "and"), ("OR2x2", False, "or"),
+                                            ("NAND2xp5", True, "and"), ("NOR2xp33", True, "or")):
+            target = value ^ mask if out_inverted else value
+            for old, old_value in self.old_cone:
+                if combine == "and" and target & ~old_value & mask:
+                    continue
+                if combine == "or" and old_value & ~target & mask:
+                    continue
+                for part, part_value in parts:
+                    result = (old_value & part_value) if combine == "and" else (old_value | part_value)
+                    if result != target:
+                        continue
+                    check_old, check_part = self.check_db[old], self.check_new[part]
+                    check = (check_old & check_part) if combine == "and" else (check_old | check_part)
+                    if out_inverted:
+                        check ^= (1 << self.check_width) - 1
+                    if check != self.check_new[net]:
+                        self.refuted += 1
+                        continue
+                    if not self.same_decomposition(net, combine, out_inverted, old, part):
+                        self.refuted += 1
+                        continue
+                    price = self.cost(part) + 1
+                    if price < own and (best is None or price < best[0]):
+                        best = (price, gate, old, part)
+        if best is None:
+            return None
+        price, gate, old, part = best
+        name = new_name(net) + "_rect"
+        output = new_name(net)
+        self.nets.add(output)
+        master = f"{gate}_ASAP7_75t_L"
+        self.gates[name] = (master, {"Y": output}, f"{net} = {gate}({old}, {part})")
+        self.gates[name][1]["A"] = old
+        self.gates[name][1]["B"] = self.resolve(part)
+        self.decomposed.append((net, gate, old, part, own, price))
+        return output
 
     def copy(self, inst, out_pin):
         name = new_name(inst)
@@ -668,8 +937,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--banned", help="the updated kit's list of barred cells")
-    parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the leaves")
+    parser.add_argument("--patterns", type=int, default=16384, help="random patterns of the leaves")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--decompose", action="store_true",
+                        help="build changed nets from nets of the replaced cones where one gate suffices")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -714,8 +985,27 @@ def main():
                                "removing registers is not handled")
 
     patch = Patch(patched, patched_nodes, patched_values, start, start_nodes, start_values, lef, args.patterns)
+    # A second, independent set of patterns confirms every match by values
+    checker = Simulator(simulator.functions, args.patterns, args.seed + 1000)
+    patch.check_new = checker.run(patched, patched.order)
+    patch.check_db = checker.run(start, start.order)
+    patch.check_width = args.patterns
+    patch.exact_simulator = simulator
     if args.banned:
         patch.banned = set(pathlib.Path(args.banned).read_text().split())
+    # The start nets that the changed end points read now, through the
+    # buffers in front of the ports
+    old_nets = []
+    for inst, pin in changed:
+        if inst == "PORT":
+            source = start.driver.get(pin)
+            if source and source[0] != "PORT" and base_of(start.masters[source[0]]) in BUFFER_BASES:
+                old_nets.append(start.pins[source[0]]["A"])
+        elif inst in start.masters and pin in start.pins[inst]:
+            old_nets.append(start.pins[inst][pin])
+    if args.decompose:
+        patch.set_old_cones(old_nets)
+
     rewire = []
     for inst, pin in changed:
         if inst == "PORT":
@@ -789,6 +1079,9 @@ def main():
         line(f"new nets                   {len(patch.nets)}")
         line(f"barred cells as LVT twins  {patch.twins}")
         line(f"tie cells copied           {patch.constants}")
+        line(f"nets from replaced cones   {len(patch.decomposed)}")
+        line(f"matches refuted            {patch.refuted}   (by a second set of {args.patterns} patterns, the leaves"
+             f" that they read, or every value of up to {patch.exact_limit} leaves)")
         line(f"rewired loads              {len(rewire)}")
         line()
         line("New registers:")
@@ -802,6 +1095,9 @@ def main():
         line("Output ports with a new cone:")
         for name in changed_ports:
             line(f"    {name}")
+        line("Nets built from a net of the replaced cones and a part of the new one:")
+        for net, gate, old, part, own, price in patch.decomposed:
+            line(f"    {net} = {gate}({old}, {part}): {price} gates in place of {own}")
         line("Dropped end points:")
         for inst, pin in dropped:
             line(f"    {inst}/{pin}")
