@@ -233,6 +233,7 @@ set is_new [dict create]
 foreach inst $added {
     dict set is_new $inst 1
 }
+set fanout_weight 1.0
 set links [dict create]
 foreach inst $added {
     set list {}
@@ -252,7 +253,7 @@ foreach inst $added {
                 $other getInst
             }]
             foreach load $loads {
-                lappend list [list $load [expr {1.0 / [llength $loads]}]]
+                lappend list [list $load [expr {$::fanout_weight / [llength $loads]}]]
             }
         }
     }
@@ -364,6 +365,39 @@ proc scan_successor {inst} {
     return ""
 }
 
+# The first scan flop after a net, through buffers and inverters, or port
+proc scan_successor_net {start} {
+    set queue [list $start]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen $net]} {
+            continue
+        }
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set other [$iterm getInst]
+            set master [[$other getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+                return [list $other $net]
+            }
+            if {[regexp {^(BUF|HB|INV)} $master]} {
+                lappend queue [[$other findITerm Y] getNet]
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                return port
+            }
+        }
+    }
+    return port
+}
+
 proc chain_of {inst} {
     set steps 0
     while {1} {
@@ -395,10 +429,16 @@ foreach inst [[block] getInsts] {
     dict lappend by_root [clock_root [$clock getNet]] $inst
 }
 
-# A neighbour may have a new register after it in its chain unless it
-# takes data from the other clock (a synchronizer's first stage keeps its
-# second stage next to it) or ends its chain
+# A neighbour may have a new register after it in its chain unless it is
+# a stage of a synchronizer, takes data from the other clock (a
+# synchronizer's first stage keeps its second stage next to it) or ends
+# its chain
 proc may_lead {inst} {
+    # the stages of the synchronizers and reset synchronizers keep their
+    # chain neighbours
+    if {[regexp {(^|\.)u_\w*(sync|reset)\w*\.} [$inst getName]]} {
+        return 0
+    }
     set domain [register_domain $inst]
     set sources [fanin_domains [[$inst findITerm D] getNet] 4]
     if {[llength [lsearch -all -inline -not -exact $sources $domain]]} {
@@ -436,27 +476,170 @@ proc nearest_neighbour {inst root} {
     error "no start register on $root may lead [$inst getName] in a chain"
 }
 
-set chain_added [dict create]
-set register_lines {}
+# The chains of the start, traced from each scan input, and their domains
+# from the start's stitch report
+set channel [open $::env(START_CHAINS) r]
+set chain_lines [split [string trim [read $channel]] \n]
+close $channel
+set chain_domain [dict create]
+set chain_length [dict create]
+foreach line [lrange $chain_lines 1 end] {
+    if {![regexp {^(\d+)\s+(\S+)\s+(\d+)\s+(\S+)\s+(\S+)$} [string trim $line] -> index domain flops first last]} {
+        error "can't read the chain line $line"
+    }
+    dict set chain_domain $index $domain
+    dict set chain_length $index $flops
+}
+set chain_of_flop [dict create]
+dict for {index domain} $chain_domain {
+    set net [[[block] findBTerm "scan_in\[$index\]"] getNet]
+    set flops {}
+    while {1} {
+        set found ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+                set found [$iterm getInst]
+            }
+        }
+        if {$found eq ""} {
+            # through the buffers and inverters between two flops
+            set next [scan_successor_net $net]
+            if {$next eq "port"} {
+                break
+            }
+            set found [lindex $next 0]
+        }
+        dict set chain_of_flop $found $index
+        lappend flops $found
+        set after [scan_successor $found]
+        if {[lindex $after 0] eq "port"} {
+            break
+        }
+        set net [lindex $after 2]
+    }
+    if {[llength $flops] != [dict get $chain_length $index]} {
+        error "chain $index traces [llength $flops] flops, its report gives [dict get $chain_length $index]"
+    }
+}
+
+# Each new flop takes the clock net and scan enable of the nearest start
+# flop on its clock gate or port
 foreach inst $new_registers {
-    set root [dict get $register_roots $inst]
-    set neighbour [nearest_neighbour $inst $root]
+    set neighbour [nearest_neighbour $inst [dict get $register_roots $inst]]
     set clock_net [[$neighbour findITerm CLK] getNet]
     set enable_net [[$neighbour findITerm SE] getNet]
     [$inst findITerm CLK] connect $clock_net
     [$inst findITerm SE] connect $enable_net
     lappend touched [$clock_net getName] [$enable_net getName]
+}
 
-    set chain [chain_of $neighbour]
-    lassign [scan_successor $neighbour] kind next scan_net
+# The project's routed check holds the chains of a clock within two flops
+# of each other, so the new flops of each clock fill its chains up to even
+# lengths. Each new flop goes after the nearest start flop of a chain that
+# has room, the flops with most to lose choosing first.
+set quota [dict create]
+foreach domain [lsort -unique [dict values $chain_domain]] {
+    set chains [lmap {index d} $chain_domain { if {$d ne $domain} continue; set index }]
+    set count 0
+    foreach inst $new_registers {
+        if {[register_domain $inst] eq $domain} {
+            incr count
+        }
+    }
+    set total $count
+    foreach index $chains {
+        incr total [dict get $chain_length $index]
+    }
+    set low [expr {$total / [llength $chains]}]
+    set high [expr {$low + ($total % [llength $chains] ? 1 : 0)}]
+    set extra [expr {$total % [llength $chains]}]
+    # the longest chains take the longer targets
+    set ranked [lsort -integer -decreasing -index 1 [lmap index $chains { list $index [dict get $chain_length $index] }]]
+    foreach entry $ranked {
+        lassign $entry index length
+        set target [expr {$extra > 0 ? $high : $low}]
+        if {$extra > 0} {
+            incr extra -1
+        }
+        if {$target < $length} {
+            error "chain $index is longer than the even length $target of $domain"
+        }
+        dict set quota $index [expr {$target - $length}]
+    }
+}
+
+# The nearest start flop of each chain that may have a new flop after it
+set chain_places [dict create]
+dict for {flop chain} $chain_of_flop {
+    dict lappend chain_places $chain [list $flop {*}[centre $flop]]
+}
+proc nearest_in_chain {inst index} {
+    global chain_places
+    lassign [centre $inst] x y
+    set ranked {}
+    foreach entry [dict get $chain_places $index] {
+        lassign $entry flop fx fy
+        lappend ranked [list $flop [expr {abs($fx - $x) + abs($fy - $y)}]]
+    }
+    foreach entry [lsort -real -index 1 $ranked] {
+        if {[may_lead [lindex $entry 0]]} {
+            return $entry
+        }
+    }
+    return [list "" 1e18]
+}
+
+set choices [dict create]
+foreach inst $new_registers {
+    set domain [register_domain $inst]
+    set options {}
+    dict for {index d} $chain_domain {
+        if {$d eq $domain} {
+            lassign [nearest_in_chain $inst $index] flop distance
+            if {$flop ne ""} {
+                lappend options [list $index $flop $distance]
+            }
+        }
+    }
+    dict set choices $inst [lsort -real -index 2 $options]
+}
+set leader [dict create]
+set left $new_registers
+while {[llength $left]} {
+    set pick ""
+    set pick_regret -1
+    foreach inst $left {
+        set open [lmap option [dict get $choices $inst] { if {[dict get $quota [lindex $option 0]] <= 0} continue; set option }]
+        if {![llength $open]} {
+            error "no chain of its clock has room for [$inst getName]"
+        }
+        set regret [expr {[llength $open] > 1 ? [lindex $open 1 2] - [lindex $open 0 2] : 1e18}]
+        if {$regret > $pick_regret} {
+            set pick $inst
+            set pick_regret $regret
+            set pick_option [lindex $open 0]
+        }
+    }
+    dict set leader $pick $pick_option
+    dict incr quota [lindex $pick_option 0] -1
+    set left [lsearch -all -inline -not -exact $left $pick]
+}
+
+set chain_added [dict create]
+set register_lines {}
+foreach inst $new_registers {
+    set root [dict get $register_roots $inst]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lassign [dict get $leader $inst] chain before distance
+    lassign [scan_successor $before] kind next scan_net
     set si [$next findITerm SI]
     $si disconnect
     $si connect [[$inst findITerm QN] getNet]
     [$inst findITerm SI] connect $scan_net
     lappend touched [$scan_net getName] [[[$inst findITerm QN] getNet] getName]
     dict incr chain_added $chain
-    lappend register_lines [format "%-44s chain %d after %-44s clock %-34s root %s" \
-        [$inst getName] $chain [$neighbour getName] [$clock_net getName] $root]
+    lappend register_lines [format "%-44s chain %d after %-44s %5.1f um, clock %-34s root %s" \
+        [$inst getName] $chain [$before getName] [to_microns $distance] [$clock_net getName] $root]
 }
 global_connect
 
@@ -492,25 +675,119 @@ proc improve_new_cells {moving} {
     }
 }
 improve_new_cells $added
-check_placement -verbose
 
-set moved {}
-set resized {}
+# ----------------------------------------------------------------------------
+# Repair on the placement
+# ----------------------------------------------------------------------------
+
+# The copied gates are the synthesized netlist's, sized for no wire, and the
+# start nets that they reuse get loads that their drivers were not sized
+# for: a reused INVxp33 drove 21 fF at 780 ps of slew. Setup, slew and load
+# are repaired on the placement estimate before the route, with every cell
+# and net out of the change's reach held, as in the repair stages. Without
+# this repair the routed patch missed setup by 1.07 ns and the repair
+# stages added 486 cells (724 changes in all); with it they started at
+# -61 ps and added 69 (610 changes in all).
+set_wire_rc -clock -layer $clock_wire_layer
+load_constraints
+set_dont_use [get_lib_cells -quiet [lmap name [read_banned_cells] { string cat */ $name }]]
+hold_scan_enable
+estimate_parasitics -placement
+report_to ${stage}_timing_placed.rpt {
+    puts "Placement estimate at $setup_corner before the repair"
+    report_wns -max
+    report_tns -max
+    report_checks -path_delay max -group_path_count 5 -format end
+}
+
+set reach_cells [dict create]
+set reach_nets [dict create]
+foreach inst $added {
+    dict set reach_cells $inst 1
+    foreach iterm [$inst getITerms] {
+        set net [signal_net $iterm]
+        if {$net eq "" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} {
+            continue
+        }
+        dict set reach_nets $net 1
+        foreach other [$net getITerms] {
+            dict set reach_cells [$other getInst] 1
+        }
+    }
+}
+set held_cells [lmap inst [[block] getInsts] {
+    if {[dict exists $reach_cells $inst] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    set inst
+}]
+set held_nets [lmap net [[block] getNets] {
+    if {[dict exists $reach_nets $net] || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    set net
+}]
+set repair_config [expr {[info exists ::env(THR_REPAIR_CONFIG)] ? $::env(THR_REPAIR_CONFIG) : ""}]
+if {$repair_config ne ""} {
+    set_opt_config {*}$repair_config
+}
+# Setup is aimed 25 ps past zero here. At 0 and 10 ps the repair stages
+# then upsized start registers for setup, one of which left a scan hop at
+# +1.2 to +1.9 ps of hold, and the ECO changed 746 and 755 cells; at 25 ps
+# it changed 600, with hold at +5.3 ps at FF.
+set pre_margin 25
+bar_delay_cells
+repair_timing -setup -setup_margin $pre_margin
+free_scan_enable
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+hold_scan_enable
+repair_timing -setup -setup_margin $pre_margin
+free_delay_cells
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+
+# Start cells that the repair only moved go back; new and resized cells are
+# legalized around them, and the nets of resized start cells are routed
+# again
+set changed {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
-    if {[is_fill $inst] || ![dict exists $start_state $name]} {
+    if {[is_fill $inst]} {
+        continue
+    }
+    if {![dict exists $start_state $name]} {
+        lappend changed $inst
         continue
     }
     lassign [dict get $start_state $name] master location orient
     if {$master ne [[$inst getMaster] getName]} {
-        lappend resized $name
+        lappend changed $inst
+        foreach iterm [$inst getITerms] {
+            set net [signal_net $iterm]
+            if {$net ne ""} {
+                lappend touched [$net getName]
+            }
+        }
     } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-        lappend moved $name
+        $inst setOrient $orient
+        $inst setLocation {*}$location
     }
 }
-if {[llength $moved] || [llength $resized]} {
-    error "[llength $moved] start cells moved and [llength $resized] resized by the patch"
+legalize $changed
+check_placement -verbose
+set added [lmap inst $changed { if {[dict exists $start_state [$inst getName]]} continue; set inst }]
+set resized [lmap inst $changed { if {![dict exists $start_state [$inst getName]]} continue; $inst getName }]
+foreach inst $added {
+    foreach iterm [$inst getITerms] {
+        set net [signal_net $iterm]
+        if {$net ne ""} {
+            lappend touched [$net getName]
+        }
+    }
 }
+puts "Threshold ECO: after the repair on the placement [llength $added] new cells, [llength $resized] start cells resized"
 
 set nets {}
 foreach name [lsort -unique $touched] {
@@ -545,7 +822,11 @@ foreach line [lrange $lines 1 end] {
 }
 close $chains_out
 
-write_list $build_dir/${stage}_added.txt [lmap inst $added { list [$inst getName] [[$inst getMaster] getName] }]
+# The start's cells and places, for the repair stages, which put back any
+# start cell of its own cell that they moved
+write_list $build_dir/${stage}_start_cells.txt [lmap {name state} $start_state { list $name {*}$state }]
+# New cells and the resized start cells, whose pins the route must reach
+write_list $build_dir/${stage}_added.txt [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }]
 write_list $build_dir/${stage}_removed.txt $removed
 write_list $build_dir/${stage}_rerouted.txt [lsort $unrouted]
 
@@ -555,6 +836,8 @@ report_to ${stage}.rpt {
     puts "start cells (fill left out)   $start_cells"
     puts "gates added                   [llength $patch_gates]"
     puts "registers added               [llength $new_registers]"
+    puts "cells added by the repair      [expr {[llength $added] - [llength $patch_gates] - [llength $new_registers]}]"
+    puts "start cells resized            [llength $resized]"
     puts "gates removed, without loads  [llength $removed]"
     puts "end points given new cones    [llength $rewired]"
     puts "nets with new pins            [llength $nets]"
@@ -584,9 +867,6 @@ save_stage $stage
 
 # From the placement, at the setup corner, for the record and for judging
 # placements before the route
-set_wire_rc -clock -layer $clock_wire_layer
-load_constraints
-hold_scan_enable
 estimate_parasitics -placement
 report_to ${stage}_timing.rpt {
     puts "Placement estimate at $setup_corner"
