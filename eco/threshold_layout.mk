@@ -32,9 +32,10 @@ THR_PATCH     = $(THR_ECO_DIR)/12_thr_cones.tcl
 THR_ENV = BUILD_DIR=$(THR_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(THR_ECO_FINAL) \
           FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) ECO_START=$(THR_START) PATCH_FILE=$(THR_PATCH) \
           START_CHAINS=$(THR_START_CHAINS) PATCH_ADDED="$(THR_ECO_DIR)/13_thr_patch_added.txt" \
+          START_CELLS=$(THR_ECO_DIR)/13_thr_patch_start_cells.txt \
           HOLD_REPAIR_OPTIONS="$(HOLD_REPAIR_OPTIONS)" THR_REPAIR_CONFIG="$(THRESHOLD_REPAIR_CONFIG)"
 
-.PHONY: threshold_cones threshold_eco threshold_gds threshold_check threshold_except threshold_scan_check \
+.PHONY: threshold_cones threshold_eco threshold_gds threshold_check threshold_report threshold_except threshold_scan_check \
         threshold_equiv_routed threshold_check_routed threshold_clock_report
 
 # ----------------------------------------------------------------------------
@@ -55,7 +56,7 @@ $(THR_PATCH): $(THR_ECO_DIR)/12_thr_cones.sum
 	@echo "12_thr_cones: running, log in $(THR_ECO_DIR)/logs/12_thr_cones.log"
 	@/usr/bin/time -f "12_thr_cones: %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/12_thr_cones.time \
 		python3 eco/threshold/cone_diff.py --release $(THR_RELEASE_NETLIST) --patched $(THRESH_NETLIST) \
-		--start $(THR_START_V) --lef $(THR_LEFS) --banned $(KIT_DIR)/banned_cells.txt \
+		--start $(THR_START_V) --lef $(THR_LEFS) --banned $(KIT_DIR)/banned_cells.txt --decompose \
 		--liberty $$(grep -v 'fakeram\|_SEQ_' $(THRESH_SYNTH)/liberty.txt) \
 		--out $@.partial --report $(THR_ECO_DIR)/reports/12_thr_cones.rpt > $(THR_ECO_DIR)/logs/12_thr_cones.log 2>&1 \
 		|| { tail -n 20 $(THR_ECO_DIR)/logs/12_thr_cones.log; rm -f $@.partial; exit 1; }
@@ -74,7 +75,10 @@ threshold_cones: $(THR_PATCH)
                         $(THR_ECO_DIR)/13_thr_patch_added.txt $(FUNC_SDC) $(SHIFT_SDC)
 16_thr_repair2_inputs = eco/threshold/repair.tcl $(THR_ROUTE_SCRIPTS) $(THR_ECO_DIR)/15_thr_repair.odb \
                         $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt $(FUNC_SDC) $(SHIFT_SDC)
-17_thr_final_inputs   = eco/threshold/final.tcl $(THR_ECO_DIR)/16_thr_repair2.odb $(FUNC_SDC) $(SHIFT_SDC)
+17_thr_repair3_inputs = eco/threshold/repair.tcl $(THR_ROUTE_SCRIPTS) $(THR_ECO_DIR)/16_thr_repair2.odb \
+                        $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt \
+                        $(THR_ECO_DIR)/16_thr_repair2_cells.txt $(FUNC_SDC) $(SHIFT_SDC)
+18_thr_final_inputs   = eco/threshold/final.tcl $(THR_ECO_DIR)/17_thr_repair3.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 THR_ROUTE_SCRIPTS = eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl
 
@@ -106,7 +110,7 @@ $(THR_ECO_DIR)/$(1).sum: $$$$($(1)_inputs) $$$$(THR_COMMON) FORCE
 	@echo "options $$(HOLD_REPAIR_OPTIONS) $$(THRESHOLD_REPAIR_CONFIG)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
-$(foreach stage,13_thr_patch 14_thr_route 15_thr_repair 16_thr_repair2 17_thr_final,$(eval $(call thr_sum,$(stage))))
+$(foreach stage,13_thr_patch 14_thr_route 15_thr_repair 16_thr_repair2 17_thr_repair3 18_thr_final,$(eval $(call thr_sum,$(stage))))
 
 $(THR_ECO_DIR)/13_thr_patch.odb: $(THR_ECO_DIR)/13_thr_patch.sum
 	@rm -f $@
@@ -121,25 +125,32 @@ $(THR_ECO_DIR)/15_thr_repair.odb: $(THR_ECO_DIR)/15_thr_repair.sum
 	$(call thr_session,15_thr_repair,repair,STAGE_NAME=15_thr_repair STAGE_IN=$(THR_ECO_DIR)/14_thr_route.odb)
 	$(call thr_held_route,15_thr_repair,$(THR_ECO_DIR)/15_thr_repair_open.odb,$(THR_ECO_DIR)/15_thr_repair_open.def,$(THR_ECO_DIR)/15_thr_repair_cells.txt)
 
-# The second round repairs only what still misses
+# The later rounds repair only what still misses
 $(THR_ECO_DIR)/16_thr_repair2.odb: $(THR_ECO_DIR)/16_thr_repair2.sum
 	@rm -f $@
 	$(call thr_session,16_thr_repair2,repair,STAGE_NAME=16_thr_repair2 STAGE_IN=$(THR_ECO_DIR)/15_thr_repair.odb REPAIR_IF_MISSED=1 \
 	PATCH_ADDED="$(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt")
 	$(call thr_held_route,16_thr_repair2,$(THR_ECO_DIR)/16_thr_repair2_open.odb,$(THR_ECO_DIR)/16_thr_repair2_open.def,$(THR_ECO_DIR)/16_thr_repair2_cells.txt)
 
-$(THR_ECO_DIR)/17_thr_final.odb: $(THR_ECO_DIR)/17_thr_final.sum
+$(THR_ECO_DIR)/17_thr_repair3.odb: $(THR_ECO_DIR)/17_thr_repair3.sum
 	@rm -f $@
-	$(call thr_session,17_thr_final,final,STAGE_IN=$(THR_ECO_DIR)/16_thr_repair2.odb)
+	$(call thr_session,17_thr_repair3,repair,STAGE_NAME=17_thr_repair3 STAGE_IN=$(THR_ECO_DIR)/16_thr_repair2.odb REPAIR_IF_MISSED=1 \
+	PATCH_ADDED="$(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/15_thr_repair_cells.txt $(THR_ECO_DIR)/16_thr_repair2_cells.txt")
+	$(call thr_held_route,17_thr_repair3,$(THR_ECO_DIR)/17_thr_repair3_open.odb,$(THR_ECO_DIR)/17_thr_repair3_open.def,$(THR_ECO_DIR)/17_thr_repair3_cells.txt)
+
+$(THR_ECO_DIR)/18_thr_final.odb: $(THR_ECO_DIR)/18_thr_final.sum
+	@rm -f $@
+	$(call thr_session,18_thr_final,final,STAGE_IN=$(THR_ECO_DIR)/17_thr_repair3.odb)
 
 # The patch and repair stages write the lists of their new cells beside
 # their databases
 $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/reports/5_scan_chains.rpt: $(THR_ECO_DIR)/13_thr_patch.odb
 $(THR_ECO_DIR)/15_thr_repair_cells.txt: $(THR_ECO_DIR)/15_thr_repair.odb
+$(THR_ECO_DIR)/16_thr_repair2_cells.txt: $(THR_ECO_DIR)/16_thr_repair2.odb
 
-$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/17_thr_final.odb
+$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/18_thr_final.odb
 
-threshold_eco: $(THR_ECO_DIR)/17_thr_final.odb
+threshold_eco: $(THR_ECO_DIR)/18_thr_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -150,15 +161,15 @@ $(THR_ECO_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $$(GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(GDS_LEFS) --reference-dir $(THR_ECO_FINAL)
 
-$(THR_ECO_FINAL)/$(TOP).gds: $(THR_ECO_DIR)/17_thr_final.odb $(THR_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
-	@echo "17_thr_gds: running, log in $(THR_ECO_DIR)/logs/17_thr_gds.log"
-	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "17_thr_gds: %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/17_thr_gds.time \
+$(THR_ECO_FINAL)/$(TOP).gds: $(THR_ECO_DIR)/18_thr_final.odb $(THR_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
+	@echo "18_thr_gds: running, log in $(THR_ECO_DIR)/logs/18_thr_gds.log"
+	@GDS_ALLOW_EMPTY='fakeram.*' /usr/bin/time -f "18_thr_gds: %e s, peak %M kB" -o $(THR_ECO_DIR)/logs/18_thr_gds.time \
 		klayout -zz -rd design_name=$(TOP) -rd in_def=$(THR_ECO_FINAL)/$(TOP).def -rd in_files="$(GDS_CELLS)" \
 		-rd seal_file= -rd layer_map= -rd tech_file=$(THR_ECO_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) \
-		-r $(FLOW_HOME)/util/def2stream.py > $(THR_ECO_DIR)/logs/17_thr_gds.log 2>&1 \
-		|| { tail -n 20 $(THR_ECO_DIR)/logs/17_thr_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
+		-r $(FLOW_HOME)/util/def2stream.py > $(THR_ECO_DIR)/logs/18_thr_gds.log 2>&1 \
+		|| { tail -n 20 $(THR_ECO_DIR)/logs/18_thr_gds.log; rm -f $(@:.gds=.partial.gds); exit 1; }
 	@mv -f $(@:.gds=.partial.gds) $@
-	@cat $(THR_ECO_DIR)/logs/17_thr_gds.time
+	@cat $(THR_ECO_DIR)/logs/18_thr_gds.time
 
 threshold_gds: $(THR_ECO_FINAL)/$(TOP).gds
 
@@ -170,7 +181,7 @@ threshold_gds: $(THR_ECO_FINAL)/$(TOP).gds
 # of its sign-off, which must equal the committed ones
 THR_EXCEPT := signoff/aoa_threshold_eco.except.toml
 
-threshold_check: $(THR_ECO_DIR)/17_thr_final.odb
+threshold_check: $(THR_ECO_DIR)/18_thr_final.odb
 	@mkdir -p $(THR_ECO_DIR)/reports
 	@python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def \
 		--except-file $(THR_ECO_DIR)/reports/$(notdir $(THR_EXCEPT)) --nets $(THR_ECO_DIR)/reports/rerouted_nets.txt \
@@ -182,26 +193,36 @@ threshold_check: $(THR_ECO_DIR)/17_thr_final.odb
 			echo "FAIL  except: $(THR_EXCEPT) differs from the ECO's result, run make threshold_except"; exit 1; \
 		fi
 
-threshold_except: $(THR_ECO_DIR)/17_thr_final.odb
+# The change report: cones, cells and nets, new flip-flops with their chains
+# and clocks, chain lengths, slack and run times
+threshold_report: $(THR_ECO_DIR)/18_thr_final.odb
+	@mkdir -p $(THR_ECO_DIR)/reports
+	@python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def \
+		--nets $(THR_ECO_DIR)/reports/rerouted_nets.txt > $(THR_ECO_DIR)/reports/change_report.rpt || true
+	@python3 eco/threshold/summary.py --dir $(THR_ECO_DIR) --changes $(THR_ECO_DIR)/reports/change_report.rpt \
+		> $(THR_ECO_DIR)/reports/threshold_eco.rpt
+	@echo "report: $(THR_ECO_DIR)/reports/threshold_eco.rpt"
+
+threshold_except: $(THR_ECO_DIR)/18_thr_final.odb
 	python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def --except-file $(THR_EXCEPT)
 
 # Scan shift through every chain of the ECO's netlist, with its own chain
 # report
-threshold_scan_check: $(THR_ECO_DIR)/17_thr_final.odb
+threshold_scan_check: $(THR_ECO_DIR)/18_thr_final.odb
 	python3 scripts/scan_shift.py --netlist $(THR_ECO_FINAL)/$(TOP).v --chains $(THR_ECO_DIR)/reports/5_scan_chains.rpt \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
 		--out $(SCAN_DIR)_threshold --simulate '$(SIMULATE_NETLIST)'
 
 # The final netlist against the patched RTL, as make equiv_routed does for
 # the release
-threshold_equiv_routed: $(THR_ECO_DIR)/17_thr_final.odb threshold_synth
+threshold_equiv_routed: $(THR_ECO_DIR)/18_thr_final.odb threshold_synth
 	tclsh tools/equiv.tcl $(THRESH_SYNTH) $(THR_ECO_FINAL)/$(TOP).v $(THR_ECO_DIR)/equiv $(TOP) $(THREADS) $(THRESH_RTL)
 
 # Layers, keep-out, routes, pins, supply, scan and SLVT share of the routed
 # DEF
-threshold_check_routed: $(THR_ECO_DIR)/17_thr_final.odb
+threshold_check_routed: $(THR_ECO_DIR)/18_thr_final.odb
 	CHECK_DEF=$(THR_ECO_FINAL)/$(TOP).def CHECK_ROUTED=1 IR_REPORT=$(THR_IR_REPORT) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-threshold_clock_report: $(THR_ECO_DIR)/17_thr_final.odb
+threshold_clock_report: $(THR_ECO_DIR)/18_thr_final.odb
 	$(call clock_sessions,$(THR_ECO_FINAL)/$(TOP).def,$(KIT_DIR),$(THR_ECO_DIR)/reports)

@@ -1,10 +1,10 @@
 # ============================================================================
-# final.tcl   Threshold ECO, stage 16: fill, the final design and its timing
+# final.tcl   Threshold ECO, stage 18: fill, the final design and its timing
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
 
-set stage 17_thr_final
+set stage 18_thr_final
 load_eco_stage $::env(STAGE_IN) $setup_corner
 
 filler_placement $fill_cells

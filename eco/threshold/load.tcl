@@ -4,8 +4,8 @@
 #
 # After a held route (eco/threshold/route_held.tcl, eco/threshold/splice.py)
 # the stage's layout is the spliced DEF, which is read into a database of
-# its own. The dont_touch marks of the database before the route, which
-# DEF does not carry, are set again.
+# its own. The dont_touch marks of the database before the route and the
+# supply's global connections, which DEF does not carry, are set again.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -27,6 +27,12 @@ foreach macro $macro_masters {
 read_def $::env(ROUTE_SPLICED)
 source $kit_dir/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
+
+# DEF carries no global connections, which the cells of later steps need,
+# fill among them: the supply rules of flow/power_grid.tcl
+add_global_connection -net $power_net  -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
 
 foreach name $held_cells {
     [[block] findInst $name] setDoNotTouch 1

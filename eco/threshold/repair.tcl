@@ -1,5 +1,5 @@
 # ============================================================================
-# repair.tcl   Threshold ECO, stages 15 and 16: repair where the change reaches
+# repair.tcl   Threshold ECO, stages 15 to 17: repair where the change reaches
 # ============================================================================
 #
 # Extracts the routed layout and times it at SS and FF in both modes. Only
@@ -9,8 +9,8 @@
 # load, setup and hold are repaired on the paths that the change reaches
 # and nowhere else. Cells that the repair adds or resizes are legalized
 # with the others locked, and the wires of their nets are removed for the
-# held route that follows. The second round repairs only if setup or hold
-# still misses.
+# held route that follows. The later rounds repair only if setup, hold,
+# slew or load still misses.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -23,9 +23,11 @@ set_routing_layers -signal $min_layer-$max_layer
 set ::clock_tree_built 1
 set banned_cells [read_banned_cells]
 
-# Setup keeps 10 ps in hand, as in the kit ECO; hold the ECO margin, at the
-# ends under it only
-set thr_setup_margin 10
+# Setup keeps 5 ps in hand on the routed layout, hold the ECO margin, at
+# the ends under it only. The start's own worst end at SS, the tap RAM
+# clock gate's enable, reads +6.4 ps in the flow and lies out of reach: with
+# 10 ps in hand, a repair chased it with 94 buffers and 191 resized cells.
+set thr_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -165,6 +167,14 @@ proc hold_out_of_reach {} {
         [llength $held_cells] cells and [llength $held_nets] nets held"
 }
 
+proc repair_setup {} {
+    global thr_setup_margin
+    repair_timing -setup -setup_margin $thr_setup_margin -skip_buffering
+    if {[lindex [worst_slacks] 0] < 0} {
+        repair_timing -setup -setup_margin $thr_setup_margin
+    }
+}
+
 proc release_held {} {
     global held_cells held_nets
     foreach inst $held_cells {
@@ -183,29 +193,45 @@ proc release_held {} {
 # the repair set the new compare paths, 1.3 ns late, apart as out of reach
 # and left them at -0.71 ns. Repair settings of the tool, where it has
 # them, come from THR_REPAIR_CONFIG.
+# Only the first round takes them: a later one, at the same price, added
+# 240 buffers and resized 210 cells for 10 ends within 26 ps
 set repair_config [expr {[info exists ::env(THR_REPAIR_CONFIG)] ? $::env(THR_REPAIR_CONFIG) : ""}]
-if {$repair_config ne ""} {
+if {$repair_config ne "" && ![info exists ::env(REPAIR_IF_MISSED)]} {
     set_opt_config {*}$repair_config
 }
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 
 set before [cell_state]
+set eco_start [dict create]
+foreach line [read_list $::env(START_CELLS)] {
+    dict set eco_start [lindex $line 0] [lrange $line 1 end]
+}
 lassign [worst_slacks] setup hold
-puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+free_scan_enable
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+hold_scan_enable
+puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps, %d slew and %d load violations" \
+    $setup $hold $slews $loads]
 set changed {}
 set restored {}
-if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 0} {
-    puts "Threshold ECO: setup and hold met, nothing repaired"
+# A later round repairs when setup misses, or hold has less than 3 ps in
+# hand, or a slew or load misses
+if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews == 0 && $loads == 0} {
+    puts "Threshold ECO: setup, hold, slew and load met, nothing repaired"
 } else {
     hold_out_of_reach
     remove_fillers
 
+    # Setup by sizing alone first: with buffers allowed, a step that took
+    # the worst end from -1 to +7 ps added 228 buffers and resized 199
+    # cells. Buffers come in only where sizing leaves setup missed.
     bar_delay_cells
-    repair_timing -setup -setup_margin $thr_setup_margin
+    repair_setup
     free_scan_enable
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     hold_scan_enable
-    repair_timing -setup -setup_margin $thr_setup_margin
+    repair_setup
     free_delay_cells
 
     report_to ${stage}_hold_ends.rpt {
@@ -218,25 +244,29 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 0} {
     repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
     release_held
 
-    # Start cells that the repair only moved go back to their places; new
-    # and resized cells are legalized and their nets routed again
+    # A start cell that has its start cell again, moved by this repair or
+    # resized back after an earlier one, goes back to its start place, and
+    # so does a cell that this repair only moved. New and resized cells are
+    # legalized around them and their nets routed again.
     foreach inst [[block] getInsts] {
         if {[is_fill $inst]} {
             continue
         }
         set cell [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $before $cell]} {
+        if {[dict exists $eco_start $cell] && [lindex [dict get $eco_start $cell] 0] eq [lindex $now 0]} {
+            set home [dict get $eco_start $cell]
+        } elseif {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] eq [lindex $now 0]} {
+            set home [dict get $before $cell]
+        } else {
             lappend changed $inst
-        } elseif {[dict get $before $cell] ne $now} {
-            lassign [dict get $before $cell] master location orient
-            if {$master eq [lindex $now 0]} {
-                $inst setOrient $orient
-                $inst setLocation {*}$location
-                lappend restored $inst
-            } else {
-                lappend changed $inst
-            }
+            continue
+        }
+        if {$home ne $now} {
+            lassign $home master location orient
+            $inst setOrient $orient
+            $inst setLocation {*}$location
+            lappend restored $inst
         }
     }
     legalize $changed

@@ -19,11 +19,15 @@ source [file join [file dirname [info script]] common.tcl]
 set name $::env(ROUTE_NAME)
 
 # Wires of other nets are released over the pins of the given cells, on
-# these layers and within each margin in turn, until the route closes. At
-# margin 0 the first patch released 236 nets (243 with V2 as well); without
-# any, 19 pins of new cells had no access.
+# these layers and within a margin. At margin 0 the first patch released
+# 236 nets (243 with V2 as well); without any, 19 pins of new cells had no
+# access. Where violations are left, the held nets that they name are
+# released too and the route is tried again, and the margin grows only
+# when that names none: the first repair left 2 violations at margins 0
+# and 0.05 um, and growing the margin to 0.1 um released 731 nets.
 set access_layers {M1 V1 M2}
 set access_margins {0 0.05 0.1 0.2}
+set attempts 6
 
 # ----------------------------------------------------------------------------
 # Held wires
@@ -130,7 +134,7 @@ proc covers_access {net zones} {
 
 # The router needs the cells' Liberty views: without them it left 15,000
 # violations on the same nets
-proc held_route {margin} {
+proc held_route {margin extra} {
     global setup_corner kit_dir min_layer max_layer clock_min_layer route_adjustment report_dir build_dir name
     read_libraries $setup_corner
     read_db $::env(ROUTE_DB)
@@ -146,7 +150,7 @@ proc held_route {margin} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
-            if {[covers_access $net $zones]} {
+            if {[dict exists $extra [$net getName]] || [covers_access $net $zones]} {
                 odb::dbWire_destroy [$net getWire]
                 lappend released [$net getName]
                 lappend to_route [$net getName]
@@ -159,8 +163,13 @@ proc held_route {margin} {
         }
     }
     puts "Held route: margin $margin um, $held nets held as special wiring ($shapes shapes),\
-        [llength $to_route] nets to route, [llength $released] of them over the pins of new cells"
+        [llength $to_route] nets to route, [llength $released] of them released\
+        ([dict size $extra] for violations of an earlier try)"
     write_list $build_dir/${name}_released.txt [lsort $released]
+    set ::routed_names [dict create]
+    foreach net_name $to_route {
+        dict set ::routed_names $net_name 1
+    }
     if {![llength $to_route]} {
         return 1
     }
@@ -190,14 +199,25 @@ proc held_route {margin} {
             -verbose              1
     } message]} {
         puts "Held route: the route stopped at margin $margin um: $message"
+        set ::violation_nets {}
         return 0
     }
 
+    # Nets that the violations name, for the next try
     set violations 0
+    set ::violation_nets {}
     set channel [open $drc_report r]
     foreach line [split [read $channel] \n] {
-        if {[string match "violation type:*" [string trim $line]]} {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
             incr violations
+        }
+        if {[string match "srcs:*" $line]} {
+            foreach word [lrange [split $line] 1 end] {
+                if {[regexp {^net:(.+)$} $word -> net_name] && $net_name ni {VDD VSS}} {
+                    lappend ::violation_nets $net_name
+                }
+            }
         }
     }
     close $channel
@@ -212,15 +232,32 @@ proc held_route {margin} {
 }
 
 set done 0
-foreach margin $access_margins {
-    if {[held_route $margin]} {
+set margin_index 0
+set extra [dict create]
+for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+    set margin [lindex $access_margins $margin_index]
+    if {[held_route $margin $extra]} {
         set done 1
         break
     }
+    set more 0
+    foreach net_name [lsort -unique $::violation_nets] {
+        if {![dict exists $::routed_names $net_name] && ![dict exists $extra $net_name]} {
+            dict set extra $net_name 1
+            incr more
+        }
+    }
+    if {!$more} {
+        incr margin_index
+        if {$margin_index >= [llength $access_margins]} {
+            break
+        }
+    }
+    puts "Held route: try $attempt left violations; $more more held nets released, margin [lindex $access_margins $margin_index] um"
     ord::clear
 }
 if {!$done} {
-    error "the held route did not close at any margin ($access_margins um)"
+    error "the held route did not close in $attempts tries"
 }
 
 set antennas [check_antennas -report_file $report_dir/${name}_antennas.rpt]
