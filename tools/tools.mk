@@ -23,7 +23,9 @@ HOLD_REPAIR_OPTIONS = -hold_missed_only
 
 # laypnr's setup repair weighs slack against area, and gave up the threshold
 # ECO's new compare paths at -0.02 ns for 1.8% of area for 1% of period. This
-# price lets it go on to close them.
+# price lets it go on to close them; the ECO sets it for its repair on the
+# placement and its first routed repair only, since at this price a later
+# round spent 240 buffers and 210 resized cells on 10 ends within 26 ps.
 THRESHOLD_REPAIR_CONFIG = -area_per_period 30
 
 # laypnr's tree leaves aim at the libraries' slew pace times the load ratio
