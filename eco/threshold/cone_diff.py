@@ -171,9 +171,20 @@ class Simulator:
         self.random = random.Random(seed)
 
     def leaf(self, key):
+        """Half the patterns even, a quarter with the leaf mostly 0 and a
+        quarter mostly 1 (one in eight), so that conditions that need many
+        leaves at one value are met too: with even patterns alone, 8,192 of
+        them took a gate for the next value of u_seq.ue_thresh[10] that
+        differed in 4 of 16,384 other patterns."""
         value = self.leaf_values.get(key)
         if value is None:
-            value = self.leaf_values[key] = self.random.getrandbits(self.width)
+            half = self.width // 2
+            quarter = (self.width - half) // 2
+            rest = self.width - half - quarter
+            bits = self.random.getrandbits
+            low = bits(quarter) & bits(quarter) & bits(quarter)
+            high = bits(rest) | bits(rest) | bits(rest)
+            value = self.leaf_values[key] = bits(half) | (low << half) | (high << (half + quarter))
         return value
 
     def gate(self, master, pin):
@@ -560,6 +571,12 @@ class Patch:
         self.resolved = {}
         self.decomposed = []
         self.unmatched_cost = {}
+        self.check_new = self.check_db = None
+        self.check_width = 0
+        self.refuted = 0
+        self.supports = {}
+        self.exact_limit = 20
+        self.exact_simulator = None
 
     def db_net(self, net):
         """The start database's net with the function of the patched
@@ -571,6 +588,12 @@ class Patch:
         value = self.new_values[net]
         candidates = self.db_nets_of_value.get(value) if informative(value, self.width) else None
         if not candidates:
+            return None
+        # The match must hold on a second, independent set of patterns too
+        candidates = [entry for entry in candidates if self.check_db[entry[1]] == self.check_new[net]
+                      and self.same_function(net, entry[1])]
+        if not candidates:
+            self.refuted += 1
             return None
         unit = unit_of(net)
         self.by_value += 1
@@ -606,6 +629,104 @@ class Patch:
         if decomposed is not None:
             return decomposed
         return self.copy(inst, pin)
+
+    # ------------------------------------------------------------------
+    # Supports and exact checks
+    # ------------------------------------------------------------------
+
+    def support(self, netlist, net):
+        """The leaves (registers, macros, clock gates, ports) that a net's
+        cone reads."""
+        memo = self.supports.setdefault(netlist.label, {})
+        if net in memo:
+            return memo[net]
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                memo[current] = frozenset([("undriven", current)])
+                continue
+            inst, pin = source
+            if inst == "PORT":
+                memo[current] = frozenset([("port", current)])
+                continue
+            kind = kind_of(netlist.masters[inst])
+            if kind == "tie":
+                memo[current] = frozenset()
+                continue
+            if kind != "gate":
+                memo[current] = frozenset([("leaf", inst, pin)])
+                continue
+            master = netlist.masters[inst]
+            inputs = [other for name, other in netlist.pins[inst].items() if self.lef[master][name] != "OUTPUT"]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in memo)
+                continue
+            memo[current] = frozenset().union(*(memo[other] for other in inputs))
+        return memo[net]
+
+    def exact_values(self, netlist, net, leaves):
+        """The net's values over every assignment of the given leaves."""
+        count = len(leaves)
+        width = 1 << count
+        mask = (1 << width) - 1
+        patterns = {}
+        for index, leaf in enumerate(leaves):
+            # bit j of the pattern word is bit index of j
+            block = (1 << (1 << index)) - 1
+            word = 0
+            period = 1 << (index + 1)
+            for start in range(1 << index, width, period):
+                word |= block << start
+            patterns[leaf] = word
+        values = {}
+        stack = [(net, False)]
+        simulator = self.exact_simulator
+        while stack:
+            current, expanded = stack.pop()
+            if current in values:
+                continue
+            source = netlist.driver.get(current)
+            if source is None:
+                values[current] = patterns[("undriven", current)]
+                continue
+            inst, pin = source
+            if inst == "PORT":
+                values[current] = patterns[("port", current)]
+                continue
+            master = netlist.masters[inst]
+            kind = kind_of(master)
+            if kind == "tie":
+                values[current] = mask if base_of(master) == "TIEHI" else 0
+                continue
+            if kind != "gate":
+                values[current] = patterns[("leaf", inst, pin)]
+                continue
+            function, names = simulator.gate(master, pin)
+            inputs = [netlist.pins[inst][name] for name in names]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in values)
+                continue
+            values[current] = function(*(values[other] for other in inputs)) & mask
+        return values[net], mask
+
+    def same_function(self, new_net, db_net):
+        """False where the supports differ or, for small supports, where the
+        functions differ on some assignment; True otherwise."""
+        support = self.support(self.new, new_net)
+        if support != self.support(self.db, db_net):
+            return False
+        if len(support) <= self.exact_limit:
+            leaves = sorted(support)
+            first, _ = self.exact_values(self.new, new_net, leaves)
+            second, _ = self.exact_values(self.db, db_net, leaves)
+            return first == second
+        return True
 
     # ------------------------------------------------------------------
     # A changed cone as the replaced one and a difference
@@ -670,6 +791,23 @@ class Patch:
         seen.discard(net)
         return seen
 
+    def same_decomposition(self, net, combine, out_inverted, old, part):
+        """The same test for a net built as one gate of a start net and a
+        patched one."""
+        support = self.support(self.new, net)
+        if support != self.support(self.db, old) | self.support(self.new, part):
+            return False
+        if len(support) > self.exact_limit:
+            return True
+        leaves = sorted(support)
+        target, mask = self.exact_values(self.new, net, leaves)
+        old_value, _ = self.exact_values(self.db, old, leaves)
+        part_value, _ = self.exact_values(self.new, part, leaves)
+        result = (old_value & part_value) if combine == "and" else (old_value | part_value)
+        if out_inverted:
+            result ^= mask
+        return result == target
+
     def decompose(self, net):
         """The net as one two-input gate of a net of the replaced cones and
         a smaller part of the patched cone, when the values allow it: the
@@ -698,6 +836,16 @@ class Patch:
                 for part, part_value in parts:
                     result = (old_value & part_value) if combine == "and" else (old_value | part_value)
                     if result != target:
+                        continue
+                    check_old, check_part = self.check_db[old], self.check_new[part]
+                    check = (check_old & check_part) if combine == "and" else (check_old | check_part)
+                    if out_inverted:
+                        check ^= (1 << self.check_width) - 1
+                    if check != self.check_new[net]:
+                        self.refuted += 1
+                        continue
+                    if not self.same_decomposition(net, combine, out_inverted, old, part):
+                        self.refuted += 1
                         continue
                     price = self.cost(part) + 1
                     if price < own and (best is None or price < best[0]):
@@ -789,7 +937,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     parser.add_argument("--banned", help="the updated kit's list of barred cells")
-    parser.add_argument("--patterns", type=int, default=8192, help="random patterns of the leaves")
+    parser.add_argument("--patterns", type=int, default=16384, help="random patterns of the leaves")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--decompose", action="store_true",
                         help="build changed nets from nets of the replaced cones where one gate suffices")
@@ -837,6 +985,12 @@ def main():
                                "removing registers is not handled")
 
     patch = Patch(patched, patched_nodes, patched_values, start, start_nodes, start_values, lef, args.patterns)
+    # A second, independent set of patterns confirms every match by values
+    checker = Simulator(simulator.functions, args.patterns, args.seed + 1000)
+    patch.check_new = checker.run(patched, patched.order)
+    patch.check_db = checker.run(start, start.order)
+    patch.check_width = args.patterns
+    patch.exact_simulator = simulator
     if args.banned:
         patch.banned = set(pathlib.Path(args.banned).read_text().split())
     # The start nets that the changed end points read now, through the
@@ -926,6 +1080,8 @@ def main():
         line(f"barred cells as LVT twins  {patch.twins}")
         line(f"tie cells copied           {patch.constants}")
         line(f"nets from replaced cones   {len(patch.decomposed)}")
+        line(f"matches refuted            {patch.refuted}   (by a second set of {args.patterns} patterns, the leaves"
+             f" that they read, or every value of up to {patch.exact_limit} leaves)")
         line(f"rewired loads              {len(rewire)}")
         line()
         line("New registers:")

@@ -454,8 +454,14 @@ proc unit_of {name} {
     return [lindex [split $name .] 0]
 }
 
+# A clock leaf takes at most max_new_sinks of the new flops, so that its
+# slew stays within the limit: the first patch put 17 flops of u_peak on
+# one leaf, whose clock pins then read 75 ps at TT against 60 ps
+set max_new_sinks 2
+set new_sinks [dict create]
+
 proc nearest_neighbour {inst root} {
-    global by_root
+    global by_root new_sinks max_new_sinks
     if {![dict exists $by_root $root]} {
         error "no start register on $root for [$inst getName]"
     }
@@ -469,7 +475,12 @@ proc nearest_neighbour {inst root} {
     set ranked [lsort -integer -index 0 [lsort -real -index 1 $ranked]]
     foreach entry $ranked {
         set other [lindex $entry 2]
+        set leaf [[[$other findITerm CLK] getNet] getName]
+        if {[dict exists $new_sinks $leaf] && [dict get $new_sinks $leaf] >= $max_new_sinks} {
+            continue
+        }
         if {[may_lead $other]} {
+            dict incr new_sinks $leaf
             return $other
         }
     }

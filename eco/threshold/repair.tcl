@@ -23,9 +23,11 @@ set_routing_layers -signal $min_layer-$max_layer
 set ::clock_tree_built 1
 set banned_cells [read_banned_cells]
 
-# Setup keeps 10 ps in hand, as in the kit ECO; hold the ECO margin, at the
-# ends under it only
-set thr_setup_margin 10
+# Setup keeps 5 ps in hand on the routed layout, hold the ECO margin, at
+# the ends under it only. The start's own worst end at SS, the tap RAM
+# clock gate's enable, reads +6.4 ps in the flow and lies out of reach: with
+# 10 ps in hand, a repair chased it with 94 buffers and 191 resized cells.
+set thr_setup_margin 5
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
@@ -165,6 +167,14 @@ proc hold_out_of_reach {} {
         [llength $held_cells] cells and [llength $held_nets] nets held"
 }
 
+proc repair_setup {} {
+    global thr_setup_margin
+    repair_timing -setup -setup_margin $thr_setup_margin -skip_buffering
+    if {[lindex [worst_slacks] 0] < 0} {
+        repair_timing -setup -setup_margin $thr_setup_margin
+    }
+}
+
 proc release_held {} {
     global held_cells held_nets
     foreach inst $held_cells {
@@ -183,8 +193,10 @@ proc release_held {} {
 # the repair set the new compare paths, 1.3 ns late, apart as out of reach
 # and left them at -0.71 ns. Repair settings of the tool, where it has
 # them, come from THR_REPAIR_CONFIG.
+# Only the first round takes them: a later one, at the same price, added
+# 240 buffers and resized 210 cells for 10 ends within 26 ps
 set repair_config [expr {[info exists ::env(THR_REPAIR_CONFIG)] ? $::env(THR_REPAIR_CONFIG) : ""}]
-if {$repair_config ne ""} {
+if {$repair_config ne "" && ![info exists ::env(REPAIR_IF_MISSED)]} {
     set_opt_config {*}$repair_config
 }
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
@@ -211,12 +223,15 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
     hold_out_of_reach
     remove_fillers
 
+    # Setup by sizing alone first: with buffers allowed, a step that took
+    # the worst end from -1 to +7 ps added 228 buffers and resized 199
+    # cells. Buffers come in only where sizing leaves setup missed.
     bar_delay_cells
-    repair_timing -setup -setup_margin $thr_setup_margin
+    repair_setup
     free_scan_enable
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     hold_scan_enable
-    repair_timing -setup -setup_margin $thr_setup_margin
+    repair_setup
     free_delay_cells
 
     report_to ${stage}_hold_ends.rpt {
