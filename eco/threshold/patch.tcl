@@ -454,11 +454,30 @@ proc unit_of {name} {
     return [lindex [split $name .] 0]
 }
 
-# A clock leaf takes at most max_new_sinks of the new flops, so that its
-# slew stays within the limit: the first patch put 17 flops of u_peak on
-# one leaf, whose clock pins then read 75 ps at TT against 60 ps
+# Each new flop takes the clock leaf whose buffer is nearest, and a leaf
+# takes at most max_new_sinks of them, so that its slew stays within the
+# limit. The nearest start flop's leaf put 17 flops of u_peak on one leaf,
+# whose clock pins read 75 ps at TT against 60 ps, and its buffer could
+# lie 60 um from a new flop placed beside its fan-in.
 set max_new_sinks 2
 set new_sinks [dict create]
+
+# The place of the cell that drives a clock leaf
+proc leaf_driver_centre {net} {
+    global driver_centres
+    set name [$net getName]
+    if {![dict exists $driver_centres $name]} {
+        set place {0 0}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set place [centre [$iterm getInst]]
+            }
+        }
+        dict set driver_centres $name $place
+    }
+    return [dict get $driver_centres $name]
+}
+set driver_centres [dict create]
 
 proc nearest_neighbour {inst root} {
     global by_root new_sinks max_new_sinks
@@ -466,15 +485,14 @@ proc nearest_neighbour {inst root} {
         error "no start register on $root for [$inst getName]"
     }
     lassign [centre $inst] x y
-    set unit [unit_of [$inst getName]]
     set ranked {}
     foreach other [dict get $by_root $root] {
-        lassign [centre $other] ox oy
-        lappend ranked [list [expr {[unit_of [$other getName]] ne $unit}] [expr {abs($ox - $x) + abs($oy - $y)}] $other]
+        lassign [leaf_driver_centre [[$other findITerm CLK] getNet]] ox oy
+        lappend ranked [list [expr {abs($ox - $x) + abs($oy - $y)}] $other]
     }
-    set ranked [lsort -integer -index 0 [lsort -real -index 1 $ranked]]
+    set ranked [lsort -real -index 0 $ranked]
     foreach entry $ranked {
-        set other [lindex $entry 2]
+        set other [lindex $entry 1]
         set leaf [[[$other findITerm CLK] getNet] getName]
         if {[dict exists $new_sinks $leaf] && [dict get $new_sinks $leaf] >= $max_new_sinks} {
             continue
