@@ -436,29 +436,29 @@ each group's arcs, at SS (run handoff-6, compared by
 ``scripts/compare_models.py``). A positive setup change needs more time
 before the clock edge, and a positive output change gives a later output.
 
-========================================= ================== ================= ====================================================
+========================================= ================== ================= ==============================================================
 Ports                                     Setup or output    Hold              Cause
-========================================= ================== ================= ====================================================
-``ahb_hwdata[11:8]``                      +21.7 to +135.6 ps -6.5 to +3.8 ps   new paths into ``THRESH[11:8]``
-``ahb_hrdata[0,1,8:11]``                  -36.1 to +74.2 ps                    read multiplexer of ``ID`` and ``THRESH`` rebuilt
-other ``ahb_hrdata``                      +2.5 to +44.3 ps                     read multiplexer's cells resized by the repair
-``rst_fabric_n``                          +39.0 to +50.5 ps  +9.9 to +11.7 ps  new registers of ``THRESH[11:8]`` on its reset
-``rst_core_n``                            -28.8 ps                             clock insertion delay, below
-other AHB inputs                          -10.3 to -2.6 ps   +4.1 to +9.0 ps   clock insertion delay of ``clk_fabric``, below
-``ahb_hreadyout``, ``ahb_hresp``, ``irq`` +3.0 to +19.6 ps                     clock insertion delay of ``clk_fabric``, below
-``tap_*`` inputs                          -17.7 to -10.0 ps  +10.9 to +19.7 ps clock insertion delay of ``clk_core``, below
-``tap_ready``                             +14.3 ps                             clock insertion delay of ``clk_core``, below
-``rec_data``, ``rec_valid``               +10.3 to +16.2 ps                    clock insertion delay of ``clk_core``, below
-``rec_ready``                             -13.1 to -12.3 ps  +14.4 to +14.9 ps clock insertion delay of ``clk_core``, below
-``scan_*``                                -13.9 to +15.3 ps  +4.3 to +15.3 ps  clock insertion delay of both clocks, below
-========================================= ================== ================= ====================================================
+========================================= ================== ================= ==============================================================
+``ahb_hwdata[11:8]``                      +22.9 to +166.1 ps -5.3 to +8.0 ps   new paths into ``THRESH[11:8]``
+``ahb_hrdata[0,1,8:11]``                  -26.6 to +59.3 ps                    read multiplexer of ``ID`` and ``THRESH`` rebuilt
+other ``ahb_hrdata``                      -11.7 to +34.0 ps                    read multiplexer's cells resized by the repair
+``rst_fabric_n``                          +45.5 to +52.5 ps  +12.5 to +13.8 ps new registers of ``THRESH[11:8]`` on its reset
+``rst_core_n``                            -15.2 ps                             clock insertion delay, below
+other AHB inputs                          -14.4 to +3.6 ps   +2.1 to +12.1 ps  clock insertion delay of ``clk_fabric``, below
+``ahb_hreadyout``, ``ahb_hresp``, ``irq`` +7.9 to +9.6 ps                      clock insertion delay of ``clk_fabric``, below
+``tap_*`` inputs                          -10.6 to -5.5 ps   +6.1 to +12.2 ps  clock insertion delay of ``clk_core``, below
+``tap_ready``                             +9.2 ps                              clock insertion delay of ``clk_core``, below
+``rec_data``, ``rec_valid``               -15.7 to +9.8 ps                     clock insertion delay of ``clk_core`` and resized cells, below
+``rec_ready``                             +4.9 to +7.8 ps    -8.2 ps           clock insertion delay of ``clk_core``, below
+``scan_*``                                -16.1 to +15.5 ps  +5.5 to +16.8 ps  clock insertion delay of both clocks, below
+========================================= ================== ================= ==============================================================
 
 The clock tree keeps its cells, places and wires, but its extracted
-capacitance rises by 185 fF over 81 of its 590 nets at TT, up to 3.1 fF
-on a trunk (``clknet_1_0_0_clk_core``) and up to 19 fF on the leaves that
-took the new flip-flops. The wires that the ECO routed again now lie
-closer to the clock wires than the tree's double spacing kept the routes
-of release 1.1. The models' clock tree paths grow by 13.6 to 14.2 ps on
-``clk_core`` and 6.1 to 7.2 ps on ``clk_fabric`` at SS, so the SoC's
-clock budget to the block's pins and its port timing must be read from the
-views of release 1.2.
+capacitance rises by 323 fF over 105 of its 590 nets at TT, most of it on
+the leaves of the peak unit's clock gate that took the new flip-flops (up
+to 28 fF), and up to 5.9 fF on a gate's trunk. The wires that the ECO
+routed again lie closer to the clock wires than the tree's double spacing
+kept the routes of release 1.1. The models' clock tree paths grow by 15.1
+to 27.2 ps on ``clk_core`` and 6.6 to 8.9 ps on ``clk_fabric`` at SS, so
+the SoC's clock budget to the block's pins and its port timing must be
+read from the views of release 1.2.
