@@ -180,6 +180,22 @@ violation.
   step by step with the machine's load beside it. ci-1 ran release 1.1's
   steps in turn in 13 min 49 s, and ci-2 to ci-4 the two chains with the
   threshold checks in 12 min 6 s to 12 min 46 s (CI Time record).
+- handoff-5: the hand-off views of kit-eco-5 with the margins under the
+  written SDC's driving cells (``handoff.rst``, section 10).
+- thr-eco-1 to thr-eco-3: ``make threshold_eco`` on kit-eco-5, with
+  respectively each new flip-flop on its nearest start flop's clock leaf
+  (600 changes, 0.67%), the final cone comparison with at most two
+  new flip-flops a leaf (629 changes), and each new flip-flop on the
+  nearest leaf buffer (737 changes, 0.82%) (``threshold_eco.rst``).
+- signoff-16: the whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
+  thr-eco-1. It failed ``equiv``, ``rtl`` and ``gatesim`` on
+  ``u_seq.ue_thresh[10]``, whose copied cone reused a start net that
+  matched it on random patterns only, and ``clocks`` on a clock slew of
+  75.1 ps at TT.
+- handoff-6: the hand-off views of thr-eco-3, release 1.2's views under
+  ``views/`` (``handoff.rst``, section 11).
+- signoff-17: the whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
+  thr-eco-3, with ``--record`` (``threshold_eco.rst``, section 5).
 
 ``signoff.csv`` holds the main figures of signoff-12 for the frozen block
 and of signoff-13 for the ECO, written by ``signoff run --record``; later

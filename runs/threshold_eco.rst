@@ -1,0 +1,178 @@
+=====================================
+Peak-Relative Threshold ECO
+=====================================
+
+Release 1.2 adds the peak shift ``K = THRESH[11:8]`` to the first-path
+search: the first path must exceed ``max(T, P >> K)`` for ``K`` of 1 to 15,
+and ``T`` alone for ``K`` = 0 (section 1.8 of the Pamiers-AOA
+Specification). It is made as a functional ECO on release 1.1's handed-off
+database, the kit ECO kit-eco-5 on the updated kit. Release 1.1's RTL,
+bench, model, constraints and flow are unchanged, so ``make`` still
+rebuilds release 1.1.
+
+1. Patch
+========
+
+The change of function, bench, model and documents is kept in four
+patches under ``eco/threshold/``, which ``make threshold_src`` applies to a
+copy of the sources in ``build/threshold/src`` (``eco/apply_patch.py``).
+A patch that does not apply exactly fails the step.
+
+================ ================================================================
+Patch            Change
+================ ================================================================
+``rtl.patch``    the threshold word widened from 8 to 12 bits from ``THRESH`` to
+                 the peak unit, the floor ``P >> K`` registered beside the
+                 threshold, the walk's compare against both, ``ID`` 0x414F4102
+``model.patch``  the model's search against ``T'``, with its own checks and a
+                 comparison with release 1.1's model at ``K`` = 0
+``bench.patch``  ``ID`` and a 12-bit ``THRESH`` in the register run, and the
+                 peak shift run, which follows the released peak run in one
+                 entry of the bench
+``doc.patch``    the specification's search, resets and crossing, and the
+                 interface's register table, reset and meeting requests
+================ ================================================================
+
+The patched RTL synthesizes to 67,981 cells against release 1.1's 67,814,
+and the equivalence check proved the netlist equal to the patched RTL.
+Synthesis adds 44 flip-flops: bits 11 to 8 of seven registers along the
+configuration path and the 16-bit floor.
+
+2. Stages
+=========
+
+``make threshold_eco`` runs the stages of the following table on the start
+database. Each saves a database and runs again only when the content of
+one of its inputs has changed. The times are those of thr-eco-3 at four
+threads.
+
+================= ===================================================== ========
+Stage             Work                                                  Time
+================= ===================================================== ========
+12_thr_cones      release and patched netlists compared end point by    24 s
+                  end point; changed cones written as a patch
+13_thr_patch      cones copied in, dead gates removed, new cells placed 15 s
+                  in free sites beside their fan-in with every start
+                  cell locked, new flip-flops on the nearest clock
+                  leaves of their clock gate and in its scan chains
+14_thr_route      the changed nets routed with every other wire held    24 s
+15 to 17          three repair rounds, each within the change's reach,  96 s
+                  each with a held route
+18_thr_final      fill, final database, DEF and netlist                 29 s
+================= ===================================================== ========
+
+The cone comparison found 117 of 30,908 end points changed: 44 new
+registers, 23 registers with a new cone (``first_found``, ``first_delay``
+and ``first_power`` of the peak unit) and 6 bits of ``ahb_hrdata``. It
+copied 192 gates and reused 97 start gates whose nets carry the same
+function.
+
+The router holds every wire that the ECO does not change as special
+wiring in a scratch session from the DEF, routes the changed nets, and
+splices their wires back into the database, so that only the changed nets
+and those over the new cells' pins get new wires.
+
+3. Changes
+==========
+
+The change report of ``make threshold_check`` on thr-eco-3 against the
+start, with fill left out, and sign-off's own counts in signoff-17 are
+given in the following table.
+
+=============== =============================== ====================
+Item            Change report                   Sign-off's frozen
+=============== =============================== ====================
+cells added     330, 44 of them flip-flops      330
+cells removed   46                              46
+cells resized   361, 58 of them moved           361
+cells moved     0 start cells without a resize  58
+changes in all  737, 0.82% of 89,564            795, 0.89% of 89,564
+nets rerouted   1,654                           1,700
+masks touched   base layers, M1 to M7, V1 to V6
+supply (M8, M9) unchanged                       unchanged
+=============== =============================== ====================
+
+Sign-off counts a resized cell that the legalizer moved once as resized
+and once as moved, where the change report counts it once. The block has
+no spare cells, so the change adds and removes cells and touches the base
+layers. The chains of ``clk_core`` grow from 1,704 flip-flops (1,703 in
+chain 3) to 1,709 each, and the ``clk_fabric`` chain from 708 to 716.
+
+4. What failed or was tried and not kept
+========================================
+
+- Comparing the netlists by structure alone marked 3,193 end points as
+  changed, since synthesis restructures logic everywhere. Comparing
+  values on random patterns gave the true 117.
+- A cone that reused a start net matched on random patterns only made
+  ``u_seq.ue_thresh[10]`` differ from the RTL in 4 of 16,384 patterns;
+  signoff-16 failed ``equiv``, ``rtl`` and ``gatesim`` on it. A second,
+  biased pattern set, a check that both nets read the same inputs and an
+  exhaustive check of cones up to 20 inputs now decide a reuse.
+- An incremental route of the whole database rerouted about 1,060 nets
+  that the change does not touch. Routing the changed nets with every
+  other wire held replaced it.
+- Placing each new flip-flop after its nearest neighbour in its chain
+  left the chains 21 flip-flops apart, which the routed check refuses;
+  the new flip-flops now fill the chains of their clock to even lengths.
+- Each new flip-flop first took its nearest start flop's clock leaf,
+  which put 17 flip-flops of the peak unit on one leaf (75.1 ps of clock
+  slew at TT in signoff-16, limit 60 ps). At most two a leaf gave
+  104.4 ps, and the nearest leaf buffer, two a leaf at most, 110.4 ps at
+  12 clock pins in signoff-17. The cause is the placement: the new
+  flip-flops of the peak unit stand beside their fan-in, up to about
+  100 um of wire from every leaf buffer of their clock gate. A leaf
+  buffer beside them, or their placement near a leaf, is the next fix.
+
+5. Sign-off
+===========
+
+Run signoff-17 took the whole sign-off of ``signoff/aoa_threshold_eco.toml``
+on thr-eco-3 with ``--record``. It passed 29 checks and failed
+``clocks`` on the clock slew above, which ``signoff/pending`` lists::
+
+    FAIL  clocks       14 of 16 items passed, 622 s
+            fail slew/func/TT: 110.41 ps (at most 60), u_peak.ue_thresh[9]$_SDFFE_PP0P_/CLK; 12 of 12685 pins over
+    SIGNOFF FAIL aoa_threshold_eco (not signed off): 29 passed; failed: clocks
+
+The following table gives its figures beside those of the start, the
+kit ECO of release 1.1 (signoff-15). Timing, power and IR drop rest on
+the SRAMs' typical-only views and are estimates.
+
+=================================== ========================= =========================
+Figure                              Kit ECO 1.1, signoff-15   Threshold ECO, signoff-17
+=================================== ========================= =========================
+setup at SS, TT, FF (func)          +16.0, +121.6, +170.0 ps  +14.8, +113.0, +161.8 ps
+hold at SS, TT, FF (func and shift) +24.2, +12.3, +4.8 ps     +13.4, +13.9, +5.4 ps
+shift mode setup at SS              +0.72 ns                  +0.73 ns (output)
+port registers from the mean, SS    31.1 ps                   33.6 ps
+clock slew at TT                    41.6 ps                   110.4 ps, 12 pins over 60
+slew and capacitance at SS          249.9 ps, 17.4 fF         251.9 ps, 17.5 fF
+static IR drop, VDD and VSS         1.75%, 1.64%              1.76%, 1.65%
+power on the workload, TT           110.8 mW                  110.9 mW (goal 111.4)
+clock, sequential, combinational    6.15, 14.73, 9.31 mW      6.21, 14.79, 9.33 mW
+core cycles per symbol              28,904                    28,904
+SLVT share of instances             1.4%                      1.7% (from the DEF)
+mutants, all and control            93.3%, 90%                96.7%, 90% (own bench
+                                                              alone 93.3%, 90%)
+bench run time in Verilator         74 s                      41.2 s
+=================================== ========================= =========================
+
+The worst hold at SS and TT is the scan input of a new flip-flop
+(``u_peak.peak_floor[0]``), and at FF that of ``u_seq.ue_thresh[8]``. The
+SLVT share of the threshold ECO was counted from its DEF, with fill, tap
+and decap cells left out (1,385 of 82,178), and not by the routed check.
+The frozen table passed with its 148 exceptions, the removed and moved
+cells and the 44 flip-flops added to the clock tree. The bench ran the
+peak shift after the released peak run in one entry, and coverage reached
+99.7% of lines and 99.6% of branches.
+
+6. Not done
+===========
+
+- The clock slew at the new flip-flops of the peak unit (section 4).
+- ``make signoff`` from a clean checkout of all three configurations has
+  not run on this commit, so release 1.2 is not signed off, and the
+  project's own routed floorplan and scan checks have not run on thr-eco-3
+  (its equivalence with the patched RTL was proved, and the scan chains
+  were traced by the patch stage).

@@ -19,20 +19,26 @@ band over the middle third is the M7 keep-out left to the SoC.
 
 ## Status
 
-This is **release 1.1**, the design and flow of commit e4e310d. It lowers
-the block's own power on the sustained workload by 11.6% against release
-1.0, at the same outline, pins, clock, function and throughput
-(`runs/power_recovery.rst`). `make signoff` on a clean clone of that
-commit rebuilt the frozen block to GDS and ended **SIGNOFF PASS** for
-`signoff/aoa.toml` (signoff-14, 29 checks passed), took the kit update ECO to its
-GDS and hand-off views, and ended **SIGNOFF PASS** for
-`signoff/aoa_eco.toml` (signoff-15, 31 checks passed, the frozen table and
-the rebuilt views among them). Both ran with `--release`, nothing is pending,
-the power goals were met, and all 15 steps with the project's own checks
-passed in 150 minutes (`runs/release_1_1.rst`). Later commits change documents
-and records only. Every figure of release 1.1 below comes from those two
-runs, on the layout of run route-17 (netlist 7372e4a1) and its ECO
-kit-eco-5.
+**Release 1.2 is in progress and not signed off.** It adds a first-path
+threshold relative to the peak (`THRESH[11:8]`, `ID` 0x414F4102) as a
+functional ECO on release 1.1's database, with the RTL, bench, model and
+document changes kept as patches in `eco/threshold/` that make applies to
+a copy (`runs/threshold_eco.rst`). The whole sign-off of
+`signoff/aoa_threshold_eco.toml` on the ECO (signoff-17) passed 29 checks
+and failed `clocks` on the clock slew at 12 clock pins of the new
+flip-flops of the peak unit, 110.4 ps at TT against 60 ps, which
+`signoff/pending` lists. `make signoff` from a clean checkout of all three
+configurations has not yet run on release 1.2. The threshold ECO's
+figures below come from signoff-17 on the database thr-eco-3 of this
+commit's flow.
+
+Release 1.1 is the design and flow of commit e4e310d, signed off by `make
+signoff` on a clean clone: **SIGNOFF PASS** for `signoff/aoa.toml`
+(signoff-14) and `signoff/aoa_eco.toml` (signoff-15), both with
+`--release` (`runs/release_1_1.rst`). Its sources are unchanged here, so
+`make` still rebuilds its frozen block and kit ECO, the start of the
+threshold ECO. Its figures below come from those two runs, on the layout
+of run route-17 (netlist 7372e4a1) and its ECO kit-eco-5.
 
 Release 1.0 is the design and flow of commit eef998e, from which `make
 signoff` on a clean clone still rebuilds it (`runs/release_1_0.rst`).
@@ -42,40 +48,60 @@ estimates. `doc/integration.rst` describes the hand-off views for the SoC
 top, and `runs/` keeps the record of every run.
 
 The following table gives each target with its result on the frozen block
-and on the ECO of release 1.1.
+and the kit ECO of release 1.1, and on the threshold ECO of release 1.2.
 
-| Target | Limit | Frozen block | ECO, updated kit | State |
-|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +35.7 ps | +16.0 ps | met |
-| Setup at TT and FF, outputs included | slack >= 0 | +140.8 ps, +185.7 ps | +121.6 ps, +170.0 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +11.7, +4.5 ps | +24.2, +12.3, +4.8 ps | met |
-| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.79 ns | +0.72 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 29.5 ps, 6.6 ps | 31.1 ps, 6.8 ps | met |
-| Clock-pin slew at TT | 60 ps | 39.8 ps | 41.6 ps | met |
-| Slew and capacitance at SS | 320 ps, Liberty | 286.5 ps, 16.2 fF | 249.9 ps, 17.4 fF | met |
-| Static IR drop per rail (estimate) | 3% | 1.73% VDD, 1.62% VSS | 1.75% VDD, 1.64% VSS | met |
-| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.8 mW | met |
-| Own power, less 72 mW added for the SRAMs (estimate) | 10% under release 1.0 | 38.4 mW, release 1.0 43.4 mW (-11.6%) | 38.8 mW, release 1.0 43.8 mW (-11.6%) | met |
-| Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | met |
-| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | met |
-| SLVT share of instances | 32% | 3.7% | 1.4% | met |
-| Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan | same outline | met |
-| Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met |
-| Global route overflow, router violations | 0, 0 | 0, 0 | 0, 0 | met |
-| DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | met |
-| Crossings, structure, equivalence, RTL match | proved | pass | pass | met |
-| Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 93.3% and 90% | 99.7% lines, 93.3% and 90% | met |
-| Bench run time in Verilator | 40 s | 79 s | 74 s | open |
-| Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | met |
-| Barred cells left, other instances changed | 0, under 5% | | 0 left of 1,883; 37 changed (0.04%) | met |
-| Frozen ports, pins, outline, placement, clock tree, logic | unchanged | | unchanged, 1 cell excepted | met |
-| Hand-off views against the database | `make check_handoff` | | 10 of 10 checks | met |
+| Target | Limit | Frozen block 1.1 | Kit ECO 1.1 | Threshold ECO 1.2 | State |
+|---|---|---|---|---|---|
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +35.7 ps | +16.0 ps | +14.8 ps | met |
+| Setup at TT and FF, outputs included | slack >= 0 | +140.8 ps, +185.7 ps | +121.6 ps, +170.0 ps | +113.0 ps, +161.8 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +11.7, +4.5 ps | +24.2, +12.3, +4.8 ps | +13.4, +13.9, +5.4 ps | met |
+| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.79 ns | +0.72 ns | +0.73 ns | met |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 29.5 ps, 6.6 ps | 31.1 ps, 6.8 ps | 33.6 ps, 7.3 ps | met |
+| Clock-pin slew at TT | 60 ps | 39.8 ps | 41.6 ps | 110.4 ps at 12 new flip-flops | open |
+| Slew and capacitance at SS | 320 ps, Liberty | 286.5 ps, 16.2 fF | 249.9 ps, 17.4 fF | 251.9 ps, 17.5 fF | met |
+| Static IR drop per rail (estimate) | 3% | 1.73% VDD, 1.62% VSS | 1.75% VDD, 1.64% VSS | 1.76% VDD, 1.65% VSS | met |
+| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.8 mW | 110.9 mW, goal 111.4 mW | met |
+| Own power, less 72 mW added for the SRAMs (estimate) | 10% under release 1.0 | 38.4 mW, release 1.0 43.4 mW (-11.6%) | 38.8 mW, release 1.0 43.8 mW (-11.6%) | 38.9 mW | met |
+| Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | met |
+| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | 67,919 | met |
+| SLVT share of instances | 32% | 3.7% | 1.4% | 1.7% (from the DEF) | met |
+| Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan | same outline | same outline | met |
+| Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met |
+| Global route overflow, router violations | 0, 0 | 0, 0 | 0, 0 | sign-off routing passed | met |
+| DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | met |
+| Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | met |
+| Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 93.3% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% (own bench 93.3%, 90%) | met |
+| Bench run time in Verilator | 40 s | 79 s | 74 s | 41.2 s | open |
+| Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | 8 chains, 12,679 flops (scan check not run) | met (1.1), open (1.2) |
+| Barred cells left, other instances changed | 0, under 5% | | 0 left of 1,883; 37 changed (0.04%) | barred cells of the patch taken as their LVT twins, not counted on the result | met (1.1), open (1.2) |
+| Threshold ECO changes: added, removed, resized, moved | under 1% of 89,564 | | | 330, 46, 361, 58: 795 (0.89%) in sign-off, 737 (0.82%) in the change report | met |
+| Frozen ports, pins, outline, placement, clock tree, logic | unchanged | | unchanged, 1 cell excepted | unchanged but logic, 148 cells excepted | met |
+| Hand-off views against the database | `make check_handoff` | | 10 of 10 checks | 11 of 11 checks (handoff-6) | met |
 
 The synthesis script has a guard of its own at 105,000 cells, and
 synthesis gave 67,790 cells with buffers and ties.
 
 ## Open items
 
+- Release 1.2 is not signed off: the clock slew at TT at 12 clock pins of
+  the peak unit's new flip-flops is 110.4 ps against 60 ps (signoff-17,
+  in `signoff/pending`). The ECO places them beside their fan-in, up to
+  about 100 um of wire from every leaf buffer of their clock gate
+  (`runs/threshold_eco.rst`, section 4).
+- `make signoff` from a clean checkout has not run on release 1.2, so
+  neither the three configurations together nor the project's routed
+  floorplan, scan shift and barred-cell checks on the threshold ECO have
+  run; its equivalence with the patched RTL was proved.
+- The block has no spare cells, so the threshold ECO adds, removes and
+  resizes cells and changes the base layers and M1 to M7: 795 changes in
+  sign-off's count, 0.89% of the start's 89,564 instances, near the 1%
+  bound.
+- The wires that the threshold ECO routes again lie closer to the clock
+  wires than the tree's double spacing, so the tree's extracted
+  capacitance rises by 323 fF and the clock insertion delay at the views'
+  pins by up to 27 ps at SS (integration notes, section 7.3).
+- CI has not run since the threshold ECO's layout stages and the joined
+  peak shift run were merged.
 - The bench's runs took 79 s and 74 s in Verilator in the release runs
   (release 1.0's bench took 54 s, under load, on an earlier machine of
   the same kind), against 40 s aimed at;
@@ -87,14 +113,11 @@ synthesis gave 67,790 cells with buffers and ties.
 - A core reset drops the event counts that no status transfer has carried
   to the fabric, so events in the last 40 fabric cycles before a core
   reset may be missing from the counters (specification, section 2.6).
-- The hand-off models hold the flat block within 2 ps or 1% under the
-  models' constraints. Under the written SDC's driving cells, which see
-  the model's pin as one lumped load, the committed models of release 1.1
-  read up to 6.92 ps optimistic in hold at the inputs and up to 2.06 ps
-  in setup, at every corner (Hand-off Views, section 10). The models that
-  `make handoff` now writes carry that difference as a margin, and
-  `make check_handoff` holds them to it. The committed views are replaced
-  when they are next made.
+- The hand-off models carry their gap under the written SDC's driving
+  cells as a margin, so that none reads optimistic there, and `make
+  check_handoff` holds them to it at SS, TT and FF (Hand-off Views,
+  sections 10 and 11). The margins hold for the written driving cell and
+  load only.
 - The release 1.1 netlist fills the frozen core to 63.34% at the
   floorplan, against the 62% it was sized for, since the outline stays as
   handed off (`doc/design_review.rst`, R28).
@@ -122,10 +145,11 @@ to a cache folder.
 | `make ci` | the test command that CI runs (`.ci/run`, about 12 minutes): model checks, bench, coverage and mutants through `signoff`, the threshold ECO's design and bench checks, four-state and probe runs, synthesis and its equivalence, the layout flow to detailed routing with its own checks, scan shift, the early sign-off, and the kit ECO with its change count |
 | `make route gds` | the frozen block from a clean checkout to GDS |
 | `make kit kit_eco kit_eco_gds` | the updated kit and the ECO on the frozen routed database |
-| `make handoff check_handoff` | the hand-off views of the ECO in `build/handoff/`, checked against its database |
+| `make handoff check_handoff` | the hand-off views of the threshold ECO in `build/handoff/`, checked against its database |
 | `make views` | the hand-off views copied into `views/` |
 | `make power_breakdown power_breakdown_eco` | the workload power by group, unit, clock gate and SRAM, from a sign-off run's parasitics and activity |
-| `make signoff` | all of the above from a clean checkout, the whole sign-off of both configurations and every own check |
+| `make threshold_eco threshold_gds threshold_check` | the threshold ECO on the kit ECO's database, with its change count |
+| `make signoff` | all of the above from a clean checkout, the whole sign-off of the three configurations and every own check |
 
 A run of `.ci/run` from a clean clone of commit e4e310d, with an empty
 HOME, passed 15 of 15 steps in 47 minutes while the release run shared the
@@ -145,7 +169,7 @@ record CI Time).
 | `tb/` | self-checking testbench, its probe, reset check and scan shift bench |
 | `constraints/` | SDC per mode (`func`, `shift`) |
 | `flow/` | layout stages from floorplan to the routed hold ECO, with their settings |
-| `eco/` | the kit update ECO on the frozen routed database |
+| `eco/` | the kit update ECO on the frozen routed database, and the threshold ECO's patches and layout stages |
 | `views/` | the LEF abstract, Liberty models and pin-order record handed to the SoC (generated) |
 | `tools/` | everything that names the implementation tools |
 | `scripts/` | the project's own checks, the kit builder, the hand-off writers, the power breakdown and CI steps |
