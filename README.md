@@ -29,8 +29,8 @@ and failed `clocks` on the clock slew at 12 clock pins of the new
 flip-flops of the peak unit, 110.4 ps at TT against 60 ps, which
 `signoff/pending` lists. `make signoff` from a clean checkout of all three
 configurations has not yet run on release 1.2. The threshold ECO's
-figures below come from signoff-17 on the database thr-eco-3 of this
-commit's flow.
+figures below come from signoff-17 on the database thr-eco-3, made by the
+flow of commit df70863; later commits change documents and records only.
 
 Release 1.1 is the design and flow of commit e4e310d, signed off by `make
 signoff` on a clean clone: **SIGNOFF PASS** for `signoff/aoa.toml`
