@@ -53,7 +53,7 @@ rcx  = "$kit/rcx_patterns.rules"
 start  = "$start/final/aoa_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M8", "M9"]
-reason = """the ECO adds the changed cones in free sites beside their fan-in and leaves every start cell in its place. The exceptions, in signoff/aoa_threshold_eco.except.toml, are the cells of the replaced cones that it removed and the flip-flops that it added to the clock tree"""
+reason = """the ECO adds the changed cones in free sites beside their fan-in and leaves every start cell in its place. The exceptions, in signoff/aoa_threshold_eco.except.toml, are the cells of the replaced cones that it removed, the start cells that its repair resized and moved, the flip-flops that it added to the clock tree, and the leaf buffer that it added to the tree for the new flip-flops that stand far from every leaf of their clock gate"""
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -706,6 +706,125 @@ proc improve_new_cells {moving} {
 improve_new_cells $added
 
 # ----------------------------------------------------------------------------
+# Clock leaves for new flops far from every leaf buffer
+# ----------------------------------------------------------------------------
+
+# A new flop stands beside its fan-in, and where that lies far from every
+# leaf buffer of its clock gate, the wire to its clock pin breaks the slew
+# limit: with each new flop on the nearest leaf, 12 clock pins of u_peak's
+# new flops, 40 to 104 um from their leaf buffers, read up to 110 ps at TT
+# against 60 ps. New flops farther than leaf_reach from their leaf buffer
+# are gathered in groups of leaf_span, and each group gets a leaf buffer of
+# its own at its centre: the master of the nearest leaf buffer of the same
+# clock gate, driven from that buffer's input net, so that it stands at
+# the same level of the tree as its sibling leaves. These buffers are the
+# only cells that the ECO adds to the clock tree other than flip-flops.
+set leaf_reach [to_dbu 30.0]
+set leaf_span  [to_dbu 40.0]
+
+proc manhattan {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The leaf nets of a clock gate or port: those of its start flops
+proc leaf_nets_of {root} {
+    global by_root
+    set nets [dict create]
+    foreach other [dict get $by_root $root] {
+        dict set nets [[$other findITerm CLK] getNet] 1
+    }
+    return [dict keys $nets]
+}
+
+proc leaf_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+set far_by_root [dict create]
+foreach inst $new_registers {
+    set net [[$inst findITerm CLK] getNet]
+    set distance [manhattan [centre $inst] [leaf_driver_centre $net]]
+    if {$distance > $leaf_reach} {
+        dict lappend far_by_root [dict get $register_roots $inst] $inst
+    }
+}
+
+set leaf_lines {}
+set leaf_index 0
+dict for {root far} $far_by_root {
+    set left $far
+    while {[llength $left]} {
+        # A group: the first flop left and every other within leaf_span of it
+        set seed_place [centre [lindex $left 0]]
+        set group {}
+        set rest {}
+        foreach inst $left {
+            if {[manhattan [centre $inst] $seed_place] <= $leaf_span} {
+                lappend group $inst
+            } else {
+                lappend rest $inst
+            }
+        }
+        set left $rest
+        set sx 0.0
+        set sy 0.0
+        foreach inst $group {
+            lassign [centre $inst] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set place [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+
+        # The nearest leaf buffer of the same clock gate or port
+        set best ""
+        foreach net [leaf_nets_of $root] {
+            set distance [manhattan $place [leaf_driver_centre $net]]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        }
+        set sibling [leaf_driver [lindex $best 1]]
+        set parent [[$sibling findITerm A] getNet]
+        if {$parent eq "NULL"} {
+            error "leaf buffer [$sibling getName] has no input net"
+        }
+        set master [$sibling getMaster]
+
+        set name "thr_clkleaf_$leaf_index"
+        set buffer [odb::dbInst_create [block] $master $name]
+        set leaf [odb::dbNet_create [block] "clknet_thr_leaf_$leaf_index"]
+        $leaf setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $leaf
+        $buffer setLocation [expr {round([lindex $place 0] - [$master getWidth] / 2.0)}] \
+            [expr {round([lindex $place 1] - [$master getHeight] / 2.0)}]
+        $buffer setPlacementStatus PLACED
+        lappend touched [$parent getName] [$leaf getName]
+        foreach inst $group {
+            set old [[$inst findITerm CLK] getNet]
+            lappend touched [$old getName]
+            [$inst findITerm CLK] connect $leaf
+        }
+        lappend leaf_lines [format "%-16s %-20s %2d flops at (%.1f, %.1f) um, driven from %s beside %s %.1f um away" \
+            $name [$master getName] [llength $group] [to_microns [lindex $place 0]] [to_microns [lindex $place 1]] \
+            [$parent getName] [$sibling getName] [to_microns [lindex $best 0]]]
+        incr leaf_index
+    }
+}
+if {$leaf_index} {
+    legalize [lmap line $leaf_lines { [block] findInst [lindex $line 0] }]
+}
+puts "Threshold ECO: $leaf_index clock leaf buffers added for new flops over [to_microns $leaf_reach] um from their leaf"
+foreach line $leaf_lines {
+    puts "  $line"
+}
+
+# ----------------------------------------------------------------------------
 # Repair on the placement
 # ----------------------------------------------------------------------------
 
@@ -865,15 +984,21 @@ report_to ${stage}.rpt {
     puts "start cells (fill left out)   $start_cells"
     puts "gates added                   [llength $patch_gates]"
     puts "registers added               [llength $new_registers]"
-    puts "cells added by the repair      [expr {[llength $added] - [llength $patch_gates] - [llength $new_registers]}]"
+    puts "clock leaf buffers added       $leaf_index"
+    puts "cells added by the repair      [expr {[llength $added] - [llength $patch_gates] - [llength $new_registers] - $leaf_index}]"
     puts "start cells resized            [llength $resized]"
     puts "gates removed, without loads  [llength $removed]"
     puts "end points given new cones    [llength $rewired]"
     puts "nets with new pins            [llength $nets]"
     puts "nets unrouted                 [llength $unrouted]"
     puts ""
-    puts "New registers, their chains and clock nets:"
+    puts "New registers, their chains and clock nets (before the new leaves):"
     foreach line $register_lines {
+        puts "    $line"
+    }
+    puts ""
+    puts "New clock leaf buffers:"
+    foreach line $leaf_lines {
         puts "    $line"
     }
     puts ""
