@@ -387,9 +387,10 @@ GDS cells are those of the installed kit.
 
 Release 1.2 adds the peak shift of the first-path search (section 1.8 of
 the Pamiers-AOA Specification) as a functional ECO on the database of
-release 1.1. Outline, pins, pin order, LEF abstract, supply grid and clock
-tree cells are those of release 1.1. This section lists what the SoC sees
-change.
+release 1.1. Outline, pins, pin order, LEF abstract and supply grid are
+those of release 1.1, and so are the clock tree's cells but for one leaf
+buffer that the ECO adds (section 7.3). This section lists what the SoC
+sees change.
 
 7.1 Registers
 -------------
@@ -432,33 +433,38 @@ driving cells (section 1.1), of up to 6.73 ps on the hold of an input and
 up to 1.90 ps on its setup at SS. The database change moves the timing at
 the ports as well, which the following table gives as the change of the
 models without margins against the committed models of release 1.1, over
-each group's arcs, at SS (run handoff-6, compared by
-``scripts/compare_models.py``). A positive setup change needs more time
-before the clock edge, and a positive output change gives a later output.
+each group's arcs, at SS (run handoff-7, compared by
+``scripts/compare_models.py``; 872 arcs moved by more than 2 ps or 1%). A
+positive setup change needs more time before the clock edge, and a
+positive output change gives a later output.
 
 ========================================= ================== ================= ==============================================================
 Ports                                     Setup or output    Hold              Cause
 ========================================= ================== ================= ==============================================================
-``ahb_hwdata[11:8]``                      +22.9 to +166.1 ps -5.3 to +8.0 ps   new paths into ``THRESH[11:8]``
-``ahb_hrdata[0,1,8:11]``                  -26.6 to +59.3 ps                    read multiplexer of ``ID`` and ``THRESH`` rebuilt
-other ``ahb_hrdata``                      -11.7 to +34.0 ps                    read multiplexer's cells resized by the repair
-``rst_fabric_n``                          +45.5 to +52.5 ps  +12.5 to +13.8 ps new registers of ``THRESH[11:8]`` on its reset
-``rst_core_n``                            -15.2 ps                             clock insertion delay, below
-other AHB inputs                          -14.4 to +3.6 ps   +2.1 to +12.1 ps  clock insertion delay of ``clk_fabric``, below
-``ahb_hreadyout``, ``ahb_hresp``, ``irq`` +7.9 to +9.6 ps                      clock insertion delay of ``clk_fabric``, below
-``tap_*`` inputs                          -10.6 to -5.5 ps   +6.1 to +12.2 ps  clock insertion delay of ``clk_core``, below
-``tap_ready``                             +9.2 ps                              clock insertion delay of ``clk_core``, below
-``rec_data``, ``rec_valid``               -15.7 to +9.8 ps                     clock insertion delay of ``clk_core`` and resized cells, below
-``rec_ready``                             +4.9 to +7.8 ps    -8.2 ps           clock insertion delay of ``clk_core``, below
-``scan_*``                                -16.1 to +15.5 ps  +5.5 to +16.8 ps  clock insertion delay of both clocks, below
+``ahb_hwdata[11:8]``                      +23.2 to +169.7 ps -5.5 to +7.9 ps   new paths into ``THRESH[11:8]``
+``ahb_hrdata[0,1,8:11]``                  -43.9 to +63.3 ps                    read multiplexer of ``ID`` and ``THRESH`` rebuilt
+other ``ahb_hrdata``                      -11.0 to +36.9 ps                    read multiplexer's cells resized by the repair
+``rst_fabric_n``                          +28.5 to +54.0 ps  -21.2 to +13.4 ps new registers of ``THRESH[11:8]`` on its reset
+``rst_core_n``                            -18.1 ps                             clock insertion delay, below
+other AHB inputs                          -14.8 to +5.2 ps   +1.1 to +11.7 ps  clock insertion delay of ``clk_fabric``, below
+``ahb_hreadyout``, ``ahb_hresp``, ``irq`` +6.9 to +9.2 ps                      clock insertion delay of ``clk_fabric``, below
+``tap_*`` inputs                          -12.8 to -8.9 ps   +9.8 to +14.0 ps  clock insertion delay of ``clk_core``, below
+``tap_ready``                             +10.0 ps                             clock insertion delay of ``clk_core``, below
+``rec_data``, ``rec_valid``               -9.7 to +16.9 ps                     clock insertion delay of ``clk_core`` and resized cells, below
+``rec_ready``                             -10.6 to -10.4 ps  +11.7 to +15.9 ps clock insertion delay of ``clk_core``, below
+``scan_*``                                -17.7 to +19.9 ps  +6.2 to +19.8 ps  clock insertion delay of both clocks, below
 ========================================= ================== ================= ==============================================================
 
-The clock tree keeps its cells, places and wires, but its extracted
-capacitance rises by 323 fF over 105 of its 590 nets at TT, most of it on
-the leaves of the peak unit's clock gate that took the new flip-flops (up
-to 28 fF), and up to 5.9 fF on a gate's trunk. The wires that the ECO
-routed again lie closer to the clock wires than the tree's double spacing
-kept the routes of release 1.1. The models' clock tree paths grow by 15.1
-to 27.2 ps on ``clk_core`` and 6.6 to 8.9 ps on ``clk_fabric`` at SS, so
-the SoC's clock budget to the block's pins and its port timing must be
-read from the views of release 1.2.
+The clock tree keeps its cells, places and wires but for one leaf buffer,
+which the ECO adds beside the 19 new flip-flops of the peak unit's clock
+gate, driven from the same net as the nearest leaf buffer of that gate.
+The models' clock tree paths grow by 8.5 to 15.5 ps on ``clk_core`` and
+5.3 to 8.4 ps on ``clk_fabric`` at SS (7.1 to 20.3 ps and 4.4 to 5.7 ps
+at TT). The wires that the ECO routed again lie closer to the clock wires
+than the tree's double spacing kept the routes of release 1.1: on the
+ECO's earlier database, without the new leaf buffer (run handoff-6), the
+tree's extracted capacitance rose by 323 fF over 105 of its 590 nets at
+TT, up to 28 fF on a leaf and 5.9 fF on a gate's trunk; this was not
+measured again on the final database. The SoC's clock budget to the
+block's pins and its port timing must be read from the views of release
+1.2.

@@ -181,6 +181,9 @@ threshold_gds: $(THR_ECO_FINAL)/$(TOP).gds
 # of its sign-off, which must equal the committed ones
 THR_EXCEPT := signoff/aoa_threshold_eco.except.toml
 
+# The kit ECO's check of barred cells and changes (its 5% bound) on the
+# threshold ECO against its start, so that no cell that the kit update bars
+# comes back with the patch
 threshold_check: $(THR_ECO_DIR)/18_thr_final.odb
 	@mkdir -p $(THR_ECO_DIR)/reports
 	@python3 eco/threshold/change_report.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def \
@@ -192,6 +195,8 @@ threshold_check: $(THR_ECO_DIR)/18_thr_final.odb
 		else \
 			echo "FAIL  except: $(THR_EXCEPT) differs from the ECO's result, run make threshold_except"; exit 1; \
 		fi
+	@python3 scripts/check_eco.py $(THR_START_DEF) $(THR_ECO_FINAL)/$(TOP).def > $(THR_ECO_DIR)/reports/barred_cells.rpt; \
+		status=$$?; grep -E "^(barred|PASS|FAIL)" $(THR_ECO_DIR)/reports/barred_cells.rpt; [ $$status -eq 0 ] || exit $$status
 
 # The change report: cones, cells and nets, new flip-flops with their chains
 # and clocks, chain lengths, slack and run times

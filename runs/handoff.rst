@@ -650,15 +650,17 @@ caught by ``driven`` alone.
 - A margin applied twice reads pessimistic only. The check finds it in
   hold where the margin exceeds 2 ps, and in setup only beyond 10 ps.
 - The views of handoff-5 were made from release 1.1's database and not
-  copied to ``views/``. Release 1.2's views come from handoff-6 (section
+  copied to ``views/``. Release 1.2's views come from handoff-7 (section
   11).
 
 11. Release 1.2 views
 =====================
 
-Run handoff-6 made the views with ``make -j2 handoff check_handoff`` from
-the threshold ECO's database (section 7 of the integration notes) and
-copied them with ``make views``. The LEF and the pin order equal those of
+Run handoff-7 made the views with ``make -j2 handoff check_handoff`` from
+the threshold ECO's database thr-eco-4 (section 7 of the integration
+notes) and copied them with ``make views``, in place of those of
+handoff-6 on thr-eco-3, whose clock slew at the new flip-flops was over
+the limit. The LEF and the pin order equal those of
 release 1.1. The margins under the driving cells, the largest over the
 inputs, are given in the following table.
 
@@ -667,7 +669,7 @@ Corner Setup, inputs      Hold, inputs       Hold behind outputs
 ====== ================== ================== ========================
 SS     116, up to 1.90 ps 131, up to 6.73 ps 173 outputs
 TT     111, up to 1.39 ps 131, up to 7.02 ps 173 outputs
-FF     111, up to 1.03 ps 131, up to 6.34 ps 173 outputs
+FF     111, up to 1.13 ps 131, up to 6.34 ps 173 outputs
 ====== ================== ================== ========================
 
 The check printed, among its lines::
@@ -678,9 +680,9 @@ The check printed, among its lines::
           margins, largest gap -1.29 ps at rec_data[70] (FF)
     PASS  driven: no model reads more slack than the flat block under the written SDC's driving cells at
           SS, TT, FF, on either data edge: setup gaps -6.41 ps (ahb_hwdata[30], TT) to -0.10 ps
-          (ahb_hwdata[9], TT) over 1818 slacks; hold gaps -0.36 ps (rec_data[70], FF) to -0.10 ps
-          (tap_ready, SS) over 1824 slacks
+          (ahb_hwdata[5], FF) over 1818 slacks; hold gaps -0.36 ps (rec_data[70], FF) to -0.10 ps
+          (scan_out[0], SS) over 1824 slacks
     check_handoff: all 11 checks passed
 
-The flat sessions under the driving cells took 88.6 to 98.4 s each, and
-the model sessions 46.1 to 57.3 s.
+The flat sessions under the driving cells took 95.8 to 105.1 s each, and
+the model sessions 57.8 to 60.1 s, beside the clean-clone CI run ci-5.

@@ -196,6 +196,25 @@ violation.
   ``views/`` (``handoff.rst``, section 11).
 - signoff-17: the whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
   thr-eco-3, with ``--record`` (``threshold_eco.rst``, section 5).
+- thr-eco-4: ``make threshold_eco`` on kit-eco-5 with a leaf buffer of
+  their own for the new flip-flops over 30 um from their leaf (636
+  changes, 0.71%); made first at eight threads by mistake and then again
+  at four from the patch stage on, with the same DEF
+  (``threshold_eco.rst``).
+- signoff-18: ``signoff run --only clocks,frozen,slack,electrical`` of
+  ``signoff/aoa_threshold_eco.toml`` on thr-eco-4. Clock slew at TT
+  45.8 ps, port registers 28.8 ps from the mean at SS, setup +16.8,
+  +108.6 and +157.0 ps and hold +18.9, +8.8 and +2.2 ps at SS, TT and FF;
+  it failed ``clocks`` only on the pending row of the clock slew, which
+  was then removed.
+- thr-checks-1: ``make threshold_check_routed threshold_scan_check
+  threshold_clock_report`` on thr-eco-4: routed floorplan checks, scan
+  shift of the 8 chains (12,679 flip-flops) and the clock report passed;
+  SLVT 1,346 of 82,149 instances (1.6%).
+- handoff-7: the hand-off views of thr-eco-4, release 1.2's views under
+  ``views/`` (``handoff.rst``, section 11).
+- ci-5: ``.ci/run`` on a clean clone of commit 8483630 with an empty
+  HOME, beside handoff-7 on the machine: 17 steps passed in 9 min 50 s.
 
 ``signoff.csv`` holds the main figures of signoff-12 for the frozen block
 and of signoff-13 for the ECO, written by ``signoff run --record``; later

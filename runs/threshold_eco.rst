@@ -43,7 +43,7 @@ configuration path and the 16-bit floor.
 
 ``make threshold_eco`` runs the stages of the following table on the start
 database. Each saves a database and runs again only when the content of
-one of its inputs has changed. The times are those of thr-eco-3 at four
+one of its inputs has changed. The times are those of thr-eco-4 at four
 threads.
 
 ================= ===================================================== ========
@@ -51,14 +51,16 @@ Stage             Work                                                  Time
 ================= ===================================================== ========
 12_thr_cones      release and patched netlists compared end point by    24 s
                   end point; changed cones written as a patch
-13_thr_patch      cones copied in, dead gates removed, new cells placed 15 s
+13_thr_patch      cones copied in, dead gates removed, new cells placed 14 s
                   in free sites beside their fan-in with every start
                   cell locked, new flip-flops on the nearest clock
-                  leaves of their clock gate and in its scan chains
-14_thr_route      the changed nets routed with every other wire held    24 s
-15 to 17          three repair rounds, each within the change's reach,  96 s
+                  leaves of their clock gate and in its scan chains,
+                  a leaf buffer of their own for those over 30 um
+                  from their leaf
+14_thr_route      the changed nets routed with every other wire held    27 s
+15 to 17          three repair rounds, each within the change's reach,  91 s
                   each with a held route
-18_thr_final      fill, final database, DEF and netlist                 29 s
+18_thr_final      fill, final database, DEF and netlist                 21 s
 ================= ===================================================== ========
 
 The cone comparison found 117 of 30,908 end points changed: 44 new
@@ -75,19 +77,20 @@ and those over the new cells' pins get new wires.
 3. Changes
 ==========
 
-The change report of ``make threshold_check`` on thr-eco-3 against the
-start, with fill left out, and sign-off's own counts in signoff-17 are
+The change report of ``make threshold_check`` on thr-eco-4 against the
+start, with fill left out, and sign-off's own counts in signoff-18 are
 given in the following table.
 
 =============== =============================== ====================
 Item            Change report                   Sign-off's frozen
 =============== =============================== ====================
-cells added     330, 44 of them flip-flops      330
+cells added     325, 44 flip-flops and one      325
+                clock leaf buffer among them
 cells removed   46                              46
-cells resized   361, 58 of them moved           361
-cells moved     0 start cells without a resize  58
-changes in all  737, 0.82% of 89,564            795, 0.89% of 89,564
-nets rerouted   1,654                           1,700
+cells resized   265, 41 of them moved           265
+cells moved     0 start cells without a resize  41
+changes in all  636, 0.71% of 89,564            677, 0.76% of 89,564
+nets rerouted   1,377                           1,423
 masks touched   base layers, M1 to M7, V1 to V6
 supply (M8, M9) unchanged                       unchanged
 =============== =============================== ====================
@@ -121,8 +124,16 @@ chain 3) to 1,709 each, and the ``clk_fabric`` chain from 708 to 716.
   104.4 ps, and the nearest leaf buffer, two a leaf at most, 110.4 ps at
   12 clock pins in signoff-17. The cause is the placement: the new
   flip-flops of the peak unit stand beside their fan-in, up to about
-  100 um of wire from every leaf buffer of their clock gate. A leaf
-  buffer beside them, or their placement near a leaf, is the next fix.
+  100 um of wire from every leaf buffer of their clock gate. In thr-eco-4
+  each new flip-flop over 30 um from its leaf buffer joins a group of
+  those within 40 um, and each group gets a leaf buffer of its own at its
+  centre, of the master of the nearest leaf buffer of the same clock gate
+  and driven from that buffer's input net. One group formed, the 19 new
+  flip-flops of the peak unit, and their clock pins read 45.8 ps at TT in
+  signoff-18. Placing them near a leaf instead was not tried, since it
+  would move them 40 to 100 um away from their fan-in.
+  The ECO then changed 636 cells in place of 737, since the repair
+  rounds resized fewer start cells (265 against 361).
 
 5. Sign-off
 ===========

@@ -24,13 +24,14 @@ threshold relative to the peak (`THRESH[11:8]`, `ID` 0x414F4102) as a
 functional ECO on release 1.1's database, with the RTL, bench, model and
 document changes kept as patches in `eco/threshold/` that make applies to
 a copy (`runs/threshold_eco.rst`). The whole sign-off of
-`signoff/aoa_threshold_eco.toml` on the ECO (signoff-17) passed 29 checks
-and failed `clocks` on the clock slew at 12 clock pins of the new
-flip-flops of the peak unit, 110.4 ps at TT against 60 ps, which
-`signoff/pending` lists. `make signoff` from a clean checkout of all three
-configurations has not yet run on release 1.2. The threshold ECO's
-figures below come from signoff-17 on the database thr-eco-3, made by the
-flow of commit df70863; later commits change documents and records only.
+`signoff/aoa_threshold_eco.toml` on the ECO's database thr-eco-3
+(signoff-17) passed 29 checks and failed `clocks` on the clock slew at the
+new flip-flops of the peak unit. The ECO now gives them a leaf buffer of
+their own (thr-eco-4, flow of commit 6c50881), and the clock, frozen,
+slack and electrical checks pass on it (signoff-18). `make signoff` from a
+clean checkout of all three configurations has not yet run on release
+1.2. The threshold ECO's figures below come from signoff-17 on thr-eco-3
+unless marked signoff-18.
 
 Release 1.1 is the design and flow of commit e4e310d, signed off by `make
 signoff` on a clean clone: **SIGNOFF PASS** for `signoff/aoa.toml`
@@ -52,19 +53,19 @@ and the kit ECO of release 1.1, and on the threshold ECO of release 1.2.
 
 | Target | Limit | Frozen block 1.1 | Kit ECO 1.1 | Threshold ECO 1.2 | State |
 |---|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +35.7 ps | +16.0 ps | +14.8 ps | met |
-| Setup at TT and FF, outputs included | slack >= 0 | +140.8 ps, +185.7 ps | +121.6 ps, +170.0 ps | +113.0 ps, +161.8 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +11.7, +4.5 ps | +24.2, +12.3, +4.8 ps | +13.4, +13.9, +5.4 ps | met |
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +35.7 ps | +16.0 ps | +16.8 ps (signoff-18) | met |
+| Setup at TT and FF, outputs included | slack >= 0 | +140.8 ps, +185.7 ps | +121.6 ps, +170.0 ps | +108.6 ps, +157.0 ps (signoff-18) | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +11.7, +4.5 ps | +24.2, +12.3, +4.8 ps | +18.9, +8.8, +2.2 ps (signoff-18) | met |
 | Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.79 ns | +0.72 ns | +0.73 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 29.5 ps, 6.6 ps | 31.1 ps, 6.8 ps | 33.6 ps, 7.3 ps | met |
-| Clock-pin slew at TT | 60 ps | 39.8 ps | 41.6 ps | 110.4 ps at 12 new flip-flops | open |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 29.5 ps, 6.6 ps | 31.1 ps, 6.8 ps | 28.8 ps, 7.3 ps (signoff-18) | met |
+| Clock-pin slew at TT | 60 ps | 39.8 ps | 41.6 ps | 45.8 ps (signoff-18) | met |
 | Slew and capacitance at SS | 320 ps, Liberty | 286.5 ps, 16.2 fF | 249.9 ps, 17.4 fF | 251.9 ps, 17.5 fF | met |
 | Static IR drop per rail (estimate) | 3% | 1.73% VDD, 1.62% VSS | 1.75% VDD, 1.64% VSS | 1.76% VDD, 1.65% VSS | met |
 | Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.8 mW | 110.9 mW, goal 111.4 mW | met |
 | Own power, less 72 mW added for the SRAMs (estimate) | 10% under release 1.0 | 38.4 mW, release 1.0 43.4 mW (-11.6%) | 38.8 mW, release 1.0 43.8 mW (-11.6%) | 38.9 mW | met |
 | Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | met |
 | Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | 67,919 | met |
-| SLVT share of instances | 32% | 3.7% | 1.4% | 1.7% (from the DEF) | met |
+| SLVT share of instances | 32% | 3.7% | 1.4% | 1.6% (thr-checks-1) | met |
 | Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan | same outline | same outline | met |
 | Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met |
 | Global route overflow, router violations | 0, 0 | 0, 0 | 0, 0 | sign-off routing passed | met |
@@ -72,36 +73,29 @@ and the kit ECO of release 1.1, and on the threshold ECO of release 1.2.
 | Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 93.3% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% (own bench 93.3%, 90%) | met |
 | Bench run time in Verilator | 40 s | 79 s | 74 s | 41.2 s | open |
-| Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | 8 chains, 12,679 flops (scan check not run) | met (1.1), open (1.2) |
-| Barred cells left, other instances changed | 0, under 5% | | 0 left of 1,883; 37 changed (0.04%) | barred cells of the patch taken as their LVT twins, not counted on the result | met (1.1), open (1.2) |
-| Threshold ECO changes: added, removed, resized, moved | under 1% of 89,564 | | | 330, 46, 361, 58: 795 (0.89%) in sign-off, 737 (0.82%) in the change report | met |
-| Frozen ports, pins, outline, placement, clock tree, logic | unchanged | | unchanged, 1 cell excepted | unchanged but logic, 148 cells excepted | met |
-| Hand-off views against the database | `make check_handoff` | | 10 of 10 checks | 11 of 11 checks (handoff-6) | met |
+| Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | 8 chains, 12,679 flops (thr-checks-1) | met |
+| Barred cells left, other instances changed | 0, under 5% | | 0 left of 1,883; 37 changed (0.04%) | 0 left, 636 changed (0.71%) against the kit ECO (`make threshold_check`) | met |
+| Threshold ECO changes: added, removed, resized, moved | under 1% of 89,564 | | | 325, 46, 265, 41: 677 (0.76%) in sign-off (signoff-18), 636 (0.71%) in the change report | met |
+| Frozen ports, pins, outline, placement, clock tree, logic | unchanged | | unchanged, 1 cell excepted | unchanged but logic, 132 cells excepted (signoff-18) | met |
+| Hand-off views against the database | `make check_handoff` | | 10 of 10 checks | 11 of 11 checks (handoff-7) | met |
 
 The synthesis script has a guard of its own at 105,000 cells, and
 synthesis gave 67,790 cells with buffers and ties.
 
 ## Open items
 
-- Release 1.2 is not signed off: the clock slew at TT at 12 clock pins of
-  the peak unit's new flip-flops is 110.4 ps against 60 ps (signoff-17,
-  in `signoff/pending`). The ECO places them beside their fan-in, up to
-  about 100 um of wire from every leaf buffer of their clock gate
-  (`runs/threshold_eco.rst`, section 4).
-- `make signoff` from a clean checkout has not run on release 1.2, so
-  neither the three configurations together nor the project's routed
-  floorplan, scan shift and barred-cell checks on the threshold ECO have
-  run; its equivalence with the patched RTL was proved.
+- Release 1.2 is not signed off: `make signoff` from a clean checkout has
+  not run on it, and no whole sign-off has run on thr-eco-4 (signoff-18
+  ran the clock, frozen, slack and electrical checks). The project's
+  routed floorplan, scan shift and clock report passed on thr-eco-4
+  (thr-checks-1); its equivalence with the patched RTL was proved.
 - The block has no spare cells, so the threshold ECO adds, removes and
-  resizes cells and changes the base layers and M1 to M7: 795 changes in
-  sign-off's count, 0.89% of the start's 89,564 instances, near the 1%
-  bound.
+  resizes cells and changes the base layers and M1 to M7: 677 changes in
+  sign-off's count on thr-eco-4, 0.76% of the start's 89,564 instances.
 - The wires that the threshold ECO routes again lie closer to the clock
-  wires than the tree's double spacing, so the tree's extracted
-  capacitance rises by 323 fF and the clock insertion delay at the views'
-  pins by up to 27 ps at SS (integration notes, section 7.3).
-- CI has not run since the threshold ECO's layout stages and the joined
-  peak shift run were merged.
+  wires than the tree's double spacing, so the clock insertion delay at
+  the views' pins grows by up to 15.5 ps at SS (integration notes,
+  section 7.3).
 - The bench's runs took 79 s and 74 s in Verilator in the release runs
   (release 1.0's bench took 54 s, under load, on an earlier machine of
   the same kind), against 40 s aimed at;
