@@ -215,8 +215,18 @@ violation.
   ``views/`` (``handoff.rst``, section 11).
 - ci-5: ``.ci/run`` on a clean clone of commit 8483630 with an empty
   HOME, beside handoff-7 on the machine: 17 steps passed in 9 min 50 s.
+- signoff-19 to signoff-21: ``make signoff`` from a clean clone of commit
+  6e5bd1e with an empty HOME, in 92 minutes. It rebuilt route-17,
+  kit-eco-5 and thr-eco-4 exactly (the threshold ECO's DEF and every
+  committed view equal), and 20 of its 21 steps passed: SIGNOFF PASS for
+  ``aoa`` (signoff-19) and ``aoa_eco`` (signoff-20); ``aoa_threshold_eco``
+  (signoff-21) passed 30 checks and failed ``record`` alone, since the new
+  goal's figure ``eco_change_pct`` was not yet in ``signoff.csv``.
+- signoff-22: the whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
+  thr-eco-4 with ``--record``: SIGNOFF PASS, 30 checks passed, and its
+  figures written to ``signoff.csv`` in place of signoff-17's.
 
-``signoff.csv`` holds the main figures of signoff-12 for the frozen block
-and of signoff-13 for the ECO, written by ``signoff run --record``; later
-runs are compared with them. Before release 1.1 it held those of signoff-6
+``signoff.csv`` holds the main figures of signoff-12 for the frozen block,
+of signoff-13 for the kit ECO and of signoff-22 for the threshold ECO,
+written by ``signoff run --record``; later runs are compared with them. Before release 1.1 it held those of signoff-6
 and signoff-8.
