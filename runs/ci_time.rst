@@ -165,11 +165,13 @@ first differs, because sign-off runs the bench runs side by side.
 6. Open items
 =============
 
-- The threshold configuration runs release 1.1's bench on the patched
-  RTL. Its bench check fails 3 of 16 items in ci-2 to ci-4: the runs
+- In ci-2 to ci-4 the threshold configuration ran release 1.1's bench on
+  the patched RTL, and its bench check failed 3 of 16 items: the runs
   registers, core_reset and fabric_reset read ID 414f4102 where that bench
-  expects 414f4101. CI therefore ends with ``16 passed, 1 failed`` and
-  exit 1 until the bench is patched too.
+  expects 414f4101, so CI ended with ``16 passed, 1 failed``. The bench is
+  now patched too, and ci-5, on commit 8483630 beside the hand-off views'
+  run handoff-7 (8 threads), passed 17 of 17 steps in 9 min 50 s; its load
+  was not sampled.
 - No whole sign-off ran beside these runs, so the 47 minutes of the
   release run was not reproduced.
 - A chain that dies leaves its running make job alive until it ends.

@@ -140,7 +140,24 @@ search's neighbour reads write all six cells before it. Tag 0 is not the
 walk's tag, and ``start_search`` clears the first-path flag, so no port
 can show the change. Both bars (85% and 70%) are met.
 
-6. Weaknesses found
+6. At release 1.2
+=================
+
+The command draws its mutants over the patched RTL of the threshold ECO,
+whose peak unit gains the peak shift. The release run signoff-21, with
+``--release`` and the own bench alone, gave the same scores and survivors
+as release 1.1 (28 of 30, 93.3%, and 18 of 20, 90%: survivors 8, 16, 93
+and 94, with one drawn mutant proved equivalent). Survivor 16 is the same
+reset value of ``u_peak.word_valid``, one line lower in the patched file.
+One drawn mutant fell in the new logic, number 9 (bit 10 of
+``u_seq.thresh_requested`` stuck at 1), and the steering run caught it.
+The new logic is also covered by the 15 faults that ``make
+threshold_faults`` plants in the patched RTL, each caught by the bench
+(design review, R37 to R43). Without
+``--release`` the command also runs the extra benches, which catch
+survivor 16 (96.7%, signoff-22).
+
+7. Weaknesses found
 ===================
 
 The two cases listed here before are settled in section 2.6 of the

@@ -225,6 +225,12 @@ violation.
 - signoff-22: the whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
   thr-eco-4 with ``--record``: SIGNOFF PASS, 30 checks passed, and its
   figures written to ``signoff.csv`` in place of signoff-17's.
+- signoff-23 to signoff-25: ``make signoff`` from a clean clone of commit
+  d2baf14, release 1.2, with an empty HOME, alone on the machine, in 91
+  minutes: all 21 steps passed, SIGNOFF PASS with ``--release`` for
+  ``aoa`` (29 checks), ``aoa_eco`` (30) and ``aoa_threshold_eco`` (31),
+  route-17, kit-eco-5 and thr-eco-4 rebuilt exactly
+  (``release_1_2.rst``).
 
 ``signoff.csv`` holds the main figures of signoff-12 for the frozen block,
 of signoff-13 for the kit ECO and of signoff-22 for the threshold ECO,

@@ -139,51 +139,69 @@ chain 3) to 1,709 each, and the ``clk_fabric`` chain from 708 to 716.
 ===========
 
 Run signoff-17 took the whole sign-off of ``signoff/aoa_threshold_eco.toml``
-on thr-eco-3 with ``--record``. It passed 29 checks and failed
-``clocks`` on the clock slew above, which ``signoff/pending`` lists::
+on thr-eco-3. It passed 29 checks and failed ``clocks`` on the clock slew
+of section 4::
 
     FAIL  clocks       14 of 16 items passed, 622 s
             fail slew/func/TT: 110.41 ps (at most 60), u_peak.ue_thresh[9]$_SDFFE_PP0P_/CLK; 12 of 12685 pins over
-    SIGNOFF FAIL aoa_threshold_eco (not signed off): 29 passed; failed: clocks
 
-The following table gives its figures beside those of the start, the
-kit ECO of release 1.1 (signoff-15). Timing, power and IR drop rest on
-the SRAMs' typical-only views and are estimates.
+On thr-eco-4, signoff-18 ran the clock, frozen, slack and electrical
+checks, and signoff-22 the whole sign-off with ``--record``, which wrote
+the figures of ``signoff.csv``::
 
-=================================== ========================= =========================
-Figure                              Kit ECO 1.1, signoff-15   Threshold ECO, signoff-17
-=================================== ========================= =========================
-setup at SS, TT, FF (func)          +16.0, +121.6, +170.0 ps  +14.8, +113.0, +161.8 ps
-hold at SS, TT, FF (func and shift) +24.2, +12.3, +4.8 ps     +13.4, +13.9, +5.4 ps
-shift mode setup at SS              +0.72 ns                  +0.73 ns (output)
-port registers from the mean, SS    31.1 ps                   33.6 ps
-clock slew at TT                    41.6 ps                   110.4 ps, 12 pins over 60
-slew and capacitance at SS          249.9 ps, 17.4 fF         251.9 ps, 17.5 fF
-static IR drop, VDD and VSS         1.75%, 1.64%              1.76%, 1.65%
-power on the workload, TT           110.8 mW                  110.9 mW (goal 111.4)
-clock, sequential, combinational    6.15, 14.73, 9.31 mW      6.21, 14.79, 9.33 mW
-core cycles per symbol              28,904                    28,904
-SLVT share of instances             1.4%                      1.7% (from the DEF)
-mutants, all and control            93.3%, 90%                96.7%, 90% (own bench
-                                                              alone 93.3%, 90%)
-bench run time in Verilator         74 s                      41.2 s
-=================================== ========================= =========================
+    SIGNOFF PASS aoa_threshold_eco: 30 passed; not applicable: antenna, levels, faults, record
 
-The worst hold at SS and TT is the scan input of a new flip-flop
-(``u_peak.peak_floor[0]``), and at FF that of ``u_seq.ue_thresh[8]``. The
-SLVT share of the threshold ECO was counted from its DEF, with fill, tap
-and decap cells left out (1,385 of 82,178), and not by the routed check.
-The frozen table passed with its 148 exceptions, the removed and moved
-cells and the 44 flip-flops added to the clock tree. The bench ran the
-peak shift after the released peak run in one entry, and coverage reached
-99.7% of lines and 99.6% of branches.
+The release run signoff-25, on a clean clone with ``--release``, gave the
+same timing, power and change figures, its ``record`` passing against
+them (``release_1_2.rst``).
+
+The following table gives its figures beside those of the start, the kit
+ECO of release 1.1 (signoff-15), and those of signoff-17. Timing, power
+and IR drop rest on the SRAMs' typical-only views and are estimates.
+
+=================================== ========================= ========================= =========================
+Figure                              Kit ECO 1.1, signoff-15   thr-eco-3, signoff-17     thr-eco-4, signoff-22
+=================================== ========================= ========================= =========================
+setup at SS, TT, FF (func)          +16.0, +121.6, +170.0 ps  +14.8, +113.0, +161.8 ps  +16.8, +108.6, +157.0 ps
+hold at SS, TT, FF (func and shift) +24.2, +12.3, +4.8 ps     +13.4, +13.9, +5.4 ps     +18.9, +8.8, +2.2 ps
+shift mode setup at SS, TT, FF      +0.72, +1.07, +1.26 ns    +0.73 ns at SS            +0.72, +1.06, +1.25 ns
+port registers from the mean, SS    31.1 ps                   33.6 ps                   28.8 ps
+clock slew at TT                    41.6 ps                   110.4 ps, 12 pins over 60 45.8 ps
+slew and capacitance at SS          249.9 ps, 17.4 fF         251.9 ps, 17.5 fF         252.9 ps, 17.5 fF
+static IR drop, VDD and VSS         1.75%, 1.64%              1.76%, 1.65%              1.75%, 1.65%
+power on the workload, TT           110.8 mW                  110.9 mW (goal 111.4)     110.9 mW (goal 111.4)
+clock, sequential, combinational    6.15, 14.73, 9.31 mW      6.21, 14.79, 9.33 mW      6.20, 14.79, 9.32 mW
+core cycles per symbol              28,904                    28,904                    28,904
+SLVT share of instances             1.4%                      1.7% (from the DEF)       1.6% (routed check)
+changes, sign-off's count           n/a                       795 (0.89%)               677 (0.76%, goal under 1%)
+mutants, all and control            93.3%, 90%                96.7%, 90%                96.7%, 90% (own bench
+                                                                                        alone 93.3%, 90%)
+bench run time in Verilator         74 s                      41.2 s                    36.3 s
+=================================== ========================= ========================= =========================
+
+The worst setup at SS is the enable of a steering RAM's clock gate
+(``u_seq.delay[1]`` to ``u_steer_store.u_steer_ram[1]``'s gate). The
+worst hold at every corner is the scan input of ``u_peak.ram_valid`` from
+``u_power.line_address[0]``, a start path: +2.2 ps at FF, against +5.4 ps
+at the worst end of signoff-17, with the limit at 0. The leaf buffer of
+``u_peak.ram_valid`` hangs from the same net as the new leaf buffer, whose
+pin and rerouted wire load that net; the change of its clock arrival was
+not measured. The repair stages' own estimate at FF read +5.9 ps on this
+path. The SLVT share
+is that of the project's routed check on thr-eco-4 (1,346 of 82,149
+instances, ``make threshold_check_routed``). The frozen table passed with
+its 132 exceptions: the removed cells, the resized start cells that the
+legalizer moved, the 44 flip-flops and the one leaf buffer added to the
+clock tree. The bench ran the peak shift after the released peak run in
+one entry, and coverage reached 99.7% of lines and 99.6% of branches.
 
 6. Not done
 ===========
 
-- The clock slew at the new flip-flops of the peak unit (section 4).
-- ``make signoff`` from a clean checkout of all three configurations has
-  not run on this commit, so release 1.2 is not signed off, and the
-  project's own routed floorplan and scan checks have not run on thr-eco-3
-  (its equivalence with the patched RTL was proved, and the scan chains
-  were traced by the patch stage).
+- The block has no spare cells, so the change adds, removes and resizes
+  cells and touches the base layers.
+- The hold at FF of the scan hop into ``u_peak.ram_valid`` is +2.2 ps,
+  the least margin of the block; no repair round aimed at it, since it
+  meets the limit.
+- The placement of the new flip-flops near a leaf, the other fix of the
+  clock slew, was not tried.
