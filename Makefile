@@ -17,7 +17,7 @@ FINAL     ?= $(BUILD)/aoa/final
 .DELETE_ON_ERROR:
 .PHONY: floorplan power_grid taps scan_swap global_place detail_place place \
         clock_tree global_route detail_route eco route gds outline \
-        check_floorplan check_route check_route_faults check_routed check_routed_faults picture routed_picture doc_picture \
+        check_floorplan check_route check_route_faults check_routed check_routed_faults picture routed_picture doc_picture spare_picture \
         congestion_picture clock_report port_reference exception_report risk_paths hold_end FORCE
 
 # ----------------------------------------------------------------------------
@@ -33,7 +33,7 @@ FLOW_COMMON := flow/common.tcl flow/settings.tcl
 2_power_grid_inputs   := flow/power_grid.tcl $(LAYOUT)/1_floorplan.odb $(FUNC_SDC)
 3_taps_inputs         := flow/taps.tcl $(LAYOUT)/2_power_grid.odb
 4_scan_swap_inputs    := flow/scan_swap.tcl $(LAYOUT)/3_taps.odb
-5_global_place_inputs := flow/global_place.tcl flow/scan_stitch.tcl $(LAYOUT)/4_scan_swap.odb $(FUNC_SDC)
+5_global_place_inputs := flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl $(LAYOUT)/4_scan_swap.odb $(FUNC_SDC)
 6_detail_place_inputs := flow/detail_place.tcl $(LAYOUT)/5_global_place.odb $(FUNC_SDC)
 7_clock_tree_inputs   := flow/clock_tree.tcl flow/port_clocks.tcl $(LAYOUT)/6_detail_place.odb $(FUNC_SDC) $(SHIFT_SDC)
 8_global_route_inputs := flow/global_route.tcl flow/port_clocks.tcl $(LAYOUT)/7_clock_tree.odb $(FUNC_SDC) $(SHIFT_SDC)
@@ -156,7 +156,7 @@ check_routed: $(FINAL)/$(TOP).def
 
 # The routed check must fail on each fault that the generator writes into a
 # copy of the routed DEF, and name the check that the fault breaks
-ROUTED_FAULTS := layer:layers keepout:keep-out unrouted:routes open:routes supply:supply
+ROUTED_FAULTS := layer:layers patch:layers keepout:keep-out unrouted:routes open:routes supply:supply spare:scan
 
 check_routed_faults: $(FINAL)/$(TOP).def
 	@mkdir -p $(LAYOUT)/faults
@@ -186,6 +186,15 @@ routed_picture: $(FINAL)/$(TOP).def
 doc_picture: $(FINAL)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_ROUTES=1 PICTURE_WIDTH=720 \
 		openroad -no_init -no_splash -exit flow/picture.tcl
+
+# The committed placement picture with the spare cells marked, made by this
+# rule
+SPARE_PICTURE_DEF ?= $(FINAL)/$(TOP).def
+SPARE_PICTURE     ?= doc/spare_cells.png
+
+spare_picture: $(SPARE_PICTURE_DEF)
+	python3 flow/spare_picture.py $< $(SPARE_PICTURE) \
+		--lef $(filter-out %tech_1x_201209.lef,$(GDS_LEFS))
 
 # Global route usage by gcell after the global route stage, as a table and
 # a picture

@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
+source [file join [file dirname [info script]] spare_cells.tcl]
 
 load_stage 4_scan_swap
 load_constraints
@@ -34,6 +35,14 @@ foreach blockage [[block] getBlockages] {
 # ----------------------------------------------------------------------------
 
 stitch_scan_chains
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare flip-flops stay out of the chains, with their clock pins tied low.
+# A used one is stitched into a chain by metal, beside a chain neighbour.
+place_spare_cells
 
 estimate_parasitics -placement
 report_to 5_timing.rpt {

@@ -184,6 +184,40 @@ set place_density         0.70
 set timing_driven         1
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups on a grid of 80-row tiles over the standard-cell area, four to a
+# tile where the sequencer, register block, crossings, peak unit and record
+# registers hold the most cells, and along the AHB and record ports.
+# The mix and count are derived in the specification's section on ECO
+# provision. Every master survives the kit update.
+set spare_pitch           21.6
+set spare_min_row_share   0.5
+set spare_dense_units     {u_seq u_ahb_regs u_cdc u_peak u_record}
+set spare_dense_share     0.30
+set spare_dense_ports     {ahb_* rec_*}
+set spare_ties_per_group  2
+set spare_group {
+    flop0  SDFHx1_ASAP7_75t_L
+    flop1  SDFHx1_ASAP7_75t_L
+    nand2  NAND2xp5_ASAP7_75t_L
+    nor2   NOR2xp33_ASAP7_75t_L
+    and2   AND2x2_ASAP7_75t_L
+    or2    OR2x2_ASAP7_75t_L
+    aoi21  AOI21xp5_ASAP7_75t_L
+    oai21  OAI21xp5_ASAP7_75t_L
+    aoi22  AOI22xp5_ASAP7_75t_L
+    oai22  OAI22xp5_ASAP7_75t_L
+    ao22   AO22x1_ASAP7_75t_L
+    xor2   XOR2xp5_ASAP7_75t_L
+    inv1   INVx1_ASAP7_75t_L
+    inv3   INVx3_ASAP7_75t_L
+    buf2   BUFx2_ASAP7_75t_L
+    buf4   BUFx4_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
