@@ -151,7 +151,8 @@ proc touches_layer {box name} {
 }
 
 # Layers and box of each shape of a routed net, read path by path. A via
-# gives both of its metal layers.
+# gives both of its metal layers. The path reader leaves out patches, which
+# the DEF's own text gives below.
 proc wire_shapes {wire} {
     set shapes {}
     set paths [odb::new_dbWirePathItr]
@@ -170,6 +171,7 @@ proc wire_shapes {wire} {
             lappend shapes [list $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
+
     return $shapes
 }
 
@@ -185,6 +187,34 @@ foreach net [$block getNets] {
         }
     }
 }
+# Patches of the signal nets, from the DEF's NETS section, as net, layer
+# and box
+proc def_patches {path} {
+    set patches {}
+    set channel [open $path r]
+    set in_nets 0
+    set net ""
+    while {[gets $channel line] >= 0} {
+        if {!$in_nets} {
+            set in_nets [string match "NETS *" $line]
+            continue
+        }
+        if {[string match "END NETS*" $line]} {
+            break
+        }
+        if {[regexp {^\s*-\s+(\S+)} $line -> name]} {
+            set net $name
+        }
+        if {[regexp {(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+                $line -> layer x y dx0 dy0 dx1 dy1]} {
+            lappend patches [list $net $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+        }
+    }
+    close $channel
+    return $patches
+}
+set patches [def_patches $::env(CHECK_DEF)]
+
 set routed [expr {$signal_wires > 0}]
 set must_route [expr {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED) eq "1"}]
 if {$must_route && !$routed} {
@@ -208,6 +238,12 @@ dict for {net shapes} $net_shapes {
         if {$keepout_layer in $layers && [inside_keepout [um $x0] [um $x1]]} {
             dict incr intruders [$net getName]
         }
+    }
+}
+foreach patch $patches {
+    lassign $patch net layer x0 y0 x1 y1
+    if {$layer eq $keepout_layer && [inside_keepout [um $x0] [um $x1]]} {
+        dict incr intruders $net
     }
 }
 if {[dict size $intruders]} {
@@ -411,8 +447,15 @@ foreach net [$block getNets] {
         }
     }
 }
+foreach patch $patches {
+    lassign $patch net layer
+    if {[routing_level $layer] > [routing_level M7]} {
+        fail layers "$net has a patch on $layer"
+        incr layer_faults
+    }
+}
 if {!$layer_faults} {
-    pass layers "signal layers $min_layer to $max_layer in the settings, $wired routed signal nets all on M1 to M7"
+    pass layers "signal layers $min_layer to $max_layer in the settings, $wired routed signal nets and [llength $patches] patches all on M1 to M7"
 }
 
 # ----------------------------------------------------------------------------
@@ -757,6 +800,15 @@ proc source_domains {net depth} {
     return [lsort -unique $domains]
 }
 
+proc net_driver_master {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [[[$iterm getInst] getMaster] getName]
+        }
+    }
+    return ""
+}
+
 # Next scan inputs and ports behind a net, through buffers and inverters
 proc next_in_chain {net} {
     set found {}
@@ -865,11 +917,28 @@ if {!$placed} {
         }
     }
 
-    set outside [expr {[dict size $all_flops] - [dict size $seen]}]
+    # Unused spare flops stay out of the chains, with the clock tied low
+    # and the output open
+    set outside 0
+    set spares 0
+    dict for {inst _} $all_flops {
+        if {[dict exists $seen $inst]} {
+            continue
+        }
+        set clock_net [[$inst findITerm CLK] getNet]
+        set clock_driver [expr {$clock_net eq "NULL" ? "" : [net_driver_master $clock_net]}]
+        if {[string match spare_* [$inst getName]] && [string match TIELO* $clock_driver] &&
+            [[$inst findITerm QN] getNet] eq "NULL"} {
+            incr spares
+        } else {
+            incr outside
+        }
+    }
     if {$outside} {
         fail scan "$outside scan flops are in no chain"
         incr scan_faults
     }
+    puts "      $spares unused spare flops outside the chains, clock tied low and output open"
     dict for {clock counts} $lengths {
         set spread [expr {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts]}]
         if {[llength $counts] > 1 && $spread > 2} {

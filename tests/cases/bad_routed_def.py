@@ -8,10 +8,12 @@ import sys
 
 FAULTS = {
     "layer": "one signal wire segment moved from M3 to M8",
+    "patch": "one signal wire patch moved from M2 to M8",
     "keepout": "one signal net given an M7 wire in the middle third",
     "unrouted": "the wiring of one signal net removed",
     "open": "the longest segment of one routed signal net removed",
     "supply": "the M9 straps of VSS removed",
+    "spare": "one spare flip-flop's clock pin taken off its tie-low net",
 }
 
 
@@ -73,6 +75,9 @@ def main():
     if fault == "layer":
         index = next(index for index in range(start, end) if re.match(r"\s+NEW M3 \(", lines[index]))
         lines[index] = lines[index].replace("NEW M3 (", "NEW M8 (", 1)
+    elif fault == "patch":
+        index = next(index for index in range(start, end) if re.match(r"\s+NEW M2 \(.*\) RECT \(", lines[index]))
+        lines[index] = lines[index].replace("NEW M2 (", "NEW M8 (", 1)
     elif fault == "keepout":
         first, last, wires = routed_signal_net(lines, start, end)
         middle = (x0 + x1) // 2
@@ -89,6 +94,11 @@ def main():
         start, end = section(lines, "SPECIALNETS")
         vss = next(index for index in range(start, end) if lines[index].lstrip().startswith("- VSS "))
         lines[vss:end] = [line for line in lines[vss:end] if not re.match(r"\s+(\+ ROUTED|NEW) M9 1600 .*STRIPE", line)]
+
+    elif fault == "spare":
+        index = next(index for index in range(start, end)
+                     if re.match(r"\s+- spare_\w+_lo\d ", lines[index]) and re.search(r"\( spare_\w+_flop\d CLK \)", lines[index]))
+        lines[index] = re.sub(r" \( spare_\w+_flop\d CLK \)", "", lines[index], count=1)
 
     with open(target, "w") as handle:
         handle.writelines(lines)
