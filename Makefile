@@ -7,6 +7,7 @@ THREADS := 4
 
 include tools/tools.mk
 include eco/threshold.mk
+include eco/record.mk
 
 NETLIST   ?= $(SYNTH_NETLIST)
 FUNC_SDC  ?= constraints/aoa_func.sdc
