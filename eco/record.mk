@@ -100,7 +100,7 @@ RECORD_FAULTS    := id_old:registers:register_0000 \
                     record_shift_lost:peaks+peak_shift:differs_from_the_model \
                     record_shift_bit0_lost:record_shift:differs_from_the_model \
                     record_shift_in_abort:record_shift:differs_from_the_model \
-                    record_shift_current:record_shift:differs_from_the_model \
+                    record_shift_applied:record_shift:differs_from_the_model \
                     record_shift_in_slice:record_shift:first_cycle_after_the_core_reset \
                     model_record_no_shift:peak_shift:differs_from_the_model \
                     model_record_abort_shift:record_shift:differs_from_the_model \

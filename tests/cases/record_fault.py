@@ -6,9 +6,9 @@
 import pathlib
 import sys
 
-# Each fault replaces one piece of text in one file of the record copy. A
-# text that is missing, or found more than once, is an error, so that a
-# changed source never leaves a fault unplanted.
+# Each fault replaces pieces of text in one file of the record copy. A text
+# that is missing, or found more than once, is an error, so that a changed
+# source never leaves a fault unplanted.
 DESIGN_FAULTS = {
     "id_old": (
         "ID reads the release 1.2 value",
@@ -29,16 +29,18 @@ DESIGN_FAULTS = {
         "hold_next[31:28]   = {ue_thresh[11:9], 1'b0};",
     ),
     "record_shift_in_abort": (
-        "an aborted record carries the peak shift of the job",
+        "an aborted record carries the peak shift of the search before",
         "aoa_peak.sv",
         "      hold_next[27:24] = job_exponent;\n",
-        "      hold_next[27:24] = job_exponent;\n      hold_next[31:28] = job_thresh[11:8];\n",
+        "      hold_next[27:24] = job_exponent;\n      hold_next[31:28] = ue_thresh[11:8];\n",
     ),
-    "record_shift_current": (
-        "the record takes the peak shift of the sequencer's current job",
-        "aoa_peak.sv",
-        "hold_next[31:28]   = ue_thresh[11:8];",
-        "hold_next[31:28]   = job_thresh[11:8];",
+    "record_shift_applied": (
+        "the record presents the peak shift that the core has applied",
+        "aoa_top.sv",
+        [("    .rec_data     (rec_data),", "    .rec_data     (rec_slice_data),"),
+         ("  logic [11:0]          cfg_thresh;\n",
+          "  logic [11:0]          cfg_thresh;\n  logic [127:0]         rec_slice_data;\n"
+          "  assign rec_data = {rec_slice_data[127:32], cfg_thresh[11:8], rec_slice_data[27:0]};\n")],
     ),
     "record_shift_in_slice": (
         "a core reset leaves the record slice's peak shift bits as they were",
@@ -77,16 +79,17 @@ MODEL_FAULTS = {
 }
 
 
-def plant(name, out_dir, files, file_name, old, new):
+def plant(name, out_dir, files, file_name, changes):
     copies = []
     planted = 0
     for path in files:
         source = pathlib.Path(path)
         text = source.read_text()
         if source.name == file_name:
-            if text.count(old) != 1:
-                sys.exit(f"{name}: {file_name} does not hold the text to replace exactly once")
-            text = text.replace(old, new)
+            for old, new in changes:
+                if text.count(old) != 1:
+                    sys.exit(f"{name}: {file_name} does not hold the text to replace exactly once")
+                text = text.replace(old, new)
             planted += 1
         copy = out_dir / source.name
         copy.write_text(text)
@@ -103,11 +106,12 @@ def main():
     name, out_dir, files = sys.argv[1], pathlib.Path(sys.argv[2]), sys.argv[3:]
     out_dir.mkdir(parents=True, exist_ok=True)
     if name in DESIGN_FAULTS:
-        description, file_name, old, new = DESIGN_FAULTS[name]
+        description, file_name, *change = DESIGN_FAULTS[name]
     else:
-        description, old, new = MODEL_FAULTS[name]
+        description, *change = MODEL_FAULTS[name]
         file_name = "aoa_model_pkg.sv"
-    for copy in plant(name, out_dir, files, file_name, old, new):
+    changes = change[0] if len(change) == 1 else [tuple(change)]
+    for copy in plant(name, out_dir, files, file_name, changes):
         print(copy)
     print(f"{name}: {description}", file=sys.stderr)
 
