@@ -1,0 +1,96 @@
+diff --git a/doc/interface.rst b/doc/interface.rst
+index 5d7e10a..7f42fc6 100644
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -68,14 +68,14 @@ The record fields are given in the following table. Offsets are in units of
+ Bits       Field                Description
+ ========== ==================== ==================================================
+ [15:0]     ``ue_id``            UE id from the headers
+-[16]       ``aborted``          the UE was aborted; ``saturated``, ``first_at_peak`` and fields from [38:32] up are zero
++[16]       ``aborted``          the UE was aborted; ``saturated``, ``first_at_peak`` and fields from [31:28] up are zero
+ [17]       ``saturated``        a map cell of this UE saturated
+ [18]       ``first_at_peak``    no bin before the peak passed the first-path threshold
+ [19]       reserved
+ [22:20]    ``symbols``          symbols of this UE that reached the map, 0 to 4
+ [23]       reserved
+ [27:24]    ``exponent``         exponent of symbol 0 (0 when symbol 0 was not taken)
+-[31:28]    reserved
++[31:28]    ``peak_shift``       peak shift ``K`` that the first-path search used, ``THRESH[11:8]`` of symbol 0
+ [38:32]    ``peak_beam``        ``32 el + az`` of the peak
+ [39]       reserved
+ [45:40]    ``peak_delay``       delay bin of the peak
+@@ -145,7 +145,7 @@ The registers are 32 bits wide, in the fabric domain, and reset by
+ ====== ================= ====== ============ ===================================================
+ Offset Name              Access Reset        Fields
+ ====== ================= ====== ============ ===================================================
+-0x0000 ``ID``            RO     0x414F4102   block identifier and version
++0x0000 ``ID``            RO     0x414F4103   block identifier and version
+ 0x0004 ``CTRL``          RW     0            [0] ``enable``
+ 0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
+ 0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
+@@ -181,6 +181,11 @@ Pamiers-AOA Specification). A core reset alone leaves ``THRESH`` as it is,
+ and the core applies it again when the fabric sends the registers after the
+ release.
+ 
++A write of ``THRESH`` takes effect at a later UE, so each record gives in
++``peak_shift`` the ``K`` that its own search used. The value of the field
++for aborted UEs and across either reset is given in sections 1.9 and 2 of
++the Pamiers-AOA Specification.
++
+ Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
+ reset, makes the fabric send all three to the core. A write during a
+ transfer is sent by a further transfer after it.
+diff --git a/doc/specification.rst b/doc/specification.rst
+index 97bef8e..80939aa 100644
+--- a/doc/specification.rst
++++ b/doc/specification.rst
+@@ -327,6 +327,16 @@ that was aborted sends a record with ``aborted`` set, its ``ue_id``, the
+ number of its symbols that reached the map and, when its symbol 0 was
+ taken, its exponent. All other fields of an aborted record are zero.
+ 
++The field ``peak_shift`` (``rec_data[31:28]``) holds the peak shift ``K``
++that the first-path search of section 1.8 used for the UE, that is
++``THRESH[11:8]`` as latched at the UE's symbol 0. A write of ``THRESH``
++takes effect only at a later UE (section 1.11), and the field tells
++software which ``K`` produced each record. It is 0 in an aborted record,
++because an aborted UE has no search, whatever ``K`` is in force. Each
++record keeps its own ``K`` while it waits behind the record slice, so
++records of queued UEs whose ``K`` differ carry each their own value. With
++``THRESH[11:8]`` = 0 every record is that of release 1.2.
++
+ 1.10 Symbol and UE sequencing
+ -----------------------------
+ 
+@@ -444,6 +454,11 @@ configuration returns to its reset values (engine disabled,
+ ``THRESH[7:0]`` = 64 for a factor of 4, peak shift 0) until the fabric sends the registers again, and
+ then follows them, so a core reset alone leaves the peak shift that
+ software wrote in ``THRESH`` in force from the first UE after the release.
++No UE starts before that transfer, which also enables the engine, so the
++first record after a core reset alone carries that ``K`` in
++``peak_shift``. Records not yet taken are lost with the record slice, and
++``rec_data`` reads 0, ``peak_shift`` included, from the reset until the
++first record after it.
+ 
+ 2.3 Fabric reset
+ ----------------
+@@ -477,6 +492,12 @@ peak shift from before the reset, including UEs that start while the
+ fabric is in reset, and keeps them to its record. A UE whose last symbol has not started by then is aborted with
+ its record, as in section 1.11.
+ 
++A fabric reset alone does not touch the record path. A record that waits
++through the reset, or that a UE gives during it, carries the ``K`` of
++that UE in ``peak_shift``, from before the reset. UEs that start after
++the core takes the configuration sent at the release carry the reset
++value 0 until software writes ``THRESH`` again.
++
+ 2.5 Clock domain crossings
+ --------------------------
+ 
+@@ -726,3 +747,7 @@ their gains are recorded in ``runs/power_recovery.rst``. Release 1.2 adds
+ the peak shift of section 1.8 as a functional ECO on release 1.1's
+ database, with the RTL change kept as a patch beside the frozen RTL. The
+ run record Peak-Relative Threshold ECO gives the change and its layout.
++Release 1.3 adds the record field ``peak_shift`` of section 1.9 and the
++``ID`` value 0x414F4103, as a second patch applied after that of release
++1.2. With ``THRESH[11:8]`` = 0 every port shows what release 1.2 shows,
++apart from ``ID``.
