@@ -175,3 +175,17 @@ first differs, because sign-off runs the bench runs side by side.
 - No whole sign-off ran beside these runs, so the 47 minutes of the
   release run was not reproduced.
 - A chain that dies leaves its running make job alive until it ends.
+
+7. Record configuration
+=======================
+
+The function chain gains ``make signoff_record`` after the threshold
+step. It makes the record copy with both sets of patches and runs the
+lock, design and bench checks of ``signoff/aoa_record_eco.toml``, whose
+bench adds the record_shift run to the threshold configuration's. Timed
+alone on a working build, with other work on the machine, the step took
+90 s, of which 62 s was the bench check (``build/signoff/record_function``).
+The function chain ended after 571 to 646 s in ci-2 to ci-4 and the
+implementation chain after 693 to 743 s, so the step is expected to add
+at most about one minute to CI's 12 to 13 minutes. No CI run has been
+made with it yet.

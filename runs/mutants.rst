@@ -157,7 +157,31 @@ threshold_faults`` plants in the patched RTL, each caught by the bench
 ``--release`` the command also runs the extra benches, which catch
 survivor 16 (96.7%, signoff-22).
 
-7. Weaknesses found
+7. At release 1.3
+=================
+
+The record change of release 1.3 adds the peak shift to ``rec_data[31:28]``
+and changes ``ID``. The command draws over the RTL with both sets of
+patches. The run on ``signoff/aoa_record_eco.toml`` with ``--only
+coverage,mutants`` (``build/so_mut``, without ``--release``) gave the
+following.
+
+======================== ============ =============== ========================
+Bench                    All (of 30)  Control (of 20) Survivors
+======================== ============ =============== ========================
+own bench and probe      29 (96.7%)   18 (90%)        8, 93, 94
+own bench alone          28 (93.3%)   18 (90%)        8, 16, 93, 94
+======================== ============ =============== ========================
+
+The scores and survivors are those of release 1.2, with one drawn mutant
+(25, bit 3 of ``u_peak.read_slice`` in the neighbour state) proved
+equivalent. Survivors 8, 16, 93 and 94 are the changes traced in sections
+3 to 5. No drawn mutant falls in the new logic, so the nine faults of
+``make record_faults`` stand for it, and the bench catches each of them.
+The same run gave 99.7% of lines and 99.6% of branches from the own bench
+alone, against the bar of 90%.
+
+8. Weaknesses found
 ===================
 
 The two cases listed here before are settled in section 2.6 of the

@@ -45,6 +45,7 @@ FUNCTION_STEPS=(
     "model      make model_check"
     "signoff    make signoff_function"
     "threshold  make signoff_threshold"
+    "record     make signoff_record"
     "xcheck     make xcheck"
     "fourstate  make four_state"
     "lanes      make bench_lanes"
