@@ -41,7 +41,7 @@ index 5d7e10a..7f42fc6 100644
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 97bef8e..80939aa 100644
+index 97bef8e..8e0ef0e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -327,6 +327,16 @@ that was aborted sends a record with ``aborted`` set, its ``ue_id``, the
@@ -55,7 +55,7 @@ index 97bef8e..80939aa 100644
 +software which ``K`` produced each record. It is 0 in an aborted record,
 +because an aborted UE has no search, whatever ``K`` is in force. Each
 +record keeps its own ``K`` while it waits behind the record slice, so
-+records of queued UEs whose ``K`` differ carry each their own value. With
++records of queued UEs with different ``K`` each carry their own value. With
 +``THRESH[11:8]`` = 0 every record is that of release 1.2.
 +
  1.10 Symbol and UE sequencing
