@@ -43,8 +43,7 @@ $(THRESHOLD_PACKAGE): threshold_src
 	@sed 's/\baoa_model_pkg\b/aoa_model_threshold_pkg/g' $(THRESH_PACKAGE) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
-# Builds and runs the three model checks for the package $(1) in the folder
-# $(2); prints one verdict line for each and fails on the first that fails
+# The three model checks of the package $(1), built in the folder $(2)
 record_model_checks = \
 	$(call model_check_build,aoa_model_check,$(2)/check,$(1) $(RECORD_SRC)/model/aoa_model_check.sv); \
 	$(call model_check_build,aoa_model_release_check,$(2)/release,\
