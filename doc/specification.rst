@@ -690,7 +690,134 @@ as frozen, and every cell that the ECO does not replace or resize keeps its
 place. The hand-off views of the block are made from the ECO's database on
 the updated kit.
 
-8. RTL freeze
+8. ECO provision
+================
+
+The frozen block carries spare cells, so that a late change of function
+can be made on the metal and via masks alone. The cells stand in groups
+with their inputs tied low and their outputs open. Every master is LVT and
+none is an AOI333 or OAI333, so the kit update of section 7 bars none of
+them.
+
+8.1 Changes to provide for
+--------------------------
+
+The changes this block is likely to take after freeze are a register field
+added or widened, a record field filled from a value that the engine
+already holds, and a fix in a control path. The threshold change of
+release 1.2 was of the first kind and is the evidence at hand. It added 44
+flip-flops and 192 gates, as the following table shows.
+
+============== ========== ========================================================
+Unit           Flip-flops Function
+============== ========== ========================================================
+``u_ahb_regs`` 4          register field on ``clk_fabric``, read mux
+``u_cdc``      8          held copy on ``clk_fabric``, applied copy on ``clk_core``
+``u_seq``      12         request, job and UE copies of the field
+``u_peak``     20         UE copy and the 16-bit peak floor
+============== ========== ========================================================
+
+Its gates were mostly two-level selects and enables: OAI22 (56), INV (31),
+NOR2 (17), AO32 (16), AOI22 (9) and AOI21 (7) made up 71% of them. The
+gates split by unit as 124 in ``u_peak``, 26 in ``u_ahb_regs``, 22 in
+``u_seq``, 16 in ``u_cdc`` and 4 at the top. Such a change touches the
+register block and crossings by the south edge, the sequencer, the peak
+unit and the record's output registers by the east edge, where a new port
+register must meet the port-register budget of section 6.2 and the 370 ps
+output delay.
+
+8.2 Group
+---------
+
+Each group holds the cells of the following table, 19 cells and
+2.03 um2.
+
+================== ===== ==========================================================
+Master             Count Use
+================== ===== ==========================================================
+``SDFHx1``         2     a new register bit, stitched into a scan chain when used
+``NAND2xp5``       1     two-input logic
+``NOR2xp33``       1     two-input logic
+``AND2x2``         1     enable with drive for a short fan-out
+``OR2x2``          1     enable with drive for a short fan-out
+``AOI21xp5``       1     select and enable terms
+``OAI21xp5``       1     select and enable terms
+``AOI22xp5``       1     two-way select
+``OAI22xp5``       1     two-way select
+``AO22x1``         1     two-way select with a true output
+``XOR2xp5``        1     compare and count
+``INVx1``          1     polarity, repair
+``INVx3``          1     polarity, repair of a long net
+``BUFx2``          1     repair
+``BUFx4``          1     repair of a long net or a port
+``TIELOx1``        2     ties the group's inputs, half each
+``TIEHIx1``        1     a constant 1 for a changed value
+================== ===== ==========================================================
+
+All masters are ``_ASAP7_75t_L``. A cell that the mix lacks, such as the
+threshold change's AO32, maps onto two or three of these, so a change of
+the threshold's size needs about 250 spare gates. The flip-flops are the
+design's own scan flip-flop, so a used one can join a scan chain.
+
+8.3 Count and placement
+-----------------------
+
+The groups are placed after global placement, on a grid of 21.6 um tiles
+(80 rows) over the core. A tile whose rows cover less than half of it lies
+under macros and gets no group. A tile gets one group at its centre, or
+four on the half-pitch grid where at least 30% of its placed cells belong
+to ``u_seq``, ``u_ahb_regs``, ``u_cdc``, ``u_peak`` or ``u_record``, or
+where an AHB or record port's pin lies on the core edge beside it. Each
+group's cells are set side by side in the row nearest the group's point,
+and detailed placement legalizes them with the rest. Gates, buffers,
+inverters and tie cells are marked do-not-touch, so that repair neither
+removes nor resizes them, and their tie nets are not buffered. The spare
+flip-flops are not marked, because the clock tree builder stops on a
+do-not-touch flip-flop. Nothing removes an unloaded flip-flop in this
+flow.
+
+The grid gives 103 groups in 45 tiles, 20 of them dense, by region as the
+following table shows.
+
+============================================ ====== ========== ============
+Region                                       Groups Flip-flops Spare gates
+============================================ ====== ========== ============
+south band, register block, crossings, AHB   47     94         470
+east channel, peak unit, record registers    31     62         310
+MAC array column                             23     46         230
+west channel                                 2      4          20
+total                                        103    206        1,030
+============================================ ====== ========== ============
+
+The 206 flip-flops and 1,030 gates (besides 412 buffers and inverters and
+309 tie cells) are about four times the threshold change. One such change
+therefore uses about a quarter of the spares in the regions it touches,
+and leaves the rest for later ones. The 1,957 cells take 208.8 um2, 0.34%
+of the core.
+
+8.4 Spare flip-flops and scan
+-----------------------------
+
+Spare flip-flops stand outside the scan chains, with their clock, data,
+scan enable and scan input tied low. A used one is stitched into a chain
+of its clock by metal, between a chain neighbour and that neighbour's next
+element, and its clock pin joins a leaf net of the clock gate that it
+needs. A spare flip-flop in a chain in the base would need a clock from
+the tree, which would add 206 sinks and their clock power to the base, and
+a used one would then leave the chain's order and the tree's balance to
+the change anyway. Chain lengths change by one for each used flip-flop.
+
+8.5 Metal-only change
+---------------------
+
+A change made with the spares keeps every cell of the base where it is,
+fill included, and reconnects only spare and tie cells and the pins of the
+changed registers and ports. Its wires are routed on M1 to M7 outside the
+M7 keep-out, on as few layers as it allows, with every other wire held and
+the clock nets' spacing rule kept. Its timing is repaired, if needed, only
+with spare buffers and inverters and by routing.
+
+9. RTL freeze
 =============
 
 The RTL was first frozen at ``LANES`` = 16 with the reset synchronizer's
