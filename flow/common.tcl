@@ -214,6 +214,81 @@ proc report_corner_timing {stage spef timing_report {design_report ""}} {
     close $channel
 }
 
+# A repair on the routed design: the script's new and resized cells are
+# legalized with every other cell held in place, and only the nets on them
+# are routed again. Returns the count of changed cells.
+proc repair_routed {name script} {
+    global report_dir min_layer max_layer fill_cells
+    set masters [dict create]
+    foreach inst [[block] getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+
+    remove_fillers
+    global_route -start_incremental
+    uplevel 1 $script
+
+    set changed {}
+    set added   0
+    foreach inst [[block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+            if {![dict exists $masters $name]} {
+                incr added
+            }
+        }
+    }
+    puts "ECO: $added new cells, [expr {[llength $changed] - $added}] resized"
+
+    detailed_placement
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Wires of every net on a new or resized cell are routed again
+    set rerouted 0
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+        }
+    }
+    puts "ECO: wires of $rerouted nets removed for routing again"
+
+    global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
+    global_connect
+    detailed_route \
+        -output_drc           $report_dir/${name}_route_drc.rpt \
+        -bottom_routing_layer $min_layer \
+        -top_routing_layer    $max_layer \
+        -verbose              1
+
+    set antennas [check_antennas -report_file $report_dir/${name}_antennas.rpt]
+    puts "ECO: $antennas antenna violations"
+    if {$antennas > 0} {
+        error "$antennas antenna violations after the ECO"
+    }
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    return [llength $changed]
+}
+
 # Slew, capacitance and fanout. Sign-off checks the scan enable network in
 # both modes, although each holds it constant, so it is released here.
 proc report_electrical {} {

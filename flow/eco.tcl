@@ -4,10 +4,40 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# ----------------------------------------------------------------------------
+# Slew repair
+# ----------------------------------------------------------------------------
+
+# Detailed routing can lengthen a net well past its global route: one AHB
+# net of 142 um routed at 333 ps of slew at SS against the 320 ps limit.
+# Slew and load are repaired once more on the extracted wires at the slow
+# corner, in a session of its own.
+load_stage 9_detail_route $setup_corner
+set ::clock_tree_built 1
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/10_eco_slew.spef
+load_constraints
+read_spef $build_dir/10_eco_slew.spef
+bar_delay_cells
+report_to 10_design_before_slew.rpt {
+    report_electrical
+}
+free_scan_enable
+repair_routed 10_slew {
+    repair_design -slew_margin $routed_slew_margin -cap_margin $routed_cap_margin
+}
+hold_scan_enable
+save_stage 10_eco_slew
+ord::clear
+
+# ----------------------------------------------------------------------------
+# Hold repair session
+# ----------------------------------------------------------------------------
+
 # One corner in this session. With several corners loaded, the port budgets
 # took their reference register from the slow corner's tree, 19 ps late at
 # FF, so the flow's hold on input ports read 20 ps better than sign-off.
-load_stage 9_detail_route $eco_corner
+load_stage 10_eco_slew $eco_corner
 set ::clock_tree_built 1
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $build_dir/10_eco_start.spef
@@ -41,87 +71,14 @@ report_to 10_timing_before_eco.rpt {
 # Hold repair
 # ----------------------------------------------------------------------------
 
-# Cells present before the repair keep their places, so that only new and
-# resized cells move and only their nets are routed again
-set masters [dict create]
-foreach inst [[block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-remove_fillers
-global_route -start_incremental
-
 # The hold repair of some tools also pads ends that already meet the
 # margin: on a design with eight ends under 8 ps it added 1,161 buffers.
 # Options that keep it to the ends under the margin come from the tool's
 # own settings, where it has them.
 set hold_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
-repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
-
-set changed {}
-set added   0
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    } else {
-        lappend changed $inst
-        if {![dict exists $masters $name]} {
-            incr added
-        }
-    }
+repair_routed 10 {
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$hold_options
 }
-puts "ECO: $added new cells, [expr {[llength $changed] - $added}] resized"
-
-detailed_placement
-foreach inst [[block] getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-# Wires of every net on a new or resized cell are routed again
-set rerouted 0
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr rerouted
-        }
-    }
-}
-puts "ECO: wires of $rerouted nets removed for routing again"
-
-global_route -end_incremental -congestion_report_file $report_dir/10_congestion.rpt
-global_connect
-
-# ----------------------------------------------------------------------------
-# Detailed route
-# ----------------------------------------------------------------------------
-
-set drc_report $report_dir/10_route_drc.rpt
-detailed_route \
-    -output_drc           $drc_report \
-    -bottom_routing_layer $min_layer \
-    -top_routing_layer    $max_layer \
-    -verbose              1
-
-set antennas [check_antennas -report_file $report_dir/10_antennas.rpt]
-puts "ECO: $antennas antenna violations"
-if {$antennas > 0} {
-    error "$antennas antenna violations after the ECO"
-}
-
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Final design

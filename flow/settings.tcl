@@ -302,6 +302,11 @@ set report_corners        {SS TT FF}
 # ECO
 # ----------------------------------------------------------------------------
 
+# Slew and load are repaired once more on the routed design at the slow
+# corner, with these shares of each limit kept in hand
+set routed_slew_margin    10
+set routed_cap_margin     10
+
 # Hold is repaired once more on the routed design at the fast corner alone,
 # to this margin
 set eco_corner            FF
