@@ -132,6 +132,22 @@ proc covers_access {net zones} {
 # Route
 # ----------------------------------------------------------------------------
 
+# A pin taken off its net and put back, so that the incremental global
+# route takes the net as changed. The spare cells and their tie nets are
+# marked do-not-touch, which forbids that, so the marks are lifted for the
+# moment. This session only routes: its database is never saved.
+proc reconnect {iterm net} {
+    set inst [$iterm getInst]
+    set held_inst [$inst isDoNotTouch]
+    set held_net [$net isDoNotTouch]
+    $inst setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held_inst
+    $net setDoNotTouch $held_net
+}
+
 # The router needs the cells' Liberty views: without them it left 15,000
 # violations on the same nets
 proc held_route {margin extra} {
@@ -183,9 +199,7 @@ proc held_route {margin extra} {
         set net [[block] findNet $net_name]
         set iterms [$net getITerms]
         if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            $iterm disconnect
-            $iterm connect $net
+            reconnect [lindex $iterms 0] $net
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
