@@ -614,6 +614,9 @@ signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
 # The threshold ECO's layout stages, which name the variables above
 include eco/threshold_layout.mk
 
+# Clock tree change of an ECO against its start
+include eco/clock_change.mk
+
 # ============================================================================
 # Hand-off views
 # ============================================================================
