@@ -61,6 +61,176 @@ proc hold_wire {net} {
     return $count
 }
 
+# ----------------------------------------------------------------------------
+# Clock spacing
+# ----------------------------------------------------------------------------
+
+# A held clock wire is special wiring, from which the router keeps only the
+# layer's default spacing, and release 1.2's route put new wires at that
+# spacing beside the tree: its extracted capacitance rose 156 fF and its
+# sinks arrived up to 24 ps later at SS. So each held clock wire on the
+# clock's layers gets a routing obstruction along each long side, one
+# default spacing off the wire and as wide as the rule's extra spacing,
+# which is the neighbouring track. A new wire then stands at least the
+# rule's spacing from the clock wire. The obstructions exist in this
+# session only, because splice.py takes only the routed nets.
+#
+# Clock shapes grown by the extra spacing were tried first: merged with the
+# wire they make widths that the layers' width tables forbid, and the route
+# did not close. The tree's rule on every routed net was tried next, and
+# the router gave it up on 1,243 of 1,462 nets.
+proc tree_rule {} {
+    foreach net [[block] getNets] {
+        if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+            return [$net getNonDefaultRule]
+        }
+    }
+    error "no clock net carries a non-default rule, so the tree's spacing is unknown"
+}
+
+# Default spacing and the rule's extra spacing of each clock layer
+proc clock_keepout_layers {} {
+    global clock_min_layer max_layer
+    set rule [tree_rule]
+    set tech [[ord::get_db] getTech]
+    set low  [[$tech findLayer $clock_min_layer] getRoutingLevel]
+    set high [[$tech findLayer $max_layer] getRoutingLevel]
+    set layers [dict create]
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} {
+            continue
+        }
+        set layer_rule [$rule getLayerRule $layer]
+        if {$layer_rule eq "NULL"} {
+            continue
+        }
+        set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing] + ([$layer_rule getWidth] - [$layer getWidth]) / 2}]
+        if {$extra > 0} {
+            dict set layers [$layer getName] [list [$layer getSpacing] $extra]
+        }
+    }
+    return $layers
+}
+
+# Obstructions beside the held clock wires. On the layers of the macros'
+# pins they keep 1 um off each macro, whose pins the new nets may need.
+proc add_clock_keepouts {} {
+    set layers [clock_keepout_layers]
+    set halo [to_dbu 1.0]
+    set macros {}
+    set pin_layers [dict create]
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                             [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        foreach mterm [$master getMTerms] {
+            foreach mpin [$mterm getMPins] {
+                foreach geometry [$mpin getGeometry] {
+                    set layer [$geometry getTechLayer]
+                    if {$layer ne "NULL"} {
+                        dict set pin_layers [$layer getName] 1
+                    }
+                }
+            }
+        }
+    }
+    set count 0
+    set nets 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || ![$net isSpecial]} {
+            continue
+        }
+        incr nets
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {![dict exists $layers [$layer getName]]} {
+                    continue
+                }
+                lassign [dict get $layers [$layer getName]] spacing extra
+                set x0 [$box xMin]
+                set y0 [$box yMin]
+                set x1 [$box xMax]
+                set y1 [$box yMax]
+                if {$x1 - $x0 >= $y1 - $y0} {
+                    set strips [list [list [expr {$x0 - $extra}] [expr {$y1 + $spacing}] [expr {$x1 + $extra}] [expr {$y1 + $spacing + $extra}]] \
+                                     [list [expr {$x0 - $extra}] [expr {$y0 - $spacing - $extra}] [expr {$x1 + $extra}] [expr {$y0 - $spacing}]]]
+                } else {
+                    set strips [list [list [expr {$x1 + $spacing}] [expr {$y0 - $extra}] [expr {$x1 + $spacing + $extra}] [expr {$y1 + $extra}]] \
+                                     [list [expr {$x0 - $spacing - $extra}] [expr {$y0 - $extra}] [expr {$x0 - $spacing}] [expr {$y1 + $extra}]]]
+                }
+                foreach strip $strips {
+                    lassign $strip sx0 sy0 sx1 sy1
+                    set clear 1
+                    foreach macro [expr {[dict exists $pin_layers [$layer getName]] ? $macros : {}}] {
+                        lassign $macro mx0 my0 mx1 my1
+                        if {$sx0 < $mx1 && $sx1 > $mx0 && $sy0 < $my1 && $sy1 > $my0} {
+                            set clear 0
+                            break
+                        }
+                    }
+                    if {$clear} {
+                        odb::dbObstruction_create [block] $layer $sx0 $sy0 $sx1 $sy1
+                        incr count
+                    }
+                }
+            }
+        }
+    }
+    puts "Held route: $count obstructions beside the wires of $nets held clock nets, on\
+        [join [lmap {name values} $layers { format "%s %.3f um" $name [to_microns [lindex $values 1]] }] ", "]"
+}
+
+# Violations of the route's report that name a routed net, and the held
+# nets that they name. The obstructions overlap held wires of other nets
+# on the neighbouring tracks, which the router reports at its end although
+# neither can move, so a violation that names no routed net is not counted.
+proc routed_violations {drc_report} {
+    set records {}
+    set channel [open $drc_report r]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            lappend records {}
+        } elseif {[string match "srcs:*" $line] && [llength $records]} {
+            lset records end [lrange [split $line] 1 end]
+        }
+    }
+    close $channel
+
+    # A violation without a net among its sources is counted
+    set violations 0
+    set nets {}
+    foreach sources $records {
+        set named {}
+        set routed 0
+        set any 0
+        foreach word $sources {
+            if {[regexp {^net:(.+)$} $word -> net_name]} {
+                set any 1
+                if {[dict exists $::routed_names $net_name]} {
+                    set routed 1
+                } elseif {$net_name ni {VDD VSS}} {
+                    lappend named $net_name
+                }
+            }
+        }
+        if {$routed || !$any} {
+            incr violations
+            lappend nets {*}$named
+        }
+    }
+    puts "Held route: [llength $records] violations in the report, $violations of them on routed nets or on no net"
+    return [list $violations $nets]
+}
+
 # Pins of the given cells, grown by the margin, in a grid of 5 um squares
 proc access_zones {margin} {
     global zone_step
@@ -173,6 +343,7 @@ proc held_route {margin extra} {
     if {![llength $to_route]} {
         return 1
     }
+    add_clock_keepouts
 
     # As the flow routes: signals on M2 to M7 and clock nets from M4 up, with
     # the flow's share of tracks kept back from the global router
@@ -204,23 +375,7 @@ proc held_route {margin extra} {
     }
 
     # Nets that the violations name, for the next try
-    set violations 0
-    set ::violation_nets {}
-    set channel [open $drc_report r]
-    foreach line [split [read $channel] \n] {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        }
-        if {[string match "srcs:*" $line]} {
-            foreach word [lrange [split $line] 1 end] {
-                if {[regexp {^net:(.+)$} $word -> net_name] && $net_name ni {VDD VSS}} {
-                    lappend ::violation_nets $net_name
-                }
-            }
-        }
-    }
-    close $channel
+    lassign [routed_violations $drc_report] violations ::violation_nets
     set left {}
     foreach net_name $to_route {
         if {[[[block] findNet $net_name] getWire] eq "NULL"} {
