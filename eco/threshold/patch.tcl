@@ -715,10 +715,18 @@ improve_new_cells $added
 # new flops, 40 to 104 um from their leaf buffers, read up to 110 ps at TT
 # against 60 ps. New flops farther than leaf_reach from their leaf buffer
 # are gathered in groups of leaf_span, and each group gets a leaf buffer of
-# its own at its centre: the master of the nearest leaf buffer of the same
-# clock gate, driven from that buffer's input net, so that it stands at
-# the same level of the tree as its sibling leaves. These buffers are the
-# only cells that the ECO adds to the clock tree other than flip-flops.
+# its own, driven from the input net of the nearest leaf buffer of the same
+# clock gate, so that it stands at the same level of the tree as its
+# sibling leaves. These buffers are the only cells that the ECO adds to the
+# clock tree other than flip-flops.
+#
+# The buffer stands beside that sibling and not at the group's centre.
+# At the centre its input wire, 38.7 um in release 1.2, loaded the sibling
+# leaves' net: its capacitance rose from 11.1 to 20.8 fF, and at FF the
+# sibling leaf of u_peak.ram_valid arrived 4.6 ps later, which took its
+# scan input's hold from +4.8 to +2.2 ps. The long wire is now the new
+# leaf's own, so the buffer is the tree's strongest, in place of the
+# sibling's master, to keep the new flops' clock slew.
 set leaf_reach [to_dbu 30.0]
 set leaf_span  [to_dbu 40.0]
 
@@ -793,7 +801,7 @@ dict for {root far} $far_by_root {
         if {$parent eq "NULL"} {
             error "leaf buffer [$sibling getName] has no input net"
         }
-        set master [$sibling getMaster]
+        set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
 
         set name "thr_clkleaf_$leaf_index"
         set buffer [odb::dbInst_create [block] $master $name]
@@ -801,8 +809,8 @@ dict for {root far} $far_by_root {
         $leaf setSigType CLOCK
         [$buffer findITerm A] connect $parent
         [$buffer findITerm Y] connect $leaf
-        $buffer setLocation [expr {round([lindex $place 0] - [$master getWidth] / 2.0)}] \
-            [expr {round([lindex $place 1] - [$master getHeight] / 2.0)}]
+        lassign [centre $sibling] bx by
+        $buffer setLocation [expr {round($bx - [$master getWidth] / 2.0)}] [expr {round($by - [$master getHeight] / 2.0)}]
         $buffer setPlacementStatus PLACED
         lappend touched [$parent getName] [$leaf getName]
         foreach inst $group {
