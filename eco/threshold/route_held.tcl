@@ -188,6 +188,29 @@ proc add_clock_keepouts {} {
         [join [lmap {name values} $layers { format "%s %.3f um" $name [to_microns [lindex $values 1]] }] ", "]"
 }
 
+# Rules of the nets to route that carry one, clock nets released over the
+# new cells' pins among them, which must stand after the route
+proc net_rules {names} {
+    set rules [dict create]
+    foreach name $names {
+        set rule [[[block] findNet $name] getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            dict set rules $name [$rule getName]
+        }
+    }
+    return $rules
+}
+
+proc check_net_rules {rules} {
+    dict for {name rule} $rules {
+        set now [[[block] findNet $name] getNonDefaultRule]
+        if {$now eq "NULL" || [$now getName] ne $rule} {
+            error "net $name lost its rule $rule in the held route"
+        }
+    }
+    puts "Held route: [dict size $rules] routed nets keep their non-default rule"
+}
+
 # Violations of the route's report that name a routed net, and the held
 # nets that they name. The obstructions overlap held wires of other nets
 # on the neighbouring tracks, which the router reports at its end although
@@ -335,6 +358,7 @@ proc held_route {margin extra} {
     puts "Held route: margin $margin um, $held nets held as special wiring ($shapes shapes),\
         [llength $to_route] nets to route, [llength $released] of them released\
         ([dict size $extra] for violations of an earlier try)"
+    set ::routed_rules [net_rules $to_route]
     write_list $build_dir/${name}_released.txt [lsort $released]
     set ::routed_names [dict create]
     foreach net_name $to_route {
@@ -414,6 +438,7 @@ for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
 if {!$done} {
     error "the held route did not close in $attempts tries"
 }
+check_net_rules $::routed_rules
 
 set antennas [check_antennas -report_file $report_dir/${name}_antennas.rpt]
 if {$antennas > 0} {
