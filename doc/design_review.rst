@@ -17,7 +17,8 @@ layout not yet built. Release 1.1 as handed off was read for its views and
 its CI (R35 and R36). The peak shift of release 1.2 was reviewed from the
 requirements and the revised specification by a reader with no part in it,
 with its RTL patch written and its bench and layout not yet done (R37 to
-R43). Each finding below shows a failing case of the plan
+R43). Release 1.2 as handed off was read by the customer, whose findings
+include R44 and R46 on its clock tree. Each finding below shows a failing case of the plan
 as first written. The specification carries every fix, and the last column
 names the test or run that covers it.
 
@@ -281,3 +282,13 @@ runs are named by their ``+test`` plusarg.
      - low
      - the ECO's stages build the database, and its change report writes the exceptions file from the result, each removed cell and added flip-flop by name
      - sign-off ``frozen`` of ``signoff/aoa_threshold_eco.toml``
+   * - R44
+     - The threshold ECO's held route kept only the default spacing from the clock wires, which it holds as special wiring, so its new wires took the tracks beside the tree. Against the kit ECO at SS, the tree's extracted capacitance rose 155.7 fF, 265 of its 768 nets gained 144.1 fF, and every one of the 12,440 sinks on the 425 leaves that the ECO left unchanged arrived more than 2 ps later, by up to 24.0 ps (``u_power.scaled_low[6]``), which the SoC's clock budget must absorb
+     - medium
+     - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves (open)
+     - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3)
+   * - R46
+     - The new leaf buffer of release 1.2 stood at the centre of its 19 flip-flops, 38.7 um from the sibling leaf buffer whose input net it shares, and its input wire raised that net's capacitance from 11.1 to 20.8 fF. At FF the clock path from that net's driver to ``u_peak.ram_valid`` took 4.6 ps longer, and the hold of its scan input from ``u_power.line_address[0]`` fell from +4.75 ps on the start to +2.17 ps in release 1.2, and to +1.09 ps once the spacing of R44 was kept, since the trunk's coupling had delayed the launch as well
+     - low
+     - the new leaf buffer stands beside its sibling, so that the long wire is the new leaf's own, and is the tree's strongest buffer (BUFx16f) to keep the new flip-flops' clock slew; the shared net's capacitance change is +0.7 fF and the hold +4.03 ps at FF
+     - ``make hold_end`` on the start, release 1.2, thr-eco-5 and thr-eco-6 (hold-end-2 to hold-end-5); ``make threshold_clock_change`` (clock-change-3)
