@@ -146,6 +146,7 @@ set close_rule [dict create]
 set close_default [dict create]
 set nearest [dict create]
 set near_nets [dict create]
+set near_layers [dict create]
 foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -193,7 +194,8 @@ foreach name $names {
         lassign $best distance kind clock_name
         set key $layer,$kind
         dict incr close_rule $key
-        dict set near_nets $clock_name 1
+        dict incr near_nets $clock_name
+        dict incr near_layers $clock_name,$layer
         if {$distance < [dict get $default_spacing $layer]} {
             dict incr close_default $key
         }
@@ -230,3 +232,15 @@ foreach layer [lsort [dict keys $rule_spacing]] {
 set under [tcl::mathop::+ 0 {*}[dict values $close_rule]]
 puts ""
 puts "Shapes of the routed nets under the tree rule's spacing from a clock wire: $under, near [dict size $near_nets] clock nets"
+puts ""
+puts "Clock nets with the most such shapes"
+foreach {clock_name count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $near_nets] 0 23] {
+    set layers {}
+    dict for {key layer_count} $near_layers {
+        lassign [split $key ,] name layer
+        if {$name eq $clock_name} {
+            lappend layers "$layer $layer_count"
+        }
+    }
+    puts [format "  %5d  %s (%s)" $count $clock_name [join $layers ", "]]
+}
