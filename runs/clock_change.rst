@@ -255,8 +255,13 @@ the hand-off views were not made again.
   the start's chain report from release 1.1's layout build, whose content
   the stage's checksum recorded.
 - thr-eco-6: ``make threshold_eco`` from stage 13 with both fixes, in
-  146 s; made again from stage 14 with the rule check of the held route,
-  with the same final DEF. The GDS was not made again.
+  146 s; made again from stage 13 with the rule check of the held route,
+  which gave the same stage 17 database and final DEF. The GDS was not
+  made again.
+- ``make threshold_report`` on thr-eco-5 first rebuilt the layout stages,
+  the kit and the kit ECO in this build, since the start database is a
+  prerequisite of its stages; the start database came out with the
+  checksum that the patch stage had recorded.
 - clock-change-2, clock-change-3: ``make threshold_clock_change`` on
   thr-eco-5 and thr-eco-6 (FAIL, section 5).
 - hold-end-2 to hold-end-5: ``make hold_end`` at FF on the scan input of
