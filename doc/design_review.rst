@@ -17,8 +17,11 @@ layout not yet built. Release 1.1 as handed off was read for its views and
 its CI (R35 and R36). The peak shift of release 1.2 was reviewed from the
 requirements and the revised specification by a reader with no part in it,
 with its RTL patch written and its bench and layout not yet done (R37 to
-R43). Release 1.2 as handed off was read by the customer, whose findings
-include R44 and R46 on its clock tree. Each finding below shows a failing case of the plan
+R43). The review of release 1.2 as handed off gave R44 to R46. The spare
+provision and the record field of release 1.3 were read from the
+requirements and the revised specification by a reader with no part in
+them, who worked concrete cases through them, with the RTL patch written
+and the base with spares placed and routed (R47 to R58). Each finding below shows a failing case of the plan
 as first written. The specification carries every fix, and the last column
 names the test or run that covers it.
 
@@ -287,8 +290,73 @@ runs are named by their ``+test`` plusarg.
      - medium
      - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves (open)
      - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3)
+   * - R45
+     - The block had no spare cells, so the threshold change of release 1.2 added, removed and resized cells and changed every base layer, where a production block makes a late change on metal and via masks alone
+     - medium
+     - release 1.3 puts 103 groups of spare cells into the frozen block (specification, section 8), closes it again and signs it off, and makes the record change of release 1.3 as a metal-only ECO on them
+     - sign-off of ``signoff/aoa.toml`` on the base with spares; the record ECO's sign-off with ``base_layers`` frozen (``signoff/aoa_record_eco.toml``)
    * - R46
      - The new leaf buffer of release 1.2 stood at the centre of its 19 flip-flops, 38.7 um from the sibling leaf buffer whose input net it shares, and its input wire raised that net's capacitance from 11.1 to 20.8 fF. At FF the clock path from that net's driver to ``u_peak.ram_valid`` took 4.6 ps longer, and the hold of its scan input from ``u_power.line_address[0]`` fell from +4.75 ps on the start to +2.17 ps in release 1.2, and to +1.09 ps once the spacing of R44 was kept, since the trunk's coupling had delayed the launch as well
      - low
      - the new leaf buffer stands beside its sibling, so that the long wire is the new leaf's own, and is the tree's strongest buffer (BUFx16f) to keep the new flip-flops' clock slew; the shared net's capacitance change is +0.7 fF and the hold +4.03 ps at FF
      - ``make hold_end`` on the start, release 1.2, thr-eco-5 and thr-eco-6 (hold-end-2 to hold-end-5); ``make threshold_clock_change`` (clock-change-3)
+   * - R47
+     - The spares are added to a block that was signed off and handed off, so legalizing 1,957 new cells moves base cells and every later ECO starts from a different base, and sections 4 and 9 still described the release 1.1 base (63.34% fill, no spares)
+     - medium
+     - the specification states that release 1.3 freezes the layout anew with the spares, on the same RTL, netlist, pins and outline, and gives the fill with spares (63.68%); the frozen block, the kit ECO and the threshold ECO are signed off again on it, and releases 1.0 to 1.2 build from their own commits
+     - whole sign-off of ``aoa``, ``aoa_eco`` and ``aoa_threshold_eco`` on the new base
+   * - R48
+     - "One such change uses about a quarter of the spares" is false: a threshold-size change needs about 161 spare gates in the peak unit, and the east channel holds 310 gates and 62 flip-flops, so one change takes half of its gates and a third of its flip-flops, and a second one finds 149 gates; the register block and sequencer sit 40 to 60 um above the south band's groups
+     - medium
+     - the specification gives each region's share and says that a second change of that size in the peak unit draws on the array column's groups; the grid is kept, since a lower density threshold (0.20) put four groups into tiles beside the ingest port registers and broke their clock arrival limit at the clock tree stage
+     - open: no change of the threshold's size was tried on the spares; the record ECO uses the east channel's spares
+   * - R49
+     - Stitching each used flip-flop beside its nearest chain element puts a threshold-size change's 20 ``u_peak`` flip-flops into the one or two chains that pass the east channel, which breaks the routed check's balance of two flip-flops
+     - medium
+     - the specification spreads used flip-flops over the chains of their clock so that they stay within two of each other, each beside the nearest element of its chain, with shift-mode hold checked on each new link
+     - the record ECO's scan check and routed check (chain lengths)
+   * - R50
+     - The metal-only rule allowed reconnecting only spare and tie cells and the changed registers' and ports' pins, which forbids a control fix that re-drives an existing gate's input
+     - medium
+     - a metal-only change may reconnect pins of base cells where the change needs it, and never adds, removes, resizes or moves a cell
+     - the record ECO's change report (reconnected pins by cell) and sign-off ``frozen`` with ``base_layers``
+   * - R51
+     - The tile counts did not add up (20 dense tiles and 25 others give 105 groups, not 103), because the dense tile that the east edge cuts holds two groups; and no group stands beside the record pins, which lie along the map RAM column
+     - low
+     - the specification counts the cut tile's two groups and takes a new record port register from the east channel's groups, where the record slice's registers stand
+     - ``spare_cells.rpt`` of the base; the record ECO's port timing at SS
+   * - R52
+     - The spare flip-flop has only an inverted output, so a used one that must drive a true value takes one of the group's inverters, which the count of repair cells also claimed; and a register without an enable needs a leaf of the ungated tree, not of a clock gate
+     - low
+     - the specification says both
+     - none needed (text only)
+   * - R53
+     - The reason given for leaving spare flip-flops unmarked read as if a tied clock pin made them tree sinks, and the spares' share in the SLVT and change-count denominators was not stated
+     - low
+     - the specification gives the tree builder's stop on any do-not-touch flip-flop and counts the spares as instances in both shares
+     - the routed check's SLVT share; sign-off ``structure`` and ``constrained`` on the base with spares
+   * - R54
+     - ``rec_data`` is not 0 right after a core reset: with record A (``K`` = 5) taken at the first edge after ``rst_core_n`` falls and record B (``K`` = 7) waiting in the hold register, the early reset clears ``rec_valid`` at the second edge while the slice still loads B, so ``rec_data[31:28]`` reads 7 until the third edge; the text said 0 from the reset
+     - low
+     - the specification says that ``rec_data`` is not defined while ``rec_valid`` is low and reads 0 from the third ``clk_core`` edge after the fall until the first record after the reset
+     - open: the record shift run checks ``rec_data`` in the first cycle after the release, and no run checks the two cycles after the fall
+   * - R55
+     - With ``K`` = 9 in force, a four-symbol UE that starts during a fabric reset is aborted when the configuration sent at the release disables the engine, so its record carries 0, where the text said every such UE keeps its ``K`` to its record
+     - low
+     - the specification excepts aborted UEs, whose records carry 0, after either reset
+     - the record shift run's aborted UEs under ``K`` = 15
+   * - R56
+     - "A cell can exceed ``P >> K`` only when ``P`` is at least 2" is false: with ``P`` = 1 and ``K`` = 1, ``P >> K`` = 0 and a cell of 1 exceeds it
+     - low
+     - the specification says that ``P >> K`` is above 0 only when ``P`` is at least ``2^K`` and raises ``T'`` only when it exceeds ``T``
+     - none needed (text only)
+   * - R57
+     - "``THRESH[11:8]`` of symbol 0" is ambiguous: with the engine disabled, symbol 0 queued at ``K`` = 3, then ``THRESH`` written with ``K`` = 9 and the engine enabled, the record carries 9
+     - low
+     - the interface gives ``THRESH[11:8]`` as applied when the UE's symbol 0 starts computing
+     - none needed (text only)
+   * - R58
+     - The spares' area was rounded up (208.8 um2 against 103 groups of 2.0266 um2, 208.7)
+     - low
+     - corrected
+     - none needed (text only)

@@ -595,7 +595,8 @@ two accumulator banks and a hold register to every lane, and its netlist
 outline is kept as handed off, so the MAC array's zone is sized at 0.80
 density instead of 0.70, and the power and peak units' at 0.60 instead of
 the pin strip density of 50%. Scan flip-flops, taps, clock buffers and
-repair add to the utilization after the floorplan.
+repair add to the utilization after the floorplan, and so do the spare
+cells of section 8 (208.7 um2), which bring the same netlist to 63.68%.
 
 The zones follow the data flow from west to east, as the following table
 shows.
@@ -772,9 +773,9 @@ group's cells are set side by side in the row nearest the group's point,
 and detailed placement legalizes them with the rest. Gates, buffers,
 inverters and tie cells are marked do-not-touch, so that repair neither
 removes nor resizes them, and their tie nets are not buffered. The spare
-flip-flops are not marked, because the clock tree builder stops on a
-do-not-touch flip-flop. Nothing removes an unloaded flip-flop in this
-flow.
+flip-flops are not marked, because the clock tree builder stops on any
+do-not-touch flip-flop, even one whose clock pin is tied. No step of this
+flow removes an unloaded flip-flop.
 
 The grid gives 103 groups in 45 tiles, 20 of them dense, by region as the
 following table shows.
@@ -789,11 +790,19 @@ west channel                                 2      4          20
 total                                        103    206        1,030
 ============================================ ====== ========== ============
 
-The 206 flip-flops and 1,030 gates (besides 412 buffers and inverters and
-309 tie cells) are about four times the threshold change. One such change
-therefore uses about a quarter of the spares in the regions it touches,
-and leaves the rest for later ones. The 1,957 cells take 208.8 um2, 0.34%
-of the core.
+A dense tile that the core's east edge cuts holds two groups, so the 20
+dense tiles hold 78 groups and the 25 others one each. The 206 flip-flops
+and 1,030 gates (besides 412 buffers and inverters and 309 tie cells) are
+about four times the threshold change. Such a change takes about a third
+of the east channel's flip-flops and half of its gates, and a fifth or
+less of the other regions' spares, so a second change of that size in the
+peak unit draws on the array column's groups as well. The register block
+and the sequencer sit in the array column's lower tiles, 40 to 60 um above
+the south band, and the four dense tiles there hold 16 groups. A new
+record port register is taken from the east channel's groups, where the
+record slice's own registers stand. The 1,957 cells take 208.7 um2, 0.34%
+of the core. They count as instances in the SLVT share of section 7 and
+in the kit ECO's share of changed instances.
 
 8.4 Spare flip-flops and scan
 -----------------------------
@@ -802,23 +811,37 @@ Spare flip-flops stand outside the scan chains, with their clock, data,
 scan enable and scan input tied low. A used one is stitched into a chain
 of its clock by metal, between a chain neighbour and that neighbour's next
 element, and its clock pin joins a leaf net of the clock gate that it
-needs. A spare flip-flop in a chain in the base would need a clock from
-the tree, which would add 206 sinks and their clock power to the base, and
-a used one would then leave the chain's order and the tree's balance to
-the change anyway. Chain lengths change by one for each used flip-flop.
+needs, or of the ungated tree for a register without an enable. A spare
+flip-flop in a chain in the base would need a clock from the tree, which
+would add 206 sinks and their clock power to the base, and a used one
+would then leave the chain's order and the tree's balance to the change
+anyway. Used flip-flops are spread over the chains of their clock so that
+the chains stay within two flip-flops of each other, each inserted beside
+the nearest element of its chain, and hold in shift mode is checked on
+each new link. The flip-flop has only an inverted output, so a used one
+that must drive a true value takes one of the group's inverters.
 
 8.5 Metal-only change
 ---------------------
 
 A change made with the spares keeps every cell of the base where it is,
-fill included, and reconnects only spare and tie cells and the pins of the
-changed registers and ports. Its wires are routed on M1 to M7 outside the
+fill included, and neither adds, removes nor resizes a cell. It reconnects
+the pins of spare and tie cells, and the pins of base cells where the
+change needs it, such as the data input of a changed register or the
+input of a gate whose driver changes. Its wires are routed on M1 to M7 outside the
 M7 keep-out, on as few layers as it allows, with every other wire held and
 the clock nets' spacing rule kept. Its timing is repaired, if needed, only
 with spare buffers and inverters and by routing.
 
 9. RTL freeze
 =============
+
+Release 1.3 freezes the layout anew with the spare cells of section 8. Its
+RTL and synthesized netlist are release 1.1's, and its ports, pins, pin
+order and outline are unchanged, but every cell is placed and routed again
+around the spares, so the frozen block, the kit ECO and the threshold ECO
+are each signed off again on the new base. Releases 1.0 to 1.2 build from
+their own commits.
 
 The RTL was first frozen at ``LANES`` = 16 with the reset synchronizer's
 OR form of the scan reset (section 2). Its synthesis counted 42,272 cells

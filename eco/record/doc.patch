@@ -1,8 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 5d7e10a..7f42fc6 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -68,14 +68,14 @@ The record fields are given in the following table. Offsets are in units of
+@@ -68,14 +68,14 @@
  Bits       Field                Description
  ========== ==================== ==================================================
  [15:0]     ``ue_id``            UE id from the headers
@@ -15,11 +14,11 @@ index 5d7e10a..7f42fc6 100644
  [23]       reserved
  [27:24]    ``exponent``         exponent of symbol 0 (0 when symbol 0 was not taken)
 -[31:28]    reserved
-+[31:28]    ``peak_shift``       peak shift ``K`` that the first-path search used, ``THRESH[11:8]`` of symbol 0
++[31:28]    ``peak_shift``       peak shift ``K`` that the first-path search used, ``THRESH[11:8]`` as applied when the UE's symbol 0 starts computing
  [38:32]    ``peak_beam``        ``32 el + az`` of the peak
  [39]       reserved
  [45:40]    ``peak_delay``       delay bin of the peak
-@@ -145,7 +145,7 @@ The registers are 32 bits wide, in the fabric domain, and reset by
+@@ -145,7 +145,7 @@
  ====== ================= ====== ============ ===================================================
  Offset Name              Access Reset        Fields
  ====== ================= ====== ============ ===================================================
@@ -28,7 +27,7 @@ index 5d7e10a..7f42fc6 100644
  0x0004 ``CTRL``          RW     0            [0] ``enable``
  0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
  0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
-@@ -181,6 +181,11 @@ Pamiers-AOA Specification). A core reset alone leaves ``THRESH`` as it is,
+@@ -181,6 +181,11 @@
  and the core applies it again when the fabric sends the registers after the
  release.
  
@@ -41,10 +40,22 @@ index 5d7e10a..7f42fc6 100644
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 97bef8e..8e0ef0e 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
-@@ -327,6 +327,16 @@ that was aborted sends a record with ``aborted`` set, its ``ue_id``, the
+@@ -293,9 +293,9 @@
+ strictly greater than ``T'``. When no such bin exists, ``df = dp`` and the
+ record's ``first_at_peak`` flag is set. The peak shift keeps a strong UE's
+ threshold within a fixed ratio of its peak, so that a noise or sidelobe bin
+-early on the peak beam is not taken as the first path. A cell can exceed
+-``P >> K`` only when ``P`` is at least 2, and ``K`` = 0 leaves the search to
+-``T`` alone. The peak unit
++early on the peak beam is not taken as the first path. ``P >> K`` is above 0
++only when ``P`` is at least ``2^K``, it raises ``T'`` only when it exceeds
++``T``, and ``K`` = 0 leaves the search to ``T`` alone. The peak unit
+ finds it by reading bins ``dp - 1`` down to 0 of beam ``bp`` (at most 63
+ reads).
+ 
+@@ -327,6 +327,16 @@
  number of its symbols that reached the map and, when its symbol 0 was
  taken, its exponent. All other fields of an aborted record are zero.
  
@@ -61,20 +72,29 @@ index 97bef8e..8e0ef0e 100644
  1.10 Symbol and UE sequencing
  -----------------------------
  
-@@ -444,6 +454,11 @@ configuration returns to its reset values (engine disabled,
+@@ -444,6 +454,15 @@
  ``THRESH[7:0]`` = 64 for a factor of 4, peak shift 0) until the fabric sends the registers again, and
  then follows them, so a core reset alone leaves the peak shift that
  software wrote in ``THRESH`` in force from the first UE after the release.
 +No UE starts before that transfer, which also enables the engine, so the
 +first record after a core reset alone carries that ``K`` in
-+``peak_shift``. Records not yet taken are lost with the record slice, and
-+``rec_data`` reads 0, ``peak_shift`` included, from the reset until the
-+first record after it.
++``peak_shift``, unless its UE is aborted, whose record carries 0 (section
++1.9). Records not yet taken are lost with the record slice. ``rec_data``
++is not defined while ``rec_valid`` is low: in the two cycles after
++``rst_core_n`` falls it can still show the record that was taken or the
++one behind it, and it reads 0, ``peak_shift`` included, from the third
++``clk_core`` edge after the fall until the first record after the
++reset.
  
  2.3 Fabric reset
  ----------------
-@@ -477,6 +492,12 @@ peak shift from before the reset, including UEs that start while the
- fabric is in reset, and keeps them to its record. A UE whose last symbol has not started by then is aborted with
+@@ -474,9 +493,16 @@
+ boundary and sets the peak shift to 0. Every UE whose symbol 0 starts
+ before the core takes that configuration uses the threshold factor and
+ peak shift from before the reset, including UEs that start while the
+-fabric is in reset, and keeps them to its record. A UE whose last symbol has not started by then is aborted with
++fabric is in reset, and keeps them to its record, unless the UE is
++aborted, whose record carries 0 in ``peak_shift``. A UE whose last symbol has not started by then is aborted with
  its record, as in section 1.11.
  
 +A fabric reset alone does not touch the record path. A record that waits
@@ -86,7 +106,7 @@ index 97bef8e..8e0ef0e 100644
  2.5 Clock domain crossings
  --------------------------
  
-@@ -726,3 +747,7 @@ their gains are recorded in ``runs/power_recovery.rst``. Release 1.2 adds
+@@ -876,3 +902,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.
