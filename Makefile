@@ -86,10 +86,12 @@ outline: $(NETLIST)
 # Final layout
 # ----------------------------------------------------------------------------
 
-# The ECO stage writes the final database, DEF and netlist. The
-# GDS holds the kit's cells from their own GDS. The SRAM macros have no GDS
-# in the kit and stay empty cells under their LEF names.
-$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(LAYOUT)/10_eco.odb
+# The ECO stage writes the final database, DEF and netlist. The empty
+# recipe makes make look at their dates again once that stage has run, so
+# that the GDS is made in the same call. The GDS holds the kit's cells from
+# their own GDS. The SRAM macros have no GDS in the kit and stay empty
+# cells under their LEF names.
+$(FINAL)/$(TOP).odb $(FINAL)/$(TOP).def $(FINAL)/$(TOP).v: $(LAYOUT)/10_eco.odb ;
 
 GDS_LEFS  := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -539,7 +541,7 @@ $(KIT_ECO_DIR)/12_kit_hold.odb: $(KIT_ECO_DIR)/11_kit_setup.odb
 		|| { tail -n 20 $(KIT_ECO_DIR)/logs/12_kit_hold.log; rm -f $@; exit 1; }
 	@cat $(KIT_ECO_DIR)/logs/12_kit_hold.time
 
-$(KIT_ECO_FINAL)/$(TOP).odb $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_FINAL)/$(TOP).v: $(KIT_ECO_DIR)/12_kit_hold.odb
+$(KIT_ECO_FINAL)/$(TOP).odb $(KIT_ECO_FINAL)/$(TOP).def $(KIT_ECO_FINAL)/$(TOP).v: $(KIT_ECO_DIR)/12_kit_hold.odb ;
 
 kit_eco: $(KIT_ECO_DIR)/12_kit_hold.odb
 

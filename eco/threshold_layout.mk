@@ -148,7 +148,7 @@ $(THR_ECO_DIR)/13_thr_patch_added.txt $(THR_ECO_DIR)/reports/5_scan_chains.rpt: 
 $(THR_ECO_DIR)/15_thr_repair_cells.txt: $(THR_ECO_DIR)/15_thr_repair.odb
 $(THR_ECO_DIR)/16_thr_repair2_cells.txt: $(THR_ECO_DIR)/16_thr_repair2.odb
 
-$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/18_thr_final.odb
+$(THR_ECO_FINAL)/$(TOP).odb $(THR_ECO_FINAL)/$(TOP).def $(THR_ECO_FINAL)/$(TOP).v: $(THR_ECO_DIR)/18_thr_final.odb ;
 
 threshold_eco: $(THR_ECO_DIR)/18_thr_final.odb
 
