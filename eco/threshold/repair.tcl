@@ -267,6 +267,10 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
             $inst setOrient $orient
             $inst setLocation {*}$location
             lappend restored $inst
+        } elseif {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] ne [lindex $now 0]} {
+            # Resized back to its start cell in place: its pins differ from
+            # the cell that the held wires reach
+            lappend restored $inst
         }
     }
     legalize $changed
