@@ -231,7 +231,13 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
     free_scan_enable
     repair_design -slew_margin $slew_margin -cap_margin $cap_margin
     hold_scan_enable
-    repair_setup
+
+    # After the slew repair, setup is repaired again only where it misses.
+    # On the base with spare cells, chasing the margin on one end at +1.4 ps
+    # resized 326 cells.
+    if {[lindex [worst_slacks] 0] < 0} {
+        repair_setup
+    }
     free_delay_cells
 
     report_to ${stage}_hold_ends.rpt {
