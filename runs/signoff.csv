@@ -1,18 +1,18 @@
 name,figure,value
 aoa,bench_symbol_cycles,28904
-aoa,cell_area_um2,10231.4
+aoa,cell_area_um2,10455.2
 aoa,core_area_um2,61041.8
 aoa,die_area_um2,63204.3
 aoa,excepted_endpoints,9746
 aoa,exceptions,14
-aoa,hold_slack_ns,0.004512
+aoa,hold_slack_ns,0.007271
 aoa,max_delays_ns,12.482
 aoa,period_ns,0.741
-aoa,power_mw,110.377
-aoa,setup_slack_ns,0.03565
+aoa,power_mw,110.443
+aoa,setup_slack_ns,0.018528
 aoa,synth_cells,67790
 aoa,timed_endpoints,60858
-aoa,wire_length_um,928445
+aoa,wire_length_um,932832
 aoa_eco,bench_symbol_cycles,28904
 aoa_eco,cell_area_um2,10231.8
 aoa_eco,core_area_um2,61041.8
