@@ -166,23 +166,6 @@ from   = ["u_cdc.sent_enabled", "u_cdc.sent_idle", "u_cdc.sent_records", "u_cdc.
 reason = "status snapshot held in the core domain while status_request is high, taken in the fabric after its synchronized request"
 
 # ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-
-# The committed views, which make views copies from make handoff's build
-[[rebuilt]]
-committed = "views/aoa_top.lef"
-built     = "build/handoff/aoa_top.lef"
-
-[[rebuilt]]
-committed = "views/aoa_top_pin_order.csv"
-built     = "build/handoff/aoa_top_pin_order.csv"
-
-[[rebuilt]]
-committed = "views/aoa_top_*.lib"
-built     = "build/handoff/aoa_top_*.lib"
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
