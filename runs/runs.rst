@@ -58,6 +58,12 @@ signoff-12 7372e4a1 --only, record        +35.7      0.0      +4.5 n/a         n
 signoff-13 7372e4a1 --only, record        +16.0      0.0      +4.8 n/a         not run      40,971
 signoff-14 7372e4a1 whole sign-off        +35.7      0.0      +4.5 n/a         clean        40,971
 signoff-15 7372e4a1 ECO sign-off          +16.0      0.0      +4.8 n/a         clean        40,971
+spare-1    7372e4a1 ECO, fill, GDS        +18.9      0.0       n/a 0           0               n/a
+signoff-26 7372e4a1 whole sign-off        +27.2      0.0      +5.8 n/a         clean           n/a
+spare-3    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0               n/a
+signoff-27 7372e4a1 whole sign-off        +18.5      0.0      +7.3 n/a         clean (slew)    n/a
+spare-5    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0            41,194
+signoff-28 7372e4a1 whole, record         +18.5      0.0      +7.3 n/a         clean        41,194
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -231,6 +237,37 @@ violation.
   ``aoa`` (29 checks), ``aoa_eco`` (30) and ``aoa_threshold_eco`` (31),
   route-17, kit-eco-5 and thr-eco-4 rebuilt exactly
   (``release_1_2.rst``).
+
+- clock-change-1 to clock-change-3, clock-faults-1, spacing-1 to
+  spacing-3, thr-eco-5, thr-eco-6, hold-end-2 to hold-end-5 and
+  thr-slack-1: the clock change of release 1.2's threshold ECO and the
+  fixes of its held route and leaf buffer, on release 1.1's base
+  (``clock_change.rst``).
+- spare-1 to spare-5: the frozen block with spare cells, on release 1.1's
+  netlist (``spare_cells.rst``). spare-1 has 70 groups; spare-2 106 with
+  every south and east edge tile dense; spare-3 and spare-5 103 with the
+  dense tiles beside the AHB and record pins; spare-4 106 with dense tiles
+  from 20% of the cells, stopped at the clock tree stage; spare-5 adds the
+  routed slew repair at SS.
+- signoff-26: whole sign-off of spare-1: SIGNOFF PASS, setup +27.2 ps at
+  SS, hold +5.8 ps at FF.
+- signoff-27: whole sign-off of spare-3: FAIL on one slew of 333 ps at SS
+  (``net1810``) and on ``record``.
+- signoff-28: whole sign-off of spare-5 with ``--record``: SIGNOFF PASS,
+  28 checks, setup +18.5 ps at SS, hold +7.3 ps at FF, 110.4 mW.
+- kit-eco-6: the kit ECO on spare-5: no barred cell left, 331 other
+  changes (0.36%).
+- thr-eco-7: the threshold ECO on kit-eco-6, with the held route's clock
+  spacing and the leaf buffer beside its sibling: 333 cells added, 49
+  removed, 293 resized (44 of them moved), 675 changes, 0.73% of the
+  start's 92,785 instances; no spare cell used. A first pass with the
+  earlier repair rounds made 871 changes and once left a net open
+  (``spare_cells.rst``, section 4).
+- clock-change-4: ``make threshold_clock_change`` on thr-eco-7: the tree's
+  capacitance +71.0 fF (4,771.0 to 4,842.0 fF), mean arrival +0.1 ps on
+  ``clk_core`` and +0.4 ps on ``clk_fabric``, and 413 sinks on 14 of the
+  leaves that the ECO left unchanged moved by more than 2 ps, by up to
+  4.68 ps (``u_power.old_cell[6]``): FAIL.
 
 ``signoff.csv`` holds the main figures of signoff-12 for the frozen block,
 of signoff-13 for the kit ECO and of signoff-22 for the threshold ECO,
