@@ -61,7 +61,7 @@ signoff-15 7372e4a1 ECO sign-off          +16.0      0.0      +4.8 n/a         c
 spare-1    7372e4a1 ECO, fill, GDS        +18.9      0.0       n/a 0           0               n/a
 signoff-26 7372e4a1 whole sign-off        +27.2      0.0      +5.8 n/a         clean           n/a
 spare-3    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0               n/a
-signoff-27 7372e4a1 whole sign-off        +18.5      0.0      +7.3 n/a         clean (slew)    n/a
+signoff-27 7372e4a1 whole sign-off        +18.5      0.0      +7.3 n/a         clean           n/a
 spare-5    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0            41,194
 signoff-28 7372e4a1 whole, record         +18.5      0.0      +7.3 n/a         clean        41,194
 ========== ======== ================== ======== ======== ========= =========== ======== ==========

@@ -75,6 +75,7 @@ SIGNOFF_STEPS=(
     "signoff            signoff run signoff/aoa.toml --release -j $SIGNOFF_JOBS"
     "signoff_eco        signoff run signoff/aoa_eco.toml --release -j $SIGNOFF_JOBS"
     "signoff_threshold  signoff run signoff/aoa_threshold_eco.toml --release -j $SIGNOFF_JOBS"
+    "signoff_record     signoff run signoff/aoa_record_eco.toml --release -j $SIGNOFF_JOBS"
 )
 
 CHECK_STEPS=(
@@ -92,6 +93,13 @@ CHECK_STEPS=(
     "floorplan_threshold make threshold_check_routed"
     "scan_threshold     make threshold_scan_check"
     "clocks_threshold   make threshold_clock_report"
+    "change_threshold   make threshold_clock_change"
+    "routed_record      make record_equiv_routed"
+    "floorplan_record   make record_check_routed"
+    "scan_record        make record_scan_check"
+    "clocks_record      make record_clock_report"
+    "change_record      make record_clock_change"
+    "faults_record      make record_check_faults"
 )
 
 # Steps of one chain in turn. Each step's output is kept in its own log and
@@ -174,6 +182,7 @@ case "${1:-ci}" in
         step layout      make route gds
         step kit         make kit kit_eco check_eco check_eco_faults kit_eco_gds
         step threshold   make threshold_synth threshold_equiv threshold_eco threshold_gds threshold_check
+        step record      make record_synth record_equiv record_eco record_gds record_check
         step handoff     make -j2 handoff check_handoff
 
         chain signoff "${SIGNOFF_STEPS[@]}" &
