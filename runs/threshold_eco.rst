@@ -205,3 +205,37 @@ one entry, and coverage reached 99.7% of lines and 99.6% of branches.
   meets the limit.
 - The placement of the new flip-flops near a leaf, the other fix of the
   clock slew, was not tried.
+
+7. On the base with spare cells
+===============================
+
+Release 1.3 runs the same ECO on the kit ECO of the base with spare cells
+(kit-eco-6), as thr-eco-7. Three changes made since release 1.2 take part
+in it: the held route keeps the clock tree's double spacing and the new
+leaf buffer stands beside its sibling (Clock Change of the ECOs, R44 and
+R46), a cell that a repair round resizes back to its start cell in place
+has its nets routed again, and a round repairs setup a second time only
+where it misses. The result is given in the following table.
+
+=============================== ======================== ========================
+Figure                          thr-eco-4 (release 1.2)  thr-eco-7 (release 1.3)
+=============================== ======================== ========================
+start instances, fill left out  89,564                   92,785 (1,957 spares)
+gates and flip-flops copied     192, 44                  191, 44
+cells added, removed            325, 46                  333, 49
+cells resized (moved)           265 (41)                 293 (44)
+changes, change report          636 (0.71%)              675 (0.73%)
+nets rerouted                   1,423                    1,372
+spare cells used                none                     none
+=============================== ======================== ========================
+
+The first pass on the new base, with the earlier rounds, stopped at
+extraction on an open net, ``u_peak._01324_``: a round had resized
+``u_peak._05664_`` from AOI22xp33 back to its start cell AOI22xp5 in
+place, so it counted as unchanged and kept wires that reached the other
+cell's pin. Once such cells were routed again, the pass made 871 changes
+(0.94% in the change report, about 1.03% in sign-off's count), since the
+second round's setup repair resized 326 cells to bring one end from +1.4
+to +11 ps, inside the 5 ps margin. With that repair kept to ends that
+miss, the second round changed 12 cells instead of 322. The spares keep
+their masters and places, and their tie nets stay connected.
