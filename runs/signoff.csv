@@ -14,19 +14,19 @@ aoa,synth_cells,67790
 aoa,timed_endpoints,60858
 aoa,wire_length_um,932832
 aoa_eco,bench_symbol_cycles,28904
-aoa_eco,cell_area_um2,10231.8
+aoa_eco,cell_area_um2,10459.3
 aoa_eco,core_area_um2,61041.8
 aoa_eco,die_area_um2,63204.3
 aoa_eco,excepted_endpoints,9746
 aoa_eco,exceptions,14
-aoa_eco,hold_slack_ns,0.004751
+aoa_eco,hold_slack_ns,0.00673
 aoa_eco,max_delays_ns,12.482
 aoa_eco,period_ns,0.741
-aoa_eco,power_mw,110.755
-aoa_eco,setup_slack_ns,0.015975
+aoa_eco,power_mw,110.884
+aoa_eco,setup_slack_ns,0.019752
 aoa_eco,synth_cells,67790
 aoa_eco,timed_endpoints,60858
-aoa_eco,wire_length_um,928505
+aoa_eco,wire_length_um,933057
 aoa_threshold_eco,bench_symbol_cycles,28904
 aoa_threshold_eco,cell_area_um2,10267.6
 aoa_threshold_eco,core_area_um2,61041.8
