@@ -930,6 +930,7 @@ def unit_of(name):
 
 
 def main():
+    global PREFIX
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--release", required=True, help="release's synthesized netlist")
     parser.add_argument("--patched", required=True, help="patched RTL's synthesized netlist")
@@ -941,9 +942,14 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--decompose", action="store_true",
                         help="build changed nets from nets of the replaced cones where one gate suffices")
+    parser.add_argument("--prefix", default="thr_", help="prefix of the copied gates' and new nets' names")
+    parser.add_argument("--keep-dropped", action="store_true",
+                        help="leave registers that the patched netlist drops or renames in place, unloaded")
+    parser.add_argument("--title", default="Threshold ECO cone patch", help="first line of the report")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
+    PREFIX = args.prefix
 
     lef = read_lef_pins(args.lef)
     release = Netlist(args.release, lef, "release")
@@ -980,7 +986,7 @@ def main():
     dropped_registers = sorted({inst for inst, _ in dropped if inst != "PORT"})
     new_registers = sorted({inst for inst, _ in changed if inst != "PORT" and inst not in release.masters})
     for inst in dropped_registers:
-        if inst not in patched.masters:
+        if inst not in patched.masters and not args.keep_dropped:
             raise RuntimeError(f"register {inst} of the release is not in the patched netlist; "
                                "removing registers is not handled")
 
@@ -1061,7 +1067,7 @@ def main():
     with open(args.report, "w") as report:
         def line(text=""):
             report.write(text + "\n")
-        line("Threshold ECO cone patch (eco/threshold/cone_diff.py)")
+        line(f"{args.title} (eco/threshold/cone_diff.py)")
         line()
         line(f"release netlist  {args.release}: {len(release.masters)} instances")
         line(f"patched netlist  {args.patched}: {len(patched.masters)} instances")
@@ -1071,6 +1077,8 @@ def main():
         line(f"end points of a new shape  {structural}")
         line(f"end points changed         {len(changed)}   (by {args.patterns} random patterns)")
         line(f"end points dropped         {len(dropped)}")
+        line(f"registers dropped          {len(dropped_registers)}"
+             + ("   (left in place)" if args.keep_dropped and dropped_registers else ""))
         line(f"new registers              {len(new_registers)}")
         line(f"registers with a new cone  {len(changed_registers)}")
         line(f"output ports changed       {len(changed_ports)}")
