@@ -29,6 +29,14 @@ set access_layers {M1 V1 M2}
 set access_margins {0 0.05 0.1 0.2}
 set attempts 6
 
+# Layers of the routed nets as BOTTOM-TOP, the flow's unless ROUTE_LAYERS
+# narrows them; clock nets keep their own bottom layer
+set route_layers "$min_layer-$max_layer"
+if {[info exists ::env(ROUTE_LAYERS)] && $::env(ROUTE_LAYERS) ne ""} {
+    set route_layers $::env(ROUTE_LAYERS)
+}
+lassign [split $route_layers -] route_bottom route_top
+
 # ----------------------------------------------------------------------------
 # Held wires
 # ----------------------------------------------------------------------------
@@ -135,7 +143,7 @@ proc covers_access {net zones} {
 # The router needs the cells' Liberty views: without them it left 15,000
 # violations on the same nets
 proc held_route {margin extra} {
-    global setup_corner kit_dir min_layer max_layer clock_min_layer route_adjustment report_dir build_dir name
+    global setup_corner kit_dir route_bottom route_top clock_min_layer route_adjustment report_dir build_dir name
     read_libraries $setup_corner
     read_db $::env(ROUTE_DB)
     source $kit_dir/setRC.tcl
@@ -176,8 +184,8 @@ proc held_route {margin extra} {
 
     # As the flow routes: signals on M2 to M7 and clock nets from M4 up, with
     # the flow's share of tracks kept back from the global router
-    set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-    set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
+    set_routing_layers -signal $route_bottom-$route_top -clock $clock_min_layer-$route_top
+    set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
     global_route -start_incremental
     foreach net_name $to_route {
         set net [[block] findNet $net_name]
@@ -194,8 +202,8 @@ proc held_route {margin extra} {
     if {[catch {
         detailed_route \
             -output_drc           $drc_report \
-            -bottom_routing_layer $min_layer \
-            -top_routing_layer    $max_layer \
+            -bottom_routing_layer $route_bottom \
+            -top_routing_layer    $route_top \
             -verbose              1
     } message]} {
         puts "Held route: the route stopped at margin $margin um: $message"
