@@ -614,6 +614,9 @@ signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds
 # The threshold ECO's layout stages, which name the variables above
 include eco/threshold_layout.mk
 
+# The record ECO's metal-only stages on the threshold ECO's database
+include eco/record_layout.mk
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -1,0 +1,182 @@
+# ============================================================================
+# map.tcl   Record ECO, stage 20: spare cells reconnected by metal
+# ============================================================================
+
+source [file join [file dirname [info script]] .. threshold common.tcl]
+
+set stage 20_rec_map
+load_eco_stage $::env(ECO_START) $setup_corner
+source $::env(MAP_FILE)
+
+set start_state [cell_state]
+puts "Record ECO: start database with [dict size $start_state] cells (fill left out)"
+
+proc find_net {name} {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        error "no net $name in the database"
+    }
+    return $net
+}
+
+proc find_inst {name} {
+    set inst [[block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "no instance $name in the database"
+    }
+    return $inst
+}
+
+proc find_iterm {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        error "[$inst getName] has no pin $pin"
+    }
+    return $iterm
+}
+
+# ----------------------------------------------------------------------------
+# Cells that may change connections
+# ----------------------------------------------------------------------------
+
+# Spare cells, and the start cells whose pins the change moves: loads of
+# the new cones and the flops after each new flop in its chain
+set allowed [dict create]
+foreach entry $rec_connect {
+    set name [lindex $entry 0]
+    if {[string match spare_* $name]} {
+        dict set allowed $name spare
+    }
+}
+foreach entry $rec_registers {
+    dict set allowed [lindex $entry 4] chain
+}
+
+# dont_touch keeps odb from connecting a cell's pins and a net's, so it is
+# lifted on the cells and nets that change and set again after
+set held_cells {}
+set held_nets {}
+proc lift {object list_name} {
+    upvar #0 $list_name list
+    if {[$object isDoNotTouch]} {
+        $object setDoNotTouch 0
+        lappend list $object
+    }
+}
+
+# ----------------------------------------------------------------------------
+# New nets and spare connections
+# ----------------------------------------------------------------------------
+
+set touched {}
+set created 0
+foreach name $rec_nets {
+    if {[[block] findNet $name] eq "NULL"} {
+        odb::dbNet_create [block] $name
+        incr created
+    }
+}
+
+set reconnected [dict create]
+foreach entry $rec_connect {
+    lassign $entry inst_name pin net_name
+    if {![dict exists $allowed $inst_name]} {
+        error "$inst_name is neither a spare cell nor a chain neighbour of a new flop"
+    }
+    set inst [find_inst $inst_name]
+    set iterm [find_iterm $inst $pin]
+    set net [find_net $net_name]
+    lift $inst held_cells
+    lift $net held_nets
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        lift $old held_nets
+        $iterm disconnect
+        lappend touched [$old getName]
+    }
+    $iterm connect $net
+    lappend touched $net_name
+    dict set reconnected $inst_name [[$inst getMaster] getName]
+}
+puts "Record ECO: $created new nets, [llength $rec_connect] pins of [dict size $reconnected] cells connected"
+
+# ----------------------------------------------------------------------------
+# Loads of the changed end points
+# ----------------------------------------------------------------------------
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+set moved {}
+foreach entry $rec_rewire {
+    lassign $entry kind where net_name
+    if {$kind eq "pin"} {
+        set slash [string last / $where]
+        set inst [find_inst [string range $where 0 [expr {$slash - 1}]]]
+        set iterm [find_iterm $inst [string range $where [expr {$slash + 1}] end]]
+    } else {
+        set bterm [[block] findBTerm $where]
+        if {$bterm eq "NULL"} {
+            error "no port $where"
+        }
+        set driver [net_driver [$bterm getNet]]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            error "port $where is not driven by a buffer"
+        }
+        set inst [$driver getInst]
+        set iterm [find_iterm $inst A]
+    }
+    lift $inst held_cells
+    set old [$iterm getNet]
+    lift $old held_nets
+    $iterm disconnect
+    lappend touched [$old getName]
+    $iterm connect [find_net $net_name]
+    lappend touched $net_name
+    lappend moved "[$inst getName]/[[$iterm getMTerm] getName] [$old getName] $net_name"
+}
+puts "Record ECO: [llength $moved] start pins moved to the new cones"
+
+foreach object $held_cells {
+    $object setDoNotTouch 1
+}
+foreach object $held_nets {
+    $object setDoNotTouch 1
+}
+
+# ----------------------------------------------------------------------------
+# Checks and route preparation
+# ----------------------------------------------------------------------------
+
+# Metal only: every cell in its place with its master
+set state [cell_state]
+if {$state ne $start_state} {
+    set changed 0
+    dict for {name value} $state {
+        if {![dict exists $start_state $name] || [dict get $start_state $name] ne $value} {
+            incr changed
+        }
+    }
+    error "the change added, moved or resized $changed cells"
+}
+
+set touched [lsort -unique $touched]
+set unrouted [unroute_nets [lmap name $touched { find_net $name }]]
+puts "Record ECO: [llength $touched] nets with changed pins, [llength $unrouted] of them had wires"
+
+foreach entry $rec_registers {
+    lassign $entry inst_name register leaf before after chain
+    puts [format "Record ECO: %-18s for %-36s clock %-30s chain %d after %s" $inst_name $register $leaf $chain $before]
+}
+
+set moved_cells [lmap line $moved { string range $line 0 [expr {[string last / [string range $line 0 [string first " " $line]]] - 1}] }]
+write_list $build_dir/${stage}_cells.txt [lsort -unique [concat [dict keys $reconnected] $moved_cells]]
+write_list $build_dir/${stage}_touched.txt $touched
+write_list $build_dir/${stage}_moved.txt $moved
+save_stage $stage
