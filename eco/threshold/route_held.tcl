@@ -30,12 +30,22 @@ set access_margins {0 0.05 0.1 0.2}
 set attempts 6
 
 # Layers of the routed nets as BOTTOM-TOP, the flow's unless ROUTE_LAYERS
-# narrows them; clock nets keep their own bottom layer
+# narrows them; clock nets keep their own bottom layer unless
+# ROUTE_CLOCK_LAYERS gives theirs
 set route_layers "$min_layer-$max_layer"
 if {[info exists ::env(ROUTE_LAYERS)] && $::env(ROUTE_LAYERS) ne ""} {
     set route_layers $::env(ROUTE_LAYERS)
 }
 lassign [split $route_layers -] route_bottom route_top
+set clock_layers "$clock_min_layer-$route_top"
+if {[info exists ::env(ROUTE_CLOCK_LAYERS)] && $::env(ROUTE_CLOCK_LAYERS) ne ""} {
+    set clock_layers $::env(ROUTE_CLOCK_LAYERS)
+}
+lassign [split $clock_layers -] clock_bottom clock_top
+
+proc routing_level {name} {
+    return [[[[ord::get_db] getTech] findLayer $name] getRoutingLevel]
+}
 
 # ----------------------------------------------------------------------------
 # Held wires
@@ -143,7 +153,7 @@ proc covers_access {net zones} {
 # The router needs the cells' Liberty views: without them it left 15,000
 # violations on the same nets
 proc held_route {margin extra} {
-    global setup_corner kit_dir route_bottom route_top clock_min_layer route_adjustment report_dir build_dir name
+    global setup_corner kit_dir route_bottom route_top clock_layers clock_top route_adjustment report_dir build_dir name
     read_libraries $setup_corner
     read_db $::env(ROUTE_DB)
     source $kit_dir/setRC.tcl
@@ -184,14 +194,18 @@ proc held_route {margin extra} {
 
     # As the flow routes: signals on M2 to M7 and clock nets from M4 up, with
     # the flow's share of tracks kept back from the global router
-    set_routing_layers -signal $route_bottom-$route_top -clock $clock_min_layer-$route_top
+    set_routing_layers -signal $route_bottom-$route_top -clock $clock_layers
+    set top [expr {[routing_level $clock_top] > [routing_level $route_top] ? $clock_top : $route_top}]
     set_global_routing_layer_adjustment $route_bottom-$route_top $route_adjustment
     global_route -start_incremental
     foreach net_name $to_route {
         set net [[block] findNet $net_name]
         set iterms [$net getITerms]
         if {[llength $iterms]} {
+            # The scratch session writes only DEF, which has no dont_touch
             set iterm [lindex $iterms 0]
+            $net setDoNotTouch 0
+            [$iterm getInst] setDoNotTouch 0
             $iterm disconnect
             $iterm connect $net
         }
@@ -203,7 +217,7 @@ proc held_route {margin extra} {
         detailed_route \
             -output_drc           $drc_report \
             -bottom_routing_layer $route_bottom \
-            -top_routing_layer    $route_top \
+            -top_routing_layer    $top \
             -verbose              1
     } message]} {
         puts "Held route: the route stopped at margin $margin um: $message"
