@@ -14,8 +14,12 @@ REC_PATCH       = $(REC_ECO_DIR)/19_rec_cones.tcl
 REC_MAP         = $(REC_ECO_DIR)/20_rec_map.tcl
 REC_CHAINS      = $(REC_ECO_DIR)/reports/5_scan_chains.rpt
 
-# The changed nets take M2 and M3, the lowest pair that routes them, and a
-# clock leaf that gains a flop keeps to M4 and M5 as the flow's clocks do
+# The route: held, which routes each net with changed pins anew with every
+# other wire held, or extend, which keeps those nets' wires, cuts them back
+# at the pins that leave and routes a branch to the pins that join. New
+# wires take M2 and M3, and a clock leaf that gains a flop keeps to M4 and
+# M5 as the flow's clocks do.
+REC_ROUTE        ?= held
 REC_ROUTE_LAYERS ?= M2-M3
 REC_CLOCK_LAYERS ?= M4-M5
 
@@ -40,13 +44,14 @@ define rec_sum
 $(REC_ECO_DIR)/$(1).sum: $$$$($(1)_inputs) $$$$(THR_COMMON) FORCE
 	@mkdir -p $(REC_ECO_DIR)/logs $(REC_ECO_DIR)/reports
 	@sha256sum $$(filter-out FORCE,$$^) $(2) > $$@.new
-	@echo "layers $(REC_ROUTE_LAYERS) $(REC_CLOCK_LAYERS)" >> $$@.new
+	@echo "route $(REC_ROUTE) $(REC_ROUTE_LAYERS) $(REC_CLOCK_LAYERS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
 19_rec_cones_inputs = eco/threshold/cone_diff.py
 20_rec_map_inputs   = eco/record/spare_map.py eco/record/map.tcl $(REC_PATCH)
-21_rec_route_inputs = eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl $(REC_ECO_DIR)/20_rec_map.odb
+21_rec_route_inputs = eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl eco/record/trim.py \
+                      eco/record/route_extend.tcl eco/record/merge.py $(REC_ECO_DIR)/20_rec_map.odb
 22_rec_final_inputs = eco/record/final.tcl $(REC_ECO_DIR)/21_rec_route.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call rec_sum,19_rec_cones,$(REC_NETLIST) $(THRESH_NETLIST) $(REC_START_V) $(KIT_DIR)/banned_cells.txt $(REC_LIBERTY)))
@@ -77,22 +82,36 @@ $(REC_ECO_DIR)/20_rec_map.odb: $(REC_ECO_DIR)/20_rec_map.sum
 	$(call rec_step,20_rec_spares,python3 eco/record/spare_map.py --patch $(REC_PATCH) --start $(REC_START_V) \
 		--start-def $(REC_START_DEF) --chains $(REC_START_CHAINS) --lef $(THR_LEFS) --liberty $(REC_LIBERTY_FILES) \
 		--out $(REC_MAP) --chains-out $(REC_CHAINS) --report $(REC_ECO_DIR)/reports/20_rec_map.rpt)
-	$(call rec_step,20_rec_map,$(REC_ENV) ECO_START=$(REC_START) MAP_FILE=$(REC_MAP) $(PNR_TCL) eco/record/map.tcl)
+	$(call rec_step,20_rec_map,$(REC_ENV) ECO_START=$(REC_START) MAP_FILE=$(REC_MAP) \
+		MAP_UNROUTE=$(if $(filter held,$(REC_ROUTE)),1,0) $(PNR_TCL) eco/record/map.tcl)
 
 $(REC_ECO_DIR)/20_rec_map_cells.txt $(REC_CHAINS): $(REC_ECO_DIR)/20_rec_map.odb
 
 # The changed nets routed with every other wire held, and spliced into the
 # map stage's DEF
+REC_ROUTE_ENV = $(REC_ENV) ROUTE_NAME=21_rec_route ROUTE_CELLS=$(REC_ECO_DIR)/20_rec_map_cells.txt \
+                ROUTE_LAYERS=$(REC_ROUTE_LAYERS) ROUTE_CLOCK_LAYERS=$(REC_CLOCK_LAYERS)
+
 $(REC_ECO_DIR)/21_rec_route.odb: $(REC_ECO_DIR)/21_rec_route.sum
 	@rm -f $@
+ifeq ($(REC_ROUTE),extend)
+	@python3 eco/record/trim.py $(REC_ECO_DIR)/20_rec_map.def $(REC_ECO_DIR)/20_rec_map_lost.txt \
+		$(REC_ECO_DIR)/21_rec_route_trimmed.def --lef $(THR_LEFS)
+	$(call rec_step,21_rec_route_extend,$(REC_ROUTE_ENV) ROUTE_DEF=$(REC_ECO_DIR)/21_rec_route_trimmed.def \
+		ROUTE_GAINED=$(REC_ECO_DIR)/20_rec_map_gained.txt ROUTE_BRANCHES=$(REC_ECO_DIR)/21_rec_route_branches.txt \
+		ROUTE_OUT=$(REC_ECO_DIR)/21_rec_route_held.def $(PNR_TCL) eco/record/route_extend.tcl)
+	@python3 eco/record/merge.py $(REC_ECO_DIR)/21_rec_route_trimmed.def $(REC_ECO_DIR)/21_rec_route_held.def \
+		$(REC_ECO_DIR)/21_rec_route_branches.txt $(REC_ECO_DIR)/21_rec_route_spliced.def
+else
 	$(call rec_step,21_rec_route_held,$(REC_ENV) ROUTE_NAME=21_rec_route ROUTE_DB=$(REC_ECO_DIR)/20_rec_map.odb \
 		ROUTE_CELLS=$(REC_ECO_DIR)/20_rec_map_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/21_rec_route_held.def \
 		ROUTE_LAYERS=$(REC_ROUTE_LAYERS) ROUTE_CLOCK_LAYERS=$(REC_CLOCK_LAYERS) $(PNR_TCL) eco/threshold/route_held.tcl)
 	@python3 eco/threshold/splice.py $(REC_ECO_DIR)/20_rec_map.def $(REC_ECO_DIR)/21_rec_route_held.def \
 		$(REC_ECO_DIR)/21_rec_route_spliced.def
+endif
 	$(call rec_step,21_rec_route_load,$(REC_ENV) STAGE_NAME=21_rec_route ROUTE_DB=$(REC_ECO_DIR)/20_rec_map.odb \
 		ROUTE_SPLICED=$(REC_ECO_DIR)/21_rec_route_spliced.def $(PNR_TCL) eco/threshold/load.tcl)
-	@rm -f $(REC_ECO_DIR)/21_rec_route_held.def $(REC_ECO_DIR)/21_rec_route_spliced.def
+	@rm -f $(REC_ECO_DIR)/21_rec_route_held.def $(REC_ECO_DIR)/21_rec_route_spliced.def $(REC_ECO_DIR)/21_rec_route_trimmed.def
 
 $(REC_ECO_DIR)/22_rec_final.odb: $(REC_ECO_DIR)/22_rec_final.sum
 	@rm -f $@

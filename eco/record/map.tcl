@@ -68,7 +68,23 @@ proc lift {object list_name} {
 # New nets and spare connections
 # ----------------------------------------------------------------------------
 
+# Pins that leave a net with wires, and pins that join one, for the route:
+# the nets keep their wires, cut back at the pins that leave and extended
+# to the pins that join
 set touched {}
+set lost {}
+set gained {}
+proc leave {iterm} {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        lappend ::lost [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+}
+proc join_net {iterm net} {
+    if {[$net getWire] ne "NULL"} {
+        lappend ::gained [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+    }
+}
 set created 0
 foreach name $rec_nets {
     if {[[block] findNet $name] eq "NULL"} {
@@ -91,9 +107,11 @@ foreach entry $rec_connect {
     set old [$iterm getNet]
     if {$old ne "NULL"} {
         lift $old held_nets
+        leave $iterm
         $iterm disconnect
         lappend touched [$old getName]
     }
+    join_net $iterm $net
     $iterm connect $net
     lappend touched $net_name
     dict set reconnected $inst_name [[$inst getMaster] getName]
@@ -135,8 +153,10 @@ foreach entry $rec_rewire {
     lift $inst held_cells
     set old [$iterm getNet]
     lift $old held_nets
+    leave $iterm
     $iterm disconnect
     lappend touched [$old getName]
+    join_net $iterm [find_net $net_name]
     $iterm connect [find_net $net_name]
     lappend touched $net_name
     lappend moved "[$inst getName]/[[$iterm getMTerm] getName] [$old getName] $net_name"
@@ -167,8 +187,14 @@ if {$state ne $start_state} {
 }
 
 set touched [lsort -unique $touched]
-set unrouted [unroute_nets [lmap name $touched { find_net $name }]]
-puts "Record ECO: [llength $touched] nets with changed pins, [llength $unrouted] of them had wires"
+puts "Record ECO: [llength $touched] nets with changed pins, [llength $lost] pins leave nets with wires,\
+    [llength $gained] join them"
+
+# For a route of whole nets, the nets with changed pins lose their wires
+if {[info exists ::env(MAP_UNROUTE)] && $::env(MAP_UNROUTE)} {
+    set unrouted [unroute_nets [lmap name $touched { find_net $name }]]
+    puts "Record ECO: wires of [llength $unrouted] nets removed for the route"
+}
 
 foreach entry $rec_registers {
     lassign $entry inst_name register leaf before after chain
@@ -178,5 +204,7 @@ foreach entry $rec_registers {
 set moved_cells [lmap line $moved { string range $line 0 [expr {[string last / [string range $line 0 [string first " " $line]]] - 1}] }]
 write_list $build_dir/${stage}_cells.txt [lsort -unique [concat [dict keys $reconnected] $moved_cells]]
 write_list $build_dir/${stage}_touched.txt $touched
+write_list $build_dir/${stage}_lost.txt $lost
+write_list $build_dir/${stage}_gained.txt $gained
 write_list $build_dir/${stage}_moved.txt $moved
 save_stage $stage
