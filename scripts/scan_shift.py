@@ -271,7 +271,7 @@ def read_stitch_report(path):
     return chains
 
 
-def check_chains(netlist, stitched):
+def check_chains(netlist, stitched, spares=None):
     clocks = {}
     chains = []
     faults = []
@@ -310,6 +310,10 @@ def check_chains(netlist, stitched):
         faults.extend(f"chain {index}: {fault}" for fault in chain_faults)
 
     scan_flops = {name for name, master in netlist.masters.items() if SCAN_FLOP.match(master)}
+    # Spare flip-flops stay out of the chains while their output is open
+    if spares:
+        scan_flops = {name for name in scan_flops
+                      if not (spares.match(plain(name)) and not netlist.pins[name].get("QN"))}
     outside = sorted(scan_flops - in_chains)
     if outside:
         faults.append(f"{len(outside)} scan flops in no chain, first {plain(outside[0])}")
@@ -368,6 +372,8 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="command with {files}, {top} and {cache} in place")
     parser.add_argument("--limit", type=int, default=600)
+    parser.add_argument("--spares", type=re.compile,
+                        help="names of spare flip-flops, which may stay out of the chains while their QN is open")
     args = parser.parse_args()
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -386,7 +392,7 @@ def main():
     if missing:
         print(f"SCAN CHECK FAIL: no model for {', '.join(missing)}")
         return 1
-    chains, faults = check_chains(netlist, read_stitch_report(args.chains))
+    chains, faults = check_chains(netlist, read_stitch_report(args.chains), args.spares)
     scan_flops = sum(1 for master in netlist.masters.values() if SCAN_FLOP.match(master))
     print(f"netlist {args.netlist}: {len(netlist.masters)} instances, {scan_flops} scan flops, "
           f"{sum(chain['traced'] for chain in chains)} traced in {CHAINS} chains "
