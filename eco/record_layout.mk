@@ -52,12 +52,15 @@ endef
 20_rec_map_inputs   = eco/record/spare_map.py eco/record/map.tcl $(REC_PATCH)
 21_rec_route_inputs = eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl eco/record/trim.py \
                       eco/record/route_extend.tcl eco/record/merge.py $(REC_ECO_DIR)/20_rec_map.odb
-22_rec_final_inputs = eco/record/final.tcl $(REC_ECO_DIR)/21_rec_route.odb $(FUNC_SDC) $(SHIFT_SDC)
+22_rec_repair_inputs = eco/record/repair.tcl eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl \
+                       $(REC_ECO_DIR)/21_rec_route.odb $(FUNC_SDC) $(SHIFT_SDC)
+23_rec_final_inputs = eco/record/final.tcl $(REC_ECO_DIR)/22_rec_repair.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call rec_sum,19_rec_cones,$(REC_NETLIST) $(THRESH_NETLIST) $(REC_START_V) $(KIT_DIR)/banned_cells.txt $(REC_LIBERTY)))
 $(eval $(call rec_sum,20_rec_map,$(REC_START_FILES) $(REC_LIBERTY)))
 $(eval $(call rec_sum,21_rec_route,$(THR_KIT_FILES)))
-$(eval $(call rec_sum,22_rec_final,$(THR_KIT_FILES)))
+$(eval $(call rec_sum,22_rec_repair,$(THR_KIT_FILES)))
+$(eval $(call rec_sum,23_rec_final,$(THR_KIT_FILES)))
 
 # One timed step $(1): the command $(2), which may begin with variables
 define rec_step
@@ -113,13 +116,30 @@ endif
 		ROUTE_SPLICED=$(REC_ECO_DIR)/21_rec_route_spliced.def $(PNR_TCL) eco/threshold/load.tcl)
 	@rm -f $(REC_ECO_DIR)/21_rec_route_held.def $(REC_ECO_DIR)/21_rec_route_spliced.def $(REC_ECO_DIR)/21_rec_route_trimmed.def
 
-$(REC_ECO_DIR)/22_rec_final.odb: $(REC_ECO_DIR)/22_rec_final.sum
+# Setup and hold misses on paths through the reconnected cells take spare
+# buffers, whose nets are routed as the change's are
+$(REC_ECO_DIR)/22_rec_repair.odb: $(REC_ECO_DIR)/22_rec_repair.sum
 	@rm -f $@
-	$(call rec_step,22_rec_final,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/21_rec_route.odb $(PNR_TCL) eco/record/final.tcl)
+	$(call rec_step,22_rec_repair,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/21_rec_route.odb \
+		MAP_CELLS=$(REC_ECO_DIR)/20_rec_map_cells.txt $(PNR_TCL) eco/record/repair.tcl)
+	$(call rec_step,22_rec_repair_held,$(REC_ROUTE_ENV) ROUTE_NAME=22_rec_repair ROUTE_DB=$(REC_ECO_DIR)/22_rec_repair_open.odb \
+		ROUTE_CELLS=$(REC_ECO_DIR)/22_rec_repair_route_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/22_rec_repair_held.def \
+		$(PNR_TCL) eco/threshold/route_held.tcl)
+	@python3 eco/threshold/splice.py $(REC_ECO_DIR)/22_rec_repair_open.def $(REC_ECO_DIR)/22_rec_repair_held.def \
+		$(REC_ECO_DIR)/22_rec_repair_spliced.def
+	$(call rec_step,22_rec_repair_load,$(REC_ENV) STAGE_NAME=22_rec_repair ROUTE_DB=$(REC_ECO_DIR)/22_rec_repair_open.odb \
+		ROUTE_SPLICED=$(REC_ECO_DIR)/22_rec_repair_spliced.def $(PNR_TCL) eco/threshold/load.tcl)
+	@rm -f $(REC_ECO_DIR)/22_rec_repair_held.def $(REC_ECO_DIR)/22_rec_repair_spliced.def
 
-$(REC_ECO_FINAL)/$(TOP).odb $(REC_ECO_FINAL)/$(TOP).def $(REC_ECO_FINAL)/$(TOP).v: $(REC_ECO_DIR)/22_rec_final.odb
+$(REC_ECO_DIR)/22_rec_repair_cells.txt: $(REC_ECO_DIR)/22_rec_repair.odb
 
-record_eco: $(REC_ECO_DIR)/22_rec_final.odb
+$(REC_ECO_DIR)/23_rec_final.odb: $(REC_ECO_DIR)/23_rec_final.sum
+	@rm -f $@
+	$(call rec_step,23_rec_final,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/22_rec_repair.odb $(PNR_TCL) eco/record/final.tcl)
+
+$(REC_ECO_FINAL)/$(TOP).odb $(REC_ECO_FINAL)/$(TOP).def $(REC_ECO_FINAL)/$(TOP).v: $(REC_ECO_DIR)/23_rec_final.odb
+
+record_eco: $(REC_ECO_DIR)/23_rec_final.odb
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -130,8 +150,8 @@ $(REC_ECO_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt $$(GDS_LEFS)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 		--lef-files $(GDS_LEFS) --reference-dir $(REC_ECO_FINAL)
 
-$(REC_ECO_FINAL)/$(TOP).gds: $(REC_ECO_DIR)/22_rec_final.odb $(REC_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
-	$(call rec_step,22_rec_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) \
+$(REC_ECO_FINAL)/$(TOP).gds: $(REC_ECO_DIR)/23_rec_final.odb $(REC_ECO_FINAL)/klayout.lyt $$(GDS_CELLS)
+	$(call rec_step,23_rec_gds,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) \
 		-rd in_def=$(REC_ECO_FINAL)/$(TOP).def -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
 		-rd tech_file=$(REC_ECO_FINAL)/klayout.lyt -rd out_file=$(@:.gds=.partial.gds) -r $(FLOW_HOME)/util/def2stream.py)
 	@mv -f $(@:.gds=.partial.gds) $@
@@ -148,9 +168,9 @@ REC_EXCEPT := signoff/aoa_record_eco.except.toml
 # cell added, removed, resized or moved (fill included), and the frozen
 # table's exceptions, which must equal the committed ones; then the kit
 # update's barred cells
-REC_CHANGES = python3 eco/record/change_report.py $(REC_START_DEF) $(1) --allowed $(REC_ECO_DIR)/20_rec_map_cells.txt
+REC_CHANGES = python3 eco/record/change_report.py $(REC_START_DEF) $(1) --allowed $(REC_ECO_DIR)/22_rec_repair_cells.txt
 
-record_check: $(REC_ECO_DIR)/22_rec_final.odb
+record_check: $(REC_ECO_DIR)/23_rec_final.odb
 	@$(call REC_CHANGES,$(REC_ECO_FINAL)/$(TOP).def) --except-file $(REC_ECO_DIR)/reports/$(notdir $(REC_EXCEPT)) \
 		--nets $(REC_ECO_DIR)/reports/rerouted_nets.txt > $(REC_ECO_DIR)/reports/change_report.rpt; \
 		status=$$?; cat $(REC_ECO_DIR)/reports/change_report.rpt; [ $$status -eq 0 ] || exit $$status; \
@@ -162,7 +182,7 @@ record_check: $(REC_ECO_DIR)/22_rec_final.odb
 	@python3 scripts/check_eco.py $(REC_START_DEF) $(REC_ECO_FINAL)/$(TOP).def > $(REC_ECO_DIR)/reports/barred_cells.rpt; \
 		status=$$?; grep -E "^(barred|PASS|FAIL)" $(REC_ECO_DIR)/reports/barred_cells.rpt; [ $$status -eq 0 ] || exit $$status
 
-record_except: $(REC_ECO_DIR)/22_rec_final.odb
+record_except: $(REC_ECO_DIR)/23_rec_final.odb
 	$(call REC_CHANGES,$(REC_ECO_FINAL)/$(TOP).def) --except-file $(REC_EXCEPT)
 
 # The change report must fail on each fault that the generator writes into
@@ -170,7 +190,7 @@ record_except: $(REC_ECO_DIR)/22_rec_final.odb
 REC_FAULTS := moved:placement resized:placement added:placement fill:placement reconnected:reconnected \
               supply:supply upper:masks
 
-record_check_faults: $(REC_ECO_DIR)/22_rec_final.odb
+record_check_faults: $(REC_ECO_DIR)/23_rec_final.odb
 	@mkdir -p $(REC_ECO_DIR)/faults
 	@for entry in $(REC_FAULTS); do \
 		fault=$${entry%%:*}; check=$${entry#*:}; \
@@ -187,7 +207,7 @@ record_check_faults: $(REC_ECO_DIR)/22_rec_final.odb
 
 # Scan shift through every chain of the ECO's netlist, with its own chain
 # report
-record_scan_check: $(REC_ECO_DIR)/22_rec_final.odb
+record_scan_check: $(REC_ECO_DIR)/23_rec_final.odb
 	python3 scripts/scan_shift.py --netlist $(REC_ECO_FINAL)/$(TOP).v --chains $(REC_CHAINS) \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
 		--out $(SCAN_DIR)_record --simulate '$(SIMULATE_NETLIST)' --spares 'spare_g\d+_flop\d+$$'
@@ -196,12 +216,12 @@ record_scan_check: $(REC_ECO_DIR)/22_rec_final.odb
 REC_SYNTH_DIR ?= $(dir $(REC_NETLIST))
 REC_RTL       ?= $(addprefix $(BUILD)/record/src/,$(filter-out $(BUILD)/record/src/%,$(RTL_FILES)))
 
-record_equiv_routed: $(REC_ECO_DIR)/22_rec_final.odb
+record_equiv_routed: $(REC_ECO_DIR)/23_rec_final.odb
 	tclsh tools/equiv.tcl $(REC_SYNTH_DIR) $(REC_ECO_FINAL)/$(TOP).v $(REC_ECO_DIR)/equiv $(TOP) $(THREADS) $(REC_RTL)
 
-record_check_routed: $(REC_ECO_DIR)/22_rec_final.odb
+record_check_routed: $(REC_ECO_DIR)/23_rec_final.odb
 	CHECK_DEF=$(REC_ECO_FINAL)/$(TOP).def CHECK_ROUTED=1 IR_REPORT=$(THR_IR_REPORT) \
 		openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-record_clock_report: $(REC_ECO_DIR)/22_rec_final.odb
+record_clock_report: $(REC_ECO_DIR)/23_rec_final.odb
 	$(call clock_sessions,$(REC_ECO_FINAL)/$(TOP).def,$(KIT_DIR),$(REC_ECO_DIR)/reports)

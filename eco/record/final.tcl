@@ -1,10 +1,10 @@
 # ============================================================================
-# final.tcl   Record ECO, stage 22: the final design and its timing
+# final.tcl   Record ECO, stage 23: the final design and its timing
 # ============================================================================
 
 source [file join [file dirname [info script]] .. threshold common.tcl]
 
-set stage 22_rec_final
+set stage 23_rec_final
 load_eco_stage $::env(STAGE_IN) $setup_corner
 
 # No fill is placed: no cell moved, so the start's fill stands as it was

@@ -1,0 +1,257 @@
+# ============================================================================
+# repair.tcl   Record ECO, stage 22: timing repair with spare buffers
+# ============================================================================
+
+source [file join [file dirname [info script]] .. threshold common.tcl]
+
+set stage 22_rec_repair
+set repair_corners {SS FF}
+read_libraries $repair_corners
+read_db $::env(STAGE_IN)
+source $kit_dir/setRC.tcl
+set_routing_layers -signal $min_layer-$max_layer
+set ::clock_tree_built 1
+
+# Ends within this many ps of a miss count as misses, at most this many
+# fixes a round
+set setup_margin 0
+set hold_margin 0
+set fix_limit 40
+
+# ----------------------------------------------------------------------------
+# Timing, as the threshold ECO's repair times it
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $build_dir/${stage}_start.spef
+read_parasitics $repair_corners $build_dir/${stage}_start.spef
+load_constraints
+hold_scan_enable
+load_shift_mode $repair_corners
+foreach scene [sta::scenes] {
+    read_spef -corner [$scene name] $build_dir/${stage}_start.spef
+}
+
+proc worst {side} {
+    set value 1e9
+    foreach scene [sta::scenes] {
+        set value [expr {min($value, [worst_slack -$side -scene [$scene name]])}]
+    }
+    return $value
+}
+
+# ----------------------------------------------------------------------------
+# Reach of the change
+# ----------------------------------------------------------------------------
+
+# The cells that the map stage reconnected: spare cells and the start
+# cells whose pins moved
+set reach [dict create]
+foreach line [read_list $::env(MAP_CELLS)] {
+    dict set reach [lindex $line 0] 1
+}
+
+proc in_reach {path} {
+    global reach
+    foreach pin [$path pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {$inst ne "NULL" && $inst ne "" && [dict exists $reach [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc free_spare {master point} {
+    set best ""
+    foreach inst [[block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} {
+            continue
+        }
+        set free 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set free 0
+            }
+        }
+        if {!$free || [dict exists $::taken [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq ""} {
+        return ""
+    }
+    dict set ::taken [[lindex $best 1] getName] 1
+    return [lindex $best 1]
+}
+
+proc centre_of {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# ----------------------------------------------------------------------------
+# Fixes
+# ----------------------------------------------------------------------------
+
+set taken [dict create]
+set connect {}
+set fixes {}
+set index 0
+
+# A spare buffer in front of a load pin: the pin moves to a new net that the
+# buffer drives from the pin's old net
+proc buffer_load {iterm master why} {
+    global connect fixes index
+    set buffer [free_spare $master [centre_of $iterm]]
+    if {$buffer eq ""} {
+        return 0
+    }
+    set old [$iterm getNet]
+    set net_name "rec_repair_$index"
+    incr index
+    lappend connect [list [$buffer getName] A [$old getName]] [list [$buffer getName] Y $net_name] \
+        [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name]
+    lappend fixes "[$buffer getName] before [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $why"
+    return 1
+}
+
+# A spare buffer behind a driver: the driver moves to a new net that feeds
+# the buffer, which drives the old net's loads
+proc buffer_driver {iterm master why} {
+    global connect fixes index
+    set buffer [free_spare $master [centre_of $iterm]]
+    if {$buffer eq ""} {
+        return 0
+    }
+    set old [$iterm getNet]
+    set net_name "rec_repair_$index"
+    incr index
+    lappend connect [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name] \
+        [list [$buffer getName] A $net_name] [list [$buffer getName] Y [$old getName]]
+    lappend fixes "[$buffer getName] after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]: $why"
+    return 1
+}
+
+set before_setup [worst max]
+set before_hold [worst min]
+puts [format "Record ECO: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" $before_setup $before_hold]
+
+set done_pins [dict create]
+
+# Hold: a spare buffer before the end
+foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $hold_margin -sort_by_slack] {
+    if {[llength $fixes] >= $fix_limit} {
+        break
+    }
+    set path [$path_end path]
+    if {![in_reach $path]} {
+        continue
+    }
+    set pin [$path_end pin]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [dict exists $done_pins [$iterm getName]]} {
+        continue
+    }
+    dict set done_pins [$iterm getName] 1
+    buffer_load $iterm BUFx2_ASAP7_75t_L [format "hold %.1f ps" [expr {[$path_end slack] * 1e12}]]
+}
+
+# Setup: a strong spare buffer behind the reconnected driver on the path
+# whose net spans the most
+proc span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [centre_of $iterm] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}
+}
+
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $setup_margin -sort_by_slack] {
+    if {[llength $fixes] >= $fix_limit} {
+        break
+    }
+    set path [$path_end path]
+    if {![in_reach $path]} {
+        continue
+    }
+    set best ""
+    foreach pin [$path pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        if {![dict exists $reach [[$iterm getInst] getName]] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+            continue
+        }
+        set length [span [$iterm getNet]]
+        if {$best eq "" || $length > [lindex $best 0]} {
+            set best [list $length $iterm]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] < [to_dbu 20.0] || [dict exists $done_pins [[lindex $best 1] getName]]} {
+        continue
+    }
+    dict set done_pins [[lindex $best 1] getName] 1
+    buffer_driver [lindex $best 1] BUFx4_ASAP7_75t_L [format "setup %.1f ps at %s, net over %.1f um" \
+        [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] [to_microns [lindex $best 0]]]
+}
+
+foreach fix $fixes {
+    puts "Record ECO: $fix"
+}
+puts "Record ECO: [llength $fixes] fixes with spare buffers"
+
+# ----------------------------------------------------------------------------
+# Reconnection, as the map stage does it
+# ----------------------------------------------------------------------------
+
+set touched {}
+set cells {}
+foreach entry $connect {
+    lassign $entry inst_name pin net_name
+    set inst [[block] findInst $inst_name]
+    set iterm [$inst findITerm $pin]
+    set net [[block] findNet $net_name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [block] $net_name]
+    }
+    set held_inst [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        set held_old [$old isDoNotTouch]
+        $old setDoNotTouch 0
+        $iterm disconnect
+        $old setDoNotTouch $held_old
+        lappend touched [$old getName]
+    }
+    set held_net [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $held_net
+    $inst setDoNotTouch $held_inst
+    lappend touched $net_name
+    lappend cells $inst_name
+}
+set touched [lsort -unique $touched]
+set unrouted [unroute_nets [lmap name $touched { [block] findNet $name }]]
+puts "Record ECO: [llength $touched] nets with changed pins, [llength $unrouted] of them had wires"
+# Every reconnected cell, for the change report, and this stage's own,
+# whose pins the route makes reachable
+write_list $build_dir/${stage}_cells.txt [lsort -unique [concat [read_list $::env(MAP_CELLS)] $cells]]
+write_list $build_dir/${stage}_route_cells.txt [lsort -unique $cells]
+write_list $build_dir/${stage}_fixes.txt $fixes
+save_stage ${stage}_open
