@@ -393,10 +393,26 @@ def main():
                 points.append(place(source[0]))
         return points
 
-    movable = [("gate", name) for name, *_ in gates] + [("register", name) for name in registers]
+    # Each spare cell of a mapped gate is placed on its own: its operands are
+    # the gate's inputs or the nets of the cells before it
+    cell_nets = {}
+    for name, master, connections, _ in gates:
+        kind, _, output, inputs, cells = mapped[name]
+        outputs = []
+        for index, (_, _, pins) in enumerate(cells):
+            net = connections[output] if index == len(cells) - 1 else f"{connections[output]}_s{index}"
+            operands = [connections[inputs[operand]] if kind_operand == "in" else outputs[operand]
+                        for kind_operand, operand in pins.values()]
+            outputs.append(net)
+            cell_nets[(name, index)] = (operands, net)
+    movable = [("cell", key) for key in cell_nets] + [("register", name) for name in registers]
+    movable += [("gate", name) for name, *_ in gates if mapped[name][0] == "tie"]
     nets_of = {}
+    for key, (operands, net) in cell_nets.items():
+        nets_of[("cell", key)] = operands + [net]
     for name, _, connections, _ in gates:
-        nets_of[("gate", name)] = list(connections.values())
+        if mapped[name][0] == "tie":
+            nets_of[("gate", name)] = list(connections.values())
     for name, entry in registers.items():
         nets_of[("register", name)] = list(entry["pins"].values())
     users = collections.defaultdict(list)
@@ -440,9 +456,9 @@ def main():
     by_master = collections.Counter()
     for name, master, connections, source in gates:
         kind, _, output, inputs, cells = mapped[name]
-        point = estimate[("gate", name)]
         out_net = connections[output]
         if kind == "tie":
+            point = estimate[("gate", name)]
             ties = "TIEHIx1_ASAP7_75t_L" if master.startswith("TIEHI") else "TIELOx1_ASAP7_75t_L"
             inst, distance = nearest(ties, point)
             connect.append((inst, "H" if ties.startswith("TIEHI") else "L", out_net))
@@ -454,7 +470,7 @@ def main():
         outputs = []
         placed = []
         for index, (spare_master, spare_output, pins) in enumerate(cells):
-            inst, distance = nearest(spare_master, point)
+            inst, distance = nearest(spare_master, estimate[("cell", (name, index))])
             by_master[spare_master] += 1
             if index == len(cells) - 1:
                 net = out_net
