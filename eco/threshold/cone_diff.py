@@ -577,6 +577,7 @@ class Patch:
         self.supports = {}
         self.exact_limit = 20
         self.exact_simulator = None
+        self.renamed = {}
 
     def db_net(self, net):
         """The start database's net with the function of the patched
@@ -620,6 +621,11 @@ class Patch:
         if inst == "PORT":
             raise RuntimeError(f"port {net} is not in the start database")
         kind = kind_of(self.new.masters[inst])
+        if kind == "register" and inst in self.renamed:
+            old = self.renamed[inst]
+            if pin not in self.db.pins[old]:
+                raise RuntimeError(f"{old}, which {inst} renames, has no pin {pin} in the start database")
+            return self.db.pins[old][pin]
         if kind == "register":
             self.register(inst)
             return self.registers[inst]["pins"][pin]
@@ -945,6 +951,9 @@ def main():
     parser.add_argument("--prefix", default="thr_", help="prefix of the copied gates' and new nets' names")
     parser.add_argument("--keep-dropped", action="store_true",
                         help="leave registers that the patched netlist drops or renames in place, unloaded")
+    parser.add_argument("--renamed", action="store_true",
+                        help="take a new register whose name differs from a dropped one's only in the synthesis"
+                             " suffix ($_DFF_P_, $_SDFF_PP0_, ...) as that register, given a new cone")
     parser.add_argument("--title", default="Threshold ECO cone patch", help="first line of the report")
     parser.add_argument("--out", required=True, help="patch as Tcl data")
     parser.add_argument("--report", required=True)
@@ -985,12 +994,26 @@ def main():
     dropped = sorted(end for end in release_ends if end not in patched_ends)
     dropped_registers = sorted({inst for inst, _ in dropped if inst != "PORT"})
     new_registers = sorted({inst for inst, _ in changed if inst != "PORT" and inst not in release.masters})
+    # A register that synthesis names anew for its new kind of reset or
+    # enable keeps the start's flop, which takes the new cone at its D
+    renamed = {}
+    if args.renamed:
+        suffix = re.compile(r"\$_[A-Z0-9_]+_$")
+        by_stem = {suffix.sub("", inst): inst for inst in dropped_registers if inst not in patched.masters}
+        for inst in new_registers:
+            old = by_stem.get(suffix.sub("", inst))
+            if old and old in start.masters and kind_of(start.masters[old]) == "register":
+                renamed[inst] = old
+        new_registers = [inst for inst in new_registers if inst not in renamed]
+        dropped_registers = [inst for inst in dropped_registers if inst not in renamed.values()]
+        dropped = [(inst, pin) for inst, pin in dropped if inst not in renamed.values()]
     for inst in dropped_registers:
         if inst not in patched.masters and not args.keep_dropped:
             raise RuntimeError(f"register {inst} of the release is not in the patched netlist; "
                                "removing registers is not handled")
 
     patch = Patch(patched, patched_nodes, patched_values, start, start_nodes, start_values, lef, args.patterns)
+    patch.renamed = renamed
     # A second, independent set of patterns confirms every match by values
     checker = Simulator(simulator.functions, args.patterns, args.seed + 1000)
     patch.check_new = checker.run(patched, patched.order)
@@ -1016,6 +1039,13 @@ def main():
     for inst, pin in changed:
         if inst == "PORT":
             rewire.append(("port", pin, patch.resolve(pin)))
+        elif inst in renamed:
+            old = renamed[inst]
+            if pin == "CLK":
+                if clock_root(patched, patched.pins[inst]["CLK"]) != clock_root(start, start.pins[old]["CLK"]):
+                    raise RuntimeError(f"{inst} has another clock than {old}, which it renames")
+                continue
+            rewire.append(("pin", f"{old}/{pin}", patch.resolve(patched.pins[inst][pin])))
         elif inst in new_registers:
             patch.register(inst)
         else:
@@ -1060,7 +1090,8 @@ def main():
             out.write(f"    {{{kind} {tcl_word(where)} {tcl_word(net)}}}\n")
         out.write("}\n")
 
-    changed_registers = sorted({inst for inst, _ in changed if inst != "PORT" and inst not in new_registers})
+    changed_registers = sorted({inst for inst, _ in changed if inst != "PORT" and inst not in new_registers
+                                and inst not in renamed})
     changed_ports = sorted(pin for inst, pin in changed if inst == "PORT")
     units = collections.Counter(unit_of(name) for name in patch.gates)
     masters = collections.Counter(master for master, _, _ in patch.gates.values())
@@ -1080,6 +1111,7 @@ def main():
         line(f"registers dropped          {len(dropped_registers)}"
              + ("   (left in place)" if args.keep_dropped and dropped_registers else ""))
         line(f"new registers              {len(new_registers)}")
+        line(f"registers renamed          {len(renamed)}   (the start's flop takes the new cone)")
         line(f"registers with a new cone  {len(changed_registers)}")
         line(f"output ports changed       {len(changed_ports)}")
         line(f"gates copied               {len(patch.gates)}")
@@ -1096,6 +1128,9 @@ def main():
         for name in new_registers:
             entry = patch.registers[name]
             line(f"    {name:48s} {entry['master']:22s} clock {entry['clock']}")
+        line("Registers renamed by synthesis, kept with a new cone:")
+        for name in sorted(renamed):
+            line(f"    {name:48s} as {renamed[name]}")
         line("Registers with a new cone:")
         for name in changed_registers:
             pins = [pin for inst, pin in changed if inst == name]
