@@ -73,7 +73,7 @@ endef
 $(REC_PATCH): $(REC_ECO_DIR)/19_rec_cones.sum
 	$(call rec_step,19_rec_cones,python3 eco/threshold/cone_diff.py --release $(THRESH_NETLIST) --patched $(REC_NETLIST) \
 		--start $(REC_START_V) --lef $(THR_LEFS) --banned $(KIT_DIR)/banned_cells.txt --decompose \
-		--prefix rec_ --keep-dropped --title "Record ECO cone patch" --liberty $(REC_LIBERTY_FILES) \
+		--prefix rec_ --keep-dropped --renamed --title "Record ECO cone patch" --liberty $(REC_LIBERTY_FILES) \
 		--out $@.partial --report $(REC_ECO_DIR)/reports/19_rec_cones.rpt)
 	@mv -f $@.partial $@
 
