@@ -116,22 +116,27 @@ endif
 		ROUTE_SPLICED=$(REC_ECO_DIR)/21_rec_route_spliced.def $(PNR_TCL) eco/threshold/load.tcl)
 	@rm -f $(REC_ECO_DIR)/21_rec_route_held.def $(REC_ECO_DIR)/21_rec_route_spliced.def $(REC_ECO_DIR)/21_rec_route_trimmed.def
 
-# Setup and hold misses on paths through the reconnected cells take spare
-# buffers, whose nets are routed as the change's are
-$(REC_ECO_DIR)/22_rec_repair.odb: $(REC_ECO_DIR)/22_rec_repair.sum
-	@rm -f $@
-	$(call rec_step,22_rec_repair,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/21_rec_route.odb \
-		MAP_CELLS=$(REC_ECO_DIR)/20_rec_map_cells.txt $(PNR_TCL) eco/record/repair.tcl)
-	$(call rec_step,22_rec_repair_held,$(REC_ROUTE_ENV) ROUTE_NAME=22_rec_repair ROUTE_DB=$(REC_ECO_DIR)/22_rec_repair_open.odb \
-		ROUTE_CELLS=$(REC_ECO_DIR)/22_rec_repair_route_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/22_rec_repair_held.def \
-		$(PNR_TCL) eco/threshold/route_held.tcl)
-	@python3 eco/threshold/splice.py $(REC_ECO_DIR)/22_rec_repair_open.def $(REC_ECO_DIR)/22_rec_repair_held.def \
-		$(REC_ECO_DIR)/22_rec_repair_spliced.def
-	$(call rec_step,22_rec_repair_load,$(REC_ENV) STAGE_NAME=22_rec_repair ROUTE_DB=$(REC_ECO_DIR)/22_rec_repair_open.odb \
-		ROUTE_SPLICED=$(REC_ECO_DIR)/22_rec_repair_spliced.def $(PNR_TCL) eco/threshold/load.tcl)
-	@rm -f $(REC_ECO_DIR)/22_rec_repair_held.def $(REC_ECO_DIR)/22_rec_repair_spliced.def
+# Setup and hold misses on paths through the reconnected cells, or on start
+# nets that they load, take spare buffers, whose nets are routed as the
+# change's are. On the development base a second round undid the first's
+# gains, so there is one.
+define rec_repair
+$(REC_ECO_DIR)/$(1).odb: $(REC_ECO_DIR)/$(1).sum
+	@rm -f $$@
+	$$(call rec_step,$(1),$$(REC_ENV) STAGE_NAME=$(1) STAGE_IN=$(REC_ECO_DIR)/$(2).odb \
+		MAP_CELLS=$(REC_ECO_DIR)/$(3) MAP_GAINED=$(REC_ECO_DIR)/20_rec_map_gained.txt $$(PNR_TCL) eco/record/repair.tcl)
+	$$(call rec_step,$(1)_held,$$(REC_ROUTE_ENV) ROUTE_NAME=$(1) ROUTE_DB=$(REC_ECO_DIR)/$(1)_open.odb \
+		ROUTE_CELLS=$(REC_ECO_DIR)/$(1)_route_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/$(1)_held.def \
+		$$(PNR_TCL) eco/threshold/route_held.tcl)
+	@python3 eco/threshold/splice.py $(REC_ECO_DIR)/$(1)_open.def $(REC_ECO_DIR)/$(1)_held.def \
+		$(REC_ECO_DIR)/$(1)_spliced.def
+	$$(call rec_step,$(1)_load,$$(REC_ENV) STAGE_NAME=$(1) ROUTE_DB=$(REC_ECO_DIR)/$(1)_open.odb \
+		ROUTE_SPLICED=$(REC_ECO_DIR)/$(1)_spliced.def $$(PNR_TCL) eco/threshold/load.tcl)
+	@rm -f $(REC_ECO_DIR)/$(1)_held.def $(REC_ECO_DIR)/$(1)_spliced.def
 
-$(REC_ECO_DIR)/22_rec_repair_cells.txt: $(REC_ECO_DIR)/22_rec_repair.odb
+$(REC_ECO_DIR)/$(1)_cells.txt: $(REC_ECO_DIR)/$(1).odb
+endef
+$(eval $(call rec_repair,22_rec_repair,21_rec_route,20_rec_map_cells.txt))
 
 $(REC_ECO_DIR)/23_rec_final.odb: $(REC_ECO_DIR)/23_rec_final.sum
 	@rm -f $@

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] .. threshold common.tcl]
 
-set stage 22_rec_repair
+set stage $::env(STAGE_NAME)
 set repair_corners {SS FF}
 read_libraries $repair_corners
 read_db $::env(STAGE_IN)
@@ -138,6 +138,52 @@ proc buffer_driver {iterm master why} {
     return 1
 }
 
+# A spare buffer beside the driver of a start net that the change gave new
+# loads: those loads move to a new net that the buffer drives, so that the
+# start net's own paths no longer see their wire
+proc shield {net why} {
+    global connect fixes index gained
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq ""} {
+        return 0
+    }
+    set buffer [free_spare BUFx4_ASAP7_75t_L [centre_of $driver]]
+    if {$buffer eq ""} {
+        return 0
+    }
+    set net_name "rec_repair_$index"
+    incr index
+    lappend connect [list [$buffer getName] A [$net getName]] [list [$buffer getName] Y $net_name]
+    set moved 0
+    foreach load [dict get $gained [$net getName]] {
+        lassign $load inst_name pin
+        set iterm [[[block] findInst $inst_name] findITerm $pin]
+        if {[$iterm getNet] eq $net} {
+            lappend connect [list $inst_name $pin $net_name]
+            incr moved
+        }
+    }
+    if {!$moved} {
+        return 0
+    }
+    lappend fixes "[$buffer getName] shields [$net getName] from [llength [dict get $gained [$net getName]]] new loads: $why"
+    return 1
+}
+
+# The spare cells' pins that joined start nets in the map stage
+set gained [dict create]
+foreach line [read_list $::env(MAP_GAINED)] {
+    lassign $line net_name inst_name pin
+    if {[string match spare_* $inst_name]} {
+        dict lappend gained $net_name [list $inst_name $pin]
+    }
+}
+
 set before_setup [worst max]
 set before_hold [worst min]
 puts [format "Record ECO: before repair, worst setup slack %.1f ps, worst hold slack %.1f ps" $before_setup $before_hold]
@@ -184,7 +230,21 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
         break
     }
     set path [$path_end path]
-    if {![in_reach $path]} {
+    set shielded 0
+    foreach pin [$path pins] {
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {[dict exists $gained [$net getName]] && ![dict exists $done_pins [$iterm getName]]} {
+            dict set done_pins [$iterm getName] 1
+            incr shielded [shield $net [format "setup %.1f ps at %s" [expr {[$path_end slack] * 1e12}] \
+                                         [get_full_name [$path_end pin]]]]
+            break
+        }
+    }
+    if {$shielded || ![in_reach $path]} {
         continue
     }
     set best ""
