@@ -383,10 +383,13 @@ def main():
             if pin != "D":
                 drivers_new[net] = ("register", name)
 
+    # The loads of a changed end point count three times: a spare gate is
+    # weak, so it stands near the end that it drives, and the start nets
+    # that feed it can be buffered at their drivers
     def fixed_points(net):
         points = []
         if net in new_nets:
-            points += [place(inst) for inst in rewire_loads.get(net, [])]
+            points += [place(inst) for inst in rewire_loads.get(net, [])] * 3
         else:
             source = start.driver.get(net)
             if source and source[0] != "PORT":
