@@ -230,43 +230,53 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
         break
     }
     set path [$path_end path]
-    set shielded 0
-    foreach pin [$path pins] {
-        set iterm [sta::sta_to_db_pin $pin]
-        if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        set net [$iterm getNet]
-        if {[dict exists $gained [$net getName]] && ![dict exists $done_pins [$iterm getName]]} {
-            dict set done_pins [$iterm getName] 1
-            incr shielded [shield $net [format "setup %.1f ps at %s" [expr {[$path_end slack] * 1e12}] \
-                                         [get_full_name [$path_end pin]]]]
-            break
-        }
-    }
-    if {$shielded || ![in_reach $path]} {
-        continue
-    }
+
+    # The longest new wire on the path takes the buffer: a net that a
+    # reconnected cell drives gets it behind its driver, and a start net that
+    # the change gave new loads gets one beside its driver for those loads
     set best ""
     foreach pin [$path pins] {
         set iterm [sta::sta_to_db_pin $pin]
         if {$iterm eq "NULL" || $iterm eq "" || ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
             continue
         }
-        if {![dict exists $reach [[$iterm getInst] getName]] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set net [$iterm getNet]
+        if {[$net getSigType] eq "CLOCK" || [dict exists $done_pins [$iterm getName]]} {
             continue
         }
-        set length [span [$iterm getNet]]
-        if {$best eq "" || $length > [lindex $best 0]} {
-            set best [list $length $iterm]
+        if {[dict exists $reach [[$iterm getInst] getName]]} {
+            set length [span $net]
+            set kind driver
+        } elseif {[dict exists $gained [$net getName]]} {
+            lassign [centre_of $iterm] dx dy
+            set length 0
+            foreach load [dict get $gained [$net getName]] {
+                set other [[[block] findInst [lindex $load 0]] findITerm [lindex $load 1]]
+                if {[$other getNet] eq $net} {
+                    lassign [centre_of $other] lx ly
+                    set length [expr {max($length, abs($lx - $dx) + abs($ly - $dy))}]
+                }
+            }
+            set kind shield
+        } else {
+            continue
+        }
+        if {$length >= [to_dbu 20.0] && ($best eq "" || $length > [lindex $best 0])} {
+            set best [list $length $iterm $kind]
         }
     }
-    if {$best eq "" || [lindex $best 0] < [to_dbu 20.0] || [dict exists $done_pins [[lindex $best 1] getName]]} {
+    if {$best eq ""} {
         continue
     }
-    dict set done_pins [[lindex $best 1] getName] 1
-    buffer_driver [lindex $best 1] BUFx4_ASAP7_75t_L [format "setup %.1f ps at %s, net over %.1f um" \
-        [expr {[$path_end slack] * 1e12}] [get_full_name [$path_end pin]] [to_microns [lindex $best 0]]]
+    lassign $best length iterm kind
+    dict set done_pins [$iterm getName] 1
+    set why [format "setup %.1f ps at %s, new wire over %.1f um" [expr {[$path_end slack] * 1e12}] \
+                 [get_full_name [$path_end pin]] [to_microns $length]]
+    if {$kind eq "driver"} {
+        buffer_driver $iterm BUFx4_ASAP7_75t_L $why
+    } else {
+        shield [$iterm getNet] $why
+    }
 }
 
 foreach fix $fixes {
