@@ -113,7 +113,7 @@ proc buffer_load {iterm master why} {
         return 0
     }
     set old [$iterm getNet]
-    set net_name "rec_repair_$index"
+    set net_name "[string map {22_rec_ rec_} $::stage]_$index"
     incr index
     lappend connect [list [$buffer getName] A [$old getName]] [list [$buffer getName] Y $net_name] \
         [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name]
@@ -130,7 +130,7 @@ proc buffer_driver {iterm master why} {
         return 0
     }
     set old [$iterm getNet]
-    set net_name "rec_repair_$index"
+    set net_name "[string map {22_rec_ rec_} $::stage]_$index"
     incr index
     lappend connect [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] $net_name] \
         [list [$buffer getName] A $net_name] [list [$buffer getName] Y [$old getName]]
@@ -156,7 +156,7 @@ proc shield {net why} {
     if {$buffer eq ""} {
         return 0
     }
-    set net_name "rec_repair_$index"
+    set net_name "[string map {22_rec_ rec_} $::stage]_$index"
     incr index
     lappend connect [list [$buffer getName] A [$net getName]] [list [$buffer getName] Y $net_name]
     set moved 0
@@ -290,6 +290,7 @@ puts "Record ECO: [llength $fixes] fixes with spare buffers"
 
 set touched {}
 set cells {}
+set created [dict create]
 foreach entry $connect {
     lassign $entry inst_name pin net_name
     set inst [[block] findInst $inst_name]
@@ -297,6 +298,9 @@ foreach entry $connect {
     set net [[block] findNet $net_name]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create [block] $net_name]
+        dict set created $net_name 1
+    } elseif {[string match "[string map {22_rec_ rec_} $stage]_*" $net_name] && ![dict exists $created $net_name]} {
+        error "the new net $net_name is in the database already"
     }
     set held_inst [$inst isDoNotTouch]
     $inst setDoNotTouch 0
