@@ -1,0 +1,181 @@
+=====================================
+Metal-Only Record ECO
+=====================================
+
+Release 1.3 puts the peak shift ``K`` (``u_peak.ue_thresh[11:8]``) into
+bits 31 to 28 of every record, 0 for an aborted UE, and changes ``ID`` to
+0x414F4103. The change is made in metal on the threshold ECO's database of
+the base with spare cells. The changed cones are mapped onto spare cells,
+and only spare cells and the loads of the changed end points are
+reconnected. No cell is added, removed, resized or moved, fill included.
+
+The run rec-eco-1 took its start from a threshold ECO that ``make
+threshold_eco`` built in this clone on the kit ECO of the spare base
+(``aoa_eco/final`` of 04:22 UTC, copied), since the shared one stopped in
+its held route on a dont_touch spare cell. The twice-patched netlist came
+from a local copy of the threshold sources with ``hold_next[31:28]`` and
+``ID`` edited, synthesized as ``threshold_synth`` does. Both are stand-ins
+for the record patches and the shared threshold ECO.
+
+1. Stages
+=========
+
+``make record_eco`` runs the stages of the following table on the start
+database. Each saves a database and runs again only when the content of
+one of its inputs has changed. The times are those of rec-eco-1 at four
+threads.
+
+================ ===================================================== ========
+Stage            Work                                                  Time
+================ ===================================================== ========
+19_rec_cones     threshold and twice-patched netlists compared end     23 s
+                 point by end point, changed cones written as a patch
+20_rec_map       each copied gate mapped by function onto the spare    11 s
+                 masters and the nearest free spares, then reconnected
+21_rec_route     the changed nets routed with every other wire held    12 s
+22_rec_repair    spare buffers on the setup and hold misses that the   35 s
+                 change reaches, with a held route
+23_rec_final     final database, DEF and netlist, timing at SS, TT     34 s
+                 and FF in both modes
+================ ===================================================== ========
+
+The cone comparison found 13 end points changed: the D inputs of
+``u_peak.hold_data[31:28]`` and ``u_record.rec_data[31:28]``, and
+``ahb_hrdata[0]``. Synthesis names the four ``hold_data`` flops anew
+(``$_SDFF_PP0_`` for ``$_DFF_P_``), since they now take a synchronous
+reset. With ``--renamed`` the start's flops keep their place, clock and
+chain and take the new cone at D, so no spare flip-flop is used. The 21
+copied gates map onto 27 spare cells. Each gate whose function a spare
+master computes takes one cell. NOR3, NOR4, OAI32, AOI221 and A2O1A1I are
+split into two or three cells by a disjoint decomposition, and each
+mapping is checked against the gate's truth table.
+
+2. Changes
+==========
+
+The change report of ``make record_check`` on rec-eco-1 against the start
+is given in the following table.
+
+=========================== =================================================
+Item                        rec-eco-1
+=========================== =================================================
+cells added, removed        0, 0
+cells resized, moved        0, 0 (fill included, 519,365 instances)
+spare cells reconnected     NOR2xp33 10, AND2x2 6, BUFx4 5, INVx1 4,
+                            OAI22xp5 3, OR2x2 2, AO22x1 1, OAI21xp5 1
+start cells, a pin moved    9: the D pins of ``hold_data[31:28]`` and
+                            ``rec_data[31:28]``, the A pin of
+                            ``ahb_hrdata[0]``'s output buffer
+nets rerouted               140 (32 new, 64 with changed pins, 44 released
+                            over the reconnected cells' pins)
+masks touched               13: M1 to M7, V1 to V6
+masks unchanged             M8, M9, V7, V8
+supply (VDD, VSS)           unchanged
+=========================== =================================================
+
+Every net whose pins change is routed anew whole, and its old wires go
+with it. The new wires keep to M2 and M3 for signals, but the old wires of
+the start nets that gain a load reach up to M7, so that their removal
+touches M4 to M7 as well. An extended route that keeps those wires and
+routes only a branch to the new pins (``REC_ROUTE=extend``) was tried on a
+development base with a 30 um spare grid. It left real violations (two
+branches shorted at one spare cell, end-of-line and cut spacing, cut-back
+stubs under the minimum area) and is not used.
+
+3. Timing
+=========
+
+The route stage left the new hold_data cones 506.9 ps short at SS, since
+the flops stand up to 168 um from ``u_peak.ue_thresh[11:8]``. The repair
+put a spare BUFx4 beside the drivers of the start nets that feed the new
+NOR2 gates and behind two of those gates. The timing of ``23_rec_final``
+is given in the following table. It rests on the SRAMs' typical-only
+views and is an estimate.
+
+============================== ======================= ======================
+Figure                         after 21_rec_route      rec-eco-1 final
+============================== ======================= ======================
+worst setup, SS func           -506.9 ps               -39.1 ps
+setup misses                   hold_data[31:28]        hold_data[28] -39.1,
+                                                       hold_data[30] -18.7 ps
+total negative setup, SS       n/a                     -57.8 ps
+worst hold, SS and FF          +7.9 ps                 no miss at SS, TT, FF
+============================== ======================= ======================
+
+Run so-rec-slack-1 (``signoff run --only slack,electrical`` of a local
+draft of ``signoff/aoa_record_eco.toml``, out in ``build/so_rec_slack``)
+read the same layout with sign-off's own extraction::
+
+    FAIL  slack        44 of 45 items passed, 440 s
+            fail setup/func/SS: -0.012572 ns (at least 0), u_seq.job_valid$_SDFF_PP0_/QN to u_peak.hold_data[28]$_DFF_P_/D; 1 of 30342 endpoints miss
+    FAIL  electrical   11 of 13 items passed, 438 s
+            fail slew/func/SS: 7 pins over; worst u_peak.hold_data[30]$_DFF_P_/D 0.4293 ns (at most 0.32), u_peak.hold_data[28]$_DFF_P_/D 0.4289 ns (at most 0.32)
+
+Its figures were a setup slack of -12.6 ps and a hold slack of +5.1 ps.
+The slew misses lie on the spare NOR2xp33 gates that drive the
+``hold_data`` D pins and on their inputs.
+
+4. Checks
+=========
+
+The project's checks on rec-eco-1 gave the results of the following table.
+
+=========================== ==================================================
+Target                      Result
+=========================== ==================================================
+``record_check``            PASS: metal only, exceptions file equal to the
+                            committed one (no spare flip-flop clocked), no
+                            barred cell
+``record_check_faults``     7 of 7 faults caught: moved, resized, added and
+                            moved fill, a start cell reconnected, a supply
+                            stripe, an M8 segment
+``record_scan_check``       PASS: 8 chains shift, 7 of 1,709 and one of 716
+                            flops, unused spare flops outside the chains
+``record_check_routed``     FAIL on scan (206 unused spare flops in no chain)
+                            and ir (no IR estimate in this build); the start
+                            fails scan the same way, the rest passes
+``record_equiv_routed``     no answer: eqcheck exit 2 (INCONCLUSIVE) after
+                            15 minutes, no relation found between the
+                            registers; 206 unused spare flops unpaired
+=========================== ==================================================
+
+Since the equivalence check gave no answer, the nine changed end points of
+the final netlist were simulated against the twice-patched netlist on
+4,096 random patterns, with the renamed flops given the synthesized names.
+All nine agreed. That is evidence, not a proof.
+
+On the development base, where the change first took spare flip-flops for
+the renamed registers, four spare flops joined ``u_peak.u_hold_gate``'s
+leaf and four ``clk_core`` chains, and ``record_scan_check`` passed with
+chains of 1,710. The equivalence check then could not pair the registers,
+which led to ``--renamed``.
+
+5. Open
+=======
+
+- Setup misses at SS: ``u_peak.hold_data[28]`` by 39.1 ps and
+  ``hold_data[30]`` by 18.7 ps in the stage's timing, and
+  ``hold_data[28]`` by 12.6 ps in so-rec-slack-1, with 7 pins over the
+  0.32 ns slew limit there. A second repair round, after
+  the net names were made unique, put its buffer beside the first one's and
+  made the worst end -122.0 ps, so it was dropped. The flops stand up to
+  168 um from ``ue_thresh``; a repeater halfway along the new wire, or a
+  spare NOR2 chosen for the whole path, was not tried to the end.
+- Masks: 13 touched, since each net with changed pins is routed anew
+  whole. The extended route that would keep the change on M1 to M3 and V1
+  to V2 did not close (section 2).
+- The equivalence of the final netlist with the twice-patched RTL is not
+  proved (``record_equiv_routed`` gave no answer); only the simulation of
+  section 4 stands for it.
+- The record patches and ``eco/record.mk`` of the other engineer were not
+  there. ``REC_NETLIST`` names ``build/record/synth/aoa_top.v``, which this
+  run made from a local edit, so rec-eco-1 must be run again on the real
+  twice-patched netlist.
+- The start is this clone's own threshold ECO on the spare base. The
+  shared one stopped at ``14_thr_route`` with ODB-0370 on
+  ``spare_g090_tielo1``; the held route here lifts dont_touch in its scratch
+  session, which let ``make threshold_eco`` finish with no timing miss.
+- The clock-net spacing rule that is being added to
+  ``eco/threshold/route_held.tcl`` is not in this branch. No clock net
+  changes in rec-eco-1, but the routes must be made again once it is merged.
+- ``record_gds`` and ``record_clock_report`` were not run on rec-eco-1.
