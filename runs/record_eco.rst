@@ -102,6 +102,12 @@ total negative setup, SS       n/a                     -57.8 ps
 worst hold, SS and FF          +7.9 ps                 no miss at SS, TT, FF
 ============================== ======================= ======================
 
+The figures of -40.3 ps and of a gain from -124 ps named in two earlier
+commits of the repair and the spare map came from a layout whose second
+repair round had joined two spare buffers on one net. The equivalence
+check found the short, the net names were made unique, and the table
+above is from the corrected one-round run.
+
 Run so-rec-slack-1 (``signoff run --only slack,electrical`` of a local
 draft of ``signoff/aoa_record_eco.toml``, out in ``build/so_rec_slack``)
 read the same layout with sign-off's own extraction::
