@@ -54,12 +54,14 @@ endef
                       eco/record/route_extend.tcl eco/record/merge.py $(REC_ECO_DIR)/20_rec_map.odb
 22_rec_repair_inputs = eco/record/repair.tcl eco/threshold/route_held.tcl eco/threshold/splice.py eco/threshold/load.tcl \
                        $(REC_ECO_DIR)/21_rec_route.odb $(FUNC_SDC) $(SHIFT_SDC)
-23_rec_final_inputs = eco/record/final.tcl $(REC_ECO_DIR)/22_rec_repair.odb $(FUNC_SDC) $(SHIFT_SDC)
+22_rec_repair2_inputs = $(22_rec_repair_inputs:21_rec_route.odb=22_rec_repair.odb)
+23_rec_final_inputs = eco/record/final.tcl $(REC_ECO_DIR)/22_rec_repair2.odb $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call rec_sum,19_rec_cones,$(REC_NETLIST) $(THRESH_NETLIST) $(REC_START_V) $(KIT_DIR)/banned_cells.txt $(REC_LIBERTY)))
 $(eval $(call rec_sum,20_rec_map,$(REC_START_FILES) $(REC_LIBERTY)))
 $(eval $(call rec_sum,21_rec_route,$(THR_KIT_FILES)))
 $(eval $(call rec_sum,22_rec_repair,$(THR_KIT_FILES)))
+$(eval $(call rec_sum,22_rec_repair2,$(THR_KIT_FILES)))
 $(eval $(call rec_sum,23_rec_final,$(THR_KIT_FILES)))
 
 # One timed step $(1): the command $(2), which may begin with variables
@@ -118,12 +120,13 @@ endif
 
 # Setup and hold misses on paths through the reconnected cells, or on start
 # nets that they load, take spare buffers, whose nets are routed as the
-# change's are. One round is run: on the spare base a second one put a
-# buffer beside the first and made the worst end 83 ps worse.
+# change's are. A second round buffers only behind spare gates: on the
+# spare base one that could buffer anywhere put its buffer beside the
+# first round's and made the worst end 83 ps worse.
 define rec_repair
 $(REC_ECO_DIR)/$(1).odb: $(REC_ECO_DIR)/$(1).sum
 	@rm -f $$@
-	$$(call rec_step,$(1),$$(REC_ENV) STAGE_NAME=$(1) STAGE_IN=$(REC_ECO_DIR)/$(2).odb \
+	$$(call rec_step,$(1),$$(REC_ENV) STAGE_NAME=$(1) STAGE_IN=$(REC_ECO_DIR)/$(2).odb REPAIR_GATES_ONLY=$(4) \
 		MAP_CELLS=$(REC_ECO_DIR)/$(3) MAP_GAINED=$(REC_ECO_DIR)/20_rec_map_gained.txt $$(PNR_TCL) eco/record/repair.tcl)
 	$$(call rec_step,$(1)_held,$$(REC_ROUTE_ENV) ROUTE_NAME=$(1) ROUTE_DB=$(REC_ECO_DIR)/$(1)_open.odb \
 		ROUTE_CELLS=$(REC_ECO_DIR)/$(1)_route_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/$(1)_held.def \
@@ -136,11 +139,12 @@ $(REC_ECO_DIR)/$(1).odb: $(REC_ECO_DIR)/$(1).sum
 
 $(REC_ECO_DIR)/$(1)_cells.txt: $(REC_ECO_DIR)/$(1).odb
 endef
-$(eval $(call rec_repair,22_rec_repair,21_rec_route,20_rec_map_cells.txt))
+$(eval $(call rec_repair,22_rec_repair,21_rec_route,20_rec_map_cells.txt,0))
+$(eval $(call rec_repair,22_rec_repair2,22_rec_repair,22_rec_repair_cells.txt,1))
 
 $(REC_ECO_DIR)/23_rec_final.odb: $(REC_ECO_DIR)/23_rec_final.sum
 	@rm -f $@
-	$(call rec_step,23_rec_final,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/22_rec_repair.odb $(PNR_TCL) eco/record/final.tcl)
+	$(call rec_step,23_rec_final,$(REC_ENV) STAGE_IN=$(REC_ECO_DIR)/22_rec_repair2.odb $(PNR_TCL) eco/record/final.tcl)
 
 $(REC_ECO_FINAL)/$(TOP).odb $(REC_ECO_FINAL)/$(TOP).def $(REC_ECO_FINAL)/$(TOP).v: $(REC_ECO_DIR)/23_rec_final.odb
 
@@ -173,7 +177,7 @@ REC_EXCEPT := signoff/aoa_record_eco.except.toml
 # cell added, removed, resized or moved (fill included), and the frozen
 # table's exceptions, which must equal the committed ones; then the kit
 # update's barred cells
-REC_CHANGES = python3 eco/record/change_report.py $(REC_START_DEF) $(1) --allowed $(REC_ECO_DIR)/22_rec_repair_cells.txt
+REC_CHANGES = python3 eco/record/change_report.py $(REC_START_DEF) $(1) --allowed $(REC_ECO_DIR)/22_rec_repair2_cells.txt
 
 record_check: $(REC_ECO_DIR)/23_rec_final.odb
 	@$(call REC_CHANGES,$(REC_ECO_FINAL)/$(TOP).def) --except-file $(REC_ECO_DIR)/reports/$(notdir $(REC_EXCEPT)) \

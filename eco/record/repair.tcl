@@ -18,6 +18,10 @@ set setup_margin 0
 set hold_margin 0
 set fix_limit 40
 
+# A later round buffers only behind spare gates: behind a spare buffer or
+# beside a shielded driver, a second buffer made the worst end worse
+set gates_only [expr {[info exists ::env(REPAIR_GATES_ONLY)] && $::env(REPAIR_GATES_ONLY)}]
+
 # ----------------------------------------------------------------------------
 # Timing, as the threshold ECO's repair times it
 # ----------------------------------------------------------------------------
@@ -245,9 +249,12 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
             continue
         }
         if {[dict exists $reach [[$iterm getInst] getName]]} {
+            if {$gates_only && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                continue
+            }
             set length [span $net]
             set kind driver
-        } elseif {[dict exists $gained [$net getName]]} {
+        } elseif {!$gates_only && [dict exists $gained [$net getName]]} {
             lassign [centre_of $iterm] dx dy
             set length 0
             foreach load [dict get $gained [$net getName]] {
