@@ -33,8 +33,9 @@ Stage            Work                                                  Time
 20_rec_map       each copied gate mapped by function onto the spare    11 s
                  masters and the nearest free spares, then reconnected
 21_rec_route     the changed nets routed with every other wire held    12 s
-22_rec_repair    spare buffers on the setup and hold misses that the   35 s
-                 change reaches, with a held route
+22_rec_repair    spare buffers on the setup and hold misses that the   56 s
+                 change reaches, with a held route; a second round,
+                 22_rec_repair2, buffers behind spare gates only
 23_rec_final     final database, DEF and netlist, timing at SS, TT     34 s
                  and FF in both modes
 ================ ===================================================== ========
@@ -61,12 +62,12 @@ Item                        rec-eco-1
 =========================== =================================================
 cells added, removed        0, 0
 cells resized, moved        0, 0 (fill included, 519,365 instances)
-spare cells reconnected     NOR2xp33 10, AND2x2 6, BUFx4 5, INVx1 4,
+spare cells reconnected     NOR2xp33 10, AND2x2 6, BUFx4 7, INVx1 4,
                             OAI22xp5 3, OR2x2 2, AO22x1 1, OAI21xp5 1
 start cells, a pin moved    9: the D pins of ``hold_data[31:28]`` and
                             ``rec_data[31:28]``, the A pin of
                             ``ahb_hrdata[0]``'s output buffer
-nets rerouted               140 (32 new, 64 with changed pins, 44 released
+nets rerouted               144 (34 new, 64 with changed pins, 46 released
                             over the reconnected cells' pins)
 masks touched               13: M1 to M7, V1 to V6
 masks unchanged             M8, M9, V7, V8
@@ -88,38 +89,41 @@ stubs under the minimum area) and is not used.
 The route stage left the new hold_data cones 506.9 ps short at SS, since
 the flops stand up to 168 um from ``u_peak.ue_thresh[11:8]``. The repair
 put a spare BUFx4 beside the drivers of the start nets that feed the new
-NOR2 gates and behind two of those gates. The timing of ``23_rec_final``
-is given in the following table. It rests on the SRAMs' typical-only
+NOR2 gates and behind two of those gates. A second round put a spare
+BUFx4 behind the NOR2 gates of ``hold_data[28]`` and ``[30]``. The timing
+of ``23_rec_final`` is given in the following table. It rests on the SRAMs' typical-only
 views and is an estimate.
 
-============================== ======================= ======================
-Figure                         after 21_rec_route      rec-eco-1 final
-============================== ======================= ======================
-worst setup, SS func           -506.9 ps               -39.1 ps
-setup misses                   hold_data[31:28]        hold_data[28] -39.1,
-                                                       hold_data[30] -18.7 ps
-total negative setup, SS       n/a                     -57.8 ps
-worst hold, SS and FF          +7.9 ps                 no miss at SS, TT, FF
-============================== ======================= ======================
+============================== =================== =================== ===================
+Figure                         after 21_rec_route  after one round     rec-eco-1 final
+============================== =================== =================== ===================
+worst setup, SS func           -506.9 ps           -39.1 ps            no miss
+setup misses                   hold_data[31:28]    hold_data[28], [30] none
+total negative setup, SS       n/a                 -57.8 ps            0
+worst hold, SS and FF          +7.9 ps             +7.9 ps             no miss at any
+                                                                       corner
+============================== =================== =================== ===================
 
 The figures of -40.3 ps and of a gain from -124 ps named in two earlier
 commits of the repair and the spare map came from a layout whose second
 repair round had joined two spare buffers on one net. The equivalence
 check found the short, the net names were made unique, and the table
-above is from the corrected one-round run.
+above is from the corrected runs.
 
-Run so-rec-slack-1 (``signoff run --only slack,electrical`` of a local
+Run so-rec-slack-2 (``signoff run --only slack,electrical`` of a local
 draft of ``signoff/aoa_record_eco.toml``, out in ``build/so_rec_slack``)
-read the same layout with sign-off's own extraction::
+read the final layout with sign-off's own extraction::
 
-    FAIL  slack        44 of 45 items passed, 440 s
-            fail setup/func/SS: -0.012572 ns (at least 0), u_seq.job_valid$_SDFF_PP0_/QN to u_peak.hold_data[28]$_DFF_P_/D; 1 of 30342 endpoints miss
-    FAIL  electrical   11 of 13 items passed, 438 s
-            fail slew/func/SS: 7 pins over; worst u_peak.hold_data[30]$_DFF_P_/D 0.4293 ns (at most 0.32), u_peak.hold_data[28]$_DFF_P_/D 0.4289 ns (at most 0.32)
+    FAIL  electrical   11 of 13 items passed, 379 s
+            fail slew/func/SS: 3 pins over; worst spare_g074_nor2/B 0.3379 ns (at most 0.32), rebuffer22384/Y 0.3376 ns (at most 0.32)
+    PASS  slack        45 of 45 items passed, 381 s
+    figures: period_ns=0.741 setup_slack_ns=0.017909 hold_slack_ns=0.00514
 
-Its figures were a setup slack of -12.6 ps and a hold slack of +5.1 ps.
-The slew misses lie on the spare NOR2xp33 gates that drive the
-``hold_data`` D pins and on their inputs.
+The slew misses lie on the start net from ``rebuffer22384``, which the
+change gave a spare NOR2 input far from its driver and which the repair
+left alone, since it meets setup. Run so-rec-slack-1, on the layout of one
+repair round, had read -12.6 ps of setup at ``hold_data[28]`` and seven
+pins over the slew limit.
 
 4. Checks
 =========
@@ -159,14 +163,14 @@ which led to ``--renamed``.
 5. Open
 =======
 
-- Setup misses at SS: ``u_peak.hold_data[28]`` by 39.1 ps and
-  ``hold_data[30]`` by 18.7 ps in the stage's timing, and
-  ``hold_data[28]`` by 12.6 ps in so-rec-slack-1, with 7 pins over the
-  0.32 ns slew limit there. A second repair round, after
-  the net names were made unique, put its buffer beside the first one's and
-  made the worst end -122.0 ps, so it was dropped. The flops stand up to
-  168 um from ``ue_thresh``; a repeater halfway along the new wire, or a
-  spare NOR2 chosen for the whole path, was not tried to the end.
+- Slew at SS: 3 pins over the 0.32 ns limit in so-rec-slack-2, up to
+  0.338 ns, on the start net from ``rebuffer22384`` to a new spare NOR2.
+  The repair acts on setup and hold misses only; a slew-driven shield of
+  such nets is not written.
+- Setup and hold meet in so-rec-slack-2 (+17.9 ps and +5.1 ps). The
+  repair's rounds are heuristics: a second round free to buffer anywhere
+  made the worst end -122.0 ps, and a repeater halfway along a new wire
+  made it worse on the same base, so both were dropped.
 - Masks: 13 touched, since each net with changed pins is routed anew
   whole. The extended route that would keep the change on M1 to M3 and V1
   to V2 did not close (section 2).
