@@ -129,6 +129,8 @@ pins over the slew limit.
 =========
 
 The project's checks on rec-eco-1 gave the results of the following table.
+The fault targets ran on the layout of one repair round, and the others on
+the final one.
 
 =========================== ==================================================
 Target                      Result
@@ -141,9 +143,9 @@ Target                      Result
                             stripe, an M8 segment
 ``record_scan_check``       PASS: 8 chains shift, 7 of 1,709 and one of 716
                             flops, unused spare flops outside the chains
-``record_check_routed``     FAIL on scan (206 unused spare flops in no chain)
-                            and ir (no IR estimate in this build); the start
-                            fails scan the same way, the rest passes
+``record_check_routed``     FAIL on scan alone: 206 unused spare flops in no
+                            chain, as on the start; with the base's IR
+                            estimate (``THR_IR_REPORT``) the rest passes
 ``record_equiv_routed``     no answer: eqcheck exit 2 (INCONCLUSIVE) after
                             15 minutes, no relation found between the
                             registers; 206 unused spare flops unpaired
