@@ -636,11 +636,11 @@ include eco/clock_change.mk
 # Hand-off views
 # ============================================================================
 
-# Views of the post-ECO block for the SoC, all with the updated kit. Each
+# Views of the record ECO's block for the SoC, all with the updated kit. Each
 # timing session loads one corner, so run make -j2 handoff for two at a time.
 HANDOFF_DIR     ?= $(BUILD)/handoff
-HANDOFF_DEF     ?= $(THR_ECO_FINAL)/$(TOP).def
-HANDOFF_GDS     ?= $(THR_ECO_FINAL)/$(TOP).gds
+HANDOFF_DEF     ?= $(REC_ECO_FINAL)/$(TOP).def
+HANDOFF_GDS     ?= $(REC_ECO_FINAL)/$(TOP).gds
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES   := func shift
 TECH_LEF        := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef

@@ -2,7 +2,7 @@
 # aoa_record_eco.toml   Sign-off configuration of the record ECO
 # ============================================================================
 
-include  = ["signoff/aoa.limits.toml"]
+include  = ["signoff/aoa.limits.toml", "signoff/aoa_record_eco.except.toml"]
 name     = "aoa_record_eco"
 design   = "build/record/src/design.json"
 patience = 3
@@ -48,12 +48,13 @@ rcx  = "$kit/rcx_patterns.rules"
 # Frozen design
 # ----------------------------------------------------------------------------
 
-# Incomplete until the record ECO's layout exists: the reason, the layers
-# that its metal-only change may use and the include of its exceptions file
-# are added with that layout
+# A metal-only change: every cell of the start stays as it was, fill
+# included, and the layers that the change leaves alone are compared too
 [frozen]
 start  = "$start/final/aoa_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = """the ECO reconnects spare and tie cells and the data pins of the changed registers and port buffer, and adds, removes, resizes and moves no cell. Its new wires lie on M1 to M3, and the nets whose pins changed lose their old wires on M1 to M7, so M8, M9, V7 and V8 are unchanged. The exceptions, in signoff/aoa_record_eco.except.toml, are the spare flip-flops that it adds to the clock tree, none in this change"""
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -286,6 +286,43 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
     }
 }
 
+# Slew: the net that misses takes a strong spare buffer, behind its driver
+# when a reconnected cell drives it, or beside a start driver for the new
+# loads that the change gave it. The AHB read path has the slack that the
+# setup repair looks for, and still missed the slew limit on a new load.
+free_scan_enable
+with_output_to_variable slews { report_check_types -max_slew -violators }
+hold_scan_enable
+foreach line [split $slews \n] {
+    if {[llength $fixes] >= $fix_limit} {
+        break
+    }
+    if {![regexp {^\s*(\S+)\s+\S+\s+(\S+)\s+(-\S+)\s+\(VIOLATED\)} $line -> pin_name slew slack]} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set driver $other
+        }
+    }
+    if {$driver eq "" || [dict exists $done_pins [$driver getName]]} {
+        continue
+    }
+    dict set done_pins [$driver getName] 1
+    set why "slew $slew ps at $pin_name"
+    if {[dict exists $reach [[$driver getInst] getName]]} {
+        buffer_driver $driver BUFx4_ASAP7_75t_L $why
+    } elseif {[dict exists $gained [$net getName]]} {
+        shield $net $why
+    }
+}
+
 foreach fix $fixes {
     puts "Record ECO: $fix"
 }
