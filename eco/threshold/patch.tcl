@@ -720,14 +720,16 @@ improve_new_cells $added
 # sibling leaves. These buffers are the only cells that the ECO adds to the
 # clock tree other than flip-flops.
 #
-# The buffer stands beside that sibling and not at the group's centre.
-# At the centre its input wire, 38.7 um in release 1.2, loaded the sibling
-# leaves' net: its capacitance rose from 11.1 to 20.8 fF, and at FF the
-# sibling leaf of u_peak.ram_valid arrived 4.6 ps later, which took its
-# scan input's hold from +4.8 to +2.2 ps. The long wire is now the new
-# leaf's own, so the buffer is the tree's strongest, in place of the
-# sibling's master, to keep the new flops' clock slew.
+# A small tap buffer beside that sibling drives the wire to the new leaf
+# buffer at the group's centre, of the sibling's master. With the leaf
+# buffer at the centre alone, its input wire, 38.7 um in release 1.2,
+# loaded the sibling leaves' net: its capacitance rose from 11.1 to
+# 20.8 fF, and at FF the sibling leaf of u_peak.ram_valid arrived 4.6 ps
+# later, which took its scan input's hold from +4.8 to +2.2 ps. With the
+# leaf buffer beside the sibling, the new flops 49 um away on the base with
+# spare cells read 95 ps of clock slew at TT against 60 ps.
 set leaf_reach [to_dbu 30.0]
+set leaf_cells {}
 set leaf_span  [to_dbu 40.0]
 
 proc manhattan {a b} {
@@ -801,31 +803,43 @@ dict for {root far} $far_by_root {
         if {$parent eq "NULL"} {
             error "leaf buffer [$sibling getName] has no input net"
         }
-        set master [[ord::get_db] findMaster [lindex $clock_buffers end]]
+        set tap_master [[ord::get_db] findMaster [lindex $clock_buffers 0]]
+        set master [$sibling getMaster]
+
+        set tap_name "thr_clktap_$leaf_index"
+        set tap [odb::dbInst_create [block] $tap_master $tap_name]
+        set tap_net [odb::dbNet_create [block] "clknet_thr_tap_$leaf_index"]
+        $tap_net setSigType CLOCK
+        [$tap findITerm A] connect $parent
+        [$tap findITerm Y] connect $tap_net
+        lassign [centre $sibling] bx by
+        $tap setLocation [expr {round($bx - [$tap_master getWidth] / 2.0)}] [expr {round($by - [$tap_master getHeight] / 2.0)}]
+        $tap setPlacementStatus PLACED
 
         set name "thr_clkleaf_$leaf_index"
         set buffer [odb::dbInst_create [block] $master $name]
         set leaf [odb::dbNet_create [block] "clknet_thr_leaf_$leaf_index"]
         $leaf setSigType CLOCK
-        [$buffer findITerm A] connect $parent
+        [$buffer findITerm A] connect $tap_net
         [$buffer findITerm Y] connect $leaf
-        lassign [centre $sibling] bx by
-        $buffer setLocation [expr {round($bx - [$master getWidth] / 2.0)}] [expr {round($by - [$master getHeight] / 2.0)}]
+        $buffer setLocation [expr {round([lindex $place 0] - [$master getWidth] / 2.0)}] \
+            [expr {round([lindex $place 1] - [$master getHeight] / 2.0)}]
         $buffer setPlacementStatus PLACED
-        lappend touched [$parent getName] [$leaf getName]
+        lappend touched [$parent getName] [$tap_net getName] [$leaf getName]
+        lappend leaf_cells $tap $buffer
         foreach inst $group {
             set old [[$inst findITerm CLK] getNet]
             lappend touched [$old getName]
             [$inst findITerm CLK] connect $leaf
         }
-        lappend leaf_lines [format "%-16s %-20s %2d flops at (%.1f, %.1f) um, driven from %s beside %s %.1f um away" \
+        lappend leaf_lines [format "%-16s %-20s %2d flops at (%.1f, %.1f) um, driven by %s %s from %s beside %s %.1f um away" \
             $name [$master getName] [llength $group] [to_microns [lindex $place 0]] [to_microns [lindex $place 1]] \
-            [$parent getName] [$sibling getName] [to_microns [lindex $best 0]]]
+            $tap_name [$tap_master getName] [$parent getName] [$sibling getName] [to_microns [lindex $best 0]]]
         incr leaf_index
     }
 }
 if {$leaf_index} {
-    legalize [lmap line $leaf_lines { [block] findInst [lindex $line 0] }]
+    legalize $leaf_cells
 }
 puts "Threshold ECO: $leaf_index clock leaf buffers added for new flops over [to_microns $leaf_reach] um from their leaf"
 foreach line $leaf_lines {

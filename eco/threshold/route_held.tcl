@@ -229,10 +229,13 @@ proc check_net_rules {rules} {
     puts "Held route: [dict size $rules] routed nets keep their non-default rule"
 }
 
-# Violations of the route's report that name a routed net, and the held
-# nets that they name. The obstructions overlap held wires of other nets
-# on the neighbouring tracks, which the router reports at its end although
-# neither can move, so a violation that names no routed net is not counted.
+# Violations of the route's report that name a routed net or a cell, and
+# the held nets that they name. The obstructions overlap held wires of
+# other nets on the neighbouring tracks, which the router reports at its
+# end although neither can move, so a violation between held wires and
+# obstructions alone is not counted. A held wire against a cell is a real
+# short, which sign-off's routing and LVS checks found on the base with
+# spare cells, so that net is released and routed in the next try.
 proc routed_violations {drc_report} {
     set records {}
     set channel [open $drc_report r]
@@ -253,7 +256,11 @@ proc routed_violations {drc_report} {
         set named {}
         set routed 0
         set any 0
+        set cell 0
         foreach word $sources {
+            if {[string match inst:* $word]} {
+                set cell 1
+            }
             if {[regexp {^net:(.+)$} $word -> net_name]} {
                 set any 1
                 if {[dict exists $::routed_names $net_name]} {
@@ -263,12 +270,12 @@ proc routed_violations {drc_report} {
                 }
             }
         }
-        if {$routed || !$any} {
+        if {$routed || !$any || $cell} {
             incr violations
             lappend nets {*}$named
         }
     }
-    puts "Held route: [llength $records] violations in the report, $violations of them on routed nets or on no net"
+    puts "Held route: [llength $records] violations in the report, $violations of them on routed nets, cells or no net"
     return [list $violations $nets]
 }
 
