@@ -290,6 +290,9 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpo
 # when a reconnected cell drives it, or beside a start driver for the new
 # loads that the change gave it. The AHB read path has the slack that the
 # setup repair looks for, and still missed the slew limit on a new load.
+# The limit is taken with the routed repair's share in hand, since
+# sign-off's extraction read a new load 6% over the flow's figure.
+set_max_transition [expr {$slew_limit * (100 - $routed_slew_margin) / 100.0}] [current_design]
 free_scan_enable
 with_output_to_variable slews { report_check_types -max_slew -violators }
 hold_scan_enable
