@@ -28,17 +28,17 @@ aoa_eco,synth_cells,67790
 aoa_eco,timed_endpoints,60858
 aoa_eco,wire_length_um,933057
 aoa_threshold_eco,bench_symbol_cycles,28904
-aoa_threshold_eco,cell_area_um2,10267.6
+aoa_threshold_eco,cell_area_um2,10499.2
 aoa_threshold_eco,core_area_um2,61041.8
 aoa_threshold_eco,die_area_um2,63204.3
-aoa_threshold_eco,eco_change_pct,0.755884
+aoa_threshold_eco,eco_change_pct,0.792154
 aoa_threshold_eco,excepted_endpoints,9770
 aoa_threshold_eco,exceptions,14
-aoa_threshold_eco,hold_slack_ns,0.002172
+aoa_threshold_eco,hold_slack_ns,0.006671
 aoa_threshold_eco,max_delays_ns,12.482
 aoa_threshold_eco,period_ns,0.741
-aoa_threshold_eco,power_mw,110.881
-aoa_threshold_eco,setup_slack_ns,0.016793
+aoa_threshold_eco,power_mw,110.96
+aoa_threshold_eco,setup_slack_ns,0.019752
 aoa_threshold_eco,synth_cells,67957
 aoa_threshold_eco,timed_endpoints,61032
-aoa_threshold_eco,wire_length_um,937672
+aoa_threshold_eco,wire_length_um,942936
