@@ -468,3 +468,111 @@ TT, up to 28 fF on a leaf and 5.9 fF on a gate's trunk; this was not
 measured again on the final database. The SoC's clock budget to the
 block's pins and its port timing must be read from the views of release
 1.2.
+
+8. Release 1.3
+==============
+
+Release 1.3 puts spare cells into the frozen block and adds the record's
+peak shift field as a metal-only ECO on them (sections 1.9 and 8 of the
+Pamiers-AOA Specification). The block was placed and routed anew around
+the spares on release 1.1's netlist, so its outline, pins, pin order, LEF
+abstract and supply grid are those of release 1.2, while every cell and
+wire below M8 may stand elsewhere. The kit ECO and the threshold ECO were
+made again on the new base, and the record ECO on the threshold ECO's
+database. The views of this release come from the record ECO's database
+(run handoff-8).
+
+8.1 Record and registers
+------------------------
+
+The record and register map change as the following table gives.
+Software that leaves ``THRESH[11:8]`` at 0 reads the records of release
+1.2, with ``rec_data[31:28]`` at 0.
+
+=================== ============== ============== ===========================================================
+Item                Release 1.2    Release 1.3    Change
+=================== ============== ============== ===========================================================
+``rec_data[31:28]`` reserved, 0    ``peak_shift`` ``K`` that the UE's first-path search used, 0 for an aborted UE
+``ID``              0x414F4102     0x414F4103     version
+=================== ============== ============== ===========================================================
+
+8.2 Spare cells left for later changes
+--------------------------------------
+
+The record ECO used 35 of the 1,957 spare cells, so the spares of the
+following table are left (record ECO database, spare cell report of the
+base).
+
+==================== ====== ==== ========================================
+Master (``_75t_L``)  Placed Used Left
+==================== ====== ==== ========================================
+``SDFHx1``           206    0    206
+``NOR2xp33``         103    10   93
+``BUFx4``            103    8    95
+``AND2x2``           103    6    97
+``INVx1``            103    4    99
+``OAI22xp5``         103    3    100
+``OR2x2``            103    2    101
+``OAI21xp5``         103    1    102
+``AO22x1``           103    1    102
+other gates,         721    0    721 (NAND2, AOI21, AOI22, XOR2, INVx3,
+buffers and ties                     BUFx2, TIEHI, TIELO)
+total                1,957  35   1,922
+==================== ====== ==== ========================================
+
+By region, 886 cells are left in the south band (register block,
+crossings, AHB ports), 578 in the east channel (peak unit, record slice),
+420 in the MAC array column and 38 in the west channel. Each group's
+inputs that the ECO did not reconnect stay on its tie-low nets.
+
+8.3 Scan chains
+---------------
+
+The record ECO uses no spare flip-flop, since the four record registers
+that take the field were already in the netlist and in the chains. The
+chain lengths are those of release 1.2: chains 0 to 6 on ``clk_core`` with
+1,709 flip-flops each and chain 7 on ``clk_fabric`` with 716, 12,679 in
+all.
+
+8.4 Port timing
+---------------
+
+Against the committed models of release 1.2, 836 arcs moved by more than
+2 ps or 1% at SS (``scripts/compare_models.py``, handoff-8). Almost all of
+them moved because the block was placed and routed anew around the spare
+cells, and the clock tree with it. The following table gives each group's
+range at SS. A positive setup change needs more time before the clock
+edge, and a positive output change gives a later output.
+
+======================== ================ ================ ===============================================================
+Ports                    Setup or output  Hold             Cause
+======================== ================ ================ ===============================================================
+``ahb_hrdata``           -43.5 to +267.8  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
+                         ps                                the ``ID`` read path, by far the largest
+other AHB inputs         -90.1 to +44.4   -40.9 to +42.6   new base, register block placed and routed anew
+                         ps               ps
+``ahb_hreadyout``,       -23.0 to -5.6 ps none             new base
+``ahb_hresp``, ``irq``
+``tap_*`` inputs         -67.7 to +84.8   -74.9 to +50.9   new base, ingest placed and routed anew
+                         ps               ps
+``tap_ready``            -101.0 to -86.1  none             new base
+                         ps
+``rec_data[27:0]``,      -97.0 to +126.5  none             new base, record slice placed and routed anew
+``rec_data[127:32]``     ps
+``rec_data[31:28]``      -27.7 to -6.5 ps none             the ECO's new cones and spare buffers on these bits
+``rec_valid``            +65.0 ps         none             new base
+``rec_ready``            -7.3 to -4.8 ps  -3.5 ps          new base
+``rst_core_n``,          -23.1 to +13.9   -27.8 to -4.5 ps new base
+``rst_fabric_n``         ps
+``scan_*``               -65.1 to +48.1   -56.4 to +27.2   new base, chains stitched anew
+                         ps               ps
+``clk_core`` tree path   +15.9 to +20.9   +4.0 to +5.3 ps  tree built anew on the new base
+                         ps
+``clk_fabric`` tree path -8.1 to -5.3 ps  -3.2 to -2.5 ps  tree built anew on the new base
+======================== ================ ================ ===============================================================
+
+The record ECO itself changes no clock net. Against the threshold ECO,
+its new wires raise the tree's extracted capacitance by 7.8 fF at SS and
+move the sinks of two leaves of the record slice by up to 3.6 ps
+(``make record_clock_change``). The SoC's clock budget and port timing
+must be read from the views of release 1.3.
