@@ -288,18 +288,18 @@ runs are named by their ``+test`` plusarg.
    * - R44
      - The threshold ECO's held route kept only the default spacing from the clock wires, which it holds as special wiring, so its new wires took the tracks beside the tree. Against the kit ECO at SS, the tree's extracted capacitance rose 155.7 fF, 265 of its 768 nets gained 144.1 fF, and every one of the 12,440 sinks on the 425 leaves that the ECO left unchanged arrived more than 2 ps later, by up to 24.0 ps (``u_power.scaled_low[6]``), which the SoC's clock budget must absorb
      - medium
-     - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves (open)
-     - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3)
+     - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves. On the base with spare cells the threshold ECO (thr-eco-8) misses it on 150 sinks of 10 leaves, by up to 3.45 ps, and the record ECO (rec-eco-3), which changes no clock net, on 17 sinks of 2 leaves, by up to 3.60 ps, from new wires on M2 and M3 beside the clock pins' stubs (open)
+     - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6, clock-change-5 FAIL on thr-eco-8), ``make record_clock_change`` (clock-change-6 FAIL on rec-eco-3), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3)
    * - R45
      - The block had no spare cells, so the threshold change of release 1.2 added, removed and resized cells and changed every base layer, where a production block makes a late change on metal and via masks alone
      - medium
      - release 1.3 puts 103 groups of spare cells into the frozen block (specification, section 8), closes it again and signs it off, and makes the record change of release 1.3 as a metal-only ECO on them
-     - sign-off of ``signoff/aoa.toml`` on the base with spares; the record ECO's sign-off with ``base_layers`` frozen (``signoff/aoa_record_eco.toml``)
+     - sign-off of ``signoff/aoa.toml`` on the base with spares (signoff-28); the record ECO's sign-off with ``base_layers`` frozen (``signoff/aoa_record_eco.toml``, signoff-31)
    * - R46
      - The new leaf buffer of release 1.2 stood at the centre of its 19 flip-flops, 38.7 um from the sibling leaf buffer whose input net it shares, and its input wire raised that net's capacitance from 11.1 to 20.8 fF. At FF the clock path from that net's driver to ``u_peak.ram_valid`` took 4.6 ps longer, and the hold of its scan input from ``u_power.line_address[0]`` fell from +4.75 ps on the start to +2.17 ps in release 1.2, and to +1.09 ps once the spacing of R44 was kept, since the trunk's coupling had delayed the launch as well
      - low
-     - the new leaf buffer stands beside its sibling, so that the long wire is the new leaf's own, and is the tree's strongest buffer (BUFx16f) to keep the new flip-flops' clock slew; the shared net's capacitance change is +0.7 fF and the hold +4.03 ps at FF
-     - ``make hold_end`` on the start, release 1.2, thr-eco-5 and thr-eco-6 (hold-end-2 to hold-end-5); ``make threshold_clock_change`` (clock-change-3)
+     - the new leaf buffer stood beside its sibling, so that the long wire was the new leaf's own, as the tree's strongest buffer (BUFx16f): the shared net's capacitance change was +0.7 fF and the hold +4.03 ps at FF (thr-eco-6). On the base with spare cells the new flops stood 49 um from it and read 95 ps of clock slew at TT, so a BUFx4 tap buffer now stands beside the sibling and drives the wire to a leaf buffer of the sibling's master at the flops' centre (thr-eco-8), which loads the shared net with one small input pin
+     - ``make hold_end`` on the start, release 1.2, thr-eco-5 and thr-eco-6 (hold-end-2 to hold-end-5); ``make threshold_clock_change`` (clock-change-3, clock-change-5); sign-off ``clocks`` and ``slack`` of ``aoa_threshold_eco`` on thr-eco-8 (signoff-30)
    * - R47
      - The spares are added to a block that was signed off and handed off, so legalizing 1,957 new cells moves base cells and every later ECO starts from a different base, and sections 4 and 9 still described the release 1.1 base (63.34% fill, no spares)
      - medium

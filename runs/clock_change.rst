@@ -268,3 +268,37 @@ the hand-off views were not made again.
   ``u_peak.ram_valid`` on the start, release 1.2, thr-eco-5 and thr-eco-6.
 - thr-slack-1: ``signoff run signoff/aoa_threshold_eco.toml --only
   slack,electrical,clocks`` on thr-eco-6.
+
+8. On the base with spare cells
+===============================
+
+Release 1.3 made the threshold ECO again on the base with spare cells and
+the record ECO on it, both with the held route's clock spacing. Two more
+changes came in there: the held route counts a violation between a held
+wire and a cell, and releases that net (sign-off's routing and LVS checks
+found two such shorts on thr-eco-7), and the new flops' leaf buffer stands
+at their centre again, of the sibling's master, fed by a BUFx4 tap buffer
+beside the sibling. With the leaf buffer beside the sibling, as in
+thr-eco-6, the new flops on the new base stood 49 um from it and read
+95 ps of clock slew at TT against 60 ps (signoff-30's first try). The
+measurement of each ECO against its start at SS is given in the following
+table.
+
+========================================== ============== ============== ==============
+Figure                                     thr-eco-7      thr-eco-8      rec-eco-3
+========================================== ============== ============== ==============
+run                                        clock-change-4 clock-change-5 clock-change-6
+tree capacitance change                    +71.0 fF       +70.1 fF       +7.8 fF
+clock nets changed by the ECO              16             17             0
+mean arrival change, clk_core / clk_fabric +0.1 / +0.4 ps +0.0 / +0.4 ps -0.0 / +0.1 ps
+largest move on an unchanged leaf          4.68 ps        3.45 ps        3.60 ps
+sinks over 2 ps on unchanged leaves        413 on 14      150 on 10      17 on 2
+verdict                                    FAIL           FAIL           FAIL
+========================================== ============== ============== ==============
+
+Both ECOs still miss the 2 ps bar. On thr-eco-8 the largest moves lie on
+the record slice's and the peak unit's leaves, where the changed cones'
+new wires run on M2 and M3 beside the clock pins' stubs, which the held
+route leaves at the default spacing so that the pins can be reached. The
+record ECO changes no clock net, and its 17 sinks over the bar lie on two
+leaves of the record slice beside the new ``rec_data[31:28]`` wires.
