@@ -686,3 +686,36 @@ The check printed, among its lines::
 
 The flat sessions under the driving cells took 95.8 to 105.1 s each, and
 the model sessions 57.8 to 60.1 s, beside the clean-clone CI run ci-5.
+
+12. Release 1.3 views
+=====================
+
+Run handoff-8 made the views with ``make -j2 handoff check_handoff`` from
+the record ECO's database rec-eco-3 (section 8 of the integration notes)
+and copied them with ``make views``. The LEF and the pin order equal those
+of release 1.2. The margins under the driving cells, the largest over the
+inputs, are given in the following table.
+
+====== ================== ================== ========================
+Corner Setup, inputs      Hold, inputs       Hold behind outputs
+====== ================== ================== ========================
+SS     117, up to 1.90 ps 131, up to 5.65 ps 173 outputs
+TT     110, up to 1.37 ps 131, up to 5.90 ps 173 outputs
+FF     110, up to 1.06 ps 131, up to 5.17 ps 173 outputs
+====== ================== ================== ========================
+
+The check printed, among its lines::
+
+    PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
+          margins, largest gap -1.35 ps at rec_data[27] (FF)
+    PASS  driven: no model reads more slack than the flat block under the written SDC's driving cells at
+          SS, TT, FF, on either data edge: setup gaps -5.14 ps (ahb_hwdata[31], TT) to -0.10 ps
+          (ahb_hwdata[16], SS) over 1818 slacks; hold gaps -0.42 ps (rec_data[27], FF) to -0.10 ps
+          (rec_valid, SS) over 1824 slacks
+    check_handoff: all 11 checks passed
+
+Against release 1.2's committed models, 836 arcs moved by more than 2 ps
+or 1% at SS, almost all because the base was placed and routed anew
+around the spare cells (integration notes, section 8.4). The views were
+made beside the threshold ECO's whole sign-off, so their session times are
+not given.

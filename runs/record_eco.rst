@@ -9,13 +9,13 @@ the base with spare cells. The changed cones are mapped onto spare cells,
 and only spare cells and the loads of the changed end points are
 reconnected. No cell is added, removed, resized or moved, fill included.
 
-The run rec-eco-1 took its start from a threshold ECO that ``make
-threshold_eco`` built in this clone on the kit ECO of the spare base
-(``aoa_eco/final`` of 04:22 UTC, copied), since the shared one stopped in
-its held route on a dont_touch spare cell. The twice-patched netlist came
-from a local copy of the threshold sources with ``hold_next[31:28]`` and
-``ID`` edited, synthesized as ``threshold_synth`` does. Both are stand-ins
-for the record patches and the shared threshold ECO.
+The first run, rec-eco-1, was made on a development copy: its start was a
+threshold ECO of the base with spare cells built beside the release
+build, and its twice-patched netlist came from a hand edit of the
+threshold sources (``hold_next[31:28]`` and ``ID``) synthesized as
+``threshold_synth`` does. rec-eco-2 and rec-eco-3 ran on the release
+build, on the netlist of ``make record_synth`` from the record patches and
+on the threshold ECO thr-eco-7 and thr-eco-8 (section 6).
 
 1. Stages
 =========
@@ -165,29 +165,57 @@ which led to ``--renamed``.
 5. Open
 =======
 
-- Slew at SS: 3 pins over the 0.32 ns limit in so-rec-slack-2, up to
-  0.338 ns, on the start net from ``rebuffer22384`` to a new spare NOR2.
-  The repair acts on setup and hold misses only; a slew-driven shield of
-  such nets is not written.
-- Setup and hold meet in so-rec-slack-2 (+17.9 ps and +5.1 ps). The
-  repair's rounds are heuristics: a second round free to buffer anywhere
-  made the worst end -122.0 ps, and a repeater halfway along a new wire
-  made it worse on the same base, so both were dropped.
+See section 6 for the runs on the release build, which supersede this
+list where they differ.
+
+- The repair's rounds are heuristics: a second round free to buffer
+  anywhere made the worst end -122.0 ps on the development copy, and a
+  repeater halfway along a new wire made it worse, so both were dropped.
 - Masks: 13 touched, since each net with changed pins is routed anew
   whole. The extended route that would keep the change on M1 to M3 and V1
   to V2 did not close (section 2).
 - The equivalence of the final netlist with the twice-patched RTL is not
-  proved (``record_equiv_routed`` gave no answer); only the simulation of
-  section 4 stands for it.
-- The record patches and ``eco/record.mk`` of the other engineer were not
-  there. ``REC_NETLIST`` names ``build/record/synth/aoa_top.v``, which this
-  run made from a local edit, so rec-eco-1 must be run again on the real
-  twice-patched netlist.
-- The start is this clone's own threshold ECO on the spare base. The
-  shared one stopped at ``14_thr_route`` with ODB-0370 on
-  ``spare_g090_tielo1``; the held route here lifts dont_touch in its scratch
-  session, which let ``make threshold_eco`` finish with no timing miss.
-- The clock-net spacing rule that is being added to
-  ``eco/threshold/route_held.tcl`` is not in this branch. No clock net
-  changes in rec-eco-1, but the routes must be made again once it is merged.
-- ``record_gds`` and ``record_clock_report`` were not run on rec-eco-1.
+  proved by ``record_equiv_routed`` (no answer on rec-eco-1); sign-off's
+  ``equiv`` and ``rtl`` checks judge it in section 6.
+
+6. Runs on the release build
+============================
+
+rec-eco-2 ran the stages on the netlist of ``make record_synth`` (67,965
+logic cells, proved equal to the twice-patched RTL by ``make
+record_equiv``) and on thr-eco-7. Its repair left one new load of the
+``ID`` read path at 355.6 ps of slew at SS, which the setup repair does not
+see, since that path has slack to spare. The repair now also gives a net
+that misses the slew limit a spare BUFx4, behind a reconnected driver or
+beside a start driver for its new loads, with 10% of the limit in hand,
+since a load at 314.7 ps against 320 ps passed the flow and sign-off's
+extraction reads about 6% more. rec-eco-3 is the same change on thr-eco-8,
+the threshold ECO of the release, and is the database of release 1.3's
+views. Its figures are given in the following table.
+
+=========================== ==================================================
+Item                        rec-eco-3
+=========================== ==================================================
+end points changed          13: D of ``u_peak.hold_data[31:28]`` and
+                            ``u_record.rec_data[31:28]``, ``ahb_hrdata[0]``
+copied gates, spare cells   21 gates on 27 spares, and 8 spare BUFx4 of the
+                            repair
+spare cells reconnected     NOR2xp33 10, BUFx4 8, AND2x2 6, INVx1 4,
+                            OAI22xp5 3, OR2x2 2, AO22x1 1, OAI21xp5 1
+start cells, a pin moved    9, as in rec-eco-1
+cells added, removed,       0 (fill included)
+resized or moved
+nets rerouted               149 (35 new, 63 with changed pins, 51 released
+                            over the reconnected cells' pins)
+masks touched               13: M1 to M7, V1 to V6; M8, M9, V7, V8 unchanged
+flow's timing after repair  no setup, hold or slew miss at SS, TT and FF;
+                            worst slew 276.5 ps at SS
+clock change (SS)           +7.8 fF on the tree; 17 sinks on 2 leaves of the
+                            record slice move by 2.0 to 3.6 ps (FAIL)
+=========================== ==================================================
+
+The routed check (``make record_check_routed``) passes, with the 206
+unused spare flip-flops outside the chains as the check allows, and the
+scan check shifts all 8 chains. ``make record_check_faults`` catches its
+seven faults. The whole sign-off of ``signoff/aoa_record_eco.toml`` on
+rec-eco-3 is signoff-31 (``release_1_3.rst``).

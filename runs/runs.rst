@@ -269,7 +269,34 @@ violation.
   leaves that the ECO left unchanged moved by more than 2 ps, by up to
   4.68 ps (``u_power.old_cell[6]``): FAIL.
 
-``signoff.csv`` holds the main figures of signoff-12 for the frozen block,
-of signoff-13 for the kit ECO and of signoff-22 for the threshold ECO,
+- signoff-29: whole sign-off of ``signoff/aoa_eco.toml`` on kit-eco-6
+  with ``--record``: SIGNOFF PASS, 29 checks.
+- signoff-30: whole sign-off of ``signoff/aoa_threshold_eco.toml`` on
+  thr-eco-8 with ``--record``: SIGNOFF PASS, 29 checks, ``eco_change_pct``
+  0.79. Its first try, on thr-eco-7, failed ``routing`` and ``lvs`` on two
+  shorts of held wires with cells and ``clocks`` on 95 ps of clock slew at
+  the new flops (``clock_change.rst``, section 8).
+- thr-eco-8: the threshold ECO with the held route's cell violations
+  counted and the tap buffer before the new flops' leaf buffer: 365 cells
+  added (44 flip-flops, 2 clock buffers), 49 removed, 277 resized (44 of
+  them moved), 691 changes (0.74%) in the change report.
+- clock-change-5, clock-change-6: ``make threshold_clock_change`` on
+  thr-eco-8 and ``make record_clock_change`` on rec-eco-3: FAIL on 150
+  sinks of 10 leaves (up to 3.45 ps) and on 17 sinks of 2 leaves (up to
+  3.60 ps).
+- rec-eco-1 to rec-eco-3: the record ECO (``record_eco.rst``). rec-eco-1
+  on a development copy, rec-eco-2 on thr-eco-7, rec-eco-3 on thr-eco-8
+  with the slew repair: 44 cells reconnected (35 spares), no cell added,
+  removed, resized or moved, 149 nets rerouted, 13 masks touched.
+- handoff-8: the hand-off views of rec-eco-3, release 1.3's views under
+  ``views/``: ``check_handoff`` passes 11 of 11 (``handoff.rst``, section
+  12).
+- signoff-31: whole sign-off of ``signoff/aoa_record_eco.toml`` on
+  rec-eco-3 with ``--record`` (``release_1_3.rst``).
+
+``signoff.csv`` holds the main figures of signoff-28 for the frozen block,
+of signoff-29 for the kit ECO, of signoff-30 for the threshold ECO and of
+signoff-31 for the record ECO. Before release 1.3 it held those of
+signoff-12, signoff-13 and signoff-22,
 written by ``signoff run --record``; later runs are compared with them. Before release 1.1 it held those of signoff-6
 and signoff-8.
