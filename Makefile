@@ -383,6 +383,9 @@ SCAN_DIR     ?= $(BUILD)/scan
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL)/$(TOP).v),$(FINAL)/$(TOP).v,$(LAYOUT)/6_detail_place.v)
 SCAN_CHAINS  ?= $(LAYOUT)/reports/5_scan_chains.rpt
 
+# Unused spare flip-flops stand outside the chains with their outputs open
+SPARE_FLOPS  := spare_g\d+_flop\d+$$
+
 $(LAYOUT)/6_detail_place.v: $(LAYOUT)/6_detail_place.odb scripts/write_netlist.tcl
 	@NETLIST_DEF=$(LAYOUT)/6_detail_place.def NETLIST_OUT=$@ openroad -no_init -no_splash -exit \
 		scripts/write_netlist.tcl > $(LAYOUT)/logs/6_netlist.log 2>&1 \
@@ -391,7 +394,7 @@ $(LAYOUT)/6_detail_place.v: $(LAYOUT)/6_detail_place.odb scripts/write_netlist.t
 scan_check: $(SCAN_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
-		--out $(SCAN_DIR) --simulate '$(SIMULATE_NETLIST)'
+		--out $(SCAN_DIR) --simulate '$(SIMULATE_NETLIST)' --spares '$(SPARE_FLOPS)'
 
 # ----------------------------------------------------------------------------
 # Bench with its probe
@@ -617,7 +620,7 @@ check_routed_eco: $(KIT_ECO_FINAL)/$(TOP).def
 scan_check_eco: $(KIT_ECO_FINAL)/$(TOP).v
 	python3 scripts/scan_shift.py --netlist $< --chains $(SCAN_CHAINS) \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
-		--out $(SCAN_DIR)_eco --simulate '$(SIMULATE_NETLIST)'
+		--out $(SCAN_DIR)_eco --simulate '$(SIMULATE_NETLIST)' --spares '$(SPARE_FLOPS)'
 
 # The whole sign-off of the ECO, on the frozen design's build
 signoff_eco: $(KIT_ECO_FINAL)/$(TOP).gds

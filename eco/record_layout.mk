@@ -219,7 +219,7 @@ record_check_faults: $(REC_ECO_DIR)/23_rec_final.odb
 record_scan_check: $(REC_ECO_DIR)/23_rec_final.odb
 	python3 scripts/scan_shift.py --netlist $(REC_ECO_FINAL)/$(TOP).v --chains $(REC_CHAINS) \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
-		--out $(SCAN_DIR)_record --simulate '$(SIMULATE_NETLIST)' --spares 'spare_g\d+_flop\d+$$'
+		--out $(SCAN_DIR)_record --simulate '$(SIMULATE_NETLIST)' --spares '$(SPARE_FLOPS)'
 
 # The final netlist against the twice-patched RTL
 REC_SYNTH_DIR ?= $(dir $(REC_NETLIST))

@@ -216,7 +216,7 @@ threshold_except: $(THR_ECO_DIR)/18_thr_final.odb
 threshold_scan_check: $(THR_ECO_DIR)/18_thr_final.odb
 	python3 scripts/scan_shift.py --netlist $(THR_ECO_FINAL)/$(TOP).v --chains $(THR_ECO_DIR)/reports/5_scan_chains.rpt \
 		--cell-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
-		--out $(SCAN_DIR)_threshold --simulate '$(SIMULATE_NETLIST)'
+		--out $(SCAN_DIR)_threshold --simulate '$(SIMULATE_NETLIST)' --spares '$(SPARE_FLOPS)'
 
 # The final netlist against the patched RTL, as make equiv_routed does for
 # the release
