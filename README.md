@@ -62,25 +62,25 @@ configurations of release 1.3, and on the threshold ECO of release 1.2
 
 | Target | Limit | Frozen block 1.3 | Kit ECO 1.3 | Threshold ECO 1.3 | Record ECO 1.3 | Threshold ECO 1.2 | State |
 |---|---|---|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +18.5 ps | +19.8 ps | +19.8 ps | REC_SETUP_SS | +16.8 ps | met |
-| Setup at TT and FF, outputs included | slack >= 0 | +152.3, +199.7 ps | +141.1, +193.8 ps | +141.2, +191.4 ps | REC_SETUP_TTFF | +108.6, +157.0 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +15.3, +7.3 ps | +22.5, +12.7, +6.7 ps | +20.5, +11.6, +6.7 ps | REC_HOLD | +18.9, +8.8, +2.2 ps | met |
-| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.71 ns | +0.69 ns | +0.69 ns | REC_SHIFT | +0.72 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 21.3 ps, 5.4 ps | 22.8 ps, 5.8 ps | 20.4 ps, 5.4 ps | REC_PORT | 28.8 ps, 7.3 ps | met |
-| Clock-pin slew at TT | 60 ps | 38.3 ps | 40.2 ps | 40.3 ps | REC_CSLEW | 45.8 ps | met |
-| Slew and capacitance at SS | 320 ps, Liberty | 262.8 ps, 14.5 fF | 265.1 ps, 16.2 fF | 268.6 ps, 16.2 fF | REC_SLEW | 252.9 ps, 17.5 fF | met |
-| Static IR drop per rail (estimate) | 3% | 1.87% VDD, 1.77% VSS | 1.89%, 1.79% | 1.89%, 1.79% | REC_IR | 1.75%, 1.65% | met |
-| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.9 mW | 111.0 mW | REC_POWER | 110.9 mW | met |
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +18.5 ps | +19.8 ps | +19.8 ps | +18.7 ps | +16.8 ps | met |
+| Setup at TT and FF, outputs included | slack >= 0 | +152.3, +199.7 ps | +141.1, +193.8 ps | +141.2, +191.4 ps | +141.2, +191.8 ps | +108.6, +157.0 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +15.3, +7.3 ps | +22.5, +12.7, +6.7 ps | +20.5, +11.6, +6.7 ps | +20.5, +11.6, +6.7 ps | +18.9, +8.8, +2.2 ps | met |
+| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.71 ns | +0.69 ns | +0.69 ns | +0.38 ns | +0.72 ns | met |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 21.3 ps, 5.4 ps | 22.8 ps, 5.8 ps | 20.4 ps, 5.4 ps | 20.4 ps, 5.4 ps | 28.8 ps, 7.3 ps | met |
+| Clock-pin slew at TT | 60 ps | 38.3 ps | 40.2 ps | 40.3 ps | 40.3 ps | 45.8 ps | met |
+| Slew and capacitance at SS | 320 ps, Liberty | 262.8 ps, 14.5 fF | 265.1 ps, 16.2 fF | 268.6 ps, 16.2 fF | 270.9 ps, 16.2 fF | 252.9 ps, 17.5 fF | met |
+| Static IR drop per rail (estimate) | 3% | 1.87% VDD, 1.77% VSS | 1.89%, 1.79% | 1.89%, 1.79% | 1.89%, 1.79% | 1.75%, 1.65% | met |
+| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.9 mW | 111.0 mW | 111.0 mW, goal 111.4 mW | 110.9 mW | met |
 | Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | 28,904 | 28,904 | met |
-| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | 67,919 | REC_CELLS | 67,919 | met |
+| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | 67,919 | 67,941 | 67,919 | met |
 | SLVT share of instances (routed check) | 32% | 3.2% | not run | not run | 1.9% | 1.6% | met |
 | Spare cells | | 1,957 in 103 groups, 208.7 um2 | none used | none used | 35 used, 1,922 left | none placed | |
 | Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan, 63.68% with spares, 67.49% routed | same outline | same outline | same outline | same outline | met |
 | Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met | met | met |
-| DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | REC_DRC | clean | met |
-| Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | REC_EQUIV | pass | met |
-| Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% | REC_MUT | 99.7% lines, 93.3% and 90% | met |
-| Bench run time in Verilator | 40 s | 27.4 s | 38.2 s | 47.5 s | REC_SIM | 37.7 s | missed (threshold, record) |
+| DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | clean | clean | met |
+| Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | pass | pass | met |
+| Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | met |
+| Bench run time in Verilator | 40 s | 27.4 s | 38.2 s | 47.5 s | 51.8 s | 37.7 s | missed (threshold, record) |
 | Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | 8 chains, 12,679 flops | 8 chains, 12,679 flops | 8 chains, 12,679 flops | met |
 | Barred cells left, other instances changed | 0, under 5% | | 0 left, 331 changed (0.36%) | 0 left, 691 changed (0.74%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
 | Threshold ECO changes | under 1% of the start's instances | | | 365 added, 49 removed, 277 resized, 44 moved: 0.79% of 92,785 in sign-off | | 677 (0.76% of 89,564) | met |
