@@ -37,14 +37,16 @@ release 1.3 differs from release 1.1's by its spare cells alone: same RTL,
 netlist proved equal by sign-off's `equiv` and `rtl` checks, pins and pin
 order unchanged, placed and routed anew around the spares. The kit ECO and
 the threshold ECO were made again on it with their methods, and the record
-ECO on the threshold ECO's database. In this build, each configuration
-was signed off by a whole run of `signoff` on the layouts of the commits
-that precede this README: **SIGNOFF PASS** for `signoff/aoa.toml`
-(signoff-28), `signoff/aoa_eco.toml` (signoff-29),
-`signoff/aoa_threshold_eco.toml` (signoff-30) and
-`signoff/aoa_record_eco.toml` (signoff-31), each with `--record`. A `make
-signoff` from a clean checkout of release 1.3, with `--release` for the
-four configurations, has not been run yet (open items).
+ECO on the threshold ECO's database. Each configuration was signed off
+by a whole run of `signoff` in the release build, on the layouts that the
+sources of commit 052341c make (spare-5, kit-eco-6, thr-eco-8 and
+rec-eco-3): **SIGNOFF PASS** for `signoff/aoa.toml` (signoff-28),
+`signoff/aoa_eco.toml` (signoff-29), `signoff/aoa_threshold_eco.toml`
+(signoff-30) and `signoff/aoa_record_eco.toml` (signoff-31), each with
+`--record` (`runs/release_1_3.rst`). The figures below come from those
+runs; later commits change own checks, documents and records only. A
+`make signoff` from a clean checkout of release 1.3, with `--release` for
+the four configurations, has not been run yet (open items).
 
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
