@@ -185,8 +185,11 @@ routed_picture: $(FINAL)/$(TOP).def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(LAYOUT)/routed.png PICTURE_ROUTES=1 \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 
-# The committed picture of the routed block, made by this rule
-doc_picture: $(FINAL)/$(TOP).def
+# The committed picture of the routed block of the release, the record
+# ECO's, made by this rule
+DOC_PICTURE_DEF ?= $(BUILD)/aoa_record_eco/final/$(TOP).def
+
+doc_picture: $(DOC_PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_ROUTES=1 PICTURE_WIDTH=720 \
 		openroad -no_init -no_splash -exit flow/picture.tcl
 

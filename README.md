@@ -12,7 +12,8 @@ a 1.35 GHz core clock and a 450 MHz fabric clock, 275.400 by 229.500 um.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.2, from west to east: the tap RAM columns,
+The routed block of release 1.3, the record ECO's database (rec-eco-3),
+from west to east: the tap RAM columns,
 the west steering column, the MAC array, the east steering column, and
 the two power-map columns with the power and peak units between them. The
 band over the middle third is the M7 keep-out left to the SoC.
