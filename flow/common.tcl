@@ -231,14 +231,14 @@ proc repair_routed {name script} {
     set changed {}
     set added   0
     foreach inst [[block] getInsts] {
-        set name [$inst getName]
-        if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        set cell [$inst getName]
+        if {[dict exists $masters $cell] && [dict get $masters $cell] eq [[$inst getMaster] getName]} {
             if {[$inst getPlacementStatus] eq "PLACED"} {
                 $inst setPlacementStatus LOCKED
             }
         } else {
             lappend changed $inst
-            if {![dict exists $masters $name]} {
+            if {![dict exists $masters $cell]} {
                 incr added
             }
         }
