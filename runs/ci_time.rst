@@ -187,5 +187,12 @@ alone on a working build, with other work on the machine, the step took
 90 s, of which 62 s was the bench check (``build/signoff/record_function``).
 The function chain ended after 571 to 646 s in ci-2 to ci-4 and the
 implementation chain after 693 to 743 s, so the step is expected to add
-at most about one minute to CI's 12 to 13 minutes. No CI run has been
-made with it yet.
+at most about one minute to CI's 12 to 13 minutes.
+
+Run ci-6 ran ``.ci/run`` on a clean clone of commit 44a2a91 with an empty
+HOME, beside the record ECO's whole sign-off for its first eight minutes.
+It took 9 min 42 s, and the record step 53 s. 17 of its 18 steps passed.
+The route step failed, since the ECO stage's routed-repair procedure had
+named its route, congestion and antenna reports after a cell, so
+``scripts/check_route.tcl`` found no ``10_route_drc.rpt``. The procedure
+is fixed, and ci-7 ran on the fixed commit (section 8).
