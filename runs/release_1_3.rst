@@ -29,6 +29,11 @@ Release 1.3 differs from release 1.2 (commit d2baf14) as follows.
 - The hand-off views come from the record ECO (``handoff.rst``, section
   12).
 
+After the sign-offs, a fix of the ECO stage's report names changed
+``flow/common.tcl``, so ``make`` ran every layout stage again: the frozen
+block, the kit ECO, the threshold ECO and the record ECO came out with the
+same final DEF, byte for byte, as the signed-off ones (run rebuild-1).
+
 1. Verdicts
 ===========
 

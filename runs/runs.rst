@@ -294,6 +294,13 @@ violation.
 - signoff-31: whole sign-off of ``signoff/aoa_record_eco.toml`` on
   rec-eco-3 with ``--record`` (``release_1_3.rst``).
 
+- ci-6: ``.ci/run`` on a clean clone of commit 44a2a91: 17 of 18 steps
+  in 9 min 42 s; the route step failed on the ECO stage's misnamed
+  reports (CI Time record).
+- rebuild-1: every layout stage made again after the report-name fix of
+  ``flow/common.tcl``: the final DEFs of spare-5, kit-eco-6, thr-eco-8 and
+  rec-eco-3 came out the same, byte for byte.
+
 ``signoff.csv`` holds the main figures of signoff-28 for the frozen block,
 of signoff-29 for the kit ECO, of signoff-30 for the threshold ECO and of
 signoff-31 for the record ECO. Before release 1.3 it held those of
