@@ -146,7 +146,7 @@ Target                      Result
 ``record_check_routed``     FAIL on scan alone: 206 unused spare flops in no
                             chain, as on the start; with the base's IR
                             estimate (``THR_IR_REPORT``) the rest passes
-``record_equiv_routed``     no answer: eqcheck exit 2 (INCONCLUSIVE) after
+``record_equiv_routed``     no answer: the equivalence tool ended undecided after
                             15 minutes, no relation found between the
                             registers; 206 unused spare flops unpaired
 =========================== ==================================================
