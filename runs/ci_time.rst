@@ -196,3 +196,12 @@ The route step failed, since the ECO stage's routed-repair procedure had
 named its route, congestion and antenna reports after a cell, so
 ``scripts/check_route.tcl`` found no ``10_route_drc.rpt``. The procedure
 is fixed, and ci-7 ran on the fixed commit (section 8).
+
+8. Release 1.3
+==============
+
+Run ci-7 ran ``.ci/run`` on a clean clone of commit 4a44072 with an empty
+HOME, alone on the machine but for document work: all 18 steps passed in
+9 min 9 s. The function chain ended after 510 s, with the record step in
+54 s, and the implementation chain after 549 s, of which the layout took
+201 s and the kit ECO 120 s.

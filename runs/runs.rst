@@ -301,6 +301,9 @@ violation.
   ``flow/common.tcl``: the final DEFs of spare-5, kit-eco-6, thr-eco-8 and
   rec-eco-3 came out the same, byte for byte.
 
+- ci-7: ``.ci/run`` on a clean clone of release 1.3 with the fix: 18 of
+  18 steps in 9 min 9 s (CI Time record).
+
 ``signoff.csv`` holds the main figures of signoff-28 for the frozen block,
 of signoff-29 for the kit ECO, of signoff-30 for the threshold ECO and of
 signoff-31 for the record ECO. Before release 1.3 it held those of

@@ -160,10 +160,10 @@ to a cache folder.
 
 CI runs its function and implementation steps in two chains side by
 side, at four threads each. A run of `.ci/run` from a clean clone of
-commit 8483630, with an empty HOME, passed 17 of 17 steps in 9 min 50 s
-(run ci-5, record CI Time); release 1.1's CI took 47 minutes beside its
-release run. `make signoff` on a clean clone took 91 minutes for the
-three configurations (`runs/release_1_2.rst`).
+release 1.3's commit 4a44072, with an empty HOME, passed 18 of 18 steps in
+9 min 9 s (run ci-7, record CI Time). `make signoff` on a clean clone took
+91 minutes for release 1.2's three configurations
+(`runs/release_1_2.rst`); it has not been run for release 1.3's four.
 
 ## Repository
 
