@@ -45,7 +45,9 @@ rec-eco-3): **SIGNOFF PASS** for `signoff/aoa.toml` (signoff-28),
 `signoff/aoa_eco.toml` (signoff-29), `signoff/aoa_threshold_eco.toml`
 (signoff-30) and `signoff/aoa_record_eco.toml` (signoff-31), each with
 `--record` (`runs/release_1_3.rst`). The figures below come from those
-runs; later commits change own checks, documents and records only. A
+runs. Later commits change own checks, the names of one flow stage's
+reports, documents and records, and the layouts that they make are the
+same, byte for byte (rebuild-1). A
 `make signoff` from a clean checkout of release 1.3, with `--release` for
 the four configurations, has not been run yet (open items).
 
