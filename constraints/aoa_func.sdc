@@ -136,7 +136,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -
 set_false_path -hold -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
 set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
 
-# rst_fabric_n also reaches the capture stages of the core's view of the
-# fabric reset. Its bound counts from the port, so the port budget is added
-# to the core period.
-set_max_delay [expr {$ahb_delay + $core_period}] -ignore_clock_latency -from [get_ports rst_fabric_n] -to [get_clocks clk_core]
+# The core's view of the fabric reset starts from a clk_fabric register that
+# samples rst_fabric_n, so with scan_mode low the port reaches no clk_core
+# register, and that register's path into the capture stages takes the
+# bound above.

@@ -63,6 +63,8 @@ module aoa_cdc (
   // ==========================================================================
 
   logic rst_fabric;
+  logic fabric_reset_sampled_n;
+  logic core_view_reset_n;
   logic core_reset_n;
   logic fabric_reset_at_core;
   logic core_hold;
@@ -71,11 +73,26 @@ module aoa_cdc (
   assign rst_fabric   = !rst_fabric_n;
   assign core_reset_n = !rst_core;
 
+  // rst_fabric_n is synchronous to clk_fabric, and the fabric domain takes
+  // it only at its clock edges. The core's view starts from this register,
+  // which is low after each clk_fabric edge that samples the port low, so a
+  // pulse between edges, which resets nothing in the fabric domain, reaches
+  // nothing in the core either. The register is the sampled port and needs
+  // no reset of its own.
+  always_ff @(posedge clk_fabric) begin
+    fabric_reset_sampled_n <= rst_fabric_n;
+  end
+
+  // In scan mode the port clears the capture stages directly, as it does the
+  // core's own reset synchronizer, so that no shifting register drives an
+  // asynchronous clear
+  assign core_view_reset_n = scan_mode ? rst_fabric_n : fabric_reset_sampled_n;
+
   // The early reset serves port handshakes, and none is in this unit
   /* verilator lint_off PINCONNECTEMPTY */
   aoa_reset_sync u_core_view_reset (
     .clk       (clk_core),
-    .rst_in_n  (rst_fabric_n),
+    .rst_in_n  (core_view_reset_n),
     .scan_mode (scan_mode),
     .rst_out   (fabric_reset_at_core),
     .rst_early ()

@@ -548,8 +548,12 @@ module aoa_top #(
 
   // MAC pipeline depth (Pamiers-AOA Specification, section 1.6). mac_valid is
   // loaded at edge 0 and lane 0 accumulates in the cycle that closes at edge 6,
-  // so the two are five samples apart.
+  // so the two are five samples apart. A core reset clears the lane pipeline
+  // and may last only two cycles, so an edge whose five samples of history
+  // include the reset is not judged.
   coefficient_path_depth: assert property (@(posedge clk_core) disable iff (rst_core !== 1'b0)
-    u_lane[0].u_lane.accumulate == $past(mac_valid, 5));
+    ($past(rst_core, 1) === 1'b0 && $past(rst_core, 2) === 1'b0 && $past(rst_core, 3) === 1'b0 &&
+     $past(rst_core, 4) === 1'b0 && $past(rst_core, 5) === 1'b0)
+      |-> u_lane[0].u_lane.accumulate == $past(mac_valid, 5));
 
 endmodule

@@ -133,10 +133,10 @@ reason = "asynchronous core reset, captured only by the asynchronous-clear stage
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_fabric_n"]
+from   = ["u_cdc.fabric_reset_sampled_n"]
 to     = ["u_cdc.u_core_view_reset.capture1", "u_cdc.u_core_view_reset.capture2"]
 modes  = ["func"]
-reason = "the fabric reset is synchronous to clk_fabric and resets that domain directly; the core sees it only through its own aoa_reset_sync"
+reason = "the fabric reset as the fabric domain takes it, rst_fabric_n sampled at each clk_fabric edge; the core sees it only through its own aoa_reset_sync"
 
 [[crossing]]
 scheme = "reset"
