@@ -90,10 +90,10 @@ set_output_delay {*}$fabric_clock -min 0           $fabric_outputs
 # ----------------------------------------------------------------------------
 
 # The clocks stay asynchronous in this mode and no chain crosses between
-# them. With scan_mode high each reset bypasses its synchronizer, so besides
-# the functional crossings into the synchronizers' first stages, rst_core_n
-# and rst_fabric_n and the reset synchronizers reach the other clock's
-# registers directly. The resets are held inactive while the chains shift.
+# them. With scan_mode high the core reset bypasses its synchronizer, so
+# besides the functional crossings into the synchronizers' first stages,
+# rst_core_n and the core's reset synchronizer reach fabric registers
+# directly. The resets are held inactive while the chains shift.
 # Every such path keeps the bound of one core period and has no hold check.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core]   -to [get_clocks clk_fabric]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]

@@ -83,10 +83,11 @@ module aoa_cdc (
     fabric_reset_sampled_n <= rst_fabric_n;
   end
 
-  // In scan mode the port clears the capture stages directly, as it does the
-  // core's own reset synchronizer, so that no shifting register drives an
-  // asynchronous clear
-  assign core_view_reset_n = scan_mode ? rst_fabric_n : fabric_reset_sampled_n;
+  // Held high in scan mode, so that no shifting register drives an
+  // asynchronous clear. A multiplexer to the port here was built with a
+  // redundant term that joined rst_fabric_n to the capture stages even with
+  // scan_mode low.
+  assign core_view_reset_n = fabric_reset_sampled_n | scan_mode;
 
   // The early reset serves port handshakes, and none is in this unit
   /* verilator lint_off PINCONNECTEMPTY */
