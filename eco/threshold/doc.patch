@@ -58,7 +58,7 @@ index 58a1263..5d7e10a 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index aad040f..97bef8e 100644
+index bcb06db..6eb0f36 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -141,7 +141,7 @@ index aad040f..97bef8e 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -706,4 +722,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -856,4 +872,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
