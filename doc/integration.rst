@@ -227,10 +227,12 @@ scan, chain 7        ``scan_in[7]``, ``scan_out[7]``              clk_fabric   8
 ==================== ============================================ ============ ========== ===========
 
 ``rst_core_n`` is asynchronous. Its wire inside the block is bounded by
-one core period (741 ps), and it has no hold check. The path from
-``rst_fabric_n`` to the core's view of the fabric reset is bounded by its
-1.0 ns budget plus 741 ps. In the scan shift mode every port has a 4.0 ns
-budget at 10 ns.
+one core period (741 ps), and it has no hold check. In the functional
+mode ``rst_fabric_n`` reaches only ``clk_fabric`` logic and is timed as
+an AHB input. The core's view of the fabric reset starts from a
+``clk_fabric`` flip-flop that samples the port, and its path into
+``clk_core`` is a crossing bounded by one core period. In the scan shift
+mode every port has a 4.0 ns budget at 10 ns.
 
 3.2 Resets
 ----------

@@ -438,15 +438,27 @@ fabric sends the registers again.
 ``rst_fabric_n`` is the AHB ``HRESETn``, asserted and released
 synchronously to ``clk_fabric``. It is used directly as the synchronous
 reset of the fabric domain, so a transfer in the first cycle after its
-release is taken normally. ``ahb_hreadyout`` is high during reset.
+release is taken normally. The domain is in reset from the first rising
+``clk_fabric`` edge that samples ``rst_fabric_n`` low until the first
+rising edge that samples it high, at which it leaves reset. A low pulse
+that no rising edge samples is not a reset and changes nothing in either
+domain. ``ahb_hreadyout`` is high during reset.
 
 2.4 One domain in reset
 -----------------------
 
 Each domain learns the other's reset through its own ``aoa_reset_sync``
 (asynchronous capture, then two flip-flops of the receiving clock). The
-handshake and bus logic use only that output. The behaviour is given in
-the following table.
+handshake and bus logic use only that output. The core's synchronizer
+takes the fabric reset from a ``clk_fabric`` flip-flop that samples
+``rst_fabric_n``, so the core sees a fabric reset only when the fabric
+domain takes one (section 2.3). The assertion therefore takes effect in
+the core at the second rising ``clk_core`` edge after the first rising
+``clk_fabric`` edge that samples ``rst_fabric_n`` low, and the release at
+the fourth rising ``clk_core`` edge after the first rising ``clk_fabric``
+edge that samples it high. In ``scan_mode`` ``rst_fabric_n`` drives the
+core's synchronizer directly, as ``rst_core_n`` drives its own (section
+2.2). The behaviour is given in the following table.
 
 ====================== ======================================================
 Case                   Behaviour
@@ -522,10 +534,14 @@ from the record slice. Software that needs exact counts across a core
 reset reads the counters before it asserts the reset and waits 40
 ``clk_fabric`` cycles after the last event.
 
-A fabric reset clears the counters. The core sees the release of
-``rst_fabric_n`` at the fourth rising ``clk_core`` edge after it, as it sees
-its own reset in section 2.2. An event at that edge or later is counted,
-and an event at an earlier edge is not.
+A fabric reset clears the counters, and the core drops the counts that
+it holds while it sees the reset. The core sees the release at the fourth
+rising ``clk_core`` edge after the ``clk_fabric`` edge at which the fabric
+domain leaves reset (section 2.4). A discarded symbol is counted from the
+second ``clk_core`` edge after that ``clk_fabric`` edge, two edges before
+the core sees the release, because ingest judges a symbol two edges after
+its last beat. Every other event is counted from the edge at which the
+core sees the release. An event at an earlier edge is not counted.
 
 3. Scan and clock gating
 ========================
