@@ -154,7 +154,7 @@ Offset Name              Access Reset        Fields
 0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
 0x001C ``RECORDS``       RO     0            [15:0] records taken on the record stream, wrapping
 0x0020 ``DISCARDS``      RO     0            [15:0] symbols discarded, wrapping
-0x0024 ``ABORTS``        RO     0            [15:0] UEs aborted, wrapping
+0x0024 ``ABORTS``        RO     0            [15:0] aborted records taken on the record stream, wrapping
 0x4000 steering window   RW     none         512 lines of 8 words, section 3
 ====== ================= ====== ============ ===================================================
 
@@ -165,8 +165,9 @@ steering access. ``config_busy`` is 1 while a configuration transfer is in
 flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
 the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
 ``abort`` and ``saturated`` are set by status transfers that carry a
-nonzero count of that event, where ``saturated`` counts records sent with
-the ``saturated`` flag. ``irq`` is high while any bit of
+nonzero count of that event, where ``abort`` counts records sent with the
+``aborted`` flag and ``saturated`` those sent with the ``saturated`` flag.
+``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set. The edge at which each event is
 counted, and what either reset does to the counts, are given in section
 2.6 of the Pamiers-AOA Specification.

@@ -500,8 +500,8 @@ counters and sets the matching interrupt status bits.
 2.6 Event counts
 ----------------
 
-The fabric counts records, discarded symbols, aborted UEs and saturated
-records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
+The fabric counts records, discarded symbols, aborted records and
+saturated records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
 ``IRQ_STATUS.saturated``). Each event belongs to one rising ``clk_core``
 edge at the ports, as the following table shows.
 
@@ -511,13 +511,14 @@ Event       Edge
 record      the transfer of the record, with ``rec_valid`` and ``rec_ready`` high
 saturated   the transfer of a record that has ``saturated`` set
 discard     the edge that takes the last beat of the discarded symbol
-abort       the edge that takes the last beat of the symbol that aborts the UE
+abort       the transfer of a record that has ``aborted`` set
 =========== ==================================================================
 
-A record that is presented and never taken is not counted. An abort by a
-disable (section 1.11) belongs to the end of the symbol in progress. The
-core sends its counts by status transfers, and a register shows an event
-within 40 ``clk_fabric`` cycles while neither domain is in reset.
+A record that is presented and never taken is not counted, nor is its
+abort or saturation, so a core reset before the transfer drops an abort
+with its record. The core sends its counts by status transfers, and a
+register shows an event within 40 ``clk_fabric`` cycles while neither
+domain is in reset.
 
 The core holds each event's count until a status transfer carries it to
 the fabric. A core reset drops the counts that no completed transfer has

@@ -27,7 +27,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  0x0004 ``CTRL``          RW     0            [0] ``enable``
  0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
  0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
-@@ -181,6 +181,11 @@
+@@ -182,6 +182,11 @@
  and the core applies it again when the fabric sends the registers after the
  release.
  
@@ -106,7 +106,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  2.5 Clock domain crossings
  --------------------------
  
-@@ -892,3 +918,7 @@
+@@ -893,3 +919,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 58a1263..5d7e10a 100644
+index e5c0543..4b39777 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -70,7 +70,7 @@ Bits       Field                Description
@@ -36,8 +36,8 @@ index 58a1263..5d7e10a 100644
 +the write. ``IRQ_STATUS.core_reset`` is set when the fabric sees
  the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
  ``abort`` and ``saturated`` are set by status transfers that carry a
- nonzero count of that event, where ``saturated`` counts records sent with
-@@ -171,6 +175,12 @@ the ``saturated`` flag. ``irq`` is high while any bit of
+ nonzero count of that event, where ``abort`` counts records sent with the
+@@ -172,6 +176,12 @@ nonzero count of that event, where ``abort`` counts records sent with the
  counted, and what either reset does to the counts, are given in section
  2.6 of the Pamiers-AOA Specification.
  
@@ -50,7 +50,7 @@ index 58a1263..5d7e10a 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -247,4 +257,6 @@ AHB access while the core is in reset     registers work normally; steering comm
+@@ -248,4 +258,6 @@ AHB access while the core is in reset     registers work normally; steering comm
  engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
                                            queued symbols stay buffered until the engine is enabled
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
@@ -58,7 +58,7 @@ index 58a1263..5d7e10a 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 36f1be0..a51f66e 100644
+index b029188..ed8a42d 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -141,7 +141,7 @@ index 36f1be0..a51f66e 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -872,4 +888,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -873,4 +889,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
