@@ -332,9 +332,9 @@ are the following.
    taken. Any other symbol aborts the open UE, which sends an aborted
    record, and is then judged by rule 2.
 2. While no UE is open, a symbol with a valid header and index 0 opens a
-   new UE. If that symbol is not well-formed, the new UE is aborted at once
-   and sends an aborted record. Every other symbol is discarded without a
-   record.
+   new UE. If that symbol is not well-formed, it is not taken, and the new
+   UE is aborted at once and sends an aborted record. Every other symbol is
+   discarded without a record.
 3. Every symbol that is not taken is discarded, counted and flagged
    (``symbol_discarded``).
 
