@@ -358,9 +358,10 @@ The engine runs while ``CTRL.enable`` is 1 in the core's applied
 configuration. Setting it takes effect when the core is idle. Clearing it
 takes effect at the next symbol boundary: the symbol in progress finishes,
 and if its UE has a symbol that has not started, the UE is aborted with its
-record, even when ingest has taken its last symbol. Symbols that ingest has
-queued, and later UEs, stay in the tap buffer until the engine is enabled
-again. The aborted UE is closed, so its later symbols, queued
+record, even when ingest has taken its last symbol. A set applied before
+that boundary cancels the clear, and the UE goes on. Symbols that ingest
+has queued, and later UEs, stay in the tap buffer until the engine is
+enabled again. The aborted UE is closed, so its later symbols, queued
 or still to come, are discarded without a further record by rule 2 of
 section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
 
