@@ -361,9 +361,11 @@ and if its UE has a symbol that has not started, the UE is aborted with its
 record, even when ingest has taken its last symbol. A set applied before
 that boundary cancels the clear, and the UE goes on. Symbols that ingest
 has queued, and later UEs, stay in the tap buffer until the engine is
-enabled again. The aborted UE is closed, so its later symbols, queued
-or still to come, are discarded without a further record by rule 2 of
-section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
+enabled again. The aborted UE is closed. Its symbols that ingest has
+queued are dropped without a record when the sequencer reaches them after
+the engine is enabled again, and each is counted as a discard then. Any
+later symbol of the UE is discarded by rule 2 of section 1.10. ``GAIN``
+and ``THRESH`` are applied at UE boundaries.
 
 The core is idle when the sequencer is not computing, draining or
 searching. Queued symbols in the tap buffer do not count. A steering line
@@ -505,16 +507,22 @@ counters and sets the matching interrupt status bits.
 The fabric counts records, discarded symbols, aborted records and
 saturated records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
 ``IRQ_STATUS.saturated``). Each event belongs to one rising ``clk_core``
-edge at the ports, as the following table shows.
+edge, as the following table shows.
 
 =========== ==================================================================
 Event       Edge
 =========== ==================================================================
 record      the transfer of the record, with ``rec_valid`` and ``rec_ready`` high
 saturated   the transfer of a record that has ``saturated`` set
-discard     the edge that takes the last beat of the discarded symbol
+discard     the edge that takes the last beat of the discarded symbol, or the edge at
+            which the sequencer drops a queued symbol of a UE aborted by a disable
+            (section 1.11)
 abort       the transfer of a record that has ``aborted`` set
 =========== ==================================================================
+
+Ingest passes discards to the count one a cycle, so when a symbol that it
+discards and one that the sequencer drops reach it together, one of them
+is counted as an event of a later edge.
 
 A record that is presented and never taken is not counted, nor is its
 abort or saturation, so a core reset before the transfer drops an abort
@@ -540,11 +548,14 @@ reset reads the counters before it asserts the reset and waits 40
 A fabric reset clears the counters, and the core drops the counts that
 it holds while it sees the reset. The core sees the release at the fourth
 rising ``clk_core`` edge after the ``clk_fabric`` edge at which the fabric
-domain leaves reset (section 2.4). A discarded symbol is counted from the
-second ``clk_core`` edge after that ``clk_fabric`` edge, two edges before
-the core sees the release, because ingest judges a symbol two edges after
-its last beat. Every other event is counted from the edge at which the
-core sees the release. An event at an earlier edge is not counted.
+domain leaves reset (section 2.4). A symbol that ingest discards is
+counted from the second ``clk_core`` edge after that ``clk_fabric`` edge,
+two edges before the core sees the release, because ingest judges a
+symbol two edges after its last beat. A symbol that the sequencer drops
+is counted from the third, because the drop reaches the count one edge
+later than a record does. Every other event is counted from the edge at
+which the core sees the release. An event at an earlier edge is not
+counted.
 
 3. Scan and clock gating
 ========================

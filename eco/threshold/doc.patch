@@ -58,7 +58,7 @@ index e5c0543..4b39777 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index b126f73..63c6de8 100644
+index 1efcd3b..db96638 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -87,12 +87,12 @@ index b126f73..63c6de8 100644
  finds it by reading bins ``dp - 1`` down to 0 of beam ``bp`` (at most 63
  reads).
  
-@@ -363,7 +370,11 @@ that boundary cancels the clear, and the UE goes on. Symbols that ingest
- has queued, and later UEs, stay in the tap buffer until the engine is
- enabled again. The aborted UE is closed, so its later symbols, queued
- or still to come, are discarded without a further record by rule 2 of
--section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
-+section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries: a UE
+@@ -365,7 +372,11 @@ enabled again. The aborted UE is closed. Its symbols that ingest has
+ queued are dropped without a record when the sequencer reaches them after
+ the engine is enabled again, and each is counted as a discard then. Any
+ later symbol of the UE is discarded by rule 2 of section 1.10. ``GAIN``
+-and ``THRESH`` are applied at UE boundaries.
++and ``THRESH`` are applied at UE boundaries: a UE
 +uses the values that the core has applied when its symbol 0 starts, and
 +keeps them to its record. A write of ``THRESH`` during a UE, to the
 +threshold factor or the peak shift, therefore takes effect at the next UE
@@ -100,7 +100,7 @@ index b126f73..63c6de8 100644
  
  The core is idle when the sequencer is not computing, draining or
  searching. Queued symbols in the tap buffer do not count. A steering line
-@@ -431,8 +442,10 @@ every RAM enable is low.
+@@ -433,8 +444,10 @@ every RAM enable is low.
  A core reset clears the tap buffer, the open UE, the queued symbols, the
  map state and the record slice. The map's contents are left as they are
  and are undefined for the next UE, whose symbol 0 writes every cell. The steering store is not cleared. The
@@ -113,7 +113,7 @@ index b126f73..63c6de8 100644
  
  2.3 Fabric reset
  ----------------
-@@ -466,13 +479,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
+@@ -468,13 +481,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
  Case                   Behaviour
  ====================== ======================================================
  core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
@@ -132,7 +132,7 @@ index b126f73..63c6de8 100644
  its record, as in section 1.11.
  
  2.5 Clock domain crossings
-@@ -488,7 +504,7 @@ seen the acknowledge of the previous one fall.
+@@ -490,7 +506,7 @@ seen the acknowledge of the previous one fall.
  ======================= ============ =========================================
  Channel                 Direction    Data
  ======================= ============ =========================================
@@ -141,7 +141,7 @@ index b126f73..63c6de8 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -875,4 +891,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -886,4 +902,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
