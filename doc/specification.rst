@@ -367,8 +367,9 @@ the engine is enabled again, and each is counted as a discard then. Any
 later symbol of the UE is discarded by rule 2 of section 1.10. ``GAIN``
 and ``THRESH`` are applied at UE boundaries.
 
-The core is idle when the sequencer is not computing, draining or
-searching. Queued symbols in the tap buffer do not count. A steering line
+The core is idle when the sequencer is not computing, draining,
+searching or holding a UE whose peak search or aborted record waits for
+the peak unit. Queued symbols in the tap buffer do not count. A steering line
 write or read is decided in the core, never from a fabric status copy: it
 is accepted only while the applied enable is 0 and the core is idle, and
 refused otherwise. A refusal gives an ERROR response.

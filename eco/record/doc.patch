@@ -72,7 +72,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  1.10 Symbol and UE sequencing
  -----------------------------
  
-@@ -448,6 +458,15 @@
+@@ -449,6 +459,15 @@
  ``THRESH[7:0]`` = 64 for a factor of 4, peak shift 0) until the fabric sends the registers again, and
  then follows them, so a core reset alone leaves the peak shift that
  software wrote in ``THRESH`` in force from the first UE after the release.
@@ -88,7 +88,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  2.3 Fabric reset
  ----------------
-@@ -490,9 +509,16 @@
+@@ -491,9 +510,16 @@
  boundary and sets the peak shift to 0. Every UE whose symbol 0 starts
  before the core takes that configuration uses the threshold factor and
  peak shift from before the reset, including UEs that start while the
@@ -106,7 +106,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  2.5 Clock domain crossings
  --------------------------
  
-@@ -906,3 +932,7 @@
+@@ -907,3 +933,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.

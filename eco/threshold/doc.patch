@@ -58,7 +58,7 @@ index e5c0543..4b39777 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 1efcd3b..db96638 100644
+index 53c1505..cf3fdf0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -98,9 +98,9 @@ index 1efcd3b..db96638 100644
 +threshold factor or the peak shift, therefore takes effect at the next UE
 +that starts after the core has applied it.
  
- The core is idle when the sequencer is not computing, draining or
- searching. Queued symbols in the tap buffer do not count. A steering line
-@@ -433,8 +444,10 @@ every RAM enable is low.
+ The core is idle when the sequencer is not computing, draining,
+ searching or holding a UE whose peak search or aborted record waits for
+@@ -434,8 +445,10 @@ every RAM enable is low.
  A core reset clears the tap buffer, the open UE, the queued symbols, the
  map state and the record slice. The map's contents are left as they are
  and are undefined for the next UE, whose symbol 0 writes every cell. The steering store is not cleared. The
@@ -113,7 +113,7 @@ index 1efcd3b..db96638 100644
  
  2.3 Fabric reset
  ----------------
-@@ -468,13 +481,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
+@@ -469,13 +482,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
  Case                   Behaviour
  ====================== ======================================================
  core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
@@ -132,7 +132,7 @@ index 1efcd3b..db96638 100644
  its record, as in section 1.11.
  
  2.5 Clock domain crossings
-@@ -490,7 +506,7 @@ seen the acknowledge of the previous one fall.
+@@ -491,7 +507,7 @@ seen the acknowledge of the previous one fall.
  ======================= ============ =========================================
  Channel                 Direction    Data
  ======================= ============ =========================================
@@ -141,7 +141,7 @@ index 1efcd3b..db96638 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -886,4 +902,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -887,4 +903,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
