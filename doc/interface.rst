@@ -41,9 +41,10 @@ Port             Dir  Width Description
 ================ ==== ===== ================================================
 
 ``tap_ready`` does not depend combinationally on ``tap_valid``. It is low
-while the core is in reset, while both tap buffer halves hold symbols that
-the engine has not yet read, and while the command queue between ingest
-and the sequencer is full. The header and sample formats are in section
+while the core is in reset, for the three ``clk_core`` cycles after every
+beat with ``tap_last`` set, in which ingest judges the symbol, while both
+tap buffer halves hold symbols that the engine has not yet read, and while
+the command queue between ingest and the sequencer is full. The header and sample formats are in section
 1.2 of the specification.
 
 1.3 Record stream

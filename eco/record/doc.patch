@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -68,14 +68,14 @@
+@@ -69,14 +69,14 @@
  Bits       Field                Description
  ========== ==================== ==================================================
  [15:0]     ``ue_id``            UE id from the headers
@@ -18,7 +18,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  [38:32]    ``peak_beam``        ``32 el + az`` of the peak
  [39]       reserved
  [45:40]    ``peak_delay``       delay bin of the peak
-@@ -145,7 +145,7 @@
+@@ -146,7 +146,7 @@
  ====== ================= ====== ============ ===================================================
  Offset Name              Access Reset        Fields
  ====== ================= ====== ============ ===================================================
@@ -27,7 +27,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  0x0004 ``CTRL``          RW     0            [0] ``enable``
  0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
  0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
-@@ -182,6 +182,11 @@
+@@ -183,6 +183,11 @@
  and the core applies it again when the fabric sends the registers after the
  release.
  

@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index e5c0543..4b39777 100644
+index be04874..3ed83d4 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -70,7 +70,7 @@ Bits       Field                Description
+@@ -71,7 +71,7 @@ Bits       Field                Description
  [15:0]     ``ue_id``            UE id from the headers
  [16]       ``aborted``          the UE was aborted; ``saturated``, ``first_at_peak`` and fields from [38:32] up are zero
  [17]       ``saturated``        a map cell of this UE saturated
@@ -11,7 +11,7 @@ index e5c0543..4b39777 100644
  [19]       reserved
  [22:20]    ``symbols``          symbols of this UE that reached the map, 0 to 4
  [23]       reserved
-@@ -145,10 +145,10 @@ The registers are 32 bits wide, in the fabric domain, and reset by
+@@ -146,10 +146,10 @@ The registers are 32 bits wide, in the fabric domain, and reset by
  ====== ================= ====== ============ ===================================================
  Offset Name              Access Reset        Fields
  ====== ================= ====== ============ ===================================================
@@ -24,7 +24,7 @@ index e5c0543..4b39777 100644
  0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
  0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
  0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
-@@ -162,7 +162,11 @@ Offset Name              Access Reset        Fields
+@@ -163,7 +163,11 @@ Offset Name              Access Reset        Fields
  ``enabled`` and ``idle`` are the core's applied enable and idle state as of
  the last status transfer; they are for software polling and never decide a
  steering access. ``config_busy`` is 1 while a configuration transfer is in
@@ -37,7 +37,7 @@ index e5c0543..4b39777 100644
  the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
  ``abort`` and ``saturated`` are set by status transfers that carry a
  nonzero count of that event, where ``abort`` counts records sent with the
-@@ -172,6 +176,12 @@ nonzero count of that event, where ``abort`` counts records sent with the
+@@ -173,6 +177,12 @@ nonzero count of that event, where ``abort`` counts records sent with the
  counted, and what either reset does to the counts, are given in section
  2.6 of the Pamiers-AOA Specification.
  
@@ -50,7 +50,7 @@ index e5c0543..4b39777 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -248,4 +258,6 @@ AHB access while the core is in reset     registers work normally; steering comm
+@@ -249,4 +259,6 @@ AHB access while the core is in reset     registers work normally; steering comm
  engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
                                            queued symbols stay buffered until the engine is enabled
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
