@@ -163,15 +163,19 @@ Offset Name              Access Reset        Fields
 ``enabled`` and ``idle`` are the core's applied enable and idle state as of
 the last status transfer; they are for software polling and never decide a
 steering access. ``config_busy`` is 1 while a configuration transfer is in
-flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
-the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
-``abort`` and ``saturated`` are set by status transfers that carry a
-nonzero count of that event, where ``abort`` counts records sent with the
-``aborted`` flag and ``saturated`` those sent with the ``saturated`` flag.
-``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set. The edge at which each event is
-counted, and what either reset does to the counts, are given in section
-2.6 of the Pamiers-AOA Specification.
+flight or waiting. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
+edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
+effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
+which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
+``record``, ``discard``, ``abort`` and ``saturated`` are set by status
+transfers that carry a nonzero count of that event, where ``abort`` counts
+records sent with the ``aborted`` flag and ``saturated`` those sent with
+the ``saturated`` flag. A bit that a status transfer sets at the same
+``clk_fabric`` edge as a write that clears it stays set. ``irq`` is high
+while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
+``clk_fabric`` edge later. The edge at which each event is counted, and
+what either reset does to the counts, are given in section 2.6 of the
+Pamiers-AOA Specification.
 
 Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
 reset, makes the fabric send all three to the core. A write during a

@@ -27,7 +27,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  0x0004 ``CTRL``          RW     0            [0] ``enable``
  0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
  0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
-@@ -183,6 +183,11 @@
+@@ -187,6 +187,11 @@
  and the core applies it again when the fabric sends the registers after the
  release.
  

@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index be04874..3ed83d4 100644
+index 38f0aa4..204d916 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,7 +71,7 @@ Bits       Field                Description
@@ -24,22 +24,35 @@ index be04874..3ed83d4 100644
  0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
  0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
  0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
-@@ -163,7 +163,11 @@ Offset Name              Access Reset        Fields
+@@ -163,20 +163,30 @@ Offset Name              Access Reset        Fields
  ``enabled`` and ``idle`` are the core's applied enable and idle state as of
  the last status transfer; they are for software polling and never decide a
  steering access. ``config_busy`` is 1 while a configuration transfer is in
--flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
+-flight or waiting. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
+-edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
+-effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
+-which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
+-``record``, ``discard``, ``abort`` and ``saturated`` are set by status
+-transfers that carry a nonzero count of that event, where ``abort`` counts
+-records sent with the ``aborted`` flag and ``saturated`` those sent with
+-the ``saturated`` flag. A bit that a status transfer sets at the same
 +flight or waiting. It rises at the second ``clk_fabric`` edge after the
 +data phase of a write to ``CTRL``, ``GAIN`` or ``THRESH``, so a ``STATUS``
 +read in the access right after such a write can still read 0, and
 +software that waits for the transfer polls from the second access after
-+the write. ``IRQ_STATUS.core_reset`` is set when the fabric sees
- the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
- ``abort`` and ``saturated`` are set by status transfers that carry a
- nonzero count of that event, where ``abort`` counts records sent with the
-@@ -173,6 +177,12 @@ nonzero count of that event, where ``abort`` counts records sent with the
- counted, and what either reset does to the counts, are given in section
- 2.6 of the Pamiers-AOA Specification.
++the write. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric`` edge at
++which ``STATUS.core_reset`` is 1, so a write that clears it has no effect
++while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in which
++the core leaves reset after the fabric. The ``IRQ_STATUS`` bits ``record``,
++``discard``, ``abort`` and ``saturated`` are set by status transfers that
++carry a nonzero count of that event, where ``abort`` counts records sent
++with the ``aborted`` flag and ``saturated`` those sent with the
++``saturated`` flag. A bit that a status transfer sets at the same
+ ``clk_fabric`` edge as a write that clears it stays set. ``irq`` is high
+ while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
+ ``clk_fabric`` edge later. The edge at which each event is counted, and
+ what either reset does to the counts, are given in section 2.6 of the
+ Pamiers-AOA Specification.
  
 +``THRESH`` resets to 64, ``THRESH[7:0]`` = 64 for a factor of 4 with the peak shift 0,
 +which leaves the first path to the noise threshold alone (section 1.8 of the
@@ -50,7 +63,7 @@ index be04874..3ed83d4 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -249,4 +259,6 @@ AHB access while the core is in reset     registers work normally; steering comm
+@@ -253,4 +263,6 @@ AHB access while the core is in reset     registers work normally; steering comm
  engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
                                            queued symbols stay buffered until the engine is enabled
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
