@@ -215,6 +215,14 @@ words 1 to 7 of line ``L`` returns the word from the read buffer at once
 if the buffer holds line ``L`` from an accepted fetch; otherwise it fetches
 line ``L`` first, as for word 0.
 
+The read buffer keeps the words of its last accepted fetch. A commit to the
+line that it holds leaves them as they are, so words 1 to 7 of that line
+return the fetched words until the next accepted fetch. A refused fetch
+leaves the buffer as it was, and so does a fetch that the fabric ends with
+ERROR because it sees the core reset before it takes the core's answer. A
+fabric reset empties the buffer, and so does an accepted fetch that a core
+reset ends with ERROR.
+
 3.3 Acceptance
 --------------
 
@@ -242,6 +250,8 @@ enable in flight                          enable 0 applied and the engine idle; 
                                           configuration and steering channels is free
 two masters or handlers on the steering   write buffer: a write to another line restarts it, and the
 window                                    interrupted line's word 7 gets ERROR; reads never touch it
+steering commit and read buffer on one    the commit leaves the read buffer as it is, so words 1 to 7 of the
+line                                      line return the words fetched before it until the next accepted fetch
 map writes and peak search                never overlap: a UE's symbol 0 waits until the previous peak
                                           search has read the map
 record back-pressure and the next UE      the peak unit holds one finished record behind the record slice;

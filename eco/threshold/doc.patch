@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 38f0aa4..204d916 100644
+index 9fd4acb..7c17273 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,7 +71,7 @@ Bits       Field                Description
@@ -63,7 +63,7 @@ index 38f0aa4..204d916 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -253,4 +263,6 @@ AHB access while the core is in reset     registers work normally; steering comm
+@@ -263,4 +273,6 @@ AHB access while the core is in reset     registers work normally; steering comm
  engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
                                            queued symbols stay buffered until the engine is enabled
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
