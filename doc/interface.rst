@@ -260,7 +260,9 @@ record back-pressure and the next UE      the peak unit holds one finished recor
 both tap buffer halves full               ``tap_ready`` is low until the engine has issued the last tap read
                                           of a symbol
 AHB access while the core is in reset     registers work normally; steering commits and fetches get ERROR
-engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
-                                          queued symbols stay buffered until the engine is enabled
+engine disable during a UE                the symbol in progress finishes, a UE with a symbol not yet started is
+                                          aborted with its record, queued symbols stay buffered until the engine
+                                          is enabled, and the sequencer then drops those of the aborted UE as
+                                          discards (section 1.11 of the Pamiers-AOA Specification)
 configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
 ========================================= ==================================================================

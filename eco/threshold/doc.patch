@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 9fd4acb..7c17273 100644
+index 85bef99..881959f 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,7 +71,7 @@ Bits       Field                Description
@@ -63,9 +63,9 @@ index 9fd4acb..7c17273 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -263,4 +273,6 @@ AHB access while the core is in reset     registers work normally; steering comm
- engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
-                                           queued symbols stay buffered until the engine is enabled
+@@ -265,4 +275,6 @@ engine disable during a UE                the symbol in progress finishes, a UE
+                                           is enabled, and the sequencer then drops those of the aborted UE as
+                                           discards (section 1.11 of the Pamiers-AOA Specification)
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
 +``THRESH`` write during a UE              the UE keeps the threshold factor and peak shift latched at its symbol 0;
 +                                          the first UE that starts after the core applies the write uses the new ones
