@@ -1,5 +1,5 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 85bef99..881959f 100644
+index 85bef99..01101a9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
 @@ -71,7 +71,7 @@ Bits       Field                Description
@@ -24,33 +24,20 @@ index 85bef99..881959f 100644
  0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
  0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
  0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
-@@ -163,20 +163,30 @@ Offset Name              Access Reset        Fields
+@@ -163,7 +163,11 @@ Offset Name              Access Reset        Fields
  ``enabled`` and ``idle`` are the core's applied enable and idle state as of
  the last status transfer; they are for software polling and never decide a
  steering access. ``config_busy`` is 1 while a configuration transfer is in
 -flight or waiting. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
--edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
--effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
--which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
--``record``, ``discard``, ``abort`` and ``saturated`` are set by status
--transfers that carry a nonzero count of that event, where ``abort`` counts
--records sent with the ``aborted`` flag and ``saturated`` those sent with
--the ``saturated`` flag. A bit that a status transfer sets at the same
 +flight or waiting. It rises at the second ``clk_fabric`` edge after the
 +data phase of a write to ``CTRL``, ``GAIN`` or ``THRESH``, so a ``STATUS``
 +read in the access right after such a write can still read 0, and
 +software that waits for the transfer polls from the second access after
-+the write. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric`` edge at
-+which ``STATUS.core_reset`` is 1, so a write that clears it has no effect
-+while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in which
-+the core leaves reset after the fabric. The ``IRQ_STATUS`` bits ``record``,
-+``discard``, ``abort`` and ``saturated`` are set by status transfers that
-+carry a nonzero count of that event, where ``abort`` counts records sent
-+with the ``aborted`` flag and ``saturated`` those sent with the
-+``saturated`` flag. A bit that a status transfer sets at the same
- ``clk_fabric`` edge as a write that clears it stays set. ``irq`` is high
- while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
- ``clk_fabric`` edge later. The edge at which each event is counted, and
++the write. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
+ edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
+ effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
+ which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
+@@ -177,6 +181,12 @@ while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
  what either reset does to the counts, are given in section 2.6 of the
  Pamiers-AOA Specification.
  
