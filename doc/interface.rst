@@ -41,9 +41,10 @@ Port             Dir  Width Description
 ================ ==== ===== ================================================
 
 ``tap_ready`` does not depend combinationally on ``tap_valid``. It is low
-while the core is in reset, while both tap buffer halves hold symbols that
-the engine has not yet read, and while the command queue between ingest
-and the sequencer is full. The header and sample formats are in section
+while the core is in reset, for the three ``clk_core`` cycles after every
+beat with ``tap_last`` set, in which ingest judges the symbol, while both
+tap buffer halves hold symbols that the engine has not yet read, and while
+the command queue between ingest and the sequencer is full. The header and sample formats are in section
 1.2 of the specification.
 
 1.3 Record stream
@@ -154,7 +155,7 @@ Offset Name              Access Reset        Fields
 0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
 0x001C ``RECORDS``       RO     0            [15:0] records taken on the record stream, wrapping
 0x0020 ``DISCARDS``      RO     0            [15:0] symbols discarded, wrapping
-0x0024 ``ABORTS``        RO     0            [15:0] UEs aborted, wrapping
+0x0024 ``ABORTS``        RO     0            [15:0] aborted records taken on the record stream, wrapping
 0x4000 steering window   RW     none         512 lines of 8 words, section 3
 ====== ================= ====== ============ ===================================================
 
@@ -162,14 +163,19 @@ Offset Name              Access Reset        Fields
 ``enabled`` and ``idle`` are the core's applied enable and idle state as of
 the last status transfer; they are for software polling and never decide a
 steering access. ``config_busy`` is 1 while a configuration transfer is in
-flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
-the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
-``abort`` and ``saturated`` are set by status transfers that carry a
-nonzero count of that event, where ``saturated`` counts records sent with
-the ``saturated`` flag. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set. The edge at which each event is
-counted, and what either reset does to the counts, are given in section
-2.6 of the Pamiers-AOA Specification.
+flight or waiting. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
+edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
+effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
+which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
+``record``, ``discard``, ``abort`` and ``saturated`` are set by status
+transfers that carry a nonzero count of that event, where ``abort`` counts
+records sent with the ``aborted`` flag and ``saturated`` those sent with
+the ``saturated`` flag. A bit that a status transfer sets at the same
+``clk_fabric`` edge as a write that clears it stays set. ``irq`` is high
+while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
+``clk_fabric`` edge later. The edge at which each event is counted, and
+what either reset does to the counts, are given in section 2.6 of the
+Pamiers-AOA Specification.
 
 Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
 reset, makes the fabric send all three to the core. A write during a
@@ -209,6 +215,14 @@ words 1 to 7 of line ``L`` returns the word from the read buffer at once
 if the buffer holds line ``L`` from an accepted fetch; otherwise it fetches
 line ``L`` first, as for word 0.
 
+The read buffer keeps the words of its last accepted fetch. A commit to the
+line that it holds leaves them as they are, so words 1 to 7 of that line
+return the fetched words until the next accepted fetch. A refused fetch
+leaves the buffer as it was, and so does a fetch that the fabric ends with
+ERROR because it sees the core reset before it takes the core's answer. A
+fabric reset empties the buffer, and so does an accepted fetch that a core
+reset ends with ERROR.
+
 3.3 Acceptance
 --------------
 
@@ -236,6 +250,8 @@ enable in flight                          enable 0 applied and the engine idle; 
                                           configuration and steering channels is free
 two masters or handlers on the steering   write buffer: a write to another line restarts it, and the
 window                                    interrupted line's word 7 gets ERROR; reads never touch it
+steering commit and read buffer on one    the commit leaves the read buffer as it is, so words 1 to 7 of the
+line                                      line return the words fetched before it until the next accepted fetch
 map writes and peak search                never overlap: a UE's symbol 0 waits until the previous peak
                                           search has read the map
 record back-pressure and the next UE      the peak unit holds one finished record behind the record slice;
@@ -244,7 +260,9 @@ record back-pressure and the next UE      the peak unit holds one finished recor
 both tap buffer halves full               ``tap_ready`` is low until the engine has issued the last tap read
                                           of a symbol
 AHB access while the core is in reset     registers work normally; steering commits and fetches get ERROR
-engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
-                                          queued symbols stay buffered until the engine is enabled
+engine disable during a UE                the symbol in progress finishes, a UE with a symbol not yet started is
+                                          aborted with its record, queued symbols stay buffered until the engine
+                                          is enabled, and the sequencer then drops those of the aborted UE as
+                                          discards (section 1.11 of the Pamiers-AOA Specification)
 configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
 ========================================= ==================================================================

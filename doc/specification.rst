@@ -332,9 +332,9 @@ are the following.
    taken. Any other symbol aborts the open UE, which sends an aborted
    record, and is then judged by rule 2.
 2. While no UE is open, a symbol with a valid header and index 0 opens a
-   new UE. If that symbol is not well-formed, the new UE is aborted at once
-   and sends an aborted record. Every other symbol is discarded without a
-   record.
+   new UE. If that symbol is not well-formed, it is not taken, and the new
+   UE is aborted at once and sends an aborted record. Every other symbol is
+   discarded without a record.
 3. Every symbol that is not taken is discarded, counted and flagged
    (``symbol_discarded``).
 
@@ -357,14 +357,19 @@ sends its aborted record without a peak search.
 The engine runs while ``CTRL.enable`` is 1 in the core's applied
 configuration. Setting it takes effect when the core is idle. Clearing it
 takes effect at the next symbol boundary: the symbol in progress finishes,
-and if its UE is still open the UE is aborted with its record. Symbols that
-ingest has queued, and later UEs, stay in the tap buffer until the engine
-is enabled again. The aborted UE is closed, so its later symbols, queued
-or still to come, are discarded without a further record by rule 2 of
-section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
+and if its UE has a symbol that has not started, the UE is aborted with its
+record, even when ingest has taken its last symbol. A set applied before
+that boundary cancels the clear, and the UE goes on. Symbols that ingest
+has queued, and later UEs, stay in the tap buffer until the engine is
+enabled again. The aborted UE is closed. Its symbols that ingest has
+queued are dropped without a record when the sequencer reaches them after
+the engine is enabled again, and each is counted as a discard then. Any
+later symbol of the UE is discarded by rule 2 of section 1.10. ``GAIN``
+and ``THRESH`` are applied at UE boundaries.
 
-The core is idle when the sequencer is not computing, draining or
-searching. Queued symbols in the tap buffer do not count. A steering line
+The core is idle when the sequencer is not computing, draining,
+searching or holding a UE whose peak search or aborted record waits for
+the peak unit. Queued symbols in the tap buffer do not count. A steering line
 write or read is decided in the core, never from a fabric status copy: it
 is accepted only while the applied enable is 0 and the core is idle, and
 refused otherwise. A refusal gives an ERROR response.
@@ -438,15 +443,27 @@ fabric sends the registers again.
 ``rst_fabric_n`` is the AHB ``HRESETn``, asserted and released
 synchronously to ``clk_fabric``. It is used directly as the synchronous
 reset of the fabric domain, so a transfer in the first cycle after its
-release is taken normally. ``ahb_hreadyout`` is high during reset.
+release is taken normally. The domain is in reset from the first rising
+``clk_fabric`` edge that samples ``rst_fabric_n`` low until the first
+rising edge that samples it high, at which it leaves reset. A low pulse
+that no rising edge samples is not a reset and changes nothing in either
+domain. ``ahb_hreadyout`` is high during reset.
 
 2.4 One domain in reset
 -----------------------
 
 Each domain learns the other's reset through its own ``aoa_reset_sync``
 (asynchronous capture, then two flip-flops of the receiving clock). The
-handshake and bus logic use only that output. The behaviour is given in
-the following table.
+handshake and bus logic use only that output. The core's synchronizer
+takes the fabric reset from a ``clk_fabric`` flip-flop that samples
+``rst_fabric_n``, so the core sees a fabric reset only when the fabric
+domain takes one (section 2.3). The assertion therefore takes effect in
+the core at the second rising ``clk_core`` edge after the first rising
+``clk_fabric`` edge that samples ``rst_fabric_n`` low, and the release at
+the fourth rising ``clk_core`` edge after the first rising ``clk_fabric``
+edge that samples it high. In ``scan_mode`` ``rst_fabric_n`` drives the
+core's synchronizer directly, as ``rst_core_n`` drives its own (section
+2.2). The behaviour is given in the following table.
 
 ====================== ======================================================
 Case                   Behaviour
@@ -488,24 +505,31 @@ counters and sets the matching interrupt status bits.
 2.6 Event counts
 ----------------
 
-The fabric counts records, discarded symbols, aborted UEs and saturated
-records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
+The fabric counts records, discarded symbols, aborted records and
+saturated records (``RECORDS``, ``DISCARDS``, ``ABORTS`` and
 ``IRQ_STATUS.saturated``). Each event belongs to one rising ``clk_core``
-edge at the ports, as the following table shows.
+edge, as the following table shows.
 
 =========== ==================================================================
 Event       Edge
 =========== ==================================================================
 record      the transfer of the record, with ``rec_valid`` and ``rec_ready`` high
 saturated   the transfer of a record that has ``saturated`` set
-discard     the edge that takes the last beat of the discarded symbol
-abort       the edge that takes the last beat of the symbol that aborts the UE
+discard     the edge that takes the last beat of the discarded symbol, or the edge at
+            which the sequencer drops a queued symbol of a UE aborted by a disable
+            (section 1.11)
+abort       the transfer of a record that has ``aborted`` set
 =========== ==================================================================
 
-A record that is presented and never taken is not counted. An abort by a
-disable (section 1.11) belongs to the end of the symbol in progress. The
-core sends its counts by status transfers, and a register shows an event
-within 40 ``clk_fabric`` cycles while neither domain is in reset.
+Ingest passes discards to the count one a cycle, so when a symbol that it
+discards and one that the sequencer drops reach it together, one of them
+is counted as an event of a later edge.
+
+A record that is presented and never taken is not counted, nor is its
+abort or saturation, so a core reset before the transfer drops an abort
+with its record. The core sends its counts by status transfers, and a
+register shows an event within 40 ``clk_fabric`` cycles while neither
+domain is in reset.
 
 The core holds each event's count until a status transfer carries it to
 the fabric. A core reset drops the counts that no completed transfer has
@@ -522,10 +546,17 @@ from the record slice. Software that needs exact counts across a core
 reset reads the counters before it asserts the reset and waits 40
 ``clk_fabric`` cycles after the last event.
 
-A fabric reset clears the counters. The core sees the release of
-``rst_fabric_n`` at the fourth rising ``clk_core`` edge after it, as it sees
-its own reset in section 2.2. An event at that edge or later is counted,
-and an event at an earlier edge is not.
+A fabric reset clears the counters, and the core drops the counts that
+it holds while it sees the reset. The core sees the release at the fourth
+rising ``clk_core`` edge after the ``clk_fabric`` edge at which the fabric
+domain leaves reset (section 2.4). A symbol that ingest discards is
+counted from the second ``clk_core`` edge after that ``clk_fabric`` edge,
+two edges before the core sees the release, because ingest judges a
+symbol two edges after its last beat. A symbol that the sequencer drops
+is counted from the third, because the drop reaches the count one edge
+later than a record does. Every other event is counted from the edge at
+which the core sees the release. An event at an earlier edge is not
+counted.
 
 3. Scan and clock gating
 ========================

@@ -1,7 +1,7 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -68,14 +68,14 @@
+@@ -69,14 +69,14 @@
  Bits       Field                Description
  ========== ==================== ==================================================
  [15:0]     ``ue_id``            UE id from the headers
@@ -18,7 +18,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  [38:32]    ``peak_beam``        ``32 el + az`` of the peak
  [39]       reserved
  [45:40]    ``peak_delay``       delay bin of the peak
-@@ -145,7 +145,7 @@
+@@ -146,7 +146,7 @@
  ====== ================= ====== ============ ===================================================
  Offset Name              Access Reset        Fields
  ====== ================= ====== ============ ===================================================
@@ -27,7 +27,7 @@ diff --git a/doc/interface.rst b/doc/interface.rst
  0x0004 ``CTRL``          RW     0            [0] ``enable``
  0x0008 ``GAIN``          RW     24           [5:0] power shift ``G``
  0x000C ``THRESH``        RW     64           [7:0] threshold factor ``F``, 1/16 units; [11:8] peak shift ``K``
-@@ -181,6 +181,11 @@
+@@ -187,6 +187,11 @@
  and the core applies it again when the fabric sends the registers after the
  release.
  
@@ -72,7 +72,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  1.10 Symbol and UE sequencing
  -----------------------------
  
-@@ -444,6 +454,15 @@
+@@ -449,6 +459,15 @@
  ``THRESH[7:0]`` = 64 for a factor of 4, peak shift 0) until the fabric sends the registers again, and
  then follows them, so a core reset alone leaves the peak shift that
  software wrote in ``THRESH`` in force from the first UE after the release.
@@ -88,7 +88,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  2.3 Fabric reset
  ----------------
-@@ -474,9 +493,16 @@
+@@ -491,9 +510,16 @@
  boundary and sets the peak shift to 0. Every UE whose symbol 0 starts
  before the core takes that configuration uses the threshold factor and
  peak shift from before the reset, including UEs that start while the
@@ -106,7 +106,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  2.5 Clock domain crossings
  --------------------------
  
-@@ -876,3 +902,7 @@
+@@ -907,3 +933,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.

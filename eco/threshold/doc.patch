@@ -1,8 +1,8 @@
 diff --git a/doc/interface.rst b/doc/interface.rst
-index 58a1263..5d7e10a 100644
+index 85bef99..01101a9 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -70,7 +70,7 @@ Bits       Field                Description
+@@ -71,7 +71,7 @@ Bits       Field                Description
  [15:0]     ``ue_id``            UE id from the headers
  [16]       ``aborted``          the UE was aborted; ``saturated``, ``first_at_peak`` and fields from [38:32] up are zero
  [17]       ``saturated``        a map cell of this UE saturated
@@ -11,7 +11,7 @@ index 58a1263..5d7e10a 100644
  [19]       reserved
  [22:20]    ``symbols``          symbols of this UE that reached the map, 0 to 4
  [23]       reserved
-@@ -145,10 +145,10 @@ The registers are 32 bits wide, in the fabric domain, and reset by
+@@ -146,10 +146,10 @@ The registers are 32 bits wide, in the fabric domain, and reset by
  ====== ================= ====== ============ ===================================================
  Offset Name              Access Reset        Fields
  ====== ================= ====== ============ ===================================================
@@ -24,22 +24,22 @@ index 58a1263..5d7e10a 100644
  0x0010 ``STATUS``        RO     0            [0] ``core_reset``, [1] ``enabled``, [2] ``idle``, [3] ``config_busy``
  0x0014 ``IRQ_STATUS``    W1C    0            [0] ``record``, [1] ``discard``, [2] ``abort``, [3] ``saturated``, [4] ``core_reset``
  0x0018 ``IRQ_ENABLE``    RW     0            [4:0] enable of each ``IRQ_STATUS`` bit
-@@ -162,7 +162,11 @@ Offset Name              Access Reset        Fields
+@@ -163,7 +163,11 @@ Offset Name              Access Reset        Fields
  ``enabled`` and ``idle`` are the core's applied enable and idle state as of
  the last status transfer; they are for software polling and never decide a
  steering access. ``config_busy`` is 1 while a configuration transfer is in
--flight or waiting. ``IRQ_STATUS.core_reset`` is set when the fabric sees
+-flight or waiting. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
 +flight or waiting. It rises at the second ``clk_fabric`` edge after the
 +data phase of a write to ``CTRL``, ``GAIN`` or ``THRESH``, so a ``STATUS``
 +read in the access right after such a write can still read 0, and
 +software that waits for the transfer polls from the second access after
-+the write. ``IRQ_STATUS.core_reset`` is set when the fabric sees
- the core reset asserted. The ``IRQ_STATUS`` bits ``record``, ``discard``,
- ``abort`` and ``saturated`` are set by status transfers that carry a
- nonzero count of that event, where ``saturated`` counts records sent with
-@@ -171,6 +175,12 @@ the ``saturated`` flag. ``irq`` is high while any bit of
- counted, and what either reset does to the counts, are given in section
- 2.6 of the Pamiers-AOA Specification.
++the write. ``IRQ_STATUS.core_reset`` is set at every ``clk_fabric``
+ edge at which ``STATUS.core_reset`` is 1, so a write that clears it has no
+ effect while ``STATUS.core_reset`` is 1, and it reads 1 after a power-up in
+ which the core leaves reset after the fabric. The ``IRQ_STATUS`` bits
+@@ -177,6 +181,12 @@ while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, and follows it one
+ what either reset does to the counts, are given in section 2.6 of the
+ Pamiers-AOA Specification.
  
 +``THRESH`` resets to 64, ``THRESH[7:0]`` = 64 for a factor of 4 with the peak shift 0,
 +which leaves the first path to the noise threshold alone (section 1.8 of the
@@ -50,15 +50,15 @@ index 58a1263..5d7e10a 100644
  Every write to ``CTRL``, ``GAIN`` or ``THRESH``, and the release of either
  reset, makes the fabric send all three to the core. A write during a
  transfer is sent by a further transfer after it.
-@@ -247,4 +257,6 @@ AHB access while the core is in reset     registers work normally; steering comm
- engine disable during a UE                the symbol in progress finishes, the UE is aborted with its record,
-                                           queued symbols stay buffered until the engine is enabled
+@@ -265,4 +275,6 @@ engine disable during a UE                the symbol in progress finishes, a UE
+                                           is enabled, and the sequencer then drops those of the aborted UE as
+                                           discards (section 1.11 of the Pamiers-AOA Specification)
  configuration write during a transfer     sent by a second transfer; the core applies the last one it gets
 +``THRESH`` write during a UE              the UE keeps the threshold factor and peak shift latched at its symbol 0;
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index aad040f..97bef8e 100644
+index 53c1505..cf3fdf0 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -87,20 +87,20 @@ index aad040f..97bef8e 100644
  finds it by reading bins ``dp - 1`` down to 0 of beam ``bp`` (at most 63
  reads).
  
-@@ -361,7 +368,11 @@ and if its UE is still open the UE is aborted with its record. Symbols that
- ingest has queued, and later UEs, stay in the tap buffer until the engine
- is enabled again. The aborted UE is closed, so its later symbols, queued
- or still to come, are discarded without a further record by rule 2 of
--section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries.
-+section 1.10. ``GAIN`` and ``THRESH`` are applied at UE boundaries: a UE
+@@ -365,7 +372,11 @@ enabled again. The aborted UE is closed. Its symbols that ingest has
+ queued are dropped without a record when the sequencer reaches them after
+ the engine is enabled again, and each is counted as a discard then. Any
+ later symbol of the UE is discarded by rule 2 of section 1.10. ``GAIN``
+-and ``THRESH`` are applied at UE boundaries.
++and ``THRESH`` are applied at UE boundaries: a UE
 +uses the values that the core has applied when its symbol 0 starts, and
 +keeps them to its record. A write of ``THRESH`` during a UE, to the
 +threshold factor or the peak shift, therefore takes effect at the next UE
 +that starts after the core has applied it.
  
- The core is idle when the sequencer is not computing, draining or
- searching. Queued symbols in the tap buffer do not count. A steering line
-@@ -429,8 +440,10 @@ every RAM enable is low.
+ The core is idle when the sequencer is not computing, draining,
+ searching or holding a UE whose peak search or aborted record waits for
+@@ -434,8 +445,10 @@ every RAM enable is low.
  A core reset clears the tap buffer, the open UE, the queued symbols, the
  map state and the record slice. The map's contents are left as they are
  and are undefined for the next UE, whose symbol 0 writes every cell. The steering store is not cleared. The
@@ -113,7 +113,7 @@ index aad040f..97bef8e 100644
  
  2.3 Fabric reset
  ----------------
-@@ -452,13 +465,16 @@ the following table.
+@@ -469,13 +482,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
  Case                   Behaviour
  ====================== ======================================================
  core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
@@ -132,7 +132,7 @@ index aad040f..97bef8e 100644
  its record, as in section 1.11.
  
  2.5 Clock domain crossings
-@@ -474,7 +490,7 @@ seen the acknowledge of the previous one fall.
+@@ -491,7 +507,7 @@ seen the acknowledge of the previous one fall.
  ======================= ============ =========================================
  Channel                 Direction    Data
  ======================= ============ =========================================
@@ -141,7 +141,7 @@ index aad040f..97bef8e 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -706,4 +722,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -887,4 +903,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
