@@ -461,9 +461,11 @@ domain takes one (section 2.3). The assertion therefore takes effect in
 the core at the second rising ``clk_core`` edge after the first rising
 ``clk_fabric`` edge that samples ``rst_fabric_n`` low, and the release at
 the fourth rising ``clk_core`` edge after the first rising ``clk_fabric``
-edge that samples it high. In ``scan_mode`` ``rst_fabric_n`` drives the
-core's synchronizer directly, as ``rst_core_n`` drives its own (section
-2.2). The behaviour is given in the following table.
+edge that samples it high. In ``scan_mode`` the flip-flop's output is
+held inactive at the core's synchronizer, so that no shifting register
+clears its capture stages, and the core's view of the fabric reset comes
+from the synchronizer's scanned flip-flops alone. The behaviour is given
+in the following table.
 
 ====================== ======================================================
 Case                   Behaviour

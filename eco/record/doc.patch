@@ -88,7 +88,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  
  2.3 Fabric reset
  ----------------
-@@ -491,9 +510,16 @@
+@@ -493,9 +512,16 @@
  boundary and sets the peak shift to 0. Every UE whose symbol 0 starts
  before the core takes that configuration uses the threshold factor and
  peak shift from before the reset, including UEs that start while the
@@ -106,7 +106,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  2.5 Clock domain crossings
  --------------------------
  
-@@ -907,3 +933,7 @@
+@@ -909,3 +935,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.

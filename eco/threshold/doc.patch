@@ -58,7 +58,7 @@ index 85bef99..01101a9 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index 53c1505..cf3fdf0 100644
+index bfae9cb..719f5bc 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -113,7 +113,7 @@ index 53c1505..cf3fdf0 100644
  
  2.3 Fabric reset
  ----------------
-@@ -469,13 +482,16 @@ core's synchronizer directly, as ``rst_core_n`` drives its own (section
+@@ -471,13 +484,16 @@ in the following table.
  Case                   Behaviour
  ====================== ======================================================
  core in reset          fabric registers keep working; steering accesses get ERROR without a handshake; ``STATUS.core_reset`` reads 1
@@ -132,7 +132,7 @@ index 53c1505..cf3fdf0 100644
  its record, as in section 1.11.
  
  2.5 Clock domain crossings
-@@ -491,7 +507,7 @@ seen the acknowledge of the previous one fall.
+@@ -493,7 +509,7 @@ seen the acknowledge of the previous one fall.
  ======================= ============ =========================================
  Channel                 Direction    Data
  ======================= ============ =========================================
@@ -141,7 +141,7 @@ index 53c1505..cf3fdf0 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -887,4 +903,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -889,4 +905,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and

@@ -42,7 +42,7 @@ index 57be8e1..edb14b1 100644
          REG_IRQ_STATUS: hrdata = {27'd0, irq_status};
          REG_IRQ_ENABLE: hrdata = {27'd0, irq_enable};
 diff --git a/rtl/aoa_cdc.sv b/rtl/aoa_cdc.sv
-index 6df68a7..9def95b 100644
+index 84c5949..a27e576 100644
 --- a/rtl/aoa_cdc.sv
 +++ b/rtl/aoa_cdc.sv
 @@ -12,7 +12,7 @@ module aoa_cdc (
@@ -72,7 +72,7 @@ index 6df68a7..9def95b 100644
    localparam logic [7:0] COUNT_FULL   = 8'hFF;
  
    // ==========================================================================
-@@ -119,7 +119,7 @@ module aoa_cdc (
+@@ -120,7 +120,7 @@ module aoa_cdc (
    logic       config_raise;
    logic       config_held_enable;
    logic [5:0] config_held_gain;
