@@ -113,7 +113,6 @@ package aoa_tb_env_pkg;
     int        fabric_resets = 0;
     longint    fabric_cycle = 0;
     longint    fabric_release_cycle = 0;
-    realtime   fabric_release_time = 0;
     int        last_address_id = -1;
     int        other_wait = 0;
 
@@ -356,7 +355,6 @@ package aoa_tb_env_pkg;
       end else begin
         if (!drive_rst_fabric_n) begin
           fabric_release_cycle = fabric_cycle;
-          fabric_release_time  = $realtime;
         end
         drive_rst_fabric_n = 1'b1;
       end

@@ -216,18 +216,26 @@
     endtask
 
     // Takes the waiting record at the given rising clk_core edge after the
-    // release of the bus reset in progress, counting from one
+    // bus reset in progress ends, counting from one. The fabric domain leaves
+    // the reset at the first rising clk_fabric edge that samples the port
+    // high, and the core counts from that edge, not from the port. A core
+    // edge at the same instant still sees the register before the edge.
     task take_record_after_bus_release(int count);
-      int edges;
-      int taken;
+      int      edges;
+      int      taken;
+      realtime release_edge;
       if (drive_rst_fabric_n || vif.rec_valid !== 1'b1 || count < 2) begin
         fail("record take not set up inside a bus reset");
       end
       taken = records_taken;
+      while (!drive_rst_fabric_n) begin
+        @(posedge vif.clk_fabric);
+      end
+      release_edge = $realtime;
       edges = 0;
       while (edges < count - 1) begin
         @(posedge vif.clk_core);
-        if (drive_rst_fabric_n && $realtime > fabric_release_time) begin
+        if ($realtime > release_edge) begin
           edges++;
         end
       end
@@ -956,9 +964,10 @@
       model.disable_engine();
 
       // The core sees a bus reset's release at the fourth rising clk_core
-      // edge after it, and counts the records taken from that edge on. So
-      // the abort record, taken at the third edge after a further bus reset,
-      // is not counted, and the next record, taken at the fourth, is.
+      // edge after the clk_fabric edge that ends it, and counts the records
+      // taken from that edge on. So the abort record, taken at the third
+      // edge after a further bus reset, is not counted, and the next record,
+      // taken at the fourth, is.
       wait_record_valid(60000);
       fabric_reset_begin(3);
       take_record_after_bus_release(3);
