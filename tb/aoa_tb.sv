@@ -17,6 +17,10 @@ module aoa_tb;
 
   logic         rst_core_n;
   logic         rst_fabric_n;
+  logic         core_pulse = 1'b0;
+  logic         fabric_pulse = 1'b0;
+  logic         rst_core_port_n;
+  logic         rst_fabric_port_n;
   logic         tap_valid;
   logic [63:0]  tap_data;
   logic         tap_last;
@@ -41,9 +45,9 @@ module aoa_tb;
   aoa_top dut (
 `endif
     .clk_core      (bus.clk_core),
-    .rst_core_n    (rst_core_n),
+    .rst_core_n    (rst_core_port_n),
     .clk_fabric    (bus.clk_fabric),
-    .rst_fabric_n  (rst_fabric_n),
+    .rst_fabric_n  (rst_fabric_port_n),
     .tap_valid     (tap_valid),
     .tap_ready     (bus.tap_ready),
     .tap_data      (tap_data),
@@ -105,6 +109,12 @@ module aoa_tb;
     end
   end
 
+  // A reset pulse between clock edges comes on top of the level set at the
+  // falling edge. The bench's own bus checks follow that level, so a pulse
+  // never disables them.
+  assign rst_core_port_n   = rst_core_n & !core_pulse;
+  assign rst_fabric_port_n = rst_fabric_n & !fabric_pulse;
+
   // One bus: the manager sees this subordinate's ready, or the ready of a
   // second subordinate with wait states when the data phase is not ours.
   assign ahb_hready = other_phase ? other_ready : bus.ahb_hreadyout;
@@ -144,6 +154,33 @@ module aoa_tb;
   end
 
   // ==========================================================================
+  // Reset pulses
+  // ==========================================================================
+
+  // A run asks for a low pulse with an offset and a width in picoseconds. It
+  // starts that long after the next rising edge of the port's clock, and the
+  // run is told it is over when the width reads zero again.
+  always @(posedge bus.clk_core) begin
+    if (env != null && env.core_pulse_width_ps > 0) begin
+      #(env.core_pulse_offset_ps / 1000.0);
+      core_pulse = 1'b1;
+      #(env.core_pulse_width_ps / 1000.0);
+      core_pulse = 1'b0;
+      env.core_pulse_width_ps = 0;
+    end
+  end
+
+  always @(posedge bus.clk_fabric) begin
+    if (env != null && env.fabric_pulse_width_ps > 0) begin
+      #(env.fabric_pulse_offset_ps / 1000.0);
+      fabric_pulse = 1'b1;
+      #(env.fabric_pulse_width_ps / 1000.0);
+      fabric_pulse = 1'b0;
+      env.fabric_pulse_width_ps = 0;
+    end
+  end
+
+  // ==========================================================================
   // Core reset as the design sees it
   // ==========================================================================
 
@@ -152,8 +189,8 @@ module aoa_tb;
   logic [1:0] core_reset_capture = 2'b00;
   logic [1:0] core_reset_stages  = 2'b00;
 
-  always @(posedge bus.clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
+  always @(posedge bus.clk_core or negedge rst_core_port_n) begin
+    if (!rst_core_port_n) begin
       core_reset_capture <= 2'b00;
     end else begin
       core_reset_capture <= {core_reset_capture[0], 1'b1};
@@ -256,9 +293,10 @@ module aoa_tb;
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
       "registers":    watchdog_us = 55;
-      "core_reset":   watchdog_us = 110;
+      "core_reset":   watchdog_us = 180;
       "steering":     watchdog_us = 85;
-      "fabric_reset": watchdog_us = 90;
+      "fabric_reset": watchdog_us = 140;
+      "reset_pulses": watchdog_us = 160;
       "malformed":    watchdog_us = 150;
       "disable":      watchdog_us = 85;
       "exponent":     watchdog_us = 150;

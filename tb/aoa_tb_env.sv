@@ -134,6 +134,12 @@ package aoa_tb_env_pkg;
     logic        drive_other_ready = 1'b1;
     logic        drive_data_phase_ours = 1'b0;
 
+    // low pulses between clock edges, driven by the top
+    int          core_pulse_offset_ps = 0;
+    int          core_pulse_width_ps = 0;
+    int          fabric_pulse_offset_ps = 0;
+    int          fabric_pulse_width_ps = 0;
+
     // antennas that carry taps, and further lines whose content is checked
     bit antenna_active [ANTENNAS];
     bit line_needed [STEER_LINES];
@@ -198,6 +204,27 @@ package aoa_tb_env_pkg;
       @(posedge vif.clk_core);
       drive_rst_core_n = 1'b1;
       @(negedge vif.clk_core);
+    endtask
+
+    // A low pulse on rst_core_n the given time after the next rising edge of
+    // clk_core; returns at a rising edge after its end
+    task core_pulse(int offset_ps, int width_ps);
+      @(negedge vif.clk_core);
+      core_pulse_offset_ps = offset_ps;
+      core_pulse_width_ps  = width_ps;
+      while (core_pulse_width_ps != 0) begin
+        @(posedge vif.clk_core);
+      end
+    endtask
+
+    // The same on rst_fabric_n, after the next rising edge of clk_fabric
+    task fabric_pulse(int offset_ps, int width_ps);
+      @(negedge vif.clk_fabric);
+      fabric_pulse_offset_ps = offset_ps;
+      fabric_pulse_width_ps  = width_ps;
+      while (fabric_pulse_width_ps != 0) begin
+        @(posedge vif.clk_fabric);
+      end
     endtask
 
     // ========================================================================
@@ -802,6 +829,7 @@ package aoa_tb_env_pkg;
         "steering":     run_steering();
         "core_reset":   run_core_reset();
         "fabric_reset": run_fabric_reset();
+        "reset_pulses": run_reset_pulses();
         "disable":      run_disable();
         "registers":    run_registers();
         "streaming":    run_streaming();

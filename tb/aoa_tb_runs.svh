@@ -836,6 +836,7 @@
       end
       reg_check(ADDR_STATUS, 32'h0, 32'h1);
       counts_before_core_reset();
+      core_pulses();
       finish_run();
     endtask
 
@@ -948,6 +949,7 @@
       for (int line = 80; line < 108; line++) begin
         line_needed[line] = 1;
       end
+      pulse_lines_needed();
       steer_array(model, rng, 8);
       setup_engine(20, 72);
 
@@ -1045,7 +1047,325 @@
         reg_check(ADDR_GAIN, GAIN_RESET);
         reg_check(ADDR_THRESH, THRESH_RESET);
       end
+
+      // pulses that no clk_fabric edge samples
+      fabric_pulses("commit,fetch,config");
       finish_run();
+    endtask
+
+    // ========================================================================
+    // Reset pulses between clock edges
+    // ========================================================================
+
+    // A rst_fabric_n pulse that no clk_fabric edge samples is no bus reset,
+    // so every transfer it meets must end as without it. The pulses are
+    // 150 ps wide and start 100 to 850 ps after a rising edge, so that each
+    // ends before the falling edge.
+    localparam int PULSE_PS         = 150;
+    localparam int PULSE_CYCLES     = 8;
+    localparam int PULSE_OFFSETS    = 6;
+    localparam int PULSE_FIRST_LINE = 160;
+    localparam int PULSE_LINES      = PULSE_CYCLES * PULSE_OFFSETS;
+    localparam int PULSE_BOUND      = 100;
+
+    function int pulse_offset(int index);
+      int offsets [PULSE_OFFSETS];
+      offsets = '{100, 287, 425, 561, 700, 850};
+      return offsets[index % PULSE_OFFSETS];
+    endfunction
+
+    function void pulse_lines_needed();
+      for (int k = 0; k < PULSE_LINES; k++) begin
+        line_needed[PULSE_FIRST_LINE + k] = 1;
+      end
+    endfunction
+
+    // Waits for a transfer met by a pulse, which must end with OKAY within
+    // PULSE_BOUND fabric cycles
+    task pulse_wait(int id, string what, output ahb_xfer_t xfer);
+      for (int guard = 0; !ahb_results.exists(id); guard++) begin
+        if (guard == PULSE_BOUND) begin
+          fail($sformatf("%s: no response within %0d fabric cycles", what, PULSE_BOUND));
+        end
+        @(posedge vif.clk_fabric);
+      end
+      xfer = ahb_results[id];
+      ahb_results.delete(id);
+      if (xfer.error || xfer.killed) begin
+        fail($sformatf("%s: ERROR response", what));
+      end
+    endtask
+
+    // STATUS.config_busy must fall within PULSE_BOUND fabric cycles
+    task pulse_config_sent(string what);
+      logic [31:0] status;
+      for (int poll = 0; poll < PULSE_BOUND / 2; poll++) begin
+        reg_read(ADDR_STATUS, status);
+        if (!status[3]) begin
+          return;
+        end
+        wait_fabric(1);
+      end
+      fail($sformatf("%s: STATUS.config_busy still set %0d fabric cycles later", what, PULSE_BOUND));
+    endtask
+
+    // Pulse number k falls in cycle k / PULSE_OFFSETS after the address
+    // phase's edge, counting from one, at offset k
+    function string pulse_text(int k);
+      return $sformatf("a pulse %0d ps after clk_fabric edge %0d of the address phase",
+                       pulse_offset(k), k / PULSE_OFFSETS + 1);
+    endfunction
+
+    task pulse_commits();
+      logic [255:0] data;
+      ahb_xfer_t    xfer;
+      string        what;
+      int           line;
+      int           id;
+      for (int k = 0; k < PULSE_LINES; k++) begin
+        line = PULSE_FIRST_LINE + k;
+        data = random_line();
+        id   = line_write_issue(line, data);
+        what = $sformatf("commit of line %0d with %s of word 7", line, pulse_text(k));
+        wait_address_phase(id, k / PULSE_OFFSETS);
+        fabric_pulse(pulse_offset(k), PULSE_PS);
+        pulse_wait(id, what, xfer);
+        for (int word = id - 7; word < id; word++) begin
+          ahb_wait(word, xfer);
+          if (xfer.error || xfer.killed) begin
+            fail($sformatf("%s: word %0d got ERROR", what, word - id + 7));
+          end
+        end
+        line_expect(line, data);
+        model.line_set(line, data);
+      end
+    endtask
+
+    // Each fetch meets a line other than the one in the read buffer, which
+    // then serves a second word at once. A read of word 0 always fetches.
+    task pulse_fetches();
+      logic [255:0] data;
+      ahb_xfer_t    xfer;
+      string        what;
+      int           line;
+      int           word;
+      int           id;
+      for (int k = 0; k < PULSE_LINES; k++) begin
+        line = PULSE_FIRST_LINE + (k * 7) % PULSE_LINES;
+        word = k % 8;
+        data = model.line_get(line);
+        id   = ahb_issue(1, TRANS_NONSEQ, 0, 3'd2, window_address(line, word), 0);
+        what = $sformatf("fetch of line %0d with %s", line, pulse_text(k));
+        wait_address_phase(id, k / PULSE_OFFSETS);
+        fabric_pulse(pulse_offset(k), PULSE_PS);
+        pulse_wait(id, what, xfer);
+        if (xfer.rdata !== data[32 * word +: 32] || xfer.cycles < 2) begin
+          fail($sformatf("%s: word %0d reads %08h after %0d cycles, expected %08h from a fetch",
+                         what, word, xfer.rdata, xfer.cycles, data[32 * word +: 32]));
+        end
+        word = 1 + (word + 2) % 7;
+        ahb_do(0, window_address(line, word), 0, xfer);
+        if (xfer.error || xfer.cycles != 1 || xfer.rdata !== data[32 * word +: 32]) begin
+          fail($sformatf("%s: read buffer does not hold the line", what));
+        end
+      end
+    endtask
+
+    // Fabric cycles from the rising clk_fabric edge just passed to the first
+    // rising edge, five or more on, that a rising clk_core edge meets, at the
+    // same instant or 1 ps before it. Returns at the clk_core edge after the
+    // edge passed.
+    task cycles_to_meeting_edges(output int cycles);
+      realtime start;
+      int      core_ps;
+      int      fabric_ps;
+      int      gap;
+      int      next_gap;
+      @(posedge vif.clk_core);
+      start = $realtime;
+      @(posedge vif.clk_core);
+      core_ps = $rtoi(($realtime - start) * 1000.0 + 0.5);
+      @(posedge vif.clk_fabric);
+      start = $realtime;
+      @(posedge vif.clk_fabric);
+      fabric_ps = $rtoi(($realtime - start) * 1000.0 + 0.5);
+      start = $realtime;
+      @(posedge vif.clk_core);
+      gap = $rtoi(($realtime - start) * 1000.0 + 0.5);
+      for (cycles = 5; cycles < 5 + 4 * core_ps; cycles++) begin
+        next_gap = ((gap - cycles * fabric_ps) % core_ps + core_ps) % core_ps;
+        if (next_gap == 0 || next_gap == core_ps - 1) begin
+          return;
+        end
+      end
+      fail("no rising clk_fabric edge meets a rising clk_core edge");
+    endtask
+
+    // A write of register r with pulse number k. With meet set, the
+    // configuration request rises at a clk_fabric edge that a clk_core edge
+    // meets. The request rises at the third edge after the address phase,
+    // and the core takes it just before the fabric's next edge, so that its
+    // acknowledge is high for the shortest time before the fabric samples it.
+    task pulse_config_write(int r, logic [31:0] value, int k, bit meet);
+      logic [15:0] addresses [3];
+      ahb_xfer_t   xfer;
+      string       what;
+      longint      issued;
+      int          cycles;
+      int          id;
+      addresses = '{ADDR_GAIN, ADDR_THRESH, ADDR_CTRL};
+      what = $sformatf("write of %08h to %04h with %s%s", value, addresses[r], pulse_text(k),
+                       meet ? ", request at clock edges that meet" : "");
+      if (meet) begin
+        cycles_to_meeting_edges(cycles);
+        wait_fabric(cycles - 4);
+        issued = fabric_cycle;
+      end
+      id = ahb_issue(1, TRANS_NONSEQ, 1, 3'd2, addresses[r], value);
+      wait_address_phase(id, k / PULSE_OFFSETS);
+      fabric_pulse(pulse_offset(k), PULSE_PS);
+      pulse_wait(id, what, xfer);
+      if (xfer.cycles != 1) begin
+        fail($sformatf("%s: %0d cycles instead of one", what, xfer.cycles));
+      end
+      if (meet && xfer.address_cycle != issued + 1) begin
+        fail($sformatf("%s: address phase not in the planned cycle", what));
+      end
+      pulse_config_sent(what);
+      reg_check(addresses[r], value);
+      if (r == 2) begin
+        wait_status(value[0], 1);
+      end
+    endtask
+
+    // GAIN, THRESH and CTRL, two pulses in each cycle after the address
+    // phase, then two writes whose requests rise where the clock edges meet.
+    // The last GAIN and THRESH values measure a UE whose record differs for
+    // the values written just before them.
+    task pulse_config();
+      logic [31:0] value;
+      tap_symbol   symbols [$];
+      record_t     want;
+      int          thresholds [4];
+      int          last_values [3];
+      int          earlier_values [3];
+
+      last_values    = '{19, 90, 0};
+      earlier_values = '{22, 0, 1};
+      thresholds     = '{30, 60, 150, 220};
+      for (int attempt = 0; attempt < 20 && earlier_values[1] == 0; attempt++) begin
+        symbols = '{make_symbol(16'h1180, 5, 0, 1, scene_field(rng, 60))};
+        want = probe(symbols, last_values[0], last_values[1]);
+        if (probe(symbols, earlier_values[0], last_values[1]) !== want) begin
+          foreach (thresholds[i]) begin
+            if (earlier_values[1] == 0 && probe(symbols, last_values[0], thresholds[i]) !== want) begin
+              earlier_values[1] = thresholds[i];
+            end
+          end
+        end
+      end
+      if (earlier_values[1] == 0) begin
+        fail("no UE tells the last GAIN and THRESH from the values before");
+        return;
+      end
+
+      for (int r = 0; r < 3; r++) begin
+        for (int step = 0; step < 2 * PULSE_CYCLES; step++) begin
+          if (r == 0) begin
+            value = rng.range(16, 28);
+          end else if (r == 1) begin
+            value = rng.range(40, 120);
+          end else begin
+            value = step % 2 == 0;
+          end
+          pulse_config_write(r, value, (step / 2) * PULSE_OFFSETS + (step + 3 * (step % 2) + r) % PULSE_OFFSETS, 0);
+        end
+        pulse_config_write(r, earlier_values[r], 2 * PULSE_OFFSETS + 4, 1);
+        pulse_config_write(r, last_values[r], 2 * PULSE_OFFSETS + 5, 1);
+      end
+
+      // applied
+      model.set_config(last_values[0], last_values[1]);
+      push_symbol(symbols[0]);
+      set_enable(1);
+      drain();
+      set_enable(0);
+      wait_status(0, 1);
+    endtask
+
+    // The registers and counts after the pulses are those before, apart
+    // from what the transfers themselves wrote
+    task fabric_pulses(string parts);
+      logic [31:0] irq_status;
+      logic [31:0] irq_enable;
+      counters_mark();
+      reg_read(ADDR_IRQ_STATUS, irq_status);
+      reg_read(ADDR_IRQ_ENABLE, irq_enable);
+      if (contains(parts, "commit")) begin
+        pulse_commits();
+      end
+      if (contains(parts, "fetch")) begin
+        pulse_fetches();
+      end
+      reg_check(ADDR_STATUS, 32'h4);
+      reg_check(ADDR_IRQ_STATUS, irq_status);
+      reg_check(ADDR_IRQ_ENABLE, irq_enable);
+      counters_check();
+      if (contains(parts, "config")) begin
+        pulse_config();
+        counters_check();
+      end
+    endtask
+
+    // A rst_core_n pulse shorter than a core cycle and clear of its edges is
+    // a core reset of two cycles. Each of three cuts symbol 0 of a UE in its
+    // pass, and a UE after them must give the model's record, with the
+    // design's assertions on.
+    task core_pulses();
+      int after [3];
+      int offsets [3];
+      int widths [3];
+      int count;
+      after   = '{3000, 11000, 20000};
+      offsets = '{100, 300, 40};
+      widths  = '{150, 1, 650};
+      drain();
+      set_config(1, 20, 72);
+      wait_config_sent();
+      for (int p = 0; p < 3; p++) begin
+        count = symbols_arrived;
+        push_symbol(make_symbol(16'h1190 + p, 5, 0, 1, scene_field(rng, 60)));
+        wait_arrivals(count + 1);
+        wait_until_cycle(arrival_cycles[$] + after[p]);
+        count = core_resets;
+        core_pulse(offsets[p], widths[p]);
+        wait_core(4);
+        if (core_resets != count + 1) begin
+          fail($sformatf("a %0d ps pulse on rst_core_n gave no core reset", widths[p]));
+        end
+        wait_core_release();
+        wait_core_up();
+      end
+      push_symbol(make_symbol(16'h1193, 6, 0, 1, scene_field(rng, 60)));
+      drain();
+    endtask
+
+    task run_reset_pulses();
+      string parts;
+      parts = "commit,fetch,config,core";
+      void'($value$plusargs("pulses=%s", parts));
+      use_antennas(16);
+      pulse_lines_needed();
+      steer_array(model, rng, 8);
+      bring_up();
+      set_config(0, 20, 72);
+      store_load();
+      fabric_pulses(parts);
+      if (contains(parts, "core")) begin
+        core_pulses();
+      end
+      finish_run();
+      counters_check();
     endtask
 
     // ========================================================================
