@@ -12,10 +12,10 @@ index 72466ea..a398132 100644
        "+test=exponent",
        "+test=backpressure",
 diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
-index 4c180a0..b4938c3 100644
+index 68c4f50..1c36917 100644
 --- a/tb/aoa_tb.sv
 +++ b/tb/aoa_tb.sv
-@@ -276,6 +276,7 @@ module aoa_tb;
+@@ -314,6 +314,7 @@ module aoa_tb;
        "backpressure": return 135;
        "peaks":        return 300;
        "peak_shift":   return 880;
@@ -24,7 +24,7 @@ index 4c180a0..b4938c3 100644
        "midgroup":     return 115;
        "map":          return 120;
 diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
-index d42a489..d1e44bd 100644
+index a66048b..f3edf48 100644
 --- a/tb/aoa_tb_env.sv
 +++ b/tb/aoa_tb_env.sv
 @@ -26,7 +26,7 @@ package aoa_tb_env_pkg;
@@ -36,7 +36,7 @@ index d42a489..d1e44bd 100644
  
    localparam logic [1:0] TRANS_IDLE   = 2'd0;
    localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -806,6 +806,7 @@ package aoa_tb_env_pkg;
+@@ -831,6 +831,7 @@ package aoa_tb_env_pkg;
          "exponent":     run_exponent();
          "peaks":        run_peaks();
          "peak_shift":   run_peak_shift();
@@ -45,10 +45,10 @@ index d42a489..d1e44bd 100644
          "core_reset":   run_core_reset();
          "fabric_reset": run_fabric_reset();
 diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
-index 4c8a45d..49a1c2c 100644
+index 2a26699..718d839 100644
 --- a/tb/aoa_tb_runs.svh
 +++ b/tb/aoa_tb_runs.svh
-@@ -1212,6 +1212,180 @@
+@@ -1220,6 +1220,180 @@
        end
      endtask
  

@@ -13,7 +13,7 @@ diff --git a/design.json b/design.json
 diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
 --- a/tb/aoa_tb.sv
 +++ b/tb/aoa_tb.sv
-@@ -218,6 +218,10 @@
+@@ -255,6 +255,10 @@
    // Run and watchdog
    // ==========================================================================
  
@@ -24,7 +24,7 @@ diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
    initial begin : main
      longint unsigned seed;
      rst_core_n      = 1'b0;
-@@ -237,11 +241,19 @@
+@@ -274,11 +278,19 @@
      started         = 1'b0;
      data_phase_ours = 1'b0;
      void'($value$plusargs("test=%s", test_name));
@@ -44,16 +44,17 @@ diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
      if (env.errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -252,24 +264,33 @@
+@@ -289,25 +301,34 @@
  
    // About 1.6 times each run's length, in microseconds of simulated time, so
    // that a hung design ends early
 +  function automatic int run_watchdog_us(string name);
 +    case (name)
 +      "registers":    return 55;
-+      "core_reset":   return 110;
++      "core_reset":   return 180;
 +      "steering":     return 85;
-+      "fabric_reset": return 90;
++      "fabric_reset": return 140;
++      "reset_pulses": return 160;
 +      "malformed":    return 150;
 +      "disable":      return 85;
 +      "exponent":     return 150;
@@ -72,9 +73,10 @@ diff --git a/tb/aoa_tb.sv b/tb/aoa_tb.sv
      void'($value$plusargs("test=%s", test_name));
 -    case (test_name)
 -      "registers":    watchdog_us = 55;
--      "core_reset":   watchdog_us = 110;
+-      "core_reset":   watchdog_us = 180;
 -      "steering":     watchdog_us = 85;
--      "fabric_reset": watchdog_us = 90;
+-      "fabric_reset": watchdog_us = 140;
+-      "reset_pulses": watchdog_us = 160;
 -      "malformed":    watchdog_us = 150;
 -      "disable":      watchdog_us = 85;
 -      "exponent":     watchdog_us = 150;
@@ -106,7 +108,7 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
  
    localparam logic [1:0] TRANS_IDLE   = 2'd0;
    localparam logic [1:0] TRANS_BUSY   = 2'd1;
-@@ -354,9 +354,13 @@
+@@ -380,8 +380,12 @@
          ahb_address_busy = 0;
          other_wait       = 0;
        end else begin
@@ -115,12 +117,11 @@ diff --git a/tb/aoa_tb_env.sv b/tb/aoa_tb_env.sv
 +        // model changes here and not at the assertion.
          if (!drive_rst_fabric_n) begin
            fabric_release_cycle = fabric_cycle;
-           fabric_release_time  = $realtime;
 +          model.set_config(GAIN_RESET, THRESH_RESET);
          end
          drive_rst_fabric_n = 1'b1;
        end
-@@ -801,6 +805,7 @@
+@@ -826,6 +830,7 @@
          "malformed":    run_malformed();
          "exponent":     run_exponent();
          "peaks":        run_peaks();
@@ -139,7 +140,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
        fabric_resets++;
      endtask
  
-@@ -529,6 +528,691 @@
+@@ -537,6 +536,691 @@
      endtask
  
      // ========================================================================
@@ -831,7 +832,7 @@ diff --git a/tb/aoa_tb_runs.svh b/tb/aoa_tb_runs.svh
      // Steering window rules and the race against engine enable
      // ========================================================================
  
-@@ -1110,7 +1794,9 @@
+@@ -1439,7 +2123,9 @@
        reg_write(ADDR_GAIN, 32'hFFFF_FFFF);
        reg_check(ADDR_GAIN, 32'h3F);
        reg_write(ADDR_THRESH, 32'hFFFF_FFFF);
