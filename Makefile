@@ -449,7 +449,7 @@ bench_probe:
 # and an elaboration at 19 lanes, which the design must refuse
 bench_lanes:
 	@$(MAKE) --no-print-directory bench_probe PROBE_LANES=16 PROBE_DIR=$(BUILD)/probe_lanes16 \
-		PROBE_RUNS="map gates streaming"
+		PROBE_RUNS="map gates streaming reset_pulses"
 	@$(MAKE) --no-print-directory probe_refused PROBE_LANES=19 PROBE_DIR=$(BUILD)/probe_lanes19
 
 probe_refused:
