@@ -810,32 +810,37 @@ flip-flops are not marked, because the clock tree builder stops on any
 do-not-touch flip-flop, even one whose clock pin is tied. No step of this
 flow removes an unloaded flip-flop.
 
-The grid gives 103 groups in 45 tiles, 20 of them dense, by region as the
-following table shows.
+The grid gives 106 groups in 45 tiles, 21 of them dense, on the frozen
+block of run lay-5. By region they stand as the following table shows.
 
-============================================ ====== ========== ============
-Region                                       Groups Flip-flops Spare gates
-============================================ ====== ========== ============
-south band, register block, crossings, AHB   47     94         470
-east channel, peak unit, record registers    31     62         310
-MAC array column                             23     46         230
-west channel                                 2      4          20
-total                                        103    206        1,030
-============================================ ====== ========== ============
+======================================================= ====== ========== ============
+Region                                                  Groups Flip-flops Spare gates
+======================================================= ====== ========== ============
+south band, along the AHB ports                         47     94         470
+MAC array column, register block, crossings, sequencer  29     58         290
+east channel, peak unit, record registers               28     56         280
+west channel                                            2      4          20
+total                                                   106    212        1,060
+======================================================= ====== ========== ============
 
-A dense tile that the core's east edge cuts holds two groups, so the 20
-dense tiles hold 78 groups and the 25 others one each. The 206 flip-flops
-and 1,030 gates (besides 412 buffers and inverters and 309 tie cells) are
-about four times the threshold change. Such a change takes about a third
-of the east channel's flip-flops and half of its gates, and a fifth or
-less of the other regions' spares, so a second change of that size in the
-peak unit draws on the array column's groups as well. The register block
-and the sequencer sit in the array column's lower tiles, 40 to 60 um above
-the south band, and the four dense tiles there hold 16 groups. A new
-record port register is taken from the east channel's groups, where the
-record slice's own registers stand. The 1,957 cells take 208.7 um2, 0.34%
-of the core. They count as instances in the SLVT share of section 7 and
-in the kit ECO's share of changed instances.
+A dense tile that the core's east edge cuts holds two groups, so the 21
+dense tiles hold 82 groups and the 24 others one each. The 212 flip-flops
+and 1,060 gates (besides 424 buffers and inverters and 318 tie cells) are
+about four times the threshold change. Each unit of section 8.1 draws on
+the region where its cells are placed. The peak unit stands in the east
+channel, so such a change takes 20 of its 56 flip-flops, about a third,
+and about 160 of its 280 gates, more than half. A second change of that
+size in the peak unit therefore draws on the array column's groups as
+well. The register block, the crossings and most of the sequencer sit in
+the array column's lower tiles, about 20 to 105 um above the south band,
+and the three dense tiles there hold 12 groups. Their share of the change
+is 24 of the column's 58 flip-flops, about two fifths, and about 80 of its
+290 gates, under a third. The south band holds almost none of these units'
+cells, so its 94 flip-flops and 470 gates are left for changes at the AHB
+ports. A new record port register is taken from the east channel's groups,
+where the record slice's own registers stand. The 2,014 cells take
+214.8 um2, 0.35% of the core. They count as instances in the SLVT share of
+section 7 and in the kit ECO's share of changed instances.
 
 8.4 Spare flip-flops and scan
 -----------------------------
@@ -846,7 +851,7 @@ of its clock by metal, between a chain neighbour and that neighbour's next
 element, and its clock pin joins a leaf net of the clock gate that it
 needs, or of the ungated tree for a register without an enable. A spare
 flip-flop in a chain in the base would need a clock from the tree, which
-would add 206 sinks and their clock power to the base, and a used one
+would add 212 sinks and their clock power to the base, and a used one
 would then leave the chain's order and the tree's balance to the change
 anyway. Used flip-flops are spread over the chains of their clock so that
 the chains stay within two flip-flops of each other, each inserted beside
