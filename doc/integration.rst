@@ -95,8 +95,10 @@ setup slack through the late model, and less hold slack through the early
 model, than on the block. The check fails on any edge that reads more,
 and on any that reads more pessimistic than 2 ps or 1% of its arc in hold
 or 10 ps in setup. The late models keep the lumped load's own pessimism in
-setup at the long AHB write nets, up to 6.41 ps on the falling edge of
-``ahb_hwdata[30]`` (run handoff-5, TT). The margins hold for a
+setup at the long AHB write nets. In the views of release 1.3 (run
+handoff-9) it reaches 11.41 ps at SS and 10.12 ps at TT on the falling
+edge of ``ahb_hwdata[30]``, beyond the 10 ps bound (section 8.4). The
+margins hold for a
 ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output, as the
 constraints give them.
 
@@ -476,13 +478,14 @@ block's pins and its port timing must be read from the views of release
 
 Release 1.3 puts spare cells into the frozen block and adds the record's
 peak shift field as a metal-only ECO on them (sections 1.9 and 8 of the
-Pamiers-AOA Specification). The block was placed and routed anew around
-the spares on release 1.1's netlist, so its outline, pins, pin order, LEF
-abstract and supply grid are those of release 1.2, while every cell and
-wire below M8 may stand elsewhere. The kit ECO and the threshold ECO were
-made again on the new base, and the record ECO on the threshold ECO's
-database. The views of this release come from the record ECO's database
-(run handoff-8).
+Pamiers-AOA Specification). Its frozen block differs from release 1.1's by
+the spare cells and by the core's view of the fabric reset, which now
+starts from a ``clk_fabric`` register (section 3.1), and it was placed and
+routed anew (run lay-5). Outline, pins, pin order, LEF abstract and supply
+grid are those of release 1.2, while every cell and wire below M8 may
+stand elsewhere. The kit ECO and the threshold ECO were made again on the
+new base, and the record ECO on the threshold ECO's database. The views of
+this release come from the record ECO's database (run handoff-9).
 
 8.1 Record and registers
 ------------------------
@@ -501,80 +504,147 @@ Item                Release 1.2    Release 1.3    Change
 8.2 Spare cells left for later changes
 --------------------------------------
 
-The record ECO used 35 of the 1,957 spare cells, so the spares of the
-following table are left (record ECO database, spare cell report of the
-base).
+The record ECO reconnected 48 of the 2,014 spare cells of the base, so
+the spares of the following table are left (run lay-5, the record ECO's
+change report and the base's spare cell report).
 
 ==================== ====== ==== ========================================
 Master (``_75t_L``)  Placed Used Left
 ==================== ====== ==== ========================================
-``SDFHx1``           206    0    206
-``NOR2xp33``         103    10   93
-``BUFx4``            103    8    95
-``AND2x2``           103    6    97
-``INVx1``            103    4    99
-``OAI22xp5``         103    3    100
-``OR2x2``            103    2    101
-``OAI21xp5``         103    1    102
-``AO22x1``           103    1    102
-other gates,         721    0    721 (NAND2, AOI21, AOI22, XOR2, INVx3,
-buffers and ties                     BUFx2, TIEHI, TIELO)
-total                1,957  35   1,922
+``SDFHx1``           212    0    212
+``BUFx4``            106    20   86
+``NOR2xp33``         106    10   96
+``AND2x2``           106    5    101
+``INVx1``            106    5    101
+``OR2x2``            106    3    103
+``OAI21xp5``         106    2    104
+``OAI22xp5``         106    1    105
+``AO22x1``           106    1    105
+``AOI22xp5``         106    1    105
+other gates,         848    0    848 (NAND2, AOI21, XOR2, INVx3, BUFx2,
+buffers and ties                     TIEHI, TIELO)
+total                2,014  48   1,966
 ==================== ====== ==== ========================================
 
-By region, 886 cells are left in the south band (register block,
-crossings, AHB ports), 578 in the east channel (peak unit, record slice),
-420 in the MAC array column and 38 in the west channel. Each group's
-inputs that the ECO did not reconnect stay on its tie-low nets.
+The ECO took 26 cells from the east channel, 20 from the MAC array column
+and 2 from the south band. By region, 891 cells are left in the south band
+(AHB ports), 531 in the MAC array column (register block, crossings,
+sequencer), 506 in the east channel (peak unit, record slice) and 38 in
+the west channel. Each group's inputs that the ECO did not reconnect stay
+on its tie-low nets.
 
 8.3 Scan chains
 ---------------
 
 The record ECO uses no spare flip-flop, since the four record registers
-that take the field were already in the netlist and in the chains. The
-chain lengths are those of release 1.2: chains 0 to 6 on ``clk_core`` with
-1,709 flip-flops each and chain 7 on ``clk_fabric`` with 716, 12,679 in
-all.
+that take the field were already in the netlist and in the chains. Chain 7
+holds one flip-flop more than in release 1.2, the ``clk_fabric`` register
+``u_cdc.fabric_reset_sampled_n`` that samples ``rst_fabric_n`` for the
+core's view of the fabric reset. The chain lengths are given in the
+following table (scan chain reports of lay-5's base and of the record
+ECO).
+
+========== =========== ============ ============ ============
+Chain      Clock       Release 1.2  Base         Release 1.3
+========== =========== ============ ============ ============
+0 to 2     clk_core    1,709 each   1,704 each   1,709 each
+3          clk_core    1,709        1,703        1,709
+4 to 6     clk_core    1,709 each   1,704 each   1,709 each
+7          clk_fabric  716          709          717
+all                    12,679       12,636       12,680
+========== =========== ============ ============ ============
+
+The threshold ECO adds its 44 flip-flops to the base's chains as in
+release 1.2 (section 7.2).
 
 8.4 Port timing
 ---------------
 
-Against the committed models of release 1.2, 836 arcs moved by more than
-2 ps or 1% at SS (``scripts/compare_models.py``, handoff-8). Almost all of
-them moved because the block was placed and routed anew around the spare
-cells, and the clock tree with it. The following table gives each group's
-range at SS. A positive setup change needs more time before the clock
-edge, and a positive output change gives a later output.
+Against the committed models of release 1.2, compared with their margins
+in the late model at SS (``scripts/compare_models.py``, run handoff-9),
+858 arcs moved by more than 2 ps or 1%, and the two arcs of
+``rst_fabric_n`` on ``clk_core`` are gone. Almost all of them moved
+because the block was placed and routed anew, and the clock tree with it.
+The following table gives each group's range at SS. A positive setup
+change needs more time before the clock edge, and a positive output change
+gives a later output.
 
-======================== ================ ================ ===============================================================
-Ports                    Setup or output  Hold             Cause
-======================== ================ ================ ===============================================================
-``ahb_hrdata``           -43.5 to +267.8  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
-                         ps                                the ``ID`` read path, by far the largest
-other AHB inputs         -90.1 to +44.4   -40.9 to +42.6   new base, register block placed and routed anew
-                         ps               ps
-``ahb_hreadyout``,       -23.0 to -5.6 ps none             new base
-``ahb_hresp``, ``irq``
-``tap_*`` inputs         -67.7 to +84.8   -74.9 to +50.9   new base, ingest placed and routed anew
-                         ps               ps
-``tap_ready``            -101.0 to -86.1  none             new base
-                         ps
-``rec_data[27:0]``,      -97.0 to +126.5  none             new base, record slice placed and routed anew
-``rec_data[127:32]``     ps
-``rec_data[31:28]``      -27.7 to -6.5 ps none             the ECO's new cones and spare buffers on these bits
-``rec_valid``            +65.0 ps         none             new base
-``rec_ready``            -7.3 to -4.8 ps  -3.5 ps          new base
-``rst_core_n``,          -23.1 to +13.9   -27.8 to -4.5 ps new base
-``rst_fabric_n``         ps
-``scan_*``               -65.1 to +48.1   -56.4 to +27.2   new base, chains stitched anew
-                         ps               ps
-``clk_core`` tree path   +15.9 to +20.9   +4.0 to +5.3 ps  tree built anew on the new base
-                         ps
-``clk_fabric`` tree path -8.1 to -5.3 ps  -3.2 to -2.5 ps  tree built anew on the new base
-======================== ================ ================ ===============================================================
+=========================================== ================ ================ ===============================================================
+Ports                                       Setup or output  Hold (ps)        Cause
+                                            (ps)
+=========================================== ================ ================ ===============================================================
+``ahb_hrdata``                              -47.2 to +238.1  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
+                                                                              the ``ID`` read path, by far the largest
+other AHB inputs                            -152.6 to +174.7 -114.8 to +90.0  new base, register block placed and routed anew
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``   -48.0 to +60.9   none             new base
+``tap_*`` inputs                            -22.9 to +157.8  -143.2 to +17.7  new base, ingest placed and routed anew
+``tap_ready``                               -150.9 to -138.5 none             new base
+``rec_data[27:0]``, ``rec_data[127:32]``    -126.7 to +84.7  none             new base, record slice placed and routed anew
+``rec_data[31:28]``                         -52.0 to -4.5    none             the ECO's new cones and spare buffers on these bits
+``rec_valid``                               -53.3 to -52.0   none             new base
+``rec_ready``                               -21.2 to -5.4    +2.3 to +8.5     new base
+``rst_core_n``                              +84.1            none             new base
+``rst_fabric_n``                            +7.7 to +27.3    -65.3 to -42.7   new base; arcs on ``clk_core`` gone, as the port now reaches
+                                                                              only ``clk_fabric`` registers (section 3.1)
+``scan_*``                                  -136.5 to +126.3 -124.8 to +2.1   new base, chains stitched anew
+``clk_core`` tree path                      +6.0 to +8.4     +14.5 to +16.2   tree built anew on the new base
+``clk_fabric`` tree path                    +3.1 to +7.6     +6.9 to +8.5     tree built anew on the new base
+=========================================== ================ ================ ===============================================================
 
-The record ECO itself changes no clock net. Against the threshold ECO,
-its new wires raise the tree's extracted capacitance by 7.8 fF at SS and
-move the sinks of two leaves of the record slice by up to 3.6 ps
-(``make record_clock_change``). The SoC's clock budget and port timing
-must be read from the views of release 1.3.
+Against the views of run handoff-8, made from the record ECO's database
+before the fabric reset changed, 850 arcs moved by more than 2 ps or 1% in
+the late model at SS (854 in the early one, 842 and 839 at TT, 833 and 835
+at FF). Every group of the table moved, as the following table gives at
+SS in the late model. The changed netlist was placed and routed anew with
+its clock trees in lay-5, so every port path moved with it. Beyond that,
+``rst_fabric_n`` lost its arcs on ``clk_core``, and the record ECO drew
+other spare gates for ``rec_data[31:28]``, with 20 spare ``BUFx4`` where
+it used 8.
+
+=========================================== ================ ================
+Ports                                       Setup or output  Hold (ps)
+                                            (ps)
+=========================================== ================ ================
+AHB inputs                                  -122.2 to +154.9 -98.2 to +93.4
+AHB outputs and ``irq``                     -53.4 to +104.1  none
+``tap_*`` inputs                            -24.6 to +160.6  -139.3 to +14.3
+``tap_ready``                               -52.4 to -49.9   none
+``rec_data``                                -114.4 to +64.1  none
+``rec_valid``                               -100.7 to -94.2  none
+``rec_ready``                               -16.4 to +1.9    +12.0
+``rst_core_n``, ``rst_fabric_n``            +15.7 to +70.2   -42.7 to -37.4
+``scan_*``                                  -135.1 to +90.1  -84.4 to +13.1
+``clk_core`` tree path                      -15.0 to -7.6    +10.6 to +10.9
+``clk_fabric`` tree path                    +8.4 to +15.7    +10.1 to +11.0
+=========================================== ================ ================
+
+The margins under the written driving cells (section 1.1) are given in
+the following table, the largest over the ports (run handoff-9).
+
+====== =================== =================== =================== ===================
+Corner Setup, inputs       Hold, inputs        Clock-to-output,    Clock-to-output,
+                                               setup               hold
+====== =================== =================== =================== ===================
+SS     103, up to 1.88 ps  131, up to 11.94 ps 138, up to 2.26 ps  173, up to 1.83 ps
+TT     102, up to 1.36 ps  131, up to 10.31 ps 138, up to 1.99 ps  173, up to 1.28 ps
+FF     102, up to 1.02 ps  114, up to 8.90 ps  138, up to 1.89 ps  165, up to 0.93 ps
+====== =================== =================== =================== ===================
+
+The largest hold margins are those of the long AHB write nets, led by
+``ahb_hwdata[30]`` (11.94 ps on its falling edge at SS). The timing repair
+replaced that port's input buffer by a ``BUFx10_ASAP7_75t_L`` at
+x = 167.4 um, 72 um from its pin at x = 239.6 um on the south edge, so the
+model's lumped load on the port is large. Its late model also reads
+11.41 ps less setup slack on the falling edge at SS (978.57 ps against
+989.98 ps on the block) and 10.12 ps less at TT, beyond the 10 ps bound
+of section 1.1. ``make check_handoff`` on these views therefore passed 10
+of its 11 checks and failed ``driven`` on these two arcs. The error is on
+the safe side, as the SoC sees less setup slack at that port than the
+block has.
+
+The record ECO itself changes no clock net. Against the threshold ECO, its
+new wires raise the tree's extracted capacitance by 8.0 fF at SS and move
+4 sinks on one unchanged leaf of lane 1 by more than 2 ps, up to 3.01 ps at
+``u_lane[1].u_lane.operand_coef_im[1]`` (``make record_clock_change`` on
+the databases of lay-5). The SoC's clock budget and port timing must be
+read from the views of release 1.3.
