@@ -719,3 +719,64 @@ or 1% at SS, almost all because the base was placed and routed anew
 around the spare cells (integration notes, section 8.4). The views were
 made beside the threshold ECO's whole sign-off, so their session times are
 not given.
+
+13. Release 1.3 views on the mended base
+========================================
+
+Run handoff-9 made the views with ``make handoff check_handoff`` from the
+record ECO's database on the base whose core view of the fabric reset
+comes from a ``clk_fabric`` register (lay-5), and ``make views`` copied
+them. The LEF and the pin order equal those of release 1.2. The margins
+under the driving cells, the largest over the ports, are given in the
+following table.
+
+====== ================== =================== ========================
+Corner Setup, inputs      Hold, inputs        Hold behind outputs
+====== ================== =================== ========================
+SS     103, up to 1.88 ps 131, up to 11.94 ps 173, up to 1.83 ps
+TT     102, up to 1.36 ps 131, up to 10.31 ps 173, up to 1.28 ps
+FF     102, up to 1.02 ps 114, up to 8.90 ps  165, up to 0.93 ps
+====== ================== =================== ========================
+
+The check printed, among its lines::
+
+    PASS  timing: 304 ports at SS, TT, FF, setup and clock-to-output slacks within the limit without the
+          margins, largest gap +2.31 ps at rec_data[39] (SS), rst_core_n under max-delay bounds not compared
+    PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
+          margins, largest gap -1.27 ps at rec_data[39] (FF)
+    FAIL  driven: SS ahb_hwdata[30]: setup slack of the fall edge 978.57 ps through the late model,
+          989.98 ps flat, -11.41 ps beyond the pessimism bound of 10.00 ps (and 1 more)
+    check_handoff: 1 of 11 checks failed
+
+The other failing arc is the same edge at TT, 1,017.17 ps through the
+model against 1,027.29 ps flat (-10.12 ps). The timing repair of the new
+base replaced the port's input buffer by ``rebuffer7729``, a
+``BUFx10_ASAP7_75t_L`` at x = 167.4 um, 72 um from the pin at
+x = 239.6 um on the south edge. In rec-eco-3's layout the port's first
+cell was a ``BUFx2`` 66 um away. The model puts the whole wire and the
+large buffer's input as one load on the pin, so the written driving cell
+is slower into it than into the block's wire. The same load gives the
+port the largest hold margins, 11.94 ps at SS against 5.65 ps over all
+inputs in handoff-8. The failure reads pessimistic only, and the views
+were committed with it.
+
+The following table gives the views against those of handoff-8.
+
+================================================ ======================== ========================
+Figure                                           handoff-8                handoff-9
+================================================ ======================== ========================
+``make check_handoff``                           11 of 11                 10 of 11, ``driven``
+                                                                          failed
+setup gaps under the driving cells               -5.14 ps                 -11.41 ps
+                                                 (``ahb_hwdata[31]``, TT) (``ahb_hwdata[30]``, SS)
+largest hold margin at SS                        5.65 ps                  11.94 ps
+arcs moved against release 1.2, SS late model    836                      858, and 2 gone
+================================================ ======================== ========================
+
+Against handoff-8's views, 850 arcs moved by more than 2 ps or 1% at SS
+(854 in the early model, 842 and 839 at TT, 833 and 835 at FF), because
+the whole block was placed and routed anew, and the arcs of
+``rst_fabric_n`` on ``clk_core`` are gone (integration notes, section
+8.4). The driven failure is not mended. The flat sessions under the
+driving cells took 128.5 to 148.6 s each, and the model sessions 67.0 to
+87.1 s.
