@@ -20,7 +20,7 @@ band over the middle third is the M7 keep-out left to the SoC.
 
 ![Spare cells](doc/spare_cells.png)
 
-The placement of release 1.3's base, with its 103 groups of spare cells
+The placement of release 1.3's base, with its 106 groups of spare cells
 marked (gates, buffers and tie cells in red, flip-flops in blue): one
 group in each 21.6 um tile of standard-cell rows, and four in the tiles of
 the sequencer, register block, crossings, peak unit and record slice and
