@@ -57,158 +57,20 @@ proc find_master {name} {
     return $master
 }
 
-# Only the given cells move. The others are locked for the legalizer and
-# placed again after it.
-proc legalize {moving} {
-    set free [dict create]
-    foreach inst $moving {
-        dict set free $inst 1
-    }
-    foreach inst [[block] getInsts] {
-        if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
-
-proc unroute {insts} {
-    set count 0
-    foreach inst $insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-                continue
-            }
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr count
-            }
-        }
-    }
-    return $count
-}
-
 # Incremental global route of the changed nets, then detailed route
-# Violations in the router's report, and the signal nets that they name or
-# that have a pin within 1 um of one
-proc route_violations {drc_report} {
-    set violations 0
-    set nets {}
-    set boxes {}
-    set channel [open $drc_report r]
-    foreach line [split [read $channel] \n] {
-        set line [string trim $line]
-        if {[string match "violation type:*" $line]} {
-            incr violations
-        } elseif {[string match "srcs:*" $line]} {
-            foreach word [lrange [split $line] 1 end] {
-                if {[regexp {^net:(.+)$} $word -> net_name] && $net_name ni {VDD VSS}} {
-                    lappend nets [string map {\\ {}} $net_name]
-                }
-            }
-        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [list $x0 $y0 $x1 $y1]
-        }
-    }
-    close $channel
-
-    set units [[block] getDbUnitsPerMicron]
-    set owners {}
-    foreach box $boxes {
-        lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
-        set near [expr {$units / 5}]
-        foreach net_name $nets {
-            foreach iterm [[[block] findNet $net_name] getITerms] {
-                set pin [$iterm getBBox]
-                set inst [$iterm getInst]
-                if {[$pin xMax] >= $x0 - $near && [$pin xMin] <= $x1 + $near &&
-                    [$pin yMax] >= $y0 - $near && [$pin yMin] <= $y1 + $near &&
-                    [$inst getPlacementStatus] eq "PLACED"} {
-                    lappend owners $inst
-                }
-            }
-        }
-    }
-    foreach box $boxes {
-        lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
-        set grow $units
-        foreach inst [[block] getInsts] {
-            set cell [$inst getBBox]
-            if {[$cell xMax] < $x0 - $grow || [$cell xMin] > $x1 + $grow ||
-                [$cell yMax] < $y0 - $grow || [$cell yMin] > $y1 + $grow} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
-                    lappend nets [$net getName]
-                }
-            }
-        }
-    }
-    return [list $violations [lsort -unique $nets] [lsort -unique $owners]]
-}
-
-# Where the route leaves violations, the cells whose pins the named nets
-# reach there are legalized again with a site of room on each side, and the
-# wires of the nets around them are removed and routed again, up to three
-# times. On one base the first route left two end-of-line faults on M2
-# between the pin of an abutting cell and a flip-flop, which no route of
-# the nets around them cleared.
 proc route_changes {name} {
     global report_dir min_layer max_layer
     global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion.rpt
     global_connect
 
     set drc_report $report_dir/${name}_route_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        detailed_route \
-            -output_drc           $drc_report \
-            -bottom_routing_layer $min_layer \
-            -top_routing_layer    $max_layer \
-            -verbose              1
-        lassign [route_violations $drc_report] violations nets owners
-        puts "Kit ECO: $violations router violations left after route $attempt"
-        if {$violations == 0 || $attempt == 3 || ![llength $nets]} {
-            break
-        }
-
-        global_route -start_incremental
-        if {[llength $owners]} {
-            set_placement_padding -instances $owners -left 1 -right 1
-            legalize $owners
-            set_placement_padding -instances $owners -left 0 -right 0
-            unroute $owners
-            foreach inst $owners {
-                foreach iterm [$inst getITerms] {
-                    set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
-                        lappend nets [$net getName]
-                    }
-                }
-            }
-            set nets [lsort -unique $nets]
-            puts "Kit ECO: [llength $owners] cells at the violations legalized with room: [lmap inst $owners { $inst getName }]"
-        }
-        foreach net_name $nets {
-            set net [[block] findNet $net_name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        puts "Kit ECO: wires of [llength $nets] nets at the violations removed"
-        global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion_$attempt.rpt
-    }
+    detailed_route \
+        -output_drc           $drc_report \
+        -bottom_routing_layer $min_layer \
+        -top_routing_layer    $max_layer \
+        -verbose              1
+    set violations [clear_route_violations $name $drc_report]
+    puts "Kit ECO: $violations router violations left"
     if {$violations > 0} {
         error "$violations router violations after the kit ECO, see $drc_report"
     }

@@ -214,6 +214,159 @@ proc report_corner_timing {stage spef timing_report {design_report ""}} {
     close $channel
 }
 
+# ----------------------------------------------------------------------------
+# Violations left by the router
+# ----------------------------------------------------------------------------
+
+# Only the given cells move. The others are locked for the legalizer and
+# placed again after it.
+proc legalize {moving} {
+    set free [dict create]
+    foreach inst $moving {
+        dict set free $inst 1
+    }
+    foreach inst [[block] getInsts] {
+        if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+
+proc unroute {insts} {
+    set count 0
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Violations in the router's report, and the signal nets that they name or
+# that have a pin within 1 um of one
+proc route_violations {drc_report} {
+    set violations 0
+    set nets {}
+    set boxes {}
+    set channel [open $drc_report r]
+    foreach line [split [read $channel] \n] {
+        set line [string trim $line]
+        if {[string match "violation type:*" $line]} {
+            incr violations
+        } elseif {[string match "srcs:*" $line]} {
+            foreach word [lrange [split $line] 1 end] {
+                if {[regexp {^net:(.+)$} $word -> net_name] && $net_name ni {VDD VSS}} {
+                    lappend nets [string map {\\ {}} $net_name]
+                }
+            }
+        } elseif {[regexp {^bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $channel
+
+    set units [[block] getDbUnitsPerMicron]
+    set owners {}
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
+        set near [expr {$units / 5}]
+        foreach net_name $nets {
+            foreach iterm [[[block] findNet $net_name] getITerms] {
+                set pin [$iterm getBBox]
+                set inst [$iterm getInst]
+                if {[$pin xMax] >= $x0 - $near && [$pin xMin] <= $x1 + $near &&
+                    [$pin yMax] >= $y0 - $near && [$pin yMin] <= $y1 + $near &&
+                    [$inst getPlacementStatus] eq "PLACED"} {
+                    lappend owners $inst
+                }
+            }
+        }
+    }
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
+        set grow $units
+        foreach inst [[block] getInsts] {
+            set cell [$inst getBBox]
+            if {[$cell xMax] < $x0 - $grow || [$cell xMin] > $x1 + $grow ||
+                [$cell yMax] < $y0 - $grow || [$cell yMin] > $y1 + $grow} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![$net isSpecial]} {
+                    lappend nets [$net getName]
+                }
+            }
+        }
+    }
+    return [list $violations [lsort -unique $nets] [lsort -unique $owners]]
+}
+
+# Where a route leaves violations, the cells whose pins the named nets reach
+# at a violation are legalized again with a site of room on each side, the
+# wires of the nets around them are removed, and the route is run again, up
+# to twice. Returns the violations left. One base left two end-of-line
+# faults on M2 between the pin of a cell and the abutting flip-flop, which
+# no route of the nets around them cleared without the move.
+proc clear_route_violations {name drc_report} {
+    global report_dir min_layer max_layer
+    for {set retry 1} {1} {incr retry} {
+        lassign [route_violations $drc_report] violations nets owners
+        if {$violations == 0 || $retry > 2 || ![llength $nets]} {
+            return $violations
+        }
+
+        global_route -start_incremental
+        if {[llength $owners]} {
+            set_placement_padding -instances $owners -left 1 -right 1
+            legalize $owners
+            set_placement_padding -instances $owners -left 0 -right 0
+            unroute $owners
+            foreach inst $owners {
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+                        lappend nets [$net getName]
+                    }
+                }
+            }
+            set nets [lsort -unique $nets]
+        }
+        foreach net_name $nets {
+            set net [[block] findNet $net_name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        puts "Route: $violations violations, [llength $owners] cells at them legalized with room\
+            ([lmap inst $owners { $inst getName }]), wires of [llength $nets] nets removed"
+        global_route -end_incremental -congestion_report_file $report_dir/${name}_congestion_$retry.rpt
+        global_connect
+        detailed_route \
+            -output_drc           $drc_report \
+            -bottom_routing_layer $min_layer \
+            -top_routing_layer    $max_layer \
+            -verbose              1
+    }
+}
+
 # A repair on the routed design: the script's new and resized cells are
 # legalized with every other cell held in place, and only the nets on them
 # are routed again. Returns the count of changed cells.
@@ -276,6 +429,7 @@ proc repair_routed {name script} {
         -bottom_routing_layer $min_layer \
         -top_routing_layer    $max_layer \
         -verbose              1
+    puts "ECO: [clear_route_violations $name $report_dir/${name}_route_drc.rpt] router violations left"
 
     set antennas [check_antennas -report_file $report_dir/${name}_antennas.rpt]
     puts "ECO: $antennas antenna violations"

@@ -21,6 +21,7 @@ detailed_route \
     -bottom_routing_layer $min_layer \
     -top_routing_layer    $max_layer \
     -verbose              1
+clear_route_violations 9_detail_route $drc_report
 
 # The router writes one entry for each violation that it leaves, and an
 # empty file when none is left

@@ -47,26 +47,6 @@ proc cell_state {} {
     return $state
 }
 
-# Only the given cells move. The others are locked for the legalizer and
-# placed again after it.
-proc legalize {moving} {
-    set free [dict create]
-    foreach inst $moving {
-        dict set free $inst 1
-    }
-    foreach inst [[block] getInsts] {
-        if {![dict exists $free $inst] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    detailed_placement
-    foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-            $inst setPlacementStatus PLACED
-        }
-    }
-}
-
 proc signal_net {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
