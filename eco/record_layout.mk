@@ -128,7 +128,7 @@ $(REC_ECO_DIR)/$(1).odb: $(REC_ECO_DIR)/$(1).sum
 	@rm -f $$@
 	$$(call rec_step,$(1),$$(REC_ENV) STAGE_NAME=$(1) STAGE_IN=$(REC_ECO_DIR)/$(2).odb REPAIR_GATES_ONLY=$(4) \
 		MAP_CELLS=$(REC_ECO_DIR)/$(3) MAP_GAINED=$(REC_ECO_DIR)/20_rec_map_gained.txt $$(PNR_TCL) eco/record/repair.tcl)
-	$$(call rec_step,$(1)_held,$$(REC_ROUTE_ENV) ROUTE_NAME=$(1) ROUTE_DB=$(REC_ECO_DIR)/$(1)_open.odb \
+	$$(call rec_step,$(1)_held,$$(REC_ROUTE_ENV) ROUTE_NAME=$(1) ROUTE_HOLD_MACRO_NETS=1 ROUTE_DB=$(REC_ECO_DIR)/$(1)_open.odb \
 		ROUTE_CELLS=$(REC_ECO_DIR)/$(1)_route_cells.txt ROUTE_OUT=$(REC_ECO_DIR)/$(1)_held.def \
 		$$(PNR_TCL) eco/threshold/route_held.tcl)
 	@python3 eco/threshold/splice.py $(REC_ECO_DIR)/$(1)_open.def $(REC_ECO_DIR)/$(1)_held.def \

@@ -51,6 +51,22 @@ proc routing_level {name} {
 # Held wires
 # ----------------------------------------------------------------------------
 
+# With ROUTE_HOLD_MACRO_NETS, nets on SRAM pins are held where they only
+# pass new cells' pins. The SRAM pins stand at the M4 pitch along the
+# macro's edge, and two read data nets released beside a record ECO repair
+# shorted there at every margin, as the router could not take those pins
+# again between held wires. The threshold ECO needs such nets released.
+set hold_macro_nets [expr {[info exists ::env(ROUTE_HOLD_MACRO_NETS)] && $::env(ROUTE_HOLD_MACRO_NETS) eq "1"}]
+
+proc on_macro {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # The wire of a net as special wiring of the same shapes
 proc hold_wire {net} {
     set wire [$net getWire]
@@ -369,7 +385,7 @@ proc reconnect {iterm net} {
 # The router needs the cells' Liberty views: without them it left 15,000
 # violations on the same nets
 proc held_route {margin extra} {
-    global setup_corner kit_dir route_bottom route_top clock_layers clock_top route_adjustment report_dir build_dir name
+    global hold_macro_nets setup_corner kit_dir route_bottom route_top clock_layers clock_top route_adjustment report_dir build_dir name
     read_libraries $setup_corner
     read_db $::env(ROUTE_DB)
     source $kit_dir/setRC.tcl
@@ -384,7 +400,7 @@ proc held_route {margin extra} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
-            if {[dict exists $extra [$net getName]] || [covers_access $net $zones]} {
+            if {[dict exists $extra [$net getName]] || (!($hold_macro_nets && [on_macro $net]) && [covers_access $net $zones])} {
                 odb::dbWire_destroy [$net getWire]
                 lappend released [$net getName]
                 lappend to_route [$net getName]
