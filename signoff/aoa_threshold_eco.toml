@@ -175,9 +175,9 @@ figure = "power_mw"
 max    = 111.4
 
 # Cells that the ECO added, removed, resized and moved, as a share of the
-# start's 90,893 instances (fill left out, spare cells in, as
+# start's 90,895 instances (fill left out, spare cells in, as
 # eco/threshold/change_report.py counts them from the start's DEF), under 1%
 [[goal]]
 figure = "eco_change_pct"
-value  = "(cells_added + cells_removed + cells_resized + cells_moved) / 90893 * 100"
+value  = "(cells_added + cells_removed + cells_resized + cells_moved) / 90895 * 100"
 max    = 1
