@@ -629,7 +629,9 @@ outline is kept as handed off, so the MAC array's zone is sized at 0.80
 density instead of 0.70, and the power and peak units' at 0.60 instead of
 the pin strip density of 50%. Scan flip-flops, taps, clock buffers and
 repair add to the utilization after the floorplan, and so do the spare
-cells of section 8 (208.7 um2), which bring the same netlist to 63.68%.
+cells of section 8 (214.8 um2). The netlist of the frozen block, with the
+core's view of the fabric reset of section 2.4 (67,685 logic cells), fills
+the core to 63.34% as well, and 63.69% with the spare cells.
 
 The zones follow the data flow from west to east, as the following table
 shows.
@@ -874,12 +876,14 @@ with spare buffers and inverters and by routing.
 9. RTL freeze
 =============
 
-Release 1.3 freezes the layout anew with the spare cells of section 8. Its
-RTL and synthesized netlist are release 1.1's, and its ports, pins, pin
-order and outline are unchanged, but every cell is placed and routed again
-around the spares, so the frozen block, the kit ECO and the threshold ECO
-are each signed off again on the new base. Releases 1.0 to 1.2 build from
-their own commits.
+Release 1.3 freezes the layout anew with the spare cells of section 8.
+Its RTL is release 1.1's with the core's view of the fabric reset taken
+from a ``clk_fabric`` register (section 2.4) and the MAC depth assertion
+made safe across a short core reset. Its ports, pins, pin order and
+outline are unchanged, but every cell is placed and routed again, so the
+frozen block, the kit ECO, the threshold ECO and the record ECO are each
+signed off again on the new base. Releases 1.0 to 1.2 build from their own
+commits.
 
 The RTL was first frozen at ``LANES`` = 16 with the reset synchronizer's
 OR form of the scan reset (section 2). Its synthesis counted 42,272 cells

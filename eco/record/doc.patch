@@ -106,7 +106,7 @@ diff --git a/doc/specification.rst b/doc/specification.rst
  2.5 Clock domain crossings
  --------------------------
  
-@@ -909,3 +935,7 @@
+@@ -918,3 +944,7 @@
  the peak shift of section 1.8 as a functional ECO on release 1.1's
  database, with the RTL change kept as a patch beside the frozen RTL. The
  run record Peak-Relative Threshold ECO gives the change and its layout.

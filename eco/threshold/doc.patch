@@ -58,7 +58,7 @@ index 85bef99..01101a9 100644
 +                                          the first UE that starts after the core applies the write uses the new ones
  ========================================= ==================================================================
 diff --git a/doc/specification.rst b/doc/specification.rst
-index bfae9cb..719f5bc 100644
+index d771fcd..afecf3c 100644
 --- a/doc/specification.rst
 +++ b/doc/specification.rst
 @@ -283,12 +283,19 @@ reads the whole map (512 line reads) and determines the following values.
@@ -141,7 +141,7 @@ index bfae9cb..719f5bc 100644
  steering line           fabric→core  operation, line address, 256-bit line
  steering answer         core→fabric  accept, 256-bit line (on the acknowledge)
  status                  core→fabric  enabled, idle, four 8-bit event counts
-@@ -889,4 +905,7 @@ review table or a failing test, and is recorded with that reason in
+@@ -898,4 +914,7 @@ review table or a failing test, and is recorded with that reason in
  runs/. Release 1.1 changed the RTL for the power goal that both sign-off
  configurations now carry, which release 1.0 missed, with the causes that
  the power breakdown ranks (``runs/power_breakdown.rst``). Its changes and
