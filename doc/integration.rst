@@ -96,7 +96,7 @@ model, than on the block. The check fails on any edge that reads more,
 and on any that reads more pessimistic than 2 ps or 1% of its arc in hold
 or 10 ps in setup. The late models keep the lumped load's own pessimism in
 setup at the long AHB write nets. In the views of release 1.3 (run
-handoff-9) it reaches 11.41 ps at SS and 10.12 ps at TT on the falling
+handoff-10) it reaches 11.41 ps at SS and 10.10 ps at TT on the falling
 edge of ``ahb_hwdata[30]``, beyond the 10 ps bound (section 8.4). The
 margins hold for a
 ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output, as the
@@ -481,11 +481,11 @@ peak shift field as a metal-only ECO on them (sections 1.9 and 8 of the
 Pamiers-AOA Specification). Its frozen block differs from release 1.1's by
 the spare cells and by the core's view of the fabric reset, which now
 starts from a ``clk_fabric`` register (section 3.1), and it was placed and
-routed anew (run lay-5). Outline, pins, pin order, LEF abstract and supply
+routed anew (run lay-9). Outline, pins, pin order, LEF abstract and supply
 grid are those of release 1.2, while every cell and wire below M8 may
 stand elsewhere. The kit ECO and the threshold ECO were made again on the
 new base, and the record ECO on the threshold ECO's database. The views of
-this release come from the record ECO's database (run handoff-9).
+this release come from the record ECO's database (run handoff-10).
 
 8.1 Record and registers
 ------------------------
@@ -541,7 +541,7 @@ that take the field were already in the netlist and in the chains. Chain 7
 holds one flip-flop more than in release 1.2, the ``clk_fabric`` register
 ``u_cdc.fabric_reset_sampled_n`` that samples ``rst_fabric_n`` for the
 core's view of the fabric reset. The chain lengths are given in the
-following table (scan chain reports of lay-5's base and of the record
+following table (scan chain reports of lay-9's base and of the record
 ECO).
 
 ========== =========== ============ ============ ============
