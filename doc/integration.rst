@@ -504,15 +504,15 @@ Item                Release 1.2    Release 1.3    Change
 8.2 Spare cells left for later changes
 --------------------------------------
 
-The record ECO reconnected 48 of the 2,014 spare cells of the base, so
-the spares of the following table are left (run lay-5, the record ECO's
+The record ECO reconnected 45 of the 2,014 spare cells of the base, so
+the spares of the following table are left (run lay-9, the record ECO's
 change report and the base's spare cell report).
 
 ==================== ====== ==== ========================================
 Master (``_75t_L``)  Placed Used Left
 ==================== ====== ==== ========================================
 ``SDFHx1``           212    0    212
-``BUFx4``            106    20   86
+``BUFx4``            106    17   89
 ``NOR2xp33``         106    10   96
 ``AND2x2``           106    5    101
 ``INVx1``            106    5    101
@@ -523,13 +523,13 @@ Master (``_75t_L``)  Placed Used Left
 ``AOI22xp5``         106    1    105
 other gates,         848    0    848 (NAND2, AOI21, XOR2, INVx3, BUFx2,
 buffers and ties                     TIEHI, TIELO)
-total                2,014  48   1,966
+total                2,014  45   1,969
 ==================== ====== ==== ========================================
 
-The ECO took 26 cells from the east channel, 20 from the MAC array column
+The ECO took 23 cells from the east channel, 20 from the MAC array column
 and 2 from the south band. By region, 891 cells are left in the south band
 (AHB ports), 531 in the MAC array column (register block, crossings,
-sequencer), 506 in the east channel (peak unit, record slice) and 38 in
+sequencer), 509 in the east channel (peak unit, record slice) and 38 in
 the west channel. Each group's inputs that the ECO did not reconnect stay
 on its tie-low nets.
 
