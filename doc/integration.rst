@@ -561,8 +561,8 @@ release 1.2 (section 7.2).
 ---------------
 
 Against the committed models of release 1.2, compared with their margins
-in the late model at SS (``scripts/compare_models.py``, run handoff-9),
-858 arcs moved by more than 2 ps or 1%, and the two arcs of
+in the late model at SS (``scripts/compare_models.py``, run handoff-10),
+862 arcs moved by more than 2 ps or 1%, and the two arcs of
 ``rst_fabric_n`` on ``clk_core`` are gone. Almost all of them moved
 because the block was placed and routed anew, and the clock tree with it.
 The following table gives each group's range at SS. A positive setup
@@ -573,78 +573,78 @@ gives a later output.
 Ports                                       Setup or output  Hold (ps)        Cause
                                             (ps)
 =========================================== ================ ================ ===============================================================
-``ahb_hrdata``                              -47.2 to +238.1  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
+``ahb_hrdata``                              -42.7 to +289.4  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
                                                                               the ``ID`` read path, by far the largest
-other AHB inputs                            -152.6 to +174.7 -114.8 to +90.0  new base, register block placed and routed anew
-``ahb_hreadyout``, ``ahb_hresp``, ``irq``   -48.0 to +60.9   none             new base
-``tap_*`` inputs                            -22.9 to +157.8  -143.2 to +17.7  new base, ingest placed and routed anew
-``tap_ready``                               -150.9 to -138.5 none             new base
-``rec_data[27:0]``, ``rec_data[127:32]``    -126.7 to +84.7  none             new base, record slice placed and routed anew
-``rec_data[31:28]``                         -52.0 to -4.5    none             the ECO's new cones and spare buffers on these bits
+other AHB inputs                            -152.7 to +176.5 -115.1 to +90.7  new base, register block placed and routed anew
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``   -49.0 to +60.5   none             new base
+``tap_*`` inputs                            -20.8 to +158.0  -143.4 to +17.6  new base, ingest placed and routed anew
+``tap_ready``                               -151.0 to -138.6 none             new base
+``rec_data[27:0]``, ``rec_data[127:32]``    -129.1 to +78.3  none             new base, record slice placed and routed anew
+``rec_data[31:28]``                         -52.1 to -19.6   none             the ECO's new cones and spare buffers on these bits
 ``rec_valid``                               -53.3 to -52.0   none             new base
-``rec_ready``                               -21.2 to -5.4    +2.3 to +8.5     new base
-``rst_core_n``                              +84.1            none             new base
-``rst_fabric_n``                            +7.7 to +27.3    -65.3 to -42.7   new base; arcs on ``clk_core`` gone, as the port now reaches
+``rec_ready``                               -19.9 to -4.7    +2.1 to +8.4     new base
+``rst_core_n``                              +83.2            none             new base
+``rst_fabric_n``                            +10.2 to +22.3   -65.0 to -42.2   new base; arcs on ``clk_core`` gone, as the port now reaches
                                                                               only ``clk_fabric`` registers (section 3.1)
-``scan_*``                                  -136.5 to +126.3 -124.8 to +2.1   new base, chains stitched anew
-``clk_core`` tree path                      +6.0 to +8.4     +14.5 to +16.2   tree built anew on the new base
-``clk_fabric`` tree path                    +3.1 to +7.6     +6.9 to +8.5     tree built anew on the new base
+``scan_*``                                  -138.7 to +125.2 -123.7 to -3.1   new base, chains stitched anew
+``clk_core`` tree path                      +6.1 to +8.4     +14.4 to +16.1   tree built anew on the new base
+``clk_fabric`` tree path                    +3.3 to +7.6     +7.1 to +8.8     tree built anew on the new base
 =========================================== ================ ================ ===============================================================
 
 Against the views of run handoff-8, made from the record ECO's database
-before the fabric reset changed, 850 arcs moved by more than 2 ps or 1% in
-the late model at SS (854 in the early one, 842 and 839 at TT, 833 and 835
+before the fabric reset changed, 846 arcs moved by more than 2 ps or 1% in
+the late model at SS (852 in the early one, 840 and 835 at TT, 828 and 829
 at FF). Every group of the table moved, as the following table gives at
 SS in the late model. The changed netlist was placed and routed anew with
-its clock trees in lay-5, so every port path moved with it. Beyond that,
+its clock trees in lay-9, so every port path moved with it. Beyond that,
 ``rst_fabric_n`` lost its arcs on ``clk_core``, and the record ECO drew
-other spare gates for ``rec_data[31:28]``, with 20 spare ``BUFx4`` where
+other spare gates for ``rec_data[31:28]``, with 17 spare ``BUFx4`` where
 it used 8.
 
 =========================================== ================ ================
 Ports                                       Setup or output  Hold (ps)
                                             (ps)
 =========================================== ================ ================
-AHB inputs                                  -122.2 to +154.9 -98.2 to +93.4
-AHB outputs and ``irq``                     -53.4 to +104.1  none
-``tap_*`` inputs                            -24.6 to +160.6  -139.3 to +14.3
-``tap_ready``                               -52.4 to -49.9   none
-``rec_data``                                -114.4 to +64.1  none
+AHB inputs                                  -121.4 to +156.7 -98.5 to +93.6
+AHB outputs and ``irq``                     -50.8 to +113.2  none
+``tap_*`` inputs                            -24.5 to +160.7  -139.4 to +14.1
+``tap_ready``                               -52.5 to -50.0   none
+``rec_data``                                -116.8 to +63.5  none
 ``rec_valid``                               -100.7 to -94.2  none
-``rec_ready``                               -16.4 to +1.9    +12.0
-``rst_core_n``, ``rst_fabric_n``            +15.7 to +70.2   -42.7 to -37.4
-``scan_*``                                  -135.1 to +90.1  -84.4 to +13.1
-``clk_core`` tree path                      -15.0 to -7.6    +10.6 to +10.9
-``clk_fabric`` tree path                    +8.4 to +15.7    +10.1 to +11.0
+``rec_ready``                               -15.1 to +2.6    +11.8
+``rst_core_n``, ``rst_fabric_n``            +18.2 to +69.2   -42.2 to -37.2
+``scan_*``                                  -137.2 to +89.2  -83.5 to +13.0
+``clk_core`` tree path                      -14.8 to -7.5    +10.5 to +10.8
+``clk_fabric`` tree path                    +8.6 to +15.7    +10.3 to +11.2
 =========================================== ================ ================
 
 The margins under the written driving cells (section 1.1) are given in
-the following table, the largest over the ports (run handoff-9).
+the following table, the largest over the ports (run handoff-10).
 
 ====== =================== =================== =================== ===================
 Corner Setup, inputs       Hold, inputs        Clock-to-output,    Clock-to-output,
                                                setup               hold
 ====== =================== =================== =================== ===================
-SS     103, up to 1.88 ps  131, up to 11.94 ps 138, up to 2.26 ps  173, up to 1.83 ps
-TT     102, up to 1.36 ps  131, up to 10.31 ps 138, up to 1.99 ps  173, up to 1.28 ps
-FF     102, up to 1.02 ps  114, up to 8.90 ps  138, up to 1.89 ps  165, up to 0.93 ps
+SS     103, up to 1.88 ps  131, up to 11.93 ps 138, up to 2.26 ps  173, up to 1.83 ps
+TT     102, up to 1.36 ps  131, up to 10.31 ps 138, up to 1.98 ps  173, up to 1.28 ps
+FF     102, up to 1.03 ps  114, up to 8.90 ps  138, up to 1.88 ps  166, up to 0.93 ps
 ====== =================== =================== =================== ===================
 
 The largest hold margins are those of the long AHB write nets, led by
-``ahb_hwdata[30]`` (11.94 ps on its falling edge at SS). The timing repair
+``ahb_hwdata[30]`` (11.93 ps on its falling edge at SS). The timing repair
 replaced that port's input buffer by a ``BUFx10_ASAP7_75t_L`` at
 x = 167.4 um, 72 um from its pin at x = 239.6 um on the south edge, so the
 model's lumped load on the port is large. Its late model also reads
-11.41 ps less setup slack on the falling edge at SS (978.57 ps against
-989.98 ps on the block) and 10.12 ps less at TT, beyond the 10 ps bound
+11.41 ps less setup slack on the falling edge at SS (975.63 ps against
+987.04 ps on the block) and 10.10 ps less at TT, beyond the 10 ps bound
 of section 1.1. ``make check_handoff`` on these views therefore passed 10
 of its 11 checks and failed ``driven`` on these two arcs. The error is on
 the safe side, as the SoC sees less setup slack at that port than the
 block has.
 
 The record ECO itself changes no clock net. Against the threshold ECO, its
-new wires raise the tree's extracted capacitance by 8.0 fF at SS and move
-4 sinks on one unchanged leaf of lane 1 by more than 2 ps, up to 3.01 ps at
-``u_lane[1].u_lane.operand_coef_im[1]`` (``make record_clock_change`` on
-the databases of lay-5). The SoC's clock budget and port timing must be
-read from the views of release 1.3.
+new wires raise the tree's extracted capacitance by 3.9 fF at SS, and every
+sink on the 462 unchanged leaves moves by less than 2 ps, at most 1.20 ps
+at ``u_ahb_regs.fab_cfg_thresh[8]`` on a ``clk_fabric`` leaf
+(``make record_clock_change`` on the databases of lay-9). The SoC's clock
+budget and port timing must be read from the views of release 1.3.
