@@ -773,8 +773,8 @@ largest hold margin at SS                        5.65 ps                  11.94 
 arcs moved against release 1.2, SS late model    836                      858, and 2 gone
 ================================================ ======================== ========================
 
-Against handoff-8's views, 850 arcs moved by more than 2 ps or 1% at SS
-(854 in the early model, 842 and 839 at TT, 833 and 835 at FF), because
+Against handoff-8's views, 848 arcs moved by more than 2 ps or 1% at SS
+(852 in the early model, 840 and 837 at TT, 831 and 833 at FF), because
 the whole block was placed and routed anew, and the arcs of
 ``rst_fabric_n`` on ``clk_core`` are gone (integration notes, section
 8.4). The driven failure is not mended. The flat sessions under the
