@@ -780,3 +780,66 @@ the whole block was placed and routed anew, and the arcs of
 8.4). The driven failure is not mended. The flat sessions under the
 driving cells took 128.5 to 148.6 s each, and the model sessions 67.0 to
 87.1 s.
+
+14. Release 1.3 views on the lay-9 layouts
+==========================================
+
+Run handoff-10 made the views with ``make handoff check_handoff`` from the
+record ECO's database of lay-9 (section 8 of the integration notes). Its
+spare cells stand where lay-5 placed them, and the record ECO was repaired
+and routed again. ``make views`` copied them, so the committed views
+under ``views/`` are those of handoff-10 and no longer those of handoff-9.
+The LEF and the pin order equal those of release 1.2. The margins under
+the driving cells, the largest over the ports, are given in the following
+table.
+
+====== ================== =================== ========================
+Corner Setup, inputs      Hold, inputs        Hold behind outputs
+====== ================== =================== ========================
+SS     103, up to 1.88 ps 131, up to 11.93 ps 173, up to 1.83 ps
+TT     102, up to 1.36 ps 131, up to 10.31 ps 173, up to 1.28 ps
+FF     102, up to 1.03 ps 114, up to 8.90 ps  166, up to 0.93 ps
+====== ================== =================== ========================
+
+The check printed, among its lines::
+
+    PASS  timing: 304 ports at SS, TT, FF, setup and clock-to-output slacks within the limit without the
+          margins, largest gap +2.30 ps at rec_data[39] (SS), rst_core_n under max-delay bounds not compared
+    PASS  hold: 304 ports at SS, TT, FF, hold and early clock-to-output slacks within the limit without the
+          margins, largest gap -1.26 ps at rec_data[72] (FF)
+    FAIL  driven: SS ahb_hwdata[30]: setup slack of the fall edge 975.63 ps through the late model,
+          987.04 ps flat, -11.41 ps beyond the pessimism bound of 10.00 ps (and 1 more)
+    check_handoff: 1 of 11 checks failed
+
+The other failing arc is again the same edge at TT, 1,017.48 ps through
+the model against 1,027.58 ps flat (-10.10 ps). The port's first cell is
+still ``rebuffer7729`` at x = 167.4 um, so the cause is that of section
+13. The failure reads pessimistic only, is not mended, and the views were
+committed with it.
+
+The following table gives the views against those of handoff-9.
+
+================================================ ======================== ========================
+Figure                                           handoff-9                handoff-10
+================================================ ======================== ========================
+``make check_handoff``                           10 of 11, ``driven``     10 of 11, ``driven``
+                                                 failed                   failed
+setup gaps under the driving cells               -11.41 ps                -11.41 ps
+                                                 (``ahb_hwdata[30]``, SS) (``ahb_hwdata[30]``, SS)
+largest hold margin at SS                        11.94 ps                 11.93 ps
+spare cells that the record ECO reconnected      48, 20 of them ``BUFx4`` 45, 17 of them ``BUFx4``
+arcs moved against release 1.2, SS late model    858, and 2 gone          862, and 2 gone
+arcs moved against handoff-8, SS late model      848, and 2 gone          846, and 2 gone
+================================================ ======================== ========================
+
+Against handoff-9's views, 159 arcs moved by more than 2 ps or 1% in the
+late model at SS (140 in the early model, 127 and 109 at TT, 93 and 85 at
+FF), and no arc was added or lost. Of those at SS, 34 are on
+``ahb_hrdata``, led by ``ahb_hrdata[0]``, whose path runs through the
+record ECO's spare gates of the ``ID`` read path and is up to 51.6 ps
+later. The other ``ahb_hrdata`` arcs moved by up to 14.1 ps and
+``rec_data[31]`` is up to 17.9 ps earlier. Every other arc at SS moved by
+at most 7.4 ps, and no clock tree path by more than 2 ps or 1% at any
+corner. The integration notes give the port timing of these views (section
+8.4). The flat sessions under the driving cells took 123.5 to 140.0 s
+each, and the model sessions 69.4 to 78.7 s.
