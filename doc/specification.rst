@@ -813,7 +813,7 @@ do-not-touch flip-flop, even one whose clock pin is tied. No step of this
 flow removes an unloaded flip-flop.
 
 The grid gives 106 groups in 45 tiles, 21 of them dense, on the frozen
-block of run lay-5. By region they stand as the following table shows.
+block of run lay-9. By region they stand as the following table shows.
 
 ======================================================= ====== ========== ============
 Region                                                  Groups Flip-flops Spare gates
