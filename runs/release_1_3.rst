@@ -12,6 +12,10 @@ their sign-offs with ``--release``, has not been run for this release, so
 that step is open. Timing, power and IR drop rest on the SRAMs'
 typical-only views and are estimates.
 
+The layouts recorded here build from commit ecf807e. After them, two
+reset faults were mended in the RTL and every configuration was placed,
+routed and signed off again (Fabric Reset View and Short Core Reset).
+
 Release 1.3 differs from release 1.2 (commit d2baf14) as follows.
 
 - The flow places 103 groups of spare cells after global placement

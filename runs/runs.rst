@@ -64,6 +64,8 @@ spare-3    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0
 signoff-27 7372e4a1 whole sign-off        +18.5      0.0      +7.3 n/a         clean           n/a
 spare-5    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0            41,194
 signoff-28 7372e4a1 whole, record         +18.5      0.0      +7.3 n/a         clean        41,194
+lay-9      adc85717 ECO, fill, GDS        +18.1      0.0      +8.1 0           0            41,144
+signoff-33 adc85717 whole, record         +32.2      0.0      +7.4 n/a         clean        41,144
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -304,7 +306,32 @@ violation.
 - ci-7: ``.ci/run`` on a clean clone of release 1.3 with the fix: 18 of
   18 steps in 9 min 9 s (CI Time record).
 
-``signoff.csv`` holds the main figures of signoff-28 for the frozen block,
+- base-1: ``make`` of every layout of commit ecf807e on this machine:
+  the threshold ECO gave the 691 changes of thr-eco-8 and the record ECO
+  the 44 reconnections of rec-eco-3 (``reset_mend.rst``).
+- fn-1: ``signoff run --only design,bench`` on the mended RTL: the fabric
+  reset run failed on its record take timed from the port.
+- part-1, part-2: ``signoff run --only logic,timing`` on the mended frozen
+  block. part-1 failed ``crossings`` and ``slack`` on the port's path
+  through a multiplexer that synthesis built with a redundant term; part-2,
+  with the OR form, passed.
+- lay-1 to lay-9: the four layouts made again on the mended RTL, with the
+  route fixes of ``reset_mend.rst``, section 3. lay-9 closed every stage.
+- signoff-32: whole sign-off of the frozen block of lay-5, stopped after
+  ``routing`` failed on two end-of-line faults left by detailed routing.
+- handoff-9, handoff-10: the hand-off views of the record ECO of lay-5 and
+  lay-9. ``check_handoff`` passed 10 of 11 checks on each, ``driven``
+  failing on the setup pessimism of ``ahb_hwdata[30]`` (``handoff.rst``,
+  sections 13 and 14). The committed views are handoff-10's.
+- signoff-33 to signoff-36: whole sign-offs of the four configurations of
+  lay-9 with ``--record`` (``reset_mend.rst``, section 4).
+- clock-change-7, clock-change-8: ``make threshold_clock_change`` and
+  ``make record_clock_change`` on lay-9: FAIL on 45 sinks of 5 leaves (up
+  to 3.19 ps), and PASS with every unchanged leaf within 1.20 ps.
+
+``signoff.csv`` holds the main figures of signoff-33 to signoff-36 for the
+frozen block, the kit ECO, the threshold ECO and the record ECO. Before the
+reset mend it held those of signoff-28 for the frozen block,
 of signoff-29 for the kit ECO, of signoff-30 for the threshold ECO and of
 signoff-31 for the record ECO. Before release 1.3 it held those of
 signoff-12, signoff-13 and signoff-22,
