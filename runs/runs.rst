@@ -329,6 +329,9 @@ violation.
   ``make record_clock_change`` on lay-9: FAIL on 45 sinks of 5 leaves (up
   to 3.19 ps), and PASS with every unchanged leaf within 1.20 ps.
 
+- ci-8: ``.ci/run`` on a clean clone of commit 785ad82 with an empty HOME,
+  beside signoff-36: 18 of 18 steps in 16 min 14 s.
+
 ``signoff.csv`` holds the main figures of signoff-33 to signoff-36 for the
 frozen block, the kit ECO, the threshold ECO and the record ECO. Before the
 reset mend it held those of signoff-28 for the frozen block,

@@ -1,0 +1,211 @@
+======================================
+Fabric Reset View and Short Core Reset
+======================================
+
+Two reset faults were found on the RTL of release 1.3, with the threshold
+and record patches applied, at 20 and 16 lanes.
+
+- A low pulse on ``rst_fabric_n`` between ``clk_fabric`` edges hung a
+  steering commit, a line fetch or a configuration transfer for good.
+  ``aoa_cdc`` cleared the capture stages of the core's view of the fabric
+  reset straight from the port, so such a pulse reset the core's side of
+  the line, configuration and status handshakes while the fabric domain,
+  which takes the port only at its clock edges, ran on. The core dropped
+  the line answer or the configuration acknowledge, and neither side moved
+  again.
+- A ``rst_core_n`` pulse shorter than a few core cycles fired
+  ``coefficient_path_depth`` one or two cycles after the synchronized reset
+  fell. That reset lasts only two cycles after a short pulse, while the
+  assertion's ``$past(mac_valid, 5)`` still reached samples from before it.
+
+1. Fix
+======
+
+The core's synchronizer now takes a ``clk_fabric`` register,
+``fabric_reset_sampled_n``, which samples the port at each rising edge, so
+the core sees a fabric reset only when the fabric domain takes one. The
+functional constraints lose the bound from ``rst_fabric_n`` into
+``clk_core``, and the crossing entries of the four configurations name the
+register in place of the port. ``coefficient_path_depth`` skips an edge
+whose five cycles of history hold the core reset. The specification's
+sections 2.3, 2.4 and 2.6 and the integration notes' section 3.1 give the
+new edges.
+
+The first form selected the port in scan mode with a multiplexer.
+Synthesis built it as an OA222 with the consensus term, which joined the
+port to the capture stages' clears with ``scan_mode`` low. Sign-off's
+``crossings`` check found the port unlisted there, and ``slack`` timed a
+recovery miss at every corner (run part-1)::
+
+    fail recovery/func/SS: -0.51251 ns (at least 0), rst_fabric_n to u_cdc.u_core_view_reset.capture2$_DFF_PN0_/RESETN
+
+The clear now takes the register ORed with ``scan_mode``, so that in scan
+mode no shifting register drives it, and part-2 passed ``crossings``,
+``slack`` and the other logic and timing checks.
+
+2. Bench
+========
+
+The bench's fabric reset run took the core's view of a bus release from
+the port and failed on the mended RTL (run fn-1). It now counts core edges
+from the ``clk_fabric`` edge that ends the reset. The fabric reset run
+ends with low pulses of 150 ps at six offsets from 100 to 850 ps after a
+rising edge, in the eight cycles after the address phase of 48 line
+commits, 48 fetches and 54 writes of ``GAIN``, ``THRESH`` and ``CTRL``.
+Six of the writes are timed so that the request rises at a fabric edge
+that a core edge meets, the only case in which the old RTL lost the
+configuration acknowledge. A UE measured with the last values written
+and the unchanged interrupt and count registers close the run. The core
+reset run ends with pulses of 150, 1 and 650 ps, clear of core edges,
+3,000, 11,000 and 20,000 cycles into symbol 0, and a UE whose record the
+model checks. The run ``reset_pulses`` gives both parts alone, at 16 lanes
+in ``make bench_lanes``.
+
+The following table gives the new checks on the RTL before and after the
+fix.
+
+=============================== =================================================================== ======
+Run                             Before the fix                                                      After
+=============================== =================================================================== ======
+``reset_pulses``, commits       commit of line 176, pulse 700 ps after the third edge of word 7's   pass
+                                address phase: no response in 100 fabric cycles
+``reset_pulses``, fetches       fetch of line 203, pulse 287 ps after the third edge: no response   pass
+                                in 100 fabric cycles
+``reset_pulses``, configuration write of ``GAIN``, pulse 850 ps after the third edge, request at    pass
+                                meeting edges: ``STATUS.config_busy`` still set
+``reset_pulses``, core pulses   ``coefficient_path_depth`` fails after each of the three pulses     pass
+``core_reset``                  ``coefficient_path_depth`` fails at 62.7 us                         pass
+=============================== =================================================================== ======
+
+The bench's other assertions that read a history were read for the same
+cause, and none needs a change. The record check is off while the core is
+in reset, pulses included, and the bus checks follow the level that the
+clock edges sample. No pulse lands while a count waits in the core to be
+sent, and the timed configuration writes rely on a request latency of
+three fabric edges, which the bench cannot see, so they would stop
+reaching the narrow case if that latency changed.
+
+3. Layouts
+==========
+
+The RTL change reaches every configuration, so each was made again by the
+Makefile's stages: the frozen block, then the kit ECO, the threshold ECO
+and the record ECO on it. Before the change, ``make`` rebuilt the four
+layouts of release 1.3 on this machine with the threshold ECO's 691 changes
+and the record ECO's 44 reconnections of thr-eco-8 and rec-eco-3 (run
+base-1). Three route faults showed on the new base, and each was mended in
+the route scripts.
+
+- Detailed routing left two end-of-line faults on M2 between an input pin
+  of ``u_power._14038_`` and the abutting flip-flop
+  ``u_power.square_high_low[0][9]``. The stage let them pass to the
+  project's route check, and the kit ECO stopped on them (lay-2). Routing
+  the named net again, and then the 53 nets around it, left them as they
+  were (lay-3, lay-4). Legalizing the cell again with a site of room on
+  each side and routing its nets again cleared them in the kit ECO (lay-5),
+  but sign-off's ``routing`` check then failed the frozen block itself
+  (signoff-32, stopped)::
+
+      fail rules/Lef58EolKeepOut/M2: 3 ... inst:u_power.square_high_low[0][9]$_DFF_P_ and u_power._07792_ at 251.480 9.324 um
+
+  The same retry now runs after every detailed route of the flow, the
+  routed repair and the kit ECO (``flow/common.tcl``). It moved that one
+  cell, and detailed routing ended clean (lay-6).
+- The record ECO's slew repair then released two read data nets of
+  steering RAM 6 that pass near its spare buffers, and their wires shorted
+  at the RAM's M4 pins at every margin of the held route (lay-6). A try
+  that released every held wire within 1 um of such a violation raised the
+  violations to thousands and was taken out (lay-7). The record ECO's
+  repair now keeps nets on SRAM pins held unless a violation names them.
+  The same rule on the threshold ECO left its patch route open (lay-8), so
+  that ECO keeps releasing them. lay-9 closed every stage.
+
+The ECOs on the new base compare with those of release 1.3 as the
+following table gives.
+
+============================== ========================== ==========================
+Figure                         Release 1.3 (kit-eco-6,    New base (lay-9)
+                               thr-eco-8, rec-eco-3)
+============================== ========================== ==========================
+Spare cells in the base        1,957 in 103 groups        2,014 in 106 groups
+Kit ECO barred cells replaced  1,540                      2,773
+Kit ECO other changes          331 (0.36%)                101 (0.11%)
+Threshold ECO start instances  92,785                     90,895
+Threshold ECO changes          365 added, 49 removed,     364 added, 51 removed,
+                               277 resized (44 moved)     299 resized (44 moved)
+Threshold, sign-off's count    0.79%                      0.83%
+Record ECO reconnected         44 (35 spares)             54 (45 spares)
+Record ECO nets rerouted       149                        169
+Record ECO masks               13, M8, M9, V7, V8 kept    13, M8, M9, V7, V8 kept
+Threshold clock change,        150 sinks on 10 leaves,    45 sinks on 5 leaves,
+unchanged leaves over 2 ps     up to 3.45 ps              up to 3.19 ps
+Record clock change,           17 sinks on 2 leaves,      none, largest 1.20 ps
+unchanged leaves over 2 ps     up to 3.60 ps
+============================== ========================== ==========================
+
+The spare count follows the placement, since a tile is dense by the share
+of its placed cells. The record ECO uses 17 spare ``BUFx4`` where it used
+8, for slew on the longer nets to the record slice's spare gates in this
+placement. The project's own checks on the new layouts passed: route,
+floorplan and scan shift on the frozen block, the kit ECO's and the
+threshold ECO's change counts, and the record ECO's metal-only check.
+
+4. Sign-off
+===========
+
+Each configuration of lay-9 had a whole run with ``--record``. The runs
+ended with the following lines::
+
+    SIGNOFF PASS aoa: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS aoa_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS aoa_threshold_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF FAIL aoa_record_eco (not signed off): 29 passed; failed: slack; not applicable: antenna, levels, faults, record
+
+The following table gives the main figures against those of release 1.3
+before the mend (signoff-28 to signoff-31).
+
+====================== ================================= =================================
+Figure                 Before (signoff-28 to -31)        After (signoff-33 to -36)
+====================== ================================= =================================
+Setup at SS            +18.5, +19.8, +19.8, +18.7 ps     +32.2, +18.9, +15.1, -101.7 ps
+Hold at FF             +7.3, +6.7, +6.7, +6.7 ps         +7.4, +6.2, +5.9, +5.9 ps
+IR drop, VDD           1.87, 1.89, 1.89, 1.89%           2.19, 2.22, 2.22, 2.22%
+Power at TT            110.44, 110.88, 110.96, 110.96 mW 110.30, 110.66, 110.73, 110.73 mW
+Bench run time         27.4, 38.2, 47.5, 51.8 s          31.2, 39.1, 50.7, 88.0 s
+====================== ================================= =================================
+
+The columns give the frozen block, the kit ECO, the threshold ECO and the
+record ECO in that order. The record ECO's run, which shared the machine
+with CI run ci-8, failed ``slack`` alone::
+
+    fail setup/func/SS: -0.10167 ns (at least 0), u_core_reset.settle2$_DFF_P_/QN to u_peak.hold_data[31]$_DFF_P_/D; 2 of 30344 endpoints miss, by 0.1083 ns in all
+
+The map stage put the cone of ``hold_data[31]`` on spare gates 57 to 70 um
+from the register. The path runs from the core reset through the
+threshold ECO's ``u_peak.thr_06959`` (NOR2xp67, six loads, 309 ps of slew)
+and five spare cells. The repair's two rounds of spare buffers took the
+worst end from -367.2 to -156.9 ps in their own timing. Its figures were
+left out of ``signoff.csv``, which keeps signoff-31's for that
+configuration. Timing, IR drop and power rest on the SRAMs'
+typical-only views and are estimates. The IR drop rose by about 0.3
+points in every configuration with the new placement, within the 3%
+limit. The mutant draws leave survivors 8, 93 and 94.
+
+The hand-off views were written again from the record ECO (handoff-10).
+``make check_handoff`` passed 10 of 11 checks: ``driven`` found the late
+SS model of ``ahb_hwdata[30]`` 11.41 ps more pessimistic in setup than the
+flat block, over its 10 ps bound, because the timing repair replaced the
+port's input buffer by a ``BUFx10`` 72 um from its pin (``handoff.rst``,
+sections 13 and 14).
+
+5. Not done
+===========
+
+- The clock change of both functional ECOs still misses the 2 ps bar on
+  unchanged leaves (``clock_change.rst``).
+- The record ECO of lay-9 misses setup at SS by 101.7 ps and is not signed
+  off.
+- No ``make signoff`` from a clean checkout was run for these layouts.
+- ``check_handoff`` misses its ``driven`` bound on ``ahb_hwdata[30]``.
+- The bench run time of the threshold and record configurations is over
+  the 40 s aimed at.

@@ -12,7 +12,7 @@ a 1.35 GHz core clock and a 450 MHz fabric clock, 275.400 by 229.500 um.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3, the record ECO's database (rec-eco-3),
+The routed block of release 1.3, the record ECO's database (lay-9),
 from west to east: the tap RAM columns,
 the west steering column, the MAC array, the east steering column, and
 the two power-map columns with the power and peak units between them. The
@@ -28,85 +28,115 @@ along the AHB and record ports (`runs/spare_cells.rst`).
 
 ## Status
 
-**Release 1.3** puts 1,957 spare cells into the frozen block and makes a
+**Release 1.3** puts 2,014 spare cells into the frozen block and makes a
 record change on them as a metal-only ECO: `rec_data[31:28]` carries the
 peak shift `K` of the UE's first-path search, 0 for an aborted UE, and
 `ID` reads 0x414F4103 (specification, sections 1.9 and 8). The RTL,
 bench, model and document changes are a second set of patches in
-`eco/record/`, applied after the threshold patches. The frozen block of
-release 1.3 differs from release 1.1's by its spare cells alone: same RTL,
-netlist proved equal by sign-off's `equiv` and `rtl` checks, pins and pin
-order unchanged, placed and routed anew around the spares. The kit ECO and
-the threshold ECO were made again on it with their methods, and the record
-ECO on the threshold ECO's database. Each configuration was signed off
-by a whole run of `signoff` in the release build, on the layouts that the
-sources of commit 052341c make (spare-5, kit-eco-6, thr-eco-8 and
-rec-eco-3): **SIGNOFF PASS** for `signoff/aoa.toml` (signoff-28),
-`signoff/aoa_eco.toml` (signoff-29), `signoff/aoa_threshold_eco.toml`
-(signoff-30) and `signoff/aoa_record_eco.toml` (signoff-31), each with
-`--record` (`runs/release_1_3.rst`). The figures below come from those
-runs. Later commits change own checks, the names of one flow stage's
-reports, documents and records, and the layouts that they make are the
-same, byte for byte (rebuild-1). A
-`make signoff` from a clean checkout of release 1.3, with `--release` for
-the four configurations, has not been run yet (open items).
+`eco/record/`, applied after the threshold patches.
+
+The frozen block of release 1.3 differs from release 1.1's by its spare
+cells and by a mend of two reset faults (`runs/reset_mend.rst`). The
+core's reset synchronizer for the fabric reset now takes a `clk_fabric`
+register that samples `rst_fabric_n`, so a low pulse between fabric edges,
+which resets nothing in the fabric domain, no longer resets the core's
+side of the steering, configuration and status handshakes, which had hung
+an AHB transfer for good. The MAC depth assertion no longer fires after a
+`rst_core_n` pulse shorter than a few core cycles. The bench drives such
+pulses during line commits, fetches, configuration writes and a pass, and
+each of those tests failed on the RTL before the mend. Pins and pin order
+are unchanged. The block was placed and routed anew, and the kit ECO, the
+threshold ECO and the record ECO were made again on it with their methods,
+after fixes to three route steps that the new layout needed.
+
+Each configuration had a whole run of `signoff` in the release build,
+on the layouts that the sources of commit 37cde98 make (run lay-9).
+**SIGNOFF PASS** for `signoff/aoa.toml` (signoff-33),
+`signoff/aoa_eco.toml` (signoff-34) and `signoff/aoa_threshold_eco.toml`
+(signoff-35), each with `--record`. **SIGNOFF FAIL** for
+`signoff/aoa_record_eco.toml` (signoff-36): every check passed but
+`slack`, which times setup at SS 101.7 ps short on two ends of the
+record ECO's new cones, so the record ECO of these layouts is not signed
+off (open items). Its figures were left out of `runs/signoff.csv`. The
+figures below come from those runs. A `make signoff` from a clean
+checkout, with `--release` for the four configurations, has not been run
+for these layouts.
 
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
 commit e4e310d (`runs/release_1_1.rst`) and release 1.0 that of commit
 eef998e (`runs/release_1_0.rst`). Each still builds from its own commit;
-this one builds release 1.3.
+this one builds release 1.3. The layouts of release 1.3 before the reset
+mend, signed off as signoff-28 to signoff-31, build from commit ecf807e
+(`runs/release_1_3.rst`).
 
 Timing, power and IR drop rest on the SRAMs' typical-only views and are
 estimates. `doc/integration.rst` describes the hand-off views for the SoC
 top, and `runs/` keeps the record of every run.
 
 The following table gives each target with its result on the four
-configurations of release 1.3, and on the threshold ECO of release 1.2
-(signoff-25) for comparison.
+configurations of release 1.3 (signoff-33 to signoff-36, own checks on
+lay-9), and on the threshold ECO of release 1.2 (signoff-25) for
+comparison.
 
 | Target | Limit | Frozen block 1.3 | Kit ECO 1.3 | Threshold ECO 1.3 | Record ECO 1.3 | Threshold ECO 1.2 | State |
 |---|---|---|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +18.5 ps | +19.8 ps | +19.8 ps | +18.7 ps | +16.8 ps | met |
-| Setup at TT and FF, outputs included | slack >= 0 | +152.3, +199.7 ps | +141.1, +193.8 ps | +141.2, +191.4 ps | +141.2, +191.8 ps | +108.6, +157.0 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +23.3, +15.3, +7.3 ps | +22.5, +12.7, +6.7 ps | +20.5, +11.6, +6.7 ps | +20.5, +11.6, +6.7 ps | +18.9, +8.8, +2.2 ps | met |
-| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.71 ns | +0.69 ns | +0.69 ns | +0.38 ns | +0.72 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 21.3 ps, 5.4 ps | 22.8 ps, 5.8 ps | 20.4 ps, 5.4 ps | 20.4 ps, 5.4 ps | 28.8 ps, 7.3 ps | met |
-| Clock-pin slew at TT | 60 ps | 38.3 ps | 40.2 ps | 40.3 ps | 40.3 ps | 45.8 ps | met |
-| Slew and capacitance at SS | 320 ps, Liberty | 262.8 ps, 14.5 fF | 265.1 ps, 16.2 fF | 268.6 ps, 16.2 fF | 270.9 ps, 16.2 fF | 252.9 ps, 17.5 fF | met |
-| Static IR drop per rail (estimate) | 3% | 1.87% VDD, 1.77% VSS | 1.89%, 1.79% | 1.89%, 1.79% | 1.89%, 1.79% | 1.75%, 1.65% | met |
-| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.4 mW | 110.9 mW | 111.0 mW | 111.0 mW, goal 111.4 mW | 110.9 mW | met |
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +32.2 ps | +18.9 ps | +15.1 ps | **-101.7 ps**, 2 ends | +16.8 ps | missed (record ECO) |
+| Setup at TT and FF, outputs included | slack >= 0 | +143.5, +194.0 ps | +134.2, +187.5 ps | +133.2, +186.9 ps | +133.2, +186.9 ps | +108.6, +157.0 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +15.0, +11.8, +7.4 ps | +15.4, +12.4, +6.2 ps | +15.0, +12.0, +5.9 ps | +15.0, +12.0, +5.9 ps | +18.9, +8.8, +2.2 ps | met |
+| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.87 ns | +0.84 ns | +0.80 ns | +0.58 ns | +0.72 ns | met |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 28.9 ps, 3.8 ps | 31.0 ps, 3.9 ps | 30.7 ps, 3.8 ps | 30.6 ps, 3.9 ps | 28.8 ps, 7.3 ps | met |
+| Clock-pin slew at TT | 60 ps | 36.4 ps | 38.7 ps | 42.5 ps | 42.4 ps | 45.8 ps | met |
+| Slew and capacitance at SS | 320 ps, Liberty | 263.3 ps, 16.1 fF | 245.8 ps, 17.4 fF | 245.8 ps, 17.4 fF | 310.0 ps, 17.4 fF | 252.9 ps, 17.5 fF | met |
+| Static IR drop per rail (estimate) | 3% | 2.19% VDD, 2.13% VSS | 2.22%, 2.15% | 2.22%, 2.15% | 2.22%, 2.15% | 1.75%, 1.65% | met |
+| Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.3 mW | 110.7 mW | 110.7 mW | 110.7 mW, goal 111.4 mW | 110.9 mW | met |
 | Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | 28,904 | 28,904 | met |
-| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,755 | same netlist | 67,919 | 67,941 | 67,919 | met |
-| SLVT share of instances (routed check) | 32% | 3.2% | not run | not run | 1.9% | 1.6% | met |
-| Spare cells | | 1,957 in 103 groups, 208.7 um2 | none used | none used | 35 used, 1,922 left | none placed | |
-| Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan, 63.68% with spares, 67.49% routed | same outline | same outline | same outline | same outline | met |
+| Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,661 | same netlist | 67,897 | 67,981 | 67,919 | met |
+| SLVT share of instances (routed check) | 32% | 5.3% | 2.1% | 2.2% | 2.2% | 1.6% | met |
+| Spare cells | | 2,014 in 106 groups, 214.8 um2 | none used | none used | 45 used, 1,969 left | none placed | |
+| Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan, 63.69% with spares, 67.40% routed | same outline | same outline | same outline | same outline | met |
 | Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met | met | met |
 | DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | clean | clean | met |
 | Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | pass | pass | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | met |
-| Bench run time in Verilator | 40 s | 27.4 s | 38.2 s | 47.5 s | 51.8 s | 37.7 s | missed (threshold, record) |
-| Scan shift through every chain | every bit | 8 chains, 12,635 flops | 8 chains, 12,635 flops | 8 chains, 12,679 flops | 8 chains, 12,679 flops | 8 chains, 12,679 flops | met |
-| Barred cells left, other instances changed | 0, under 5% | | 0 left, 331 changed (0.36%) | 0 left, 691 changed (0.74%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
-| Threshold ECO changes | under 1% of the start's instances | | | 365 added, 49 removed, 277 resized, 44 moved: 0.79% of 92,785 in sign-off | | 677 (0.76% of 89,564) | met |
-| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 44 cells reconnected (35 spares), 149 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
-| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | 150 sinks on 10 leaves over, up to 3.45 ps | 17 sinks on 2 leaves over, up to 3.60 ps | 12,440 sinks over, up to 23.96 ps | missed |
-| Hand-off views against the database | `make check_handoff` | | | | 11 of 11 checks (handoff-8) | 11 of 11 checks | met |
+| Bench run time in Verilator | 40 s | 31.2 s | 39.1 s | 50.7 s | 88.0 s, beside CI | 37.7 s | missed (threshold, record) |
+| Scan shift through every chain | every bit | 8 chains, 12,636 flops | 8 chains, 12,636 flops | 8 chains, 12,680 flops | 8 chains, 12,680 flops | 8 chains, 12,679 flops | met |
+| Barred cells left, other instances changed | 0, under 5% | | 0 left, 101 changed (0.11%) | 0 left, 714 changed (0.79%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
+| Threshold ECO changes | under 1% of the start's instances | | | 364 added, 51 removed, 299 resized, 44 moved: 0.83% of 90,895 in sign-off | | 677 (0.76% of 89,564) | met |
+| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 54 cells reconnected (45 spares), 169 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
+| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | 45 sinks on 5 leaves over, up to 3.19 ps | within, up to 1.20 ps | 12,440 sinks over, up to 23.96 ps | missed (threshold) |
+| Hand-off views against the database | `make check_handoff` | | | | 10 of 11 checks (handoff-10), `driven` over its bound | 11 of 11 checks | missed |
 
 The synthesis script has a guard of its own at 105,000 cells, and
-synthesis gave 67,790 cells with buffers and ties.
+synthesis gave 67,706 cells with buffers and ties.
 
 ## Open items
 
-- No `make signoff` from a clean checkout of release 1.3 has been run, so
-  release 1.3 is signed off configuration by configuration in this build
-  (signoff-28 to signoff-31), not yet with `--release` from a clean clone.
-- The clock change of the functional ECOs against their starts misses the
-  2 ps bar of R44 on unchanged leaves: the threshold ECO by up to 3.45 ps
-  on 10 leaves, the record ECO by up to 3.60 ps on 2 leaves of the record
-  slice, from new wires on M2 and M3 beside the clock pins' stubs, which
-  the held route leaves at the default spacing for pin access
-  (`runs/clock_change.rst`, section 8).
+- The record ECO of these layouts misses setup at SS by 101.7 ps on
+  `u_peak.hold_data[31]` and one more end (signoff-36). Its map stage put
+  the cone of that bit on spare gates 57 to 70 um from the register, and
+  the path runs from the core reset through the threshold ECO's
+  `u_peak.thr_06959` (NOR2xp67, six loads, 309 ps of slew) and five spare
+  cells. Its two repair rounds with spare buffers took the worst end from
+  -367.2 to -156.9 ps in their own timing, and no further round exists.
+  The record ECO of release 1.3's earlier layout (signoff-31) met setup.
+- No `make signoff` from a clean checkout has been run for these layouts,
+  so release 1.3 is signed off configuration by configuration in this
+  build (signoff-33 to signoff-36), not with `--release` from a clean
+  clone.
+- The threshold ECO's clock change misses the 2 ps bar of R44 on
+  unchanged leaves: 45 sinks on 5 leaves of the peak unit move by up to
+  3.19 ps at SS, from new wires on M2 and M3 beside the clock pins' stubs,
+  which the held route leaves at the default spacing for pin access
+  (`runs/clock_change.rst`, section 8). The record ECO now keeps every
+  unchanged leaf within 1.20 ps.
+- `make check_handoff` passes 10 of 11 checks on the views (handoff-10).
+  Its `driven` check finds the late SS model of `ahb_hwdata[30]` 11.41 ps
+  more pessimistic in setup than the flat block under the written driving
+  cell, over its 10 ps bound, and the TT one 10.12 ps. The timing repair
+  has replaced that port's input buffer by a `BUFx10` 72 um from its pin,
+  so the model's lumped load is large. The error is on the safe side
+  (`runs/handoff.rst`).
 - The record ECO touches 13 masks: its new wires lie on M1 to M3, but each
   net whose pins change is routed anew whole, so its old wires on M4 to
   M7 go too. A route that keeps those wires did not close
@@ -115,17 +145,27 @@ synthesis gave 67,790 cells with buffers and ties.
   field were already in the netlist; stitching a spare flop into a chain
   by metal was shown on a development copy only.
 - The own equivalence check of the record ECO's routed netlist
-  (`make record_equiv_routed`) gave no answer; sign-off's `equiv` and `rtl`
-  checks judge that netlist.
+  (`make record_equiv_routed`) gave no answer on the earlier layout and was
+  not run on these; sign-off's `equiv` and `rtl` checks judge that netlist.
 - No change of the threshold's size was tried on the spares, so each
   region's share of such a change rests on counts (R48).
-- The bench's run time depends on the machine's load: 27.4 to 47.5 s in
-  this build's sign-offs, run beside other jobs, against 40 s aimed at;
-  the record bench adds a run (about 50 s in all, measured alone).
+- The bench's run time in sign-off was 31.2 s for the frozen block, 39.1 s
+  for the kit ECO, 50.7 s for the threshold ECO and 88.0 s for the record
+  ECO, whose run shared the machine with a CI run, against 40 s aimed at.
+  The threshold and record configurations add runs of their own.
 - `rec_data` in the two cycles after `rst_core_n` falls is not checked by
   a bench run (R54).
-- Four mutants survive the release runs of 1.1 and 1.2 (8, 16, 93 and 94),
-  each traced to a change that no port can show (`runs/mutants.rst`).
+- Three mutants survive signoff-33 (8, 93 and 94), each traced to a change
+  that no port can show (`runs/mutants.rst`).
+- The reset pulse tests place no pulse while an event count waits in the
+  core to be sent, and the configuration writes timed to the one case that
+  lost the acknowledge rely on a request latency of three fabric edges,
+  which the bench cannot see.
+- Specification section 2.6 states that an event at one of the three
+  `clk_core` edges before `rst_core_n` falls is never counted. Read against
+  the RTL, a record or a dropped symbol at the second or third edge before
+  the fall may reach a status transfer that the fabric takes before it
+  sees the core reset, and so be counted. No run has tried it.
 - A core reset drops the event counts that no status transfer has carried
   to the fabric (specification, section 2.6).
 - The hand-off models carry their gap under the written SDC's driving
@@ -162,8 +202,9 @@ to a cache folder.
 
 CI runs its function and implementation steps in two chains side by
 side, at four threads each. A run of `.ci/run` from a clean clone of
-release 1.3's commit 4a44072, with an empty HOME, passed 18 of 18 steps in
-9 min 9 s (run ci-7, record CI Time). `make signoff` on a clean clone took
+commit 785ad82, with an empty HOME, passed 18 of 18 steps in 16 min 14 s
+beside a whole sign-off run (run ci-8); alone, on release 1.3's earlier
+commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make signoff` on a clean clone took
 91 minutes for release 1.2's three configurations
 (`runs/release_1_2.rst`); it has not been run for release 1.3's four.
 
