@@ -66,6 +66,9 @@ spare-5    7372e4a1 ECO, fill, GDS         +3.8      0.0       n/a 0           0
 signoff-28 7372e4a1 whole, record         +18.5      0.0      +7.3 n/a         clean        41,194
 lay-9      adc85717 ECO, fill, GDS        +18.1      0.0      +8.1 0           0            41,144
 signoff-33 adc85717 whole, record         +32.2      0.0      +7.4 n/a         clean        41,144
+signoff-34 adc85717 kit ECO, record       +18.9      0.0      +6.2 n/a         clean           n/a
+signoff-35 adc85717 threshold, record     +15.1      0.0      +5.9 n/a         clean           n/a
+signoff-36 adc85717 record ECO, FAIL     -101.7   -108.3      +5.9 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -324,7 +327,9 @@ violation.
   failing on the setup pessimism of ``ahb_hwdata[30]`` (``handoff.rst``,
   sections 13 and 14). The committed views are handoff-10's.
 - signoff-33 to signoff-36: whole sign-offs of the four configurations of
-  lay-9 with ``--record`` (``reset_mend.rst``, section 4).
+  lay-9 with ``--record``: SIGNOFF PASS for the frozen block, the kit ECO
+  and the threshold ECO, SIGNOFF FAIL for the record ECO on setup at SS,
+  -101.7 ps (``reset_mend.rst``, section 4).
 - clock-change-7, clock-change-8: ``make threshold_clock_change`` and
   ``make record_clock_change`` on lay-9: FAIL on 45 sinks of 5 leaves (up
   to 3.19 ps), and PASS with every unchanged leaf within 1.20 ps.
@@ -332,11 +337,11 @@ violation.
 - ci-8: ``.ci/run`` on a clean clone of commit 785ad82 with an empty HOME,
   beside signoff-36: 18 of 18 steps in 16 min 14 s.
 
-``signoff.csv`` holds the main figures of signoff-33 to signoff-36 for the
-frozen block, the kit ECO, the threshold ECO and the record ECO. Before the
-reset mend it held those of signoff-28 for the frozen block,
-of signoff-29 for the kit ECO, of signoff-30 for the threshold ECO and of
-signoff-31 for the record ECO. Before release 1.3 it held those of
+``signoff.csv`` holds the main figures of signoff-33 to signoff-35 for the
+frozen block, the kit ECO and the threshold ECO, and those of signoff-31
+for the record ECO, since signoff-36 failed. Before the reset mend it held
+those of signoff-28 for the frozen block, of signoff-29 for the kit ECO and
+of signoff-30 for the threshold ECO. Before release 1.3 it held those of
 signoff-12, signoff-13 and signoff-22,
 written by ``signoff run --record``; later runs are compared with them. Before release 1.1 it held those of signoff-6
 and signoff-8.
