@@ -184,7 +184,9 @@ The map stage put the cone of ``hold_data[31]`` on spare gates 57 to 70 um
 from the register. The path runs from the core reset through the
 threshold ECO's ``u_peak.thr_06959`` (NOR2xp67, six loads, 309 ps of slew)
 and five spare cells. The repair's two rounds of spare buffers took the
-worst end from -367.2 to -156.9 ps in their own timing. Its figures were
+worst end from -367.2 to -156.9 ps in their own timing. A third round
+(rec-10) found only a slew fix and left -136.5 ps, so it was taken out
+again and the record ECO made anew as lay-9's. Its figures were
 left out of ``signoff.csv``, which keeps signoff-31's for that
 configuration. Timing, IR drop and power rest on the SRAMs'
 typical-only views and are estimates. The IR drop rose by about 0.3

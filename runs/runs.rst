@@ -334,6 +334,9 @@ violation.
   ``make record_clock_change`` on lay-9: FAIL on 45 sinks of 5 leaves (up
   to 3.19 ps), and PASS with every unchanged leaf within 1.20 ps.
 
+- rec-10: a third repair round on the record ECO of lay-9: one slew fix,
+  the worst setup end left at -136.5 ps in the stage's timing; taken out,
+  and the record ECO made again as lay-9's (rec-11).
 - ci-8: ``.ci/run`` on a clean clone of commit 785ad82 with an empty HOME,
   beside signoff-36: 18 of 18 steps in 16 min 14 s.
 

@@ -118,7 +118,9 @@ synthesis gave 67,706 cells with buffers and ties.
   the path runs from the core reset through the threshold ECO's
   `u_peak.thr_06959` (NOR2xp67, six loads, 309 ps of slew) and five spare
   cells. Its two repair rounds with spare buffers took the worst end from
-  -367.2 to -156.9 ps in their own timing, and no further round exists.
+  -367.2 to -156.9 ps in their own timing. A third round, tried and not
+  kept (rec-10), found only a slew fix and left -136.5 ps, so the cone
+  needs spares nearer the register or another map, not more buffers.
   The record ECO of release 1.3's earlier layout (signoff-31) met setup.
 - No `make signoff` from a clean checkout has been run for these layouts,
   so release 1.3 is signed off configuration by configuration in this
