@@ -33,7 +33,7 @@ REC_ENV = BUILD_DIR=$(REC_ECO_DIR) KIT_DIR=$(KIT_DIR) FINAL_DIR=$(REC_ECO_FINAL)
           FUNC_SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 
 .PHONY: record_cones record_eco record_gds record_check record_except record_scan_check \
-        record_equiv_routed record_check_routed record_clock_report record_check_faults
+        record_equiv_routed record_check_routed record_clock_report record_check_faults record_map_faults
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -82,10 +82,12 @@ $(REC_PATCH): $(REC_ECO_DIR)/19_rec_cones.sum
 record_cones: $(REC_PATCH)
 
 # Spare cells chosen for the copied gates and registers, then connected
+REC_SPARE_ARGS = --patch $(REC_PATCH) --start $(REC_START_V) --start-def $(REC_START_DEF) --chains $(REC_START_CHAINS) \
+                 --lef $(THR_LEFS) --liberty $(REC_LIBERTY_FILES)
+
 $(REC_ECO_DIR)/20_rec_map.odb: $(REC_ECO_DIR)/20_rec_map.sum
 	@rm -f $@
-	$(call rec_step,20_rec_spares,python3 eco/record/spare_map.py --patch $(REC_PATCH) --start $(REC_START_V) \
-		--start-def $(REC_START_DEF) --chains $(REC_START_CHAINS) --lef $(THR_LEFS) --liberty $(REC_LIBERTY_FILES) \
+	$(call rec_step,20_rec_spares,python3 eco/record/spare_map.py $(REC_SPARE_ARGS) \
 		--out $(REC_MAP) --chains-out $(REC_CHAINS) --report $(REC_ECO_DIR)/reports/20_rec_map.rpt)
 	$(call rec_step,20_rec_map,$(REC_ENV) ECO_START=$(REC_START) MAP_FILE=$(REC_MAP) \
 		MAP_UNROUTE=$(if $(filter held,$(REC_ROUTE)),1,0) $(PNR_TCL) eco/record/map.tcl)
@@ -213,6 +215,13 @@ record_check_faults: $(REC_ECO_DIR)/23_rec_final.odb
 			echo "missed  $$fault: exit $$status, no FAIL line for $$check"; exit 1; \
 		fi; \
 	done
+
+# The spare map's check of each gate that replaces a copied cone must refuse
+# that gate with another operand and with another master
+record_map_faults: $(REC_PATCH)
+	@mkdir -p $(REC_ECO_DIR)/faults
+	@python3 eco/record/spare_map.py $(REC_SPARE_ARGS) --faults --out $(REC_ECO_DIR)/faults/map.tcl \
+		--chains-out $(REC_ECO_DIR)/faults/chains.rpt --report $(REC_ECO_DIR)/faults/map.rpt
 
 # Scan shift through every chain of the ECO's netlist, with its own chain
 # report

@@ -99,7 +99,7 @@ CHECK_STEPS=(
     "scan_record        make record_scan_check"
     "clocks_record      make record_clock_report"
     "change_record      make record_clock_change"
-    "faults_record      make record_check_faults"
+    "faults_record      make record_check_faults record_map_faults"
 )
 
 # Steps of one chain in turn. Each step's output is kept in its own log and

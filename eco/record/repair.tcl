@@ -144,7 +144,44 @@ proc buffer_driver {iterm master why} {
 
 # A spare buffer beside the driver of a start net that the change gave new
 # loads: those loads move to a new net that the buffer drives, so that the
-# start net's own paths no longer see their wire
+# start net's own paths no longer see their wire. No spare stands nearer
+# than some 20 um to some drivers, so the buffer's own wire still loads the
+# net: where one of the net's own loads has less setup slack (ps) than
+# this, its other loads with as much or more move behind the buffer too,
+# leaving the driver its binding loads. Scan and clock pins stay. Own
+# loads move only behind a shield whose new loads lie within this many um of
+# the driver: a shield that reached 209 um, on the reset tree, needed a
+# second buffer for its slew, and its own loads then missed setup by 4 ps.
+set transfer_slack 100.0
+set transfer_reach 150.0
+
+proc own_loads {net reach} {
+    if {$reach > [to_dbu $::transfer_reach]} {
+        return {}
+    }
+    set moves {}
+    set binding 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [string match spare_* [[$iterm getInst] getName]]} {
+            continue
+        }
+        set pin_name [[$iterm getMTerm] getName]
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || $pin_name in {SI SE CLK}} {
+            continue
+        }
+        set slack [get_property [sta::db_to_sta_pin $iterm] slack_max]
+        if {[string is double -strict $slack] && $slack < $::transfer_slack} {
+            set binding 1
+            continue
+        }
+        lappend moves [list [[$iterm getInst] getName] $pin_name]
+    }
+    if {!$binding} {
+        return {}
+    }
+    return $moves
+}
+
 proc shield {net why} {
     global connect fixes index gained
     set driver ""
@@ -175,7 +212,22 @@ proc shield {net why} {
     if {!$moved} {
         return 0
     }
-    lappend fixes "[$buffer getName] shields [$net getName] from [llength [dict get $gained [$net getName]]] new loads: $why"
+    lassign [centre_of $driver] dx dy
+    set reach 0
+    foreach load [dict get $gained [$net getName]] {
+        lassign [centre_of [[[block] findInst [lindex $load 0]] findITerm [lindex $load 1]]] lx ly
+        set reach [expr {max($reach, abs($lx - $dx) + abs($ly - $dy))}]
+    }
+    set own [own_loads $net $reach]
+    foreach load $own {
+        lassign $load inst_name pin
+        lappend connect [list $inst_name $pin $net_name]
+    }
+    set also ""
+    if {[llength $own]} {
+        set also " and [llength $own] of its own loads"
+    }
+    lappend fixes "[$buffer getName] shields [$net getName] from [llength [dict get $gained [$net getName]]] new loads$also: $why"
     return 1
 }
 
@@ -370,9 +422,13 @@ foreach entry $connect {
 set touched [lsort -unique $touched]
 set unrouted [unroute_nets [lmap name $touched { [block] findNet $name }]]
 puts "Record ECO: [llength $touched] nets with changed pins, [llength $unrouted] of them had wires"
-# Every reconnected cell, for the change report, and this stage's own,
-# whose pins the route makes reachable
+# Every reconnected cell, for the change report, and this stage's spare
+# cells, whose pins the route makes reachable. A start cell whose pin moves
+# to another net had a wire on that pin, which its old net's unrouting
+# frees: releasing the wires over such pins too rerouted 158 nets in the
+# peak unit's threshold logic, and a path through them lost 25 ps. Pins
+# that the route can't reach still release the held nets that block them.
 write_list $build_dir/${stage}_cells.txt [lsort -unique [concat [read_list $::env(MAP_CELLS)] $cells]]
-write_list $build_dir/${stage}_route_cells.txt [lsort -unique $cells]
+write_list $build_dir/${stage}_route_cells.txt [lsort -unique [lsearch -all -inline -glob $cells spare_*]]
 write_list $build_dir/${stage}_fixes.txt $fixes
 save_stage ${stage}_open

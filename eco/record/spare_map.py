@@ -263,6 +263,247 @@ class Library:
 
 
 # ----------------------------------------------------------------------------
+# Cones that one spare gate can replace
+# ----------------------------------------------------------------------------
+
+class StartValues:
+    """Values of start nets over random patterns of their leaves (flops,
+    macros, clock gates and ports), each cone evaluated once on demand."""
+
+    def __init__(self, netlist, lef, simulator):
+        self.netlist, self.lef, self.simulator = netlist, lef, simulator
+        self.values = {}
+
+    def leaf_key(self, net):
+        source = self.netlist.driver.get(net)
+        if source is None:
+            return ("undriven", net)
+        inst, pin = source
+        if inst == "PORT":
+            return ("port", net)
+        kind = kind_of(self.netlist.masters[inst])
+        if kind == "gate" or kind == "tie":
+            return None
+        return ("leaf", inst, pin)
+
+    def value(self, net):
+        stack = [(net, False)]
+        values, netlist = self.values, self.netlist
+        while stack:
+            current, expanded = stack.pop()
+            if current in values:
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                values[current] = self.simulator.leaf(key)
+                continue
+            inst, pin = netlist.driver[current]
+            master = netlist.masters[inst]
+            if kind_of(master) == "tie":
+                values[current] = self.simulator.mask if master.startswith("TIEHI") else 0
+                continue
+            function, names = self.simulator.gate(master, pin)
+            inputs = [netlist.pins[inst][name] for name in names]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in values)
+                continue
+            values[current] = function(*(values[other] for other in inputs)) & self.simulator.mask
+        return values[net]
+
+    def support(self, net, memo):
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in memo:
+                continue
+            key = self.leaf_key(current)
+            if key is not None:
+                memo[current] = frozenset([key])
+                continue
+            inst, _ = self.netlist.driver[current]
+            master = self.netlist.masters[inst]
+            inputs = [other for name, other in self.netlist.pins[inst].items()
+                      if self.lef[master][name] != "OUTPUT"]
+            if not expanded:
+                stack.append((current, True))
+                stack.extend((other, False) for other in inputs if other not in memo)
+                continue
+            memo[current] = frozenset().union(*(memo[other] for other in inputs))
+        return memo[net]
+
+
+def patch_gates_of(patch, names):
+    """The patch's copied gates of the given names, connections as a dict."""
+    found = []
+    for name, master, pins, source in patch["patch_gates"]:
+        if name in names:
+            found.append((name, master, dict(zip(*[iter(tcl_list(pins))] * 2)), source))
+    return found
+
+
+def gate_values(simulator, gates, start_values, net, memo):
+    """Value of a net of the copied cones, over the start's patterns."""
+    if net in memo:
+        return memo[net]
+    if net not in gates:
+        memo[net] = start_values.value(net)
+        return memo[net]
+    master, output, connections = gates[net]
+    function, names = simulator.gate(master, output)
+    memo[net] = function(*(gate_values(simulator, gates, start_values, connections[name], memo)
+                           for name in names)) & simulator.mask
+    return memo[net]
+
+
+def rematch(patch_gates, rewire_nets, start, lef, library, functions, report, faults=None):
+    """Each changed end point whose copied cone takes two spare cells or
+    more, where one spare gate of two nets that the change already reads (or
+    that drive those nets' start gates) gives the same function, takes that
+    gate. The function must agree on two independent sets of random
+    patterns, and on every assignment of the leaves when there are at most
+    20 of them. Returns the copied gates with such cones replaced."""
+    first = Simulator(functions, 4096, 11)
+    second = Simulator(functions, 4096, 12)
+    exact_limit = 20
+    by_output = {}
+    for name, master, connections, source in patch_gates:
+        for pin, net in connections.items():
+            if lef[master][pin] == "OUTPUT":
+                by_output[net] = (name, master, pin, connections)
+    # Nets that the change reads: inputs of copied gates that are start nets
+    read = set()
+    for name, master, connections, _ in patch_gates:
+        for pin, net in connections.items():
+            if lef[master][pin] != "OUTPUT" and net not in by_output:
+                read.add(net)
+    loads = collections.Counter()
+    for name, master, connections, _ in patch_gates:
+        for pin, net in connections.items():
+            if lef[master][pin] != "OUTPUT" and net in by_output:
+                loads[net] += 1
+
+    def cone(net):
+        """Copied gates that feed only this end's net."""
+        found, stack = [], [net]
+        while stack:
+            current = stack.pop()
+            if current not in by_output:
+                continue
+            name, master, _, connections = by_output[current]
+            if current != net and (loads[current] > 1 or current in rewire_nets):
+                continue
+            found.append(name)
+            stack.extend(other for pin, other in connections.items() if lef[master][pin] != "OUTPUT")
+        return found
+
+    def expanded(nets):
+        """The nets and the inputs of the start gates that drive them."""
+        found = set(nets)
+        for net in nets:
+            source = start.driver.get(net)
+            if source and source[0] != "PORT" and kind_of(start.masters[source[0]]) == "gate":
+                master = start.masters[source[0]]
+                found.update(other for pin, other in start.pins[source[0]].items() if lef[master][pin] != "OUTPUT")
+        return found
+
+    two_input = []
+    for master, output, function, names in library.masters:
+        if len(names) == 2:
+            two_input.append((master, output, function, names))
+    replaced = {}
+    supports = {}
+    starts = [StartValues(start, lef, first), StartValues(start, lef, second)]
+    gate_nets = {net: (master, pin, connections) for net, (_, master, pin, connections) in by_output.items()}
+    # A gate whose value differs from the end's on some pattern is refused
+    # (faults collects the check's verdicts on wrong gates)
+    for net in sorted(rewire_nets):
+        if net not in by_output:
+            continue
+        names = cone(net)
+        cells = 0
+        for other, (name, master, pin, connections) in by_output.items():
+            if name not in names:
+                continue
+            inputs = sorted(key for key in connections if lef[master][key] != "OUTPUT")
+            mapped = library.map(gate_table(library.simulator, master, pin, inputs), len(inputs))
+            # A gate with no mapping counts as dear
+            cells += len(mapped) if mapped is not None else 9
+        if cells < 2:
+            continue
+        leaves = set()
+        for other, (name, master, pin, connections) in by_output.items():
+            if name in names:
+                leaves.update(value for key, value in connections.items()
+                              if lef[master][key] != "OUTPUT" and value not in by_output)
+        candidates = sorted(expanded(leaves) | read)
+        targets = [gate_values(simulator, gate_nets, values, net, {}) for simulator, values in zip((first, second), starts)]
+        values = [{candidate: values.value(candidate) for candidate in candidates} for values in starts]
+        found = []
+        for master, output, function, pins in two_input:
+            for index, a in enumerate(candidates):
+                for b in candidates[index + 1:]:
+                    for x, y in ((a, b), (b, a)):
+                        if all(function(value[x], value[y]) & simulator.mask == target
+                               for value, target, simulator in zip(values, targets, (first, second))):
+                            found.append((x not in read or y not in read, master, pins, x, y))
+                            break
+        def verify(master, pins, x, y):
+            """How the gate was found equal to the end's net, or None: two
+            sets of random patterns, then every assignment of the leaves
+            that either side reads when there are few enough."""
+            function, order = first.gate(master, [key for key in lef[master] if lef[master][key] == "OUTPUT"][0])
+            for simulator, values, target in zip((first, second), starts, targets):
+                operands = {pins[0]: values.value(x), pins[1]: values.value(y)}
+                if function(*(operands[pin] for pin in order)) & simulator.mask != target:
+                    return None
+            support = starts[0].support(x, supports) | starts[0].support(y, supports)
+            for leaf in leaves:
+                support |= starts[0].support(leaf, supports)
+            if len(support) > exact_limit:
+                return f"two sets of 4,096 random patterns ({len(support)} leaves)"
+            exact_check = Simulator(functions, 1 << len(support), 0)
+            ordered = sorted(support)
+            words, _ = variable_words(len(ordered))
+            exact_check.leaf_values = dict(zip(ordered, words))
+            check = StartValues(start, lef, exact_check)
+            target = gate_values(exact_check, gate_nets, check, net, {})
+            operands = {pins[0]: check.value(x), pins[1]: check.value(y)}
+            if function(*(operands[pin] for pin in order)) & exact_check.mask != target:
+                return None
+            return f"every assignment of {len(ordered)} leaves"
+
+        for _, master, pins, x, y in sorted(found):
+            how = verify(master, pins, x, y)
+            if how is None:
+                continue
+            output = [key for key in lef[master] if lef[master][key] == "OUTPUT"][0]
+            replaced[net] = (names, (f"{by_output[net][0]}_re", master, {pins[0]: x, pins[1]: y, output: net},
+                                     f"{net} = {master.split('_')[0]}({x}, {y})"))
+            report.append(f"{net}: {cells} spare cells -> {master.split('_')[0]}({x}, {y}), checked on {how}")
+            if faults is not None:
+                # The check must refuse the gate with another of the nets
+                # read, with its operands' roles changed, and another master
+                others = [other for other in candidates if other not in (x, y)]
+                wrong = [("operand", master, pins, x, others[0]), ("master", None, pins, x, y)]
+                for other_master, _, _, other_pins in two_input:
+                    if other_master != master:
+                        wrong[1] = ("master", other_master, other_pins, x, y)
+                        break
+                for kind, bad_master, bad_pins, bad_x, bad_y in wrong:
+                    refused = bad_master is not None and verify(bad_master, bad_pins, bad_x, bad_y) is None
+                    faults.append((refused, f"{net}: {kind} fault {bad_master.split('_')[0] if bad_master else '-'}"
+                                            f"({bad_x}, {bad_y})"))
+            break
+    dropped = set()
+    for names, _ in replaced.values():
+        dropped.update(names)
+    kept = [gate for gate in patch_gates if gate[0] not in dropped]
+    kept += [gate for _, gate in (replaced[net] for net in sorted(replaced))]
+    return kept, dropped
+
+
+# ----------------------------------------------------------------------------
 # Mapping
 # ----------------------------------------------------------------------------
 
@@ -284,13 +525,16 @@ def main():
     parser.add_argument("--out", required=True, help="reconnections as Tcl data")
     parser.add_argument("--chains-out", required=True, help="chain report after the change")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--faults", action="store_true",
+                        help="only show that the check of each replacing gate refuses wrong gates")
     args = parser.parse_args()
 
     lef = read_lef_pins(args.lef)
     patch = read_patch(args.patch)
     start = Netlist(args.start, lef, "start")
     places = read_places(args.start_def)
-    simulator = Simulator(read_liberty_functions(args.liberty), 64, 1)
+    functions = read_liberty_functions(args.liberty)
+    simulator = Simulator(functions, 64, 1)
 
     # Spare cells: free while their output is open
     spares = collections.defaultdict(list)
@@ -321,6 +565,23 @@ def main():
     for name, master, pins, source in patch["patch_gates"]:
         connections = dict(zip(*[iter(tcl_list(pins))] * 2))
         gates.append((name, master, connections, source))
+
+    # Cones of changed end points that one spare gate of nets already read
+    # can replace
+    rematched = []
+    rewire_nets = set(net for _, _, net in patch["patch_rewire"])
+    faults = [] if args.faults else None
+    gates, dropped = rematch(gates, rewire_nets, start, lef, library, functions, rematched, faults)
+    if faults is not None:
+        for refused, text in faults:
+            print(f"{'caught' if refused else 'missed'}  {text}")
+        if not faults:
+            print("missed  no replacing gate, so no fault was planted")
+        return 0 if faults and all(refused for refused, _ in faults) else 1
+    for name, master, connections, _ in patch_gates_of(patch, dropped):
+        for pin, net in connections.items():
+            if lef[master][pin] == "OUTPUT" and net not in rewire_nets:
+                new_nets.discard(net)
 
     while True:
         mapped, short = {}, None
@@ -641,6 +902,9 @@ def main():
         line("Free spare cells by master before the change:")
         for master in sorted(spares):
             line(f"    {master:28s} {len(spares[master]):5d}   used {by_master[master]}")
+        line("Cones of changed end points that one spare gate replaces:")
+        for text in rematched:
+            line(f"    {text}")
         line("Copied gates:")
         for text in cell_lines:
             line(f"    {text}")
