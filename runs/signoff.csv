@@ -28,19 +28,19 @@ aoa_eco,synth_cells,67682
 aoa_eco,timed_endpoints,60860
 aoa_eco,wire_length_um,934028
 aoa_record_eco,bench_symbol_cycles,28904
-aoa_record_eco,cell_area_um2,10499.2
+aoa_record_eco,cell_area_um2,10445.5
 aoa_record_eco,core_area_um2,61041.8
 aoa_record_eco,die_area_um2,63204.3
-aoa_record_eco,excepted_endpoints,9770
-aoa_record_eco,exceptions,14
-aoa_record_eco,hold_slack_ns,0.006673
-aoa_record_eco,max_delays_ns,12.482
+aoa_record_eco,excepted_endpoints,9606
+aoa_record_eco,exceptions,13
+aoa_record_eco,hold_slack_ns,0.005919
+aoa_record_eco,max_delays_ns,10.741
 aoa_record_eco,period_ns,0.741
-aoa_record_eco,power_mw,110.963
-aoa_record_eco,setup_slack_ns,0.018704
-aoa_record_eco,synth_cells,67980
-aoa_record_eco,timed_endpoints,61040
-aoa_record_eco,wire_length_um,944573
+aoa_record_eco,power_mw,110.733
+aoa_record_eco,setup_slack_ns,0.019638
+aoa_record_eco,synth_cells,68005
+aoa_record_eco,timed_endpoints,61042
+aoa_record_eco,wire_length_um,944506
 aoa_threshold_eco,bench_symbol_cycles,28904
 aoa_threshold_eco,cell_area_um2,10445.5
 aoa_threshold_eco,core_area_um2,61041.8
