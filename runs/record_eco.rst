@@ -51,6 +51,12 @@ master computes takes one cell. NOR3, NOR4, OAI32, AOI221 and A2O1A1I are
 split into two or three cells by a disjoint decomposition, and each
 mapping is checked against the gate's truth table.
 
+From run rec-12 on, the map also replaces the copied cone of a changed end
+point by one spare gate of nets that the change already reads, where that
+gate gives the same function, and the repair moves a start net's own
+slack-rich loads behind its shield buffer and releases wires only over
+spare cells' pins (``reset_mend.rst``, section 5).
+
 2. Changes
 ==========
 

@@ -200,13 +200,108 @@ flat block, over its 10 ps bound, because the timing repair replaced the
 port's input buffer by a ``BUFx10`` 72 um from its pin (``handoff.rst``,
 sections 13 and 14).
 
-5. Not done
+5. Record ECO mapped and repaired anew (rec-12)
+===============================================
+
+signoff-36's miss came from the map, not from too few buffers. The record
+netlist builds ``hold_data[31]``'s D as an inverter of a net that the cone
+comparison matched by value to the threshold ECO's reset NOR2
+``u_peak.thr_06959`` (six loads), followed by a NOR2 with the abort term.
+Bits 28 to 30 take one NOR2 each of ``u_peak._01376_`` (reset or abort)
+and the threshold register's ``QN``. Three changes were made to the record
+ECO's stages (commit db7bc1a), and the record ECO was made again on
+lay-9's threshold ECO (rec-12). The base, the kit ECO and the threshold
+ECO are unchanged.
+
+- The spare map (``eco/record/spare_map.py``) replaces the copied cone of
+  a changed end point that takes two spare cells or more by one spare
+  gate of two nets that the change already reads, or that drive those
+  nets' start gates, where that gate gives the end's net on two sets of
+  4,096 random patterns and on every assignment of the leaves that either
+  side reads (9 and 4 leaves here). ``hold_data[31]`` became
+  ``NOR2(_01376_, thr_00130)``, as bits 28 to 30 are, and each
+  ``rec_data[31:28]`` one NOR2 of the reset and the inverted field bit in
+  place of an ``AND2x2`` and an inverter. ``make record_map_faults``
+  shows the check refusing each of the five gates with another operand
+  and with another master (10 of 10 caught).
+- The repair's shield of a start net, a spare ``BUFx4`` beside its driver
+  that takes the new loads, also takes the net's own loads with 100 ps of
+  setup slack or more where another own load has less, and where the new
+  loads lie within 150 um of the driver. No spare stands nearer than
+  20.7 um to the ``ue_thresh`` registers, so a shield's own wire still
+  loaded ``ue_thresh[9]``'s ``QN`` (24 loads, 18.5 fF) and left
+  ``peak_floor[0]`` at -14.3 ps in the stage's timing. With 14 of its
+  loads behind the shield, the ``QN`` keeps 10. A shield on the reset
+  tree whose new loads lay 209 um away needed a second buffer for slew,
+  and its own loads then missed by 4 ps, hence the 150 um reach.
+- The repair's held route releases wires only over spare cells' pins. A
+  start cell whose pin moves to another net had a wire on that pin, which
+  the old net's unrouting frees. Releasing over those pins too rerouted
+  158 nets in the peak unit's threshold logic, and a path through them
+  lost 25 ps; the first round now releases 43.
+
+The stages' own timing at SS went as the following table gives.
+
+========================================== ============== ==============
+Figure                                     lay-9          rec-12
+========================================== ============== ==============
+spare cells mapped from the copied gates   28             23
+worst setup after the route                -367.2 ps      -207.4 ps
+fixes, first and second repair round       14, 2          17, 2
+worst setup, final                         -136.5 ps      +7.5 ps
+worst hold, final                          +8.2 ps        +8.2 ps
+========================================== ============== ==============
+
+The change report of ``make record_check`` on rec-12: no cell added,
+removed, resized or moved, fill included; 100 cells reconnected, 42 of
+them spare cells (``BUFx4`` 19, ``NOR2xp33`` 14, ``OR2x2`` 3,
+``OAI21xp5`` 2, ``AND2x2``, ``AO22x1``, ``AOI22xp5`` and ``OAI22xp5`` one
+each) and 58 start cells with a pin moved; 161 nets rerouted (42 new, 70
+with changed pins, 49 released); 13 masks touched, M8, M9, V7 and V8
+unchanged. The own checks on rec-12 gave:
+
+=========================== ==================================================
+Check                       Result
+=========================== ==================================================
+``record_check``            PASS, the committed exceptions unchanged, no
+                            barred cell
+``record_check_faults``     7 of 7 faults caught
+``record_map_faults``       10 of 10 faults caught
+``record_scan_check``       PASS: 8 chains, 12,680 flops
+``record_check_routed``     PASS
+``record_clock_change``     PASS: every sink on the 462 unchanged leaves
+                            within 1.40 ps at SS, tree capacitance +4.5 fF
+``record_equiv_routed``     no answer (exit 2) after 10 minutes: no relation
+                            found between the registers, 212 unused spare
+                            flops unpaired
+``check_handoff``           10 of 11 (handoff-11), ``driven`` failing on
+                            ``ahb_hwdata[30]`` as on handoff-10
+=========================== ==================================================
+
+The whole sign-off of rec-12 with ``--record`` (signoff-37) ended::
+
+    SIGNOFF PASS aoa_record_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Setup at SS is +19.6 ps, on the base's path into the clock gate of
+``u_power.u_map_ram[2]``; the record ECO's own worst end,
+``peak_floor[0]``, reads +21.3 ps. Setup at TT and FF is +133.9 and
++186.9 ps, hold +15.0, +12.0 and +5.9 ps, the scan shift mode's setup at
+SS +0.57 ns, the worst slew at SS 271 ps (``spare_g070_nor2/A``), the IR
+drop 2.22% on VDD and 2.15% on VSS, and the power 110.73 mW against the
+111.4 mW goal. The bench's runs took 77 s beside the equivalence run
+below. The mutant draws leave survivors 8, 93 and 94. ``signoff.csv``
+now holds signoff-37's figures for the record ECO. Timing, IR drop and
+power rest on the SRAMs' typical-only views and are estimates. Two
+timing-only runs on the way (rt-1 and rt-2, ``--only timing``) read
++6.3 ps with the map change alone and +19.6 ps with all three changes.
+
+6. Not done
 ===========
 
-- The clock change of both functional ECOs still misses the 2 ps bar on
-  unchanged leaves (``clock_change.rst``).
-- The record ECO of lay-9 misses setup at SS by 101.7 ps and is not signed
-  off.
+- The threshold ECO's clock change still misses the 2 ps bar on unchanged
+  leaves (``clock_change.rst``); the record ECO's is within it.
+- ``record_equiv_routed`` gives no answer on the record ECO; sign-off's
+  ``equiv`` and ``rtl`` checks judge its netlist.
 - No ``make signoff`` from a clean checkout was run for these layouts.
 - ``check_handoff`` misses its ``driven`` bound on ``ahb_hwdata[30]``.
 - The bench run time of the threshold and record configurations is over

@@ -69,6 +69,8 @@ signoff-33 adc85717 whole, record         +32.2      0.0      +7.4 n/a         c
 signoff-34 adc85717 kit ECO, record       +18.9      0.0      +6.2 n/a         clean           n/a
 signoff-35 adc85717 threshold, record     +15.1      0.0      +5.9 n/a         clean           n/a
 signoff-36 adc85717 record ECO, FAIL     -101.7   -108.3      +5.9 n/a         clean           n/a
+rec-12     adc85717 record ECO, GDS        +7.5      0.0      +8.2 n/a         0               n/a
+signoff-37 adc85717 record ECO, record   +19.6      0.0      +5.9 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -340,9 +342,25 @@ violation.
 - ci-8: ``.ci/run`` on a clean clone of commit 785ad82 with an empty HOME,
   beside signoff-36: 18 of 18 steps in 16 min 14 s.
 
+- rt-1, rt-2: ``signoff run --only timing`` on the record ECO of lay-9's
+  threshold ECO with the spare map's single-gate cones alone (+6.3 ps of
+  setup at SS, ``peak_floor[0]``), and with the repair's own-load shields
+  and narrower releases as well (+19.6 ps).
+- rec-12: the record ECO made again with those three changes (commit
+  db7bc1a): 100 cells reconnected, 42 of them spares, worst setup +7.5 ps
+  in the stage's timing (``reset_mend.rst``, section 5).
+- handoff-11: the hand-off views of rec-12; ``check_handoff`` 10 of 11,
+  ``driven`` failing on ``ahb_hwdata[30]`` as before (``handoff.rst``,
+  section 15). The committed views are handoff-11's.
+- clock-change-9: ``make record_clock_change`` on rec-12: PASS, every
+  unchanged leaf within 1.40 ps, tree capacitance +4.5 fF.
+- signoff-37: whole sign-off of rec-12 with ``--record``: SIGNOFF PASS,
+  setup at SS +19.6 ps.
+
 ``signoff.csv`` holds the main figures of signoff-33 to signoff-35 for the
-frozen block, the kit ECO and the threshold ECO, and those of signoff-31
-for the record ECO, since signoff-36 failed. Before the reset mend it held
+frozen block, the kit ECO and the threshold ECO, and those of signoff-37
+for the record ECO. Between signoff-36, which failed, and signoff-37 it
+held signoff-31's for the record ECO. Before the reset mend it held
 those of signoff-28 for the frozen block, of signoff-29 for the kit ECO and
 of signoff-30 for the threshold ECO. Before release 1.3 it held those of
 signoff-12, signoff-13 and signoff-22,

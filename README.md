@@ -12,8 +12,8 @@ a 1.35 GHz core clock and a 450 MHz fabric clock, 275.400 by 229.500 um.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3, the record ECO's database (lay-9),
-from west to east: the tap RAM columns,
+The routed block of release 1.3, the record ECO's database (rec-12 on
+the layouts of lay-9), from west to east: the tap RAM columns,
 the west steering column, the MAC array, the east steering column, and
 the two power-map columns with the power and peak units between them. The
 band over the middle third is the M7 keep-out left to the SoC.
@@ -49,18 +49,21 @@ are unchanged. The block was placed and routed anew, and the kit ECO, the
 threshold ECO and the record ECO were made again on it with their methods,
 after fixes to three route steps that the new layout needed.
 
-Each configuration had a whole run of `signoff` in the release build,
-on the layouts that the sources of commit 37cde98 make (run lay-9).
-**SIGNOFF PASS** for `signoff/aoa.toml` (signoff-33),
-`signoff/aoa_eco.toml` (signoff-34) and `signoff/aoa_threshold_eco.toml`
-(signoff-35), each with `--record`. **SIGNOFF FAIL** for
-`signoff/aoa_record_eco.toml` (signoff-36): every check passed but
-`slack`, which times setup at SS 101.7 ps short on two ends of the
-record ECO's new cones, so the record ECO of these layouts is not signed
-off (open items). Its figures were left out of `runs/signoff.csv`. The
-figures below come from those runs. A `make signoff` from a clean
-checkout, with `--release` for the four configurations, has not been run
-for these layouts.
+Each configuration had a whole run of `signoff` with `--record` in the
+release build, on the layouts that the sources of commit db7bc1a make:
+the frozen block, the kit ECO and the threshold ECO of run lay-9 (the same
+as commit 37cde98 makes) and the record ECO of run rec-12. **SIGNOFF
+PASS** for `signoff/aoa.toml` (signoff-33), `signoff/aoa_eco.toml`
+(signoff-34), `signoff/aoa_threshold_eco.toml` (signoff-35) and
+`signoff/aoa_record_eco.toml` (signoff-37). The record ECO's first layout
+on lay-9 had missed setup at SS by 101.7 ps (signoff-36); its spare map
+now gives a changed end point one spare gate where that replaces a copied
+cone, and its repair moves a start net's slack-rich loads behind the
+shield buffer and reroutes less (`runs/reset_mend.rst`, section 5). The
+figures below come from signoff-33 to signoff-35 and signoff-37, which
+`runs/signoff.csv` holds. A `make signoff` from a clean checkout, with
+`--release` for the four configurations, has not been run for these
+layouts.
 
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
@@ -75,67 +78,57 @@ estimates. `doc/integration.rst` describes the hand-off views for the SoC
 top, and `runs/` keeps the record of every run.
 
 The following table gives each target with its result on the four
-configurations of release 1.3 (signoff-33 to signoff-36, own checks on
-lay-9), and on the threshold ECO of release 1.2 (signoff-25) for
-comparison.
+configurations of release 1.3 (signoff-33 to signoff-35 and signoff-37,
+own checks on lay-9 and rec-12), and on the threshold ECO of release 1.2
+(signoff-25) for comparison.
 
 | Target | Limit | Frozen block 1.3 | Kit ECO 1.3 | Threshold ECO 1.3 | Record ECO 1.3 | Threshold ECO 1.2 | State |
 |---|---|---|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +32.2 ps | +18.9 ps | +15.1 ps | **-101.7 ps**, 2 ends | +16.8 ps | missed (record ECO) |
-| Setup at TT and FF, outputs included | slack >= 0 | +143.5, +194.0 ps | +134.2, +187.5 ps | +133.2, +186.9 ps | +133.2, +186.9 ps | +108.6, +157.0 ps | met |
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +32.2 ps | +18.9 ps | +15.1 ps | +19.6 ps | +16.8 ps | met |
+| Setup at TT and FF, outputs included | slack >= 0 | +143.5, +194.0 ps | +134.2, +187.5 ps | +133.2, +186.9 ps | +133.9, +186.9 ps | +108.6, +157.0 ps | met |
 | Hold at SS, TT and FF, both modes | slack >= 0 | +15.0, +11.8, +7.4 ps | +15.4, +12.4, +6.2 ps | +15.0, +12.0, +5.9 ps | +15.0, +12.0, +5.9 ps | +18.9, +8.8, +2.2 ps | met |
-| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.87 ns | +0.84 ns | +0.80 ns | +0.58 ns | +0.72 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 28.9 ps, 3.8 ps | 31.0 ps, 3.9 ps | 30.7 ps, 3.8 ps | 30.6 ps, 3.9 ps | 28.8 ps, 7.3 ps | met |
+| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.87 ns | +0.84 ns | +0.80 ns | +0.57 ns | +0.72 ns | met |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 28.9 ps, 3.8 ps | 31.0 ps, 3.9 ps | 30.7 ps, 3.8 ps | 30.5 ps, 3.9 ps | 28.8 ps, 7.3 ps | met |
 | Clock-pin slew at TT | 60 ps | 36.4 ps | 38.7 ps | 42.5 ps | 42.4 ps | 45.8 ps | met |
-| Slew and capacitance at SS | 320 ps, Liberty | 263.3 ps, 16.1 fF | 245.8 ps, 17.4 fF | 245.8 ps, 17.4 fF | 310.0 ps, 17.4 fF | 252.9 ps, 17.5 fF | met |
+| Slew and capacitance at SS | 320 ps, Liberty | 263.3 ps, 16.1 fF | 245.8 ps, 17.4 fF | 245.8 ps, 17.4 fF | 271.0 ps, 17.4 fF | 252.9 ps, 17.5 fF | met |
 | Static IR drop per rail (estimate) | 3% | 2.19% VDD, 2.13% VSS | 2.22%, 2.15% | 2.22%, 2.15% | 2.22%, 2.15% | 1.75%, 1.65% | met |
 | Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.3 mW | 110.7 mW | 110.7 mW | 110.7 mW, goal 111.4 mW | 110.9 mW | met |
 | Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | 28,904 | 28,904 | met |
 | Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,661 | same netlist | 67,897 | 67,981 | 67,919 | met |
 | SLVT share of instances (routed check) | 32% | 5.3% | 2.1% | 2.2% | 2.2% | 1.6% | met |
-| Spare cells | | 2,014 in 106 groups, 214.8 um2 | none used | none used | 45 used, 1,969 left | none placed | |
+| Spare cells | | 2,014 in 106 groups, 214.8 um2 | none used | none used | 42 used, 1,972 left | none placed | |
 | Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan, 63.69% with spares, 67.40% routed | same outline | same outline | same outline | same outline | met |
 | Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met | met | met |
 | DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | clean | clean | met |
 | Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | pass | pass | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | met |
-| Bench run time in Verilator | 40 s | 31.2 s | 39.1 s | 50.7 s | 88.0 s, beside CI | 37.7 s | missed (threshold, record) |
+| Bench run time in Verilator | 40 s | 31.2 s | 39.1 s | 50.7 s | 77 s, beside an equivalence run | 37.7 s | missed (threshold, record) |
 | Scan shift through every chain | every bit | 8 chains, 12,636 flops | 8 chains, 12,636 flops | 8 chains, 12,680 flops | 8 chains, 12,680 flops | 8 chains, 12,679 flops | met |
 | Barred cells left, other instances changed | 0, under 5% | | 0 left, 101 changed (0.11%) | 0 left, 714 changed (0.79%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
 | Threshold ECO changes | under 1% of the start's instances | | | 364 added, 51 removed, 299 resized, 44 moved: 0.83% of 90,895 in sign-off | | 677 (0.76% of 89,564) | met |
-| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 54 cells reconnected (45 spares), 169 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
-| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | 45 sinks on 5 leaves over, up to 3.19 ps | within, up to 1.20 ps | 12,440 sinks over, up to 23.96 ps | missed (threshold) |
-| Hand-off views against the database | `make check_handoff` | | | | 10 of 11 checks (handoff-10), `driven` over its bound | 11 of 11 checks | missed |
+| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 100 cells reconnected (42 spares, 58 start cells with a pin moved), 161 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
+| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | 45 sinks on 5 leaves over, up to 3.19 ps | within, up to 1.40 ps | 12,440 sinks over, up to 23.96 ps | missed (threshold) |
+| Hand-off views against the database | `make check_handoff` | | | | 10 of 11 checks (handoff-11), `driven` over its bound | 11 of 11 checks | missed |
 
 The synthesis script has a guard of its own at 105,000 cells, and
 synthesis gave 67,706 cells with buffers and ties.
 
 ## Open items
 
-- The record ECO of these layouts misses setup at SS by 101.7 ps on
-  `u_peak.hold_data[31]` and one more end (signoff-36). Its map stage put
-  the cone of that bit on spare gates 57 to 70 um from the register, and
-  the path runs from the core reset through the threshold ECO's
-  `u_peak.thr_06959` (NOR2xp67, six loads, 309 ps of slew) and five spare
-  cells. Its two repair rounds with spare buffers took the worst end from
-  -367.2 to -156.9 ps in their own timing. A third round, tried and not
-  kept (rec-10), found only a slew fix and left -136.5 ps, so the cone
-  needs spares nearer the register or another map, not more buffers.
-  The record ECO of release 1.3's earlier layout (signoff-31) met setup.
 - No `make signoff` from a clean checkout has been run for these layouts,
   so release 1.3 is signed off configuration by configuration in this
-  build (signoff-33 to signoff-36), not with `--release` from a clean
-  clone.
+  build (signoff-33 to signoff-35 and signoff-37), not with `--release`
+  from a clean clone.
 - The threshold ECO's clock change misses the 2 ps bar of R44 on
   unchanged leaves: 45 sinks on 5 leaves of the peak unit move by up to
   3.19 ps at SS, from new wires on M2 and M3 beside the clock pins' stubs,
   which the held route leaves at the default spacing for pin access
-  (`runs/clock_change.rst`, section 8). The record ECO now keeps every
-  unchanged leaf within 1.20 ps.
-- `make check_handoff` passes 10 of 11 checks on the views (handoff-10).
+  (`runs/clock_change.rst`, section 8). The record ECO keeps every
+  unchanged leaf within 1.40 ps.
+- `make check_handoff` passes 10 of 11 checks on the views (handoff-11).
   Its `driven` check finds the late SS model of `ahb_hwdata[30]` 11.41 ps
   more pessimistic in setup than the flat block under the written driving
-  cell, over its 10 ps bound, and the TT one 10.12 ps. The timing repair
+  cell, over its 10 ps bound, and the TT one 10.10 ps. The timing repair
   has replaced that port's input buffer by a `BUFx10` 72 um from its pin,
   so the model's lumped load is large. The error is on the safe side
   (`runs/handoff.rst`).
@@ -143,17 +136,25 @@ synthesis gave 67,706 cells with buffers and ties.
   net whose pins change is routed anew whole, so its old wires on M4 to
   M7 go too. A route that keeps those wires did not close
   (`runs/record_eco.rst`).
+- The record ECO's spare map picks a replacing gate by the fewest cells,
+  not by timing, and the repair's rule for moving a start net's own loads
+  behind a shield (100 ps of slack, new loads within 150 um) was set on
+  this one layout (`runs/reset_mend.rst`, section 5). Its own timing read
+  +7.5 ps where sign-off read +19.6 ps.
 - The record ECO uses no spare flip-flop, since the record registers of the
   field were already in the netlist; stitching a spare flop into a chain
   by metal was shown on a development copy only.
 - The own equivalence check of the record ECO's routed netlist
-  (`make record_equiv_routed`) gave no answer on the earlier layout and was
-  not run on these; sign-off's `equiv` and `rtl` checks judge that netlist.
+  (`make record_equiv_routed`) gives no answer: on rec-12 it found no
+  relation between the registers after 10 minutes, with the 212 unused
+  spare flops unpaired, as on the earlier layouts. Sign-off's `equiv` and
+  `rtl` checks judge that netlist.
 - No change of the threshold's size was tried on the spares, so each
   region's share of such a change rests on counts (R48).
 - The bench's run time in sign-off was 31.2 s for the frozen block, 39.1 s
-  for the kit ECO, 50.7 s for the threshold ECO and 88.0 s for the record
-  ECO, whose run shared the machine with a CI run, against 40 s aimed at.
+  for the kit ECO, 50.7 s for the threshold ECO and 77 s for the record
+  ECO, whose run shared the machine with an equivalence run, against 40 s
+  aimed at.
   The threshold and record configurations add runs of their own.
 - `rec_data` in the two cycles after `rst_core_n` falls is not checked by
   a bench run (R54).
