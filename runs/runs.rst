@@ -70,7 +70,7 @@ signoff-34 adc85717 kit ECO, record       +18.9      0.0      +6.2 n/a         c
 signoff-35 adc85717 threshold, record     +15.1      0.0      +5.9 n/a         clean           n/a
 signoff-36 adc85717 record ECO, FAIL     -101.7   -108.3      +5.9 n/a         clean           n/a
 rec-12     adc85717 record ECO, GDS        +7.5      0.0      +8.2 n/a         0               n/a
-signoff-37 adc85717 record ECO, record   +19.6      0.0      +5.9 n/a         clean           n/a
+signoff-37 adc85717 record ECO, record    +19.6      0.0      +5.9 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
