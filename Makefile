@@ -478,6 +478,37 @@ probe_faults:
 		fi; \
 	done
 
+# ----------------------------------------------------------------------------
+# Event counts cut by a core reset
+# ----------------------------------------------------------------------------
+
+# A directed bench of its own top takes a record, a discarded symbol, or a
+# record behind a status transfer in flight at each of the eight clk_core
+# edges before rst_core_n falls, at three fall times and nine clk_fabric
+# phases, and compares the counters after the release with its table. The
+# netlist simulation command serves it, because its caller names the top.
+# COUNTS_ARGS=+latency_shift=1 shifts the table by one edge, which must fail.
+COUNTS_DIR   ?= $(BUILD)/core_reset_counts
+COUNTS_TOP   := core_reset_counts
+COUNTS_LIMIT ?= 1200
+COUNTS_ARGS  ?=
+COUNTS_RUN    = $(subst {cache},$(COUNTS_DIR)/cache,$(subst {files},$(COUNTS_DIR)/bench.f,$(subst {top},$(COUNTS_TOP),$(SIMULATE_NETLIST))))
+
+core_reset_counts:
+	@mkdir -p $(COUNTS_DIR)
+	@{ for file in $(MACRO_MODELS) $(FOUR_STATE_CELLS) $(RTL_FILES); do echo $$file; done; \
+	   $(DESIGN_FIELD) bench inc | sed 's/^/-I/'; \
+	   $(DESIGN_FIELD) bench files | grep -v '^tb/aoa_tb.sv$$'; \
+	   echo tests/cases/core_reset_counts.sv; } > $(COUNTS_DIR)/bench.f
+	@log=$(COUNTS_DIR)/run.log; \
+	timeout $(COUNTS_LIMIT) $(COUNTS_RUN) $(COUNTS_ARGS) < /dev/null > $$log 2>&1; status=$$?; \
+	grep -E '^(record|discard|busy|variant|Cases) |passed, ' $$log; \
+	if $(call bench_passed,$$log); then \
+		echo "core reset counts: PASS"; \
+	else \
+		grep -m 1 'BENCH FAIL\|[Ee]rror' $$log; echo "core reset counts: FAIL, log in $$log"; exit 1; \
+	fi
+
 # Function groups and early checks, each in a folder of its own so that
 # they can run beside each other and beside a whole run
 signoff_function:
@@ -502,7 +533,7 @@ ci:
 signoff:
 	scripts/ci.sh signoff
 
-.PHONY: model_check scan_check bench_probe bench_lanes probe_refused probe_faults signoff_function signoff_threshold early ci signoff
+.PHONY: model_check scan_check bench_probe bench_lanes probe_refused probe_faults core_reset_counts signoff_function signoff_threshold early ci signoff
 
 # ============================================================================
 # Kit update ECO
