@@ -537,16 +537,36 @@ The core holds each event's count until a status transfer carries it to
 the fabric. A core reset drops the counts that no completed transfer has
 carried, because the handshake returns to idle on both sides (section
 2.5). An event at least 40 ``clk_fabric`` cycles before ``rst_core_n``
-falls is therefore counted. An event at one of the three ``clk_core``
-edges before the fall is never counted, because its count cannot have
-reached a status transfer: this holds for a symbol discarded there and for
-a record taken there. An event between those two bounds may be counted or
-not, depending on the phase of the transfer in flight. A symbol whose last
-beat is taken at one of the two edges after ``rst_core_n`` falls is lost
-with the reset and not counted, and so is a record that the reset clears
-from the record slice. Software that needs exact counts across a core
-reset reads the counters before it asserts the reset and waits 40
-``clk_fabric`` cycles after the last event.
+falls is therefore counted. Closer to the fall, a count is carried only
+when its status request is raised at a ``clk_core`` edge before the one at
+which the core reset takes effect (section 2.2) and a rising
+``clk_fabric`` edge falls between those two edges. The fabric then takes
+the transfer before it sees the core reset. With no transfer in flight,
+the request is raised at the edge after the event that the following
+table gives. An event at one of the last edges before the fall that the
+table names is never counted, because its request comes too late even
+then.
+
+============================= =================== =========================
+Event                         Request raised      Never counted
+============================= =================== =========================
+record, saturated, abort      second edge after   at the last edge
+symbol dropped by sequencer   third edge after    at the last two edges
+symbol discarded by ingest    fourth edge after   at the last three edges
+============================= =================== =========================
+
+A transfer in flight holds the request back until its handshake has
+ended. An event between the edges of the table and 40 ``clk_fabric``
+cycles before the fall may therefore be counted or not, depending on the
+``clk_fabric`` phase and on the transfer in flight. With no transfer in
+flight, a record taken at the second or the third edge before the fall is
+counted at part of the ``clk_fabric`` phases, and so is a symbol that
+ingest discards at the fourth or the fifth (run core-count-1). A symbol
+whose last beat is taken at one of the two edges after ``rst_core_n``
+falls is lost with the reset and not counted, and so is a record that the
+reset clears from the record slice. Software that needs exact counts
+across a core reset reads the counters before it asserts the reset and
+waits 40 ``clk_fabric`` cycles after the last event.
 
 A fabric reset clears the counters, and the core drops the counts that
 it holds while it sees the reset. The core sees the release at the fourth

@@ -164,11 +164,15 @@ synthesis gave 67,706 cells with buffers and ties.
   core to be sent, and the configuration writes timed to the one case that
   lost the acknowledge rely on a request latency of three fabric edges,
   which the bench cannot see.
-- Specification section 2.6 states that an event at one of the three
-  `clk_core` edges before `rst_core_n` falls is never counted. Read against
-  the RTL, a record or a dropped symbol at the second or third edge before
-  the fall may reach a status transfer that the fabric takes before it
-  sees the core reset, and so be counted. No run has tried it.
+- Specification section 2.6 stated that an event at one of the three
+  `clk_core` edges before `rst_core_n` falls is never counted. Run
+  core-count-1 (`make core_reset_counts`) counted a record taken at the
+  second or third edge at part of the `clk_fabric` phases, and the section
+  now gives the last edges at which each event is never counted. No symbol
+  dropped by the sequencer was simulated, and the core reset bench run
+  still expects no record count at those edges, which, read against the
+  RTL, holds there only because a discard's status transfer is in flight
+  (`runs/core_reset_counts.rst`).
 - A core reset drops the event counts that no status transfer has carried
   to the fabric (specification, section 2.6).
 - The hand-off models carry their gap under the written SDC's driving
@@ -200,6 +204,7 @@ to a cache folder.
 | `make threshold_eco threshold_gds threshold_check` | the threshold ECO on the kit ECO's database, with its change count |
 | `make record_synth record_eco record_gds record_check` | the record ECO, metal only, on the threshold ECO's database, with its reconnections and masks |
 | `make threshold_clock_change record_clock_change` | each functional ECO's clock tree capacitance and insertion delay against its start |
+| `make core_reset_counts` | event counts cut by a core reset, with the event at each of the eight `clk_core` edges before the fall, against the bench's table |
 | `make spare_picture` | the placement picture with the spare cells marked |
 | `make signoff` | all of the above from a clean checkout, the whole sign-off of the four configurations and every own check |
 
@@ -225,6 +230,6 @@ commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make signoff` on 
 | `views/` | the LEF abstract, Liberty models and pin-order record handed to the SoC (generated) |
 | `tools/` | everything that names the implementation tools |
 | `scripts/` | the project's own checks, the kit builder, the hand-off writers, the power breakdown and CI steps |
-| `tests/cases/` | inputs that show the project's own checks failing |
+| `tests/cases/` | inputs that show the project's own checks failing, and the directed bench of event counts across a core reset |
 | `signoff/` | sign-off configurations and the locked limits |
 | `runs/` | table of runs and a record of each run that decided something |
