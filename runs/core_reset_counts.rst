@@ -9,7 +9,7 @@ carried. The specification stated that an event at one of the three
 record and for a discarded symbol alike. Read against the status
 handshake, a record at the second or third edge could still reach a
 transfer that the fabric takes before it sees the core reset. Run
-core-count-1 measured it on commit 4021f96, whose RTL is that of
+core-count-1 measured it on commit f1fd582, whose RTL is that of
 commit 88baeae.
 
 1. Run

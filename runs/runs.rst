@@ -356,7 +356,7 @@ violation.
   unchanged leaf within 1.40 ps, tree capacitance +4.5 fF.
 - signoff-37: whole sign-off of rec-12 with ``--record``: SIGNOFF PASS,
   setup at SS +19.6 ps.
-- core-count-1: ``make core_reset_counts`` on commit 4021f96, whose RTL
+- core-count-1: ``make core_reset_counts`` on commit f1fd582, whose RTL
   is that of 88baeae: 648 of 648 cases met the bench's table. A record
   taken at the second or third ``clk_core`` edge before ``rst_core_n``
   falls was counted at 9 and 18 of 27 phases, where the specification said
