@@ -295,14 +295,40 @@ power rest on the SRAMs' typical-only views and are estimates. Two
 timing-only runs on the way (rt-1 and rt-2, ``--only timing``) read
 +6.3 ps with the map change alone and +19.6 ps with all three changes.
 
-6. Not done
+6. Release run from a clean clone
+=================================
+
+``make signoff`` ran on a clean clone of commit 21213ff with an empty HOME
+and build folder, 152 min 34 s in all. The frozen block, the kit ECO, the
+threshold ECO and the record ECO came out with final DEFs equal, byte for
+byte, to those of lay-9 and rec-12 in the release build. The four whole
+runs with ``--release`` (signoff-38 to signoff-41) ended::
+
+    SIGNOFF PASS aoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_threshold_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_record_eco: 31 passed; not applicable: antenna, levels, faults
+
+Their ``record`` checks compared the figures with ``signoff.csv``, and
+slack, IR drop and power equal those of signoff-33 to signoff-35 and
+signoff-37. The bench took under 40 s for the frozen block and the kit
+ECO, and 63 s and 60 s for the threshold and record ECOs beside the own
+checks. The run printed ``27 passed, 3 failed``. The three failed steps
+are own checks whose misses stand in section 7: ``handoff``
+(``check_handoff``, 10 of 11, ``driven``), ``change_threshold`` (45 sinks
+on 5 leaves over 2 ps, up to 3.19 ps) and ``routed_record`` (no answer
+after 15 minutes). ``routed_threshold`` proved the threshold ECO's routed
+netlist equal to its patched RTL, ``change_record`` passed at 1.40 ps and
+``faults_record`` caught every fault of the change report and the spare
+map.
+
+7. Not done
 ===========
 
 - The threshold ECO's clock change still misses the 2 ps bar on unchanged
   leaves (``clock_change.rst``); the record ECO's is within it.
 - ``record_equiv_routed`` gives no answer on the record ECO; sign-off's
   ``equiv`` and ``rtl`` checks judge its netlist.
-- No ``make signoff`` from a clean checkout was run for these layouts.
 - ``check_handoff`` misses its ``driven`` bound on ``ahb_hwdata[30]``.
 - The bench run time of the threshold and record configurations is over
   the 40 s aimed at.

@@ -71,6 +71,10 @@ signoff-35 adc85717 threshold, record     +15.1      0.0      +5.9 n/a         c
 signoff-36 adc85717 record ECO, FAIL     -101.7   -108.3      +5.9 n/a         clean           n/a
 rec-12     adc85717 record ECO, GDS        +7.5      0.0      +8.2 n/a         0               n/a
 signoff-37 adc85717 record ECO, record    +19.6      0.0      +5.9 n/a         clean           n/a
+signoff-38 adc85717 clean, release        +32.2      0.0      +7.4 n/a         clean        41,144
+signoff-39 adc85717 kit ECO, release      +18.9      0.0      +6.2 n/a         clean           n/a
+signoff-40 adc85717 threshold, release    +15.1      0.0      +5.9 n/a         clean           n/a
+signoff-41 adc85717 record, release       +19.6      0.0      +5.9 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -356,6 +360,11 @@ violation.
   unchanged leaf within 1.40 ps, tree capacitance +4.5 fF.
 - signoff-37: whole sign-off of rec-12 with ``--record``: SIGNOFF PASS,
   setup at SS +19.6 ps.
+- signoff-38 to signoff-41: ``make signoff`` on a clean clone of commit
+  21213ff with an empty HOME: the four layouts rebuilt byte for byte and
+  SIGNOFF PASS with ``--release`` for all four configurations; 27 of 30
+  steps, the own checks ``handoff``, ``change_threshold`` and
+  ``routed_record`` failing as listed (``reset_mend.rst``, section 6).
 - core-count-1: ``make core_reset_counts`` on commit f1fd582, whose RTL
   is that of 88baeae: 648 of 648 cases met the bench's table. A record
   taken at the second or third ``clk_core`` edge before ``rst_core_n``

@@ -61,9 +61,15 @@ now gives a changed end point one spare gate where that replaces a copied
 cone, and its repair moves a start net's slack-rich loads behind the
 shield buffer and reroutes less (`runs/reset_mend.rst`, section 5). The
 figures below come from signoff-33 to signoff-35 and signoff-37, which
-`runs/signoff.csv` holds. A `make signoff` from a clean checkout, with
-`--release` for the four configurations, has not been run for these
-layouts.
+`runs/signoff.csv` holds. `make signoff` on a clean clone of commit
+21213ff, with an empty HOME and build folder, rebuilt the four layouts
+byte for byte and ended **SIGNOFF PASS** with `--release` for all four
+configurations (signoff-38 to signoff-41, 152 minutes), with the same
+slack, IR drop and power. Of its 30 steps, 27 passed; the three that
+failed are the own checks named under open items (`check_handoff`'s
+`driven`, the threshold ECO's clock change, and the record ECO's routed
+equivalence, which gave no answer). The commits after 21213ff change
+documents and a directed bench outside the sign-off's inputs.
 
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
@@ -115,10 +121,6 @@ synthesis gave 67,706 cells with buffers and ties.
 
 ## Open items
 
-- No `make signoff` from a clean checkout has been run for these layouts,
-  so release 1.3 is signed off configuration by configuration in this
-  build (signoff-33 to signoff-35 and signoff-37), not with `--release`
-  from a clean clone.
 - The threshold ECO's clock change misses the 2 ps bar of R44 on
   unchanged leaves: 45 sinks on 5 leaves of the peak unit move by up to
   3.19 ps at SS, from new wires on M2 and M3 beside the clock pins' stubs,
@@ -154,7 +156,8 @@ synthesis gave 67,706 cells with buffers and ties.
 - The bench's run time in sign-off was 31.2 s for the frozen block, 39.1 s
   for the kit ECO, 50.7 s for the threshold ECO and 77 s for the record
   ECO, whose run shared the machine with an equivalence run, against 40 s
-  aimed at.
+  aimed at; in the clean-clone release run, beside the own checks, 63 s and
+  60 s for the threshold and record ECOs.
   The threshold and record configurations add runs of their own.
 - `rec_data` in the two cycles after `rst_core_n` falls is not checked by
   a bench run (R54).
@@ -212,9 +215,10 @@ CI runs its function and implementation steps in two chains side by
 side, at four threads each. A run of `.ci/run` from a clean clone of
 commit 785ad82, with an empty HOME, passed 18 of 18 steps in 16 min 14 s
 beside a whole sign-off run (run ci-8); alone, on release 1.3's earlier
-commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make signoff` on a clean clone took
-91 minutes for release 1.2's three configurations
-(`runs/release_1_2.rst`); it has not been run for release 1.3's four.
+commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make
+signoff` on a clean clone took 91 minutes for release 1.2's three
+configurations (`runs/release_1_2.rst`) and 152 minutes for release 1.3's
+four (`runs/reset_mend.rst`, section 6).
 
 ## Repository
 
