@@ -365,6 +365,8 @@ violation.
   SIGNOFF PASS with ``--release`` for all four configurations; 27 of 30
   steps, the own checks ``handoff``, ``change_threshold`` and
   ``routed_record`` failing as listed (``reset_mend.rst``, section 6).
+- ci-9: ``.ci/run`` on a clean clone of commit 3e817c1 with an empty HOME:
+  18 of 18 steps in 11 min 36 s.
 - core-count-1: ``make core_reset_counts`` on commit f1fd582, whose RTL
   is that of 88baeae: 648 of 648 cases met the bench's table. A record
   taken at the second or third ``clk_core`` edge before ``rst_core_n``

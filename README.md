@@ -213,8 +213,9 @@ to a cache folder.
 
 CI runs its function and implementation steps in two chains side by
 side, at four threads each. A run of `.ci/run` from a clean clone of
-commit 785ad82, with an empty HOME, passed 18 of 18 steps in 16 min 14 s
-beside a whole sign-off run (run ci-8); alone, on release 1.3's earlier
+commit 3e817c1, with an empty HOME, passed 18 of 18 steps in 11 min 36 s
+(run ci-9); on commit 785ad82 it took 16 min 14 s beside a whole sign-off
+run (run ci-8), and alone, on release 1.3's earlier
 commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make
 signoff` on a clean clone took 91 minutes for release 1.2's three
 configurations (`runs/release_1_2.rst`) and 152 minutes for release 1.3's
