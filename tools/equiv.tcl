@@ -67,6 +67,38 @@ close $channel
 
 file copy $synth_dir/stages $work/in/stages
 
+# A metal-only ECO keeps a flop's old name where the new synthesis gives it
+# another suffix ($_DFF_P_ against $_SDFF_PP0_), and eqcheck then pairs no
+# registers at all, so the ladder is pointed at the netlist's own name
+set instances [dict create]
+set stems [dict create]
+foreach {- name} [regexp -all -inline -line {^\s*\w+\s+\\(\S+\$_\w+_)\s+\(} $netlist] {
+    dict set instances $name 1
+    regexp {^(.*)\$_\w+_$} $name -> stem
+    dict lappend stems $stem $name
+}
+
+set channel [open $work/in/stages/ladder.txt]
+set lines [split [read -nonewline $channel] \n]
+close $channel
+set renamed 0
+set lines [lmap line $lines {
+    set fields [split $line \t]
+    set instance [string map {/ .} [lindex $fields 2]]
+    if {[lindex $fields 0] ne "stage" && ![string match #* $line]
+            && [regexp {^(.*)\$_\w+_$} $instance -> stem]
+            && ![dict exists $instances $instance]
+            && [dict exists $stems $stem] && [llength [dict get $stems $stem]] == 1} {
+        lset fields 2 [string map {. /} [lindex [dict get $stems $stem] 0]]
+        incr renamed
+    }
+    join $fields \t
+}]
+set channel [open $work/in/stages/ladder.txt w]
+puts $channel [join $lines \n]
+close $channel
+puts "equivalence: $renamed ladder entries renamed to the netlist's flops"
+
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
