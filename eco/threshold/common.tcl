@@ -47,6 +47,54 @@ proc cell_state {} {
     return $state
 }
 
+# Size, pin shapes and obstructions of a master. Masters that differ only
+# in threshold voltage give the same list.
+proc master_shapes {master} {
+    global master_shapes_of
+    set name [$master getName]
+    if {[info exists master_shapes_of($name)]} {
+        return $master_shapes_of($name)
+    }
+    set shapes {}
+    foreach mterm [$master getMTerms] {
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend shapes [concat [$mterm getName] [box_shape $box]]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend shapes [concat OBS [box_shape $box]]
+    }
+    set master_shapes_of($name) [list [$master getWidth] [$master getHeight] [lsort $shapes]]
+    return $master_shapes_of($name)
+}
+
+proc box_shape {box} {
+    set layer [$box getTechLayer]
+    set name [expr {$layer eq "NULL" ? "via" : [$layer getName]}]
+    return [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A cell given another master with the same shapes at the place and
+# orientation of the state {master location orient}: the wires that reach
+# its pins still do, so its nets keep them. A clock net routed again whole
+# for one sink moves the arrivals of every other sink on its leaf.
+proc swapped_in_place {inst state} {
+    lassign $state master location orient
+    if {$master eq [[$inst getMaster] getName] || $location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        return 0
+    }
+    set old [[ord::get_db] findMaster $master]
+    return [expr {$old ne "NULL" && [master_shapes $old] eq [master_shapes [$inst getMaster]]}]
+}
+
+# Flip-flops of the start are held through a repair, so that no clock leaf
+# of the start changes its load or its route
+proc start_register {inst start} {
+    expr {[[$inst getMaster] isSequential] && [dict exists $start [$inst getName]]}
+}
+
 proc signal_net {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {

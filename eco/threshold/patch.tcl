@@ -21,6 +21,17 @@ source $::env(PATCH_FILE)
 
 set start_state [cell_state]
 set start_cells [dict size $start_state]
+
+# Pins of every net, to tell the nets that end the patch as they began
+proc net_pins {net} {
+    set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+    lappend pins {*}[lmap bterm [$net getBTerms] { $bterm getName }]
+    return [lsort $pins]
+}
+set start_pins [dict create]
+foreach net [[block] getNets] {
+    dict set start_pins [$net getName] [net_pins $net]
+}
 puts "Threshold ECO: start database with $start_cells cells (fill left out)"
 
 remove_fillers
@@ -854,7 +865,8 @@ foreach line $leaf_lines {
 # start nets that they reuse get loads that their drivers were not sized
 # for: a reused INVxp33 drove 21 fF at 780 ps of slew. Setup, slew and load
 # are repaired on the placement estimate before the route, with every cell
-# and net out of the change's reach held, as in the repair stages. Without
+# and net out of the change's reach held, and the start's flip-flops too,
+# as in the repair stages. Without
 # this repair the routed patch missed setup by 1.07 ns and the repair
 # stages added 486 cells (724 changes in all); with it they started at
 # -61 ps and added 69 (610 changes in all).
@@ -886,7 +898,7 @@ foreach inst $added {
     }
 }
 set held_cells [lmap inst [[block] getInsts] {
-    if {[dict exists $reach_cells $inst] || [$inst isDoNotTouch]} continue
+    if {([dict exists $reach_cells $inst] && ![start_register $inst $start_state]) || [$inst isDoNotTouch]} continue
     $inst setDoNotTouch 1
     set inst
 }]
@@ -922,6 +934,7 @@ foreach net $held_nets {
 # legalized around them, and the nets of resized start cells are routed
 # again
 set changed {}
+set swapped {}
 foreach inst [[block] getInsts] {
     set name [$inst getName]
     if {[is_fill $inst]} {
@@ -932,7 +945,9 @@ foreach inst [[block] getInsts] {
         continue
     }
     lassign [dict get $start_state $name] master location orient
-    if {$master ne [[$inst getMaster] getName]} {
+    if {[swapped_in_place $inst [dict get $start_state $name]]} {
+        lappend swapped $inst
+    } elseif {$master ne [[$inst getMaster] getName]} {
         lappend changed $inst
         foreach iterm [$inst getITerms] {
             set net [signal_net $iterm]
@@ -948,7 +963,8 @@ foreach inst [[block] getInsts] {
 legalize $changed
 check_placement -verbose
 set added [lmap inst $changed { if {[dict exists $start_state [$inst getName]]} continue; set inst }]
-set resized [lmap inst $changed { if {![dict exists $start_state [$inst getName]]} continue; $inst getName }]
+set resized [concat [lmap inst $changed { if {![dict exists $start_state [$inst getName]]} continue; $inst getName }] \
+                    [lmap inst $swapped { $inst getName }]]
 foreach inst $added {
     foreach iterm [$inst getITerms] {
         set net [signal_net $iterm]
@@ -957,17 +973,46 @@ foreach inst $added {
         }
     }
 }
-puts "Threshold ECO: after the repair on the placement [llength $added] new cells, [llength $resized] start cells resized"
+puts "Threshold ECO: after the repair on the placement [llength $added] new cells, [llength $resized] start cells resized,\
+    [llength $swapped] of them in place with the same pins"
 
+# A net that ends with the start's pins, none of whose cells changed,
+# keeps its wires. A new flop first takes its neighbour's clock leaf and
+# may then leave it for a leaf buffer of its own, which leaves that leaf
+# as it was.
+set changed_cells [dict create]
+foreach inst $changed {
+    dict set changed_cells [$inst getName] 1
+}
+proc unchanged_net {net} {
+    global start_pins changed_cells
+    set name [$net getName]
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
 set nets {}
+set kept {}
 foreach name [lsort -unique $touched] {
     set net [[block] findNet $name]
-    if {$net ne "NULL"} {
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {[unchanged_net $net]} {
+        lappend kept $name
+    } else {
         lappend nets $net
     }
 }
 set unrouted [unroute_nets $nets]
-puts "Threshold ECO: wires of [llength $unrouted] nets removed, [llength $nets] nets with new pins"
+puts "Threshold ECO: wires of [llength $unrouted] nets removed, [llength $nets] nets with new pins,\
+    [llength $kept] nets with their start pins kept"
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -995,8 +1040,11 @@ close $chains_out
 # The start's cells and places, for the repair stages, which put back any
 # start cell of its own cell that they moved
 write_list $build_dir/${stage}_start_cells.txt [lmap {name state} $start_state { list $name {*}$state }]
-# New cells and the resized start cells, whose pins the route must reach
-write_list $build_dir/${stage}_added.txt [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }]
+# New cells and the resized start cells, whose pins the route must reach,
+# and those resized in place with the same pins, which keep their wires
+write_list $build_dir/${stage}_added.txt [concat \
+    [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }] \
+    [lmap inst $swapped { list [$inst getName] [[$inst getMaster] getName] in_place }]]
 write_list $build_dir/${stage}_removed.txt $removed
 write_list $build_dir/${stage}_rerouted.txt [lsort $unrouted]
 
@@ -1009,6 +1057,7 @@ report_to ${stage}.rpt {
     puts "clock leaf buffers added       $leaf_index"
     puts "cells added by the repair      [expr {[llength $added] - [llength $patch_gates] - [llength $new_registers] - $leaf_index}]"
     puts "start cells resized            [llength $resized]"
+    puts "  of them in place, same pins    [llength $swapped]"
     puts "gates removed, without loads  [llength $removed]"
     puts "end points given new cones    [llength $rewired]"
     puts "nets with new pins            [llength $nets]"

@@ -5,7 +5,8 @@
 # Extracts the routed layout and times it at SS and FF in both modes. Only
 # the new cells, the start cells on their nets and the inputs of the
 # registers that share a clock net with a new register may change: every
-# other cell and net is held by dont_touch during the repair, so that slew,
+# other cell and net, and every flip-flop of the start, is held by
+# dont_touch during the repair, so that slew,
 # load, setup and hold are repaired on the paths that the change reaches
 # and nowhere else. Cells that the repair adds or resizes are legalized
 # with the others locked, and the wires of their nets are removed for the
@@ -147,12 +148,12 @@ proc reach {} {
 
 # Everything out of reach is held for the repair, and released after it
 proc hold_out_of_reach {} {
-    global held_cells held_nets
+    global held_cells held_nets eco_start
     lassign [reach] cells nets
     set held_cells {}
     set held_nets {}
     foreach inst [[block] getInsts] {
-        if {![dict exists $cells $inst] && ![$inst isDoNotTouch]} {
+        if {(![dict exists $cells $inst] || [start_register $inst $eco_start]) && ![$inst isDoNotTouch]} {
             $inst setDoNotTouch 1
             lappend held_cells $inst
         }
@@ -215,6 +216,7 @@ puts [format "Threshold ECO: worst setup slack %.1f ps, worst hold slack %.1f ps
     $setup $hold $slews $loads]
 set changed {}
 set restored {}
+set swapped {}
 # A later round repairs when setup misses, or hold has less than 3 ps in
 # hand, or a slew or load misses
 if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews == 0 && $loads == 0} {
@@ -264,6 +266,9 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
             set home [dict get $eco_start $cell]
         } elseif {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] eq [lindex $now 0]} {
             set home [dict get $before $cell]
+        } elseif {[dict exists $before $cell] && [swapped_in_place $inst [dict get $before $cell]]} {
+            lappend swapped $inst
+            continue
         } else {
             lappend changed $inst
             continue
@@ -273,6 +278,9 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
             $inst setOrient $orient
             $inst setLocation {*}$location
             lappend restored $inst
+        } elseif {[dict exists $before $cell] && [swapped_in_place $inst [dict get $before $cell]]} {
+            # Resized back to its start cell in place, with the same pins
+            lappend swapped $inst
         } elseif {[dict exists $before $cell] && [lindex [dict get $before $cell] 0] ne [lindex $now 0]} {
             # Resized back to its start cell in place: its pins differ from
             # the cell that the held wires reach
@@ -282,9 +290,11 @@ if {[info exists ::env(REPAIR_IF_MISSED)] && $setup >= 0 && $hold >= 3 && $slews
     legalize $changed
 }
 set unrouted [unroute_cells [concat $changed $restored]]
-puts "Threshold ECO: [llength $changed] cells added or resized, [llength $restored] moved cells put back,\
-    wires of [llength $unrouted] nets removed for the held route"
-write_list $build_dir/${stage}_cells.txt [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }]
+puts "Threshold ECO: [llength $changed] cells added or resized, [llength $swapped] resized in place with the same pins,\
+    [llength $restored] moved cells put back, wires of [llength $unrouted] nets removed for the held route"
+write_list $build_dir/${stage}_cells.txt [concat \
+    [lmap inst $changed { list [$inst getName] [[$inst getMaster] getName] }] \
+    [lmap inst $swapped { list [$inst getName] [[$inst getMaster] getName] in_place }]]
 check_placement -verbose
 save_stage ${stage}_open
 

@@ -24,7 +24,9 @@ set name $::env(ROUTE_NAME)
 # access. Where violations are left, the held nets that they name are
 # released too and the route is tried again, and the margin grows only
 # when that names none: the first repair left 2 violations at margins 0
-# and 0.05 um, and growing the margin to 0.1 um released 731 nets.
+# and 0.05 um, and growing the margin to 0.1 um released 731 nets. A clock
+# net is released only where a violation names it, since the arrivals of
+# its sinks move when it is routed again whole.
 set access_layers {M1 V1 M2}
 set access_margins {0 0.05 0.1 0.2}
 set attempts 6
@@ -302,6 +304,10 @@ proc access_zones {margin} {
     set grow [to_dbu $margin]
     set zones [dict create]
     foreach line [read_list $::env(ROUTE_CELLS)] {
+        # A cell resized in place with the same pins keeps its wires
+        if {[lindex $line 2] eq "in_place"} {
+            continue
+        }
         set inst [[block] findInst [lindex $line 0]]
         if {$inst eq "NULL"} {
             continue
@@ -400,7 +406,8 @@ proc held_route {margin extra} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
-            if {[dict exists $extra [$net getName]] || (!($hold_macro_nets && [on_macro $net]) && [covers_access $net $zones])} {
+            if {[dict exists $extra [$net getName]]
+                || ([$net getSigType] ne "CLOCK" && !($hold_macro_nets && [on_macro $net]) && [covers_access $net $zones])} {
                 odb::dbWire_destroy [$net getWire]
                 lappend released [$net getName]
                 lappend to_route [$net getName]
