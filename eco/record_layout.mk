@@ -23,6 +23,12 @@ REC_ROUTE        ?= held
 REC_ROUTE_LAYERS ?= M2-M3
 REC_CLOCK_LAYERS ?= M4-M5
 
+# Input ports that take a spare buffer at their pin. Their first cells stand
+# over 60 um from the pins, and their late models read 9.6 and 11.4 ps more
+# pessimistic in setup than the block under the written driving cell, at
+# the hand-off check's bound of 10 ps.
+REC_PORT_BUFFERS ?= ahb_hwdata[17] ahb_hwdata[30]
+
 # The start, its netlist and chain report, and the twice-patched netlist are
 # summed, not made here: the threshold ECO's stages and the record synthesis
 # make them, and a missing one fails the stage
@@ -44,7 +50,7 @@ define rec_sum
 $(REC_ECO_DIR)/$(1).sum: $$$$($(1)_inputs) $$$$(THR_COMMON) FORCE
 	@mkdir -p $(REC_ECO_DIR)/logs $(REC_ECO_DIR)/reports
 	@sha256sum $$(filter-out FORCE,$$^) $(2) > $$@.new
-	@echo "route $(REC_ROUTE) $(REC_ROUTE_LAYERS) $(REC_CLOCK_LAYERS)" >> $$@.new
+	@echo "route $(REC_ROUTE) $(REC_ROUTE_LAYERS) $(REC_CLOCK_LAYERS) ports $(REC_PORT_BUFFERS)" >> $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 endef
 
@@ -89,7 +95,7 @@ $(REC_ECO_DIR)/20_rec_map.odb: $(REC_ECO_DIR)/20_rec_map.sum
 	@rm -f $@
 	$(call rec_step,20_rec_spares,python3 eco/record/spare_map.py $(REC_SPARE_ARGS) \
 		--out $(REC_MAP) --chains-out $(REC_CHAINS) --report $(REC_ECO_DIR)/reports/20_rec_map.rpt)
-	$(call rec_step,20_rec_map,$(REC_ENV) ECO_START=$(REC_START) MAP_FILE=$(REC_MAP) \
+	$(call rec_step,20_rec_map,$(REC_ENV) ECO_START=$(REC_START) MAP_FILE=$(REC_MAP) PORT_BUFFERS='$(REC_PORT_BUFFERS)' \
 		MAP_UNROUTE=$(if $(filter held,$(REC_ROUTE)),1,0) $(PNR_TCL) eco/record/map.tcl)
 
 $(REC_ECO_DIR)/20_rec_map_cells.txt $(REC_CHAINS): $(REC_ECO_DIR)/20_rec_map.odb

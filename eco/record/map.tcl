@@ -163,6 +163,88 @@ foreach entry $rec_rewire {
 }
 puts "Record ECO: [llength $moved] start pins moved to the new cones"
 
+# ----------------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------------
+
+# The SoC times an input of the hand-off model as one lumped load on its
+# driving cell, where the block has a distributed wire. Each port named in
+# PORT_BUFFERS takes the nearest free spare buffer beside its pin as its
+# first cell, which then drives the port's old loads, so that the load
+# that the model shows is the buffer's pin and a short wire.
+set port_buffer_master BUFx4_ASAP7_75t_L
+set port_buffer_reach [to_dbu 20.0]
+set port_lines {}
+
+proc spare_is_free {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return 0
+        }
+    }
+    return [expr {![dict exists $::reconnected [$inst getName]]}]
+}
+
+foreach port [expr {[info exists ::env(PORT_BUFFERS)] ? $::env(PORT_BUFFERS) : ""}] {
+    set bterm [[block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
+        error "no input port $port"
+    }
+    set box [$bterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach inst [[block] getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $port_buffer_master
+            || ![spare_is_free $inst]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $inst]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] > $port_buffer_reach} {
+        error "no free $port_buffer_master within [to_microns $port_buffer_reach] um of port $port"
+    }
+    lassign $best distance buffer
+    set port_net [$bterm getNet]
+    set net_name "rec_[string map {\[ \\\[ \] \\\]} $port]"
+    set buffered [odb::dbNet_create [block] $net_name]
+    lift $port_net held_nets
+    set loads 0
+    foreach iterm [$port_net getITerms] {
+        set inst [$iterm getInst]
+        lift $inst held_cells
+        leave $iterm
+        $iterm disconnect
+        $iterm connect $buffered
+        lappend moved "[$inst getName]/[[$iterm getMTerm] getName] [$port_net getName] $net_name"
+        incr loads
+    }
+    lift $buffer held_cells
+    set input [find_iterm $buffer A]
+    set tie [$input getNet]
+    if {$tie ne "NULL"} {
+        lift $tie held_nets
+        leave $input
+        $input disconnect
+        lappend touched [$tie getName]
+    }
+    join_net $input $port_net
+    $input connect $port_net
+    [find_iterm $buffer Y] connect $buffered
+    lappend touched [$port_net getName] $net_name
+    dict set reconnected [$buffer getName] $port_buffer_master
+    lappend port_lines [format "%-16s %s, %.1f um from the pin, drives %d loads on %s" \
+        $port [$buffer getName] [to_microns $distance] $loads $net_name]
+}
+puts "Record ECO: [llength $port_lines] input ports take a spare buffer at their pin"
+foreach line $port_lines {
+    puts "  $line"
+}
+
 foreach object $held_cells {
     $object setDoNotTouch 1
 }
