@@ -28,31 +28,31 @@ aoa_eco,synth_cells,67682
 aoa_eco,timed_endpoints,60860
 aoa_eco,wire_length_um,934028
 aoa_record_eco,bench_symbol_cycles,28904
-aoa_record_eco,cell_area_um2,10445.5
+aoa_record_eco,cell_area_um2,10445.2
 aoa_record_eco,core_area_um2,61041.8
 aoa_record_eco,die_area_um2,63204.3
 aoa_record_eco,excepted_endpoints,9606
 aoa_record_eco,exceptions,13
-aoa_record_eco,hold_slack_ns,0.005919
+aoa_record_eco,hold_slack_ns,0.003622
 aoa_record_eco,max_delays_ns,10.741
 aoa_record_eco,period_ns,0.741
-aoa_record_eco,power_mw,110.733
-aoa_record_eco,setup_slack_ns,0.019638
+aoa_record_eco,power_mw,110.73
+aoa_record_eco,setup_slack_ns,0.016622
 aoa_record_eco,synth_cells,68005
 aoa_record_eco,timed_endpoints,61042
-aoa_record_eco,wire_length_um,944506
+aoa_record_eco,wire_length_um,944089
 aoa_threshold_eco,bench_symbol_cycles,28904
-aoa_threshold_eco,cell_area_um2,10445.5
+aoa_threshold_eco,cell_area_um2,10445.2
 aoa_threshold_eco,core_area_um2,61041.8
 aoa_threshold_eco,die_area_um2,63204.3
-aoa_threshold_eco,eco_change_pct,0.833929
+aoa_threshold_eco,eco_change_pct,0.636999
 aoa_threshold_eco,excepted_endpoints,9606
 aoa_threshold_eco,exceptions,13
-aoa_threshold_eco,hold_slack_ns,0.005886
+aoa_threshold_eco,hold_slack_ns,0.00378
 aoa_threshold_eco,max_delays_ns,10.741
 aoa_threshold_eco,period_ns,0.741
-aoa_threshold_eco,power_mw,110.731
-aoa_threshold_eco,setup_slack_ns,0.015124
+aoa_threshold_eco,power_mw,110.726
+aoa_threshold_eco,setup_slack_ns,0.016
 aoa_threshold_eco,synth_cells,67921
 aoa_threshold_eco,timed_endpoints,61034
-aoa_threshold_eco,wire_length_um,942184
+aoa_threshold_eco,wire_length_um,941791
