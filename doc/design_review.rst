@@ -288,8 +288,8 @@ runs are named by their ``+test`` plusarg.
    * - R44
      - The threshold ECO's held route kept only the default spacing from the clock wires, which it holds as special wiring, so its new wires took the tracks beside the tree. Against the kit ECO at SS, the tree's extracted capacitance rose 155.7 fF, 265 of its 768 nets gained 144.1 fF, and every one of the 12,440 sinks on the 425 leaves that the ECO left unchanged arrived more than 2 ps later, by up to 24.0 ps (``u_power.scaled_low[6]``), which the SoC's clock budget must absorb
      - medium
-     - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves. On the base with spare cells the threshold ECO (thr-eco-8) misses it on 150 sinks of 10 leaves, by up to 3.45 ps, and the record ECO (rec-eco-3), which changes no clock net, on 17 sinks of 2 leaves, by up to 3.60 ps, from new wires on M2 and M3 beside the clock pins' stubs (open)
-     - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6, clock-change-5 FAIL on thr-eco-8), ``make record_clock_change`` (clock-change-6 FAIL on rec-eco-3), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3)
+     - each held clock wire on M4 to M7 gets a routing obstruction on the neighbouring track of each side, as wide as the extra spacing of the tree's rule ``CTS_NDR_0``, so that new wires keep its double spacing; only violations that name a routed net are counted at the router's end; the 18 nets with the rule keep it. ``make clock_change`` (``threshold_clock_change``, ``record_clock_change``) measures the tree's capacitance and each sink's arrival at SS against the start and fails above 2 ps on an unchanged leaf. On thr-eco-6 the capacitance change is +65.2 fF and the largest move on an unchanged leaf 4.88 ps, so the 2 ps bar is still missed on 360 sinks of 13 leaves. On the base with spare cells the threshold ECO routed clock leaves again whole where it resized a flip-flop on them, where new flip-flops joined and left them, and where a leaf crossed a new cell's pin: 45 sinks of 5 leaves moved by up to 3.19 ps on lay-9. Its repairs now hold every flip-flop of the start, a cell resized in place with the same pin shapes keeps its wires, a net that ends the patch with its start pins keeps its wires, and the held route releases a clock net only where a violation names it. On thr-eco-11 every sink on the 443 unchanged leaves stays within 1.78 ps, and the record ECO's (rec-13) within 0.64 ps
+     - ``make threshold_clock_change`` (clock-change-1 FAIL on release 1.2, clock-change-3 FAIL on thr-eco-6, clock-change-5 FAIL on thr-eco-8), ``make record_clock_change`` (clock-change-6 FAIL on rec-eco-3), ``make clock_change_faults``, ``make clock_spacing`` (spacing-1 to spacing-3); ``make threshold_clock_change`` PASS on thr-eco-11 (clock-change-13) and ``make record_clock_change`` PASS on rec-13 (clock-change-14)
    * - R45
      - The block had no spare cells, so the threshold change of release 1.2 added, removed and resized cells and changed every base layer, where a production block makes a late change on metal and via masks alone
      - medium

@@ -96,9 +96,8 @@ model, than on the block. The check fails on any edge that reads more,
 and on any that reads more pessimistic than 2 ps or 1% of its arc in hold
 or 10 ps in setup. The late models keep the lumped load's own pessimism in
 setup at the long AHB write nets. In the views of release 1.3 (run
-handoff-11) it reaches 11.41 ps at SS and 10.10 ps at TT on the falling
-edge of ``ahb_hwdata[30]``, beyond the 10 ps bound (section 8.4). The
-margins hold for a
+handoff-12) it reaches 8.40 ps at SS on the falling edge of
+``ahb_hwdata[29]`` (section 8.4). The margins hold for a
 ``BUFx2_ASAP7_75t_L`` on every input and 3 fF on every output, as the
 constraints give them.
 
@@ -485,7 +484,7 @@ routed anew (run lay-9). Outline, pins, pin order, LEF abstract and supply
 grid are those of release 1.2, while every cell and wire below M8 may
 stand elsewhere. The kit ECO and the threshold ECO were made again on the
 new base, and the record ECO on the threshold ECO's database. The views of
-this release come from the record ECO's database (run handoff-11).
+this release come from the record ECO's database (run handoff-12).
 
 8.1 Record and registers
 ------------------------
@@ -504,15 +503,15 @@ Item                Release 1.2    Release 1.3    Change
 8.2 Spare cells left for later changes
 --------------------------------------
 
-The record ECO reconnected 42 of the 2,014 spare cells of the base, so
-the spares of the following table are left (run rec-12, the record ECO's
+The record ECO reconnected 44 of the 2,014 spare cells of the base, so
+the spares of the following table are left (run rec-13, the record ECO's
 change report and the base's spare cell report).
 
 ==================== ====== ==== ========================================
 Master (``_75t_L``)  Placed Used Left
 ==================== ====== ==== ========================================
 ``SDFHx1``           212    0    212
-``BUFx4``            106    19   87
+``BUFx4``            106    21   85
 ``NOR2xp33``         106    14   92
 ``OR2x2``            106    3    103
 ``OAI21xp5``         106    2    104
@@ -522,14 +521,15 @@ Master (``_75t_L``)  Placed Used Left
 ``AOI22xp5``         106    1    105
 other gates,         954    0    954 (NAND2, AOI21, XOR2, INVx1, INVx3,
 buffers and ties                     BUFx2, TIEHI, TIELO)
-total                2,014  42   1,972
+total                2,014  44   1,970
 ==================== ====== ==== ========================================
 
-The ECO took 21 cells from the MAC array column, 19 from the east channel
-and 2 from the south band. By region, 891 cells are left in the south band
-(AHB ports), 530 in the MAC array column (register block, crossings,
-sequencer), 513 in the east channel (peak unit, record slice) and 38 in
-the west channel. Each group's inputs that the ECO did not reconnect stay
+The ECO took 22 cells from the MAC array column, 18 from the east channel
+and 4 from the south band, two of which are the buffers at the pins of
+``ahb_hwdata[17]`` and ``ahb_hwdata[30]`` (section 8.4). By region, 889
+cells are left in the south band (AHB ports), 529 in the MAC array column
+(register block, crossings, sequencer), 514 in the east channel (peak
+unit, record slice) and 38 in the west channel. Each group's inputs that the ECO did not reconnect stay
 on its tie-low nets.
 
 8.3 Scan chains
@@ -560,8 +560,8 @@ release 1.2 (section 7.2).
 ---------------
 
 Against the committed models of release 1.2, compared with their margins
-in the late model at SS (``scripts/compare_models.py``, run handoff-11),
-861 arcs moved by more than 2 ps or 1%, and the two arcs of
+in the late model at SS (``scripts/compare_models.py``, run handoff-12),
+864 arcs moved by more than 2 ps or 1%, and the two arcs of
 ``rst_fabric_n`` on ``clk_core`` are gone. Almost all of them moved
 because the block was placed and routed anew, and the clock tree with it.
 The following table gives each group's range at SS. A positive setup
@@ -572,78 +572,77 @@ gives a later output.
 Ports                                       Setup or output  Hold (ps)        Cause
                                             (ps)
 =========================================== ================ ================ ===============================================================
-``ahb_hrdata``                              -43.3 to +292.2  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
+``ahb_hrdata``                              -31.8 to +220.4  none             new base; ``ahb_hrdata[0]`` through the ECO's spare gates of
                                                                               the ``ID`` read path, by far the largest
-other AHB inputs                            -152.5 to +175.7 -114.6 to +90.5  new base, register block placed and routed anew
-``ahb_hreadyout``, ``ahb_hresp``, ``irq``   -49.2 to +60.3   none             new base
-``tap_*`` inputs                            -20.8 to +158.0  -143.4 to +17.6  new base, ingest placed and routed anew
-``tap_ready``                               -151.0 to -138.6 none             new base
-``rec_data[27:0]``, ``rec_data[127:32]``    -128.1 to +77.9  none             new base, record slice placed and routed anew
-``rec_data[31:28]``                         -51.2 to -18.7   none             the ECO's new cones and spare buffers on these bits
-``rec_valid``                               -53.4 to -52.1   none             new base
-``rec_ready``                               -19.9 to -4.7    +2.1 to +8.4     new base
-``rst_core_n``                              +83.2            none             new base
-``rst_fabric_n``                            +9.9 to +22.0    -65.0 to -42.2   new base; arcs on ``clk_core`` gone, as the port now reaches
+other AHB inputs                            -162.7 to +176.0 -115.1 to +91.1  new base, register block placed and routed anew;
+                                                                              ``ahb_hwdata[17]`` and ``[30]`` behind spare buffers
+``ahb_hreadyout``, ``ahb_hresp``, ``irq``   -50.0 to +60.0   none             new base
+``tap_*`` inputs                            -21.1 to +157.9  -143.3 to +17.6  new base, ingest placed and routed anew
+``tap_ready``                               -151.1 to -138.6 none             new base
+``rec_data[27:0]``, ``rec_data[127:32]``    -129.9 to +77.8  none             new base, record slice placed and routed anew
+``rec_data[31:28]``                         -52.1 to -19.6   none             the ECO's new cones and spare buffers on these bits
+``rec_valid``                               -52.9 to -51.6   none             new base
+``rec_ready``                               -20.0 to -4.8    +2.3 to +8.5     new base
+``rst_core_n``                              +85.4            none             new base
+``rst_fabric_n``                            +7.0 to +22.9    -67.6 to -43.3   new base; arcs on ``clk_core`` gone, as the port now reaches
                                                                               only ``clk_fabric`` registers (section 3.1)
-``scan_*``                                  -138.9 to +125.2 -123.7 to -3.1   new base, chains stitched anew
-``clk_core`` tree path                      +6.1 to +8.4     +14.4 to +16.1   tree built anew on the new base
-``clk_fabric`` tree path                    +3.1 to +7.3     +6.9 to +8.6     tree built anew on the new base
+``scan_*``                                  -138.9 to +125.1 -123.7 to -3.3   new base, chains stitched anew
+``clk_core`` tree path                      +5.0 to +7.4     +14.4 to +16.1   tree built anew on the new base
+``clk_fabric`` tree path                    +3.2 to +7.4     +7.2 to +8.9     tree built anew on the new base
 =========================================== ================ ================ ===============================================================
 
-Against the views of run handoff-8, made from the record ECO's database
-before the fabric reset changed, 849 arcs moved by more than 2 ps or 1% in
-the late model at SS. Every group of the table moved, as the following table gives at
-SS in the late model. The changed netlist was placed and routed anew with
-its clock trees in lay-9, so every port path moved with it. Beyond that,
-``rst_fabric_n`` lost its arcs on ``clk_core``, and the record ECO drew
-other spare gates for ``rec_data[31:28]``, one ``NOR2xp33`` for each bit
-where it used an ``AND2x2`` and an inverter, with 19 spare ``BUFx4`` where
-it used 8.
+Against the views of run handoff-11 (commit 9d2f913), made before the
+threshold ECO held its start's flip-flops and before the port buffers, 187
+arcs moved by more than 2 ps or 1% in the late model at SS, as the
+following table gives. The threshold ECO's repair sized two inverters of
+the ``ahb_hrdata`` read select path down from ``INVx2`` to ``INVx1``,
+which made most read data outputs later, and the record ECO's spare path
+of ``ahb_hrdata[0]`` is earlier. The write data inputs moved where the
+threshold ECO's cells of ``THRESH[11:8]`` changed their paths, and the
+hold of ``ahb_hwdata[17]`` and ``ahb_hwdata[30]`` fell behind the buffers
+at their pins.
 
 =========================================== ================ ================
 Ports                                       Setup or output  Hold (ps)
                                             (ps)
 =========================================== ================ ================
-AHB inputs                                  -121.2 to +155.8 -97.9 to +93.4
-AHB outputs and ``irq``                     -50.9 to +112.2  none
-``tap_*`` inputs                            -24.5 to +160.7  -139.4 to +14.1
-``tap_ready``                               -52.5 to -50.0   none
-``rec_data``                                -115.8 to +63.3  none
-``rec_valid``                               -100.8 to -94.3  none
-``rec_ready``                               -15.1 to +2.6    +11.8
-``rst_core_n``, ``rst_fabric_n``            +17.9 to +69.3   -42.2 to -37.2
-``scan_*``                                  -137.5 to +89.2  -83.5 to +12.9
-``clk_core`` tree path                      -14.9 to -7.5    +10.4 to +10.8
-``clk_fabric`` tree path                    +8.4 to +15.4    +10.1 to +11.0
+``ahb_hrdata``                              -78.3 to +85.3   none
+AHB inputs                                  -11.6 to +47.0   -36.6 to +8.3
+``rec_data``                                -6.0 to +2.5     none
+``rst_core_n``, ``rst_fabric_n``            -2.9 to +2.2     -2.6 to -1.1
+``scan_*``, ``tap_*`` inputs                -0.3 to -0.1     none
 =========================================== ================ ================
 
 The margins under the written driving cells (section 1.1) are given in
-the following table, the largest over the ports (run handoff-11).
+the following table, the largest over the ports (run handoff-12).
 
 ====== =================== =================== =================== ===================
 Corner Setup, inputs       Hold, inputs        Clock-to-output,    Clock-to-output,
                                                setup               hold
 ====== =================== =================== =================== ===================
-SS     103, up to 1.88 ps  131, up to 11.93 ps 138, up to 2.26 ps  173, up to 1.83 ps
-TT     102, up to 1.36 ps  131, up to 10.31 ps 138, up to 1.98 ps  173, up to 1.28 ps
-FF     102, up to 1.02 ps  115, up to 8.90 ps  138, up to 1.88 ps  166, up to 0.93 ps
+SS     105, up to 1.88 ps  131, up to 9.29 ps  138, up to 2.26 ps  173, up to 1.83 ps
+TT     104, up to 1.36 ps  131, up to 8.69 ps  138, up to 1.98 ps  173, up to 1.28 ps
+FF     104, up to 1.02 ps  114, up to 7.93 ps  138, up to 1.88 ps  166, up to 0.93 ps
 ====== =================== =================== =================== ===================
 
 The largest hold margins are those of the long AHB write nets, led by
-``ahb_hwdata[30]`` (11.93 ps on its falling edge at SS). The timing repair
-replaced that port's input buffer by a ``BUFx10_ASAP7_75t_L`` at
-x = 167.4 um, 72 um from its pin at x = 239.6 um on the south edge, so the
-model's lumped load on the port is large. Its late model also reads
-11.41 ps less setup slack on the falling edge at SS (975.65 ps against
-987.06 ps on the block) and 10.10 ps less at TT, beyond the 10 ps bound
-of section 1.1. ``make check_handoff`` on these views therefore passed 10
-of its 11 checks and failed ``driven`` on these two arcs. The error is on
-the safe side, as the SoC sees less setup slack at that port than the
-block has.
+``ahb_hwdata[29]`` (9.29 ps on its falling edge at SS). The timing repair
+of the base placed the input buffers of the upper write data bits 50 to
+80 um from their pins on the south edge, so the models' lumped loads on
+those ports are large. The record ECO connects a spare ``BUFx4`` within
+11 um of the pins of ``ahb_hwdata[17]`` and ``ahb_hwdata[30]``, whose late
+models had read 9.63 and 11.41 ps less setup slack at SS than the block.
+Under the driving cells the late models now read at most 8.40 ps less
+(``ahb_hwdata[29]``), within the 10 ps bound of section 1.1, and ``make
+check_handoff`` passes all 11 checks on these views. The error is on the
+safe side, as the SoC sees less setup slack at those ports than the block
+has.
 
 The record ECO itself changes no clock net. Against the threshold ECO, its
-new wires raise the tree's extracted capacitance by 4.5 fF at SS, and every
-sink on the 462 unchanged leaves moves by less than 2 ps, at most 1.40 ps
-at ``u_record.rec_data[46]`` (``make record_clock_change`` on the
-threshold ECO of lay-9 and the record ECO of rec-12). The SoC's clock
+new wires raise the tree's extracted capacitance by 3.8 fF at SS, and every
+sink on the 462 unchanged leaves moves by 0.64 ps at most (``make
+record_clock_change`` on the threshold ECO thr-eco-11 and the record ECO
+of rec-13). The threshold ECO keeps every sink on the 443 leaves that it
+leaves unchanged within 1.78 ps of the kit ECO's arrival at SS (``make
+threshold_clock_change``). The SoC's clock
 budget and port timing must be read from the views of release 1.3.

@@ -302,3 +302,17 @@ new wires run on M2 and M3 beside the clock pins' stubs, which the held
 route leaves at the default spacing so that the pins can be reached. The
 record ECO changes no clock net, and its 17 sinks over the bar lie on two
 leaves of the record slice beside the new ``rec_data[31:28]`` wires.
+
+9. Closed on lay-9
+==================
+
+On lay-9 the threshold ECO's 45 sinks over the bar (clock-change-10, up
+to 3.19 ps) lay on leaves that the ECO had routed again whole, for a
+resized flip-flop, for new flip-flops that joined and left them, or over
+a new cell's pins. The ECO now holds its start's flip-flops through the
+repairs, keeps the wires of nets whose pins and cells are unchanged, and
+releases a clock net only where a violation names it. Its run thr-eco-11
+passes (clock-change-13): every sink on the 443 unchanged leaves stays
+within 1.78 ps at SS, with the tree's capacitance +58.7 fF. The record
+ECO on it (rec-13, clock-change-14) keeps every unchanged leaf within
+0.64 ps. ``own_checks.rst`` gives the runs.

@@ -225,3 +225,16 @@ unused spare flip-flops outside the chains as the check allows, and the
 scan check shifts all 8 chains. ``make record_check_faults`` catches its
 seven faults. The whole sign-off of ``signoff/aoa_record_eco.toml`` on
 rec-eco-3 is signoff-31 (``release_1_3.rst``).
+
+7. On the threshold ECO thr-eco-11
+==================================
+
+Run rec-13 made the record ECO again on thr-eco-11, the threshold ECO
+that keeps its start's clock leaves (``own_checks.rst``). Its map stage
+also connects a spare BUFx4 at the pins of ``ahb_hwdata[17]`` and
+``ahb_hwdata[30]`` for the hand-off models, so it reconnects 93 cells (44
+spares, 49 start cells) and reroutes 170 nets on the same 13 masks.
+``make record_equiv_routed`` proves its netlist equal to the
+twice-patched RTL, since the equivalence job now points the synthesis
+stages' entries of the four renamed ``hold_data`` flops at the netlist's
+names.

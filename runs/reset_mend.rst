@@ -325,10 +325,9 @@ map.
 7. Not done
 ===========
 
-- The threshold ECO's clock change still misses the 2 ps bar on unchanged
-  leaves (``clock_change.rst``); the record ECO's is within it.
-- ``record_equiv_routed`` gives no answer on the record ECO; sign-off's
-  ``equiv`` and ``rtl`` checks judge its netlist.
-- ``check_handoff`` misses its ``driven`` bound on ``ahb_hwdata[30]``.
+- The three own checks that failed in the release run, the threshold
+  ECO's clock change, ``record_equiv_routed`` and ``check_handoff``'s
+  ``driven``, pass on the ECOs made again with their fixes
+  (``own_checks.rst``).
 - The bench run time of the threshold and record configurations is over
   the 40 s aimed at.

@@ -75,6 +75,10 @@ signoff-38 adc85717 clean, release        +32.2      0.0      +7.4 n/a         c
 signoff-39 adc85717 kit ECO, release      +18.9      0.0      +6.2 n/a         clean           n/a
 signoff-40 adc85717 threshold, release    +15.1      0.0      +5.9 n/a         clean           n/a
 signoff-41 adc85717 record, release       +19.6      0.0      +5.9 n/a         clean           n/a
+thr-eco-11 adc85717 threshold ECO, GDS     +5.3      0.0      +7.9 n/a         0               n/a
+signoff-42 adc85717 threshold, record     +16.0      0.0      +3.8 n/a         clean           n/a
+rec-13     adc85717 record ECO, GDS        +1.2      0.0      +7.6 n/a         0               n/a
+signoff-43 adc85717 record ECO, record    +16.6      0.0      +3.6 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -367,6 +371,24 @@ violation.
   ``routed_record`` failing as listed (``reset_mend.rst``, section 6).
 - ci-9: ``.ci/run`` on a clean clone of commit 3e817c1 with an empty HOME:
   18 of 18 steps in 11 min 36 s.
+- clock-change-10 to clock-change-13: ``make threshold_clock_change`` on
+  lay-9's threshold ECO as rebuilt (FAIL, 45 sinks on 5 leaves, up to
+  3.19 ps) and on thr-eco-9 to thr-eco-11, the threshold ECO made again
+  from stage 13 with its start's flip-flops held and its unchanged clock
+  nets kept: thr-eco-11 PASS, every unchanged leaf within 1.78 ps
+  (``own_checks.rst``, section 1).
+- rec-13: the record ECO on thr-eco-11, with spare buffers at the pins of
+  ``ahb_hwdata[17]`` and ``ahb_hwdata[30]``; clock-change-14 PASS within
+  0.64 ps.
+- handoff-12: the hand-off views of rec-13; ``check_handoff`` 11 of 11.
+  The committed views are handoff-12's.
+- routed-equiv-1 and routed-equiv-2: ``make record_equiv_routed`` on rec-13
+  and ``make threshold_equiv_routed`` on thr-eco-11, both proved;
+  eq-fault-1: the same job on rec-13's netlist with one D pin moved, no
+  answer, so the check fails (``own_checks.rst``, section 3).
+- signoff-42 and signoff-43: whole sign-off of thr-eco-11 and of rec-13
+  with ``--record``: SIGNOFF PASS, setup at SS +16.0 and +16.6 ps, hold at
+  FF +3.8 and +3.6 ps (``own_checks.rst``, section 5).
 - core-count-1: ``make core_reset_counts`` on commit f1fd582, whose RTL
   is that of 88baeae: 648 of 648 cases met the bench's table. A record
   taken at the second or third ``clk_core`` edge before ``rst_core_n``
@@ -374,9 +396,10 @@ violation.
   it never was, and a symbol discarded by ingest was never counted at the
   last three edges (``core_reset_counts.rst``).
 
-``signoff.csv`` holds the main figures of signoff-33 to signoff-35 for the
-frozen block, the kit ECO and the threshold ECO, and those of signoff-37
-for the record ECO. Between signoff-36, which failed, and signoff-37 it
+``signoff.csv`` holds the main figures of signoff-33 and signoff-34 for
+the frozen block and the kit ECO, and those of signoff-42 and signoff-43
+for the threshold and record ECOs. Before them it held signoff-35's for
+the threshold ECO and signoff-37's for the record ECO. Between signoff-36, which failed, and signoff-37 it
 held signoff-31's for the record ECO. Before the reset mend it held
 those of signoff-28 for the frozen block, of signoff-29 for the kit ECO and
 of signoff-30 for the threshold ECO. Before release 1.3 it held those of

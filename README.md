@@ -12,8 +12,9 @@ a 1.35 GHz core clock and a 450 MHz fabric clock, 275.400 by 229.500 um.
 
 ![Routed layout](doc/layout.png)
 
-The routed block of release 1.3, the record ECO's database (rec-12 on
-the layouts of lay-9), from west to east: the tap RAM columns,
+The routed block of release 1.3, the record ECO's database (rec-13 on
+the threshold ECO of thr-eco-11 and the layouts of lay-9), from west to
+east: the tap RAM columns,
 the west steering column, the MAC array, the east steering column, and
 the two power-map columns with the power and peak units between them. The
 band over the middle third is the M7 keep-out left to the SoC.
@@ -50,26 +51,30 @@ threshold ECO and the record ECO were made again on it with their methods,
 after fixes to three route steps that the new layout needed.
 
 Each configuration had a whole run of `signoff` with `--record` in the
-release build, on the layouts that the sources of commit db7bc1a make:
-the frozen block, the kit ECO and the threshold ECO of run lay-9 (the same
-as commit 37cde98 makes) and the record ECO of run rec-12. **SIGNOFF
-PASS** for `signoff/aoa.toml` (signoff-33), `signoff/aoa_eco.toml`
-(signoff-34), `signoff/aoa_threshold_eco.toml` (signoff-35) and
-`signoff/aoa_record_eco.toml` (signoff-37). The record ECO's first layout
-on lay-9 had missed setup at SS by 101.7 ps (signoff-36); its spare map
-now gives a changed end point one spare gate where that replaces a copied
-cone, and its repair moves a start net's slack-rich loads behind the
-shield buffer and reroutes less (`runs/reset_mend.rst`, section 5). The
-figures below come from signoff-33 to signoff-35 and signoff-37, which
-`runs/signoff.csv` holds. `make signoff` on a clean clone of commit
-21213ff, with an empty HOME and build folder, rebuilt the four layouts
-byte for byte and ended **SIGNOFF PASS** with `--release` for all four
-configurations (signoff-38 to signoff-41, 152 minutes), with the same
-slack, IR drop and power. Of its 30 steps, 27 passed; the three that
-failed are the own checks named under open items (`check_handoff`'s
-`driven`, the threshold ECO's clock change, and the record ECO's routed
-equivalence, which gave no answer). The commits after 21213ff change
-documents and a directed bench outside the sign-off's inputs.
+release build: the frozen block and the kit ECO of run lay-9 on the
+sources of commit db7bc1a, which make the same layouts as this commit
+(signoff-33 and signoff-34), and the threshold ECO of run thr-eco-11 and
+the record ECO of run rec-13 on the sources of commit caa8449 (signoff-42 and
+signoff-43). **SIGNOFF PASS** for `signoff/aoa.toml`,
+`signoff/aoa_eco.toml`, `signoff/aoa_threshold_eco.toml` and
+`signoff/aoa_record_eco.toml`. The figures below come from these four
+runs, which `runs/signoff.csv` holds.
+
+A clean-clone `make signoff` of commit 21213ff had given SIGNOFF PASS for
+all four configurations and failed three own checks, which now pass
+(`runs/own_checks.rst`):
+
+- The threshold ECO holds its start's flip-flops through its repairs and
+  keeps the wires of every clock net whose pins it leaves alone, so every
+  sink on an unchanged leaf stays within 1.78 ps of its start at SS
+  (`make threshold_clock_change`, R44).
+- The record ECO connects spare buffers at the pins of `ahb_hwdata[17]`
+  and `ahb_hwdata[30]`, so that no hand-off model reads over 10 ps more
+  pessimistic in setup than the block under the written driving cells
+  (`make check_handoff`, 11 of 11).
+- The routed equivalence job points the synthesis stages at the four
+  flops that the record ECO keeps under their old names, and proves the
+  record ECO's netlist (`make record_equiv_routed`).
 
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
@@ -84,56 +89,51 @@ estimates. `doc/integration.rst` describes the hand-off views for the SoC
 top, and `runs/` keeps the record of every run.
 
 The following table gives each target with its result on the four
-configurations of release 1.3 (signoff-33 to signoff-35 and signoff-37,
-own checks on lay-9 and rec-12), and on the threshold ECO of release 1.2
-(signoff-25) for comparison.
+configurations of release 1.3 (signoff-33, signoff-34, signoff-42 and
+signoff-43, own checks on lay-9, thr-eco-11 and rec-13), and on the
+threshold ECO of release 1.2 (signoff-25) for comparison.
 
 | Target | Limit | Frozen block 1.3 | Kit ECO 1.3 | Threshold ECO 1.3 | Record ECO 1.3 | Threshold ECO 1.2 | State |
 |---|---|---|---|---|---|---|---|
-| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +32.2 ps | +18.9 ps | +15.1 ps | +19.6 ps | +16.8 ps | met |
-| Setup at TT and FF, outputs included | slack >= 0 | +143.5, +194.0 ps | +134.2, +187.5 ps | +133.2, +186.9 ps | +133.9, +186.9 ps | +108.6, +157.0 ps | met |
-| Hold at SS, TT and FF, both modes | slack >= 0 | +15.0, +11.8, +7.4 ps | +15.4, +12.4, +6.2 ps | +15.0, +12.0, +5.9 ps | +15.0, +12.0, +5.9 ps | +18.9, +8.8, +2.2 ps | met |
-| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.87 ns | +0.84 ns | +0.80 ns | +0.57 ns | +0.72 ns | met |
-| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 28.9 ps, 3.8 ps | 31.0 ps, 3.9 ps | 30.7 ps, 3.8 ps | 30.5 ps, 3.9 ps | 28.8 ps, 7.3 ps | met |
-| Clock-pin slew at TT | 60 ps | 36.4 ps | 38.7 ps | 42.5 ps | 42.4 ps | 45.8 ps | met |
-| Slew and capacitance at SS | 320 ps, Liberty | 263.3 ps, 16.1 fF | 245.8 ps, 17.4 fF | 245.8 ps, 17.4 fF | 271.0 ps, 17.4 fF | 252.9 ps, 17.5 fF | met |
+| Core clock `clk_core` at SS, setup | 741 ps, slack >= 0 | +32.2 ps | +18.9 ps | +16.0 ps | +16.6 ps | +16.8 ps | met |
+| Setup at TT and FF, outputs included | slack >= 0 | +143.5, +194.0 ps | +134.2, +187.5 ps | +134.2, +186.7 ps | +133.8, +186.7 ps | +108.6, +157.0 ps | met |
+| Hold at SS, TT and FF, both modes | slack >= 0 | +15.0, +11.8, +7.4 ps | +15.4, +12.4, +6.2 ps | +15.5, +12.4, +3.8 ps | +15.5, +12.4, +3.6 ps | +18.9, +8.8, +2.2 ps | met |
+| Scan shift mode at 100 MHz, setup at SS | slack >= 0 | +0.87 ns | +0.84 ns | +0.77 ns | +0.61 ns | +0.72 ns | met |
+| Port registers from the mean clock arrival | 37 ps `clk_core`, 111 ps `clk_fabric` | 28.9 ps, 3.8 ps | 31.0 ps, 3.9 ps | 30.6 ps, 3.8 ps | 30.4 ps, 3.8 ps | 28.8 ps, 7.3 ps | met |
+| Clock-pin slew at TT | 60 ps | 36.4 ps | 38.7 ps | 39.0 ps | 39.0 ps | 45.8 ps | met |
+| Slew and capacitance at SS | 320 ps, Liberty | 263.3 ps, 16.1 fF | 245.8 ps, 17.4 fF | 246.5 ps, 17.3 fF | 275.8 ps, 17.3 fF | 252.9 ps, 17.5 fF | met |
 | Static IR drop per rail (estimate) | 3% | 2.19% VDD, 2.13% VSS | 2.22%, 2.15% | 2.22%, 2.15% | 2.22%, 2.15% | 1.75%, 1.65% | met |
 | Power on the workload at TT (estimate) | 111.0 mW frozen, 111.4 mW ECO | 110.3 mW | 110.7 mW | 110.7 mW | 110.7 mW, goal 111.4 mW | 110.9 mW | met |
 | Core cycles per SRS symbol | 34,000 | 28,904 | 28,904 | 28,904 | 28,904 | 28,904 | met |
 | Logic cells, sign-off's size check | 104,000 planned, ceiling 156,000 | 67,661 | same netlist | 67,897 | 67,981 | 67,919 | met |
 | SLVT share of instances (routed check) | 32% | 5.3% | 2.1% | 2.2% | 2.2% | 1.6% | met |
-| Spare cells | | 2,014 in 106 groups, 214.8 um2 | none used | none used | 42 used, 1,972 left | none placed | |
+| Spare cells | | 2,014 in 106 groups, 214.8 um2 | none used | none used | 44 used, 1,970 left | none placed | |
 | Outline, 1.2 wide to 1 high | die 63,204 to 63,205 um2 | 275.400 x 229.500 um, 63.34% at the floorplan, 63.69% with spares, 67.40% routed | same outline | same outline | same outline | same outline | met |
 | Signals on M1 to M7, supply on M8 and M9, middle third of M7 free | no wire in the keep-out | met | met | met | met | met | met |
 | DRC (sampled windows), LVS to the cells' pins | no class beyond a stock block's | clean | clean | clean | clean | clean | met |
 | Crossings, structure, equivalence, RTL match | proved | pass | pass | pass | pass | pass | met |
 | Bench on RTL and netlists, coverage, mutants | pass, 90%, 85% and 70% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 96.7% and 90% | 99.7% lines, 93.3% and 90% | met |
-| Bench run time in Verilator | 40 s | 31.2 s | 39.1 s | 50.7 s | 77 s, beside an equivalence run | 37.7 s | missed (threshold, record) |
+| Bench run time in Verilator | 40 s | 31.2 s | 39.1 s | 58.6 s | 78.0 s | 37.7 s | missed (threshold, record) |
 | Scan shift through every chain | every bit | 8 chains, 12,636 flops | 8 chains, 12,636 flops | 8 chains, 12,680 flops | 8 chains, 12,680 flops | 8 chains, 12,679 flops | met |
-| Barred cells left, other instances changed | 0, under 5% | | 0 left, 101 changed (0.11%) | 0 left, 714 changed (0.79%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
-| Threshold ECO changes | under 1% of the start's instances | | | 364 added, 51 removed, 299 resized, 44 moved: 0.83% of 90,895 in sign-off | | 677 (0.76% of 89,564) | met |
-| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 100 cells reconnected (42 spares, 58 start cells with a pin moved), 161 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
-| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | 45 sinks on 5 leaves over, up to 3.19 ps | within, up to 1.40 ps | 12,440 sinks over, up to 23.96 ps | missed (threshold) |
-| Hand-off views against the database | `make check_handoff` | | | | 10 of 11 checks (handoff-11), `driven` over its bound | 11 of 11 checks | missed |
+| Barred cells left, other instances changed | 0, under 5% | | 0 left, 101 changed (0.11%) | 0 left, 554 changed (0.61%) against the kit ECO | 0 left, no cell changed | 0 left, 636 changed (0.71%) | met |
+| Threshold ECO changes | under 1% of the start's instances | | | 361 added, 49 removed, 144 resized, 25 moved: 0.64% of 90,895 in sign-off | | 677 (0.76% of 89,564) | met |
+| Record ECO, metal only | no cell added, removed, resized or moved, fill included | | | | 93 cells reconnected (44 spares, 49 start cells with a pin moved), 170 nets rerouted, 13 masks touched (M1 to M7, V1 to V6), M8, M9, V7, V8 unchanged | | met |
+| Clock change of an ECO against its start | unchanged leaves within 2 ps at SS | | | within, up to 1.78 ps | within, up to 0.64 ps | 12,440 sinks over, up to 23.96 ps | met |
+| Hand-off views against the database | `make check_handoff` | | | | 11 of 11 checks (handoff-12) | 11 of 11 checks | met |
 
 The synthesis script has a guard of its own at 105,000 cells, and
 synthesis gave 67,706 cells with buffers and ties.
 
 ## Open items
 
-- The threshold ECO's clock change misses the 2 ps bar of R44 on
-  unchanged leaves: 45 sinks on 5 leaves of the peak unit move by up to
-  3.19 ps at SS, from new wires on M2 and M3 beside the clock pins' stubs,
-  which the held route leaves at the default spacing for pin access
-  (`runs/clock_change.rst`, section 8). The record ECO keeps every
-  unchanged leaf within 1.40 ps.
-- `make check_handoff` passes 10 of 11 checks on the views (handoff-11).
-  Its `driven` check finds the late SS model of `ahb_hwdata[30]` 11.41 ps
-  more pessimistic in setup than the flat block under the written driving
-  cell, over its 10 ps bound, and the TT one 10.10 ps. The timing repair
-  has replaced that port's input buffer by a `BUFx10` 72 um from its pin,
-  so the model's lumped load is large. The error is on the safe side
-  (`runs/handoff.rst`).
+- The hand-off models keep up to 8.40 ps of setup pessimism under the
+  written driving cells at the upper AHB write data inputs, whose first
+  cells stand 50 to 80 um from their pins; only `ahb_hwdata[17]` and
+  `ahb_hwdata[30]` take a spare buffer at the pin (`runs/own_checks.rst`,
+  section 2).
+- The threshold ECO's repair sized two inverters of the `ahb_hrdata` read
+  select path down, so nine read data outputs leave up to 85.3 ps later
+  than in handoff-11's views, with 555 ps of setup slack left at SS.
 - The record ECO touches 13 masks: its new wires lie on M1 to M3, but each
   net whose pins change is routed anew whole, so its old wires on M4 to
   M7 go too. A route that keeps those wires did not close
@@ -141,23 +141,21 @@ synthesis gave 67,706 cells with buffers and ties.
 - The record ECO's spare map picks a replacing gate by the fewest cells,
   not by timing, and the repair's rule for moving a start net's own loads
   behind a shield (100 ps of slack, new loads within 150 um) was set on
-  this one layout (`runs/reset_mend.rst`, section 5). Its own timing read
-  +7.5 ps where sign-off read +19.6 ps.
+  one layout (`runs/reset_mend.rst`, section 5). On rec-13 its own timing
+  read +1.2 ps where sign-off read +16.6 ps.
 - The record ECO uses no spare flip-flop, since the record registers of the
   field were already in the netlist; stitching a spare flop into a chain
   by metal was shown on a development copy only.
-- The own equivalence check of the record ECO's routed netlist
-  (`make record_equiv_routed`) gives no answer: on rec-12 it found no
-  relation between the registers after 10 minutes, with the 212 unused
-  spare flops unpaired, as on the earlier layouts. Sign-off's `equiv` and
-  `rtl` checks judge that netlist.
+- A fault in the record ECO's netlist makes `make record_equiv_routed`
+  end with no answer rather than a difference (run eq-fault-1), with the
+  same message as a register naming fault, so a failure of that check
+  needs its log read.
 - No change of the threshold's size was tried on the spares, so each
   region's share of such a change rests on counts (R48).
 - The bench's run time in sign-off was 31.2 s for the frozen block, 39.1 s
-  for the kit ECO, 50.7 s for the threshold ECO and 77 s for the record
-  ECO, whose run shared the machine with an equivalence run, against 40 s
-  aimed at; in the clean-clone release run, beside the own checks, 63 s and
-  60 s for the threshold and record ECOs.
+  for the kit ECO, 58.6 s for the threshold ECO and 78.0 s for the record
+  ECO, the last two beside the project's own checks, against 40 s aimed
+  at.
   The threshold and record configurations add runs of their own.
 - `rec_data` in the two cycles after `rst_core_n` falls is not checked by
   a bench run (R54).
