@@ -335,7 +335,7 @@ violation.
 - handoff-9, handoff-10: the hand-off views of the record ECO of lay-5 and
   lay-9. ``check_handoff`` passed 10 of 11 checks on each, ``driven``
   failing on the setup pessimism of ``ahb_hwdata[30]`` (``handoff.rst``,
-  sections 13 and 14). The committed views are handoff-10's.
+  sections 13 and 14). The committed views were handoff-10's until handoff-11.
 - signoff-33 to signoff-36: whole sign-offs of the four configurations of
   lay-9 with ``--record``: SIGNOFF PASS for the frozen block, the kit ECO
   and the threshold ECO, SIGNOFF FAIL for the record ECO on setup at SS,
@@ -359,7 +359,7 @@ violation.
   in the stage's timing (``reset_mend.rst``, section 5).
 - handoff-11: the hand-off views of rec-12; ``check_handoff`` 10 of 11,
   ``driven`` failing on ``ahb_hwdata[30]`` as before (``handoff.rst``,
-  section 15). The committed views are handoff-11's.
+  section 15). The committed views were handoff-11's until handoff-12.
 - clock-change-9: ``make record_clock_change`` on rec-12: PASS, every
   unchanged leaf within 1.40 ps, tree capacitance +4.5 fF.
 - signoff-37: whole sign-off of rec-12 with ``--record``: SIGNOFF PASS,
