@@ -371,6 +371,9 @@ violation.
   ``routed_record`` failing as listed (``reset_mend.rst``, section 6).
 - ci-9: ``.ci/run`` on a clean clone of commit 3e817c1 with an empty HOME:
   18 of 18 steps in 11 min 36 s.
+- ci-10: ``.ci/run`` on a clean clone of commit fcd6391 with an empty HOME,
+  beside the build steps of a clean-clone ``make signoff``: 18 of 18 steps
+  in 10 min 56 s.
 - clock-change-10 to clock-change-13: ``make threshold_clock_change`` on
   lay-9's threshold ECO as rebuilt (FAIL, 45 sinks on 5 leaves, up to
   3.19 ps) and on thr-eco-9 to thr-eco-11, the threshold ECO made again

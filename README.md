@@ -211,10 +211,11 @@ to a cache folder.
 
 CI runs its function and implementation steps in two chains side by
 side, at four threads each. A run of `.ci/run` from a clean clone of
-commit 3e817c1, with an empty HOME, passed 18 of 18 steps in 11 min 36 s
-(run ci-9); on commit 785ad82 it took 16 min 14 s beside a whole sign-off
-run (run ci-8), and alone, on release 1.3's earlier
-commit 4a44072, it took 9 min 9 s (run ci-7, record CI Time). `make
+commit fcd6391, with an empty HOME, passed 18 of 18 steps in 10 min 56 s
+beside the build steps of a clean-clone `make signoff` (run ci-10). On
+commit 3e817c1 it took 11 min 36 s (run ci-9), on commit 785ad82 16 min
+14 s beside a whole sign-off run (run ci-8), and alone, on release 1.3's
+earlier commit 4a44072, 9 min 9 s (run ci-7, record CI Time). `make
 signoff` on a clean clone took 91 minutes for release 1.2's three
 configurations (`runs/release_1_2.rst`) and 152 minutes for release 1.3's
 four (`runs/reset_mend.rst`, section 6).
