@@ -238,7 +238,31 @@ record ECO's worst slew, 275.8 ps, is at ``spare_g070_nor2/A``. The bench
 ran beside the project's own checks in both new runs. Timing, IR drop and
 power rest on the SRAMs' typical-only views and are estimates.
 
-6. Runs
+6. Release run from a clean clone
+=================================
+
+``make signoff`` ran on a clean clone of commit fcd6391 with an empty
+HOME and build folder, 139 min 3 s in all, beside a CI run during its
+build steps (ci-10). The frozen block, the kit ECO, the threshold ECO and
+the record ECO came out with final DEFs equal, byte for byte, to those of
+lay-9, thr-eco-11 and rec-13 in the release build, and the hand-off views
+equal to the committed ones. The four whole runs with ``--release``
+(signoff-44 to signoff-47) ended::
+
+    SIGNOFF PASS aoa: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_threshold_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS aoa_record_eco: 31 passed; not applicable: antenna, levels, faults
+
+Their ``record`` checks compared the figures with ``signoff.csv``, and
+setup at SS (+32.2, +18.9, +16.0 and +16.6 ps), hold, IR drop and power
+equal those of signoff-33, signoff-34, signoff-42 and signoff-43. The
+bench took 35.9, 42.0, 51.0 and 47.8 s beside the own checks. The run
+printed ``30 passed, 0 failed``: every own check passed, among them
+``handoff`` (11 of 11), ``change_threshold`` (within 1.78 ps),
+``routed_record`` (proved) and ``handoff_faults``.
+
+7. Runs
 =======
 
 - clock-change-10: ``make threshold_clock_change`` on lay-9's threshold
@@ -255,3 +279,6 @@ power rest on the SRAMs' typical-only views and are estimates.
   moved: no answer, the check fails.
 - signoff-42 and signoff-43: whole sign-off of thr-eco-11 and rec-13 with
   ``--record``: SIGNOFF PASS.
+- signoff-44 to signoff-47: ``make signoff`` on a clean clone of commit
+  fcd6391: SIGNOFF PASS with ``--release`` for all four configurations,
+  30 of 30 steps.

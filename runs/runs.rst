@@ -79,6 +79,10 @@ thr-eco-11 adc85717 threshold ECO, GDS     +5.3      0.0      +7.9 n/a         0
 signoff-42 adc85717 threshold, record     +16.0      0.0      +3.8 n/a         clean           n/a
 rec-13     adc85717 record ECO, GDS        +1.2      0.0      +7.6 n/a         0               n/a
 signoff-43 adc85717 record ECO, record    +16.6      0.0      +3.6 n/a         clean           n/a
+signoff-44 adc85717 clean, release        +32.2      0.0      +7.4 n/a         clean        41,144
+signoff-45 adc85717 kit ECO, release      +18.9      0.0      +6.2 n/a         clean           n/a
+signoff-46 adc85717 threshold, release    +16.0      0.0      +3.8 n/a         clean           n/a
+signoff-47 adc85717 record, release       +16.6      0.0      +3.6 n/a         clean           n/a
 ========== ======== ================== ======== ======== ========= =========== ======== ==========
 
 Area is that of every cell and macro (report_design_area). GR overflow is
@@ -371,6 +375,11 @@ violation.
   ``routed_record`` failing as listed (``reset_mend.rst``, section 6).
 - ci-9: ``.ci/run`` on a clean clone of commit 3e817c1 with an empty HOME:
   18 of 18 steps in 11 min 36 s.
+- signoff-44 to signoff-47: ``make signoff`` on a clean clone of commit
+  fcd6391 with an empty HOME: the four layouts and the views rebuilt byte
+  for byte and SIGNOFF PASS with ``--release`` for all four
+  configurations; 30 of 30 steps in 139 min 3 s (``own_checks.rst``,
+  section 6).
 - ci-10: ``.ci/run`` on a clean clone of commit fcd6391 with an empty HOME,
   beside the build steps of a clean-clone ``make signoff``: 18 of 18 steps
   in 10 min 56 s.

@@ -76,6 +76,13 @@ all four configurations and failed three own checks, which now pass
   flops that the record ECO keeps under their old names, and proves the
   record ECO's netlist (`make record_equiv_routed`).
 
+`make signoff` on a clean clone of commit fcd6391, with an empty HOME and
+build folder, rebuilt the four layouts and the hand-off views byte for
+byte equal to those of the release build and ended **SIGNOFF PASS** with
+`--release` for all four configurations (signoff-44 to signoff-47), with
+the same slack, IR drop and power. All 30 of its steps passed, in 139
+minutes. The commits after fcd6391 change documents only.
+
 Release 1.2 is the design and flow of commit d2baf14, signed off by `make
 signoff` on a clean clone (`runs/release_1_2.rst`), release 1.1 that of
 commit e4e310d (`runs/release_1_1.rst`) and release 1.0 that of commit
@@ -217,8 +224,8 @@ commit 3e817c1 it took 11 min 36 s (run ci-9), on commit 785ad82 16 min
 14 s beside a whole sign-off run (run ci-8), and alone, on release 1.3's
 earlier commit 4a44072, 9 min 9 s (run ci-7, record CI Time). `make
 signoff` on a clean clone took 91 minutes for release 1.2's three
-configurations (`runs/release_1_2.rst`) and 152 minutes for release 1.3's
-four (`runs/reset_mend.rst`, section 6).
+configurations (`runs/release_1_2.rst`) and 139 minutes for release 1.3's
+four (`runs/own_checks.rst`, section 6).
 
 ## Repository
 
